@@ -1,0 +1,247 @@
+.. ===========================================================================
+.. integration.rst  Chip integration notes for Ouzel-CGS
+.. ===========================================================================
+
+=============================
+Ouzel-CGS Integration Notes
+=============================
+
+1. Design
+=========
+
+Ouzel-CGS is delivered to the chip as one hard block, ``cgs_top``. It holds
+the spine, the registers and the timer, and eight placed copies of the
+hardened bank ``cgs_bank``, with 128 ``fakeregfile_128x64`` SRAM macros in
+all. The block is built in ASAP7 for one clock, ``clk``, at 1.05 GHz
+(0.952 ns). It has one reset, ``rst_n``, and one power domain with the nets
+``VDD`` and ``VSS``. Its ports and registers are described in Ouzel-CGS
+Interface Description. Section titles in quotes refer to the specification,
+Ouzel-CGS Credit Grant Scheduler.
+
+No figure of the layout, the netlist or the testbench has been measured yet.
+Each figure in these notes is planned, taken from the specification or the
+floorplan, until a routed and signed-off block replaces it.
+
+2. Hand-off Views
+=================
+
+``make handoff`` builds the views from the routed block into
+``build/handoff/``. The views are listed in the following table. The target
+and the file names are planned.
+
+==============  ===============================  ====================  ==========================================
+View            File                             Corner                Contents
+==============  ===============================  ====================  ==========================================
+GDS             ``cgs_top.gds``                                        Top and the eight banks, merged
+LEF             ``cgs_top.lef``                                        Outline, pins and obstructions on M1 to M9
+Liberty         ``cgs_top_ss.lib``               SS, 0.63 V, 100 C     Setup and hold at the ports
+Liberty         ``cgs_top_tt.lib``               TT, 0.70 V, 25 C      For information, not signed off
+Liberty         ``cgs_top_ff.lib``               FF, 0.77 V, 0 C       Hold at the ports
+Netlist         ``cgs_top.v``                                          Routed netlist of the top and of
+                                                                       ``cgs_bank``, which the top instantiates
+                                                                       eight times (``u_bank0`` to ``u_bank7``)
+SPEF            ``cgs_top.spef``,                One RC set            Parasitics of the top, and of the bank
+                ``cgs_bank.spef``                                      for each of its instances
+SDC             ``cgs_top.sdc``                  ``func``, ``shift``   Clocks, modes and port budgets
+Bank abstract   ``cgs_bank.lef``,                SS, TT, FF            The bank's outline, pins and timing, for
+                ``cgs_bank_{ss,tt,ff}.lib``                            timing the top with the banks as macros
+==============  ===============================  ====================  ==========================================
+
+Each Liberty view is written in a run with its corner alone loaded, and from
+constraints without a driving cell on ``clk``, so that no arc counts the
+clock driver. The SRAM has a typical view only, and its instances are derated
+by 10% at each corner, so the figures of paths through an SRAM are
+estimates. The kit has one set of extraction rules, so one SPEF serves all
+corners. The kit has no layout for ``fakeregfile_128x64``, so the 128 SRAM
+instances are empty cells of the LEF's size in the GDS, and DRC and LVS of the
+chip see them as black boxes.
+
+The Liberty views model the block's ports only. Flat timing of the chip reads
+the netlist and the SPEF files, with the bank's SPEF read once for each
+instance. Gate-level simulation of the netlist needs the kit's cell models and
+the project's own model of the SRAM, because the kit's model of
+``fakeregfile_128x64`` has other ports.
+
+3. Clocks
+=========
+
+``clk`` is the only clock pin. It runs the functional mode at 0.952 ns and the
+scan shift mode at 10 ns, as given in the specification, section "Clocks,
+Modes and Test". The block is timed with the following margins, and the
+jitter of the chip's clock must fit in the uncertainty.
+
+==================================  ==========================
+Margin                              Value
+==================================  ==========================
+Setup uncertainty                   30 ps
+Hold uncertainty                    8 ps
+On-chip variation, cells and wires  5% early and late
+SRAM instances                      10% early and late
+Setup corner                        SS, 0.63 V, 100 C
+Hold corners                        SS and FF
+==================================  ==========================
+
+The clock tree is inside the block. The top builds a trunk up the spine with a
+tap at each bank row, and each bank builds its own tree. The top's registers
+at each row are delayed by the bank's insertion delay, so that paths across
+the bank boundary see matched clock arrivals. The insertion delay from the
+``clk`` pin will be given by the Liberty views and is not measured yet.
+
+4. Reset
+========
+
+``rst_n`` is asynchronous and active low. It needs no timing relation to
+``clk``, because it passes a three-stage synchronizer inside the block. It
+must stay low for at least 8 rising edges of ``clk``, and ``clk`` must run
+during the reset, because every flip-flop has a synchronous reset. A shorter
+pulse is not supported.
+
+After ``rst_n`` rises, the internal reset ends five cycles later and the banks
+initialise their SRAMs in 128 cycles, so the block is ready no earlier than
+133 cycles (127 ns) after the first edge at which ``rst_n`` is high. Until
+then the event inputs are not ready, and an AHB-Lite transfer is held with
+wait states. A bus timeout in the chip must allow at least 132 wait states
+(126 ns) for the first transfer after a reset. The cycle-by-cycle behaviour is
+given in Ouzel-CGS Interface Description, section "Reset".
+
+5. Scan
+=======
+
+The block has 16 scan chains, shifted with ``scan_en`` high on the ``clk``
+pin at 10 ns. ``scan_en`` also forces every clock gate on. Chain *i* runs from
+``scan_in[i]`` through a share of the top's own flops and then through two
+chains of bank *i*/2 to ``scan_out[i]``, as the following table shows.
+
+=======  ==============  ==============
+Bank     Top chain       Bank chains
+=======  ==============  ==============
+*b*      2b              0, then 1
+*b*      2b+1            2, then 3
+=======  ==============  ==============
+
+Chain lengths are balanced within 10%. The lengths themselves come from the
+routed netlist and are not measured yet. The kit's scan flops have only an
+inverted output, so a chain can invert between ``scan_in`` and ``scan_out``,
+and the pattern generator takes the polarity of each chain from the netlist.
+The SRAMs are not on the chains. The block needs a reset after a scan test
+before functional use.
+
+6. Floorplan and Pins
+=====================
+
+The planned floorplan is given in the following table. The routed block sets
+the final numbers in the LEF.
+
+================================  =====================================================
+Item                              Planned value
+================================  =====================================================
+Die                               About 378 x 450 um, taller than wide
+Bank outline                      About 155 x 95 um
+Spine                             About 64 um wide, on the north-south centerline
+Bank rows                         Row r (0 at the south) holds bank 2r on the west,
+                                  placed R0, and bank 2r+1 on the east, placed MY
+South band                        36 um high, input and output registers and merge
+Channel between banks             10 um, at most 12 um, no cells
+Routing layers                    Banks M1 to M6, top M1 to M7, power M8 and M9
+PVT keep-out                      60 x 30 um on the south edge, from 70 um to 10 um
+                                  west of the centerline, 0 to 30 um high
+================================  =====================================================
+
+The top routes signals on M1 to M7 and power on M8 and M9 over the whole die,
+so no layer is left for chip wires across the block. The keep-out is left for
+the switch's PVT monitor. No cell and no signal wire of the block enters it on
+M1 to M7, while the block's M8 and M9 power straps cross it.
+
+The pins are placed in the windows given in the following table. The windows
+are planned and the LEF gives the final pin positions.
+
+=========================================  =====  ========================================  ========
+Pins                                       Edge   Window and order                          Layers
+=========================================  =====  ========================================  ========
+``ev<i>_valid``, ``_ready``, ``_data``     South  From the east side of the keep-out,       M5, M7
+                                                  nearest the spine, in input order
+``gnt<i>_valid``, ``_ready``, ``_data``    South  East of the event pins, in output order   M5, M7
+``clk``, ``rst_n``                         South  East of the grant pins                    M5, M7
+``ahb_*``                                  West   Near the south end, in the south band     M4, M6
+``scan_en``, ``scan_in``, ``scan_out``     West   Above the AHB-Lite pins                   M4, M6
+=========================================  =====  ========================================  ========
+
+The stream pins (784 for the events, 528 for the grants) and the two south
+pins of ``clk`` and ``rst_n`` make 1,314 pins in the about 200 um between the
+keep-out and the south-east corner. Spread over two layers, that is a pin about
+every 0.3 um on each layer, or every sixth M5 track and every fifth M7 track. No
+stream wire passes west of the keep-out.
+
+7. Power
+========
+
+The block has one power domain. Each bank has M1 rails, M5 straps across the
+SRAMs' supply pins and M6 straps as its supply pins. The top covers the whole
+die with M8 and M9 straps, the keep-out included, with vias to M7 and to the
+banks' M6 pins.
+
+The chip feeds each rail from bumps on a 50 um grid, with the ``VDD`` and
+``VSS`` grids offset by 25 um. The grid is planned for ``VDD`` bumps at
+25 + 50n um in x and y from the die's lower-left corner, and ``VSS`` bumps
+25 um further on in both directions. The IR-drop analysis takes as sources the M9
+points under each 16 um bump, and it counts each SRAM at 2 mW, which makes
+32 mW for the SRAMs of one bank and 256 mW for all 128. The limit of 3% static
+IR drop per rail is shared between the two levels, because their drops add,
+as the following table shows.
+
+=============  ========  ===================================================  =============
+Level          Share     Covers                                               Measured
+=============  ========  ===================================================  =============
+``cgs_bank``   0.75%     The bank's grid, cells and 16 SRAMs, from its M6     Not yet
+                         pins
+``cgs_top``    2.25%     The M8 and M9 grid from the bumps to the banks' M6   Not yet
+                         pins, and the top's cells
+Total          3%        Each rail, ``VDD`` and ``VSS``                       Not yet
+=============  ========  ===================================================  =============
+
+8. Port Timing Budgets
+======================
+
+The budgets of the specification, section "Timing Budgets", are the external
+delays that the chip may use on each side of the block's pins. They count from
+the mean clock arrival at the block's port registers, not from the ``clk``
+pin. The minimum external delay is 0 in both directions. Each input is timed
+as driven by a ``BUFx4_ASAP7_75t_R`` and each output with a 5 fF load. The
+time left inside the block is derived in the following table as the period
+less the external delay and the 30 ps setup uncertainty, before on-chip
+variation.
+
+=====================  ==========  ==============  ===============
+Ports                  Mode        Chip side       Block side
+=====================  ==========  ==============  ===============
+``ev*``                ``func``    475 ps          447 ps
+``gnt*``               ``func``    380 ps          542 ps
+``ahb_*``              ``func``    520 ps          402 ps
+Every port             ``shift``   5,000 ps        4,970 ps
+=====================  ==========  ==============  ===============
+
+``gnt<i>_ready`` drives only the skid multiplexer of its output (specification,
+section "Grant Path"). The slack at each port is not measured yet.
+
+9. Grant Latency and Rates
+==========================
+
+The grant latency is counted from the cycle in which a demand is accepted at
+``ev<i>`` to the cycle in which its first grant is valid at ``gnt<b>``, for an
+idle port with free credit, as the specification defines it in section
+"Pipeline and Grant Latency". The planned figures are given in the following
+table.
+
+=======  ========  ========  ===========  ==================  ========
+Banks    Rows      Planned   At 1.05 GHz  Bound               Measured
+=======  ========  ========  ===========  ==================  ========
+0 to 3   0 and 1   7 cycles  6.7 ns       14 cycles, 13.3 ns  Not yet
+4 to 7   2 and 3   9 cycles  8.6 ns       14 cycles, 13.3 ns  Not yet
+=======  ========  ========  ===========  ==================  ========
+
+The two extra cycles of the north rows are the spine registers on the event
+and the grant path. The testbench reports the latency of each bank as
+``grant_latency_bank<b>``, from RTL and from the routed netlist. Under the
+uniform load of the specification, section "Throughput", the block must take
+at least 7,900 events and give at least 5,900 grants per 1,000 cycles, that is
+8.3 and 6.2 per nanosecond at 1.05 GHz. Neither rate is measured yet.

@@ -1,0 +1,501 @@
+.. ===========================================================================
+.. interface.rst  Ports, registers and ordering rules of cgs_top
+.. ===========================================================================
+
+=================================
+Ouzel-CGS Interface Description
+=================================
+
+1. Design
+=========
+
+``cgs_top`` is seen through three interfaces, all timed by the rising edge of
+``clk``: eight event inputs (``ev0`` to ``ev7``), eight grant outputs (``gnt0``
+to ``gnt7``) and an AHB-Lite slave for the registers. Any event input can
+address any of the 64 ports. Bank *b* serves the ports 8b to 8b+7, and its
+grants leave only on output *b*. Scan and reset complete the pin list.
+
+Section titles in quotes refer to the block's specification, Ouzel-CGS Credit
+Grant Scheduler, which holds the descriptor formats and the scheduling rules.
+A transfer on a valid/ready port takes place at a rising edge at which both
+signals are high. Unit counts are in 64-byte units throughout.
+
+2. Ports
+========
+
+The ports of ``cgs_top`` are listed in the following table, with ``i`` from 0
+to 7. The last column gives the value of each output while the internal reset
+is applied, and how each input is treated then (section 8). The AHB-Lite
+outputs follow the slave's own reset view instead.
+
+=====================  ====  =====  =========================================  ====================
+Port                   Dir   Width  Use                                        In reset
+=====================  ====  =====  =========================================  ====================
+``clk``                in    1      Functional clock and scan shift clock      Must run
+``rst_n``              in    1      Reset, active low, asynchronous            Low at least 8 edges
+``ev<i>_valid``        in    1      Event offered                              Ignored
+``ev<i>_ready``        out   1      Event accepted, from a register            0
+``ev<i>_data``         in    96     Event descriptor (section 4.1)             Ignored
+``gnt<i>_valid``       out   1      Grant offered, from a register             0
+``gnt<i>_ready``       in    1      Grant taken                                Ignored
+``gnt<i>_data``        out   64     Grant descriptor (section 4.2), from a     Not defined
+                                    register
+``ahb_hsel``           in    1      Slave select                               Sampled
+``ahb_haddr``          in    32     Address, bits 7:2 decoded                  Sampled
+``ahb_htrans``         in    2      Transfer type                              Sampled
+``ahb_hwrite``         in    1      Write                                      Sampled
+``ahb_hsize``          in    3      Size, word (2) only                        Sampled
+``ahb_hburst``         in    3      Not used                                   Ignored
+``ahb_hprot``          in    4      Not used                                   Ignored
+``ahb_hwdata``         in    32     Write data                                 Ignored
+``ahb_hready``         in    1      Bus ready                                  Sampled
+``ahb_hreadyout``      out   1      Slave ready                                1 in reset view
+``ahb_hresp``          out   1      Response, 1 for ERROR                      0 (OKAY)
+``ahb_hrdata``         out   32     Read data                                  Not defined
+``scan_en``            in    1      Scan shift enable, forces clock gates on   0 in functional use
+``scan_in``            in    16     Scan chain inputs                          Ignored
+``scan_out``           out   16     Scan chain outputs                         Not defined
+=====================  ====  =====  =========================================  ====================
+
+The scan chains and the shift mode are described in Ouzel-CGS Integration
+Notes, section "Scan".
+
+3. Event Inputs and Grant Outputs
+=================================
+
+3.1 Event Inputs
+----------------
+
+Each event input accepts at most one event per cycle. The following rules hold
+at each input.
+
+* ``ev<i>_ready`` comes from a register, so it does not depend on
+  ``ev<i>_valid`` in the same cycle. A source may raise valid with ready low.
+* ``ev<i>_ready`` is low from the internal reset until the block is ready
+  (section 8). Apart from that it falls only after a transfer that fills the
+  input's two-entry skid buffer, which happens while the head waits for a
+  queue credit of its bank.
+* The source holds ``ev<i>_valid`` high and ``ev<i>_data`` unchanged from the
+  cycle in which it raises valid until the transfer. The block samples the data
+  only at the transfer edge.
+* An input sends its events to the banks in the order of acceptance. An event
+  that waits for a credit of its bank holds back the events behind it, also
+  those for other banks.
+* An event with a reserved bit set is accepted like any other, then dropped at
+  the input and counted in ``MALFORMED``. It takes no bank credit and has no
+  other effect.
+
+3.2 Grant Outputs
+-----------------
+
+Each grant output gives at most one grant per cycle. The following rules hold
+at each output.
+
+* ``gnt<i>_valid`` and ``gnt<i>_data`` come from registers, so they do not
+  depend on ``gnt<i>_ready`` in the same cycle.
+* Once ``gnt<i>_valid`` is high it stays high, with ``gnt<i>_data`` unchanged,
+  until the transfer. The only exception is the internal reset, which drops
+  the grant (section 8).
+* ``gnt<i>_ready`` may change in any cycle. It drives only the output's skid
+  multiplexer, and ready high with valid low has no effect.
+* Output *b* carries only the grants of bank *b*, so bits 5:3 of each grant
+  on it equal *b*. They leave in the order in which the bank's merge sent them.
+
+4. Descriptors
+==============
+
+4.1 Event
+---------
+
+The event format is given bit for bit in the specification, section "Event".
+Which fields each kind of event reads is shown in the following table. A field
+that a kind does not read may hold any value, but the reserved bits 95:36 must
+be zero for all kinds.
+
+=================  ==============================================  ===========
+Kind               Fields used                                     Not used
+=================  ==============================================  ===========
+0 demand           port, slot, units (asked for)                   path, level
+1 data landed      port, slot, units (returned)                    path, level
+2 grant lost       port, slot, units (returned and asked again)    path, level
+3 congestion echo  port, slot, path, level                         units
+=================  ==============================================  ===========
+
+The update that each kind makes is given in the specification, section
+"Events", and the slot limit of 1,023 units in section "Slot Limit". The
+following points decide what a scoreboard expects.
+
+* Returns are counted against the slot, not against a grant. The block cannot
+  tell which grant a return answers, and it ignores units beyond the slot's
+  outstanding credit.
+* The data-landed and grant-lost events that answer one grant add up to the
+  units of that grant. The block relies on this and does not check it.
+* A demand of 0 units, or one cut to 0 by the slot limit, still forms a first
+  grant operation when its port has no ready slot and the pool has room. That
+  operation finds no requested units, so it gives no grant and counts in
+  ``EMPTY_PICKS``.
+
+4.2 Grant
+---------
+
+The grant format is given bit for bit in the specification, section "Grant".
+The values that each field can take are shown in the following table.
+
+======  ================================================================
+Field   Values
+======  ================================================================
+port    Bits 5:3 equal the output number, bits 2:0 the bank's local port
+slot    The slot whose requested units are granted
+path    Chosen by the slot's deficit-weighted round robin (specification,
+        section "Grants and the Path Pick")
+units   1 to 1,023, and at most the effective ``CREDIT_SIZE`` in force
+        when the grant operation was dispatched
+time    Timer value when the grant entered the top, in ticks
+seq     0 for the first grant on the output after reset, then one more for
+        each grant on that output, modulo 64
+======  ================================================================
+
+A grant with 0 units is never sent. The ``time`` of successive grants on one
+output does not decrease, apart from the wrap of the 32-bit timer, and is not
+above the timer value in the cycle in which the grant is taken. The ``seq``
+counters of the outputs are independent, while the ``time`` fields of all
+outputs come from one timer.
+
+5. AHB-Lite Slave
+=================
+
+5.1 Transfers
+-------------
+
+The slave takes a transfer at a rising edge *A* at which ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ), and its data
+phase begins there. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so a burst
+is handled as a series of single transfers. Only ``ahb_haddr[7:2]`` is
+decoded, so the map repeats every 256 bytes within the select. The responses
+are listed in the following table.
+
+=============================  ==========  =============  =======  ==========================================
+Transfer                       Data phase  hreadyout      hresp    Effect
+=============================  ==========  =============  =======  ==========================================
+Word write, block ready        1 cycle     1              OKAY     Register written at edge A+1
+Word read, block ready         1 cycle     1              OKAY     ``ahb_hrdata`` valid in the cycle that
+                                                                   ends at A+1
+Write to RO or unmapped        1 cycle     1              OKAY     None
+Read of unmapped               1 cycle     1              OKAY     Reads 0
+Size other than word           2 cycles    0, then 1      ERROR,   None
+                                                          ERROR
+Word transfer before ready     Wait        0, then 1      OKAY     Performed as above once the block is
+                               states,                             ready
+                               then 1
+Any transfer in reset view     1 cycle     1              OKAY     None, read data not defined (section 8)
+=============================  ==========  =============  =======  ==========================================
+
+The block is ready when the internal reset has ended and all banks have
+initialised its SRAMs, as ``STATUS.ready`` shows. The specification does not
+say whether a transfer of another size than word made before that point gets
+its ERROR response at once or after the wait, so a check accepts both. When no
+data phase is in progress, ``ahb_hreadyout`` is high. ``ahb_hrdata`` is defined
+only in the last cycle of a read's data phase.
+
+5.2 Write and Read Timing
+-------------------------
+
+A write takes its data from ``ahb_hwdata`` at edge W, the edge that ends its
+data phase, and the register holds the new value from W. Every read whose data
+phase ends after W returns it. This includes the read whose address phase is
+sampled at W, directly behind the write.
+
+``TIME``, ``STATUS`` and the counters change without a write. A read of one of
+them returns its value at the end of the address phase or at the end of the
+data phase. The specification does not fix which, nor the number of cycles
+between a bank's operation and the counter increment, so a check reads a
+counter only after the operations that it counts have ended.
+
+5.3 Register Map
+----------------
+
+The registers and their fields are given in the following table. A field that
+reads back returns the value written, not the value that it acts as. Bits
+outside the listed fields are not defined by the specification, so a check
+writes them as 0 and does not compare them.
+
+======  =============  ==========  ======  ==========  ==================================================
+Offset  Register       Bits        Access  Reset       Field and rule
+======  =============  ==========  ======  ==========  ==================================================
+0x00    ID             31:0        RO      0x4F434753  Block identifier, "OCGS" in ASCII
+0x04    CREDIT_SIZE    9:0         RW      16          Units reserved by each grant operation, 0 acts as 1
+0x08    POOL_CAPACITY  15:0        RW      1024        Units of credit in each port's pool. A value below
+                                                       the effective ``CREDIT_SIZE`` stops all grants
+0x0C    TIMEOUT        7:0         RW      100         Age in ticks at which a slot's outstanding credit
+                                                       is reclaimed, 0 and 1 act as 2
+0x10    PRESCALE       15:0        RW      1050        Cycles per tick, values below 64 act as 64
+0x14    WEIGHTS        4p+3:4p     RW      0x44444444  Configured weight of path p (0 to 7), 0 acts as 1
+0x18    STATUS         0           RO      0           ready, set once the reset is over and all banks
+                                                       have initialised their SRAMs
+0x1C    TIME           31:0        RO      0           Timer value in ticks
+0x20    MALFORMED      31:0        RO      0           Events dropped for reserved bits
+0x24    CLIPPED        31:0        RO      0           Demands cut by the slot limit
+0x28    EMPTY_PICKS    31:0        RO      0           Grant operations that found no requested units
+0x2C    RECLAIMED      31:0        RO      0           Slots whose credit the scrubber reclaimed
+0x30    (unmapped)     31:0        -       -           Offsets 0x30 to 0xFC read 0, writes ignored
+======  =============  ==========  ======  ==========  ==================================================
+
+The counters at 0x20 to 0x2C saturate at 0xFFFFFFFF and are cleared only by
+reset. Writes to them are ignored, and a counter that increments in the same
+cycle as such a write keeps its increment. With the reset values, a grant
+carries at most 16 units (1 KB), a port's pool holds 1,024 units (64 KB, or
+64 full grants), each path has the weight 4, a tick lasts 1 us at 1.05 GHz,
+and a slot's outstanding credit is reclaimed about 100 us after its last
+grant.
+
+Because transfers wait until the block is ready, a read of ``STATUS`` that is
+performed returns 1. The value 0 is seen only through
+``ev<i>_ready`` staying low.
+
+5.4 When a Write Takes Effect
+-----------------------------
+
+A configuration write reaches the banks over two register stages. All banks
+use the new value from the third cycle after W, the cycle that begins at
+edge W+2, as the following table shows.
+
+=============  ==============================  ======================================
+Register       Used by                         New value used from
+=============  ==============================  ======================================
+CREDIT_SIZE    Pool reservations               Third cycle after W
+POOL_CAPACITY  Pool checks                     Third cycle after W
+TIMEOUT        Scrub updates                   Third cycle after W
+WEIGHTS        Refills and echoes              Third cycle after W
+PRESCALE       The top's timer                 The tick interval after the one running
+                                               at W
+=============  ==============================  ======================================
+
+Each written value reaches the banks, in the order written, for as many
+cycles as the register held it. The specification does not fix the length of
+the tick interval that is running when ``PRESCALE`` is written. From the next
+tick on, ticks come once every ``PRESCALE`` cycles.
+
+6. Requests that Meet
+=====================
+
+Requests meet on a slot entry, on a port's pool, on a configuration value or on
+a register. Wherever the order between them is free, any order is correct and
+a check accepts each outcome listed.
+
+6.1 Slot Entries
+----------------
+
+Each operation on a slot is one read-modify-write of its entry, and all
+operations of a port run in one lane. An operation takes the entry as the
+previous operation on that slot left it, from the lane's forwarding registers
+when that operation is still in the pipeline. A sequence of operations on a
+slot therefore has the result of applying them one at a time in the lane's
+order. The following table gives that order and its outcome where requests can
+meet on one slot.
+
+================================================  ===================================================================
+Requests                                          Order and outcome
+================================================  ===================================================================
+Events from different inputs to one slot          Order free, also for events accepted cycles apart. The order can
+                                                  change which demand is cut by the slot limit, the ``CLIPPED``
+                                                  count and the sizes of the grants, but not the balance of the
+                                                  pool.
+Events of one input to one port                   In the order of acceptance. Events of one input to different ports
+                                                  may be taken in either order.
+Event and picked grant of one slot in flight      Order free. The later of the two sees the result of the earlier
+                                                  through forwarding.
+Demand and data-landed event of one slot          In the order of acceptance when both come on one input, free
+                                                  otherwise. A return taken first leaves more room under the slot
+                                                  limit, so the demand is cut less. The pool release is the same.
+Demand and picked grant of one slot               Order free. Requested plus outstanding is the same in both orders,
+                                                  so the clipping is too. The grant is the smaller of the requested
+                                                  units at its update and its reservation, so its size can differ.
+Congestion echo and grant of one slot             Order free. A grant after the echo picks its path from the cut
+                                                  deficit. A grant before it may take the echoed path once more.
+Scrub and grant of one slot                       Order free. A grant stamps ``last`` with the bank age, so a scrub
+                                                  after it reclaims nothing. A scrub before it reclaims the timed-out
+                                                  units, and the grant then adds its own.
+Scrub and late data-landed event of one slot      Order free. In either order the slot's outstanding units return to
+                                                  the pool once. After the reclaim, outstanding is 0 and the late
+                                                  units are ignored. If the slot was granted again in between, the
+                                                  late units are taken from the new grant, whose own returns are then
+                                                  partly ignored, and the pool still balances.
+Grant-lost event after a reclaim                  When the slot has not been granted since, outstanding is 0, so the
+                                                  event returns nothing and adds nothing to requested. The lost units
+                                                  are already back in the pool and are granted again only after a new
+                                                  demand. When the slot has been granted since, the lost units come
+                                                  off the new grant and are asked again.
+================================================  ===================================================================
+
+6.2 Pools
+---------
+
+Each port's pool counts used credit, reserved or granted and not yet
+returned. Credit is reserved at the dispatch of a grant operation. It is
+released in the execute stage by a grant (the unused part of its reservation),
+by a data-landed or grant-lost event, or by a scrub. The following table gives
+the outcome where these meet.
+
+================================================  ===================================================================
+Requests                                          Outcome
+================================================  ===================================================================
+Reservation and release on one pool in a cycle    Both take effect, and used credit changes by the reservation minus
+                                                  the release. The specification does not fix whether the reservation
+                                                  check already sees a release of the same cycle.
+``CREDIT_SIZE`` write with operations in flight   Each operation keeps the reservation made at its dispatch, grants
+                                                  the smaller of that and the requested units, and releases the rest
+                                                  in the same update. No credit is created or lost. Reservations use
+                                                  the new size from the cycle given in section 5.4.
+``POOL_CAPACITY`` write with grants outstanding   Checks use the new capacity from the cycle given in section 5.4.
+                                                  Nothing reserved or granted is taken back. A port whose used credit
+                                                  is above the new capacity gives no new grant until enough credit
+                                                  has returned.
+================================================  ===================================================================
+
+The units granted on a port and not yet returned or reclaimed never exceed
+``POOL_CAPACITY``, as long as the capacity has not been lowered below the used
+credit. When all grants have been answered by their returns or reclaimed, the
+used credit of each port is 0, so a demand of ``POOL_CAPACITY`` units is
+granted in full.
+
+6.3 Timer, Scrubber and Weights
+-------------------------------
+
+The following table gives the outcome of a configuration write that meets work
+in progress in the banks.
+
+================================================  ===================================================================
+Requests                                          Outcome
+================================================  ===================================================================
+``TIMEOUT`` write during a sweep                  Each scrub update compares the slot's age with the value in force
+                                                  in its cycle. Slots already visited keep their result until their
+                                                  next visit. A lower value can reclaim many slots in the rest of the
+                                                  sweep, and a higher one undoes no reclaim.
+``PRESCALE`` write during a sweep                 Only the tick length changes. A sweep takes the same number of
+                                                  cycles, and the age still cannot wrap between two visits
+                                                  (specification, section "Scrubber and Bank Age").
+``WEIGHTS`` write and the slots' weights          No slot's weight changes at the write. Each later refill of a slot
+                                                  moves each of its weights one step toward the new configured value,
+                                                  and an echo sets the echoed path from the new value at once.
+                                                  Deficits are not changed by the write. A slot that gets no grant
+                                                  keeps its weights.
+Initialisation and ``WEIGHTS``                    Initialisation loads all slots' weights from ``WEIGHTS``. Bus
+                                                  transfers wait until it has ended, so it loads the reset value of 4
+                                                  on each path.
+================================================  ===================================================================
+
+The specification does not say whether a refill adds each weight before or
+after moving it one step, so a check of the grants per path allows one grant
+per path and refill while the weights move.
+
+A slot is reclaimed no earlier than ``TIMEOUT`` minus one ticks after its last
+grant left its output, because the bank age advances by at most one while a
+grant waits there. It is reclaimed no later than ``TIMEOUT`` ticks and one
+sweep after that, as long as no grant of its bank is held at its output for
+more than one tick meanwhile. ``TIMEOUT`` counts here with its effective
+value.
+
+6.4 Registers
+-------------
+
+The following table gives the outcome where bus transfers meet each other or
+the block's own updates on one register.
+
+================================================  ===================================================================
+Requests                                          Outcome
+================================================  ===================================================================
+Write then read of one register, back to back     The read returns the new value (section 5.2).
+Two writes to one register, back to back          The second value stays. Both reach the banks in turn, the first for
+                                                  one cycle.
+Write to a read-only register                     The write is ignored with OKAY. A counter or ``TIME`` that changes
+                                                  in the same cycle changes as if no write had been made.
+Read of a counter or ``TIME`` while it changes    Returns the value before or after the change (section 5.2).
+================================================  ===================================================================
+
+7. Backpressure
+===============
+
+A grant output that is held with ``gnt<b>_ready`` low stops only the grants of
+bank *b*. Each bank has a path of its own to its output, so nothing on that
+path is shared with another bank. The resources are listed in the following
+table.
+
+================================================  ==============================
+Resource                                          Used by
+================================================  ==============================
+Lane grant queues and first-grant queues          One lane of one bank
+Bank merge, grant register and its six credits    One bank
+Grant spine register and top grant queue          One bank
+Output skid buffer and ``seq`` counter            One bank and its output
+Bank age and scrubber                             One bank
+Event queue in a bank                             One input and one bank
+Event input skid buffer                           One input, for all banks
+Timer, registers and AHB-Lite slave               The whole block
+================================================  ==============================
+
+While output *b* is held, its grants fill the output skid buffer and the top's
+queue, and then the lanes' queues of bank *b*. Its lanes then stop picking and
+forming first grants, and a demand only marks its slot ready. Bank *b* still
+takes all kinds of event at the full rate, so backpressure on a grant output
+does not slow any event input. While a grant of bank *b* is held for more than
+one tick, the bank age stops, so no slot of bank *b* is reclaimed, whichever
+slot the held grant belongs to. The other seven banks and outputs, the timer,
+the registers and the bus go on unchanged.
+
+The event side does share resources. A lane retires one operation per cycle,
+and when more events come for its ports, the inputs' queues in that bank fill.
+An input whose head waits for such a bank holds back its later events to the
+other banks as well.
+
+8. Reset
+========
+
+``rst_n`` clears the whole block, with the stages given in the specification,
+section "Resets". Edges are counted here from F, the first rising edge of
+``clk`` at which ``rst_n`` is sampled low, and from R, the first at which it is
+sampled high again. ``rst_n`` must be low for at least 8 edges, so R is F+8 or
+later, and ``clk`` must run throughout. The sequence at the pins is given in
+the following table.
+
+===============  ===================================================================================
+Edge             At the pins
+===============  ===================================================================================
+F and F+1        Normal operation on all interfaces.
+F+2              The AHB-Lite slave's reset view turns low and stays low up to R+1. At these
+                 edges each address phase is sampled and no transfer is performed, and
+                 ``ahb_hreadyout`` is high in the cycles that end at F+3 to R+1.
+F+5              The internal reset takes effect and stays applied up to R+4. Each register takes
+                 its reset value at F+5, so ``ev<i>_ready`` and ``gnt<i>_valid`` are low after it.
+R+1              Last edge of the reset view. The address phase sampled here is kept, held with wait
+                 states and performed once the block is ready.
+R+5              First edge without the internal reset. The banks initialise their SRAMs in 128
+                 cycles.
+R+133 or later   The block is ready. ``ev<i>_ready`` rises, a held transfer completes and
+                 ``STATUS.ready`` reads 1.
+===============  ===================================================================================
+
+The specification does not fix the few register stages between the end of the
+initialisation and the ports, so a check waits for ``ev<i>_ready`` rather than
+for a fixed edge. The outcome of a transfer around a reset is given for each
+interface in the following table.
+
+=================  =======================================================================================
+Interface          Transfer around a reset
+=================  =======================================================================================
+Event input        An event accepted at F+5 or earlier is lost, with all effects it has had on entries,
+                   pools, grants and counters. No event is accepted from F+6 until the block is ready. A
+                   source that keeps valid high through the reset has its event accepted after that.
+Grant output       A grant taken at F+5 or earlier has been delivered. A grant not taken by F+5 is
+                   dropped, and ``gnt<i>_valid`` falls without a transfer. The first grant after the reset
+                   carries ``seq`` 0.
+AHB-Lite slave     A transfer whose data phase ends at F+1 or earlier is performed, and what it wrote is
+                   reset at F+5. A transfer whose data phase ends from F+2 to R+1, a transfer held with wait
+                   states included, completes with OKAY and no effect, and its read data is not defined.
+                   A transfer whose address phase is sampled at R+1 or later is held until the block is
+                   ready and then performed.
+=================  =======================================================================================
+
+Only the address phase sampled at R+1 can be held, because the slave
+overwrites each earlier one with the next. The SRAMs are not cleared by the
+reset but rewritten by the initialisation, with the weights of section 6.3 and
+every other field 0.

@@ -1,0 +1,530 @@
+.. ===========================================================================
+.. specification.rst  Ouzel-CGS block specification
+.. ===========================================================================
+
+=====================================
+Ouzel-CGS Credit Grant Scheduler
+=====================================
+
+1. Overview
+===========
+
+Ouzel-CGS is the receiver-driven credit grant scheduler on the destination
+side of a 64-port fabric switch. Remote sources ask for buffer space with
+demand requests. The scheduler answers each one with grants of one credit unit
+on one of the fabric's eight paths, and takes the credit back when the data
+lands, when a grant is reported lost, or when the scrubber finds that a grant
+has timed out. One instance serves all 64 ports. The block is built in ASAP7
+and runs on one clock, ``clk``, at 1.05 GHz (0.952 ns).
+
+The design has two levels. The top level, ``cgs_top``, holds the spine (event
+broadcast, grant merge and output buffers), the AHB-Lite registers, the timer
+and the reset tree. The bank, ``cgs_bank``, is one hardened partition placed
+eight times. Bank *b* owns the global ports 8b to 8b+7, and each port has 128
+source slots.
+
+The sizes are given in the following table.
+
+=============  =========  =================  ==============================
+Level          Instances  Cells (estimate)   Macros
+=============  =========  =================  ==============================
+``cgs_top``    1          29,000             8 ``cgs_bank``
+``cgs_bank``   8          36,000 each        16 ``fakeregfile_128x64`` each
+Flat                      317,000            128 SRAMs
+=============  =========  =================  ==============================
+
+The bank parameter ``LANES`` sets the size. Each lane owns a fixed set of the
+bank's eight local ports, as the following table shows.
+
+=======  ========================================================
+LANES    Local ports of lane 0, 1, 2, 3
+=======  ========================================================
+4        0-1, 2-3, 4-5, 6-7
+3        0-2, 3-5, 6-7
+2        0-3, 4-7
+=======  ========================================================
+
+2. Units and Conventions
+========================
+
+Every byte count inside the block, in events and in grants is a count of
+64-byte units. A source that asks for 1,000 bytes asks for 16 units. The
+data-landed and grant-lost events that answer one grant must add up to exactly
+the units that the grant carried, so no rounding takes place anywhere in the
+block.
+
+A cycle is one period of ``clk``. A transfer on a valid/ready port takes place
+in a cycle in which both signals are high at the rising edge that ends it. A
+source holds its data stable from the cycle in which it raises valid until the
+transfer. The block keeps ``gnt<i>_valid`` high and ``gnt<i>_data`` stable
+until the grant is taken, and lowers ``ev<i>_ready`` only after a transfer or
+for a reset.
+Time is counted in ticks of the timer (section 8), whose length is set by the
+``PRESCALE`` register.
+
+3. Top-Level Ports
+==================
+
+The ports of ``cgs_top`` are listed in the following table. ``i`` runs from 0
+to 7.
+
+=====================  ====  =====  ================================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ================================================
+``clk``                in    1      Fabric clock, also the scan shift clock
+``rst_n``              in    1      Reset, active low, asynchronous to ``clk``
+``ev<i>_valid``        in    1      Event input i valid
+``ev<i>_ready``        out   1      Event input i ready, from a register
+``ev<i>_data``         in    96     Event descriptor (section 4.1)
+``gnt<i>_valid``       out   1      Grant output i valid, from a register
+``gnt<i>_ready``       in    1      Grant output i ready
+``gnt<i>_data``        out   64     Grant descriptor (section 4.2), from a register
+``ahb_hsel``           in    1      AHB-Lite slave select
+``ahb_haddr``          in    32     AHB-Lite address
+``ahb_htrans``         in    2      AHB-Lite transfer type
+``ahb_hwrite``         in    1      AHB-Lite write
+``ahb_hsize``          in    3      AHB-Lite size
+``ahb_hburst``         in    3      AHB-Lite burst type, not used
+``ahb_hprot``          in    4      AHB-Lite protection, not used
+``ahb_hwdata``         in    32     AHB-Lite write data
+``ahb_hready``         in    1      AHB-Lite bus ready
+``ahb_hreadyout``      out   1      AHB-Lite slave ready
+``ahb_hresp``          out   1      AHB-Lite response, 1 for ERROR
+``ahb_hrdata``         out   32     AHB-Lite read data
+``scan_en``            in    1      Scan shift enable, also forces every clock gate on
+``scan_in``            in    16     Scan chain inputs
+``scan_out``           out   16     Scan chain outputs
+=====================  ====  =====  ================================================
+
+4. Descriptor Formats
+=====================
+
+4.1 Event
+---------
+
+An event descriptor has the fields given in the following table. Bits 95 to 36
+are reserved and must be zero. An event with any reserved bit set is accepted
+and dropped at the input, and counts in the ``MALFORMED`` register.
+
+==========  ========  =========================================================
+Bits        Field     Meaning
+==========  ========  =========================================================
+1:0         kind      0 demand, 1 data landed, 2 grant lost, 3 congestion echo
+7:2         port      Global destination port; bits 7:5 give the bank
+14:8        slot      Source slot of that port
+17:15       path      Fabric path, read by echoes only
+19:18       level     Congestion level, echo only
+35:20       units     Demand, landed or lost 64-byte units
+95:36       reserved  Zero
+==========  ========  =========================================================
+
+4.2 Grant
+---------
+
+A grant descriptor has the fields given in the following table.
+
+==========  ========  =========================================================
+Bits        Field     Meaning
+==========  ========  =========================================================
+5:0         port      Global port, with the bank number in bits 5:3
+12:6        slot      Source slot
+15:13       path      Fabric path chosen for the data
+25:16       units     Granted 64-byte units, 1 to 1,023
+57:26       time      Timer value (section 8) when the grant entered the top
+63:58       seq       Sequence number of output i, plus one for every grant
+==========  ========  =========================================================
+
+The grants of bank *b* always leave on output *b*, in the order in which the
+bank's merge sent them. ``seq`` starts at 0 after reset and wraps at 64, so the
+egress can detect a missing grant.
+
+5. Registers
+============
+
+The AHB-Lite slave decodes ``ahb_haddr[7:2]``. Only 32-bit word accesses are
+supported. A transfer with ``ahb_hsize`` other than word gets the two-cycle
+ERROR response and has no effect. Writes to read-only or unmapped addresses
+are ignored with an OKAY response, and reads of unmapped addresses return 0.
+The register map is given in the following table.
+
+=======  ==============  ====  ============  ==================================================
+Offset   Name            Type  Reset         Description
+=======  ==============  ====  ============  ==================================================
+0x00     ID              RO    0x4F434753    Block identifier
+0x04     CREDIT_SIZE     RW    16            [9:0] units reserved by each grant; 0 acts as 1
+0x08     POOL_CAPACITY   RW    1024          [15:0] units of credit of each port's pool
+0x0C     TIMEOUT         RW    100           [7:0] ticks after which outstanding credit is reclaimed; values below 2 act as 2
+0x10     PRESCALE        RW    1050          [15:0] cycles per tick; values below 64 act as 64
+0x14     WEIGHTS         RW    0x44444444    Four bits per path, path 0 in [3:0]; 0 acts as 1
+0x18     STATUS          RO    0             [0] ready: reset done and every bank initialised
+0x1C     TIME            RO    0             Timer value in ticks
+0x20     MALFORMED       RO    0             Events dropped for reserved bits
+0x24     CLIPPED         RO    0             Demands cut by the slot limit (section 6.4)
+0x28     EMPTY_PICKS     RO    0             Grant operations that found no requested units
+0x2C     RECLAIMED       RO    0             Slots whose credit the scrubber reclaimed
+=======  ==============  ====  ============  ==================================================
+
+The counters at 0x20 to 0x2C are 32 bits wide, saturate at their maximum and
+are cleared only by reset. A configuration write reaches every bank over two
+register stages, so every bank applies a new value from the same cycle, the
+third after the write's data phase.
+
+6. Scheduling Rules
+===================
+
+6.1 Slot Entry
+--------------
+
+Each port keeps a 128-bit entry for each of its 128 slots. The entry is laid
+out as shown in the following table. Bits 63:0 are held in the port's low SRAM
+and bits 127:64 in its high SRAM, both addressed by slot.
+
+=========  ============  ==================================================
+Bits       Field         Use
+=========  ============  ==================================================
+9:0        requested     Units asked for and not yet granted
+19:10      outstanding   Units granted and not yet returned
+28:20      last          Bank age (section 6.6) at the slot's last grant
+31:29      pointer       Path of the slot's last grant
+63:32      weight        Four bits per path, path p in [35+4p:32+4p]
+111:64     deficit       Six bits per path, path p in [69+6p:64+6p]
+127:112    congestion    Two bits per path, the last echoed level
+=========  ============  ==================================================
+
+After reset the bank writes every entry of its SRAMs with ``weight`` equal to
+the ``WEIGHTS`` register and every other field zero, in 128 cycles, and then
+reports that initialisation is done.
+
+6.2 Pool
+--------
+
+Each port keeps a pool counter of used credit: units reserved or granted and
+not yet returned. A grant operation reserves ``CREDIT_SIZE`` units when the
+port's used credit plus that amount stays within ``POOL_CAPACITY``, and only
+then. The reservation travels with the operation. In its update the grant is
+the smaller of the slot's requested units and the reservation, and the rest of
+the reservation is released in the same update. A change of
+``CREDIT_SIZE`` or ``POOL_CAPACITY`` therefore never creates or loses credit.
+A capacity below the used credit stops new grants on that port until enough
+credit has returned.
+
+6.3 Events
+----------
+
+Each event is one read-modify-write of its slot's entry, as follows.
+
+=================  ============================================================================
+Kind               Update
+=================  ============================================================================
+demand             requested += the units, cut so that requested + outstanding <= 1,023
+data landed        r = min(units, outstanding); outstanding -= r; the pool releases r
+grant lost         r = min(units, outstanding); outstanding -= r; requested += r; the pool releases r
+congestion echo    weight[path] = max(1, W >> level) for levels 0 to 2, and 1 for level 3, where W is the configured weight of the path; deficit[path] = min(deficit[path], weight[path]); congestion[path] = level
+=================  ============================================================================
+
+A demand whose units are cut counts once in ``CLIPPED``. Units returned beyond
+the slot's outstanding credit are ignored.
+
+6.4 Slot Limit
+--------------
+
+Requested plus outstanding units of a slot never exceed 1,023. Demands add at
+most the room left, a grant moves units from requested to outstanding and a
+grant-lost event moves them back, so both 10-bit fields always hold their
+values and no pool credit is lost to a wrapped field.
+
+6.5 Grants and the Path Pick
+----------------------------
+
+A slot is ready when its requested units are not zero. Each port keeps its 128
+ready bits in flip-flops. A grant comes from one of two sources.
+
+* The source pick of a lane selects a port by round robin among its ports that
+  have a ready slot and pool room, and then the next ready slot after that
+  port's slot pointer. It skips the slots whose grant operations are in flight
+  (stages M and X of section 7), so a slot is granted at most once in three
+  cycles and a one-unit demand gives exactly one grant operation.
+* A demand forms its own first grant in its update when its port has no ready
+  slot at dispatch, the pool has room, and the lane has a free first-grant
+  entry (section 7.3). Otherwise the demand only sets the slot ready and joins
+  the round robin.
+
+In the grant's update the path is chosen by deficit-weighted round robin. The
+grant takes the next path after ``pointer`` whose deficit is not zero, counting
+upward and wrapping, subtracts one from that deficit and stores the path in
+``pointer``. When every deficit is zero, the same update first refills every
+deficit with deficit = min(deficit + weight, 63), using the weights as read,
+then moves every weight one step toward its configured value, and then picks. Every weight is at least 1,
+so a refill always leaves a path to pick. The grant stamps ``last`` with the
+bank age. A grant operation that finds no requested units releases its whole
+reservation and counts in ``EMPTY_PICKS``. A first grant that finds nothing
+(a demand of zero units, or one cut to nothing by the slot limit) counts there
+too.
+
+Each port's slot pointer is 0 after reset and names the slot of the port's
+last picked grant. The pick searches upward from the slot after it, wrapping,
+so slot 0 is searched last after reset. First grants leave the pointer where
+it is.
+
+6.6 Scrubber and Bank Age
+-------------------------
+
+Each bank keeps a 9-bit age, which advances by one at a tick only while every
+undelivered grant of the bank was stamped with the current age. While a grant
+is held by output backpressure for more than one tick the age stops, so a slot
+whose grant was held never ages, and its timeout starts within one tick of its
+grant's delivery. A grant counts as delivered when it leaves its output.
+
+The scrubber of each lane walks every slot of the lane's ports in turn. When a
+slot's outstanding units are not zero and its age (bank age minus ``last``,
+modulo 512) is at least ``TIMEOUT``, the scrub update sets outstanding to zero,
+releases those units to the pool and counts in ``RECLAIMED``. A full sweep
+takes at most 32 x 512 cycles, which the minimum prescale of 64 cycles keeps
+under 256 ticks, so the modulo age never wraps before a visit.
+
+Because the entry has one ``last`` time, credit lost on a slot that keeps
+receiving grants is reclaimed only one timeout after that slot's last grant.
+Announced losses come back sooner through grant-lost events.
+
+7. Bank
+=======
+
+7.1 Bank Ports
+--------------
+
+The ports of ``cgs_bank`` are listed in the following table. Every input is
+captured by a register next to its pin, and every output comes from one.
+
+=======================  ====  =====  ============================================
+Port                     Dir   Width  Description
+=======================  ====  =====  ============================================
+``clk``                  in    1      Clock
+``rst_n``                in    1      Synchronous reset from the top's reset tree
+``ev_valid``             in    8      Event for this bank, one bit for each input
+``ev_data``              in    264    33 bits for each input, input i in [33i+32:33i]
+``ev_credit``            out   8      One queue entry of input i freed
+``gnt_valid``            out   1      Grant valid
+``gnt_data``             out   24     Bank grant (section 7.4)
+``gnt_delivered``        in    1      One grant of this bank left its output
+``gnt_delivered_age``    in    1      Bit 0 of that grant's stamp
+``cfg_credit_size``      in    10     CREDIT_SIZE
+``cfg_pool_capacity``    in    16     POOL_CAPACITY
+``cfg_timeout``          in    8      TIMEOUT
+``cfg_weights``          in    32     WEIGHTS
+``tick``                 in    1      Timer tick, one cycle
+``init_done``            out   1      SRAM initialisation done
+``count_clipped``        out   3      Demands clipped this cycle
+``count_empty``          out   3      Empty grant operations this cycle
+``count_reclaimed``      out   3      Scrub reclaims this cycle
+``scan_en``              in    1      Scan shift enable
+``scan_in``              in    4      Scan chain inputs
+``scan_out``             out   4      Scan chain outputs
+=======================  ====  =====  ============================================
+
+The 33 bits of an input on ``ev_data`` are, from bit 0: kind (2), local port
+(3), slot (7), path (3), level (2) and units (16).
+
+7.2 Event Queues and Dispatch
+-----------------------------
+
+The bank keeps a queue of four entries for each input, written from the pin
+registers, and pulses ``ev_credit[i]`` one cycle after an entry of queue i
+leaves. The dispatcher of each lane takes, by round robin over the eight
+inputs, one queue head that is addressed to the lane's ports. Events of one
+input to one port therefore keep their order, while events of different inputs
+may be taken in either order.
+
+7.3 Lane Pipeline
+-----------------
+
+Every lane retires one read-modify-write of an entry in each cycle. It has
+three stages.
+
+* D (dispatch): the operation is chosen, the pool reservation is made, and
+  the slot address goes to the port's SRAM pair.
+* M (memory): the read data leaves the SRAM and is registered.
+* X (execute): the entry is updated and written back at the end of the cycle,
+  the pool releases and the ready bit are updated, and a grant enters the
+  lane's queue.
+
+An SRAM read does not see a write at the same clock edge, so the two results
+after an operation are held in forwarding registers. An operation in X takes
+the entry of the newest of the two whose port and slot match, and the read
+data otherwise.
+
+The operation of each cycle is chosen in this order:
+
+1. a scrub, when the scrubber's claim (raised once in 32 cycles) has waited
+   eight cycles;
+2. a picked grant, when a pick has been possible in each of the last seven
+   cycles without a grant operation;
+3. an event, when a queue head is addressed to the lane;
+4. a picked grant;
+5. a scrub, which takes any remaining cycle.
+
+A picked grant needs a free entry in the lane's four-entry grant queue,
+counting the grants in M and X. A first grant needs a free entry in the lane's
+two-entry first-grant queue, also counting those in M and X.
+
+7.4 Grant Merge
+---------------
+
+A round-robin merge sends one grant per cycle from the lanes to the bank's
+grant register. First-grant queues are served before the grant queues. The
+bank sends a grant only when it holds a credit for the top's queue of its
+output. It starts with six credits and gets one back on ``gnt_delivered``.
+The 24-bit bank grant holds, from bit 0: local port (3), slot (7), path (3),
+units (10) and bit 0 of the stamp (1).
+
+8. Top Level
+============
+
+The banks stand in four rows. Row r, counted from the south edge, holds bank
+2r on the west of the spine and bank 2r+1 on the east, so banks 4 to 7 form
+the two northern rows.
+
+8.1 Ingress and Event Spine
+---------------------------
+
+Each event input has a two-entry skid buffer, so ``ev<i>_ready`` comes from a
+register. The input checks the reserved bits, decodes the bank from the port
+field and keeps one credit counter for each bank, equal to the free entries of
+its queue in that bank, four after reset. The input sends its head only when
+the target bank has a credit, so no ready signal crosses the spine. The 33-bit
+event of every input runs up the spine once and is tapped by every bank, and
+the top drives one valid bit for each input and bank. One register stage on
+the bus between bank rows 1 and 2 delays the events of rows 2 and 3 by one
+cycle. The credit returns reach the counters in one cycle with no spine
+register.
+
+8.2 Grant Path
+--------------
+
+Each bank's grant stream has one spine register stage for rows 2 and 3. The
+top keeps a four-entry grant queue for each bank, which an empty queue passes
+straight through, followed by a two-entry skid buffer at the output, so
+``gnt<i>_ready`` drives only the local skid multiplexer. The top inserts the
+bank number into the port field, the timer value and the sequence number.
+When a grant leaves output b, the top returns ``gnt_delivered`` to bank b one
+cycle later.
+
+8.3 Timer
+---------
+
+The timer counts ticks from 0 after reset and wraps at 2^32. A tick is one
+cycle in every ``PRESCALE`` cycles, counted from the end of the internal reset,
+initialisation included. A ``PRESCALE`` write applies from the next tick on.
+The ``tick`` pulse reaches every bank in the same cycle over the configuration
+stages. A grant's ``time`` field is the timer value in the cycle in which the
+grant enters the top's grant queue of its output, after the spine register.
+
+9. Pipeline and Grant Latency
+=============================
+
+The grant latency is counted from the cycle in which a demand is accepted at
+``ev<i>`` to the cycle in which its first grant is valid at ``gnt<b>``, for a
+demand to a port that has no ready slot and free pool credit, with the demand
+the only event on its input and ``gnt<b>_ready`` high. The register stages of
+that path are listed in the following table.
+
+==================================================  ============  ============
+Stage                                               Rows 0 and 1  Rows 2 and 3
+==================================================  ============  ============
+Input skid register                                 1             1
+Event spine register                                0             1
+Bank event queue, written at the pins               1             1
+Dispatch with credit reserve, to the SRAM address   1             1
+Read register                                       1             1
+Execute, entry update and first grant               1             1
+Bank grant register, through the merge              1             1
+Grant spine register                                0             1
+Output skid register, top queue passed through      1             1
+Total latency in cycles                             7             9
+==================================================  ============  ============
+
+The bound is 14 cycles at every bank. It holds also while the bank's other
+ports are kept busy with picked grants: a picked grant or a forced scrub can
+delay the dispatch by one cycle each, and the first grant passes the lanes'
+grant queues in the merge.
+
+10. Throughput
+==============
+
+Each lane performs one update per cycle, so the chip retires 32 updates per
+cycle at four lanes. The uniform load is eight events per cycle over all 64
+ports, with demands sized for six grants per cycle and credit returned as data
+lands. The testbench prints the rates under that load as ``events_per_kcycle``
+(at least 7,900) and ``grants_per_kcycle`` (at least 5,900).
+
+11. Resets
+==========
+
+``rst_n`` is the only reset and ``clk`` the only clock, so a reset always
+clears the whole block. ``rst_n`` is asynchronous. It passes a three-stage
+synchronizer and a two-stage registered reset tree, so the internal reset is
+asserted and released in every bank in the same cycle, five cycles after the
+pin. Every flip-flop has a synchronous reset, and every clock gate is enabled
+while the internal reset is asserted. The SRAMs are not cleared by reset but
+rewritten by the initialisation.
+
+The minimum reset length is 8 cycles of ``clk`` with ``rst_n`` low: three for
+the synchronizer, two for the tree, one with the reset applied, and two for the
+AHB reset view below.
+
+A reset discards every event and grant held inside the block, including an
+event accepted in the cycles before the internal reset is asserted.
+
+After the internal reset ends, the banks initialise their SRAMs in 128 cycles.
+Until every bank reports ``init_done``, ``ev<i>_ready`` is low and AHB
+transfers wait, so ``STATUS`` reads 1 whenever a read completes.
+
+The AHB-Lite slave sees the pin through a two-stage synchronizer of its own.
+While it sees ``rst_n`` low, it drives ``ahb_hreadyout`` high, samples every
+address phase and performs no transfer, so the master's IDLE clears any
+transfer captured before the reset. A transfer whose address phase comes in the
+cycle after the first rising clock edge at which ``rst_n`` is high, or later,
+is held with wait states until the block is ready and then performed. The
+address-phase registers are not reset. In the reset view the slave answers
+OKAY and read data is 0.
+
+A register write is visible to a read whose address phase follows the write's
+data phase directly.
+
+12. Clocks, Modes and Test
+==========================
+
+The clocks and modes are given in the following table.
+
+======  ============  ==========  ========  ================
+Mode    Clock name    Source      Period    Case analysis
+======  ============  ==========  ========  ================
+func    ``clk``       port clk    0.952 ns  ``scan_en`` = 0
+shift   ``scan_clk``  port clk    10 ns     ``scan_en`` = 1
+======  ============  ==========  ========  ================
+
+Every flip-flop is a scan flop with a synchronous reset. Each bank has four
+scan chains and the top has sixteen. Top chain i runs through a share of the
+top's own flops, then through chains 2(i mod 2) and 2(i mod 2)+1 of bank i/2.
+Chain lengths are balanced within 10%. Clock gates use the kit's ICG cell
+behind the wrapper ``cgs_clock_gate``, with the test enable on ``scan_en``.
+They gate the lane stage registers, the queue entries and the ready bitmaps.
+
+13. Timing Budgets
+==================
+
+The top's port budgets are given in the following table. Each applies in
+``func`` in both directions of its interface.
+
+==============  ===============
+Ports           External delay
+==============  ===============
+``ev*``         0.475 ns
+``gnt*``        0.380 ns
+``ahb_*``       0.520 ns
+every port in   5 ns
+``shift``
+==============  ===============
+
+Every bank port is registered next to its pin. The bank's budget on each port
+leaves the bank 40% of the period inside, and the rest to the top's wire and
+the register on the other side.

@@ -1,0 +1,328 @@
+# ============================================================================
+# cgs_model.py  Transaction-level reference model of the scheduler
+# ============================================================================
+
+from collections import deque
+from dataclasses import dataclass, field
+
+# ----------------------------------------------------------------------------
+# Sizes and limits
+# ----------------------------------------------------------------------------
+
+BANKS          = 8
+PORTS_PER_BANK = 8
+PORTS          = BANKS * PORTS_PER_BANK
+SLOTS          = 128
+PATHS          = 8
+SLOT_LIMIT     = 1023
+AGE_MODULO     = 512
+DEFICIT_MAX    = 63
+COUNTER_MAX    = 2**32 - 1
+LATENCY_BOUND  = 14
+
+DEMAND, LANDED, LOST, ECHO = range(4)
+
+# ----------------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------------
+
+ID            = 0x00
+CREDIT_SIZE   = 0x04
+POOL_CAPACITY = 0x08
+TIMEOUT       = 0x0C
+PRESCALE      = 0x10
+WEIGHTS       = 0x14
+STATUS        = 0x18
+TIME          = 0x1C
+MALFORMED     = 0x20
+CLIPPED       = 0x24
+EMPTY_PICKS   = 0x28
+RECLAIMED     = 0x2C
+
+ID_VALUE = 0x4F434753
+
+# offset: (reset, write mask)
+CONFIG_RESET = {
+    CREDIT_SIZE:   (16,         0x3FF),
+    POOL_CAPACITY: (1024,       0xFFFF),
+    TIMEOUT:       (100,        0xFF),
+    PRESCALE:      (1050,       0xFFFF),
+    WEIGHTS:       (0x44444444, 0xFFFFFFFF),
+}
+
+COUNTERS = (MALFORMED, CLIPPED, EMPTY_PICKS, RECLAIMED)
+
+# ----------------------------------------------------------------------------
+# Grant latency of a demand to an idle port
+# ----------------------------------------------------------------------------
+
+# stage: (cycles at rows 0 and 1, cycles at rows 2 and 3)
+LATENCY_STAGES = {
+    "input skid register":                  (1, 1),
+    "event spine register":                 (0, 1),
+    "bank event queue":                     (1, 1),
+    "dispatch with credit reserve":         (1, 1),
+    "read register":                        (1, 1),
+    "execute with first grant":             (1, 1),
+    "bank grant register":                  (1, 1),
+    "grant spine register":                 (0, 1),
+    "output skid register":                 (1, 1),
+}
+
+
+# Rows count from the grant pins, with two banks in each row.
+def bank_row(bank):
+    return bank // 2
+
+
+def grant_latency(bank):
+    north = bank_row(bank) >= 2
+    return sum(cycles[north] for cycles in LATENCY_STAGES.values())
+
+
+# ----------------------------------------------------------------------------
+# Transactions
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Event:
+    kind: int
+    port: int
+    slot: int
+    units: int = 0
+    path: int = 0
+    level: int = 0
+
+
+@dataclass
+class Grant:
+    port: int
+    slot: int
+    path: int
+    units: int
+    age: int
+
+
+@dataclass
+class Entry:
+    weight: list
+    requested: int = 0
+    outstanding: int = 0
+    last: int = 0
+    pointer: int = 0
+    deficit: list = field(default_factory=lambda: [0] * PATHS)
+    congestion: list = field(default_factory=lambda: [0] * PATHS)
+
+
+def decode_event(word):
+    return Event(kind=word & 0x3,
+                 port=(word >> 2) & 0x3F,
+                 slot=(word >> 8) & 0x7F,
+                 path=(word >> 15) & 0x7,
+                 level=(word >> 18) & 0x3,
+                 units=(word >> 20) & 0xFFFF)
+
+
+def step_toward(value, target):
+    return value + (target > value) - (target < value)
+
+
+# ----------------------------------------------------------------------------
+# Chip
+# ----------------------------------------------------------------------------
+
+class CgsModel:
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.config = {offset: reset for offset, (reset, _) in CONFIG_RESET.items()}
+        self.counters = dict.fromkeys(COUNTERS, 0)
+        self.time = 0
+
+        initial = [self.configured_weight(path) for path in range(PATHS)]
+        self.entries = [[Entry(weight=list(initial)) for _ in range(SLOTS)]
+                        for _ in range(PORTS)]
+        self.used = [0] * PORTS
+        self.slot_pointer = [0] * PORTS
+
+        self.age = [0] * BANKS
+        self.undelivered = [deque() for _ in range(BANKS)]
+
+    # Register access
+
+    def write(self, offset, value):
+        if offset in CONFIG_RESET:
+            self.config[offset] = value & CONFIG_RESET[offset][1]
+
+    def read(self, offset):
+        if offset == ID:
+            return ID_VALUE
+        if offset == STATUS:
+            return 1
+        if offset == TIME:
+            return self.time
+        if offset in self.config:
+            return self.config[offset]
+        return self.counters.get(offset, 0)
+
+    def count(self, offset):
+        self.counters[offset] = min(self.counters[offset] + 1, COUNTER_MAX)
+
+    # Effective configuration
+
+    @property
+    def credit_size(self):
+        return max(1, self.config[CREDIT_SIZE])
+
+    @property
+    def pool_capacity(self):
+        return self.config[POOL_CAPACITY]
+
+    @property
+    def timeout(self):
+        return max(2, self.config[TIMEOUT])
+
+    @property
+    def prescale(self):
+        return max(64, self.config[PRESCALE])
+
+    def configured_weight(self, path):
+        return (self.config[WEIGHTS] >> 4 * path) & 0xF or 1
+
+    # Events
+
+    def accept(self, word, first_grant_free=True):
+        if word >> 36:
+            self.count(MALFORMED)
+            return None
+        return self.apply(decode_event(word), first_grant_free)
+
+    def apply(self, event, first_grant_free=True):
+        entry = self.entries[event.port][event.slot]
+
+        if event.kind == DEMAND:
+            return self.demand(event, first_grant_free)
+
+        if event.kind == ECHO:
+            configured = self.configured_weight(event.path)
+            weight = 1 if event.level == 3 else max(1, configured >> event.level)
+            entry.weight[event.path] = weight
+            entry.deficit[event.path] = min(entry.deficit[event.path], weight)
+            entry.congestion[event.path] = event.level
+            return None
+
+        returned = min(event.units, entry.outstanding)
+        entry.outstanding -= returned
+        self.used[event.port] -= returned
+        if event.kind == LOST:
+            entry.requested += returned
+        return None
+
+    def demand(self, event, first_grant_free):
+        entry = self.entries[event.port][event.slot]
+
+        # The first-grant decision is taken at dispatch, before the demand
+        # itself makes the port ready.
+        reserved = None
+        if first_grant_free and not self.ready(event.port):
+            reserved = self.reserve(event.port)
+
+        room = SLOT_LIMIT - entry.requested - entry.outstanding
+        if event.units > room:
+            self.count(CLIPPED)
+        entry.requested += min(event.units, room)
+
+        if reserved is None:
+            return None
+        return self.execute_grant(event.port, event.slot, reserved)
+
+    # Grants
+
+    def ready(self, port):
+        return any(entry.requested for entry in self.entries[port])
+
+    def reserve(self, port):
+        size = self.credit_size
+        if self.used[port] + size > self.pool_capacity:
+            return None
+        self.used[port] += size
+        return size
+
+    def execute_grant(self, port, slot, reserved):
+        entry = self.entries[port][slot]
+
+        units = min(entry.requested, reserved)
+        self.used[port] -= reserved - units
+        if units == 0:
+            self.count(EMPTY_PICKS)
+            return None
+        entry.requested -= units
+        entry.outstanding += units
+
+        # Refill and step the weights
+        if not any(entry.deficit):
+            for path in range(PATHS):
+                weight = entry.weight[path]
+                entry.deficit[path] = min(entry.deficit[path] + weight, DEFICIT_MAX)
+                entry.weight[path] = step_toward(weight, self.configured_weight(path))
+
+        # Path pick
+        order = ((entry.pointer + step) % PATHS for step in range(1, PATHS + 1))
+        path = next(candidate for candidate in order if entry.deficit[candidate])
+        entry.deficit[path] -= 1
+        entry.pointer = path
+
+        bank = port // PORTS_PER_BANK
+        entry.last = self.age[bank]
+        grant = Grant(port, slot, path, units, self.age[bank])
+        self.undelivered[bank].append(grant)
+        return grant
+
+    def grant(self, port, slot):
+        reserved = self.reserve(port)
+        if reserved is None:
+            return None
+        return self.execute_grant(port, slot, reserved)
+
+    def grant_next(self, port):
+        if not self.ready(port):
+            return None
+        reserved = self.reserve(port)
+        if reserved is None:
+            return None
+
+        entries = self.entries[port]
+        order = ((self.slot_pointer[port] + step) % SLOTS for step in range(1, SLOTS + 1))
+        slot = next(candidate for candidate in order if entries[candidate].requested)
+        self.slot_pointer[port] = slot
+        return self.execute_grant(port, slot, reserved)
+
+    def deliver(self, bank):
+        return self.undelivered[bank].popleft()
+
+    # Timer, age and scrubber
+
+    def tick(self):
+        self.time = (self.time + 1) & COUNTER_MAX
+        for bank in range(BANKS):
+            if all(grant.age == self.age[bank] for grant in self.undelivered[bank]):
+                self.age[bank] = (self.age[bank] + 1) % AGE_MODULO
+
+    def slot_age(self, port, slot):
+        return (self.age[port // PORTS_PER_BANK] - self.entries[port][slot].last) % AGE_MODULO
+
+    def scrub(self, port, slot):
+        entry = self.entries[port][slot]
+        if entry.outstanding == 0 or self.slot_age(port, slot) < self.timeout:
+            return 0
+
+        reclaimed = entry.outstanding
+        entry.outstanding = 0
+        self.used[port] -= reclaimed
+        self.count(RECLAIMED)
+        return reclaimed
+
+    def sweep(self):
+        return sum(self.scrub(port, slot) for port in range(PORTS) for slot in range(SLOTS))
