@@ -1,0 +1,82 @@
+{
+  "top": "cgs_bank",
+  "files": [
+    "rtl/cgs_pkg.sv",
+    "rtl/cgs_find_next.sv",
+    "rtl/cgs_clock_gate.sv",
+    "rtl/cgs_entry_ram.sv",
+    "rtl/cgs_path_pick.sv",
+    "rtl/cgs_entry_update.sv",
+    "rtl/cgs_event_dispatch.sv",
+    "rtl/cgs_event_queue.sv",
+    "rtl/cgs_grant_queue.sv",
+    "rtl/cgs_pool.sv",
+    "rtl/cgs_ready_map.sv",
+    "rtl/cgs_scrubber.sv",
+    "rtl/cgs_source_pick.sv",
+    "rtl/cgs_lane.sv",
+    "rtl/cgs_grant_merge.sv",
+    "rtl/cgs_bank_age.sv",
+    "rtl/cgs_ram_init.sv",
+    "rtl/cgs_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cgs_tb",
+    "files": [
+      "rtl/cgs_sync.sv",
+      "rtl/cgs_reset_tree.sv",
+      "rtl/cgs_skid_buffer.sv",
+      "rtl/cgs_ingress.sv",
+      "rtl/cgs_event_spine.sv",
+      "rtl/cgs_output_queue.sv",
+      "rtl/cgs_egress.sv",
+      "rtl/cgs_counter.sv",
+      "rtl/cgs_config_broadcast.sv",
+      "rtl/cgs_timer.sv",
+      "rtl/cgs_ahb_slave.sv",
+      "rtl/cgs_top.sv",
+      "tb/cgs_tb_pkg.sv",
+      "tb/cgs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "flow": {
+    "config": "flow/cgs_bank/config.mk",
+    "sdc": [
+      "constraints/cgs_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cgs_model.py",
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,64 @@
+# ============================================================================
+# config.mk  Layout settings of the bank partition
+# ============================================================================
+
+BANK_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_FLOW  := $(abspath $(BANK_FLOW)/../common)
+PROJECT_ROOT := $(abspath $(BANK_FLOW)/../..)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = cgs_bank
+export DESIGN_NICKNAME = cgs_bank
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/cgs_bank.sdc
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# The register file has a typical view only, so both corners read it.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets this list after reading this file, so it is overridden.
+# DFFHQx4 has no scan twin, and only the scan swap places scan flops.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICG*DC*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export BANK_UTILIZATION    = 62
+export BANK_CORE_HEIGHT    = 95
+export BANK_PIN_BAND       = 22
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export PRE_FLOORPLAN_TCL   = $(COMMON_FLOW)/core_size.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macro_place.tcl
+export TAPCELL_TCL         = $(COMMON_FLOW)/tapcell.tcl
+export PDN_TCL             = $(BANK_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(BANK_FLOW)/pins.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export SCAN_CHAINS                   = 4
+export PLACE_DENSITY                 = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW)/report_place.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

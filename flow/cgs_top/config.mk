@@ -1,0 +1,100 @@
+# ============================================================================
+# config.mk  Layout settings of the cgs_top level
+# ============================================================================
+
+TOP_FLOW     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_FLOW  := $(abspath $(TOP_FLOW)/../common)
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+BANK_VIEWS   ?= $(PROJECT_ROOT)/build/cgs_bank/views
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = cgs_top
+export DESIGN_NICKNAME = cgs_top
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/cgs_top.sdc
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/cgs_bank.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/cgs_bank_SS.lib
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/cgs_bank_SS.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/cgs_bank_FF.lib
+
+# The platform sets this list after reading this file, so it is overridden.
+# DFFHQx4 has no scan twin, and only the scan swap places scan flops.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICG*DC*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Spine. At its foot the spine carries about 830 vertical wires: the event
+# bus (8 x 33), the valids (8 x 8), the event credits (8 x 8), the bank
+# grants with their delivery returns (8 x 27), configuration and tick (67),
+# the counters and init_done (8 x 10), scan (8 x 8) and reset. M5 and M7
+# give 20.8 + 15.6 = 36.5 vertical tracks per um. Holding the buses to 35%
+# of them leaves the rest to the spine's own logic and the straps, so the
+# spine is 830 / (0.35 x 36.5) = 65 um, or 1,200 sites (64.8 um).
+#
+# Rows. The south band holds the input and output registers and the merge
+# in 36 um (134 rows, 36.18 um). A channel between two banks of a column
+# holds no cells and needs 10 um for the grid and the bank edges (38 rows,
+# 10.26 um). The edge margin is 2.16 um (8 rows).
+#
+# With the bank at 155.088 x 95.04 um the die is
+#   width  2 x (2.16 + 155.088) + 64.8           = 379.296 um
+#   height 36.18 + 4 x 95.04 + 3 x 10.26 + 2.16  = 449.28 um
+# and it follows the bank outline of BANK_VIEWS. The banks snap to the M4
+# and M6 tracks (0.192 um), which moves them by up to 0.1 um.
+export TOP_SPINE          = 64.8
+export TOP_SOUTH_BAND     = 36.18
+export TOP_CHANNEL        = 10.26
+export TOP_MARGIN         = 2.16
+
+# PVT monitor keep-out, from 70 to 10 um west of the centre line, 30 um high
+export TOP_KEEPOUT_WEST   = 70
+export TOP_KEEPOUT_EAST   = 10
+export TOP_KEEPOUT_HEIGHT = 30
+
+export DIE_AREA := $(shell python3 $(TOP_FLOW)/outline.py $(BANK_VIEWS)/cgs_bank.lef \
+                     --spine $(TOP_SPINE) --south-band $(TOP_SOUTH_BAND) \
+                     --channel $(TOP_CHANNEL) --margin $(TOP_MARGIN))
+export CORE_AREA = $(DIE_AREA)
+
+# Cells of the spine sit right at the bank pins, so the banks get no halo.
+export MACRO_PLACE_HALO    = 0 0
+export MACRO_ROWS_HALO_X   = 0
+export MACRO_ROWS_HALO_Y   = 0
+
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export TAPCELL_TCL         = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW)/pins.tcl
+
+# Pins keep 1.5 um from the keep-out, which its routing obstruction passes
+# by 1 um, and from the corners and the bank row
+export TOP_PIN_CLEARANCE   = 1.5
+export IO_PLACER_H         = M4 M6
+export IO_PLACER_V         = M5 M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL               = $(TOP_FLOW)/repair_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW)/report_place.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
