@@ -93,10 +93,15 @@ module cgs_ahb_slave
   // A transfer sampled in the last cycle of that view is held, because its
   // address phase came after the pin had risen.
   always_ff @(posedge clk) begin
-    state         <= state_next;
-    ahb_hreadyout <= state_next != STATE_HOLD && state_next != STATE_ERROR;
-    ahb_hresp     <= state_next == STATE_ERROR || state_next == STATE_ERROR_END;
+    state     <= state_next;
+    ahb_hresp <= state_next == STATE_ERROR || state_next == STATE_ERROR_END;
   end
+
+  // Ready is forced high while the view sees the reset, so that the master's
+  // IDLE replaces any sampled transfer. It is decoded from the state
+  // register rather than registered itself, so that a transfer sampled at
+  // the edge that ends the view waits in its first data-phase cycle.
+  assign ahb_hreadyout = ~bus_rst_n | (state != STATE_HOLD && state != STATE_ERROR);
 
   // Address phase, never reset
   assign capture = ahb_hreadyout | ~bus_rst_n;
