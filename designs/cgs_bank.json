@@ -49,6 +49,8 @@
       "rtl/cgs_ahb_slave.sv",
       "rtl/cgs_top.sv",
       "tb/cgs_tb_pkg.sv",
+      "tb/cgs_tb_if.sv",
+      "tb/cgs_tb_bench.sv",
       "tb/cgs_tb.sv"
     ],
     "inc": [],
@@ -56,7 +58,16 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=credit +seed=3",
+      "+test=scrub +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=echo +seed=6",
+      "+test=reset +seed=7",
+      "+test=ahb +seed=8",
+      "+test=starve +seed=9",
+      "+test=order +seed=10"
     ]
   },
   "macros": [

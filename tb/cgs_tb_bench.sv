@@ -1,0 +1,2414 @@
+// ===========================================================================
+// cgs_tb_bench.sv  Stimulus, scoreboard and tests of the top-level testbench
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+package cgs_tb_bench_pkg;
+
+  import cgs_tb_pkg::*;
+
+  class cgs_tb_bench;
+
+    virtual cgs_tb_if bus;
+
+    function new(virtual cgs_tb_if bus_handle);
+      bus = bus_handle;
+    endfunction
+
+    // =======================================================================
+    // Bench state
+    // =======================================================================
+
+    // Run control
+    real         period_ns;
+    string       test_name;
+    int          seed;
+    longint      cycle;
+    longint      cycle_limit;
+    int          error_count;
+    bit          judge;
+    bit          waiting_ready;
+    bit          released;
+    longint      reset_fall;
+    longint      reset_release;
+    bit [63:0]   random_state;
+
+    // Stimulus queues
+    logic [95:0] input_queue [8][$];
+    return_t     return_queue [$];
+    logic [7:0]  return_inputs;
+    int          return_pointer;
+    int          land_mode [64];
+    int          land_delay;
+    int          land_batch;
+    int          unreturned [64][128];
+    int          drop_next [64][128];
+    bit          demand_pending [64][128];
+
+    // Grant output policy
+    int          ready_percent [8];
+    longint      ready_hold_until [8];
+    longint      last_stall [8];
+
+    // Slot and pool model
+    int          requested [64][128];
+    int          outstanding [64][128];
+    longint      last_demand [64][128];
+    longint      last_order_event [64][128];
+    int          last_order_input [64][128];
+    bit          last_order_echo [64][128];
+    int          port_requested [64];
+    int          port_outstanding [64];
+    longint      total_requested;
+    longint      total_outstanding;
+
+    // Path pick model, two readings of the refill order
+    bit          path_known [64][128];
+    bit [1:0]    path_variant [64][128];
+    int          path_pointer [2][64][128];
+    int          path_deficit [2][64][128][8];
+    int          path_weight [2][64][128][8];
+
+    // Grant latency
+    longint      latency_start [64][128];
+    bit          latency_armed [64][128];
+    int          latency_last [64][128];
+    int          latency_max [8];
+    longint      latency_count [8];
+
+    // Output checks
+    int          expected_seq [8];
+    longint      last_grant_time [8];
+    longint      grants_per_output [8];
+    longint      grants_per_port [64];
+    longint      units_per_port [64];
+    longint      grants_per_slot [64][128];
+    int          path_count [64][128][8];
+
+    // Counters
+    longint      events_accepted;
+    longint      events_per_input [8];
+    longint      grants_received;
+    longint      malformed_expected;
+    longint      clipped_expected;
+    longint      reclaimed_expected;
+
+    // Measurement window
+    bit          window_open;
+    longint      window_start;
+    longint      window_events;
+    longint      window_grants;
+
+    // Register contents and configuration in force in the banks
+    int          cfg_credit_size;
+    int          cfg_capacity;
+    int          cfg_prescale;
+    logic [31:0] cfg_weights;
+    int          credit_size_before;
+    longint      credit_size_changed;
+    int          capacity_before;
+    longint      capacity_changed;
+    bit          capacity_settled [8];
+    int          config_register [$];
+    logic [31:0] config_value [$];
+    longint      config_due [$];
+
+    // Timer bounds: the tick interval running at a PRESCALE write has a free length
+    longint      timer_low_ticks;
+    longint      timer_low_switch;
+    int          timer_low_prescale;
+    longint      timer_high_ticks;
+    longint      timer_high_cycle;
+    int          timer_high_prescale;
+
+    // AHB master
+    ahb_request_t ahb_queue [$];
+    bit           ahb_address_busy;
+    bit           ahb_data_busy;
+    ahb_request_t ahb_address_request;
+    ahb_request_t ahb_data_request;
+    bit           ahb_error_first;
+    bit           ahb_pipelined;
+    int           ahb_next_id;
+    logic [31:0]  ahb_result_data [int];
+    bit           ahb_result_error [int];
+    bit           ahb_result_two_cycle [int];
+    longint       ahb_result_cycle [int];
+    longint       ahb_address_cycle [int];
+
+    // Traffic generators
+    int          traffic;
+    bit          demand_enable;
+    int          workload_units;
+    int          random_percent;
+    int          random_max_units;
+    logic [63:0] random_ports;
+    logic [7:0]  random_inputs;
+    int          random_lost_percent;
+    logic [63:0] busy_ports;
+    logic [7:0]  busy_inputs;
+    int          busy_pointer;
+    int          starve_input;
+    int          starve_port;
+    int          starve_slot_next;
+    int          starve_filler_slot;
+
+    // =======================================================================
+    // Messages
+    // =======================================================================
+
+    function void fail(string message);
+      error_count++;
+      if (error_count <= 40)
+        $display("ERROR: cycle %0d: %s", cycle, message);
+      else if (error_count == 41)
+        $display("ERROR: further errors not printed");
+    endfunction
+
+    function void note(string message);
+      $display("NOTE: cycle %0d: %s", cycle, message);
+    endfunction
+
+    // =======================================================================
+    // Random numbers
+    // =======================================================================
+
+    // Own generator so that every simulator draws the same stimulus
+    function int unsigned random_word();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state[31:0] ^ random_state[63:32];
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    function bit random_chance(int percent);
+      return random_range(0, 99) < percent;
+    endfunction
+
+    // =======================================================================
+    // Configuration
+    // =======================================================================
+
+    function int credit_size_effective(int value);
+      return (value == 0) ? 1 : value;
+    endfunction
+
+    function int timeout_effective(int value);
+      return (value < 2) ? 2 : value;
+    endfunction
+
+    function int prescale_effective(int value);
+      return (value < 64) ? 64 : value;
+    endfunction
+
+    function int weight_effective(logic [31:0] weights, int path);
+      int nibble;
+      nibble = int'(weights[4 * path +: 4]);
+      return (nibble == 0) ? 1 : nibble;
+    endfunction
+
+    // Largest credit size that a grant received now may carry
+    function int credit_size_limit();
+      int now_value;
+      now_value = credit_size_effective(cfg_credit_size);
+      if (cycle - credit_size_changed < 64)
+        return max_int(now_value, credit_size_before);
+      return now_value;
+    endfunction
+
+    // Largest used credit that the port may show when a grant arrives. Grants
+    // reserved before a capacity change can arrive until the output has run
+    // without a stall for 64 cycles.
+    function int capacity_limit(int output_index);
+      if (!capacity_settled[output_index])
+        return max_int(cfg_capacity, capacity_before);
+      return cfg_capacity;
+    endfunction
+
+    function longint timer_low();
+      if (!released || cycle < timer_low_switch)
+        return timer_low_ticks;
+      return timer_low_ticks + 1 + (cycle - timer_low_switch) / timer_low_prescale;
+    endfunction
+
+    function longint timer_high();
+      if (!released || cycle < timer_high_cycle)
+        return timer_high_ticks;
+      return timer_high_ticks + (cycle - timer_high_cycle) / timer_high_prescale;
+    endfunction
+
+    function void timer_restart(longint start);
+      timer_low_ticks     = 0;
+      timer_low_switch    = start + RESET_PRESCALE;
+      timer_low_prescale  = RESET_PRESCALE;
+      timer_high_ticks    = 0;
+      timer_high_cycle    = start;
+      timer_high_prescale = RESET_PRESCALE;
+    endfunction
+
+    // Latest: the interval running at the write ends at its own length, and
+    // a later write before that tick only changes the length that follows.
+    // Earliest: a tick at every write, then the new interval.
+    function void timer_prescale(int value);
+      longint high_now;
+      if (cycle >= timer_low_switch) begin
+        longint last_tick;
+        last_tick = timer_low_switch + ((cycle - timer_low_switch) / timer_low_prescale) * timer_low_prescale;
+        timer_low_ticks  = timer_low();
+        timer_low_switch = last_tick + timer_low_prescale;
+      end
+      timer_low_prescale  = value;
+      high_now            = timer_high();
+      timer_high_cycle    = cycle;
+      timer_high_ticks    = high_now + 1;
+      timer_high_prescale = value;
+    endfunction
+
+    // Writes that the model follows, in force CONFIG_DELAY cycles later
+    function void register_written(logic [31:0] address, logic [31:0] value);
+      int index;
+      index = int'(address[7:2]);
+      if (index != 1 && index != 2 && index != 4 && index != 5)
+        return;
+      config_register.push_back(index);
+      config_value.push_back(value);
+      config_due.push_back(cycle + CONFIG_DELAY);
+    endfunction
+
+    function void mark_paths_unsettled();
+      for (int port = 0; port < 64; port++)
+        for (int slot = 0; slot < 128; slot++)
+          if (requested[port][slot] != 0 || cycle - last_demand[port][slot] < 32)
+            path_known[port][slot] = 1'b0;
+    endfunction
+
+    function void apply_config();
+      while (config_due.size() != 0 && config_due[0] <= cycle) begin
+        int          index;
+        logic [31:0] value;
+        index = config_register.pop_front();
+        value = config_value.pop_front();
+        void'(config_due.pop_front());
+        case (index)
+          1: begin
+            if (cycle - credit_size_changed < 64)
+              credit_size_before = max_int(credit_size_before, credit_size_effective(cfg_credit_size));
+            else
+              credit_size_before = credit_size_effective(cfg_credit_size);
+            cfg_credit_size     = int'(value[9:0]);
+            credit_size_changed = cycle;
+          end
+          2: begin
+            if (cycle - capacity_changed < 64)
+              capacity_before = max_int(capacity_before, cfg_capacity);
+            else
+              capacity_before = cfg_capacity;
+            cfg_capacity     = int'(value[15:0]);
+            capacity_changed = cycle;
+            for (int index = 0; index < 8; index++)
+              capacity_settled[index] = 1'b0;
+          end
+          4: begin
+            cfg_prescale = int'(value[15:0]);
+            timer_prescale(prescale_effective(cfg_prescale));
+          end
+          5: begin
+            cfg_weights = value;
+            mark_paths_unsettled();
+          end
+          default: ;
+        endcase
+      end
+    endfunction
+
+    function logic [31:0] register_mask(logic [31:0] address);
+      case (int'(address[7:2]))
+        1:       return 32'h0000_03FF;
+        2:       return 32'h0000_FFFF;
+        3:       return 32'h0000_00FF;
+        4:       return 32'h0000_FFFF;
+        18:      return 32'h0000_0001;
+        default: return 32'hFFFF_FFFF;
+      endcase
+    endfunction
+
+    // =======================================================================
+    // Model reset
+    // =======================================================================
+
+    function void clear_model();
+      for (int port = 0; port < 64; port++) begin
+        port_requested[port]   = 0;
+        port_outstanding[port] = 0;
+        grants_per_port[port]  = 0;
+        units_per_port[port]   = 0;
+        for (int slot = 0; slot < 128; slot++) begin
+          requested[port][slot]        = 0;
+          outstanding[port][slot]      = 0;
+          last_demand[port][slot]      = -1000;
+          last_order_event[port][slot] = -1000;
+          last_order_input[port][slot] = 0;
+          last_order_echo[port][slot]  = 1'b0;
+          demand_pending[port][slot]   = 1'b0;
+          drop_next[port][slot]        = 0;
+          unreturned[port][slot]       = 0;
+          latency_armed[port][slot]    = 1'b0;
+          latency_start[port][slot]    = 0;
+          latency_last[port][slot]     = -1;
+          grants_per_slot[port][slot]  = 0;
+          path_known[port][slot]       = 1'b1;
+          path_variant[port][slot]     = 2'b11;
+          for (int variant = 0; variant < 2; variant++) begin
+            path_pointer[variant][port][slot] = 0;
+            for (int path = 0; path < 8; path++) begin
+              path_deficit[variant][port][slot][path] = 0;
+              path_weight[variant][port][slot][path]  = 4;
+            end
+          end
+          for (int path = 0; path < 8; path++)
+            path_count[port][slot][path] = 0;
+        end
+      end
+      total_requested   = 0;
+      total_outstanding = 0;
+      for (int index = 0; index < 8; index++) begin
+        expected_seq[index]    = 0;
+        last_grant_time[index] = 0;
+        input_queue[index].delete();
+      end
+      return_queue.delete();
+      malformed_expected = 0;
+      clipped_expected   = 0;
+      reclaimed_expected = 0;
+
+      cfg_credit_size     = RESET_CREDIT_SIZE;
+      cfg_capacity        = RESET_CAPACITY;
+      cfg_prescale        = RESET_PRESCALE;
+      cfg_weights         = RESET_WEIGHTS;
+      credit_size_before  = RESET_CREDIT_SIZE;
+      credit_size_changed = -1000;
+      capacity_before     = RESET_CAPACITY;
+      capacity_changed    = -1000;
+      for (int index = 0; index < 8; index++)
+        capacity_settled[index] = 1'b1;
+      config_register.delete();
+      config_value.delete();
+      config_due.delete();
+    endfunction
+
+    function void init_bench();
+      cycle            = 0;
+      cycle_limit      = 20000;
+      error_count      = 0;
+      judge            = 1'b0;
+      waiting_ready    = 1'b0;
+      released         = 1'b0;
+      reset_fall       = 0;
+      reset_release    = 0;
+      return_inputs    = 8'hFF;
+      return_pointer   = 0;
+      land_delay       = 0;
+      traffic          = TRAFFIC_NONE;
+      demand_enable    = 1'b0;
+      workload_units   = 48;
+      random_percent   = 0;
+      random_max_units = 64;
+      random_ports     = '1;
+      random_inputs    = '1;
+      random_lost_percent = 0;
+      busy_ports       = '0;
+      busy_inputs      = '0;
+      busy_pointer     = 0;
+      starve_input     = 0;
+      starve_port      = 0;
+      starve_slot_next = 1;
+      starve_filler_slot = FILLER_SLOT;
+      events_accepted  = 0;
+      grants_received  = 0;
+      window_open      = 1'b0;
+      window_start     = 0;
+      window_events    = 0;
+      window_grants    = 0;
+      ahb_address_busy = 1'b0;
+      ahb_data_busy    = 1'b0;
+      ahb_error_first  = 1'b0;
+      ahb_pipelined    = 1'b0;
+      ahb_next_id      = 1;
+      timer_restart(0);
+      land_batch       = 64;
+      for (int index = 0; index < 8; index++) begin
+        ready_percent[index]     = 100;
+        ready_hold_until[index]  = 0;
+        last_stall[index]        = -1000;
+        latency_max[index]       = 0;
+        latency_count[index]     = 0;
+        grants_per_output[index] = 0;
+        events_per_input[index]  = 0;
+      end
+      for (int port = 0; port < 64; port++)
+        land_mode[port] = 1;
+      clear_model();
+
+      bus.rst_n      = 1'b0;
+      bus.ev_valid   = '0;
+      bus.gnt_ready  = '1;
+      for (int index = 0; index < 8; index++)
+        bus.ev_data[index] = '0;
+      bus.ahb_hsel   = 1'b0;
+      bus.ahb_haddr  = '0;
+      bus.ahb_htrans = HTRANS_IDLE;
+      bus.ahb_hwrite = 1'b0;
+      bus.ahb_hsize  = HSIZE_WORD;
+      bus.ahb_hburst = '0;
+      bus.ahb_hprot  = 4'b0011;
+      bus.ahb_hwdata = '0;
+      bus.scan_en    = 1'b0;
+      bus.scan_in    = '0;
+    endfunction
+
+    // =======================================================================
+    // Path pick model
+    // =======================================================================
+
+    function int model_path(int variant, int port, int slot);
+      bit any;
+      int path;
+      any = 1'b0;
+      for (int index = 0; index < 8; index++)
+        if (path_deficit[variant][port][slot][index] != 0)
+          any = 1'b1;
+      if (!any) begin
+        for (int index = 0; index < 8; index++) begin
+          int target;
+          int weight;
+          target = weight_effective(cfg_weights, index);
+          weight = path_weight[variant][port][slot][index];
+          if (variant == 0)
+            path_deficit[variant][port][slot][index] = min_int(weight, 63);
+          if (weight < target)
+            weight++;
+          else if (weight > target)
+            weight--;
+          path_weight[variant][port][slot][index] = weight;
+          if (variant == 1)
+            path_deficit[variant][port][slot][index] = min_int(weight, 63);
+        end
+      end
+      for (int step = 1; step <= 8; step++) begin
+        path = (path_pointer[variant][port][slot] + step) % 8;
+        if (path_deficit[variant][port][slot][path] != 0) begin
+          path_deficit[variant][port][slot][path]--;
+          path_pointer[variant][port][slot] = path;
+          return path;
+        end
+      end
+      return -1;
+    endfunction
+
+    function void model_echo(int port, int slot, int path, int level);
+      int weight;
+      weight = weight_effective(cfg_weights, path);
+      weight = (level == 3) ? 1 : max_int(1, weight >> level);
+      for (int variant = 0; variant < 2; variant++) begin
+        path_weight[variant][port][slot][path]  = weight;
+        path_deficit[variant][port][slot][path] =
+          min_int(path_deficit[variant][port][slot][path], weight);
+      end
+    endfunction
+
+    function void check_path(int port, int slot, int path);
+      bit [1:0] hits;
+      if (!path_known[port][slot])
+        return;
+      hits = 2'b00;
+      for (int variant = 0; variant < 2; variant++)
+        if (path_variant[port][slot][variant])
+          if (model_path(variant, port, slot) == path)
+            hits[variant] = 1'b1;
+      if (hits == 2'b00) begin
+        fail($sformatf("port %0d slot %0d granted on path %0d, deficit-weighted round robin gives another",
+                       port, slot, path));
+        path_known[port][slot] = 1'b0;
+      end else begin
+        path_variant[port][slot] = hits;
+      end
+    endfunction
+
+    // Order of events to one slot is free only across inputs
+    function void note_order(int input_index, int port, int slot, bit echo);
+      if (cycle - last_order_event[port][slot] < 32 &&
+          last_order_input[port][slot] != input_index &&
+          (echo || last_order_echo[port][slot]))
+        path_known[port][slot] = 1'b0;
+      last_order_event[port][slot] = cycle;
+      last_order_input[port][slot] = input_index;
+      last_order_echo[port][slot]  = echo;
+    endfunction
+
+    // =======================================================================
+    // Scoreboard
+    // =======================================================================
+
+    function void accept_event(int input_index, logic [95:0] word);
+      int kind;
+      int port;
+      int slot;
+      int path;
+      int level;
+      int units;
+      int room;
+      int taken;
+      kind  = int'(word[1:0]);
+      port  = int'(word[7:2]);
+      slot  = int'(word[14:8]);
+      path  = int'(word[17:15]);
+      level = int'(word[19:18]);
+      units = int'(word[35:20]);
+      events_accepted++;
+      events_per_input[input_index]++;
+      if (window_open)
+        window_events++;
+      if (word[95:36] != '0) begin
+        malformed_expected++;
+        return;
+      end
+      case (kind)
+        KIND_DEMAND: begin
+          bit idle;
+          demand_pending[port][slot] = 1'b0;
+          // A first grant may pass grants of the same slot still queued
+          if (requested[port][slot] != 0)
+            path_known[port][slot] = 1'b0;
+          note_order(input_index, port, slot, 1'b0);
+          idle = (port_requested[port] == 0) &&
+                 (port_outstanding[port] + credit_size_effective(cfg_credit_size) <= cfg_capacity);
+          room  = SLOT_LIMIT_UNITS - requested[port][slot] - outstanding[port][slot];
+          taken = units;
+          if (taken > room) begin
+            taken = room;
+            clipped_expected++;
+          end
+          requested[port][slot] += taken;
+          port_requested[port]  += taken;
+          total_requested       += taken;
+          last_demand[port][slot] = cycle;
+          if (idle && taken > 0 && !latency_armed[port][slot]) begin
+            latency_armed[port][slot] = 1'b1;
+            latency_start[port][slot] = cycle;
+          end
+        end
+        KIND_LANDED: begin
+          taken = min_int(units, outstanding[port][slot]);
+          outstanding[port][slot] -= taken;
+          port_outstanding[port]  -= taken;
+          total_outstanding       -= taken;
+        end
+        KIND_LOST: begin
+          taken = min_int(units, outstanding[port][slot]);
+          note_order(input_index, port, slot, 1'b0);
+          outstanding[port][slot] -= taken;
+          port_outstanding[port]  -= taken;
+          total_outstanding       -= taken;
+          requested[port][slot]   += taken;
+          port_requested[port]    += taken;
+          total_requested         += taken;
+          last_demand[port][slot]  = cycle;
+        end
+        default: begin
+          note_order(input_index, port, slot, 1'b1);
+          if (requested[port][slot] != 0)
+            path_known[port][slot] = 1'b0;
+          model_echo(port, slot, path, level);
+        end
+      endcase
+    endfunction
+
+    function void receive_grant(int output_index, logic [63:0] word);
+      int     port;
+      int     slot;
+      int     path;
+      int     units;
+      longint stamp;
+      int     sequence_number;
+      int     limit;
+      port            = int'(word[5:0]);
+      slot            = int'(word[12:6]);
+      path            = int'(word[15:13]);
+      units           = int'(word[25:16]);
+      stamp           = longint'(word[57:26]);
+      sequence_number = int'(word[63:58]);
+      grants_received++;
+      grants_per_output[output_index]++;
+      if (window_open)
+        window_grants++;
+
+      // Output, order and size
+      if (port / 8 != output_index)
+        fail($sformatf("grant for port %0d left on output %0d", port, output_index));
+      if (sequence_number != expected_seq[output_index])
+        fail($sformatf("output %0d seq %0d, expected %0d", output_index, sequence_number,
+                       expected_seq[output_index]));
+      expected_seq[output_index] = (sequence_number + 1) % 64;
+      if (units == 0)
+        fail($sformatf("output %0d grant of 0 units", output_index));
+      limit = credit_size_limit();
+      if (units > limit)
+        fail($sformatf("port %0d slot %0d granted %0d units, credit size %0d", port, slot, units, limit));
+      if (units > requested[port][slot])
+        fail($sformatf("port %0d slot %0d granted %0d units with %0d requested", port, slot, units,
+                       requested[port][slot]));
+      else if (units < credit_size_effective(cfg_credit_size) && cycle - credit_size_changed >= 64 &&
+               cycle - last_demand[port][slot] >= 64 && cycle - last_stall[output_index] >= 64 &&
+               units != requested[port][slot])
+        fail($sformatf("port %0d slot %0d granted %0d units with %0d requested and credit size %0d",
+                       port, slot, units, requested[port][slot], credit_size_effective(cfg_credit_size)));
+
+      // Slot and pool
+      units = min_int(units, requested[port][slot]);
+      requested[port][slot]   -= units;
+      port_requested[port]    -= units;
+      total_requested         -= units;
+      outstanding[port][slot] += units;
+      port_outstanding[port]  += units;
+      total_outstanding       += units;
+      grants_per_port[port]++;
+      grants_per_slot[port][slot]++;
+      units_per_port[port] += units;
+      path_count[port][slot][path]++;
+      if (port_outstanding[port] > capacity_limit(output_index))
+        fail($sformatf("port %0d holds %0d units of credit, capacity %0d", port,
+                       port_outstanding[port], capacity_limit(output_index)));
+
+      // Path
+      check_path(port, slot, path);
+
+      // Time stamp
+      if (stamp > timer_high() + 1)
+        fail($sformatf("output %0d grant time %0d ahead of the timer (%0d)", output_index, stamp, timer_high()));
+      if (cycle - last_stall[output_index] > 40 && stamp + 2 < timer_low())
+        fail($sformatf("output %0d grant time %0d behind the timer (%0d)", output_index, stamp, timer_low()));
+      if (stamp < last_grant_time[output_index])
+        fail($sformatf("output %0d grant time %0d before the previous %0d", output_index, stamp,
+                       last_grant_time[output_index]));
+      last_grant_time[output_index] = stamp;
+
+      // Latency of a demand to an idle port
+      if (latency_armed[port][slot]) begin
+        int latency;
+        latency = int'(cycle - latency_start[port][slot]);
+        latency_armed[port][slot] = 1'b0;
+        latency_last[port][slot]  = latency;
+        latency_count[output_index]++;
+        if (latency > latency_max[output_index])
+          latency_max[output_index] = latency;
+      end
+
+      // Credit return
+      if (land_mode[port] == 1) begin
+        if (drop_next[port][slot] > 0) begin
+          drop_next[port][slot]--;
+        end else if (random_lost_percent > 0 && random_chance(random_lost_percent)) begin
+          int lost;
+          lost = random_range(1, units);
+          push_return(KIND_LOST, port, slot, path, lost);
+          if (units > lost)
+            push_return(KIND_LANDED, port, slot, path, units - lost);
+        end else begin
+          push_return(KIND_LANDED, port, slot, path, units);
+        end
+      end else if (land_mode[port] == 2) begin
+        unreturned[port][slot] += units;
+        if (unreturned[port][slot] >= land_batch) begin
+          push_return(KIND_LANDED, port, slot, path, unreturned[port][slot]);
+          unreturned[port][slot] = 0;
+        end
+      end
+    endfunction
+
+    function void push_return(int kind, int port, int slot, int path, int units);
+      return_t item;
+      item.kind  = kind;
+      item.port  = port;
+      item.slot  = slot;
+      item.path  = path;
+      item.units = units;
+      item.due   = cycle + land_delay;
+      return_queue.push_back(item);
+    endfunction
+
+    // Scrub reclaim seen through RECLAIMED
+    function void model_reclaim(int port, int slot);
+      port_outstanding[port]  -= outstanding[port][slot];
+      total_outstanding       -= outstanding[port][slot];
+      outstanding[port][slot]  = 0;
+      reclaimed_expected++;
+    endfunction
+
+    // =======================================================================
+    // Traffic generators
+    // =======================================================================
+
+    function logic [95:0] demand_word(int port, int slot, int units);
+      return event_word(KIND_DEMAND, port, slot, 0, 0, units);
+    endfunction
+
+    function void send(int input_index, logic [95:0] word);
+      if (word[1:0] == KIND_DEMAND[1:0] && word[95:36] == '0)
+        demand_pending[int'(word[7:2])][int'(word[14:8])] = 1'b1;
+      input_queue[input_index].push_back(word);
+    endfunction
+
+    // A slot with nothing requested or pending has no grant in flight. Slots
+    // from FILLER_SLOT up only take returns that find nothing outstanding.
+    function int free_slot(int port, int units);
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        int slot;
+        slot = random_range(0, FILLER_SLOT - 1);
+        if (requested[port][slot] == 0 && !demand_pending[port][slot] &&
+            outstanding[port][slot] + units <= SLOT_LIMIT_UNITS - 64)
+          return slot;
+      end
+      return -1;
+    endfunction
+
+    function void distribute_returns();
+      for (int step = 0; step < 8; step++) begin
+        int index;
+        index = (return_pointer + step) % 8;
+        if (return_queue.size() == 0 || return_queue[0].due > cycle)
+          break;
+        if (return_inputs[index] && input_queue[index].size() == 0) begin
+          return_t item;
+          item = return_queue.pop_front();
+          input_queue[index].push_back(event_word(item.kind, item.port, item.slot, item.path, 0,
+                                                  item.units));
+        end
+      end
+      return_pointer = (return_pointer + 1) % 8;
+    endfunction
+
+    function void generate_workload();
+      for (int index = 0; index < 8; index++) begin
+        if (input_queue[index].size() == 0 && demand_enable) begin
+          int port;
+          int slot;
+          port = random_range(0, 63);
+          slot = free_slot(port, workload_units);
+          if (slot >= 0)
+            send(index, demand_word(port, slot, workload_units));
+        end
+      end
+    endfunction
+
+    function int random_port();
+      for (int attempt = 0; attempt < 64; attempt++) begin
+        int port;
+        port = random_range(0, 63);
+        if (random_ports[port])
+          return port;
+      end
+      return -1;
+    endfunction
+
+    function void generate_random();
+      for (int index = 0; index < 8; index++) begin
+        int port;
+        int slot;
+        if (!random_inputs[index] || input_queue[index].size() != 0 || !random_chance(random_percent))
+          continue;
+        port = random_port();
+        if (port < 0)
+          continue;
+        if (demand_enable && random_chance(60)) begin
+          int units;
+          units = random_range(1, random_max_units);
+          slot  = free_slot(port, units);
+          if (slot >= 0)
+            send(index, demand_word(port, slot, units));
+        end else if (random_chance(10)) begin
+          // Reserved bits set
+          logic [95:0] word;
+          word = demand_word(port, random_range(0, 127), random_range(1, 16));
+          word[36 + random_range(0, 59)] = 1'b1;
+          send(index, word);
+        end else begin
+          // Return to a slot with nothing outstanding is ignored
+          slot = random_range(FILLER_SLOT, 127);
+          send(index, event_word(KIND_LANDED, port, slot, 0, 0, random_range(1, 64)));
+        end
+      end
+    endfunction
+
+    // Background grants on the busy ports, returned as they arrive
+    function void generate_busy();
+      for (int index = 0; index < 8; index++) begin
+        if (!busy_inputs[index] || input_queue[index].size() != 0)
+          continue;
+        for (int step = 0; step < 128; step++) begin
+          int port;
+          int slot;
+          int units;
+          busy_pointer = (busy_pointer + 1) % 128;
+          port = busy_pointer / 2;
+          slot = busy_pointer % 2;
+          if (!busy_ports[port] || demand_pending[port][slot] || requested[port][slot] >= 64)
+            continue;
+          units = min_int(160, SLOT_LIMIT_UNITS - 200 - requested[port][slot] - outstanding[port][slot]);
+          if (units < 32)
+            continue;
+          send(index, demand_word(port, slot, units));
+          break;
+        end
+      end
+    endfunction
+
+    // One event per cycle to one port: returns first, then one-unit demands
+    // to idle slots, else a return to a slot with nothing outstanding
+    function void generate_starve();
+      int slot;
+      if (input_queue[starve_input].size() != 0)
+        return;
+      if (return_queue.size() != 0) begin
+        return_t item;
+        item = return_queue.pop_front();
+        input_queue[starve_input].push_back(event_word(item.kind, item.port, item.slot, item.path, 0,
+                                                       item.units));
+        return;
+      end
+      for (int step = 0; step < 4; step++) begin
+        slot = starve_slot_next;
+        starve_slot_next = (starve_slot_next % 4) + 1;
+        if (requested[starve_port][slot] == 0 && outstanding[starve_port][slot] == 0 &&
+            !demand_pending[starve_port][slot]) begin
+          send(starve_input, demand_word(starve_port, slot, 1));
+          return;
+        end
+      end
+      input_queue[starve_input].push_back(event_word(KIND_LANDED, starve_port, starve_filler_slot, 0, 0, 1));
+    endfunction
+
+    // =======================================================================
+    // AHB master
+    // =======================================================================
+
+    function int ahb_issue(bit sel, bit write, logic [31:0] address, logic [31:0] data,
+                                     logic [2:0] size, logic [1:0] trans);
+      ahb_request_t request;
+      request.sel   = sel;
+      request.write = write;
+      request.addr  = address;
+      request.wdata = data;
+      request.size  = size;
+      request.trans = trans;
+      request.id    = ahb_next_id;
+      ahb_next_id++;
+      ahb_queue.push_back(request);
+      return request.id;
+    endfunction
+
+    function void ahb_reset_master();
+      ahb_queue.delete();
+      ahb_address_busy = 1'b0;
+      ahb_data_busy    = 1'b0;
+      ahb_error_first  = 1'b0;
+    endfunction
+
+    function void ahb_drive();
+      if (!ahb_address_busy && ahb_queue.size() != 0 && (ahb_pipelined || !ahb_data_busy)) begin
+        ahb_address_request = ahb_queue.pop_front();
+        ahb_address_busy    = 1'b1;
+      end
+      if (ahb_address_busy) begin
+        bus.ahb_hsel   = ahb_address_request.sel;
+        bus.ahb_haddr  = ahb_address_request.addr;
+        bus.ahb_htrans = ahb_address_request.trans;
+        bus.ahb_hwrite = ahb_address_request.write;
+        bus.ahb_hsize  = ahb_address_request.size;
+        bus.ahb_hburst = (ahb_address_request.trans == HTRANS_SEQ) ? 3'd1 : 3'd0;
+      end else begin
+        bus.ahb_hsel   = 1'b0;
+        bus.ahb_haddr  = '0;
+        bus.ahb_htrans = HTRANS_IDLE;
+        bus.ahb_hwrite = 1'b0;
+        bus.ahb_hsize  = HSIZE_WORD;
+        bus.ahb_hburst = '0;
+      end
+      bus.ahb_hwdata = ahb_data_busy ? ahb_data_request.wdata : '0;
+    endfunction
+
+    function void ahb_complete();
+      int          id;
+      bit          performed;
+      id = ahb_data_request.id;
+      ahb_result_data[id]      = bus.ahb_hrdata;
+      ahb_result_error[id]     = (bus.ahb_hresp === 1'b1);
+      ahb_result_two_cycle[id] = ahb_error_first;
+      ahb_result_cycle[id]     = cycle;
+      performed = ahb_data_request.sel && ahb_data_request.trans[1] && ahb_data_request.size == HSIZE_WORD;
+      // A data phase that ends in the slave's reset view has no effect
+      if (!released || cycle <= reset_release + 1)
+        return;
+      if (bus.ahb_hresp === 1'b1 && performed)
+        fail($sformatf("AHB word transfer to 0x%08h answered ERROR", ahb_data_request.addr));
+      if (performed && ahb_data_request.write && bus.ahb_hresp === 1'b0)
+        register_written(ahb_data_request.addr, ahb_data_request.wdata);
+    endfunction
+
+    function void ahb_sample();
+      if (bus.ahb_hreadyout === 1'b1) begin
+        if (ahb_data_busy)
+          ahb_complete();
+        ahb_data_busy = 1'b0;
+        if (ahb_address_busy) begin
+          ahb_data_request = ahb_address_request;
+          ahb_address_cycle[ahb_address_request.id] = cycle;
+          ahb_data_busy    = 1'b1;
+          ahb_address_busy = 1'b0;
+          ahb_error_first  = 1'b0;
+        end
+      end else if (bus.ahb_hreadyout === 1'b0) begin
+        if (ahb_data_busy && bus.ahb_hresp === 1'b1)
+          ahb_error_first = 1'b1;
+      end
+    endfunction
+
+    // =======================================================================
+    // Cycle engine
+    // =======================================================================
+
+    // Inputs change a quarter period after the edge and outputs are read a
+    // quarter period before the next, so no delta-cycle order matters
+    function void drive_inputs();
+      distribute_returns();
+      case (traffic)
+        TRAFFIC_WORKLOAD: generate_workload();
+        TRAFFIC_RANDOM:   generate_random();
+        TRAFFIC_BUSY:     generate_busy();
+        TRAFFIC_STARVE:   generate_starve();
+        default: ;
+      endcase
+      for (int index = 0; index < 8; index++) begin
+        bus.ev_valid[index] = (input_queue[index].size() != 0);
+        bus.ev_data[index]  = bus.ev_valid[index] ? input_queue[index][0] : '0;
+        if (cycle < ready_hold_until[index])
+          bus.gnt_ready[index] = 1'b0;
+        else if (ready_percent[index] >= 100)
+          bus.gnt_ready[index] = 1'b1;
+        else
+          bus.gnt_ready[index] = random_chance(ready_percent[index]);
+      end
+      ahb_drive();
+    endfunction
+
+    function void check_reset_state();
+      for (int index = 0; index < 8; index++) begin
+        if (bus.ev_ready[index] !== 1'b0)
+          fail($sformatf("ev%0d_ready is %b while the block is in reset or initialising", index,
+                         bus.ev_ready[index]));
+        if (bus.gnt_valid[index] !== 1'b0)
+          fail($sformatf("gnt%0d_valid is %b while the block is in reset or initialising", index,
+                         bus.gnt_valid[index]));
+      end
+      if ((!released || cycle <= reset_release + 1) && bus.ahb_hreadyout !== 1'b1)
+        fail($sformatf("ahb_hreadyout is %b while the slave sees the reset (rst_n low from edge %0d)",
+                       bus.ahb_hreadyout, reset_fall));
+      if ((!released || cycle <= reset_release + 1) && bus.ahb_hresp !== 1'b0)
+        fail($sformatf("ahb_hresp is %b while the slave sees the reset (rst_n low from edge %0d)",
+                       bus.ahb_hresp, reset_fall));
+    endfunction
+
+    function void check_known();
+      if ($isunknown(bus.ev_ready) || $isunknown(bus.gnt_valid) || $isunknown(bus.ahb_hreadyout) ||
+          $isunknown(bus.ahb_hresp))
+        fail($sformatf("control output unknown: ev_ready %b gnt_valid %b hreadyout %b hresp %b",
+                       bus.ev_ready, bus.gnt_valid, bus.ahb_hreadyout, bus.ahb_hresp));
+    endfunction
+
+    function void sample_outputs();
+      if (!judge && cycle >= reset_fall + RESET_ACTS) begin
+        judge         = 1'b1;
+        waiting_ready = 1'b1;
+        clear_model();
+      end
+
+      // Reset and initialisation
+      if (judge && waiting_ready) begin
+        if (released && bus.ev_ready === 8'hFF) begin
+          waiting_ready = 1'b0;
+          if (cycle <= reset_release + RESET_RELEASE + INIT_CYCLES)
+            fail($sformatf("block ready %0d cycles after the reset, before its SRAMs are initialised",
+                           cycle - reset_release));
+        end else begin
+          check_reset_state();
+        end
+      end
+      if (judge)
+        check_known();
+
+      apply_config();
+      for (int index = 0; index < 8; index++)
+        if (!capacity_settled[index] && cycle - capacity_changed >= 64 && cycle - last_stall[index] >= 64)
+          capacity_settled[index] = 1'b1;
+
+      // Transfers at the coming edge
+      for (int index = 0; index < 8; index++) begin
+        if (bus.ev_valid[index] && bus.ev_ready[index] === 1'b1) begin
+          logic [95:0] word;
+          word = input_queue[index].pop_front();
+          if (judge)
+            accept_event(index, word);
+        end
+      end
+      for (int index = 0; index < 8; index++) begin
+        if (bus.gnt_valid[index] === 1'b1) begin
+          if (bus.gnt_ready[index]) begin
+            if (judge)
+              receive_grant(index, bus.gnt_data[index]);
+          end else begin
+            last_stall[index] = cycle;
+          end
+        end
+      end
+      if (judge)
+        ahb_sample();
+    endfunction
+
+    // The engine runs in its own process. Test code runs an eighth of a
+    // period after the edge, before the engine drives the inputs.
+    task engine();
+      @(posedge bus.clk);
+      cycle = 1;
+      #(period_ns / 4.0);
+      forever begin
+        drive_inputs();
+        #(period_ns / 2.0);
+        sample_outputs();
+        @(posedge bus.clk);
+        cycle++;
+        if (cycle > cycle_limit) begin
+          fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+          finish_run();
+        end
+        #(period_ns / 4.0);
+      end
+    endtask
+
+    task tick();
+      @(posedge bus.clk);
+      #(period_ns / 8.0);
+    endtask
+
+    task wait_cycles(int count);
+      repeat (count) tick();
+    endtask
+
+    // =======================================================================
+    // Reset
+    // =======================================================================
+
+    // The bus master is reset with the block
+    function void assert_reset();
+      bus.rst_n      = 1'b0;
+      reset_fall = cycle;
+      released   = 1'b0;
+      judge      = 1'b0;
+      ahb_reset_master();
+    endfunction
+
+    function void release_reset();
+      bus.rst_n         = 1'b1;
+      reset_release = cycle;
+      released      = 1'b1;
+      timer_restart(cycle + RESET_RELEASE);
+    endfunction
+
+    // Holds bus.rst_n low for the given number of edges from the next one
+    task pulse_reset(int length);
+      assert_reset();
+      wait_cycles(length);
+      release_reset();
+    endtask
+
+    task wait_ready();
+      longint start;
+      start = cycle;
+      while (waiting_ready || !judge) begin
+        tick();
+        if (cycle - start > 400) begin
+          fail("block not ready 400 cycles after the reset");
+          finish_run();
+        end
+      end
+    endtask
+
+    // =======================================================================
+    // Stimulus tasks
+    // =======================================================================
+
+    task ahb_wait(int id);
+      longint start;
+      start = cycle;
+      while (!ahb_result_cycle.exists(id)) begin
+        tick();
+        if (cycle - start > 2000) begin
+          fail("AHB transfer not completed in 2,000 cycles");
+          finish_run();
+        end
+      end
+    endtask
+
+    task ahb_write(logic [31:0] address, logic [31:0] data);
+      int id;
+      id = ahb_issue(1'b1, 1'b1, address, data, HSIZE_WORD, HTRANS_NONSEQ);
+      ahb_wait(id);
+    endtask
+
+    task ahb_read(logic [31:0] address, output logic [31:0] data);
+      int id;
+      id = ahb_issue(1'b1, 1'b0, address, '0, HSIZE_WORD, HTRANS_NONSEQ);
+      ahb_wait(id);
+      data = ahb_result_data[id];
+    endtask
+
+    task expect_register(logic [31:0] address, logic [31:0] expected, string name);
+      logic [31:0] value;
+      logic [31:0] mask;
+      ahb_read(address, value);
+      mask = register_mask(address);
+      if ((value & mask) !== (expected & mask))
+        fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, value & mask, expected & mask));
+    endtask
+
+    task write_config(logic [31:0] address, logic [31:0] data);
+      ahb_write(address, data);
+      wait_cycles(CONFIG_DELAY + 1);
+    endtask
+
+    task wait_accepted();
+      longint start;
+      start = cycle;
+      while (input_queue[0].size() + input_queue[1].size() + input_queue[2].size() + input_queue[3].size() +
+             input_queue[4].size() + input_queue[5].size() + input_queue[6].size() + input_queue[7].size() != 0) begin
+        tick();
+        if (cycle - start > 4000) begin
+          fail("events not accepted in 4,000 cycles");
+          finish_run();
+        end
+      end
+    endtask
+
+    function bit inputs_empty();
+      for (int index = 0; index < 8; index++)
+        if (input_queue[index].size() != 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Until every requested unit is granted and every grant returned
+    task drain(int limit);
+      longint start;
+      longint quiet;
+      start = cycle;
+      quiet = 0;
+      while (quiet < 24) begin
+        tick();
+        if (total_requested == 0 && return_queue.size() == 0 && inputs_empty() &&
+            (total_outstanding == 0 || !all_landing()))
+          quiet++;
+        else
+          quiet = 0;
+        if (cycle - start > limit) begin
+          fail($sformatf("drain: %0d units requested, %0d outstanding, %0d returns waiting after %0d cycles",
+                         total_requested, total_outstanding, return_queue.size(), limit));
+          for (int index = 0; index < 8; index++)
+            if (input_queue[index].size() != 0)
+              note($sformatf("input %0d holds %0d events, head 0x%h", index, input_queue[index].size(),
+                             input_queue[index][0]));
+          report_backlog();
+          return;
+        end
+      end
+    endtask
+
+    function bit all_landing();
+      for (int port = 0; port < 64; port++)
+        if (land_mode[port] == 0 && port_outstanding[port] != 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void report_backlog();
+      int shown;
+      shown = 0;
+      for (int port = 0; port < 64; port++)
+        for (int slot = 0; slot < 128; slot++)
+          if ((requested[port][slot] != 0 || outstanding[port][slot] != 0) && shown < 8) begin
+            $display("NOTE: port %0d slot %0d requested %0d outstanding %0d", port, slot,
+                     requested[port][slot], outstanding[port][slot]);
+            shown++;
+          end
+    endfunction
+
+    task return_all(int port);
+      for (int slot = 0; slot < 128; slot++) begin
+        unreturned[port][slot] = 0;
+        if (outstanding[port][slot] != 0)
+          send(port % 8, event_word(KIND_LANDED, port, slot, 0, 0, outstanding[port][slot]));
+      end
+    endtask
+
+    function bit port_idle(int port);
+      return port_requested[port] == 0 && port_outstanding[port] == 0;
+    endfunction
+
+    // Demands of the whole capacity on every listed port with nothing
+    // returned: exactly POOL_CAPACITY units must be granted, one more
+    // credit size must wait, and after the returns it must be granted too
+    task check_pools_full(logic [63:0] ports);
+      int     capacity;
+      int     size;
+      longint granted [64];
+      longint start;
+      longint quiet;
+      capacity = cfg_capacity;
+      size     = credit_size_effective(cfg_credit_size);
+      if (capacity % (2 * size) != 0 || capacity / 2 > SLOT_LIMIT_UNITS - 64) begin
+        fail($sformatf("pool check needs capacity %0d to be a multiple of twice the credit size %0d",
+                       capacity, size));
+        return;
+      end
+      for (int port = 0; port < 64; port++) begin
+        if (!ports[port])
+          continue;
+        if (!port_idle(port))
+          fail($sformatf("pool check on port %0d with %0d requested and %0d outstanding", port,
+                         port_requested[port], port_outstanding[port]));
+        land_mode[port] = 0;
+        granted[port]   = units_per_port[port];
+      end
+      for (int port = 0; port < 64; port++) begin
+        int slot;
+        if (!ports[port])
+          continue;
+        slot = 0;
+        for (int part = 0; part < 3; part++) begin
+          while (slot < 127 && (requested[port][slot] != 0 || outstanding[port][slot] != 0 ||
+                                demand_pending[port][slot]))
+            slot++;
+          send((port + part) % 8, demand_word(port, slot, (part == 2) ? size : capacity / 2));
+          slot++;
+        end
+      end
+      wait_accepted();
+
+      // Fill and stall
+      start = cycle;
+      quiet = 0;
+      while (quiet < 200) begin
+        longint previous;
+        previous = grants_received;
+        tick();
+        quiet = (grants_received == previous) ? quiet + 1 : 0;
+        if (cycle - start > 6000) begin
+          fail("pool check: grants still arriving after 6,000 cycles");
+          break;
+        end
+      end
+      for (int port = 0; port < 64; port++) begin
+        if (!ports[port])
+          continue;
+        if (units_per_port[port] - granted[port] != capacity)
+          fail($sformatf("pool check: port %0d granted %0d units before stalling, capacity %0d", port,
+                         units_per_port[port] - granted[port], capacity));
+        if (port_requested[port] != size)
+          fail($sformatf("pool check: port %0d left %0d units requested, expected %0d", port,
+                         port_requested[port], size));
+      end
+
+      // Return everything and let the last units through
+      for (int port = 0; port < 64; port++) begin
+        if (!ports[port])
+          continue;
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      drain(4000);
+    endtask
+
+    // =======================================================================
+    // Run end
+    // =======================================================================
+
+    task check_counters(bit check_clipped);
+      logic [31:0] value;
+      wait_cycles(16);
+      ahb_read(REG_MALFORMED, value);
+      if (value != malformed_expected[31:0])
+        fail($sformatf("MALFORMED reads %0d, expected %0d", value, malformed_expected));
+      if (check_clipped) begin
+        ahb_read(REG_CLIPPED, value);
+        if (value != clipped_expected[31:0])
+          fail($sformatf("CLIPPED reads %0d, expected %0d", value, clipped_expected));
+      end
+      ahb_read(REG_RECLAIMED, value);
+      if (value != reclaimed_expected[31:0])
+        fail($sformatf("RECLAIMED reads %0d, expected %0d", value, reclaimed_expected));
+    endtask
+
+    task finish_run();
+      $display("FIGURE cycles %0d", cycle);
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+        $error("%0d errors in test %s", error_count, test_name);
+      end
+      $finish;
+    endtask
+
+    // =======================================================================
+    // Tests
+    // =======================================================================
+
+    // =======================================================================
+    // Test tasks
+    // =======================================================================
+
+    task wait_slot_grants(int port, int slot, longint count, int limit);
+      longint start;
+      start = cycle;
+      while (grants_per_slot[port][slot] < count) begin
+        tick();
+        if (cycle - start > limit) begin
+          fail($sformatf("port %0d slot %0d has %0d grants after %0d cycles, expected %0d", port, slot,
+                         grants_per_slot[port][slot], limit, count));
+          return;
+        end
+      end
+    endtask
+
+    // Until no grant has arrived for the given number of cycles
+    task wait_grants_quiet(int quiet_cycles);
+      longint quiet;
+      longint start;
+      quiet = 0;
+      start = cycle;
+      while (quiet < quiet_cycles && cycle - start < 8000) begin
+        longint previous;
+        previous = grants_received;
+        tick();
+        quiet = (grants_received == previous) ? quiet + 1 : 0;
+      end
+    endtask
+
+    // Polls RECLAIMED until it passes the given count
+    task wait_reclaim(longint previous, longint earliest, longint latest, string what,
+                                output longint seen);
+      logic [31:0] value;
+      seen = -1;
+      while (cycle <= latest) begin
+        ahb_read(REG_RECLAIMED, value);
+        if (value > previous[31:0]) begin
+          seen = cycle;
+          if (value != previous[31:0] + 1)
+            fail($sformatf("%s: RECLAIMED rose from %0d to %0d", what, previous, value));
+          if (cycle < earliest)
+            fail($sformatf("%s reclaimed by cycle %0d, earliest allowed %0d", what, cycle, earliest));
+          return;
+        end
+        wait_cycles(4);
+      end
+      fail($sformatf("%s not reclaimed by cycle %0d", what, latest));
+    endtask
+
+    task expect_unchanged_reclaimed(string what);
+      logic [31:0] value;
+      ahb_read(REG_RECLAIMED, value);
+      if (value != reclaimed_expected[31:0])
+        fail($sformatf("%s: RECLAIMED reads %0d, expected %0d", what, value, reclaimed_expected));
+    endtask
+
+    function logic [63:0] one_port_per_bank();
+      logic [63:0] ports;
+      ports = '0;
+      for (int bank = 0; bank < 8; bank++)
+        ports[8 * bank + (bank * 3) % 8] = 1'b1;
+      return ports;
+    endfunction
+
+    // =======================================================================
+    // Test: workload
+    // =======================================================================
+
+    // Eight events per cycle: a return for every grant, and demands of three
+    // credit sizes in the remaining slots, so six grants per cycle
+    task test_workload();
+      longint      span;
+      longint      events_rate;
+      longint      grants_rate;
+      int          worst;
+      logic [31:0] value;
+      cycle_limit = 9000;
+      wait_ready();
+
+      traffic        = TRAFFIC_WORKLOAD;
+      demand_enable  = 1'b1;
+      workload_units = 3 * RESET_CREDIT_SIZE;
+      wait_cycles(300);
+
+      // Measurement window
+      for (int index = 0; index < 8; index++)
+        latency_max[index] = 0;
+      window_open   = 1'b1;
+      window_start  = cycle;
+      window_events = 0;
+      window_grants = 0;
+      $display("FIGURE workload_start_ns %0d", longint'($realtime));
+      wait_cycles(1500);
+      window_open = 1'b0;
+      span = cycle - window_start;
+      $display("FIGURE workload_end_ns %0d", longint'($realtime));
+      worst = 0;
+      for (int index = 0; index < 8; index++)
+        worst = max_int(worst, latency_max[index]);
+
+      demand_enable = 1'b0;
+      drain(3000);
+      traffic = TRAFFIC_NONE;
+
+      events_rate = window_events * 1000 / span;
+      grants_rate = window_grants * 1000 / span;
+      ahb_read(REG_EMPTY_PICKS, value);
+      $display("FIGURE events_per_kcycle %0d", events_rate);
+      $display("FIGURE grants_per_kcycle %0d", grants_rate);
+      $display("FIGURE empty_picks %0d", value);
+      $display("FIGURE idle_port_latency_under_load %0d", worst);
+      if (events_rate < EVENTS_GOAL)
+        fail($sformatf("%0d events per 1,000 cycles under the uniform load, at least %0d required",
+                       events_rate, EVENTS_GOAL));
+      if (grants_rate < GRANTS_GOAL)
+        fail($sformatf("%0d grants per 1,000 cycles under the uniform load, at least %0d required",
+                       grants_rate, GRANTS_GOAL));
+      if (value != 0)
+        fail($sformatf("EMPTY_PICKS reads %0d after demands that never reach zero units", value));
+
+      check_pools_full(one_port_per_bank());
+      check_counters(1'b1);
+    endtask
+
+    // =======================================================================
+    // Test: latency
+    // =======================================================================
+
+    int latency_phase_max [3][8];
+
+    function int lone_local_port(int bank);
+      return (bank % 2 == 0) ? 3 : 4;
+    endfunction
+
+    function void record_latency(int phase, int port, int slot);
+      int bank;
+      int expected;
+      int latency;
+      bank     = port / 8;
+      expected = (bank < 4) ? LATENCY_SOUTH : LATENCY_NORTH;
+      latency  = latency_last[port][slot];
+      if (latency < 0) begin
+        fail($sformatf("lone demand to port %0d slot %0d got no first grant", port, slot));
+        return;
+      end
+      latency_last[port][slot] = -1;
+      latency_phase_max[phase][bank] = max_int(latency_phase_max[phase][bank], latency);
+      if (phase < 2 && latency != expected)
+        fail($sformatf("lone demand to idle port %0d: first grant after %0d cycles, expected %0d", port,
+                       latency, expected));
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("demand to idle port %0d: first grant after %0d cycles, bound %0d", port, latency,
+                       LATENCY_BOUND));
+    endfunction
+
+    task test_latency();
+      logic [31:0] value;
+      cycle_limit = 10000;
+      for (int phase = 0; phase < 3; phase++)
+        for (int bank = 0; bank < 8; bank++)
+          latency_phase_max[phase][bank] = 0;
+      wait_ready();
+      for (int port = 0; port < 64; port++)
+        land_mode[port] = 0;
+
+      // Idle chip, one demand at a time
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          int input_index;
+          int port;
+          input_index = pass ? 7 - bank : bank;
+          port        = 8 * bank + (pass ? 6 : 1);
+          send(input_index, demand_word(port, 10 + pass, 1));
+          wait_cycles(20);
+          record_latency(0, port, 10 + pass);
+        end
+      end
+
+      // Acceptance swept over a scrub claim period, banks side by side
+      for (int step = 0; step < 32; step++) begin
+        for (int bank = 0; bank < 8; bank++)
+          send(bank, demand_word(8 * bank + step % 8, 20 + step, 1));
+        wait_cycles(33);
+        for (int bank = 0; bank < 8; bank++)
+          record_latency(1, 8 * bank + step % 8, 20 + step);
+      end
+      wait_cycles(8);
+      ahb_read(REG_EMPTY_PICKS, value);
+      if (value != 0)
+        fail($sformatf("EMPTY_PICKS reads %0d after one-unit demands to idle ports", value));
+
+      // The other seven ports of the bank busy with picked grants
+      for (int half = 0; half < 2; half++) begin
+        logic [7:0] lone_banks;
+        lone_banks = half ? 8'hF0 : 8'h0F;
+        busy_ports = '0;
+        for (int bank = 0; bank < 8; bank++)
+          if (lone_banks[bank])
+            for (int local_port = 0; local_port < 8; local_port++)
+              if (local_port != lone_local_port(bank)) begin
+                busy_ports[8 * bank + local_port] = 1'b1;
+                land_mode[8 * bank + local_port]  = 2;
+              end
+        busy_inputs   = ~lone_banks;
+        return_inputs = ~lone_banks;
+        traffic       = TRAFFIC_BUSY;
+        wait_cycles(150);
+        for (int step = 0; step < 16; step++) begin
+          for (int bank = 0; bank < 8; bank++)
+            if (lone_banks[bank])
+              send(bank, demand_word(8 * bank + lone_local_port(bank), 40 + step, 1));
+          wait_cycles(34);
+          for (int bank = 0; bank < 8; bank++)
+            if (lone_banks[bank])
+              record_latency(2, 8 * bank + lone_local_port(bank), 40 + step);
+        end
+        traffic     = TRAFFIC_NONE;
+        busy_inputs = '0;
+        wait_accepted();
+        for (int port = 0; port < 64; port++)
+          if (busy_ports[port])
+            land_mode[port] = 1;
+        drain(3000);
+        for (int port = 0; port < 64; port++)
+          if (busy_ports[port])
+            return_all(port);
+        return_inputs = 8'hFF;
+        drain(2000);
+        busy_ports = '0;
+      end
+
+      for (int bank = 0; bank < 8; bank++) begin
+        int worst;
+        worst = max_int(latency_phase_max[0][bank], max_int(latency_phase_max[1][bank],
+                                                             latency_phase_max[2][bank]));
+        $display("NOTE: bank %0d first-grant latency: idle %0d, swept %0d, busy bank %0d", bank,
+                 latency_phase_max[0][bank], latency_phase_max[1][bank], latency_phase_max[2][bank]);
+        $display("FIGURE grant_latency_bank%0d %0d", bank, worst);
+      end
+      check_counters(1'b1);
+    endtask
+
+    // =======================================================================
+    // Test: credit
+    // =======================================================================
+
+    task test_credit();
+      int          port;
+      logic [31:0] value;
+      longint      start;
+      cycle_limit = 16000;
+      wait_ready();
+
+      // 100 demands of 1,536 bytes with a credit size of 1 KB
+      port = 13;
+      for (int slot = 0; slot < 100; slot++)
+        send(2, demand_word(port, slot, 24));
+      drain(4000);
+      if (grants_per_port[port] != 200 || units_per_port[port] != 2400)
+        fail($sformatf("port %0d: %0d grants of %0d units for 100 demands of 24, expected 200 of 2400",
+                       port, grants_per_port[port], units_per_port[port]));
+      check_pools_full(64'(1) << port);
+
+      // One grant operation for a one-unit demand
+      for (int slot = 0; slot < 24; slot++)
+        send(slot % 8, demand_word(14, slot, 1));
+      drain(1000);
+      ahb_read(REG_EMPTY_PICKS, value);
+      if (value != 0)
+        fail($sformatf("EMPTY_PICKS reads %0d after one-unit demands", value));
+
+      // Credit size changed in mid-traffic, 0 acting as 1
+      port = 42;
+      for (int slot = 0; slot < 4; slot++)
+        send(slot, demand_word(port, slot, 900));
+      wait_cycles(60);
+      ahb_write(REG_CREDIT_SIZE, 7);
+      wait_cycles(100);
+      ahb_write(REG_CREDIT_SIZE, 0);
+      wait_cycles(100);
+      ahb_write(REG_CREDIT_SIZE, 40);
+      wait_cycles(100);
+      ahb_write(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
+      drain(3000);
+      check_pools_full(64'(1) << port);
+
+      // Capacity lowered and raised before traffic
+      port = 50;
+      write_config(REG_POOL_CAPACITY, 64);
+      land_mode[port] = 0;
+      send(1, demand_word(port, 0, 1000));
+      wait_grants_quiet(200);
+      if (port_outstanding[port] != 64)
+        fail($sformatf("capacity 64: port %0d granted %0d units", port, port_outstanding[port]));
+      write_config(REG_POOL_CAPACITY, 200);
+      wait_grants_quiet(200);
+      if (port_outstanding[port] != 192)
+        fail($sformatf("capacity 200: port %0d granted %0d units, expected 192", port, port_outstanding[port]));
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+      wait_grants_quiet(200);
+      if (port_outstanding[port] != 1000)
+        fail($sformatf("capacity 1024: port %0d granted %0d units, expected 1000", port,
+                       port_outstanding[port]));
+      land_mode[port] = 1;
+      return_all(port);
+      drain(2000);
+
+      // Capacity lowered below the used credit in mid-traffic, then raised
+      port = 29;
+      land_mode[port] = 0;
+      send(3, demand_word(port, 0, 900));
+      send(4, demand_word(port, 1, 900));
+      start = cycle;
+      while (port_outstanding[port] < 480 && cycle - start < 1000)
+        tick();
+      ahb_write(REG_POOL_CAPACITY, 256);
+      wait_cycles(150);
+      land_mode[port] = 1;
+      return_all(port);
+      wait_cycles(300);
+      ahb_write(REG_POOL_CAPACITY, RESET_CAPACITY);
+      drain(3000);
+      check_pools_full(64'(1) << port);
+      check_counters(1'b1);
+    endtask
+
+    // =======================================================================
+    // Test: scrub
+    // =======================================================================
+
+    task test_scrub();
+      int P = 64;
+      int T = 4;
+      longint      granted;
+      longint      seen;
+      longint      lost_at;
+      longint      last_grant;
+      longint      start;
+      cycle_limit = 16000;
+      wait_ready();
+      ahb_write(REG_PRESCALE, P);
+      ahb_write(REG_TIMEOUT, T);
+      wait_cycles(CONFIG_DELAY + 1);
+
+      // Silent loss reclaimed, then its late return ignored. The first tick
+      // at the new prescale may come a whole old interval later.
+      land_mode[2] = 0;
+      send(0, demand_word(2, 7, 16));
+      wait_slot_grants(2, 7, 1, 100);
+      granted = cycle;
+      wait_reclaim(reclaimed_expected, granted + (T - 1) * P - 16,
+                   granted + (T + 1) * P + 600 + RESET_PRESCALE, "silent loss", seen);
+      model_reclaim(2, 7);
+      send(1, event_word(KIND_LANDED, 2, 7, 0, 0, 16));
+      wait_cycles(30);
+      land_mode[2] = 1;
+      // The pool check leaves its grants unreturned for longer than T ticks
+      write_config(REG_TIMEOUT, RESET_TIMEOUT);
+      check_pools_full(64'(1) << 2);
+      write_config(REG_TIMEOUT, T);
+
+      // Grants held at output 2 past the timeout, capacity 64
+      write_config(REG_POOL_CAPACITY, 64);
+      wait_cycles(70);
+      ready_hold_until[2] = cycle + 2 * T * P;
+      land_mode[17] = 0;
+      send(2, demand_word(17, 3, 1));
+      send(3, demand_word(20, 0, 128));
+      while (cycle < ready_hold_until[2]) begin
+        expect_unchanged_reclaimed("grants held at output 2");
+        wait_cycles(32);
+      end
+      wait_slot_grants(17, 3, 1, 100);
+      start = cycle;
+      wait_reclaim(reclaimed_expected, start + (T - 2) * P, start + (T + 1) * P + 600,
+                   "grant held past the timeout", seen);
+      $display("FIGURE held_grant_reclaim_cycles %0d", seen - start);
+      model_reclaim(17, 3);
+      send(4, event_word(KIND_LANDED, 17, 3, 0, 0, 1));
+      drain(2000);
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+      land_mode[17] = 1;
+      // The pool check leaves its grants unreturned for longer than T ticks
+      write_config(REG_TIMEOUT, RESET_TIMEOUT);
+      check_pools_full((64'(1) << 17) | (64'(1) << 20));
+      write_config(REG_TIMEOUT, T);
+
+      // A flow that keeps its slot granted, with one grant silently lost
+      lost_at    = 0;
+      last_grant = 0;
+      start      = cycle;
+      for (int step = 0; step < 10; step++) begin
+        if (step == 2)
+          drop_next[45][9] = 1;
+        send(5, demand_word(45, 9, 1));
+        wait_slot_grants(45, 9, step + 1, 100);
+        if (step == 2)
+          lost_at = cycle;
+        last_grant = cycle;
+        expect_unchanged_reclaimed("flow with a lost grant");
+        while (cycle < start + 64 * (step + 1))
+          tick();
+      end
+      wait_reclaim(reclaimed_expected, last_grant + (T - 1) * P - 16, last_grant + (T + 1) * P + 600,
+                   "lost grant of a running flow", seen);
+      model_reclaim(45, 9);
+      $display("FIGURE lost_credit_return_cycles %0d", seen - lost_at);
+      drain(1000);
+      check_counters(1'b1);
+    endtask
+
+    // =======================================================================
+    // Test: backpressure
+    // =======================================================================
+
+    task test_backpressure();
+      longint start;
+      longint base;
+      longint span;
+      cycle_limit = 16000;
+      wait_ready();
+
+      // Random traffic, random ready, held outputs and lost grants
+      traffic             = TRAFFIC_RANDOM;
+      demand_enable       = 1'b1;
+      random_percent      = 60;
+      random_max_units    = 40;
+      random_lost_percent = 10;
+      land_delay          = 4;
+      for (int index = 0; index < 8; index++)
+        ready_percent[index] = 50 + 6 * index;
+      for (int step = 0; step < 6; step++) begin
+        int bank;
+        bank = random_range(0, 7);
+        ready_hold_until[bank] = cycle + random_range(50, 300);
+        wait_cycles(200);
+      end
+
+      // One output held while its bank has demands
+      random_ports        = 64'hFF << 32;
+      random_percent      = 15;
+      ready_hold_until[4] = cycle + 300;
+      wait_cycles(360);
+      demand_enable = 1'b0;
+      traffic       = TRAFFIC_NONE;
+      random_ports  = '1;
+      for (int index = 0; index < 8; index++)
+        ready_percent[index] = 100;
+      drain(4000);
+      random_lost_percent = 0;
+      land_delay          = 0;
+      drain(1000);
+      check_pools_full(one_port_per_bank());
+
+      // One lane at one grant per cycle: two slots on each of two ports
+      write_config(REG_CREDIT_SIZE, 1);
+      write_config(REG_POOL_CAPACITY, 16'hFFFF);
+      land_mode[48] = 0;
+      land_mode[49] = 0;
+      send(0, demand_word(48, 0, 150));
+      send(1, demand_word(48, 1, 150));
+      send(2, demand_word(49, 0, 150));
+      send(3, demand_word(49, 1, 150));
+      base  = grants_per_output[6];
+      start = cycle;
+      while (grants_per_output[6] < base + 100 && cycle - start < 1000)
+        tick();
+      start = cycle;
+      while (grants_per_output[6] < base + 500 && cycle - start < 2000)
+        tick();
+      span = cycle - start;
+      $display("FIGURE lane_burst_grants_per_kcycle %0d", 400 * 1000 / span);
+      if (400 * 1000 / span < 900)
+        fail($sformatf("one lane gave 400 grants in %0d cycles", span));
+      drain(2000);
+      land_mode[48] = 1;
+      land_mode[49] = 1;
+      return_all(48);
+      return_all(49);
+      drain(1000);
+      write_config(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+      check_counters(1'b1);
+    endtask
+
+    // =======================================================================
+    // Test: echo
+    // =======================================================================
+
+    task wait_slot_done(int port, int slot, int limit);
+      longint start;
+      start = cycle;
+      while ((requested[port][slot] != 0 || return_queue.size() != 0 || !inputs_empty()) &&
+             cycle - start < limit)
+        tick();
+      if (requested[port][slot] != 0)
+        fail($sformatf("port %0d slot %0d still has %0d units requested", port, slot, requested[port][slot]));
+      wait_cycles(12);
+    endtask
+
+    function void print_path_counts(int port, int slot, string label);
+      string line;
+      line = "";
+      for (int path = 0; path < 8; path++)
+        line = {line, $sformatf(" %0d", path_count[port][slot][path])};
+      $display("NOTE: %s, grants per path:%s", label, line);
+    endfunction
+
+    task test_echo();
+      int PORT = 26;
+      int SLOT = 5;
+      cycle_limit = 9000;
+      wait_ready();
+      write_config(REG_CREDIT_SIZE, 1);
+
+      // A round and a quarter at the reset weights
+      send(3, demand_word(PORT, SLOT, 40));
+      wait_slot_done(PORT, SLOT, 600);
+      for (int path = 0; path < 8; path++)
+        if (path_count[PORT][SLOT][path] != 5)
+          fail($sformatf("path %0d carried %0d of 40 grants at equal weights, expected 5", path,
+                         path_count[PORT][SLOT][path]));
+      print_path_counts(PORT, SLOT, "40 grants at weight 4");
+
+      // Echo in mid-round, then more grants
+      send(3, event_word(KIND_ECHO, PORT, SLOT, 3, 2, 0));
+      send(3, demand_word(PORT, SLOT, 60));
+      wait_slot_done(PORT, SLOT, 800);
+      print_path_counts(PORT, SLOT, "after a level-2 echo on path 3");
+
+      // Level 3, a restoring level 0 and level 1
+      send(3, event_word(KIND_ECHO, PORT, SLOT, 6, 3, 0));
+      send(3, event_word(KIND_ECHO, PORT, SLOT, 3, 0, 0));
+      send(3, event_word(KIND_ECHO, PORT, SLOT, 0, 1, 0));
+      send(3, demand_word(PORT, SLOT, 80));
+      wait_slot_done(PORT, SLOT, 1000);
+      print_path_counts(PORT, SLOT, "after echoes on paths 6, 3 and 0");
+
+      // New configured weights, 0 acting as 1, and an echo of a zero weight
+      write_config(REG_WEIGHTS, 32'h08F0_2100);
+      send(3, demand_word(PORT, SLOT, 150));
+      wait_slot_done(PORT, SLOT, 1500);
+      send(3, event_word(KIND_ECHO, PORT, SLOT, 0, 0, 0));
+      send(3, event_word(KIND_ECHO, PORT, SLOT, 5, 2, 0));
+      send(3, demand_word(PORT, SLOT, 150));
+      wait_slot_done(PORT, SLOT, 1500);
+      print_path_counts(PORT, SLOT, "after WEIGHTS 0x08F02100");
+
+      // An echo with reserved bits is dropped and changes no weight
+      begin
+        logic [95:0] word;
+        word = event_word(KIND_ECHO, PORT, SLOT, 5, 3, 0);
+        word[77] = 1'b1;
+        send(3, word);
+        send(3, demand_word(PORT, SLOT, 60));
+        wait_slot_done(PORT, SLOT, 800);
+      end
+      write_config(REG_WEIGHTS, RESET_WEIGHTS);
+      write_config(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
+
+      // Grant lost: two units granted, one lost and granted again
+      land_mode[60] = 0;
+      send(7, demand_word(60, 11, 2));
+      wait_slot_grants(60, 11, 1, 100);
+      send(7, event_word(KIND_LOST, 60, 11, 0, 0, 1));
+      wait_slot_grants(60, 11, 2, 100);
+      wait_cycles(40);
+      if (grants_per_slot[60][11] != 2 || units_per_port[60] != 3)
+        fail($sformatf("grant lost: %0d grants of %0d units in all, expected 2 grants of 3 units",
+                       grants_per_slot[60][11], units_per_port[60]));
+      land_mode[60] = 1;
+      return_all(60);
+      drain(1000);
+      check_counters(1'b1);
+    endtask
+
+    // =======================================================================
+    // Test: reset
+    // =======================================================================
+
+    task test_reset();
+      int          status_id;
+      int          id_read;
+      int          write_id;
+      int          read_id;
+      cycle_limit = 10000;
+
+      // The run begins with the reset at minimum length from any state. A read
+      // of STATUS is placed in the first cycle after it.
+      tick();
+      ahb_pipelined = 1'b1;
+      status_id = ahb_issue(1'b1, 1'b0, REG_STATUS, '0, HSIZE_WORD, HTRANS_NONSEQ);
+      id_read   = ahb_issue(1'b1, 1'b0, REG_ID, '0, HSIZE_WORD, HTRANS_NONSEQ);
+      ahb_wait(id_read);
+      if (ahb_result_data[status_id][0] !== 1'b1)
+        fail($sformatf("STATUS read in the first cycle after the reset returned 0x%08h", ahb_result_data[status_id]));
+      if (ahb_result_data[id_read] !== ID_VALUE)
+        fail($sformatf("ID read behind it returned 0x%08h", ahb_result_data[id_read]));
+      if (ahb_result_cycle[status_id] < reset_release + RESET_RELEASE + INIT_CYCLES)
+        fail($sformatf("held read completed %0d cycles after the reset, before initialisation",
+                       ahb_result_cycle[status_id] - reset_release));
+      wait_ready();
+
+      // Reset alone, with a write and a read in the first cycle after it
+      ahb_pipelined = 1'b0;
+      ahb_write(REG_CREDIT_SIZE, 5);
+      ahb_write(REG_POOL_CAPACITY, 100);
+      ahb_write(REG_WEIGHTS, 32'h1234_5678);
+      begin
+        logic [95:0] word;
+        word = demand_word(3, 3, 1);
+        word[95] = 1'b1;
+        send(0, word);
+      end
+      send(1, demand_word(9, 1, 30));
+      wait_cycles(40);
+      pulse_reset(RESET_LENGTH);
+      tick();
+      ahb_pipelined = 1'b1;
+      write_id = ahb_issue(1'b1, 1'b1, REG_CREDIT_SIZE, 9, HSIZE_WORD, HTRANS_NONSEQ);
+      read_id  = ahb_issue(1'b1, 1'b0, REG_CREDIT_SIZE, '0, HSIZE_WORD, HTRANS_NONSEQ);
+      ahb_wait(read_id);
+      ahb_pipelined = 1'b0;
+      if (ahb_result_data[read_id][9:0] !== 10'd9)
+        fail($sformatf("write and read in the first cycle after the reset: CREDIT_SIZE reads %0d",
+                       ahb_result_data[read_id][9:0]));
+      if (ahb_result_cycle[write_id] < reset_release + RESET_RELEASE + INIT_CYCLES)
+        fail("held write completed before initialisation");
+      wait_ready();
+      expect_register(REG_POOL_CAPACITY, RESET_CAPACITY, "POOL_CAPACITY after reset");
+      expect_register(REG_WEIGHTS, RESET_WEIGHTS, "WEIGHTS after reset");
+      expect_register(REG_MALFORMED, 0, "MALFORMED after reset");
+      ahb_write(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
+
+      // A write held by wait states and cut by a reset is never performed
+      pulse_reset(RESET_LENGTH);
+      tick();
+      write_id = ahb_issue(1'b1, 1'b1, REG_CREDIT_SIZE, 33, HSIZE_WORD, HTRANS_NONSEQ);
+      wait_cycles(30);
+      if (ahb_result_cycle.exists(write_id))
+        fail("write completed while the block was initialising");
+      pulse_reset(RESET_LENGTH);
+      tick();
+      read_id = ahb_issue(1'b1, 1'b0, REG_CREDIT_SIZE, '0, HSIZE_WORD, HTRANS_NONSEQ);
+      ahb_wait(read_id);
+      if (ahb_result_data[read_id][9:0] !== 10'(RESET_CREDIT_SIZE))
+        fail($sformatf("write cut by a reset: CREDIT_SIZE reads %0d", ahb_result_data[read_id][9:0]));
+
+      // A write during the reset completes with no effect
+      wait_ready();
+      assert_reset();
+      wait_cycles(RESET_ACTS - 1);
+      write_id = ahb_issue(1'b1, 1'b1, REG_POOL_CAPACITY, 77, HSIZE_WORD, HTRANS_NONSEQ);
+      wait_cycles(RESET_LENGTH - RESET_ACTS + 1);
+      release_reset();
+      ahb_wait(write_id);
+      wait_ready();
+      expect_register(REG_POOL_CAPACITY, RESET_CAPACITY, "POOL_CAPACITY after a write in reset");
+
+      // Reset in mid-traffic, with events offered and grants held through it
+      traffic        = TRAFFIC_WORKLOAD;
+      demand_enable  = 1'b1;
+      workload_units = 3 * RESET_CREDIT_SIZE;
+      for (int index = 0; index < 8; index++)
+        ready_percent[index] = 70;
+      wait_cycles(500);
+      pulse_reset(RESET_LENGTH);
+      tick();
+      write_id = ahb_issue(1'b1, 1'b1, REG_TIMEOUT, 90, HSIZE_WORD, HTRANS_NONSEQ);
+      wait_ready();
+      ahb_wait(write_id);
+      expect_register(REG_TIMEOUT, 90, "TIMEOUT written in the first cycle after a reset in traffic");
+      wait_cycles(500);
+      demand_enable = 1'b0;
+      for (int index = 0; index < 8; index++)
+        ready_percent[index] = 100;
+      drain(3000);
+      traffic = TRAFFIC_NONE;
+      check_pools_full(one_port_per_bank());
+
+      // Reset longer than the minimum
+      pulse_reset(40);
+      wait_ready();
+      send(2, demand_word(17, 4, 20));
+      drain(500);
+      check_counters(1'b1);
+    endtask
+
+    // =======================================================================
+    // Test: ahb
+    // =======================================================================
+
+    task ahb_expect_error(bit write, logic [31:0] address, logic [2:0] size);
+      int id;
+      id = ahb_issue(1'b1, write, address, 32'h0000_0155, size, HTRANS_NONSEQ);
+      ahb_wait(id);
+      if (!ahb_result_error[id] || !ahb_result_two_cycle[id])
+        fail($sformatf("size %0d %s at 0x%02h: response error %0b two-cycle %0b", size,
+                       write ? "write" : "read", address, ahb_result_error[id], ahb_result_two_cycle[id]));
+    endtask
+
+    task test_ahb();
+      logic [31:0] value;
+      logic [31:0] second;
+      longint      start;
+      longint      granted;
+      longint      seen;
+      int          id;
+      int          id_read;
+      cycle_limit = 8000;
+      wait_ready();
+
+      // Reset values
+      expect_register(REG_ID, ID_VALUE, "ID");
+      expect_register(REG_CREDIT_SIZE, RESET_CREDIT_SIZE, "CREDIT_SIZE");
+      expect_register(REG_POOL_CAPACITY, RESET_CAPACITY, "POOL_CAPACITY");
+      expect_register(REG_TIMEOUT, RESET_TIMEOUT, "TIMEOUT");
+      expect_register(REG_PRESCALE, RESET_PRESCALE, "PRESCALE");
+      expect_register(REG_WEIGHTS, RESET_WEIGHTS, "WEIGHTS");
+      expect_register(REG_STATUS, 1, "STATUS");
+      expect_register(REG_MALFORMED, 0, "MALFORMED");
+      expect_register(REG_CLIPPED, 0, "CLIPPED");
+      expect_register(REG_EMPTY_PICKS, 0, "EMPTY_PICKS");
+      expect_register(REG_RECLAIMED, 0, "RECLAIMED");
+      ahb_read(REG_TIME, value);
+      if (longint'(value) < timer_low() - 1 || longint'(value) > timer_high() + 1)
+        fail($sformatf("TIME reads %0d, expected %0d to %0d", value, timer_low(), timer_high()));
+
+      // Every writable field. PRESCALE ends at 5, which must act as 64 once
+      // the first tick interval after the reset has run out.
+      begin
+        logic [31:0] patterns [4];
+        logic [31:0] addresses [5];
+        addresses = '{REG_CREDIT_SIZE, REG_POOL_CAPACITY, REG_TIMEOUT, REG_WEIGHTS, REG_PRESCALE};
+        patterns  = '{32'hFFFF_FFFF, 32'h5555_5555, 32'hAAAA_AAAA, 32'h0000_0000};
+        for (int index = 0; index < 5; index++)
+          for (int pattern = 0; pattern < 4; pattern++) begin
+            ahb_write(addresses[index], patterns[pattern] & register_mask(addresses[index]));
+            expect_register(addresses[index], patterns[pattern], $sformatf("register 0x%02h", addresses[index]));
+          end
+      end
+      ahb_write(REG_PRESCALE, 5);
+      ahb_write(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
+      ahb_write(REG_POOL_CAPACITY, RESET_CAPACITY);
+      ahb_write(REG_TIMEOUT, RESET_TIMEOUT);
+      ahb_write(REG_WEIGHTS, RESET_WEIGHTS);
+
+      // Read-only and unmapped addresses
+      ahb_write(REG_ID, 32'h0);
+      ahb_write(REG_STATUS, 32'h0);
+      ahb_write(REG_MALFORMED, 32'h5);
+      ahb_write(REG_CLIPPED, 32'h5);
+      ahb_write(REG_EMPTY_PICKS, 32'h5);
+      ahb_write(REG_RECLAIMED, 32'h5);
+      ahb_write(32'h30, 32'h1234);
+      ahb_write(32'hFC, 32'h1234);
+      expect_register(REG_ID, ID_VALUE, "ID after a write");
+      expect_register(REG_STATUS, 1, "STATUS after a write");
+      expect_register(REG_MALFORMED, 0, "MALFORMED after a write");
+      expect_register(REG_CLIPPED, 0, "CLIPPED after a write");
+      expect_register(REG_EMPTY_PICKS, 0, "EMPTY_PICKS after a write");
+      expect_register(REG_RECLAIMED, 0, "RECLAIMED after a write");
+      expect_register(32'h30, 0, "offset 0x30");
+      expect_register(32'h80, 0, "offset 0x80");
+      expect_register(32'hFC, 0, "offset 0xFC");
+      expect_register(32'h0000_0104, RESET_CREDIT_SIZE, "CREDIT_SIZE at 0x104");
+      expect_register(32'h0001_0000, ID_VALUE, "ID at 0x10000");
+
+      // Transfers that are not performed
+      id = ahb_issue(1'b0, 1'b1, REG_CREDIT_SIZE, 77, HSIZE_WORD, HTRANS_NONSEQ);
+      ahb_wait(id);
+      id = ahb_issue(1'b1, 1'b1, REG_CREDIT_SIZE, 78, HSIZE_WORD, HTRANS_IDLE);
+      ahb_wait(id);
+      id = ahb_issue(1'b1, 1'b1, REG_CREDIT_SIZE, 79, HSIZE_WORD, HTRANS_BUSY);
+      ahb_wait(id);
+      expect_register(REG_CREDIT_SIZE, RESET_CREDIT_SIZE, "CREDIT_SIZE after unselected, IDLE and BUSY writes");
+      ahb_expect_error(1'b1, REG_CREDIT_SIZE, HSIZE_BYTE);
+      ahb_expect_error(1'b1, REG_CREDIT_SIZE, HSIZE_HALF);
+      ahb_expect_error(1'b1, REG_CREDIT_SIZE, 3'd3);
+      ahb_expect_error(1'b0, REG_ID, HSIZE_HALF);
+      expect_register(REG_CREDIT_SIZE, RESET_CREDIT_SIZE, "CREDIT_SIZE after ERROR writes");
+
+      // Back-to-back transfers, the second a SEQ
+      ahb_pipelined = 1'b1;
+      id      = ahb_issue(1'b1, 1'b1, REG_TIMEOUT, 55, HSIZE_WORD, HTRANS_NONSEQ);
+      id_read = ahb_issue(1'b1, 1'b0, REG_TIMEOUT, '0, HSIZE_WORD, HTRANS_NONSEQ);
+      ahb_wait(id_read);
+      if (ahb_result_data[id_read][7:0] !== 8'd55)
+        fail($sformatf("read behind a write returned %0d", ahb_result_data[id_read][7:0]));
+      id      = ahb_issue(1'b1, 1'b1, REG_TIMEOUT, 56, HSIZE_WORD, HTRANS_NONSEQ);
+      id_read = ahb_issue(1'b1, 1'b1, REG_WEIGHTS, 32'h4444_4445, HSIZE_WORD, HTRANS_SEQ);
+      ahb_wait(id_read);
+      ahb_pipelined = 1'b0;
+      expect_register(REG_TIMEOUT, 56, "TIMEOUT after a burst");
+      expect_register(REG_WEIGHTS, 32'h4444_4445, "WEIGHTS after a burst");
+      ahb_write(REG_TIMEOUT, RESET_TIMEOUT);
+      ahb_write(REG_WEIGHTS, RESET_WEIGHTS);
+
+      // Events with reserved bits set, one on each input
+      for (int index = 0; index < 8; index++) begin
+        logic [95:0] word;
+        word = event_word(index % 4, 8 * index + 1, 2, 0, 0, 8);
+        word[36 + 8 * index] = 1'b1;
+        send(index, word);
+      end
+      begin
+        logic [95:0] word;
+        word = demand_word(5, 5, 8);
+        word[95] = 1'b1;
+        send(0, word);
+      end
+      wait_cycles(60);
+      expect_register(REG_MALFORMED, 9, "MALFORMED");
+
+      // CLIPPED: with no pool room the demands stay requested
+      write_config(REG_POOL_CAPACITY, 0);
+      land_mode[30] = 0;
+      send(6, demand_word(30, 4, 1000));
+      send(6, demand_word(30, 4, 100));
+      send(6, demand_word(30, 4, 5));
+      wait_cycles(40);
+      expect_register(REG_CLIPPED, 2, "CLIPPED after demands over the slot limit");
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+      wait_grants_quiet(40);
+      if (port_outstanding[30] != SLOT_LIMIT_UNITS)
+        fail($sformatf("slot at its limit granted %0d units, expected %0d", port_outstanding[30], SLOT_LIMIT_UNITS));
+      send(6, demand_word(30, 4, 10));
+      wait_cycles(30);
+      send(6, event_word(KIND_LANDED, 30, 4, 0, 0, 100));
+      wait_cycles(30);
+      send(6, demand_word(30, 4, 200));
+      wait_grants_quiet(40);
+      expect_register(REG_CLIPPED, 4, "CLIPPED after demands against outstanding credit");
+      land_mode[30] = 1;
+      return_all(30);
+      drain(1000);
+
+      // CREDIT_SIZE 0 acts as 1
+      write_config(REG_CREDIT_SIZE, 0);
+      send(1, demand_word(5, 1, 3));
+      drain(200);
+      if (grants_per_slot[5][1] != 3)
+        fail($sformatf("credit size 0: %0d grants for 3 units", grants_per_slot[5][1]));
+
+      // Weight 0 acts as 1
+      write_config(REG_WEIGHTS, 32'h0000_0000);
+      write_config(REG_CREDIT_SIZE, 1);
+      send(2, demand_word(6, 9, 60));
+      drain(600);
+      for (int path = 0; path < 8; path++)
+        if (path_count[6][9][path] == 0)
+          fail($sformatf("weights 0: path %0d never granted", path));
+      write_config(REG_WEIGHTS, RESET_WEIGHTS);
+      write_config(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
+
+      // PRESCALE 5 acts as 64
+      while (cycle < reset_release + RESET_RELEASE + RESET_PRESCALE + 80)
+        tick();
+      ahb_read(REG_TIME, value);
+      start = cycle;
+
+      // Register changes in mid-traffic
+      traffic          = TRAFFIC_RANDOM;
+      demand_enable    = 1'b1;
+      random_percent   = 40;
+      random_max_units = 40;
+      wait_cycles(60);
+      ahb_write(REG_CREDIT_SIZE, 8);
+      wait_cycles(60);
+      ahb_write(REG_POOL_CAPACITY, 512);
+      wait_cycles(60);
+      ahb_write(REG_WEIGHTS, 32'h1234_5678);
+      wait_cycles(60);
+      ahb_write(REG_TIMEOUT, 200);
+      wait_cycles(60);
+      ahb_write(REG_CREDIT_SIZE, 24);
+      wait_cycles(60);
+      ahb_write(REG_POOL_CAPACITY, RESET_CAPACITY);
+      ahb_write(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
+      ahb_write(REG_WEIGHTS, RESET_WEIGHTS);
+      wait_cycles(60);
+      demand_enable = 1'b0;
+      traffic       = TRAFFIC_NONE;
+      drain(2000);
+      ahb_read(REG_TIME, second);
+      if (longint'(second - value) < (cycle - start) / 64 - 1 || longint'(second - value) > (cycle - start) / 64 + 1)
+        fail($sformatf("PRESCALE 5: TIME advanced %0d in %0d cycles", second - value, cycle - start));
+
+      // TIMEOUT 1 acts as 2: a grant in mid-interval is not reclaimed at the next tick
+      ahb_write(REG_PRESCALE, 600);
+      ahb_write(REG_TIMEOUT, 1);
+      wait_cycles(64 + 300);
+      land_mode[9] = 0;
+      send(3, demand_word(9, 2, 1));
+      wait_slot_grants(9, 2, 1, 100);
+      granted = cycle;
+      wait_reclaim(reclaimed_expected, granted + 600 - 16, granted + 3 * 600 + 600, "TIMEOUT 1", seen);
+      model_reclaim(9, 2);
+      land_mode[9] = 1;
+      ahb_write(REG_TIMEOUT, RESET_TIMEOUT);
+      check_pools_full(one_port_per_bank());
+      expect_register(REG_EMPTY_PICKS, 0, "EMPTY_PICKS");
+      check_counters(1'b1);
+    endtask
+
+    // =======================================================================
+    // Test: starve
+    // =======================================================================
+
+    task test_starve();
+      int PORT = 35;
+      longint start;
+      longint accepted;
+      cycle_limit = 6000;
+      wait_ready();
+
+      // Slot 0 waits for picked grants while input 2 keeps the lane busy
+      send(5, demand_word(PORT, 0, 64));
+      wait_accepted();
+      return_inputs    = '0;
+      starve_input     = 2;
+      starve_port      = PORT;
+      starve_slot_next = 1;
+      traffic          = TRAFFIC_STARVE;
+      start            = cycle;
+      accepted         = events_per_input[2];
+      while (requested[PORT][0] != 0 && cycle - start < 1500)
+        tick();
+      if (requested[PORT][0] != 0)
+        fail($sformatf("slot 0 of port %0d still waits for %0d units after %0d cycles of one-unit demands",
+                       PORT, requested[PORT][0], cycle - start));
+      $display("FIGURE starved_slot_wait_cycles %0d", cycle - start);
+      wait_cycles(200);
+      $display("FIGURE starve_input_events_per_kcycle %0d",
+               (events_per_input[2] - accepted) * 1000 / (cycle - start));
+      traffic       = TRAFFIC_NONE;
+      return_inputs = 8'hFF;
+      drain(1000);
+      check_counters(1'b1);
+    endtask
+
+    // =======================================================================
+    // Test: order
+    // =======================================================================
+
+    task test_order();
+      longint start;
+      cycle_limit = 8000;
+      wait_ready();
+
+      // A return and a demand back to back on one input: taken in order, the
+      // return makes room and the demand is not cut
+      for (int round = 0; round < 2; round++) begin
+        for (int index = 0; index < 8; index++) begin
+          land_mode[8 * index + 3] = 0;
+          send(index, demand_word(8 * index + 3, 30 + round, 1000));
+        end
+        drain(1500);
+        for (int index = 0; index < 8; index++) begin
+          send(index, event_word(KIND_LANDED, 8 * index + 3, 30 + round, 0, 0, 500));
+          send(index, demand_word(8 * index + 3, 30 + round, 500));
+        end
+        drain(1500);
+        for (int index = 0; index < 8; index++) begin
+          land_mode[8 * index + 3] = 1;
+          return_all(8 * index + 3);
+        end
+        drain(1000);
+      end
+      expect_register(REG_CLIPPED, 0, "CLIPPED after returns and demands in order");
+
+      // Paced one-unit demands from one input form first grants in order
+      for (int slot = 50; slot < 66; slot++) begin
+        send(2, demand_word(20, slot, 1));
+        wait_cycles(4);
+      end
+      drain(200);
+      for (int slot = 50; slot < 66; slot++)
+        if (grants_per_slot[20][slot] != 1)
+          fail($sformatf("port 20 slot %0d: %0d grants for one unit", slot, grants_per_slot[20][slot]));
+
+      // One input streaming to each north bank
+      for (int step = 0; step < 400; step++) begin
+        send(0, event_word(KIND_LANDED, 63, FILLER_SLOT, 0, 0, 1));
+        send(1, event_word(KIND_LANDED, 55, FILLER_SLOT + 1, 0, 0, 1));
+      end
+      start = cycle;
+      wait_accepted();
+      $display("FIGURE stream_events_per_kcycle %0d", 400 * 1000 / (cycle - start));
+      drain(200);
+      check_counters(1'b1);
+    endtask
+    // =======================================================================
+    // Main
+    // =======================================================================
+
+    task run();
+      init_bench();
+      period_ns = 0.952;
+      if (!$value$plusargs("period_ns=%f", period_ns))
+        period_ns = 0.952;
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+      for (int index = 0; index < 8; index++)
+        void'(random_word());
+      $display("NOTE: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+      // rst_n is low from time 0, so the first edge is F
+      @(posedge bus.clk);
+      #(period_ns / 8.0);
+      wait_cycles(RESET_LENGTH - 1);
+      release_reset();
+
+      case (test_name)
+        "workload":     test_workload();
+        "latency":      test_latency();
+        "credit":       test_credit();
+        "scrub":        test_scrub();
+        "backpressure": test_backpressure();
+        "echo":         test_echo();
+        "reset":        test_reset();
+        "ahb":          test_ahb();
+        "starve":       test_starve();
+        "order":        test_order();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage

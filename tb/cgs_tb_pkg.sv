@@ -1,0 +1,123 @@
+// ============================================================================
+// cgs_tb_pkg.sv  Testbench register map and descriptor functions
+// ============================================================================
+
+package cgs_tb_pkg;
+
+  // Register offsets
+  localparam logic [31:0] REG_ID            = 32'h00;
+  localparam logic [31:0] REG_CREDIT_SIZE   = 32'h04;
+  localparam logic [31:0] REG_POOL_CAPACITY = 32'h08;
+  localparam logic [31:0] REG_TIMEOUT       = 32'h0C;
+  localparam logic [31:0] REG_PRESCALE      = 32'h10;
+  localparam logic [31:0] REG_WEIGHTS       = 32'h14;
+  localparam logic [31:0] REG_STATUS        = 32'h18;
+  localparam logic [31:0] REG_TIME          = 32'h1C;
+  localparam logic [31:0] REG_MALFORMED     = 32'h20;
+  localparam logic [31:0] REG_CLIPPED       = 32'h24;
+  localparam logic [31:0] REG_EMPTY_PICKS   = 32'h28;
+  localparam logic [31:0] REG_RECLAIMED     = 32'h2C;
+
+  // Reset values
+  localparam logic [31:0] ID_VALUE          = 32'h4F43_4753;
+  localparam int          RESET_CREDIT_SIZE = 16;
+  localparam int          RESET_CAPACITY    = 1024;
+  localparam int          RESET_TIMEOUT     = 100;
+  localparam int          RESET_PRESCALE    = 1050;
+  localparam logic [31:0] RESET_WEIGHTS     = 32'h4444_4444;
+
+  // Event kinds
+  localparam int KIND_DEMAND = 0;
+  localparam int KIND_LANDED = 1;
+  localparam int KIND_LOST   = 2;
+  localparam int KIND_ECHO   = 3;
+
+  // AHB encodings
+  localparam logic [1:0] HTRANS_IDLE   = 2'd0;
+  localparam logic [1:0] HTRANS_BUSY   = 2'd1;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'd2;
+  localparam logic [1:0] HTRANS_SEQ    = 2'd3;
+  localparam logic [2:0] HSIZE_BYTE    = 3'd0;
+  localparam logic [2:0] HSIZE_HALF    = 3'd1;
+  localparam logic [2:0] HSIZE_WORD    = 3'd2;
+
+  // Timing of the reset, in cycles from the first edge that samples the pin
+  localparam int RESET_LENGTH      = 8;
+  localparam int RESET_ACTS        = 7;
+  localparam int RESET_RELEASE     = 5;
+  localparam int INIT_CYCLES       = 128;
+  localparam int CONFIG_DELAY      = 3;
+
+  // Grant latency of a lone demand to an idle port
+  localparam int LATENCY_SOUTH     = 7;
+  localparam int LATENCY_NORTH     = 9;
+  localparam int LATENCY_BOUND     = 14;
+
+  // Throughput goals per 1,000 cycles
+  localparam int EVENTS_GOAL       = 7900;
+  localparam int GRANTS_GOAL       = 5900;
+
+  localparam int SLOT_LIMIT_UNITS  = 1023;
+
+  // Slots from here up only take returns that find nothing outstanding
+  localparam int FILLER_SLOT       = 120;
+
+  // Traffic generators
+  localparam int TRAFFIC_NONE      = 0;
+  localparam int TRAFFIC_WORKLOAD  = 1;
+  localparam int TRAFFIC_RANDOM    = 2;
+  localparam int TRAFFIC_BUSY      = 3;
+  localparam int TRAFFIC_STARVE    = 4;
+
+  // AHB transfer as issued by the master
+  typedef struct {
+    bit          sel;
+    bit          write;
+    bit [31:0]   addr;
+    bit [31:0]   wdata;
+    bit [2:0]    size;
+    bit [1:0]    trans;
+    int          id;
+  } ahb_request_t;
+
+  // Credit return waiting for an input
+  typedef struct {
+    int          kind;
+    int          port;
+    int          slot;
+    int          path;
+    int          units;
+    longint      due;
+  } return_t;
+
+  function automatic logic [95:0] event_word(int kind, int port, int slot, int path,
+                                             int level, int units);
+    logic [95:0] word;
+    word        = '0;
+    word[1:0]   = kind[1:0];
+    word[7:2]   = port[5:0];
+    word[14:8]  = slot[6:0];
+    word[17:15] = path[2:0];
+    word[19:18] = level[1:0];
+    word[35:20] = units[15:0];
+    return word;
+  endfunction
+
+  function automatic int min_int(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic int max_int(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      KIND_DEMAND: return "demand";
+      KIND_LANDED: return "landed";
+      KIND_LOST:   return "lost";
+      default:     return "echo";
+    endcase
+  endfunction
+
+endpackage
