@@ -6,6 +6,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 GATESYN      ?= gatesyn
 LAYPNR       ?= /usr/local/bin/laypnr
+POPPY        ?= poppy
 THREADS      ?= 4
 
 # ----------------------------------------------------------------------------
@@ -54,9 +55,39 @@ write_def = \
 	$(LAYPNR) -no_init -no_splash -threads 1 -exit flow/common/db_to_def.tcl \
 	> $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
+# A project script on the place-and-route tool, its settings in the
+# environment: $(call layout_script,SCRIPT,LOG)
+layout_script = \
+	$(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	|| { tail -20 $(2); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# Proof of a layout netlist against the RTL, in OUT_DIR/equiv.log.
+# $(call equivalence,TOP,NETLIST,STAGES,OUT_DIR,LIBS,RTL_FILES)
+equivalence = \
+	EQUIV_THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" $(6) > $(4).log 2>&1 \
+	|| { tail -20 $(4).log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Zero-delay Verilog models of the cells in LIBS: $(call cell_models,LIBS,FILE)
+cell_models = \
+	$(GATESYN) models $(foreach lib,$(1),--lib $(lib)) -o $(2) > $(2).log 2>&1 \
+	|| { tail -20 $(2).log; exit 1; }
+
+# A testbench run; the exit status is the simulator's, 1 on $$error.
+# $(call simulate,FILE_LIST,TOP,LOG)
+simulate = \
+	$(POPPY) sim --timescale 1ns/1ps -f $(1) --top $(2) --seed 1 > $(3) 2>&1
+
 # ----------------------------------------------------------------------------
 # Versions
 # ----------------------------------------------------------------------------
 
 tool_versions = \
-	$(GATESYN) --version; $(LAYPNR) --version; poppy --version; eqcheck --version
+	$(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; eqcheck --version
