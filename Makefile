@@ -52,6 +52,8 @@ BANK_SDC     := constraints/$(BANK).sdc
 BANK_DESIGN  := designs/$(BANK).json
 BANK_RTL     ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BANK_DESIGN))
 BANK_NETLIST := $(BANK_BUILD)/synth/$(BANK).v
+BANK_VIEWS   := $(BANK_BUILD)/views
+BANK_SCAN    := $(BANK_BUILD)/scan
 
 REGISTER_FILE_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 REGISTER_FILE_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -61,13 +63,26 @@ BANK_FLOORPLAN_HOOKS := \
 	flow/$(BANK)/macro_place.tcl flow/$(BANK)/pdn.tcl flow/$(BANK)/pins.tcl
 BANK_PLACE_HOOKS := \
 	flow/common/scan_stitch.tcl flow/common/report_place.tcl
+BANK_CTS_HOOKS := $(BANK_SDC) \
+	flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/common/report_stage.tcl
+BANK_GRT_HOOKS := \
+	flow/common/grt_report.tcl flow/common/report_stage.tcl
+BANK_FINAL_HOOKS := \
+	flow/common/final_report.tcl flow/common/report_stage.tcl
 
 .PHONY: bank bank-synth bank-floorplan bank-place bank-picture bank-check bank-early
+.PHONY: bank-cts bank-grt bank-route bank-final bank-gds bank-views bank-equiv bank-scan
 bank: bank-place bank-picture bank-check
 bank-synth: $(BANK_BUILD)/synth.odb
 bank-floorplan: $(BANK_BUILD)/floorplan.odb
 bank-place: $(BANK_BUILD)/place.odb $(BANK_BUILD)/place.def
 bank-picture: $(BANK_BUILD)/placed.png
+bank-cts: $(BANK_BUILD)/cts.odb $(BANK_BUILD)/cts.def
+bank-grt: $(BANK_BUILD)/grt.odb
+bank-route: $(BANK_BUILD)/route.odb $(BANK_BUILD)/route.def
+bank-final: $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.def $(BANK_BUILD)/routed.png
+bank-gds: $(BANK_BUILD)/final/$(BANK).gds
+bank-views: $(BANK_VIEWS)/$(BANK).lef
 
 # Synthesis
 $(BANK_STAMPS)/synth: FORCE
@@ -118,6 +133,127 @@ bank-check: $(BANK_BUILD)/place.def
 
 bank-early: $(BANK_BUILD)/place.def
 	signoff run -j $(THREADS) signoff/$(BANK).toml --early $< --out build/signoff_early_bank
+
+# Clock tree
+$(BANK_STAMPS)/cts: $(BANK_BUILD)/place.odb FORCE
+	$(call stamp,$@,$(BANK_BUILD)/place.odb $(BANK_CTS_HOOKS) tools/tools.mk,\
+		$(call config_section,$(BANK_CONFIG),Design) $(call config_section,$(BANK_CONFIG),Clock tree))
+
+$(BANK_BUILD)/cts.odb: $(BANK_STAMPS)/cts
+	$(call layout,$(BANK),do-cts) > $(BANK_BUILD)/cts.log 2>&1 \
+		|| { tail -30 $(BANK_BUILD)/cts.log; exit 1; }
+	cp $(BANK_RESULTS)/4_cts.odb $@
+	cp $(BANK_REPORTS)/cts_timing.rpt $(BANK_BUILD)/
+
+$(BANK_BUILD)/cts.def: $(BANK_BUILD)/cts.odb
+	$(call write_def,$(CURDIR)/$<,$(CURDIR)/$@)
+
+# Global route
+$(BANK_STAMPS)/grt: $(BANK_BUILD)/cts.odb FORCE
+	$(call stamp,$@,$(BANK_BUILD)/cts.odb $(BANK_GRT_HOOKS) tools/tools.mk,\
+		$(call config_section,$(BANK_CONFIG),Design) $(call config_section,$(BANK_CONFIG),Routing))
+
+$(BANK_BUILD)/grt.odb: $(BANK_STAMPS)/grt
+	$(call layout,$(BANK),do-5_1_grt) > $(BANK_BUILD)/grt.log 2>&1 \
+		|| { tail -30 $(BANK_BUILD)/grt.log; exit 1; }
+	cp $(BANK_RESULTS)/5_1_grt.odb $@
+	cp $(BANK_REPORTS)/grt_timing.rpt $(BANK_BUILD)/
+
+# Detailed route and fill
+$(BANK_STAMPS)/route: $(BANK_BUILD)/grt.odb FORCE
+	$(call stamp,$@,$(BANK_BUILD)/grt.odb tools/tools.mk,\
+		$(call config_section,$(BANK_CONFIG),Design) $(call config_section,$(BANK_CONFIG),Detailed routing))
+
+$(BANK_BUILD)/route.odb: $(BANK_STAMPS)/route
+	$(call layout,$(BANK),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > $(BANK_BUILD)/route.log 2>&1 \
+		|| { tail -30 $(BANK_BUILD)/route.log; exit 1; }
+	cp $(BANK_RESULTS)/5_route.odb $@
+	cp $(BANK_REPORTS)/5_route_drc.rpt $(BANK_BUILD)/route_drc.rpt
+
+$(BANK_BUILD)/route.def: $(BANK_BUILD)/route.odb
+	$(call write_def,$(CURDIR)/$<,$(CURDIR)/$@)
+
+# Fill, extraction and final timing
+$(BANK_STAMPS)/final: $(BANK_BUILD)/route.odb FORCE
+	$(call stamp,$@,$(BANK_BUILD)/route.odb $(BANK_FINAL_HOOKS) tools/tools.mk,\
+		$(call config_section,$(BANK_CONFIG),Design) $(call config_section,$(BANK_CONFIG),Finishing))
+
+$(BANK_BUILD)/final.odb: $(BANK_STAMPS)/final
+	$(call layout,$(BANK),do-finish) > $(BANK_BUILD)/final.log 2>&1 \
+		|| { tail -30 $(BANK_BUILD)/final.log; exit 1; }
+	cp $(BANK_RESULTS)/6_final.odb $@
+	cp $(BANK_RESULTS)/6_final.def $(BANK_BUILD)/final.def
+	cp $(BANK_RESULTS)/6_final.v $(BANK_BUILD)/final.v
+	cp $(BANK_RESULTS)/6_final.spef $(BANK_BUILD)/final.spef
+	cp $(BANK_REPORTS)/final_timing.rpt $(BANK_BUILD)/
+
+$(BANK_BUILD)/final.def $(BANK_BUILD)/final.v $(BANK_BUILD)/final.spef: $(BANK_BUILD)/final.odb
+
+$(BANK_BUILD)/routed.png: $(BANK_BUILD)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen \
+	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(REGISTER_FILE_LEF)" \
+	DEF_FILE=$< IMAGE_FILE=$@ \
+	$(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $@.log 2>&1 \
+		|| { tail -20 $@.log; exit 1; }
+
+# GDS, the register files left empty
+$(BANK_STAMPS)/gds: $(BANK_BUILD)/final.odb FORCE
+	$(call stamp,$@,$(BANK_BUILD)/final.def tools/tools.mk,$(call config_section,$(BANK_CONFIG),Design))
+
+$(BANK_BUILD)/final/$(BANK).gds: $(BANK_STAMPS)/gds
+	$(call layout,$(BANK),do-gds) > $(BANK_BUILD)/gds.log 2>&1 \
+		|| { tail -30 $(BANK_BUILD)/gds.log; exit 1; }
+	@mkdir -p $(dir $@)
+	cp $(BANK_RESULTS)/6_final.gds $@
+
+# Views for the top: a timing view of each corner, each in a session of its
+# own, the abstract, and copies of the netlist, parasitics and constraints.
+# The constraints lose set_driving_cell, which the views would otherwise
+# count into every port arc.
+BANK_VIEW_SCRIPT := flow/common/write_views.tcl
+corner_libs = $(foreach vt,L R SL,$(foreach family,AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz \
+	OA_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)VT_$(1),$(family)))) $(REGISTER_FILE_LIB)
+
+$(BANK_STAMPS)/views: $(BANK_BUILD)/final.odb FORCE
+	$(call stamp,$@,$(BANK_BUILD)/final.odb $(BANK_BUILD)/final.spef $(BANK_SDC) $(BANK_VIEW_SCRIPT) tools/tools.mk,views)
+
+$(BANK_VIEWS)/$(BANK).lef: $(BANK_STAMPS)/views
+	@mkdir -p $(BANK_VIEWS)
+	grep -v '^set_driving_cell' $(BANK_SDC) > $(BANK_VIEWS)/$(BANK).sdc
+	cp $(BANK_BUILD)/final.v $(BANK_VIEWS)/$(BANK).v
+	cp $(BANK_BUILD)/final.spef $(BANK_VIEWS)/$(BANK).spef
+	$(foreach corner,SS TT FF,\
+		VIEW_LIBS="$(call corner_libs,$(corner))" VIEW_DB=$(BANK_BUILD)/final.odb \
+		VIEW_SDC=$(BANK_VIEWS)/$(BANK).sdc VIEW_SPEF=$(BANK_BUILD)/final.spef \
+		VIEW_NAME=$(BANK)_$(corner) VIEW_LIB=$(BANK_VIEWS)/$(BANK)_$(corner).lib DESIGN_NAME=$(BANK) \
+		VIEW_LEF=$(if $(filter SS,$(corner)),$@) \
+		$(call layout_script,$(BANK_VIEW_SCRIPT),$(BANK_VIEWS)/$(corner).log);)
+
+# Equivalence of the final netlist with the RTL, scan_en held low
+BANK_SLOW_LIBS := $(call corner_libs,SS)
+
+bank-equiv: $(BANK_BUILD)/final.v
+	$(call equivalence,$(BANK),$<,$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equiv,$(BANK_SLOW_LIBS),$(BANK_RTL))
+
+# Scan shift through every chain of the final netlist, then the same on a
+# copy with one chain cut, which has to fail.
+$(BANK_SCAN)/cells.v: tools/tools.mk
+	@mkdir -p $(BANK_SCAN)
+	$(call cell_models,$(BANK_SLOW_LIBS),$@)
+
+bank-scan: $(BANK_BUILD)/final.v $(BANK_SCAN)/cells.v scripts/scan_check.py
+	$(PYTHON) scripts/scan_check.py --netlist $< --chains 4 --out $(BANK_SCAN)/chains \
+		--models $(BANK_SCAN)/cells.v sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v
+	$(call simulate,$(BANK_SCAN)/chains/files.f,scan_tb,$(BANK_SCAN)/chains/sim.log) \
+		|| { tail -20 $(BANK_SCAN)/chains/sim.log; exit 1; }
+	grep -q '^scan: 4 passed, 0 failed' $(BANK_SCAN)/chains/sim.log
+	$(PYTHON) scripts/scan_check.py --netlist $< --chains 4 --out $(BANK_SCAN)/cut --break-chain 2 \
+		--models $(BANK_SCAN)/cells.v sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v
+	if $(call simulate,$(BANK_SCAN)/cut/files.f,scan_tb,$(BANK_SCAN)/cut/sim.log); then \
+		echo "Scan check passed a cut chain"; exit 1; fi
+	grep -q '^scan: 3 passed, 1 failed' $(BANK_SCAN)/cut/sim.log
+	@echo "Scan: 4 chains shift through, and the cut chain fails"
 
 # ----------------------------------------------------------------------------
 # Top

@@ -7,7 +7,7 @@ design  = "designs/cgs_bank.json"
 
 [files]
 synth = "build/cgs_bank/synth/cgs_bank.v"
-def   = "build/cgs_bank/place.def"
+def   = "build/cgs_bank/final.def"
 gds   = "build/cgs_bank/final/cgs_bank.gds"
 
 # Entry SRAM, with the project's own simulation model

@@ -2,7 +2,7 @@
 # cgs_top.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/cgs_top.limits.toml"
+include = ["signoff/cgs_top.limits.toml", "signoff/cgs_top.power.toml"]
 design  = "designs/cgs_top.json"
 
 [files]
@@ -44,3 +44,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Ports that the logic leaves alone
+[[allow]]
+what   = "constant_output"
+names  = ["gnt*_data[3]", "gnt*_data[4]", "gnt*_data[5]"]
+reason = "bits 5:3 of a grant's port field carry the number of the bank behind that output, a constant"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave ignores burst type and protection, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the slave decodes ahb_haddr[7:2] only, and supports 32-bit word accesses alone"

@@ -39,6 +39,10 @@ export BANK_CORE_HEIGHT    = 95
 export BANK_PIN_BAND       = 22
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
+export BANK_STRAP_WIDTH    = 0.12
+export BANK_STRAP_SPACING  = 0.072
+export BANK_STRAP_PITCH    = 2.7
+export BANK_STRAP_OFFSET   = 0.300
 
 export PRE_FLOORPLAN_TCL   = $(COMMON_FLOW)/core_size.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
@@ -57,8 +61,41 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW)/report_place.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The flow's own repair after the tree would time the ports against an ideal
+# clock. The hook reads the constraints again once the tree is built, and
+# repairs then. SDC_FILE is no longer set at that stage.
+export CLOCK_PORT             = clk
+export LAYOUT_SDC_FILE        = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(COMMON_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL           = $(COMMON_FLOW)/cts_repair.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M6
+export POST_GLOBAL_ROUTE_TCL  = $(COMMON_FLOW)/grt_report.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# Fillers close every row after routing, each gap with fillers of its
+# threshold implant. The decap cells are left out because their M1
+# obstructions would land on wires already routed.
+override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/final_report.tcl

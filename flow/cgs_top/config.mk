@@ -6,6 +6,7 @@ TOP_FLOW     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 COMMON_FLOW  := $(abspath $(TOP_FLOW)/../common)
 PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
 BANK_VIEWS   ?= $(PROJECT_ROOT)/build/cgs_bank/views
+BANK_GDS     ?= $(PROJECT_ROOT)/build/cgs_bank/final/cgs_bank.gds
 
 # ----------------------------------------------------------------------------
 # Design
@@ -67,7 +68,9 @@ export DIE_AREA := $(shell python3 $(TOP_FLOW)/outline.py $(BANK_VIEWS)/cgs_bank
 export CORE_AREA = $(DIE_AREA)
 
 # Cells of the spine sit right at the bank pins, so the banks get no halo.
+# Rows and rails stop 8 sites short of a bank's edge.
 export MACRO_PLACE_HALO    = 0 0
+export TOP_BANK_GAP        = 0.432
 export MACRO_ROWS_HALO_X   = 0
 export MACRO_ROWS_HALO_Y   = 0
 
@@ -93,8 +96,44 @@ export POST_RESIZE_TCL               = $(TOP_FLOW)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW)/report_place.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival at the registers, which only
+# exists once the tree is built. The flow's repair after the tree is skipped,
+# and the hook reads the constraints again and repairs then. SDC_FILE is no
+# longer set at that stage.
+export LAYOUT_SDC_FILE        = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
+export STAGE_REPORT_TCL       = $(TOP_FLOW)/report_stage.tcl
+
+# The trunk buffers and the taps' trees
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 15
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Signals stay on M2 to M7, clocks from M4. M8 and M9 carry the grid alone.
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_report.tcl
+
+# The kit has no antenna rules.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# The bank's register files have no layout of their own.
+export ADDITIONAL_GDS        = $(BANK_GDS)
+export GDS_ALLOW_EMPTY       = fakeregfile.*
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

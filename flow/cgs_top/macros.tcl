@@ -68,8 +68,12 @@ foreach inst $banks {
   }
   set band_top [expr {min($band_top, $south)}]
 }
-create_blockage -region [list 0 $band_top $spine_west $die_height]
-create_blockage -region [list $spine_east $band_top $die_width $die_height]
+
+# The bank abstract covers M1 to M6 up to its edge, so rows and their rails
+# stop short of it. A rail that abutted it would break the M1 and M2 spacing.
+set gap $::env(TOP_BANK_GAP)
+create_blockage -region [list 0 $band_top [expr {$spine_west + $gap}] $die_height]
+create_blockage -region [list [expr {$spine_east - $gap}] $band_top $die_width $die_height]
 utl::info FLW 3 [format "spine %.3f to %.3f um, south band %.3f um" $spine_west $spine_east $band_top]
 
 # ----------------------------------------------------------------------------

@@ -42,5 +42,6 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Banks
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name bank -macro -cells cgs_bank -voltage_domains CORE
+set gap $::env(TOP_BANK_GAP)
+define_pdn_grid -name bank -macro -cells cgs_bank -voltage_domains CORE -halo [list $gap 0 $gap 0]
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078

@@ -23,14 +23,30 @@ TOP_FLOORPLAN_HOOKS := \
 	flow/$(TOP)/pdn.tcl flow/$(TOP)/pins.tcl flow/common/scan_swap.tcl
 TOP_PLACE_HOOKS := \
 	flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/repair_place.tcl flow/common/report_place.tcl
+TOP_CTS_HOOKS := $(TOP_SDC) \
+	flow/$(TOP)/cts_prepare.tcl flow/$(TOP)/cts_repair.tcl flow/$(TOP)/report_stage.tcl
+TOP_ROUTE_HOOKS := \
+	flow/$(TOP)/grt_report.tcl flow/$(TOP)/report_stage.tcl
+TOP_FINAL_HOOKS := \
+	flow/$(TOP)/final_prepare.tcl flow/$(TOP)/final_report.tcl flow/$(TOP)/report_stage.tcl
+TOP_FINAL    := $(TOP_BUILD)/final
+BANK_GDS     ?= build/cgs_bank/final/cgs_bank.gds
 
 .PHONY: top top-synth top-floorplan top-place top-picture top-check top-early top-power-sources
+.PHONY: top-cts top-grt top-route top-final top-gds top-routed-picture top-flat top-final-check
 top: top-place top-picture top-check
 top-synth: $(TOP_BUILD)/synth.odb
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def
+top-cts: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def
+top-grt: $(TOP_BUILD)/grt.odb
+top-route: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def
+top-final: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).def
+top-gds: $(TOP_FINAL)/$(TOP).gds top-routed-picture
+top-routed-picture: $(TOP_BUILD)/routed.png
+top-flat: $(TOP_BUILD)/flat/func.pass $(TOP_BUILD)/flat/shift.pass
 top-picture: $(TOP_BUILD)/placed.png
-top-power-sources: $(TOP_BUILD)/power_sources.toml
+top-power-sources: signoff/$(TOP).power.toml
 
 # Synthesis
 $(TOP_STAMPS)/synth: FORCE
@@ -67,6 +83,82 @@ $(TOP_BUILD)/place.odb: $(TOP_STAMPS)/place
 $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.odb
 	$(call write_def,$(CURDIR)/$<,$(CURDIR)/$@)
 
+# Clock tree
+$(TOP_STAMPS)/cts: $(TOP_BUILD)/place.odb FORCE
+	$(call stamp,$@,$(TOP_BUILD)/place.odb $(TOP_CTS_HOOKS) $(BANK_ABSTRACT) tools/tools.mk,\
+		$(call config_section,$(TOP_CONFIG),Design) $(call config_section,$(TOP_CONFIG),Clock tree))
+
+$(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts
+	$(call layout,$(TOP),$(TOP_LAYOUT) do-cts) > $(TOP_BUILD)/cts.log 2>&1 \
+		|| { tail -30 $(TOP_BUILD)/cts.log; exit 1; }
+	cp $(TOP_RESULTS)/4_cts.odb $@
+	cp $(TOP_REPORTS)/cts_timing.rpt $(TOP_BUILD)/
+
+$(TOP_BUILD)/cts.def: $(TOP_BUILD)/cts.odb
+	$(call write_def,$(CURDIR)/$<,$(CURDIR)/$@)
+
+# Global route
+$(TOP_STAMPS)/grt: $(TOP_BUILD)/cts.odb FORCE
+	$(call stamp,$@,$(TOP_BUILD)/cts.odb $(TOP_ROUTE_HOOKS) tools/tools.mk,\
+		$(call config_section,$(TOP_CONFIG),Design) $(call config_section,$(TOP_CONFIG),Routing))
+
+$(TOP_BUILD)/grt.odb: $(TOP_STAMPS)/grt
+	$(call layout,$(TOP),$(TOP_LAYOUT) do-5_1_grt) > $(TOP_BUILD)/grt.log 2>&1 \
+		|| { tail -30 $(TOP_BUILD)/grt.log; exit 1; }
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	cp $(TOP_REPORTS)/grt_timing.rpt $(TOP_BUILD)/
+
+# Detailed route and fill
+$(TOP_STAMPS)/route: $(TOP_BUILD)/grt.odb FORCE
+	$(call stamp,$@,$(TOP_BUILD)/grt.odb tools/tools.mk,\
+		$(call config_section,$(TOP_CONFIG),Design) $(call config_section,$(TOP_CONFIG),Routing))
+
+$(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route
+	$(call layout,$(TOP),$(TOP_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) \
+		> $(TOP_BUILD)/route.log 2>&1 || { tail -30 $(TOP_BUILD)/route.log; exit 1; }
+	cp $(TOP_RESULTS)/5_route.odb $@
+	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_BUILD)/route_drc.rpt
+
+$(TOP_BUILD)/route.def: $(TOP_BUILD)/route.odb
+	$(call write_def,$(CURDIR)/$<,$(CURDIR)/$@)
+
+# Final database, netlist, parasitics and timing
+$(TOP_STAMPS)/final: $(TOP_BUILD)/route.odb FORCE
+	$(call stamp,$@,$(TOP_BUILD)/route.odb $(TOP_FINAL_HOOKS) tools/tools.mk,\
+		$(call config_section,$(TOP_CONFIG),Design) $(call config_section,$(TOP_CONFIG),Final))
+
+$(TOP_FINAL)/$(TOP).odb: $(TOP_STAMPS)/final
+	@mkdir -p $(TOP_FINAL)
+	$(call layout,$(TOP),$(TOP_LAYOUT) do-finish) > $(TOP_BUILD)/final.log 2>&1 \
+		|| { tail -30 $(TOP_BUILD)/final.log; exit 1; }
+	for kind in odb def v sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/$(TOP).$$kind; done
+	cp $(TOP_REPORTS)/final_timing.rpt $(TOP_BUILD)/
+
+$(TOP_FINAL)/$(TOP).def: $(TOP_FINAL)/$(TOP).odb
+
+# GDS, merged with the bank's
+$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).odb $(BANK_GDS)
+	$(call layout,$(TOP),$(TOP_LAYOUT) BANK_GDS=$(abspath $(BANK_GDS)) do-gds) > $(TOP_BUILD)/gds.log 2>&1 \
+		|| { tail -30 $(TOP_BUILD)/gds.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Flat timing of the top with the banks' netlists and parasitics. A mode
+# passes with no negative slack, and its report stays either way.
+BANK_NETLIST_FINAL ?= $(BANK_VIEWS)/cgs_bank.v
+BANK_SPEF          ?= $(BANK_VIEWS)/cgs_bank.spef
+
+$(TOP_BUILD)/flat/%.pass: $(TOP_FINAL)/$(TOP).odb $(BANK_NETLIST_FINAL) $(BANK_SPEF) \
+		scripts/flat_timing.tcl constraints/$(TOP).%.sdc $(TOP_SDC)
+	@mkdir -p $(dir $@)
+	FLAT_MODE=$* FLAT_REPORT=$(TOP_BUILD)/flat/$*.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	TOP_NETLIST=$(TOP_FINAL)/$(TOP).v TOP_SPEF=$(TOP_FINAL)/$(TOP).spef \
+	BANK_NETLIST=$(BANK_NETLIST_FINAL) BANK_SPEF=$(BANK_SPEF) \
+	$(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+		> $(TOP_BUILD)/flat/$*.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/flat/$*.log; head -5 $(TOP_BUILD)/flat/$*.rpt; exit 1; }
+	head -5 $(TOP_BUILD)/flat/$*.rpt
+	touch $@
+
 # Picture, floorplan check, early sign-off and bump feed points
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/place.def flow/$(TOP)/picture.tcl
 	QT_QPA_PLATFORM=offscreen \
@@ -75,11 +167,21 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/place.def flow/$(TOP)/picture.tcl
 	$(OPENROAD) -no_init -no_splash -exit flow/$(TOP)/picture.tcl > $@.log 2>&1 \
 		|| { tail -20 $@.log; exit 1; }
 
+$(TOP_BUILD)/routed.png: $(TOP_FINAL)/$(TOP).def flow/$(TOP)/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen \
+	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(BANK_VIEWS)/cgs_bank.lef" \
+	DEF_FILE=$< IMAGE_FILE=$@ \
+	$(OPENROAD) -no_init -no_splash -exit flow/$(TOP)/routed_picture.tcl > $@.log 2>&1 \
+		|| { tail -20 $@.log; exit 1; }
+
 top-check: $(TOP_BUILD)/place.def
+	$(PYTHON) scripts/check_top_floorplan.py $< --lef $(BANK_VIEWS)/cgs_bank.lef
+
+top-final-check: $(TOP_FINAL)/$(TOP).def
 	$(PYTHON) scripts/check_top_floorplan.py $< --lef $(BANK_VIEWS)/cgs_bank.lef
 
 top-early: $(TOP_BUILD)/place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff_early_top
 
-$(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/place.def flow/$(TOP)/bump_sources.py
-	$(PYTHON) flow/$(TOP)/bump_sources.py $< > $@
+signoff/$(TOP).power.toml: $(TOP_FINAL)/$(TOP).def flow/$(TOP)/bump_sources.py
+	$(PYTHON) flow/$(TOP)/bump_sources.py $< > $@.new && mv $@.new $@
