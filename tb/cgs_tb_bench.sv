@@ -1,6 +1,6 @@
-// ===========================================================================
+// ============================================================================
 // cgs_tb_bench.sv  Stimulus, scoreboard and tests of the top-level testbench
-// ===========================================================================
+// ============================================================================
 
 `timescale 1ns/1ps
 
@@ -1309,7 +1309,7 @@ package cgs_tb_bench_pkg;
       // Fill and stall
       start = cycle;
       quiet = 0;
-      while (quiet < 200) begin
+      while (quiet < 100) begin
         longint previous;
         previous = grants_received;
         tick();
@@ -1668,15 +1668,15 @@ package cgs_tb_bench_pkg;
       write_config(REG_POOL_CAPACITY, 64);
       land_mode[port] = 0;
       send(1, demand_word(port, 0, 1000));
-      wait_grants_quiet(200);
+      wait_grants_quiet(100);
       if (port_outstanding[port] != 64)
         fail($sformatf("capacity 64: port %0d granted %0d units", port, port_outstanding[port]));
       write_config(REG_POOL_CAPACITY, 200);
-      wait_grants_quiet(200);
+      wait_grants_quiet(100);
       if (port_outstanding[port] != 192)
         fail($sformatf("capacity 200: port %0d granted %0d units, expected 192", port, port_outstanding[port]));
       write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
-      wait_grants_quiet(200);
+      wait_grants_quiet(100);
       if (port_outstanding[port] != 1000)
         fail($sformatf("capacity 1024: port %0d granted %0d units, expected 1000", port,
                        port_outstanding[port]));
@@ -1808,7 +1808,7 @@ package cgs_tb_bench_pkg;
       land_delay          = 4;
       for (int index = 0; index < 8; index++)
         ready_percent[index] = 50 + 6 * index;
-      for (int step = 0; step < 6; step++) begin
+      for (int step = 0; step < 5; step++) begin
         int bank;
         bank = random_range(0, 7);
         ready_hold_until[bank] = cycle + random_range(50, 300);

@@ -2,21 +2,16 @@
 # ============================================================================
 # run_bench.sh  Build and run the top-level testbench
 # ============================================================================
-#
-# Usage: tests/run_bench.sh [RUN...]
-#   With no argument every run below is made. A run is given by its test
-#   name (workload, latency, ...). Set FOUR_STATE_SIM to the command line of
-#   the four-state simulator (see tools/) to run the reset X check as well.
 
 set -eu
 cd "$(dirname "$0")/.."
 
 build=build/tb
-mkdir -p "$build"
 period_ns=0.952
+mkdir -p "$build"
 
-# Runs as signed off
-runs="
+# Runs as signed off. Arguments select runs by test name.
+cat > "$build/runs.txt" <<'EOF'
 +test=workload +seed=1
 +test=latency +seed=2
 +test=credit +seed=3
@@ -27,65 +22,96 @@ runs="
 +test=ahb +seed=8
 +test=starve +seed=9
 +test=order +seed=10
-"
+EOF
 
 # Sources
 {
     echo rtl/cgs_pkg.sv
     ls rtl/*.sv | grep -v '^rtl/cgs_pkg.sv$'
     ls sim/*.v
+} > "$build/design.f"
+{
+    cat "$build/design.f"
     echo tb/cgs_tb_pkg.sv
     echo tb/cgs_tb_if.sv
-} > "$build/design.f"
-cp "$build/design.f" "$build/bench.f"
-echo tb/cgs_tb_bench.sv >> "$build/bench.f"
-echo tb/cgs_tb.sv >> "$build/bench.f"
-cp "$build/design.f" "$build/xcheck.f"
-echo tb/cgs_xcheck_tb.sv >> "$build/xcheck.f"
+    echo tb/cgs_tb_bench.sv
+    echo tb/cgs_tb.sv
+} > "$build/bench.f"
+{
+    cat "$build/design.f"
+    echo tb/cgs_xcheck_tb.sv
+} > "$build/xcheck.f"
 
 # Build
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    -j 4 --build-jobs 4 --top-module cgs_tb -Mdir "$build/obj" -o cgs_tb \
-    -f "$build/bench.f" > "$build/build.log" 2>&1 || {
-    tail -40 "$build/build.log"
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+        -j 4 --build-jobs 4 --top-module cgs_tb -Mdir "$build/obj" -o cgs_tb \
+        -f "$build/bench.f" > "$build/build.log" 2>&1; then
+    grep '%Error' "$build/build.log" | head -20
     echo "build failed"
     exit 1
+fi
+
+# A run passes on BENCH PASS as its last line, ignoring the simulator's own
+# closing report lines, which begin with "- "
+verdict() {
+    if [ "$1" -eq 0 ] && [ "$(grep -v '^- ' "$2" | tail -1)" = "BENCH PASS" ] &&
+            ! grep -q 'BENCH FAIL' "$2"; then
+        echo pass
+    else
+        echo FAIL
+    fi
 }
 
-# Runs
+selected() {
+    [ $# -eq 1 ] && return 0
+    name=$1
+    shift
+    for wanted in "$@"; do
+        [ "$wanted" = "$name" ] && return 0
+    done
+    return 1
+}
+
 failed=0
-passed=0
-echo "$runs" | while read -r args; do
-    [ -n "$args" ] || continue
+total=0
+while read -r args; do
+    test=$(echo "$args" | sed 's/^+test=\([a-z]*\).*/\1/')
+    selected "$test" "$@" || continue
     name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
-    case " ${*:-all} " in
-        " all ") ;;
-        *" $(echo "$args" | sed 's/^+test=\([a-z]*\).*/\1/') "*) ;;
-        *) continue ;;
-    esac
     log="$build/$name.log"
     start=$(date +%s.%N)
     status=0
     timeout 120 "$build/obj/cgs_tb" $args +period_ns=$period_ns > "$log" 2>&1 || status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
-    # The simulator's own closing report lines begin with "- "
-    last=$(grep -v '^- ' "$log" | tail -1)
-    if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
-        verdict=pass
-    else
-        verdict=FAIL
-    fi
-    printf '%-28s %-5s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | grep -v cycles | tr '\n' ' ' | cut -c1-160)"
-done
+    total=$(echo "$total + $seconds" | bc)
+    result=$(verdict "$status" "$log")
+    [ "$result" = pass ] || failed=$((failed + 1))
+    printf '%-26s %-4s %5.1f s\n' "$name" "$result" "$seconds"
+    grep '^FIGURE' "$log" | sed 's/^/    /'
+done < "$build/runs.txt"
+printf 'runs took %.1f s in all\n' "$total"
 
-# Four-state reset check
+# Four-state runs, with FOUR_STATE_SIM naming the simulator and its options
 if [ -n "${FOUR_STATE_SIM:-}" ]; then
     log="$build/xcheck.log"
     status=0
     $FOUR_STATE_SIM -f "$build/xcheck.f" --top cgs_xcheck_tb +period_ns=$period_ns > "$log" 2>&1 || status=$?
-    if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ]; then
-        echo "xcheck                       pass"
-    else
-        echo "xcheck                       FAIL"
-    fi
+    result=$(verdict "$status" "$log")
+    [ "$result" = pass ] || failed=$((failed + 1))
+    printf '%-26s %-4s\n' "xcheck (four-state)" "$result"
+    while read -r args; do
+        test=$(echo "$args" | sed 's/^+test=\([a-z]*\).*/\1/')
+        selected "$test" "$@" || continue
+        name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+        log="$build/four_state_$name.log"
+        start=$(date +%s.%N)
+        status=0
+        $FOUR_STATE_SIM -f "$build/bench.f" --top cgs_tb $args +period_ns=$period_ns > "$log" 2>&1 || status=$?
+        seconds=$(echo "$(date +%s.%N) - $start" | bc)
+        result=$(verdict "$status" "$log")
+        [ "$result" = pass ] || failed=$((failed + 1))
+        printf '%-26s %-4s %5.1f s (four-state)\n' "$name" "$result" "$seconds"
+    done < "$build/runs.txt"
 fi
+
+[ "$failed" -eq 0 ] || { echo "$failed runs failed"; exit 1; }
