@@ -262,11 +262,99 @@ bank-scan: $(BANK_BUILD)/final.v $(BANK_SCAN)/cells.v scripts/scan_check.py
 include flow/cgs_top/top.mk
 
 # ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+# Sources of the top and of each testbench, in the order of designs/cgs_top.json
+design_files = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/cgs_top.json")); print(" ".join(d["files"]))')
+
+.PHONY: model-test function xcheck slvt
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+# Lock, design description and every bench run, through the sign-off command
+function:
+	signoff run -j $(THREADS) signoff/$(BANK).toml --only lock,design,bench,mutants --out build/ci/bank_function
+	signoff run -j $(THREADS) signoff/cgs_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+
+# Four-state reset run: no control output unknown after reset
+xcheck:
+	@mkdir -p build/xcheck
+	printf '%s\n' $(design_files) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v \
+		tb/cgs_tb_pkg.sv tb/cgs_xcheck_tb.sv > build/xcheck/files.f
+	$(call simulate,build/xcheck/files.f,cgs_xcheck_tb,build/xcheck/sim.log) \
+		|| { tail -20 build/xcheck/sim.log; exit 1; }
+	tail -1 build/xcheck/sim.log | grep -q '^BENCH PASS'
+
+# The same run on a copy whose skid buffers lose the reset of their valid
+# flags has to fail. A clock gate without the reset in its enable (design
+# review R6) is not caught here, since RTL simulation takes an unknown
+# condition as false; the gate-level runs of the sign-off command cover it.
+.PHONY: xcheck-fault
+xcheck-fault: xcheck
+	@mkdir -p build/xcheck/fault
+	sed '/out_valid   <= 1.b0;/d; /spare_valid <= 1.b0;/d' rtl/cgs_skid_buffer.sv > build/xcheck/fault/cgs_skid_buffer.sv
+	! cmp -s rtl/cgs_skid_buffer.sv build/xcheck/fault/cgs_skid_buffer.sv
+	sed 's|^rtl/cgs_skid_buffer.sv$$|build/xcheck/fault/cgs_skid_buffer.sv|' build/xcheck/files.f > build/xcheck/fault/files.f
+	if $(call simulate,build/xcheck/fault/files.f,cgs_xcheck_tb,build/xcheck/fault/sim.log); then \
+		echo "Four-state check passed the faulty copy"; exit 1; fi
+	@echo "Four-state check: the copy without valid resets fails"
+
+# SLVT share of all cells, the bank counted eight times
+slvt: $(BANK_BUILD)/final.v $(TOP_FINAL)/$(TOP).v
+	$(PYTHON) scripts/slvt_share.py $^ --weights $(BANK_BUILD)/final.v=8
+
+# ----------------------------------------------------------------------------
+# Documentation pictures
+# ----------------------------------------------------------------------------
+
+# Small pictures of the routed levels for the documents, committed with this
+# rule as their generator
+.PHONY: doc-pictures
+doc-pictures: $(BANK_BUILD)/final.def $(TOP_FINAL)/$(TOP).def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.3 \
+	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(REGISTER_FILE_LEF)" \
+	DEF_FILE=$(BANK_BUILD)/final.def IMAGE_FILE=doc/images/cgs_bank_routed.png \
+	$(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > build/doc_bank_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.8 \
+	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(BANK_VIEWS)/$(BANK).lef" \
+	DEF_FILE=$(TOP_FINAL)/$(TOP).def IMAGE_FILE=doc/images/cgs_top_routed.png \
+	$(OPENROAD) -no_init -no_splash -exit flow/cgs_top/routed_picture.tcl > build/doc_top_picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Both levels at full size through detailed routing, their checks and proofs,
+# and the sign-off command's early, routing and slack checks, which fail on
+# any miss that signoff/pending does not list.
+.PHONY: ci layout-checks
+ci: model-test function xcheck-fault layout-checks
+
+layout-checks: bank-final bank-gds bank-views top-final top-gds
+	$(MAKE) --no-print-directory bank-check bank-early bank-equiv bank-scan
+	$(MAKE) --no-print-directory top-check top-final-check top-early top-equiv top-flat slvt
+	signoff run -j $(THREADS) signoff/$(BANK).toml --only routing,slack,electrical --out build/ci/bank_layout
+	signoff run -j $(THREADS) signoff/cgs_top.toml --only routing,slack,electrical --out build/ci/top_layout
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from this checkout to GDS, the whole sign-off of each level,
+# one at a time, and the project's own checks
+.PHONY: signoff
+signoff: layout-checks xcheck model-test
+	signoff run -j $(THREADS) signoff/$(BANK).toml --out build/signoff/$(BANK)
+	signoff run -j $(THREADS) signoff/cgs_top.toml --out build/signoff/cgs_top
+
+# ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
 .PHONY: all versions
-all: bank
+all: bank-views top-gds
 
 versions:
 	@$(tool_versions)

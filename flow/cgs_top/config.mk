@@ -112,8 +112,11 @@ export STAGE_REPORT_TCL       = $(TOP_FLOW)/report_stage.tcl
 # The trunk buffers and the taps' trees
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
+# Flat timing counts port delays from the mean clock arrival over the banks'
+# registers too, which lies up to 15 ps from the top's own mean, so hold at
+# the input ports is repaired with that much more margin.
 export SETUP_SLACK_MARGIN     = 5
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 30
 
 # ----------------------------------------------------------------------------
 # Routing

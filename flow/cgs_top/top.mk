@@ -33,7 +33,7 @@ TOP_FINAL    := $(TOP_BUILD)/final
 BANK_GDS     ?= build/cgs_bank/final/cgs_bank.gds
 
 .PHONY: top top-synth top-floorplan top-place top-picture top-check top-early top-power-sources
-.PHONY: top-cts top-grt top-route top-final top-gds top-routed-picture top-flat top-final-check
+.PHONY: top-cts top-grt top-route top-final top-gds top-routed-picture top-flat top-final-check top-equiv
 top: top-place top-picture top-check
 top-synth: $(TOP_BUILD)/synth.odb
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -185,3 +185,9 @@ top-early: $(TOP_BUILD)/place.def
 
 signoff/$(TOP).power.toml: $(TOP_FINAL)/$(TOP).def flow/$(TOP)/bump_sources.py
 	$(PYTHON) flow/$(TOP)/bump_sources.py $< > $@.new && mv $@.new $@
+
+# Equivalence of the final netlist with the RTL, scan_en held low and the
+# banks compared at their pins
+top-equiv: $(TOP_FINAL)/$(TOP).v
+	EQUIV_TIED_PINS=scan_in \
+	$(call equivalence,$(TOP),$<,$(TOP_BUILD)/synth/stages,$(TOP_BUILD)/equiv,$(call corner_libs,SS) $(BANK_VIEWS)/cgs_bank_SS.lib,$(TOP_RTL))
