@@ -41,6 +41,24 @@ if grep -q 'output.*scan_out' "$out/in/net.v"; then
     exit 1
 fi
 
+# Box pins that both sides tie low. A partition's scan inputs go here: the
+# partition's own proof holds them unread with scan_en low, and the top's
+# chain drives them where the RTL passes its ports through.
+if [ -n "${EQUIV_TIED_PINS:-}" ]; then
+    python3 - "$out/in/ref.v" "$out/in/net.v" $EQUIV_TIED_PINS <<'SCRIPT'
+import re, sys
+files, pins = sys.argv[1:3], sys.argv[3:]
+for path in files:
+    text = open(path).read()
+    for pin in pins:
+        pattern = re.compile(r"\.%s\s*\((\{[^}]*\}|[^()]*)\)" % re.escape(pin))
+        text, count = pattern.subn(".%s(1'b0)" % pin, text)
+        if count == 0:
+            sys.exit("equiv.sh: no connection of pin %s in %s" % (pin, path))
+    open(path, "w").write(text)
+SCRIPT
+fi
+
 cp -r "$stages" "$out/in/stages"
 
 # Job, scan_en held low
