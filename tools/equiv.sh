@@ -41,7 +41,7 @@ if grep -q 'output.*scan_out' "$out/in/net.v"; then
     exit 1
 fi
 
-# Box pins that both sides tie low. A partition's scan inputs go here: the
+# Box pins (PIN:WIDTH) that both sides tie low. A partition's scan inputs go here: the
 # partition's own proof holds them unread with scan_en low, and the top's
 # chain drives them where the RTL passes its ports through.
 if [ -n "${EQUIV_TIED_PINS:-}" ]; then
@@ -50,9 +50,10 @@ import re, sys
 files, pins = sys.argv[1:3], sys.argv[3:]
 for path in files:
     text = open(path).read()
-    for pin in pins:
+    for item in pins:
+        pin, width = item.split(":")
         pattern = re.compile(r"\.%s\s*\((\{[^}]*\}|[^()]*)\)" % re.escape(pin))
-        text, count = pattern.subn(".%s(1'b0)" % pin, text)
+        text, count = pattern.subn(".%s(%s'b0)" % (pin, width), text)
         if count == 0:
             sys.exit("equiv.sh: no connection of pin %s in %s" % (pin, path))
     open(path, "w").write(text)
