@@ -189,5 +189,5 @@ signoff/$(TOP).power.toml: $(TOP_FINAL)/$(TOP).def flow/$(TOP)/bump_sources.py
 # Equivalence of the final netlist with the RTL, scan_en held low and the
 # banks compared at their pins
 top-equiv: $(TOP_FINAL)/$(TOP).v
-	EQUIV_TIED_PINS=scan_in \
+	EQUIV_TIED_PINS=scan_in:4 \
 	$(call equivalence,$(TOP),$<,$(TOP_BUILD)/synth/stages,$(TOP_BUILD)/equiv,$(call corner_libs,SS) $(BANK_VIEWS)/cgs_bank_SS.lib,$(TOP_RTL))
