@@ -272,10 +272,14 @@ design_files = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/cg
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
-# Lock, design description and every bench run, through the sign-off command
+# Lock, design description and every bench run of each level, through the
+# sign-off command, and the mutants of the top's RTL, whose draw covers the
+# bank's modules too. The bank's own draw runs in the whole sign-off.
+MUTANT_THREADS ?= 8
+
 function:
-	signoff run -j $(THREADS) signoff/$(BANK).toml --only lock,design,bench,mutants --out build/ci/bank_function
-	signoff run -j $(THREADS) signoff/cgs_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+	signoff run -j $(THREADS) signoff/$(BANK).toml --only lock,design,bench --out build/ci/bank_function
+	signoff run -j $(MUTANT_THREADS) signoff/cgs_top.toml --only lock,design,bench,mutants --out build/ci/top_function
 
 # Four-state reset run: no control output unknown after reset
 xcheck:

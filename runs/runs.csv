@@ -17,3 +17,5 @@ bank_final,2026-12-24,cgs_bank,final,0.0419,0.0,0.0072,0,0,5076.9,own macro cloc
 bank_signoff_full,2026-12-24,cgs_bank,signoff,0.0513,0.0,0.0067,0,0,5076.9,whole run fails bench coverage mutants gatesim power and ir because the bench does not build; 21 checks pass
 bank_grid_pitch,2026-12-24,cgs_bank,final,0.0257,0.0,0.0092,0,0,5120.5,M5 straps 2.7 um apart in place of 5.4; estimated static drop from 1.26% to 0.59% at 75 mW
 bank_signoff_layout,2026-12-24,cgs_bank,signoff,0.0346,0.0,0.0093,0,0,5120.5,slack electrical clocks placement macros grid routing drc and lvs pass on the 2.7 um grid
+bank_signoff_full,2026-12-24,cgs_bank,signoff,0.0346,0.0,0.0093,0,0,5120.5,26 checks pass; mutants 25 of 30 and record fail
+top_mutants,2026-12-24,cgs_top,function,,,,,,,mutants 18 of 30 and 13 of 20 caught; survivors need directed tests
