@@ -19,3 +19,4 @@ bank_grid_pitch,2026-12-24,cgs_bank,final,0.0257,0.0,0.0092,0,0,5120.5,M5 straps
 bank_signoff_layout,2026-12-24,cgs_bank,signoff,0.0346,0.0,0.0093,0,0,5120.5,slack electrical clocks placement macros grid routing drc and lvs pass on the 2.7 um grid
 bank_signoff_full,2026-12-24,cgs_bank,signoff,0.0346,0.0,0.0093,0,0,5120.5,26 checks pass; mutants 25 of 30 and record fail
 top_mutants,2026-12-24,cgs_top,function,,,,,,,mutants 18 of 30 and 13 of 20 caught; survivors need directed tests
+top_signoff_full,2026-12-24,cgs_top,signoff,0.0181,0.0,0.0131,228,0,3511.1,whole run on the 09:11 layout with 18 checks passing; the bench did not build and the bank views changed during the run
