@@ -74,6 +74,15 @@ foreach inst $banks {
 set gap $::env(TOP_BANK_GAP)
 create_blockage -region [list 0 $band_top [expr {$spine_west + $gap}] $die_height]
 create_blockage -region [list [expr {$spine_east - $gap}] $band_top $die_width $die_height]
+
+# The rail along the banks' south edge gets no via, because the straps end
+# at the banks. The top row of the south band is closed under the bank
+# columns, so that its cells hang on the rail below. On that rail the static
+# drop of VSS reached 2.9%.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set band_edge  [expr {$band_top - $row_height}]
+create_blockage -region [list 0 $band_edge [expr {$spine_west + $gap}] $band_top]
+create_blockage -region [list [expr {$spine_east - $gap}] $band_edge $die_width $band_top]
 utl::info FLW 3 [format "spine %.3f to %.3f um, south band %.3f um" $spine_west $spine_east $band_top]
 
 # ----------------------------------------------------------------------------
