@@ -33,7 +33,7 @@ TOP_FINAL    := $(TOP_BUILD)/final
 BANK_GDS     ?= build/cgs_bank/final/cgs_bank.gds
 
 .PHONY: top top-synth top-floorplan top-place top-picture top-check top-early top-power-sources
-.PHONY: top-cts top-grt top-route top-final top-gds top-routed-picture top-flat top-final-check top-equiv
+.PHONY: top-cts top-grt top-route top-final top-gds top-routed-picture top-flat top-final-check top-equiv handoff
 top: top-place top-picture top-check
 top-synth: $(TOP_BUILD)/synth.odb
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -141,6 +141,39 @@ $(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).odb $(BANK_GDS)
 	$(call layout,$(TOP),$(TOP_LAYOUT) BANK_GDS=$(abspath $(BANK_GDS)) do-gds) > $(TOP_BUILD)/gds.log 2>&1 \
 		|| { tail -30 $(TOP_BUILD)/gds.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Hand-off views. Each corner's timing view is written in a session of its
+# own, from constraints without set_driving_cell, and each mode's resolved
+# constraints likewise. The netlist holds both levels.
+HANDOFF := build/handoff
+HANDOFF_SDC := $(wildcard constraints/$(TOP)*.sdc)
+
+handoff: $(HANDOFF)/$(TOP).lef
+
+$(TOP_STAMPS)/handoff: $(TOP_FINAL)/$(TOP).gds FORCE
+	$(call stamp,$@,$(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef $(TOP_FINAL)/$(TOP).gds \
+		$(HANDOFF_SDC) $(BANK_VIEWS)/$(BANK).lef $(foreach corner,SS TT FF,$(BANK_VIEWS)/$(BANK)_$(corner).lib) \
+		$(BANK_VIEWS)/$(BANK).v $(BANK_VIEWS)/$(BANK).spef $(BANK_VIEW_SCRIPT) tools/tools.mk,handoff)
+
+$(HANDOFF)/$(TOP).lef: $(TOP_STAMPS)/handoff
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/constraints
+	for file in $(HANDOFF_SDC); do grep -v '^set_driving_cell' $$file > $(HANDOFF)/constraints/$$(basename $$file); done
+	$(foreach mode,func shift,\
+		VIEW_LIBS="$(call corner_libs,SS) $(BANK_VIEWS)/$(BANK)_SS.lib" VIEW_DB=$(TOP_FINAL)/$(TOP).odb \
+		VIEW_SDC=$(HANDOFF)/constraints/$(TOP).$(mode).sdc VIEW_SPEF=$(TOP_FINAL)/$(TOP).spef \
+		VIEW_SDC_OUT=$(HANDOFF)/$(TOP).$(mode).sdc VIEW_NAME= VIEW_LIB= VIEW_LEF= DESIGN_NAME=$(TOP) \
+		$(call layout_script,$(BANK_VIEW_SCRIPT),$(HANDOFF)/$(mode).log);)
+	$(foreach corner,SS TT FF,\
+		VIEW_LIBS="$(call corner_libs,$(corner)) $(BANK_VIEWS)/$(BANK)_$(corner).lib" VIEW_DB=$(TOP_FINAL)/$(TOP).odb \
+		VIEW_SDC=$(HANDOFF)/constraints/$(TOP).func.sdc VIEW_SPEF=$(TOP_FINAL)/$(TOP).spef \
+		VIEW_NAME=$(TOP)_$(corner) VIEW_LIB=$(HANDOFF)/$(TOP)_$(corner).lib DESIGN_NAME=$(TOP) \
+		VIEW_LEF=$(if $(filter SS,$(corner)),$@.new) \
+		$(call layout_script,$(BANK_VIEW_SCRIPT),$(HANDOFF)/$(corner).log);)
+	cp $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).spef $(HANDOFF)/
+	cat $(TOP_FINAL)/$(TOP).v $(BANK_VIEWS)/$(BANK).v > $(HANDOFF)/$(TOP).v
+	cp $(BANK_VIEWS)/$(BANK).lef $(BANK_VIEWS)/$(BANK).spef $(BANK_VIEWS)/$(BANK)_*.lib $(HANDOFF)/
+	mv $@.new $@
 
 # Flat timing of the top with the banks' netlists and parasitics. A mode
 # passes with no negative slack, and its report stays either way.

@@ -16,9 +16,16 @@ source $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
+# Resolved constraints of the mode, for the hand-off
+if {[info exists ::env(VIEW_SDC_OUT)] && $::env(VIEW_SDC_OUT) ne ""} {
+    write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
+}
+
 # The model's arcs start at the clock pin, so the source latency stays out.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIB)
+if {$::env(VIEW_LIB) ne ""} {
+    set_clock_latency -source 0 [all_clocks]
+    write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIB)
+}
 
 if {$::env(VIEW_LEF) ne ""} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
