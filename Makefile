@@ -272,14 +272,15 @@ design_files = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/cg
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
-# Lock, design description and every bench run of each level, through the
-# sign-off command, and the mutants of the top's RTL, whose draw covers the
-# bank's modules too. The bank's own draw runs in the whole sign-off.
+# Lock, design description, every bench run and the coverage of each level,
+# through the sign-off command, and the mutants of the top's RTL, whose draw
+# covers the bank's modules too. The bank's own draw runs in the whole
+# sign-off.
 MUTANT_THREADS ?= 8
 
 function:
-	signoff run -j $(THREADS) signoff/$(BANK).toml --only lock,design,bench --out build/ci/bank_function
-	signoff run -j $(MUTANT_THREADS) signoff/cgs_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+	signoff run -j $(THREADS) signoff/$(BANK).toml --only lock,design,bench,coverage --out build/ci/bank_function
+	signoff run -j $(MUTANT_THREADS) signoff/cgs_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 
 # Four-state reset run: no control output unknown after reset
 xcheck:
@@ -333,10 +334,16 @@ doc-pictures: $(BANK_BUILD)/final.def $(TOP_FINAL)/$(TOP).def
 # Both levels at full size through detailed routing, their checks and proofs,
 # and the sign-off command's early, routing and slack checks, which fail on
 # any miss that signoff/pending does not list.
-.PHONY: ci layout-checks
-ci: model-test function xcheck-fault layout-checks
+.PHONY: ci layout-checks script-tests
+ci: model-test script-tests function xcheck-fault layout-checks
 
-layout-checks: bank-final bank-gds bank-views top-final top-gds
+# The latency figures' reader on a good and a bad set of logs
+script-tests:
+	$(PYTHON) scripts/netlist_latency.py tests/cases/latency_good
+	if $(PYTHON) scripts/netlist_latency.py tests/cases/latency_bad; then \
+		echo "Latency reader passed a figure over the bound"; exit 1; fi
+
+layout-checks: bank-final bank-gds bank-views top-final top-gds handoff
 	$(MAKE) --no-print-directory bank-check bank-early bank-equiv bank-scan
 	$(MAKE) --no-print-directory top-check top-final-check top-early top-equiv top-flat slvt
 	signoff run -j $(THREADS) signoff/$(BANK).toml --only routing,slack,electrical --out build/ci/bank_layout
@@ -352,13 +359,15 @@ layout-checks: bank-final bank-gds bank-views top-final top-gds
 signoff: layout-checks xcheck model-test
 	signoff run -j $(THREADS) signoff/$(BANK).toml --out build/signoff/$(BANK)
 	signoff run -j $(THREADS) signoff/cgs_top.toml --out build/signoff/cgs_top
+	$(PYTHON) scripts/netlist_latency.py build/signoff/$(BANK)
+	$(PYTHON) scripts/netlist_latency.py build/signoff/cgs_top
 
 # ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
 .PHONY: all versions
-all: bank-views top-gds
+all: bank-views top-gds handoff
 
 versions:
 	@$(tool_versions)
