@@ -528,3 +528,33 @@ every port in   5 ns
 Every bank port is registered next to its pin. The bank's budget on each port
 leaves the bank 40% of the period inside, and the rest to the top's wire and
 the register on the other side.
+
+14. Floorplan and RTL Freeze
+============================
+
+The RTL is frozen at the content of ``rtl/`` in commit c90232d, which no later
+commit changes. A later change of the RTL must name its reason in its commit
+message: a sign-off or timing report, a review finding or a failing test.
+
+The outlines follow from the synthesized bank at 62% utilization, counting
+cells and register files over the core. Every flop is counted at the size of
+its scan twin. The bank's height is set by the top's bank rows and is a whole
+number of eight-row groups (2.16 um), and its width is a whole number of
+0.432 um sites and tracks. The figures are given in the following table.
+
+==================================  =====================================================
+Item                                Value
+==================================  =====================================================
+Bank cells, synthesized             32,120 cells, 4,523.7 um2
+Bank register files                 16, 4,494.3 um2
+Bank core height                    95.04 um (44 x 2.16 um)
+Bank core width                     153.36 um (9,018.0 um2 / 0.62 / 95.04 um, rounded up)
+Bank utilization                    61.87%
+Spine width                         64.8 um
+South band                          36.18 um (134 rows)
+Channel between banks in a column   10.26 um (38 rows)
+Die margin                          2.16 um
+Top die width                       375.84 um (2 x (2.16 + 153.36) + 64.8)
+Top die height                      449.28 um (36.18 + 4 x 95.04 + 3 x 10.26 + 2.16)
+PVT keep-out                        60 x 30 um, 70 to 10 um west of the centre line
+==================================  =====================================================
