@@ -236,14 +236,14 @@ BANK_SLOW_LIBS := $(call corner_libs,SS)
 bank-equiv: $(BANK_BUILD)/final.v
 	$(call equivalence,$(BANK),$<,$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equiv,$(BANK_SLOW_LIBS),$(BANK_RTL))
 
-# Scan shift through every chain of the final netlist, then the same on a
-# copy with one chain cut, which has to fail.
+# Scan shift through every chain of the final netlist, balanced within 10%,
+# then the same on a copy with one chain cut, which has to fail.
 $(BANK_SCAN)/cells.v: tools/tools.mk
 	@mkdir -p $(BANK_SCAN)
 	$(call cell_models,$(BANK_SLOW_LIBS),$@)
 
 bank-scan: $(BANK_BUILD)/final.v $(BANK_SCAN)/cells.v scripts/scan_check.py
-	$(PYTHON) scripts/scan_check.py --netlist $< --chains 4 --out $(BANK_SCAN)/chains \
+	$(PYTHON) scripts/scan_check.py --netlist $< --chains 4 --balance 10 --out $(BANK_SCAN)/chains \
 		--models $(BANK_SCAN)/cells.v sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v
 	$(call simulate,$(BANK_SCAN)/chains/files.f,scan_tb,$(BANK_SCAN)/chains/sim.log) \
 		|| { tail -20 $(BANK_SCAN)/chains/sim.log; exit 1; }
@@ -332,8 +332,9 @@ doc-pictures: $(BANK_BUILD)/final.def $(TOP_FINAL)/$(TOP).def
 # ----------------------------------------------------------------------------
 
 # Both levels at full size through detailed routing, their checks and proofs,
-# and the sign-off command's early, routing and slack checks, which fail on
-# any miss that signoff/pending does not list.
+# and the sign-off command's early, routing, slack, constraint, macro, grid
+# and placement checks, which fail on any miss that signoff/pending does not
+# list.
 .PHONY: ci layout-checks script-tests
 ci: model-test script-tests function xcheck-fault layout-checks
 
@@ -345,9 +346,9 @@ script-tests:
 
 layout-checks: bank-final bank-gds bank-views top-final top-gds handoff
 	$(MAKE) --no-print-directory bank-check bank-early bank-equiv bank-scan
-	$(MAKE) --no-print-directory top-check top-final-check top-early top-equiv top-flat slvt
-	signoff run -j $(THREADS) signoff/$(BANK).toml --only routing,slack,electrical --out build/ci/bank_layout
-	signoff run -j $(THREADS) signoff/cgs_top.toml --only routing,slack,electrical --out build/ci/top_layout
+	$(MAKE) --no-print-directory top-check top-final-check top-early top-equiv top-scan top-flat slvt
+	signoff run -j $(THREADS) signoff/$(BANK).toml --only routing,slack,electrical,constrained,sdc,macros,grid,placement --out build/ci/bank_layout
+	signoff run -j $(THREADS) signoff/cgs_top.toml --only routing,slack,electrical,constrained,sdc,macros,grid,placement --out build/ci/top_layout
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -33,7 +33,7 @@ TOP_FINAL    := $(TOP_BUILD)/final
 BANK_GDS     ?= build/cgs_bank/final/cgs_bank.gds
 
 .PHONY: top top-synth top-floorplan top-place top-picture top-check top-early top-power-sources
-.PHONY: top-cts top-grt top-route top-final top-gds top-routed-picture top-flat top-final-check top-equiv handoff
+.PHONY: top-cts top-grt top-route top-final top-gds top-routed-picture top-flat top-final-check top-equiv top-scan handoff
 top: top-place top-picture top-check
 top-synth: $(TOP_BUILD)/synth.odb
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -224,3 +224,22 @@ signoff/$(TOP).power.toml: $(TOP_FINAL)/$(TOP).def flow/$(TOP)/bump_sources.py
 top-equiv: $(TOP_FINAL)/$(TOP).v
 	EQUIV_TIED_PINS=scan_in:4 \
 	$(call equivalence,$(TOP),$<,$(TOP_BUILD)/synth/stages,$(TOP_BUILD)/equiv,$(call corner_libs,SS) $(BANK_VIEWS)/cgs_bank_SS.lib,$(TOP_RTL))
+
+# Scan shift through every chain of the final netlist, the banks' chains
+# included, then the same on a copy with one chain cut among the top's own
+# flops, which has to fail. The chains must be balanced within 10% and may not
+# end on the first stage of a synchronizer (u_*_sync.stage[0]).
+top-scan: $(TOP_FINAL)/$(TOP).v $(BANK_NETLIST_FINAL) $(BANK_SCAN)/cells.v scripts/scan_check.py
+	$(PYTHON) scripts/scan_check.py --netlist $< --top $(TOP) --chains 16 --block cgs_bank=$(BANK_NETLIST_FINAL) \
+		--balance 10 --first-stage '_sync\.stage\[0\]' --out $(TOP_BUILD)/scan/chains \
+		--models $(BANK_SCAN)/cells.v sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v
+	$(call simulate,$(TOP_BUILD)/scan/chains/files.f,scan_tb,$(TOP_BUILD)/scan/chains/sim.log) \
+		|| { tail -20 $(TOP_BUILD)/scan/chains/sim.log; exit 1; }
+	grep -q '^scan: 16 passed, 0 failed' $(TOP_BUILD)/scan/chains/sim.log
+	$(PYTHON) scripts/scan_check.py --netlist $< --top $(TOP) --chains 16 --block cgs_bank=$(BANK_NETLIST_FINAL) \
+		--out $(TOP_BUILD)/scan/cut --break-chain 5 \
+		--models $(BANK_SCAN)/cells.v sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v
+	if $(call simulate,$(TOP_BUILD)/scan/cut/files.f,scan_tb,$(TOP_BUILD)/scan/cut/sim.log); then \
+		echo "Scan check passed a cut chain"; exit 1; fi
+	grep -q '^scan: 15 passed, 1 failed' $(TOP_BUILD)/scan/cut/sim.log
+	@echo "Scan: 16 chains shift through both levels, and the cut chain fails"
