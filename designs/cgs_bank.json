@@ -67,7 +67,9 @@
       "+test=reset +seed=7",
       "+test=ahb +seed=8",
       "+test=starve +seed=9",
-      "+test=order +seed=10"
+      "+test=order +seed=10",
+      "+test=rotation +seed=11",
+      "+test=paths +seed=12"
     ]
   },
   "macros": [

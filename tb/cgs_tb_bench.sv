@@ -86,6 +86,16 @@ package cgs_tb_bench_pkg;
     longint      grants_per_slot [64][128];
     int          path_count [64][128][8];
 
+    // Slot and port round robin, followed while every picked slot is granted once
+    bit          rotation_check;
+    int          rotation_slot_pointer [64];
+    int          rotation_port_pointer [32];
+
+    // Acceptance of each input
+    longint      input_first [8];
+    longint      input_last [8];
+    longint      input_gap;
+
     // Counters
     longint      events_accepted;
     longint      events_per_input [8];
@@ -376,6 +386,11 @@ package cgs_tb_bench_pkg;
       end
       total_requested   = 0;
       total_outstanding = 0;
+      rotation_check    = 1'b0;
+      for (int port = 0; port < 64; port++)
+        rotation_slot_pointer[port] = 0;
+      for (int lane = 0; lane < 32; lane++)
+        rotation_port_pointer[lane] = 0;
       for (int index = 0; index < 8; index++) begin
         expected_seq[index]    = 0;
         last_grant_time[index] = 0;
@@ -551,6 +566,50 @@ package cgs_tb_bench_pkg;
     endfunction
 
     // =======================================================================
+    // Round robin model
+    // =======================================================================
+
+    function bit port_has_ready(int port);
+      for (int slot = 0; slot < 128; slot++)
+        if (requested[port][slot] != 0)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Called before the grant is taken off the model, so the model still
+    // holds the ready slots that the pick saw
+    function void check_rotation(int port, int slot);
+      int lane;
+      int first_port;
+      int expected_port;
+      int expected_slot;
+      lane          = port / 2;
+      first_port    = 2 * lane;
+      expected_port = -1;
+      for (int step = 1; step <= 2; step++) begin
+        int local_port;
+        local_port = (rotation_port_pointer[lane] + step) % 2;
+        if (expected_port < 0 && port_has_ready(first_port + local_port))
+          expected_port = first_port + local_port;
+      end
+      if (expected_port != port)
+        fail($sformatf("lane of ports %0d and %0d picked port %0d, round robin gives port %0d",
+                       first_port, first_port + 1, port, expected_port));
+      expected_slot = -1;
+      for (int step = 1; step <= 128; step++) begin
+        int candidate;
+        candidate = (rotation_slot_pointer[port] + step) % 128;
+        if (expected_slot < 0 && requested[port][candidate] != 0)
+          expected_slot = candidate;
+      end
+      if (expected_slot != slot)
+        fail($sformatf("port %0d picked slot %0d after slot %0d, round robin gives slot %0d", port, slot,
+                       rotation_slot_pointer[port], expected_slot));
+      rotation_port_pointer[lane] = port % 2;
+      rotation_slot_pointer[port] = slot;
+    endfunction
+
+    // =======================================================================
     // Scoreboard
     // =======================================================================
 
@@ -667,6 +726,10 @@ package cgs_tb_bench_pkg;
                units != requested[port][slot])
         fail($sformatf("port %0d slot %0d granted %0d units with %0d requested and credit size %0d",
                        port, slot, units, requested[port][slot], credit_size_effective(cfg_credit_size)));
+
+      // Round robin
+      if (rotation_check)
+        check_rotation(port, slot);
 
       // Slot and pool
       units = min_int(units, requested[port][slot]);
@@ -1202,6 +1265,35 @@ package cgs_tb_bench_pkg;
       end
     endtask
 
+    // Until every input has sent its events, noting the first and last
+    // acceptance of each and the longest wait of an input that holds events
+    task follow_inputs(int limit);
+      longint start;
+      longint accepted [8];
+      start     = cycle;
+      input_gap = 0;
+      for (int index = 0; index < 8; index++) begin
+        accepted[index]    = events_per_input[index];
+        input_first[index] = -1;
+        input_last[index]  = cycle;
+      end
+      while (!inputs_empty() && cycle - start < limit) begin
+        tick();
+        for (int index = 0; index < 8; index++) begin
+          if (events_per_input[index] != accepted[index]) begin
+            accepted[index]   = events_per_input[index];
+            input_last[index] = cycle;
+            if (input_first[index] < 0)
+              input_first[index] = cycle;
+          end else if (input_queue[index].size() != 0 && cycle - input_last[index] > input_gap) begin
+            input_gap = cycle - input_last[index];
+          end
+        end
+      end
+      if (!inputs_empty())
+        fail($sformatf("events not accepted in %0d cycles", limit));
+    endtask
+
     function bit inputs_empty();
       for (int index = 0; index < 8; index++)
         if (input_queue[index].size() != 0)
@@ -1340,6 +1432,50 @@ package cgs_tb_bench_pkg;
       drain(4000);
     endtask
 
+    // Demands of the whole capacity spread over several slots of every
+    // listed port, with nothing returned, and one credit size more on a
+    // further slot: exactly POOL_CAPACITY units must be granted
+    task check_pool_limit(logic [63:0] ports, int parts);
+      int     capacity;
+      int     size;
+      longint granted [64];
+      longint start;
+      longint quiet;
+      capacity = cfg_capacity;
+      size     = credit_size_effective(cfg_credit_size);
+      for (int port = 0; port < 64; port++) begin
+        if (!ports[port])
+          continue;
+        if (!port_idle(port))
+          fail($sformatf("pool limit check on port %0d with %0d requested and %0d outstanding", port,
+                         port_requested[port], port_outstanding[port]));
+        land_mode[port] = 0;
+        granted[port]   = units_per_port[port];
+        for (int part = 0; part <= parts; part++)
+          send((port + part) % 8, demand_word(port, 100 + part, (part == parts) ? size : capacity / parts));
+      end
+      wait_accepted();
+
+      start = cycle;
+      quiet = 0;
+      while (quiet < 40 && cycle - start < 2000) begin
+        longint previous;
+        previous = grants_received;
+        tick();
+        quiet = (grants_received == previous) ? quiet + 1 : 0;
+      end
+      for (int port = 0; port < 64; port++) begin
+        if (!ports[port])
+          continue;
+        if (units_per_port[port] - granted[port] != capacity)
+          fail($sformatf("pool limit: port %0d granted %0d units before stalling, capacity %0d", port,
+                         units_per_port[port] - granted[port], capacity));
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      drain(2000);
+    endtask
+
     // =======================================================================
     // Run end
     // =======================================================================
@@ -1392,6 +1528,16 @@ package cgs_tb_bench_pkg;
       end
     endtask
 
+    // Until every requested unit is granted
+    task wait_requests_done(int limit, string what);
+      longint start;
+      start = cycle;
+      while ((total_requested != 0 || !inputs_empty()) && cycle - start < limit)
+        tick();
+      if (total_requested != 0)
+        fail($sformatf("%s: %0d units still requested after %0d cycles", what, total_requested, limit));
+    endtask
+
     // Until no grant has arrived for the given number of cycles
     task wait_grants_quiet(int quiet_cycles);
       longint quiet;
@@ -1424,6 +1570,28 @@ package cgs_tb_bench_pkg;
         wait_cycles(4);
       end
       fail($sformatf("%s not reclaimed by cycle %0d", what, latest));
+    endtask
+
+    // Polls RECLAIMED until it has risen by the given count
+    task wait_reclaims(longint previous, int count, longint earliest, longint latest, string what,
+                       output longint seen);
+      logic [31:0] value;
+      seen = -1;
+      while (cycle <= latest) begin
+        ahb_read(REG_RECLAIMED, value);
+        if (value > previous[31:0] && cycle < earliest)
+          fail($sformatf("%s: RECLAIMED rose to %0d by cycle %0d, earliest allowed %0d", what, value, cycle,
+                         earliest));
+        if (value >= previous[31:0] + count) begin
+          seen = cycle;
+          if (value != previous[31:0] + count)
+            fail($sformatf("%s: RECLAIMED rose from %0d to %0d, expected %0d more", what, previous, value, count));
+          return;
+        end
+        wait_cycles(4);
+      end
+      ahb_read(REG_RECLAIMED, value);
+      fail($sformatf("%s: RECLAIMED rose by %0d of %0d by cycle %0d", what, value - previous[31:0], count, latest));
     endtask
 
     task expect_unchanged_reclaimed(string what);
@@ -1555,13 +1723,17 @@ package cgs_tb_bench_pkg;
         end
       end
 
-      // Acceptance swept over a scrub claim period, banks side by side
+      // Acceptance swept over a scrub claim period on every lane. Each input
+      // sends to four banks, one lane each, so the banks see their lanes'
+      // demands in four consecutive cycles.
       for (int step = 0; step < 32; step++) begin
-        for (int bank = 0; bank < 8; bank++)
-          send(bank, demand_word(8 * bank + step % 8, 20 + step, 1));
+        for (int index = 0; index < 8; index++)
+          for (int lane = 0; lane < 4; lane++)
+            send(index, demand_word(8 * ((index + 2 * lane) % 8) + 2 * lane + step % 2, 20 + step, 1));
         wait_cycles(33);
-        for (int bank = 0; bank < 8; bank++)
-          record_latency(1, 8 * bank + step % 8, 20 + step);
+        for (int index = 0; index < 8; index++)
+          for (int lane = 0; lane < 4; lane++)
+            record_latency(1, 8 * ((index + 2 * lane) % 8) + 2 * lane + step % 2, 20 + step);
       end
       wait_cycles(8);
       ahb_read(REG_EMPTY_PICKS, value);
@@ -1700,6 +1872,35 @@ package cgs_tb_bench_pkg;
       ahb_write(REG_POOL_CAPACITY, RESET_CAPACITY);
       drain(3000);
       check_pools_full(64'(1) << port);
+
+      // One port of each bank at a time, so that its lane reserves in
+      // consecutive cycles up to the limit
+      write_config(REG_POOL_CAPACITY, 256);
+      for (int local_port = 0; local_port < 8; local_port++) begin
+        logic [63:0] ports;
+        ports = '0;
+        for (int bank = 0; bank < 8; bank++)
+          ports[8 * bank + local_port] = 1'b1;
+        check_pool_limit(ports, 4);
+      end
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+
+      // Demands over the slot limit that form their own first grants
+      begin
+        longint units_before [64];
+        write_config(REG_CREDIT_SIZE, 256);
+        for (int index = 0; index < 64; index++)
+          units_before[index] = units_per_port[index];
+        for (int local_port = 0; local_port < 8; local_port++)
+          for (int bank = 0; bank < 8; bank++)
+            send(bank, demand_word(8 * bank + local_port, 90, 2000));
+        drain(2000);
+        for (int index = 0; index < 64; index++)
+          if (units_per_port[index] - units_before[index] != SLOT_LIMIT_UNITS)
+            fail($sformatf("port %0d granted %0d units for a demand of 2000, slot limit %0d", index,
+                           units_per_port[index] - units_before[index], SLOT_LIMIT_UNITS));
+        write_config(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
+      end
       check_counters(1'b1);
     endtask
 
@@ -1785,6 +1986,28 @@ package cgs_tb_bench_pkg;
       model_reclaim(45, 9);
       $display("FIGURE lost_credit_return_cycles %0d", seen - lost_at);
       drain(1000);
+
+      // Silent losses on every lane of every bank at once
+      begin
+        int lost_ports [32];
+        for (int bank = 0; bank < 8; bank++)
+          for (int lane = 0; lane < 4; lane++) begin
+            int port;
+            port = 8 * bank + 2 * lane + bank % 2;
+            lost_ports[4 * bank + lane] = port;
+            land_mode[port] = 0;
+            send(bank, demand_word(port, 11, 16));
+          end
+        start = cycle;
+        for (int index = 0; index < 32; index++)
+          wait_slot_grants(lost_ports[index], 11, 1, 200);
+        wait_reclaims(reclaimed_expected, 32, start + (T - 1) * P - 16, cycle + (T + 1) * P + 600,
+                      "silent losses on every lane", seen);
+        for (int index = 0; index < 32; index++) begin
+          model_reclaim(lost_ports[index], 11);
+          land_mode[lost_ports[index]] = 1;
+        end
+      end
       check_counters(1'b1);
     endtask
 
@@ -2277,6 +2500,22 @@ package cgs_tb_bench_pkg;
       model_reclaim(9, 2);
       land_mode[9] = 1;
       ahb_write(REG_TIMEOUT, RESET_TIMEOUT);
+
+      // TIME under long prescales, each a power of two plus one: at most one
+      // tick in a window of 40 cycles
+      for (int bit_index = 6; bit_index < 16; bit_index++) begin
+        logic [31:0] first_time;
+        logic [31:0] second_time;
+        ahb_write(REG_PRESCALE, (32'd1 << bit_index) + 1);
+        wait_cycles(CONFIG_DELAY + 1);
+        ahb_read(REG_TIME, first_time);
+        wait_cycles(40);
+        ahb_read(REG_TIME, second_time);
+        if (second_time - first_time > 1)
+          fail($sformatf("PRESCALE %0d: TIME advanced %0d in 40 cycles", (1 << bit_index) + 1,
+                         second_time - first_time));
+      end
+      ahb_write(REG_PRESCALE, RESET_PRESCALE);
       check_pools_full(one_port_per_bank());
       expect_register(REG_EMPTY_PICKS, 0, "EMPTY_PICKS");
       check_counters(1'b1);
@@ -2324,6 +2563,7 @@ package cgs_tb_bench_pkg;
 
     task test_order();
       longint start;
+      longint burst_grants [8][96];
       cycle_limit = 8000;
       wait_ready();
 
@@ -2367,8 +2607,188 @@ package cgs_tb_bench_pkg;
       wait_accepted();
       $display("FIGURE stream_events_per_kcycle %0d", 400 * 1000 / (cycle - start));
       drain(200);
+
+      // One input streaming to a lane of its own bank, on every bank. The
+      // lane gives one cycle in 32 to the forced scrub.
+      for (int index = 0; index < 8; index++)
+        for (int step = 0; step < 400; step++)
+          send(index, event_word(KIND_LANDED, 8 * index + 2 * (index % 4), FILLER_SLOT + 2, 0, 0, 1));
+      follow_inputs(2000);
+      for (int index = 0; index < 8; index++) begin
+        longint span;
+        span = input_last[index] - input_first[index] + 1;
+        note($sformatf("input %0d streamed 400 events to bank %0d in %0d cycles", index, index, span));
+        if (400 > span - span / 32 + 6 || 400 < span - (span + 31) / 32 - 6)
+          fail($sformatf("input %0d: 400 events to one lane took %0d cycles, with a forced scrub in every 32",
+                         index, span));
+      end
+      drain(200);
+
+      // Every input offers demands to one lane at once, one bank after the
+      // other. The round robin serves each input once in eight events.
+      return_inputs = '0;
+      for (int bank = 0; bank < 8; bank++) begin
+        int port;
+        port = 8 * bank + 2 * (bank % 4);
+        for (int slot = 0; slot < 96; slot++)
+          burst_grants[bank][slot] = grants_per_slot[port][slot];
+        for (int index = 0; index < 8; index++)
+          for (int count = 0; count < 12; count++)
+            send(index, demand_word(port, 12 * index + count, 1));
+        follow_inputs(1000);
+        note($sformatf("bank %0d: longest wait of a loaded input %0d cycles", bank, input_gap));
+        if (input_gap > 14)
+          fail($sformatf("bank %0d: an input with events for a busy lane waited %0d cycles", bank, input_gap));
+      end
+      return_inputs = 8'hFF;
+      drain(2000);
+      for (int bank = 0; bank < 8; bank++)
+        for (int slot = 0; slot < 96; slot++)
+          if (grants_per_slot[8 * bank + 2 * (bank % 4)][slot] != burst_grants[bank][slot] + 1)
+            fail($sformatf("port %0d slot %0d: %0d grants for one unit", 8 * bank + 2 * (bank % 4), slot,
+                           grants_per_slot[8 * bank + 2 * (bank % 4)][slot] - burst_grants[bank][slot]));
       check_counters(1'b1);
     endtask
+
+    // =======================================================================
+    // Test: rotation
+    // =======================================================================
+
+    function bit slot_granted_everywhere(int slot);
+      for (int port = 0; port < 64; port++)
+        if (grants_per_slot[port][slot] == 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Demands wait behind a capacity of 0 until all of them are ready, so
+    // the picks that follow have one order
+    task open_pools(string what);
+      longint start;
+      wait_accepted();
+      wait_cycles(20);
+      write_config(REG_POOL_CAPACITY, 16'hFFFF);
+      start = cycle;
+      while (total_requested != 0 && cycle - start < 3000)
+        tick();
+      if (total_requested != 0)
+        fail($sformatf("%s: %0d units still requested after %0d cycles", what, total_requested, cycle - start));
+      wait_cycles(20);
+      write_config(REG_POOL_CAPACITY, 0);
+    endtask
+
+    task test_rotation();
+      longint start;
+      cycle_limit = 9000;
+      wait_ready();
+      for (int port = 0; port < 64; port++)
+        land_mode[port] = 0;
+      rotation_check = 1'b1;
+      write_config(REG_POOL_CAPACITY, 0);
+
+      // Every slot of every port, from the pointers of the reset
+      for (int slot = 0; slot < 128; slot++)
+        for (int port = 0; port < 64; port++)
+          send(port % 8, demand_word(port, slot, 1));
+      wait_accepted();
+      wait_cycles(20);
+      write_config(REG_POOL_CAPACITY, 16'hFFFF);
+
+      // A demand behind the slot pointer waits for its turn
+      start = cycle;
+      while (!slot_granted_everywhere(40) && cycle - start < 2000)
+        tick();
+      for (int port = 0; port < 64; port++)
+        send(port % 8, demand_word(port, 8, 1));
+      open_pools("every slot ready");
+
+      // Small sets from the pointers left behind
+      for (int round = 0; round < 6; round++) begin
+        for (int port = 0; port < 64; port++) begin
+          bit chosen [128];
+          for (int slot = 0; slot < 128; slot++)
+            chosen[slot] = 1'b0;
+          for (int count = 0; count < 5; count++) begin
+            int slot;
+            slot = random_range(0, 127);
+            if (!chosen[slot]) begin
+              chosen[slot] = 1'b1;
+              send(port % 8, demand_word(port, slot, 1));
+            end
+          end
+        end
+        open_pools($sformatf("round %0d of small sets", round));
+      end
+      rotation_check = 1'b0;
+
+      // A lone ready slot in each pair of slots on every port: two units at
+      // a credit size of 1 leave one unit after the first grant, which only
+      // the pick can grant
+      write_config(REG_CREDIT_SIZE, 1);
+      write_config(REG_POOL_CAPACITY, 16'hFFFF);
+      for (int pair = 0; pair < 64; pair++) begin
+        for (int port = 0; port < 64; port++)
+          send(port % 8, demand_word(port, 2 * pair + (pair + port / 2) % 2, 2));
+        wait_requests_done(100, $sformatf("lone slots of pair %0d", pair));
+      end
+      write_config(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
+      check_counters(1'b1);
+    endtask
+
+    // =======================================================================
+    // Test: paths
+    // =======================================================================
+
+    // Four slots on every port, one for each path p of the lane. A round at
+    // weights 1 with 2 on path p-1 ends there, and that weight steps down.
+    // The next refill starts at path p with a weight of 9 set by an echo,
+    // and the other weights step up toward 9 after it.
+    function int paths_target(int port, int slot);
+      return 4 * (port % 2) + slot - 64;
+    endfunction
+
+    task test_paths();
+      cycle_limit = 6000;
+      wait_ready();
+      for (int port = 0; port < 64; port++)
+        land_mode[port] = 0;
+      write_config(REG_CREDIT_SIZE, 1);
+
+      write_config(REG_WEIGHTS, 32'h2222_2222);
+      for (int port = 0; port < 64; port++)
+        for (int slot = 64; slot < 68; slot++)
+          for (int path = 0; path < 8; path++)
+            send(port % 8, event_word(KIND_ECHO, port, slot, path,
+                                      (path == (paths_target(port, slot) + 7) % 8) ? 0 : 1, 0));
+      wait_accepted();
+      wait_cycles(40);
+
+      write_config(REG_WEIGHTS, 32'h1111_1111);
+      for (int port = 0; port < 64; port++)
+        for (int slot = 64; slot < 68; slot++)
+          send(port % 8, demand_word(port, slot, 9));
+      wait_requests_done(1500, "rounds of nine grants");
+      wait_cycles(40);
+
+      write_config(REG_WEIGHTS, 32'h9999_9999);
+      for (int port = 0; port < 64; port++)
+        for (int slot = 64; slot < 68; slot++) begin
+          send(port % 8, event_word(KIND_ECHO, port, slot, paths_target(port, slot), 0, 0));
+          send(port % 8, demand_word(port, slot, (port % 2 == 0 && slot == 64) ? 32 : 10));
+        end
+      wait_requests_done(1500, "grants after the refill at weight 9");
+      print_path_counts(57, 64, "port 57 slot 64");
+
+      for (int port = 0; port < 64; port++) begin
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      drain(1500);
+      write_config(REG_WEIGHTS, RESET_WEIGHTS);
+      write_config(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
+      check_counters(1'b1);
+    endtask
+
     // =======================================================================
     // Main
     // =======================================================================
@@ -2404,6 +2824,8 @@ package cgs_tb_bench_pkg;
         "ahb":          test_ahb();
         "starve":       test_starve();
         "order":        test_order();
+        "rotation":     test_rotation();
+        "paths":        test_paths();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

@@ -22,6 +22,8 @@ cat > "$build/runs.txt" <<'EOF'
 +test=ahb +seed=8
 +test=starve +seed=9
 +test=order +seed=10
++test=rotation +seed=11
++test=paths +seed=12
 EOF
 
 # Sources
