@@ -1,12 +1,34 @@
 name,figure,value
-cgs_bank,cell_area_um2,5076.9
+cgs_bank,bench_cycles,2283
+cgs_bank,bench_empty_picks,0
+cgs_bank,bench_events_per_kcycle,7999
+cgs_bank,bench_grant_latency_bank0,8
+cgs_bank,bench_grant_latency_bank1,7
+cgs_bank,bench_grant_latency_bank2,7
+cgs_bank,bench_grant_latency_bank3,7
+cgs_bank,bench_grant_latency_bank4,9
+cgs_bank,bench_grant_latency_bank5,9
+cgs_bank,bench_grant_latency_bank6,9
+cgs_bank,bench_grant_latency_bank7,9
+cgs_bank,bench_grants_per_kcycle,6004
+cgs_bank,bench_held_grant_reclaim_cycles,262
+cgs_bank,bench_idle_port_latency_under_load,19
+cgs_bank,bench_lane_burst_grants_per_kcycle,968
+cgs_bank,bench_lost_credit_return_cycles,848
+cgs_bank,bench_starve_input_events_per_kcycle,851
+cgs_bank,bench_starved_slot_wait_cycles,124
+cgs_bank,bench_stream_events_per_kcycle,968
+cgs_bank,bench_workload_end_ns,1850
+cgs_bank,bench_workload_start_ns,422
+cgs_bank,cell_area_um2,5120.48
 cgs_bank,core_area_um2,14575.3
 cgs_bank,die_area_um2,14575.3
 cgs_bank,excepted_endpoints,0
 cgs_bank,exceptions,2
-cgs_bank,hold_slack_ns,0.006681
+cgs_bank,hold_slack_ns,0.009331
 cgs_bank,period_ns,0.952
-cgs_bank,setup_slack_ns,0.051269
+cgs_bank,power_mw,133.751
+cgs_bank,setup_slack_ns,0.0346
 cgs_bank,synth_cells,32120
 cgs_bank,timed_endpoints,23790
-cgs_bank,wire_length_um,254107
+cgs_bank,wire_length_um,257806
