@@ -22,3 +22,4 @@ top_mutants,2026-12-24,cgs_top,function,,,,,,,mutants 18 of 30 and 13 of 20 caug
 top_signoff_full,2026-12-24,cgs_top,signoff,0.0181,0.0,0.0131,228,0,3511.1,whole run on the 09:11 layout with 18 checks passing; the bench did not build and the bank views changed during the run
 top_band_rail,2026-12-24,cgs_top,final,0.0327,0.0,0.0132,42,0,3800.7,top row of the south band closed under the banks; VSS static drop 2.91% to 0.91% with the top's cells alone
 top_flat_1028,2026-12-24,cgs_top,flat,0.0257,0.0,0.0057,,,3800.7,flat timing on the 10:28 bank views passes in func and shift
+bank_signoff_pass,2026-12-24,cgs_bank,signoff,0.0346,0.0,0.0093,0,0,5120.5,whole run passes with 28 checks; mutants 29 of 30 and 20 of 20
