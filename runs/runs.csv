@@ -23,3 +23,6 @@ top_signoff_full,2026-12-24,cgs_top,signoff,0.0181,0.0,0.0131,228,0,3511.1,whole
 top_band_rail,2026-12-24,cgs_top,final,0.0327,0.0,0.0132,42,0,3800.7,top row of the south band closed under the banks; VSS static drop 2.91% to 0.91% with the top's cells alone
 top_flat_1028,2026-12-24,cgs_top,flat,0.0257,0.0,0.0057,,,3800.7,flat timing on the 10:28 bank views passes in func and shift
 bank_signoff_pass,2026-12-24,cgs_bank,signoff,0.0346,0.0,0.0093,0,0,5120.5,whole run passes with 28 checks; mutants 29 of 30 and 20 of 20
+top_ir_grid,2026-12-24,cgs_top,final,0.0092,0.0,0.0205,14,0,3835.3,dense M7 over the banks and M8 and M9 at 5 um; static drop 7.21/8.20% to 1.32/1.54% at 1.08 W
+top_flat_grid,2026-12-24,cgs_top,flat,0.0242,0.0,0.0081,,,3835.3,flat timing on the new grid passes in func and shift
+top_signoff_pass,2026-12-24,cgs_top,signoff,0.0080,0.0,0.0178,14,0,3835.3,whole run passes with 29 checks; mutants 27 of 30 and 20 of 20

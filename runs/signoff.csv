@@ -32,3 +32,37 @@ cgs_bank,setup_slack_ns,0.0346
 cgs_bank,synth_cells,32120
 cgs_bank,timed_endpoints,23790
 cgs_bank,wire_length_um,257806
+cgs_top,bench_cycles,2283
+cgs_top,bench_empty_picks,0
+cgs_top,bench_events_per_kcycle,7999
+cgs_top,bench_grant_latency_bank0,8
+cgs_top,bench_grant_latency_bank1,7
+cgs_top,bench_grant_latency_bank2,7
+cgs_top,bench_grant_latency_bank3,7
+cgs_top,bench_grant_latency_bank4,9
+cgs_top,bench_grant_latency_bank5,9
+cgs_top,bench_grant_latency_bank6,9
+cgs_top,bench_grant_latency_bank7,9
+cgs_top,bench_grants_per_kcycle,6004
+cgs_top,bench_held_grant_reclaim_cycles,262
+cgs_top,bench_idle_port_latency_under_load,19
+cgs_top,bench_lane_burst_grants_per_kcycle,968
+cgs_top,bench_lost_credit_return_cycles,848
+cgs_top,bench_starve_input_events_per_kcycle,851
+cgs_top,bench_starved_slot_wait_cycles,124
+cgs_top,bench_stream_events_per_kcycle,968
+cgs_top,bench_workload_end_ns,1850
+cgs_top,bench_workload_start_ns,422
+cgs_top,cell_area_um2,3835.3
+cgs_top,core_area_um2,168857
+cgs_top,die_area_um2,168857
+cgs_top,excepted_endpoints,24
+cgs_top,exceptions,6
+cgs_top,hold_slack_ns,0.017807
+cgs_top,max_delays_ns,10.952
+cgs_top,period_ns,0.952
+cgs_top,power_mw,1080.14
+cgs_top,setup_slack_ns,0.007986
+cgs_top,synth_cells,13336
+cgs_top,timed_endpoints,25964
+cgs_top,wire_length_um,473038

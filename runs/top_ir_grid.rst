@@ -54,3 +54,23 @@ from the floorplan. M7 over the banks carried only 290 um of the top's
 signal wire before the change, so the dense straps there cost no routing.
 The feed points were written again from the new DEF (1,350 for VDD and 882
 for VSS, against 405 and 294).
+
+4. After
+========
+
+The whole sign-off run on the rebuilt top (runs/top_signoff_pass.rst)
+passed ir. The following table compares the two layouts.
+
+============================  ==============  ==============
+Figure                        Before          After
+============================  ==============  ==============
+Static drop VDD (sign-off)    7.21%           1.32%
+Static drop VSS (sign-off)    8.20%           1.54%
+Setup WNS, SS, sign-off       +26.4 ps        +8.0 ps
+Hold WNS, FF, sign-off        +14.9 ps        +17.8 ps
+Flat setup / FF hold          +25.7 / +5.7    +24.2 / +8.1 ps
+Router markers                0               0
+============================  ==============  ==============
+
+Setup lost 18 ps on the event inputs into the ingress registers, whose
+cells moved with the new grid. It stays positive at every stage.
