@@ -24,3 +24,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0                 # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 153.36 x 95.04 um core at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14576

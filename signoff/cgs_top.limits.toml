@@ -87,3 +87,8 @@ min = 7900
 [[goal]]
 figure = "bench_grants_per_kcycle"
 min = 5900
+
+# Outline at RTL freeze: 375.84 x 449.28 um die around eight banks
+[[goal]]
+figure = "die_area_um2"
+max = 168858
