@@ -19,12 +19,14 @@ PYTHON   ?= python3
 # when that hash changes. A stage is therefore redone when the content of an
 # input changes, whatever the dates of its files.
 # $(call stamp,STAMP,FILES,TEXT)
+# Each run writes a file of its own first, so that makes side by side can
+# judge the same stamp.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ for file in $(2); do echo "$$file"; cat "$$file"; done; echo '$(3)'; } \
-		| sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; \
-	else mv $(1).new $(1); echo "Stamp $(notdir $(1)): inputs changed"; fi
+	@new=$$(mktemp $(1).XXXXXX); \
+	{ for file in $(2); do echo "$$file"; cat "$$file"; done; echo '$(3)'; } | sha256sum > $$new; \
+	if cmp -s $$new $(1); then rm $$new; \
+	else mv $$new $(1); echo "Stamp $(notdir $(1)): inputs changed"; fi
 endef
 
 # Settings of one stage from a layout configuration, by its ruled title.
@@ -34,6 +36,23 @@ config_section = $(shell awk -v want='$(2)' \
 	 rule && /^\# / { section = substr($$0, 3); rule = 0; next } \
 	 { rule = 0 } \
 	 section == want' $(1) | sha256sum)
+
+# One setting of a layout configuration: $(call config_value,CONFIG,NAME)
+config_value = $(shell awk '$$1 == "export" && $$2 == "$(2)" { print $$4 }' $(1))
+
+# Repair on the routed database with extracted parasitics at both corners.
+# $(call eco_repair,DB_IN,DB_OUT,SDC,SLOW_LIBS,FAST_LIBS,CONFIG)
+ECO_SCRIPT := flow/common/eco_repair.tcl
+eco_repair = \
+	ECO_DB_IN=$(1) ECO_DB_OUT=$(2) ECO_SDC=$(3) ECO_REPORT=$(basename $(2)).rpt \
+	SLOW_LIBS="$(4)" FAST_LIBS="$(5)" PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	MIN_ROUTING_LAYER=$(call config_value,$(6),MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call config_value,$(6),MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=M4 \
+	ECO_SETUP_MARGIN=$(call config_value,$(6),ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(call config_value,$(6),ECO_HOLD_MARGIN) \
+	$(call layout_script,$(ECO_SCRIPT),$(basename $(2)).log); \
+	cat $(basename $(2)).rpt
 
 .PHONY: FORCE
 FORCE:
@@ -62,7 +81,7 @@ BANK_FLOORPLAN_HOOKS := \
 	flow/common/core_size.tcl flow/common/scan_swap.tcl flow/common/tapcell.tcl \
 	flow/$(BANK)/macro_place.tcl flow/$(BANK)/pdn.tcl flow/$(BANK)/pins.tcl
 BANK_PLACE_HOOKS := \
-	flow/common/scan_stitch.tcl flow/common/report_place.tcl
+	flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/common/report_place.tcl
 BANK_CTS_HOOKS := $(BANK_SDC) \
 	flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/common/report_stage.tcl
 BANK_GRT_HOOKS := \
@@ -71,7 +90,7 @@ BANK_FINAL_HOOKS := \
 	flow/common/final_report.tcl flow/common/report_stage.tcl
 
 .PHONY: bank bank-synth bank-floorplan bank-place bank-picture bank-check bank-early
-.PHONY: bank-cts bank-grt bank-route bank-final bank-gds bank-views bank-equiv bank-scan
+.PHONY: bank-cts bank-grt bank-route bank-eco bank-final bank-gds bank-views bank-equiv bank-scan
 bank: bank-place bank-picture bank-check
 bank-synth: $(BANK_BUILD)/synth.odb
 bank-floorplan: $(BANK_BUILD)/floorplan.odb
@@ -80,6 +99,7 @@ bank-picture: $(BANK_BUILD)/placed.png
 bank-cts: $(BANK_BUILD)/cts.odb $(BANK_BUILD)/cts.def
 bank-grt: $(BANK_BUILD)/grt.odb
 bank-route: $(BANK_BUILD)/route.odb $(BANK_BUILD)/route.def
+bank-eco: $(BANK_BUILD)/eco.odb
 bank-final: $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.def $(BANK_BUILD)/routed.png
 bank-gds: $(BANK_BUILD)/final/$(BANK).gds
 bank-views: $(BANK_VIEWS)/$(BANK).lef
@@ -173,12 +193,21 @@ $(BANK_BUILD)/route.odb: $(BANK_STAMPS)/route
 $(BANK_BUILD)/route.def: $(BANK_BUILD)/route.odb
 	$(call write_def,$(CURDIR)/$<,$(CURDIR)/$@)
 
+# Repair on the routed database
+$(BANK_STAMPS)/eco: $(BANK_BUILD)/route.odb FORCE
+	$(call stamp,$@,$(BANK_BUILD)/route.odb $(BANK_SDC) $(ECO_SCRIPT) tools/tools.mk,\
+		$(call config_section,$(BANK_CONFIG),Design) $(call config_section,$(BANK_CONFIG),ECO))
+
+$(BANK_BUILD)/eco.odb: $(BANK_STAMPS)/eco
+	$(call eco_repair,$(BANK_BUILD)/route.odb,$@,$(BANK_SDC),$(call corner_libs,SS),$(call corner_libs,FF),$(BANK_CONFIG))
+
 # Fill, extraction and final timing
-$(BANK_STAMPS)/final: $(BANK_BUILD)/route.odb FORCE
-	$(call stamp,$@,$(BANK_BUILD)/route.odb $(BANK_FINAL_HOOKS) tools/tools.mk,\
+$(BANK_STAMPS)/final: $(BANK_BUILD)/eco.odb FORCE
+	$(call stamp,$@,$(BANK_BUILD)/eco.odb $(BANK_FINAL_HOOKS) tools/tools.mk,\
 		$(call config_section,$(BANK_CONFIG),Design) $(call config_section,$(BANK_CONFIG),Finishing))
 
 $(BANK_BUILD)/final.odb: $(BANK_STAMPS)/final
+	cp $(BANK_BUILD)/eco.odb $(BANK_RESULTS)/5_route.odb
 	$(call layout,$(BANK),do-finish) > $(BANK_BUILD)/final.log 2>&1 \
 		|| { tail -30 $(BANK_BUILD)/final.log; exit 1; }
 	cp $(BANK_RESULTS)/6_final.odb $@
@@ -253,7 +282,10 @@ bank-scan: $(BANK_BUILD)/final.v $(BANK_SCAN)/cells.v scripts/scan_check.py
 	if $(call simulate,$(BANK_SCAN)/cut/files.f,scan_tb,$(BANK_SCAN)/cut/sim.log); then \
 		echo "Scan check passed a cut chain"; exit 1; fi
 	grep -q '^scan: 3 passed, 1 failed' $(BANK_SCAN)/cut/sim.log
-	@echo "Scan: 4 chains shift through, and the cut chain fails"
+	$(call must_fail,$(BANK_SCAN)/three_chains.log,'flops on no chain',\
+		$(PYTHON) scripts/scan_check.py --netlist $< --chains 3 --out $(BANK_SCAN)/three_chains \
+		--models $(BANK_SCAN)/cells.v)
+	@echo "Scan: 4 chains shift through, the cut chain fails, and three chains leave flops out"
 
 # ----------------------------------------------------------------------------
 # Top
@@ -276,7 +308,7 @@ model-test:
 # through the sign-off command, and the mutants of the top's RTL, whose draw
 # covers the bank's modules too. The bank's own draw runs in the whole
 # sign-off.
-MUTANT_THREADS ?= 8
+MUTANT_THREADS ?= 6
 
 function:
 	signoff run -j $(THREADS) signoff/$(BANK).toml --only lock,design,bench,coverage --out build/ci/bank_function
@@ -303,11 +335,32 @@ xcheck-fault: xcheck
 	sed 's|^rtl/cgs_skid_buffer.sv$$|build/xcheck/fault/cgs_skid_buffer.sv|' build/xcheck/files.f > build/xcheck/fault/files.f
 	if $(call simulate,build/xcheck/fault/files.f,cgs_xcheck_tb,build/xcheck/fault/sim.log); then \
 		echo "Four-state check passed the faulty copy"; exit 1; fi
+	grep -q 'control output unknown' build/xcheck/fault/sim.log
 	@echo "Four-state check: the copy without valid resets fails"
 
 # SLVT share of all cells, the bank counted eight times
 slvt: $(BANK_BUILD)/final.v $(TOP_FINAL)/$(TOP).v
 	$(PYTHON) scripts/slvt_share.py $^ --weights $(BANK_BUILD)/final.v=8
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# A copy of the checkout with every patch of eco/ applied, in name order.
+# The checkout itself is never patched.
+ECO_TREE := build/eco/tree
+
+.PHONY: eco-tree
+eco-tree:
+	rm -rf $(ECO_TREE)
+	@mkdir -p $(ECO_TREE)
+	git ls-files -z | grep -zv '^build' | xargs -0 cp --parents -t $(ECO_TREE)
+	@patches=$$(ls eco/*.patch 2>/dev/null | sort); \
+	if [ -z "$$patches" ]; then echo "eco/ holds no patch: the copy is the checkout"; exit 0; fi; \
+	for file in $$patches; do \
+		echo "Applying $$file"; \
+		patch -d $(ECO_TREE) -p1 --forward --batch < $$file || { echo "$$file does not apply"; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Documentation pictures
@@ -334,20 +387,73 @@ doc-pictures: $(BANK_BUILD)/final.def $(TOP_FINAL)/$(TOP).def
 # Both levels at full size through detailed routing, their checks and proofs,
 # and the sign-off command's early, routing, slack, constraint, macro, grid
 # and placement checks, which fail on any miss that signoff/pending does not
-# list.
-.PHONY: ci layout-checks script-tests
-ci: model-test script-tests function xcheck-fault layout-checks
+# list. The function checks, the small checks and the layout run side by
+# side. The layout stages keep THREADS, so that CI builds the same layout as
+# make signoff, and the checks on it run three at a time with CHECK_THREADS.
+CHECK_THREADS ?= 3
 
-# The latency figures' reader on a good and a bad set of logs
+.PHONY: ci ci-quick ci-layout ci-bank-checks ci-top-checks layout-checks script-tests
+ci:
+	$(MAKE) --no-print-directory -j3 ci-quick function ci-layout
+
+ci-quick: model-test script-tests xcheck-fault
+
+ci-layout: layout-checks
+
+# The project's own checks on the small cases of tests/cases. A bad case has
+# to fail and print every message listed with it, so that a crash or a miss
+# for another reason does not count.
+SCRIPT_TESTS ?= build/script_tests
+
+# $(call must_fail,LOG,'MESSAGE' ...,COMMAND)
+must_fail = \
+	if $(3) > $(1) 2>&1; then cat $(1); echo "Passed a bad case: $(1)"; exit 1; fi; \
+	for message in $(2); do \
+		grep -qF -- "$$message" $(1) || { cat $(1); echo "$(1) lacks '$$message'"; exit 1; }; \
+	done; \
+	echo "Bad case fails as expected: $(1)"
+
 script-tests:
-	$(PYTHON) scripts/netlist_latency.py tests/cases/latency_good
-	if $(PYTHON) scripts/netlist_latency.py tests/cases/latency_bad; then \
-		echo "Latency reader passed a figure over the bound"; exit 1; fi
+	@mkdir -p $(SCRIPT_TESTS)
 
-layout-checks: bank-final bank-gds bank-views top-final top-gds handoff
-	$(MAKE) --no-print-directory bank-check bank-early bank-equiv bank-scan
-	$(MAKE) --no-print-directory top-check top-final-check top-early top-equiv top-scan top-flat slvt
-	signoff run -j $(THREADS) signoff/$(BANK).toml --only routing,slack,electrical,constrained,sdc,macros,grid,placement --out build/ci/bank_layout
+# Latency reader
+	$(PYTHON) scripts/netlist_latency.py tests/cases/latency_good
+	$(call must_fail,$(SCRIPT_TESTS)/latency_bad.log,'FAIL: a latency is over the bound',\
+		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_bad)
+
+# Bank floorplan, one message for each of its five items
+	$(call must_fail,$(SCRIPT_TESTS)/bank_floorplan_bad.log,\
+		'synthesized 9.9% of a 60.048 x 95.040 um core' 'is R0 and' 'clk is not on the east edge' \
+		'shapes on M4 M6 M7' 'chain 0 breaks after 1 flops',\
+		$(PYTHON) scripts/check_floorplan.py --def tests/cases/bad_bank_floorplan.def \
+		--netlist tests/cases/bad_bank_floorplan.v --config $(BANK_CONFIG) \
+		--lef $(PLATFORM_DIR)/lef --lef $(REGISTER_FILE_LEF))
+
+# Top floorplan
+	$(call must_fail,$(SCRIPT_TESTS)/top_floorplan_bad.log,\
+		'not taller than wide' 'cell input1 (BUFx2_ASAP7_75t_R) in the keep-out' \
+		'AHB-Lite pin ahb_hsel is not on the west edge' '4 banks placed' \
+		'bank u_bank1 on the east side is N' 'channel of 13.672 um',\
+		$(PYTHON) scripts/check_top_floorplan.py tests/cases/top_floorplan_bad/placed.def \
+		--lef tests/cases/top_floorplan_bad/banks.lef)
+
+# SLVT share
+	$(PYTHON) scripts/slvt_share.py tests/cases/slvt_good.v
+	$(call must_fail,$(SCRIPT_TESTS)/slvt_bad.log,'FAIL SLVT share 33.3% of 6 cells',\
+		$(PYTHON) scripts/slvt_share.py tests/cases/slvt_bad.v)
+
+# The bank first, then its checks beside the top's build, then the top's
+# checks
+layout-checks:
+	$(MAKE) --no-print-directory bank-final bank-gds bank-views
+	$(MAKE) --no-print-directory -j2 ci-bank-checks top-final top-gds handoff
+	$(MAKE) --no-print-directory -j3 THREADS=$(CHECK_THREADS) ci-top-checks
+
+ci-bank-checks:
+	$(MAKE) --no-print-directory -j2 THREADS=$(CHECK_THREADS) bank-check bank-early bank-equiv bank-scan
+	signoff run -j $(CHECK_THREADS) signoff/$(BANK).toml --only routing,slack,electrical,constrained,sdc,macros,grid,placement --out build/ci/bank_layout
+
+ci-top-checks: top-check top-final-check top-early top-equiv top-scan top-flat top-flat-fault slvt
 	signoff run -j $(THREADS) signoff/cgs_top.toml --only routing,slack,electrical,constrained,sdc,macros,grid,placement --out build/ci/top_layout
 
 # ----------------------------------------------------------------------------

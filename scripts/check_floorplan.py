@@ -147,13 +147,17 @@ def check_utilization(report, design, netlist, sizes, config):
     lx, ly, ux, uy = design["core"]
     core = (ux - lx) * (uy - ly)
     utilization = 100.0 * area / core
+    # Spare cells are placed, but take no part in the synthesized figure
     placed = 0.0
-    for master, _ in design["components"].values():
+    spares = 0
+    for name, (master, _) in design["components"].items():
         if master in sizes and not master.startswith(("FILLER", "DECAP")):
             placed += sizes[master][0] * sizes[master][1]
+            spares += name.startswith("spare_")
     report.result("utilization", not missing and abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                  "synthesized %.1f%% of a %.3f x %.3f um core (target %.0f%%), placed %.1f%%%s"
-                  % (utilization, ux - lx, uy - ly, target, 100.0 * placed / core,
+                  "synthesized %.1f%% of a %.3f x %.3f um core (target %.0f%%), "
+                  "placed %.1f%% with %d spare cells%s"
+                  % (utilization, ux - lx, uy - ly, target, 100.0 * placed / core, spares,
                      ", cells without LEF: " + " ".join(sorted(missing)[:5]) if missing else ""))
 
 
@@ -313,15 +317,17 @@ def check_scan(report, design, chains):
     flops = [name for name, (master, _) in components.items() if master.startswith("SDFH")]
     plain = [name for name, (master, _) in components.items()
              if re.match(r"^(DFF|DHL|DLL|SDFL)", master)]
+    spares = [name for name in plain if name.startswith("spare_")]
     if len(visited) != len(flops):
         problems.append("%d of %d scan flops are on a chain" % (len(visited), len(flops)))
-    if plain:
-        problems.append("%d flops have no scan input" % len(plain))
+    if len(plain) > len(spares):
+        problems.append("%d flops have no scan input" % (len(plain) - len(spares)))
     if lengths and max(lengths) and (max(lengths) - min(lengths)) > SCAN_BALANCE * max(lengths):
         problems.append("chains of %s flops differ by more than 10%%" % lengths)
     report.result("scan", not problems,
                   "; ".join(problems[:4]) if problems else
-                  "%d chains of %s flops" % (chains, "/".join(str(n) for n in lengths)))
+                  "%d chains of %s flops, %d spare flops left off them"
+                  % (chains, "/".join(str(n) for n in lengths), len(spares)))
 
 
 # ----------------------------------------------------------------------------

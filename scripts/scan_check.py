@@ -318,8 +318,19 @@ def main():
         else:
             print("Chain %d: %d flops%s (%s)" % (index, chain.length, inverted, chain.describe()))
 
+    # Every own flop is on a chain, except the spare flops, which are ECO
+    # provisions with their D pins tied and are not scanned
+    chained = {flop for chain in chains for flop in chain.flops}
+    own = [name for name, (master, _) in netlist.cells.items() if re.match(r"^(SDF|DFF)", master)]
+    spares = [name for name in own if name not in chained and name.startswith("spare_")]
+    unchained = [name for name in own if name not in chained and not name.startswith("spare_")]
+    print("Flops: %d own, %d on the chains, %d spare flops off the chains"
+          % (len(own), len(chained), len(spares)))
+
     # Chain rules
     faults = []
+    if unchained:
+        faults.append("%d flops on no chain, such as %s" % (len(unchained), unchained[0]))
     if args.balance is not None:
         faults += check_balance(chains, args.balance)
     if args.first_stage is not None:

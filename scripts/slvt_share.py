@@ -12,18 +12,22 @@ import argparse
 import re
 import sys
 
-CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL|SRAM))\s+\S+\s*\(", re.M)
+CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL|SRAM))\s+(\S+)\s*\(", re.M)
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP", "TIEHI", "TIELO")
 
 
 def count(path):
+    """Cells by flavour, and the spare cells among them."""
     flavours = {}
+    spares = 0
     with open(path) as handle:
         for match in CELL.finditer(handle.read()):
             if match.group(1).startswith(PHYSICAL):
                 continue
             flavours[match.group(2)] = flavours.get(match.group(2), 0) + 1
-    return flavours
+            if match.group(3).lstrip("\\").startswith("spare_"):
+                spares += 1
+    return flavours, spares
 
 
 def main():
@@ -36,14 +40,15 @@ def main():
     copies = dict(item.split("=") for item in arguments.weights)
     total = {}
     for path in arguments.netlists:
-        flavours = count(path)
+        flavours, spares = count(path)
         cells = sum(flavours.values())
         if cells == 0:
             print(f"FAIL {path}: no standard cell found")
             return 1
         share = 100.0 * flavours.get("SL", 0) / cells
         print(f"{path}: {cells} cells, SLVT {flavours.get('SL', 0)} ({share:.1f}%), "
-              f"LVT {flavours.get('L', 0)}, RVT {flavours.get('R', 0)}")
+              f"LVT {flavours.get('L', 0)}, RVT {flavours.get('R', 0)}, "
+              f"of them {spares} spare cells, counted as cells")
         for flavour, number in flavours.items():
             total[flavour] = total.get(flavour, 0) + number * int(copies.get(path, 1))
 

@@ -60,6 +60,10 @@ export PLACE_DENSITY                 = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW)/report_place.tcl
 
+# Spare groups of 12 gates and a tie, about 1% of the bank's 38,000 cells
+export PRE_RESIZE_TCL                = $(COMMON_FLOW)/spare_cells.tcl
+export SPARE_GROUPS                  = 32
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -93,6 +97,15 @@ export POST_GLOBAL_ROUTE_TCL  = $(COMMON_FLOW)/grt_report.tcl
 # threshold implant. The decap cells are left out because their M1
 # obstructions would land on wires already routed.
 override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Repair on the routed database against the extracted parasitics. The stage
+# passes the database on unchanged where both margins are met.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 5
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -95,6 +95,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL               = $(TOP_FLOW)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW)/report_place.tcl
 
+# Spare groups of 12 gates and a tie over the spine and the south band,
+# about 1% of the top's 28,000 cells
+export PRE_RESIZE_TCL                = $(COMMON_FLOW)/spare_cells.tcl
+export SPARE_GROUPS                  = 23
+export CLOCK_PORT                    = clk
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -114,8 +120,12 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
 # Flat timing counts port delays from the mean clock arrival over the banks'
 # registers too, which lies up to 15 ps from the top's own mean, so hold at
-# the input ports is repaired with that much more margin.
-export SETUP_SLACK_MARGIN     = 5
+# the input ports is repaired with that much more margin. Hold repair pads
+# at the register's D pin, where the padding also delays the long valid and
+# reserved-bit paths of the same register, and it may take their setup
+# slack down to the setup margin. That margin is therefore held at 30 ps,
+# which routing and extraction move by up to 20 ps.
+export SETUP_SLACK_MARGIN     = 30
 export HOLD_SLACK_MARGIN      = 30
 
 # ----------------------------------------------------------------------------
@@ -130,6 +140,15 @@ export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_report.tcl
 # The kit has no antenna rules.
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Repair on the routed database against the extracted parasitics. The stage
+# passes the database on unchanged where both margins are met.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 5
 
 # ----------------------------------------------------------------------------
 # Final

@@ -22,7 +22,7 @@ TOP_FLOORPLAN_HOOKS := \
 	flow/$(TOP)/outline.py flow/$(TOP)/macros.tcl flow/$(TOP)/tapcell.tcl \
 	flow/$(TOP)/pdn.tcl flow/$(TOP)/pins.tcl flow/common/scan_swap.tcl
 TOP_PLACE_HOOKS := \
-	flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/repair_place.tcl flow/common/report_place.tcl
+	flow/$(TOP)/scan_stitch.tcl flow/common/spare_cells.tcl flow/$(TOP)/repair_place.tcl flow/common/report_place.tcl
 TOP_CTS_HOOKS := $(TOP_SDC) \
 	flow/$(TOP)/cts_prepare.tcl flow/$(TOP)/cts_repair.tcl flow/$(TOP)/report_stage.tcl
 TOP_ROUTE_HOOKS := \
@@ -33,7 +33,7 @@ TOP_FINAL    := $(TOP_BUILD)/final
 BANK_GDS     ?= build/cgs_bank/final/cgs_bank.gds
 
 .PHONY: top top-synth top-floorplan top-place top-picture top-check top-early top-power-sources
-.PHONY: top-cts top-grt top-route top-final top-gds top-routed-picture top-flat top-final-check top-equiv top-scan handoff
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-routed-picture top-flat top-final-check top-equiv top-scan handoff
 top: top-place top-picture top-check
 top-synth: $(TOP_BUILD)/synth.odb
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -41,6 +41,7 @@ top-place: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def
 top-cts: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def
 top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).def
 top-gds: $(TOP_FINAL)/$(TOP).gds top-routed-picture
 top-routed-picture: $(TOP_BUILD)/routed.png
@@ -122,13 +123,23 @@ $(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route
 $(TOP_BUILD)/route.def: $(TOP_BUILD)/route.odb
 	$(call write_def,$(CURDIR)/$<,$(CURDIR)/$@)
 
+# Repair on the routed database
+$(TOP_STAMPS)/eco: $(TOP_BUILD)/route.odb FORCE
+	$(call stamp,$@,$(TOP_BUILD)/route.odb $(TOP_SDC) $(BANK_ABSTRACT) $(ECO_SCRIPT) tools/tools.mk,\
+		$(call config_section,$(TOP_CONFIG),Design) $(call config_section,$(TOP_CONFIG),ECO))
+
+$(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco
+	$(call eco_repair,$(TOP_BUILD)/route.odb,$@,$(TOP_SDC),\
+		$(call corner_libs,SS) $(BANK_VIEWS)/$(BANK)_SS.lib,$(call corner_libs,FF) $(BANK_VIEWS)/$(BANK)_FF.lib,$(TOP_CONFIG))
+
 # Final database, netlist, parasitics and timing
-$(TOP_STAMPS)/final: $(TOP_BUILD)/route.odb FORCE
-	$(call stamp,$@,$(TOP_BUILD)/route.odb $(TOP_FINAL_HOOKS) tools/tools.mk,\
+$(TOP_STAMPS)/final: $(TOP_BUILD)/eco.odb FORCE
+	$(call stamp,$@,$(TOP_BUILD)/eco.odb $(TOP_FINAL_HOOKS) tools/tools.mk,\
 		$(call config_section,$(TOP_CONFIG),Design) $(call config_section,$(TOP_CONFIG),Final))
 
 $(TOP_FINAL)/$(TOP).odb: $(TOP_STAMPS)/final
 	@mkdir -p $(TOP_FINAL)
+	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_route.odb
 	$(call layout,$(TOP),$(TOP_LAYOUT) do-finish) > $(TOP_BUILD)/final.log 2>&1 \
 		|| { tail -30 $(TOP_BUILD)/final.log; exit 1; }
 	for kind in odb def v sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/$(TOP).$$kind; done
@@ -179,18 +190,36 @@ $(HANDOFF)/$(TOP).lef: $(TOP_STAMPS)/handoff
 # passes with no negative slack, and its report stays either way.
 BANK_NETLIST_FINAL ?= $(BANK_VIEWS)/cgs_bank.v
 BANK_SPEF          ?= $(BANK_VIEWS)/cgs_bank.spef
+FLAT_SETTINGS       = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TOP_FINAL)/$(TOP).v \
+	BANK_NETLIST=$(BANK_NETLIST_FINAL) BANK_SPEF=$(BANK_SPEF)
 
 $(TOP_BUILD)/flat/%.pass: $(TOP_FINAL)/$(TOP).odb $(BANK_NETLIST_FINAL) $(BANK_SPEF) \
 		scripts/flat_timing.tcl constraints/$(TOP).%.sdc $(TOP_SDC)
 	@mkdir -p $(dir $@)
-	FLAT_MODE=$* FLAT_REPORT=$(TOP_BUILD)/flat/$*.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
-	TOP_NETLIST=$(TOP_FINAL)/$(TOP).v TOP_SPEF=$(TOP_FINAL)/$(TOP).spef \
-	BANK_NETLIST=$(BANK_NETLIST_FINAL) BANK_SPEF=$(BANK_SPEF) \
-	$(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
-		> $(TOP_BUILD)/flat/$*.log 2>&1 \
-		|| { tail -20 $(TOP_BUILD)/flat/$*.log; head -5 $(TOP_BUILD)/flat/$*.rpt; exit 1; }
+	( FLAT_MODE=$* FLAT_REPORT=$(TOP_BUILD)/flat/$*.rpt TOP_SPEF=$(TOP_FINAL)/$(TOP).spef $(FLAT_SETTINGS) \
+		$(call layout_script,scripts/flat_timing.tcl,$(TOP_BUILD)/flat/$*.log) ) \
+		|| { head -5 $(TOP_BUILD)/flat/$*.rpt; exit 1; }
 	head -5 $(TOP_BUILD)/flat/$*.rpt
 	touch $@
+
+# The func mode on a copy of the top's parasitics with the capacitance unit
+# doubled has to fail on negative setup slack. The fault goes into the
+# parasitics, not the clock period, because the flat timing script reads the
+# mode's constraints from constraints/ only.
+FLAT_FAULT ?= $(TOP_BUILD)/flat/fault
+
+.PHONY: top-flat-fault
+top-flat-fault: $(TOP_BUILD)/flat/func.pass
+	@mkdir -p $(FLAT_FAULT)
+	rm -f $(FLAT_FAULT)/func.rpt
+	sed '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT 2 PF/' $(TOP_FINAL)/$(TOP).spef > $(FLAT_FAULT)/$(TOP).spef
+	grep -q '^\*C_UNIT 2 PF$$' $(FLAT_FAULT)/$(TOP).spef
+	if ( FLAT_MODE=func FLAT_REPORT=$(FLAT_FAULT)/func.rpt TOP_SPEF=$(FLAT_FAULT)/$(TOP).spef $(FLAT_SETTINGS) \
+		$(call layout_script,scripts/flat_timing.tcl,$(FLAT_FAULT)/func.log) ) > /dev/null; then \
+		echo "Flat timing passed doubled parasitics"; exit 1; fi
+	head -5 $(FLAT_FAULT)/func.rpt
+	grep -Eq '^func +slow +setup +-[0-9.]+ ' $(FLAT_FAULT)/func.rpt
+	@echo "Flat timing: the func mode fails on doubled parasitics"
 
 # Picture, floorplan check, early sign-off and bump feed points
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/place.def flow/$(TOP)/picture.tcl
