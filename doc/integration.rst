@@ -46,6 +46,34 @@ Bank abstract   ``cgs_bank.lef``,                SS, TT, FF            The bank'
                 ``cgs_bank_{SS,TT,FF}.lib``                            timing the top with the banks as macros
 ==============  ===============================  ====================  ==========================================
 
+The bank was signed off against the port budgets given for ``func`` in the
+following table, which the specification derives in section "Timing Budgets".
+They count from the mean clock arrival at the bank's registers, and a top path
+to or from a bank pin must fit in the budget of its group.
+
+===========================  ==============  ==============  ==============  ===============================================
+Bank ports                   Input delay     Output delay    Inside          Top side
+===========================  ==============  ==============  ==============  ===============================================
+``ev_valid``, ``ev_data``    571 ps (60.0%)                  381 ps (40.0%)  173 ps, 250 um from the input skid or spine
+                                                                             stage register
+``ev_credit``                                571 ps (60.0%)  381 ps (40.0%)  337 ps, 460 um and 100 ps of logic to the input
+                                                                             credit counter
+``gnt_valid``, ``gnt_data``                  571 ps (60.0%)  381 ps (40.0%)  223 ps, 250 um and 80 ps of logic to the grant
+                                                                             queue or spine stage register
+``gnt_delivered*``           571 ps (60.0%)                  381 ps (40.0%)  267 ps, 460 um from the delivery register
+``cfg_*``, ``tick``          571 ps (60.0%)                  381 ps (40.0%)  168 ps, 240 um from the second configuration
+                                                                             stage
+``count_*``, ``init_done``                   571 ps (60.0%)  381 ps (40.0%)  288 ps, 240 um and 150 ps of logic to the count
+                                                                             adders in the spine
+``rst_n``                    571 ps (60.0%)                  381 ps (40.0%)  168 ps, 240 um from the last reset tree stage
+``scan_*``                   571 ps (60.0%)  571 ps (60.0%)  381 ps (40.0%)  168 ps, 240 um from or to the top's chain flops
+===========================  ==============  ==============  ==============  ===============================================
+
+Each share is of the 952 ps period, and the 30 ps setup uncertainty comes out
+of the part inside. The top side is what the top's wire, register and logic
+need at the worst bank. In ``shift`` every bank port gets 5,000 ps. The
+minimum delays are 0.
+
 Each Liberty view is written in a run with its corner alone loaded, and from
 constraints without a driving cell on ``clk``, so that no arc counts the
 clock driver. The SRAM has a typical view only, and its instances are derated
@@ -251,3 +279,37 @@ uniform load of the specification, section "Throughput", the block must take
 at least 7,900 events and give at least 5,900 grants per 1,000 cycles, that is
 8.3 and 6.2 per nanosecond at 1.05 GHz. The workload run measured 7,999
 events and 6,004 grants per 1,000 cycles.
+
+10. ECO Procedure
+=================
+
+A change after sign-off is made as an ECO on the signed-off databases. The
+RTL, constraints and layout scripts of the frozen design stay as they are,
+so that ``make`` still rebuilds the databases that the ECO starts from.
+
+A functional change is written as patches in ``eco/``, against the RTL and
+the testbench, one file for each change, in the form that ``patch -p1``
+reads. ``make eco-tree`` copies the checkout, without ``build/``, to
+``build/eco/tree`` and applies every patch there in name order. It fails if
+a patch does not apply, and says so if ``eco/`` holds none. The patched copy
+is synthesized and simulated in its own folder, and the original checkout
+is never changed.
+
+The change itself is a script on the routed database of the level
+(``build/cgs_bank/final.odb`` or ``build/cgs_top/final/cgs_top.odb``). It
+reconnects spare cells (specification, section "ECO Provisions") to the
+changed registers' fan-in cones taken from the patched netlist, removes the
+gates that no longer drive anything, and reroutes only the nets that it
+touched, as the repair stage after detailed routing does. Timing repair,
+extraction and the final reports then run as in the main flow.
+
+Each ECO gets its own sign-off configuration, ``signoff/NAME-eco.toml``. It
+includes the same locked limits as the level, names the patched RTL and the
+ECO's netlist, database and GDS under ``[files]``, and holds a ``[frozen]``
+table whose start is the signed-off database. The table keeps the outline,
+the pins and the placement of every cell but the spares that the ECO uses,
+which are listed under ``except`` with the reason. The ECO's own targets,
+such as the changed behaviour in a directed bench run or a bound on the
+cells that may move, are added as goals of that configuration. The ECO is
+signed off when that configuration ends ``SIGNOFF PASS``.
+

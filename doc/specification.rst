@@ -26,12 +26,21 @@ source slots.
 The sizes are given in the following table.
 
 =============  =========  =================  ==============================
-Level          Instances  Cells (estimate)   Macros
+Level          Instances  Cells (planned)    Macros
 =============  =========  =================  ==============================
-``cgs_top``    1          29,000             8 ``cgs_bank``
+``cgs_top``    1          13,336             8 ``cgs_bank``
 ``cgs_bank``   8          36,000 each        16 ``fakeregfile_128x64`` each
-Flat                      317,000            128 SRAMs
+Flat                      301,336            128 SRAMs
 =============  =========  =================  ==============================
+
+The top was first estimated at 29,000 cells. Its planned size is now the
+count of its synthesis (``make top-synth``), 13,336 standard cells besides the
+eight bank instances, because an event descriptor carries only 36 significant
+bits (bits 35:0) and the top's event path is built for those rather than for
+the 96-bit port. The two-entry skid buffer of each input holds 37 bits an
+entry (the 36 bits and a flag that a reserved bit is set). The event spine and
+its stage register between rows 1 and 2 carry 33 bits for each input, with the
+bank number sent as one valid bit for each bank instead.
 
 The bank parameter ``LANES`` sets the size. Each lane owns a fixed set of the
 bank's eight local ports, as the following table shows.
@@ -502,7 +511,8 @@ func    ``clk``       port clk    0.952 ns  ``scan_en`` = 0
 shift   ``scan_clk``  port clk    10 ns     ``scan_en`` = 1
 ======  ============  ==========  ========  ================
 
-Every flip-flop is a scan flop with a synchronous reset. Each bank has four
+Every flip-flop of the design is a scan flop with a synchronous reset; the
+spare flops of section 15 are the only others. Each bank has four
 scan chains and the top has sixteen. Top chain i runs through a share of the
 top's own flops, then through chains 2(i mod 2) and 2(i mod 2)+1 of bank i/2.
 Chain lengths are balanced within 10%. Clock gates use the kit's ICG cell
@@ -525,9 +535,37 @@ every port in   5 ns
 ``shift``
 ==============  ===============
 
-Every bank port is registered next to its pin. The bank's budget on each port
-leaves the bank 40% of the period inside, and the rest to the top's wire and
-the register on the other side.
+Every bank port is registered next to its pin, and the budget outside the bank
+covers the top's wire and the register at its other end. The bank's budgets in
+``func`` are given in the following table, with the part of the 952 ps period
+left inside the bank and the time that the top side of each group needs.
+
+===========================  ==============  ==============  ==============  ===============================================
+Bank ports                   Input delay     Output delay    Inside          Top side
+===========================  ==============  ==============  ==============  ===============================================
+``ev_valid``, ``ev_data``    571 ps (60.0%)                  381 ps (40.0%)  173 ps, 250 um from the input skid or spine
+                                                                             stage register
+``ev_credit``                                571 ps (60.0%)  381 ps (40.0%)  337 ps, 460 um and 100 ps of logic to the input
+                                                                             credit counter
+``gnt_valid``, ``gnt_data``                  571 ps (60.0%)  381 ps (40.0%)  223 ps, 250 um and 80 ps of logic to the grant
+                                                                             queue or spine stage register
+``gnt_delivered*``           571 ps (60.0%)                  381 ps (40.0%)  267 ps, 460 um from the delivery register
+``cfg_*``, ``tick``          571 ps (60.0%)                  381 ps (40.0%)  168 ps, 240 um from the second configuration
+                                                                             stage
+``count_*``, ``init_done``                   571 ps (60.0%)  381 ps (40.0%)  288 ps, 240 um and 150 ps of logic to the count
+                                                                             adders in the spine
+``rst_n``                    571 ps (60.0%)                  381 ps (40.0%)  168 ps, 240 um from the last reset tree stage
+``scan_*``                   571 ps (60.0%)  571 ps (60.0%)  381 ps (40.0%)  168 ps, 240 um from or to the top's chain flops
+===========================  ==============  ==============  ==============  ===============================================
+
+The top side is taken at the worst bank of the top's floorplan, with buffered
+M5 to M7 wire at 0.45 ps/um at SS and the top register's clock-to-output
+(60 ps) or setup (30 ps). Each group gets the larger of its top side and 60%
+of the period. Every top side is below that, so every group gets 571 ps and
+keeps 40% of the period inside the bank, from which the 30 ps setup
+uncertainty is taken. In ``shift`` every bank port gets 5,000 ps, half of the
+10 ns period. The minimum delays are 0 in both modes, because the top's flops
+may sit right beside a pin.
 
 14. Floorplan and RTL Freeze
 ============================
@@ -558,3 +596,56 @@ Top die width                       375.84 um (2 x (2.16 + 153.36) + 64.8)
 Top die height                      449.28 um (36.18 + 4 x 95.04 + 3 x 10.26 + 2.16)
 PVT keep-out                        60 x 30 um, 70 to 10 um west of the centre line
 ==================================  =====================================================
+
+15. ECO Provisions
+==================
+
+Both levels carry spare gates for metal-only ECOs, about 1% of their cells.
+They are created after global placement in groups of twelve, spread evenly
+over the free rows: over the bank core, and over the spine and the south
+band at the top, away from the banks and the PVT keep-out. Each group has
+its own tie cell, which holds every spare input low. The gates and the tie
+cells are dont_touch, so that no repair step sizes or removes them. The
+spare flop is left free of dont_touch because the clock tree builder stops
+on a dont_touch sink, and its clock pin is joined to the clock net, so it
+is clocked like any register. A group holds the cells in the following
+table, all in the RVT flavour.
+
+=================  =====  ==========================================
+Cell               Count  Use
+=================  =====  ==========================================
+``INVx2``          2      inversion, polarity fixes
+``BUFx2``          1      buffering, delay
+``NAND2x1``        2      gating, decode
+``NOR2x1``         2      gating, decode
+``AOI21x1``        1      and-or with inversion
+``OAI21x1``        1      or-and with inversion
+``AOI22x1``        1      two-way select
+``OAI22x1``        1      two-way select
+``DFFHQNx1``       1      a new register
+``TIELOx1``        1      holds the group's inputs low
+=================  =====  ==========================================
+
+The counts of each level are given in the following table.
+
+=========  ======  ===========  ==========  =========================
+Level      Groups  Spare cells  Tie cells   Share of the level's cells
+=========  ======  ===========  ==========  =========================
+cgs_bank   32      384          32          1.0% of 38,000
+cgs_top    23      276          23          1.0% of 28,000
+=========  ======  ===========  ==========  =========================
+
+Spare cells are counted as cells in the SLVT share, and as placed area in
+the bank's utilization check, whose 62% figure is taken from the
+synthesized netlist and so leaves them out. The scan checks leave the spare
+flops off the chains and report their number. Their D pins are tied low, so
+they take no part in the function and the equivalence proofs ignore them.
+
+A scripted repair stage follows detailed routing at both levels. It
+extracts the routed database, repairs slew, capacitance, setup and hold at
+SS and FF against the layout constraints, which time the ``func`` and
+``shift`` paths together at the functional clock, places and routes only
+what changed, and extracts again. Its margins are 5 ps for setup and hold.
+Where nothing needs repair, it passes the routed database on unchanged and
+says so in its report.
+
