@@ -466,6 +466,7 @@ ci-top-checks: top-check top-final-check top-early top-equiv top-scan top-flat t
 signoff: layout-checks xcheck model-test
 	signoff run -j $(THREADS) signoff/$(BANK).toml --out build/signoff/$(BANK)
 	signoff run -j $(THREADS) signoff/cgs_top.toml --out build/signoff/cgs_top
+	$(MAKE) --no-print-directory top-ports
 	$(PYTHON) scripts/netlist_latency.py build/signoff/$(BANK)
 	$(PYTHON) scripts/netlist_latency.py build/signoff/cgs_top
 

@@ -221,6 +221,21 @@ top-flat-fault: $(TOP_BUILD)/flat/func.pass
 	grep -Eq '^func +slow +setup +-[0-9.]+ ' $(FLAT_FAULT)/func.rpt
 	@echo "Flat timing: the func mode fails on doubled parasitics"
 
+# Worst path of each port group, on the layout and parasitics of the last
+# whole sign-off run: setup at SS, hold at FF. The sign-off's database is
+# read by OpenROAD, which wrote it.
+TOP_SIGNOFF := build/signoff/$(TOP)
+
+.PHONY: top-ports
+top-ports:
+	$(foreach corner,SS FF,\
+		PORT_DB=$(TOP_SIGNOFF)/layout/final.odb PORT_SPEF=$(TOP_SIGNOFF)/parasitics/$(corner).spef \
+		PORT_LIBS="$(call corner_libs,$(corner)) $(BANK_VIEWS)/$(BANK)_$(corner).lib" \
+		PORT_SDC=constraints/$(TOP).func.sdc PORT_CORNER=$(corner) PORT_REPORT=$(TOP_SIGNOFF)/ports_$(corner).rpt \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/port_groups.tcl \
+		> $(TOP_SIGNOFF)/ports_$(corner).log 2>&1 || { tail -20 $(TOP_SIGNOFF)/ports_$(corner).log; exit 1; };)
+	cat $(TOP_SIGNOFF)/ports_SS.rpt $(TOP_SIGNOFF)/ports_FF.rpt
+
 # Picture, floorplan check, early sign-off and bump feed points
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/place.def flow/$(TOP)/picture.tcl
 	QT_QPA_PLATFORM=offscreen \
