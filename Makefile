@@ -463,9 +463,13 @@ ci-top-checks: top-check top-final-check top-early top-equiv top-scan top-flat t
 # Every level from this checkout to GDS, the whole sign-off of each level,
 # one at a time, and the project's own checks
 .PHONY: signoff
+# SIGNOFF_FLAGS=--record writes the figures of a run whose layout moved them
+# into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: layout-checks xcheck model-test
-	signoff run -j $(THREADS) signoff/$(BANK).toml --out build/signoff/$(BANK)
-	signoff run -j $(THREADS) signoff/cgs_top.toml --out build/signoff/cgs_top
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(BANK).toml --out build/signoff/$(BANK)
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/cgs_top.toml --out build/signoff/cgs_top
 	$(MAKE) --no-print-directory top-ports
 	$(PYTHON) scripts/netlist_latency.py build/signoff/$(BANK)
 	$(PYTHON) scripts/netlist_latency.py build/signoff/cgs_top
