@@ -47,8 +47,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* I
 # holds no cells and needs 10 um for the grid and the bank edges (38 rows,
 # 10.26 um). The edge margin is 2.16 um (8 rows).
 #
-# With the bank at 155.088 x 95.04 um the die is
-#   width  2 x (2.16 + 155.088) + 64.8           = 379.296 um
+# With the bank at 153.36 x 95.04 um the die is
+#   width  2 x (2.16 + 153.36) + 64.8            = 375.84 um
 #   height 36.18 + 4 x 95.04 + 3 x 10.26 + 2.16  = 449.28 um
 # and it follows the bank outline of BANK_VIEWS. The banks snap to the M4
 # and M6 tracks (0.192 um), which moves them by up to 0.1 um.
