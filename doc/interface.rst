@@ -393,9 +393,71 @@ grant left its output, because the bank age advances by at most one while a
 grant waits there. It is reclaimed no later than ``TIMEOUT`` ticks and one
 sweep after that, as long as no grant of its bank is held at its output for
 more than one tick meanwhile. ``TIMEOUT`` counts here with its effective
-value.
+value. Section 6.4 gives the exact cycle.
 
-6.4 Registers
+6.4 Scrub Walk and Reclaim Cycle
+--------------------------------
+
+Each lane has a scrubber of its own, which walks the slots of the lane's ports
+one scrub operation at a time. Its position *k* is 0 when the initialisation
+ends and goes up by one with every scrub that the lane dispatches. Edges are
+counted from R as in section 8, and a cycle is named by the edge that ends it.
+The walk of a lane with *N* ports is given in the following table. At four
+lanes *N* is 2, and lane *l* of bank *b* holds the ports 8b+2l and 8b+2l+1.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Port at position *k*        The lane's first port plus floor(k / 128) mod N
+Slot at position *k*        k mod 128
+Sweep                       128 N positions, 256 at four lanes
+Dispatch of position 0      Cycle that ends at edge R+133
+Update of a position        Two cycles after its dispatch
+==========================  ==================================================
+
+A lane dispatches a scrub in every cycle in which it dispatches neither an
+event nor a picked grant operation. Every event accepted for one of the lane's
+ports is one dispatch, a demand that forms its own first grant included, while
+an event with a reserved bit set never reaches the lane. A lane that has
+dispatched *d* events and picked grant operations since the reset, and no
+forced scrub, therefore dispatches position *k* in the cycle that ends at edge
+R+133+k+d and updates it at edge R+135+k+d.
+
+The scrubber raises a claim at the edges R+36+32j. A lane that dispatches no
+scrub in the eight cycles that end at edges R+37+32j to R+44+32j is forced to
+dispatch one in the cycle that ends at edge R+45+32j, ahead of any event or
+picked grant. Only a lane that is kept busy sees forced scrubs.
+
+The update reclaims the slot when its outstanding units are not zero and
+(A - last) mod 512 is at least the effective ``TIMEOUT`` in force in the
+update's cycle. A is the bank age in the update's cycle, and last is the bank
+age in the cycle of the update of the slot's last grant. A grant is valid at
+its output from the cycle that ends three edges after its update at banks 0
+to 3, and four edges after it at banks 4 to 7, when nothing waits ahead of it.
+
+While ``PRESCALE`` has not been written since the reset, ``TIME`` becomes *n*
+at edge R+4+nP, where P is the effective ``PRESCALE``. The bank age advances
+three edges after each edge at which ``TIME`` does, unless a held grant stops
+it (specification, section "Scrubber and Bank Age"). In a bank whose grants
+are taken as soon as they are valid, the age in the cycle that ends at edge E
+is therefore floor((E-R-8) / P) mod 512.
+
+A timed-out slot at position *k* is reclaimed by the first update at an edge
+E = R+135+k+d+128Nm, for m = 0, 1, 2 and so on, that meets the comparison.
+Its units are back in the pool from edge E+1. A ready slot of the same port
+that waits only for pool room is dispatched as a picked grant in the cycle that
+ends at edge E+2, and that grant is valid at ``gnt<b>`` from the cycle that
+ends at edge E+7 at banks 0 to 3 and E+8 at banks 4 to 7, when the output is
+free. ``RECLAIMED`` counts the reclaim a few cycles later (section 5.2).
+
+As an example, port 4 slot 16 is position 16 of lane 2 of bank 0. Granted at
+age 0 with ``TIMEOUT`` 2 and ``PRESCALE`` 1050, in a lane that has taken two
+events, it is visited by updates at R+153+256m. The age reaches 2 in the
+cycle that ends at edge R+2108, so the update at R+2201 reclaims the slot, and
+a grant waiting for the room on port 4 is valid from the cycle that ends at
+edge R+2208.
+
+6.5 Registers
 -------------
 
 The following table gives the outcome where bus transfers meet each other or

@@ -81,6 +81,55 @@ def grant_latency(bank):
 
 
 # ----------------------------------------------------------------------------
+# Scrub walk and reclaim cycle, in edges after R
+# ----------------------------------------------------------------------------
+
+WALK_DISPATCH = 133
+WALK_UPDATE   = WALK_DISPATCH + 2
+TIME_EDGE     = 4
+AGE_EDGE      = TIME_EDGE + 3
+RECLAIM_GRANT = 7
+
+
+def lane_of(port, lanes=4):
+    lane_ports = -(-PORTS_PER_BANK // lanes)
+    local = port % PORTS_PER_BANK
+    first = local // lane_ports * lane_ports
+    return first, min(lane_ports, PORTS_PER_BANK - first)
+
+
+def scrub_visit(position, lane_ports=2):
+    return (position // SLOTS) % lane_ports, position % SLOTS
+
+
+def scrub_position(port, slot, lanes=4):
+    first, _ = lane_of(port, lanes)
+    return (port % PORTS_PER_BANK - first) * SLOTS + slot
+
+
+# Age in the cycle that ends at the edge, with PRESCALE unwritten since the
+# reset and every grant of the bank taken as soon as it is valid
+def bank_age_at(edge, prescale=1050):
+    since = edge - AGE_EDGE - 1
+    return 0 if since < 0 else since // max(64, prescale) % AGE_MODULO
+
+
+# First update of the slot's position, after `dispatched` events and picked
+# grant operations of its lane, whose age comparison reclaims the slot
+def reclaim_edge(port, slot, last, timeout, dispatched=0, prescale=1050, lanes=4):
+    _, lane_ports = lane_of(port, lanes)
+    edge = WALK_UPDATE + dispatched + scrub_position(port, slot, lanes)
+    while (bank_age_at(edge, prescale) - last) % AGE_MODULO < max(2, timeout):
+        edge += lane_ports * SLOTS
+    return edge
+
+
+# A ready slot of the same port that waits only for pool room
+def waiting_grant_edge(reclaim, bank):
+    return reclaim + RECLAIM_GRANT + (bank_row(bank) >= 2)
+
+
+# ----------------------------------------------------------------------------
 # Transactions
 # ----------------------------------------------------------------------------
 

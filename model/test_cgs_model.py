@@ -9,7 +9,8 @@ from cgs_model import (
     BANKS, CLIPPED, CREDIT_SIZE, DEMAND, ECHO, EMPTY_PICKS, ID, ID_VALUE,
     LANDED, LATENCY_BOUND, LOST, MALFORMED, PATHS, POOL_CAPACITY, PRESCALE,
     RECLAIMED, SLOT_LIMIT, SLOTS, STATUS, TIME, TIMEOUT, WEIGHTS, CgsModel,
-    Event, grant_latency,
+    Event, bank_age_at, grant_latency, lane_of, reclaim_edge, scrub_position,
+    scrub_visit, waiting_grant_edge,
 )
 
 
@@ -563,6 +564,46 @@ class ScrubTest(unittest.TestCase):
         self.assertEqual(reclaimed_tick, 99 + 20)
         self.assertEqual(model.used[port], 0)
         self.assertEqual(model.read(RECLAIMED), 1)
+
+
+# ----------------------------------------------------------------------------
+# Scrub walk
+# ----------------------------------------------------------------------------
+
+class WalkTest(unittest.TestCase):
+
+    def test_lanes_own_their_ports(self):
+        self.assertEqual([lane_of(port) for port in (4, 5, 63)], [(4, 2), (4, 2), (6, 2)])
+        self.assertEqual([lane_of(port, lanes=3) for port in (2, 5, 7)], [(0, 3), (3, 3), (6, 2)])
+
+    def test_visit_order(self):
+        visits = [scrub_visit(position) for position in range(2 * SLOTS + 1)]
+        self.assertEqual(visits[:2], [(0, 0), (0, 1)])
+        self.assertEqual(visits[SLOTS - 1:SLOTS + 1], [(0, 127), (1, 0)])
+        self.assertEqual(visits[-1], (0, 0))
+        self.assertEqual(len(set(visits)), 2 * SLOTS)
+        self.assertEqual(scrub_visit(300, lane_ports=3), (2, 44))
+        for position in range(2 * SLOTS):
+            port = 36 + visits[position][0]
+            self.assertEqual(scrub_position(port, visits[position][1]), position)
+
+    def test_age_follows_time(self):
+        self.assertEqual([bank_age_at(edge) for edge in (0, 1057, 1058, 2107, 2108)], [0, 0, 1, 1, 2])
+        self.assertEqual(bank_age_at(8 + 512 * 64, prescale=10), 0)
+
+    # The update and grant edges of two lanes as the testbench sees them
+    def test_reclaim_cycles(self):
+        self.assertEqual(reclaim_edge(4, 16, last=0, timeout=2, dispatched=2), 2201)
+        self.assertEqual(waiting_grant_edge(2201, 0), 2208)
+        self.assertEqual(reclaim_edge(63, 127, last=0, timeout=2, dispatched=2), 2184)
+        self.assertEqual(waiting_grant_edge(2184, 7), 2192)
+
+    def test_reclaim_waits_for_the_visit(self):
+        first = reclaim_edge(4, 16, last=0, timeout=1, dispatched=0)
+        self.assertEqual(bank_age_at(first), 2)
+        self.assertEqual(bank_age_at(first - 2 * SLOTS), 1)
+        later = reclaim_edge(4, 16, last=0, timeout=2, dispatched=5)
+        self.assertEqual(later - first, 5)
 
 
 # ----------------------------------------------------------------------------

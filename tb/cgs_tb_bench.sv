@@ -63,6 +63,11 @@ package cgs_tb_bench_pkg;
     longint      total_requested;
     longint      total_outstanding;
 
+    // Scrub walk: events taken by each lane since the reset, and the edge at
+    // which each slot's last grant was taken
+    longint      lane_events [32];
+    longint      grant_edge [64][128];
+
     // Path pick model, two readings of the refill order
     bit          path_known [64][128];
     bit [1:0]    path_variant [64][128];
@@ -370,6 +375,7 @@ package cgs_tb_bench_pkg;
           latency_armed[port][slot]    = 1'b0;
           latency_start[port][slot]    = 0;
           latency_last[port][slot]     = -1;
+          grant_edge[port][slot]       = -1;
           grants_per_slot[port][slot]  = 0;
           path_known[port][slot]       = 1'b1;
           path_variant[port][slot]     = 2'b11;
@@ -386,6 +392,8 @@ package cgs_tb_bench_pkg;
       end
       total_requested   = 0;
       total_outstanding = 0;
+      for (int lane = 0; lane < 32; lane++)
+        lane_events[lane] = 0;
       rotation_check    = 1'b0;
       for (int port = 0; port < 64; port++)
         rotation_slot_pointer[port] = 0;
@@ -636,6 +644,7 @@ package cgs_tb_bench_pkg;
         malformed_expected++;
         return;
       end
+      lane_events[port / 2]++;
       case (kind)
         KIND_DEMAND: begin
           bit idle;
@@ -741,6 +750,7 @@ package cgs_tb_bench_pkg;
       total_outstanding       += units;
       grants_per_port[port]++;
       grants_per_slot[port][slot]++;
+      grant_edge[port][slot] = cycle + 1;
       units_per_port[port] += units;
       path_count[port][slot][path]++;
       if (port_outstanding[port] > capacity_limit(output_index))
@@ -1908,6 +1918,102 @@ package cgs_tb_bench_pkg;
     // Test: scrub
     // =======================================================================
 
+    // Edge R, the first that samples rst_n high
+    function longint reset_edge();
+      return reset_release + 1;
+    endfunction
+
+    // Bank age in the cycle that ends at the given edge, while PRESCALE keeps
+    // its reset value and every grant of the bank is taken at once
+    function int bank_age(longint at_edge);
+      longint since;
+      since = at_edge - reset_edge() - AGE_EDGE - 1;
+      return (since < 0) ? 0 : int'((since / RESET_PRESCALE) % 512);
+    endfunction
+
+    // One slot on every lane times out with its port's pool full, and a
+    // one-unit demand waits on the same port. The waiting grant shows the
+    // exact cycle of the scrub update that reclaimed the slot.
+    task check_reclaim_cycles(int timeout);
+      int     position [32];
+      int     port [32];
+      int     slot [32];
+      int     waiting [32];
+      longint granted [32];
+      longint update [32];
+      bit     reclaimed [32];
+      longint first;
+      longint latest;
+      write_config(REG_TIMEOUT, timeout);
+      write_config(REG_POOL_CAPACITY, RESET_CREDIT_SIZE);
+
+      // Positions spread over the sweep, even and odd slots on both ports
+      for (int lane = 0; lane < 32; lane++) begin
+        position[lane] = (8 * lane + lane / 4) % WALK_SWEEP;
+        port[lane]     = 2 * lane + position[lane] / 128;
+        slot[lane]     = position[lane] % 128;
+        waiting[lane]  = (slot[lane] + 64) % 128;
+        if (!port_idle(port[lane]) || grants_per_slot[port[lane]][waiting[lane]] != 0)
+          fail($sformatf("reclaim cycles: port %0d is not idle", port[lane]));
+        granted[lane] = grants_per_slot[port[lane]][slot[lane]];
+        drop_next[port[lane]][slot[lane]] = 1;
+        send(lane / 4, demand_word(port[lane], slot[lane], RESET_CREDIT_SIZE));
+      end
+      for (int lane = 0; lane < 32; lane++)
+        wait_slot_grants(port[lane], slot[lane], granted[lane] + 1, 200);
+      for (int lane = 0; lane < 32; lane++)
+        send(lane / 4, demand_word(port[lane], waiting[lane], 1));
+      wait_accepted();
+
+      // First visit whose update sees the age at the timeout. Every event
+      // that the lane took since the reset held the walk back by one cycle.
+      first  = -1;
+      latest = 0;
+      for (int lane = 0; lane < 32; lane++) begin
+        longint taken;
+        int     last;
+        taken = grant_edge[port[lane]][slot[lane]];
+        last  = bank_age(taken);
+        if (bank_age(taken - 16) != last)
+          fail($sformatf("reclaim cycles: port %0d slot %0d granted across an age step", port[lane],
+                         slot[lane]));
+        update[lane] = reset_edge() + WALK_UPDATE + lane_events[lane] + position[lane];
+        while ((bank_age(update[lane]) - last + 512) % 512 < timeout)
+          update[lane] += WALK_SWEEP;
+        reclaimed[lane] = 1'b0;
+        if (first < 0 || update[lane] < first)
+          first = update[lane];
+        if (update[lane] > latest)
+          latest = update[lane];
+      end
+
+      // The model gives the units back at the update, before the waiting grant
+      while (cycle <= latest + RECLAIM_GRANT + 8) begin
+        tick();
+        for (int lane = 0; lane < 32; lane++)
+          if (!reclaimed[lane] && cycle > update[lane]) begin
+            model_reclaim(port[lane], slot[lane]);
+            reclaimed[lane] = 1'b1;
+          end
+      end
+      for (int lane = 0; lane < 32; lane++) begin
+        longint expected;
+        expected = update[lane] + RECLAIM_GRANT + ((lane / 4 >= 4) ? 1 : 0);
+        if (grants_per_slot[port[lane]][waiting[lane]] != 1)
+          fail($sformatf("port %0d slot %0d: %0d grants while its pool waited for the reclaim of slot %0d",
+                         port[lane], waiting[lane], grants_per_slot[port[lane]][waiting[lane]], slot[lane]));
+        else if (grant_edge[port[lane]][waiting[lane]] != expected)
+          fail($sformatf("port %0d slot %0d reclaimed for a grant at edge R+%0d, the scrub walk gives R+%0d",
+                         port[lane], slot[lane], grant_edge[port[lane]][waiting[lane]] - reset_edge(),
+                         expected - reset_edge()));
+      end
+      note($sformatf("32 timed-out slots reclaimed by scrub updates at edges R+%0d to R+%0d", first - reset_edge(),
+                     latest - reset_edge()));
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+      write_config(REG_TIMEOUT, RESET_TIMEOUT);
+      drain(1000);
+    endtask
+
     task test_scrub();
       int P = 64;
       int T = 4;
@@ -2008,6 +2114,13 @@ package cgs_tb_bench_pkg;
           land_mode[lost_ports[index]] = 1;
         end
       end
+      check_counters(1'b1);
+
+      // Exact reclaim cycles, with the walk restarted by a reset and PRESCALE
+      // back at its reset value
+      pulse_reset(RESET_LENGTH);
+      wait_ready();
+      check_reclaim_cycles(2);
       check_counters(1'b1);
     endtask
 
@@ -2279,6 +2392,36 @@ package cgs_tb_bench_pkg;
       drain(3000);
       traffic = TRAFFIC_NONE;
       check_pools_full(one_port_per_bank());
+
+      // Reset with the grant path of every bank full, the outputs let go just
+      // before the internal reset: nothing granted before it may leave after
+      // it, and the pools start empty
+      begin
+        longint      received;
+        logic [63:0] ports;
+        ports = '0;
+        for (int index = 0; index < 8; index++)
+          ready_hold_until[index] = cycle + 100000;
+        for (int bank = 0; bank < 8; bank++) begin
+          ports[8 * bank + 2 * (bank % 4)] = 1'b1;
+          for (int lane = 0; lane < 4; lane++)
+            send(bank, demand_word(8 * bank + 2 * lane, 5, 10 * RESET_CREDIT_SIZE));
+        end
+        wait_accepted();
+        wait_cycles(40);
+        if (bus.gnt_valid !== 8'hFF)
+          fail($sformatf("outputs held with grants waiting in every bank: gnt_valid %b", bus.gnt_valid));
+        for (int index = 0; index < 8; index++)
+          ready_hold_until[index] = cycle + 4;
+        pulse_reset(RESET_LENGTH);
+        wait_ready();
+        received = grants_received;
+        wait_cycles(40);
+        if (grants_received != received)
+          fail($sformatf("%0d grants left the outputs after a reset with no demand since",
+                         grants_received - received));
+        check_pools_full(ports);
+      end
 
       // Reset longer than the minimum
       pulse_reset(40);

@@ -48,6 +48,12 @@ package cgs_tb_pkg;
   localparam int INIT_CYCLES       = 128;
   localparam int CONFIG_DELAY      = 3;
 
+  // Scrub walk, in edges after R (the first edge that samples rst_n high)
+  localparam int WALK_SWEEP        = 256;
+  localparam int WALK_UPDATE       = 135;
+  localparam int AGE_EDGE          = 7;
+  localparam int RECLAIM_GRANT     = 7;
+
   // Grant latency of a lone demand to an idle port
   localparam int LATENCY_SOUTH     = 7;
   localparam int LATENCY_NORTH     = 9;
