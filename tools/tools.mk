@@ -71,6 +71,22 @@ equivalence = \
 	EQUIV_THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" $(6) > $(4).log 2>&1 \
 	|| { tail -20 $(4).log; exit 1; }
 
+# Proof from reset of one module of a patched copy against the RTL's, in
+# OUT_DIR.log: $(call module_proof,TOP,RESET=LEVEL,OUT_DIR,LIBS,RTL_FILE,PATCHED_FILE)
+prove_module = \
+	EQUIV_THREADS=$(THREADS) tools/prove_module.sh $(1) $(2) $(3) "$(4)" $(5) $(6) > $(3).log 2>&1
+
+module_proof = \
+	$(call prove_module,$(1),$(2),$(3),$(4),$(5),$(6)) || { tail -20 $(3).log; exit 1; }
+
+# The same proof on a copy that has to differ. A pass fails, and so does a
+# proof that ends without a verdict of difference.
+module_differs = \
+	if $(call prove_module,$(1),$(2),$(3),$(4),$(5),$(6)); then \
+		cat $(3).log; echo "Proof passed a copy that has to differ: $(6)"; exit 1; fi; \
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(3).log \
+		|| { tail -20 $(3).log; echo "No difference reported for $(6)"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
