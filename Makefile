@@ -343,6 +343,32 @@ slvt: $(BANK_BUILD)/final.v $(TOP_FINAL)/$(TOP).v
 	$(PYTHON) scripts/slvt_share.py $^ --weights $(BANK_BUILD)/final.v=8
 
 # ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# Mutants that the benches leave alive are proved equal to the RTL from
+# reset. Each proof runs on a copy patched from tests/cases, and a copy with
+# a slot counter that resets to 64 has to be found different.
+MUTANT_PROOFS := build/mutant_proofs
+
+# $(call patched_copy,PATCH,RTL_FILE,FOLDER)
+patched_copy = \
+	mkdir -p $(3)/$(dir $(2)) && cp $(2) $(3)/$(2) && \
+	patch -d $(3) -p1 --forward --batch < $(1) && \
+	! cmp -s $(2) $(3)/$(2)
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	rm -rf $(MUTANT_PROOFS)
+	$(call patched_copy,tests/cases/mutant13_scrubber.patch,rtl/cgs_scrubber.sv,$(MUTANT_PROOFS)/mutant13)
+	$(call module_proof,cgs_scrubber,reset=1,$(MUTANT_PROOFS)/mutant13/proof,$(BANK_SLOW_LIBS),\
+		rtl/cgs_scrubber.sv,$(MUTANT_PROOFS)/mutant13/rtl/cgs_scrubber.sv)
+	$(call patched_copy,tests/cases/scrubber_slot_reset.patch,rtl/cgs_scrubber.sv,$(MUTANT_PROOFS)/slot_reset)
+	$(call module_differs,cgs_scrubber,reset=1,$(MUTANT_PROOFS)/slot_reset/proof,$(BANK_SLOW_LIBS),\
+		rtl/cgs_scrubber.sv,$(MUTANT_PROOFS)/slot_reset/rtl/cgs_scrubber.sv)
+	@echo "Mutant proofs: mutant 13 of the top's draw equals the RTL, the slot reset of 64 differs"
+
+# ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 
@@ -396,7 +422,7 @@ CHECK_THREADS ?= 3
 ci:
 	$(MAKE) --no-print-directory -j3 ci-quick function ci-layout
 
-ci-quick: model-test script-tests xcheck-fault
+ci-quick: model-test script-tests xcheck-fault mutant-proofs
 
 ci-layout: layout-checks
 
