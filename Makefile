@@ -475,12 +475,20 @@ layout-checks:
 	$(MAKE) --no-print-directory -j2 ci-bank-checks top-final top-gds handoff
 	$(MAKE) --no-print-directory -j3 THREADS=$(CHECK_THREADS) ci-top-checks
 
-ci-bank-checks:
-	$(MAKE) --no-print-directory -j2 THREADS=$(CHECK_THREADS) bank-check bank-early bank-equiv bank-scan
-	signoff run -j $(CHECK_THREADS) signoff/$(BANK).toml --only routing,slack,electrical,constrained,sdc,macros,grid,placement --out build/ci/bank_layout
+# The sign-off command's layout checks are the longest, so they come first.
+LAYOUT_GROUPS := routing,slack,electrical,constrained,sdc,macros,grid,placement
 
-ci-top-checks: top-check top-final-check top-early top-equiv top-scan top-flat top-flat-fault slvt
-	signoff run -j $(THREADS) signoff/cgs_top.toml --only routing,slack,electrical,constrained,sdc,macros,grid,placement --out build/ci/top_layout
+.PHONY: ci-bank-signoff ci-top-signoff
+ci-bank-checks:
+	$(MAKE) --no-print-directory -j2 THREADS=$(CHECK_THREADS) ci-bank-signoff bank-check bank-early bank-equiv bank-scan
+
+ci-top-checks: ci-top-signoff top-check top-final-check top-early top-equiv top-scan top-flat top-flat-fault slvt
+
+ci-bank-signoff:
+	signoff run -j $(THREADS) signoff/$(BANK).toml --only $(LAYOUT_GROUPS) --out build/ci/bank_layout
+
+ci-top-signoff:
+	signoff run -j $(THREADS) signoff/cgs_top.toml --only $(LAYOUT_GROUPS) --out build/ci/top_layout
 
 # ----------------------------------------------------------------------------
 # Sign-off
