@@ -38,12 +38,18 @@ Liberty         ``cgs_top_FF.lib``               FF, 0.77 V, 0 C       Hold at t
 Netlist         ``cgs_top.v``                                          Routed netlist of the top and of
                                                                        ``cgs_bank``, which the top instantiates
                                                                        eight times (``u_bank0`` to ``u_bank7``)
+Flat netlist    ``cgs_top_flat.v``                                     The same cells in the one module
+                                                                       ``cgs_top``, named by instance path
+                                                                       (``u_bank3/...``)
 SPEF            ``cgs_top.spef``,                One RC set            Parasitics of the top, and of the bank
                 ``cgs_bank.spef``                                      for each of its instances
 SDC             ``cgs_top.func.sdc``,            ``func``, ``shift``   Clocks, modes and port budgets, resolved
                 ``cgs_top.shift.sdc``                                  by the timer, without driving cells
 Bank abstract   ``cgs_bank.lef``,                SS, TT, FF            The bank's outline, pins and timing, for
                 ``cgs_bank_{SS,TT,FF}.lib``                            timing the top with the banks as macros
+Bank SDC        ``cgs_bank.func.sdc``,           ``func``, ``shift``   The bank's clocks, modes and port budgets,
+                ``cgs_bank.shift.sdc``                                 resolved by the timer on the bank's
+                                                                       layout, without driving cells
 ==============  ===============================  ====================  ==========================================
 
 The bank was signed off against the port budgets given for ``func`` in the
@@ -86,10 +92,62 @@ timing exceptions that name -through or -to points, so they may be slightly
 tighter than the block.
 
 The Liberty views model the block's ports only. Flat timing of the chip reads
-the netlist and the SPEF files, with the bank's SPEF read once for each
-instance. Gate-level simulation of the netlist needs the kit's cell models and
-the project's own model of the SRAM, because the kit's model of
+the hierarchical netlist ``cgs_top.v`` with ``cgs_top.spef``, and reads
+``cgs_bank.spef`` once for each bank instance (``read_spef -path u_bank0`` to
+``u_bank7``). No flat SPEF is delivered. The bank's SPEF names the nets and
+pins inside the bank, and the flat netlist has no bank instance for ``-path``
+to name, so the SPEF files are read with ``cgs_top.v`` only.
+
+The flat netlist serves tools that need one module. Each cell and each net
+inside a bank carries the path name that the hierarchical netlist gives it
+(``u_bank3/_33321_``), and a net across a bank pin takes the name of the
+top's net. ``make handoff-flat-equiv`` proves the flat netlist equal to the
+routed netlists of both levels with the registers paired one to one (47,949
+registers, 578 outputs and the pins of the 128 SRAM instances, with no input
+held), and shows that the proof fails on a copy in which the data pins of two
+flops of ``u_bank3`` are swapped.
+
+Gate-level simulation of either netlist needs the kit's cell models and the
+project's own model of the SRAM, because the kit's model of
 ``fakeregfile_128x64`` has other ports.
+
+2.1 Abstract and Flat Timing
+----------------------------
+
+The top was timed in ``func`` on the bank abstracts, with the bank as a macro
+of ``cgs_top.v``, and flat, with the bank's netlist and its SPEF read for
+every instance. Both read the layout's own SPEF files, and the figures
+differ from those of section 8, which come from the sign-off's extraction.
+The following table gives the worst slack in ps of each port group and of
+the paths across the bank pins, for setup at SS and hold at FF. It was made
+by ``make top-correlation`` on the layout of the clean rebuild of commit
+5bb28cd.
+
+============================  ==============  ==========  ==============  ==========
+Paths                         Setup abstract  Setup flat  Hold abstract   Hold flat
+============================  ==============  ==========  ==============  ==========
+``ev*`` inputs                37.8            68.0        26.6            7.5
+``ev*_ready``                 159.5           126.5       48.6            66.6
+``gnt*_ready``                91.9            122.0       27.5            8.4
+``gnt*`` outputs              223.5           185.6       39.0            54.0
+``ahb_*`` inputs              73.9            104.0       26.8            7.7
+``ahb_*`` outputs             118.6           85.6        50.8            68.8
+Top registers to bank pins    142.6           143.0       85.0            85.5
+Bank pins to top registers    100.4           101.9       53.4            52.7
+============================  ==============  ==========  ==============  ==========
+
+The paths across the bank pins agree within 1.5 ps, and each worst path runs
+through the same bank pin in both views. The port groups move by 30 to 38 ps
+at SS and by 15 to 19 ps at FF, the inputs one way and the outputs the other.
+A port budget counts from the register nearest the mean clock arrival, and
+flat timing takes the banks' registers into that mean. This moves the mean
+from 547.1 ps to 517.9 ps at SS and from 341.3 ps to 321.6 ps at FF, and puts
+the reference register inside ``u_bank0``. The inputs move by 1 ps more than
+the mean, so their change comes from the budgets rather than from the
+abstracts. The outputs lose up to 8.7 ps more at SS than the mean moves,
+which was not traced further. The Liberty views of the block and its
+sign-off count the budgets as the abstract column does. The ``shift`` mode
+was not compared.
 
 3. Clocks
 =========

@@ -155,16 +155,18 @@ $(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).odb $(BANK_GDS)
 
 # Hand-off views. Each corner's timing view is written in a session of its
 # own, from constraints without set_driving_cell, and each mode's resolved
-# constraints likewise. The netlist holds both levels.
+# constraints likewise, for the top and for the bank. The netlist holds both
+# levels, and the flat netlist the same cells in one module.
 HANDOFF := build/handoff
-HANDOFF_SDC := $(wildcard constraints/$(TOP)*.sdc)
+HANDOFF_SDC := $(wildcard constraints/$(TOP)*.sdc constraints/$(BANK)*.sdc)
 
 handoff: $(HANDOFF)/$(TOP).lef
 
 $(TOP_STAMPS)/handoff: $(TOP_FINAL)/$(TOP).gds FORCE
 	$(call stamp,$@,$(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef $(TOP_FINAL)/$(TOP).gds \
 		$(HANDOFF_SDC) $(BANK_VIEWS)/$(BANK).lef $(foreach corner,SS TT FF,$(BANK_VIEWS)/$(BANK)_$(corner).lib) \
-		$(BANK_VIEWS)/$(BANK).v $(BANK_VIEWS)/$(BANK).spef $(BANK_VIEW_SCRIPT) tools/tools.mk,handoff)
+		$(BANK_VIEWS)/$(BANK).v $(BANK_VIEWS)/$(BANK).spef $(BANK_BUILD)/final.odb $(BANK_VIEW_SCRIPT) \
+		scripts/flatten_netlist.py tools/tools.mk,handoff)
 
 $(HANDOFF)/$(TOP).lef: $(TOP_STAMPS)/handoff
 	rm -rf $(HANDOFF)
@@ -175,6 +177,11 @@ $(HANDOFF)/$(TOP).lef: $(TOP_STAMPS)/handoff
 		VIEW_SDC=$(HANDOFF)/constraints/$(TOP).$(mode).sdc VIEW_SPEF=$(TOP_FINAL)/$(TOP).spef \
 		VIEW_SDC_OUT=$(HANDOFF)/$(TOP).$(mode).sdc VIEW_NAME= VIEW_LIB= VIEW_LEF= DESIGN_NAME=$(TOP) \
 		$(call layout_script,$(BANK_VIEW_SCRIPT),$(HANDOFF)/$(mode).log);)
+	$(foreach mode,func shift,\
+		VIEW_LIBS="$(call corner_libs,SS)" VIEW_DB=$(BANK_BUILD)/final.odb \
+		VIEW_SDC=$(HANDOFF)/constraints/$(BANK).$(mode).sdc VIEW_SPEF=$(BANK_VIEWS)/$(BANK).spef \
+		VIEW_SDC_OUT=$(HANDOFF)/$(BANK).$(mode).sdc VIEW_NAME= VIEW_LIB= VIEW_LEF= DESIGN_NAME=$(BANK) \
+		$(call layout_script,$(BANK_VIEW_SCRIPT),$(HANDOFF)/$(BANK)_$(mode).log);)
 	$(foreach corner,SS TT FF,\
 		VIEW_LIBS="$(call corner_libs,$(corner)) $(BANK_VIEWS)/$(BANK)_$(corner).lib" VIEW_DB=$(TOP_FINAL)/$(TOP).odb \
 		VIEW_SDC=$(HANDOFF)/constraints/$(TOP).func.sdc VIEW_SPEF=$(TOP_FINAL)/$(TOP).spef \
@@ -183,6 +190,8 @@ $(HANDOFF)/$(TOP).lef: $(TOP_STAMPS)/handoff
 		$(call layout_script,$(BANK_VIEW_SCRIPT),$(HANDOFF)/$(corner).log);)
 	cp $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).spef $(HANDOFF)/
 	cat $(TOP_FINAL)/$(TOP).v $(BANK_VIEWS)/$(BANK).v > $(HANDOFF)/$(TOP).v
+	$(PYTHON) scripts/flatten_netlist.py --top $(TOP) --out $(HANDOFF)/$(TOP)_flat.v \
+		$(TOP_FINAL)/$(TOP).v $(BANK_VIEWS)/$(BANK).v
 	cp $(BANK_VIEWS)/$(BANK).lef $(BANK_VIEWS)/$(BANK).spef $(BANK_VIEWS)/$(BANK)_*.lib $(HANDOFF)/
 	mv $@.new $@
 
@@ -201,6 +210,54 @@ $(TOP_BUILD)/flat/%.pass: $(TOP_FINAL)/$(TOP).odb $(BANK_NETLIST_FINAL) $(BANK_S
 		|| { head -5 $(TOP_BUILD)/flat/$*.rpt; exit 1; }
 	head -5 $(TOP_BUILD)/flat/$*.rpt
 	touch $@
+
+# Proof of the flat hand-off netlist against the routed netlists of both
+# levels, then the same on a copy with the data pins of two bank flops
+# swapped, which has to differ.
+FLAT_EQUIV     := $(TOP_BUILD)/flat_equiv
+FLAT_EQUIV_RUN  = EQUIV_THREADS=$(THREADS) tools/netlist_equiv.sh
+FLAT_GOLDEN     = $(TOP_FINAL)/$(TOP).v $(BANK_VIEWS)/$(BANK).v
+FLAT_SWAP      ?= 'u_bank3/g_lane[0].u_lane.u_queue.count[0]$$_SDFF_PP0_/D' \
+	'u_bank3/g_lane[0].u_lane.u_queue.count[1]$$_SDFF_PP0_/D'
+
+.PHONY: handoff-flat-equiv
+handoff-flat-equiv: $(HANDOFF)/$(TOP).lef
+	@mkdir -p $(FLAT_EQUIV)
+	$(FLAT_EQUIV_RUN) $(TOP) $(FLAT_EQUIV)/proof "$(call corner_libs,SS)" $(HANDOFF)/$(TOP)_flat.v $(FLAT_GOLDEN) \
+		> $(FLAT_EQUIV)/proof.log 2>&1 || { tail -20 $(FLAT_EQUIV)/proof.log; exit 1; }
+	$(PYTHON) scripts/flatten_netlist.py --top $(TOP) --out $(FLAT_EQUIV)/$(TOP)_swapped.v \
+		--swap $(FLAT_SWAP) $(FLAT_GOLDEN)
+	$(FLAT_EQUIV_RUN) --differs $(TOP) $(FLAT_EQUIV)/swapped "$(call corner_libs,SS)" $(FLAT_EQUIV)/$(TOP)_swapped.v \
+		$(FLAT_GOLDEN) > $(FLAT_EQUIV)/swapped.log 2>&1 || { tail -20 $(FLAT_EQUIV)/swapped.log; exit 1; }
+	@echo "Flat netlist: equal to both levels, and the copy with two pins swapped differs"
+
+# Worst slack of each port group and of the paths across the bank pins,
+# with the top timed on the bank abstracts and timed flat on every bank's
+# parasitics: setup at SS, hold at FF, in func. Each view is timed in a
+# session of its own, and a third joins them into the table.
+CORRELATION := $(TOP_BUILD)/correlation
+CORRELATION_SETTINGS = CORRELATION_SDC=constraints/$(TOP).func.sdc CORRELATION_MODE=func \
+	TOP_NETLIST=$(TOP_FINAL)/$(TOP).v TOP_SPEF=$(TOP_FINAL)/$(TOP).spef
+
+.PHONY: top-correlation
+top-correlation: $(TOP_BUILD)/correlation.rpt
+
+$(TOP_BUILD)/correlation.rpt: $(TOP_FINAL)/$(TOP).v $(TOP_FINAL)/$(TOP).spef $(BANK_NETLIST_FINAL) $(BANK_SPEF) \
+		$(BANK_VIEWS)/$(BANK)_SS.lib $(BANK_VIEWS)/$(BANK)_FF.lib scripts/correlation.tcl constraints/$(TOP).func.sdc $(TOP_SDC)
+	@mkdir -p $(CORRELATION)
+	CORRELATION_VIEW=abstract CORRELATION_OUT=$(CORRELATION)/abstract.txt $(CORRELATION_SETTINGS) \
+		SLOW_LIBS="$(call corner_libs,SS) $(BANK_VIEWS)/$(BANK)_SS.lib" \
+		FAST_LIBS="$(call corner_libs,FF) $(BANK_VIEWS)/$(BANK)_FF.lib" \
+		$(call layout_script,scripts/correlation.tcl,$(CORRELATION)/abstract.log)
+	CORRELATION_VIEW=flat CORRELATION_OUT=$(CORRELATION)/flat.txt $(CORRELATION_SETTINGS) \
+		BANK_NETLIST=$(BANK_NETLIST_FINAL) BANK_SPEF=$(BANK_SPEF) \
+		SLOW_LIBS="$(call corner_libs,SS)" FAST_LIBS="$(call corner_libs,FF)" \
+		$(call layout_script,scripts/correlation.tcl,$(CORRELATION)/flat.log)
+	CORRELATION_VIEW=table CORRELATION_COLUMNS="$(CORRELATION)/abstract.txt $(CORRELATION)/flat.txt" \
+		CORRELATION_REPORT=$@.new $(CORRELATION_SETTINGS) \
+		$(call layout_script,scripts/correlation.tcl,$(CORRELATION)/table.log)
+	mv $@.new $@
+	cat $@
 
 # The func mode on a copy of the top's parasitics with the capacitance unit
 # doubled has to fail on negative setup slack. The fault goes into the
