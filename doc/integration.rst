@@ -281,11 +281,11 @@ as the following table shows.
 =============  ========  ===================================================  =============
 Level          Share     Covers                                               Measured
 =============  ========  ===================================================  =============
-``cgs_bank``   0.75%     The bank's grid, cells and 16 SRAMs, from its M6     0.42%
+``cgs_bank``   0.75%     The bank's grid, cells and 16 SRAMs, from its M6     0.40%
                          pins
 ``cgs_top``    2.25%     The M8 and M9 grid from the bumps to the banks' M6   1.32% (VDD),
-                         pins, and the top's cells                            1.54% (VSS)
-Total          3%        Each rail, ``VDD`` and ``VSS``                       1.74%, 1.96%
+                         pins, and the top's cells                            1.55% (VSS)
+Total          3%        Each rail, ``VDD`` and ``VSS``                       1.72%, 1.95%
 =============  ========  ===================================================  =============
 
 8. Port Timing Budgets
@@ -310,7 +310,11 @@ Every port             ``shift``   5,000 ps        4,970 ps
 =====================  ==========  ==============  ===============
 
 ``gnt<i>_ready`` drives only the skid multiplexer of its output (specification,
-section "Grant Path"). The worst port path at SS has +8.0 ps of setup slack (``ev5_data[67]`` into its ingress register), and the worst hold at FF is +17.8 ps.
+section "Grant Path"). In the sign-off run of the clean rebuild of commit
+5bb28cd, the worst port path at SS has +39.1 ps of setup slack
+(``ev6_data[67]`` into its ingress register), and the worst port hold at FF
+is +21.8 ps (``ahb_hwdata[3]``). ``make top-ports`` gives the worst path of
+each port group.
 
 9. Grant Latency and Rates
 ==========================

@@ -26,3 +26,6 @@ bank_signoff_pass,2026-12-24,cgs_bank,signoff,0.0346,0.0,0.0093,0,0,5120.5,whole
 top_ir_grid,2026-12-24,cgs_top,final,0.0092,0.0,0.0205,14,0,3835.3,dense M7 over the banks and M8 and M9 at 5 um; static drop 7.21/8.20% to 1.32/1.54% at 1.08 W
 top_flat_grid,2026-12-24,cgs_top,flat,0.0242,0.0,0.0081,,,3835.3,flat timing on the new grid passes in func and shift
 top_signoff_pass,2026-12-24,cgs_top,signoff,0.0080,0.0,0.0178,14,0,3835.3,whole run passes with 29 checks; mutants 27 of 30 and 20 of 20
+bank_eco_spares,2026-12-24,cgs_bank,final,0.0397,0.0,0.0106,0,0,5141.5,spare cells and the repair stage after detailed routing; 215 hold buffers from the repair
+top_cts_margin,2026-12-24,cgs_top,final,0.0394,0.0,0.0261,0,0,3906.4,spare cells and repair stage; setup margin 30 ps at the tree stage takes the event inputs from +19.6 to +39.2 ps
+bank_closure_rebuild,2026-12-25,cgs_bank,signoff,0.0531,0.0,0.0102,0,0,5141.5,clean rebuild of 5bb28cd; whole run passes with 28 checks and the outline goal; mutants 30 of 30 and 20 of 20
