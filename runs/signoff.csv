@@ -20,18 +20,18 @@ cgs_bank,bench_starved_slot_wait_cycles,124
 cgs_bank,bench_stream_events_per_kcycle,968
 cgs_bank,bench_workload_end_ns,1850
 cgs_bank,bench_workload_start_ns,422
-cgs_bank,cell_area_um2,5120.48
+cgs_bank,cell_area_um2,5141.55
 cgs_bank,core_area_um2,14575.3
 cgs_bank,die_area_um2,14575.3
 cgs_bank,excepted_endpoints,0
 cgs_bank,exceptions,2
-cgs_bank,hold_slack_ns,0.009331
+cgs_bank,hold_slack_ns,0.010242
 cgs_bank,period_ns,0.952
-cgs_bank,power_mw,133.751
-cgs_bank,setup_slack_ns,0.0346
+cgs_bank,power_mw,133.91
+cgs_bank,setup_slack_ns,0.053101
 cgs_bank,synth_cells,32120
 cgs_bank,timed_endpoints,23790
-cgs_bank,wire_length_um,257806
+cgs_bank,wire_length_um,257071
 cgs_top,bench_cycles,2283
 cgs_top,bench_empty_picks,0
 cgs_top,bench_events_per_kcycle,7999
@@ -53,16 +53,16 @@ cgs_top,bench_starved_slot_wait_cycles,124
 cgs_top,bench_stream_events_per_kcycle,968
 cgs_top,bench_workload_end_ns,1850
 cgs_top,bench_workload_start_ns,422
-cgs_top,cell_area_um2,3835.3
+cgs_top,cell_area_um2,3906.38
 cgs_top,core_area_um2,168857
 cgs_top,die_area_um2,168857
 cgs_top,excepted_endpoints,24
 cgs_top,exceptions,6
-cgs_top,hold_slack_ns,0.017807
+cgs_top,hold_slack_ns,0.021775
 cgs_top,max_delays_ns,10.952
 cgs_top,period_ns,0.952
-cgs_top,power_mw,1080.14
-cgs_top,setup_slack_ns,0.007986
-cgs_top,synth_cells,13336
+cgs_top,power_mw,1081.74
+cgs_top,setup_slack_ns,0.039068
+cgs_top,synth_cells,13446
 cgs_top,timed_endpoints,25964
-cgs_top,wire_length_um,473038
+cgs_top,wire_length_um,477830
