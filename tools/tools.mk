@@ -35,9 +35,12 @@ synthesize = \
 # The layout flow runs on the place-and-route tool from the synthesized
 # netlist. Each stage is run by its do- target, so that the stamps of the
 # project's Makefile, not the flow's file dates, decide what is redone.
+# The do- targets name no prerequisites, so they run one after another
+# (-j1), also under a parallel make, which would otherwise start the fill
+# before the detailed route has written its database.
 # $(call layout,DESIGN,TARGETS)
 layout = \
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1)/orfs \
 	FLOW_VARIANT=base \
