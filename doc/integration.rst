@@ -81,15 +81,14 @@ need at the worst bank. In ``shift`` every bank port gets 5,000 ps. The
 minimum delays are 0.
 
 Each Liberty view is written in a run with its corner alone loaded, and from
-constraints without a driving cell on ``clk``, so that no arc counts the
-clock driver. The SRAM has a typical view only, and its instances are derated
-by 10% at each corner, so the figures of paths through an SRAM are
-estimates. The kit has one set of extraction rules, so one SPEF serves all
-corners. The kit has no layout for ``fakeregfile_128x64``, so the 128 SRAM
-instances are empty cells of the LEF's size in the GDS, and DRC and LVS of the
-chip see them as black boxes. The Liberty views leave out the block's
-timing exceptions that name -through or -to points, so they may be slightly
-tighter than the block.
+constraints without driving cells, so that no arc counts the clock driver. The
+SRAM has a typical view only, and its instances are derated by 10% at each
+corner, so the figures of paths through an SRAM are estimates. The kit has one
+set of extraction rules, so one SPEF serves all corners. The kit has no layout
+for ``fakeregfile_128x64``, so the 128 SRAM instances are empty cells of the
+LEF's size in the GDS, and DRC and LVS of the chip see them as black boxes.
+The Liberty views leave out the block's timing exceptions that name -through
+or -to points, so they may be slightly tighter than the block.
 
 The Liberty views model the block's ports only. Flat timing of the chip reads
 the hierarchical netlist ``cgs_top.v`` with ``cgs_top.spef``, and reads
@@ -171,9 +170,10 @@ Hold corners                        SS and FF
 The clock tree is inside the block. The top builds a trunk up the spine with a
 tap at each bank row, and each bank builds its own tree. The top's registers
 at each row are delayed by the bank's insertion delay, so that paths across
-the bank boundary see matched clock arrivals. The insertion delay from the
-``clk`` pin to the top's registers averages 554 ps at SS (425 ps at TT, 351 ps at FF), and the Liberty
-views carry it in every port arc.
+the bank boundary see matched clock arrivals. In the sign-off run of the clean
+rebuild of commit 5bb28cd, the insertion delay from the ``clk`` pin to the
+top's registers averages 555 ps at SS (424 ps at TT, 349 ps at FF), and the
+Liberty views carry it in every port arc.
 
 4. Reset
 ========
@@ -181,16 +181,17 @@ views carry it in every port arc.
 ``rst_n`` is asynchronous and active low. It needs no timing relation to
 ``clk``, because it passes a three-stage synchronizer inside the block. It
 must stay low for at least 8 rising edges of ``clk``, and ``clk`` must run
-during the reset, because every flip-flop has a synchronous reset. A shorter
-pulse is not supported.
+during the reset, because every reset inside the block is synchronous. A
+shorter pulse is not supported.
 
 After ``rst_n`` rises, the internal reset ends five cycles later and the banks
 initialise their SRAMs in 128 cycles, so the block is ready no earlier than
 133 cycles (127 ns) after the first edge at which ``rst_n`` is high. Until
 then the event inputs are not ready, and an AHB-Lite transfer is held with
-wait states. A bus timeout in the chip must allow at least 132 wait states
-(126 ns) for the first transfer after a reset. The cycle-by-cycle behaviour is
-given in Ouzel-CGS Interface Description, section "Reset".
+wait states. A bus timeout in the chip must allow at least 133 wait states
+(127 ns) for the first transfer after a reset. Outside a reset, every transfer
+has one wait state. The cycle-by-cycle behaviour is given in Ouzel-CGS
+Interface Description, section "Reset".
 
 5. Scan
 =======
@@ -230,15 +231,17 @@ Bank rows                         Row r (0 at the south) holds bank 2r on the we
                                   placed R0, and bank 2r+1 on the east, placed MY
 South band                        36.18 um high, input and output registers and merge
 Channel between banks             10.26 um, no cells
-Routing layers                    Banks M1 to M6, top M1 to M7, power M8 and M9
+Routing layers                    Signals M2 to M6 in the banks and M2 to M7 at the
+                                  top, rails on M1 and M2, power M8 and M9
 PVT keep-out                      60 x 30 um on the south edge, from 70 um to 10 um
                                   west of the centerline, 0 to 30 um high
 ================================  =====================================================
 
-The top routes signals on M1 to M7 and power on M8 and M9 over the whole die,
-so no layer is left for chip wires across the block. The keep-out is left for
-the switch's PVT monitor. No cell and no signal wire of the block enters it on
-M1 to M7, while the block's M8 and M9 power straps cross it.
+The top routes signals on M2 to M7 over rails on M1 and M2, and power on M8
+and M9 over the whole die, so no layer is left for chip wires across the
+block. The keep-out is left for the switch's PVT monitor. No cell and no
+signal wire of the block enters it on M1 to M7, while the block's M8 and M9
+power straps cross it.
 
 The pins are placed in the windows given in the following table. The LEF
 gives each pin's position.
@@ -267,7 +270,7 @@ The block has one power domain. Each bank has M1 rails, M5 straps across the
 SRAMs' supply pins and M6 straps as its supply pins. The top covers the whole
 die with M8 and M9 straps 1.5 um wide every 5 um, the keep-out included. Over
 each bank a dense M7 mesh joins the bank's M6 pins to M8. The block draws
-1.08 W on the testbench's workload (133.8 mW in each bank).
+1.08 W on the testbench's workload (133.9 mW in each bank).
 
 The chip feeds each rail from bumps on a 50 um grid, with the ``VDD`` and
 ``VSS`` grids offset by 25 um. The grid is planned for ``VDD`` bumps at

@@ -51,7 +51,7 @@ Port                   Dir   Width  Use                                        I
 ``ahb_hready``         in    1      Bus ready                                  Sampled
 ``ahb_hreadyout``      out   1      Slave ready                                1 in reset view
 ``ahb_hresp``          out   1      Response, 1 for ERROR                      0 (OKAY)
-``ahb_hrdata``         out   32     Read data                                  Not defined
+``ahb_hrdata``         out   32     Read data                                  0
 ``scan_en``            in    1      Scan shift enable, forces clock gates on   0 in functional use
 ``scan_in``            in    16     Scan chain inputs                          Ignored
 ``scan_out``           out   16     Scan chain outputs                         Not defined
@@ -131,9 +131,10 @@ following points decide what a scoreboard expects.
 * The data-landed and grant-lost events that answer one grant add up to the
   units of that grant. The block relies on this and does not check it.
 * A demand of 0 units, or one cut to 0 by the slot limit, still forms a first
-  grant operation when its port has no ready slot and the pool has room. That
-  operation finds no requested units, so it gives no grant and counts in
-  ``EMPTY_PICKS``.
+  grant operation when its port has no ready slot, the pool has room and the
+  lane has a free first-grant entry (specification, section "Grants and the
+  Path Pick"). That operation finds no requested units, so it gives no grant
+  and counts in ``EMPTY_PICKS``.
 
 4.2 Grant
 ---------
@@ -177,18 +178,22 @@ are listed in the following table.
 =============================  ==========  =============  =======  ==========================================
 Transfer                       Data phase  hreadyout      hresp    Effect
 =============================  ==========  =============  =======  ==========================================
-Word write, block ready        1 cycle     1              OKAY     Register written at edge A+1
-Word read, block ready         1 cycle     1              OKAY     ``ahb_hrdata`` valid in the cycle that
-                                                                   ends at A+1
-Write to RO or unmapped        1 cycle     1              OKAY     None
-Read of unmapped               1 cycle     1              OKAY     Reads 0
-Size other than word           2 cycles    0, then 1      ERROR,   None
+Word write, block ready        2 cycles    0, then 1      OKAY     Register written at edge A+2
+Word read, block ready         2 cycles    0, then 1      OKAY     ``ahb_hrdata`` valid in the cycle that
+                                                                   ends at A+2
+Write to RO or unmapped        2 cycles    0, then 1      OKAY     None
+Read of unmapped               2 cycles    0, then 1      OKAY     Reads 0
+Size other than word           3 cycles    0, 0, then 1   OKAY,    None
+                                                          ERROR,
                                                           ERROR
 Word transfer before ready     Wait        0, then 1      OKAY     Performed as above once the block is
                                states,                             ready
                                then 1
 Any transfer in reset view     1 cycle     1              OKAY     None, read data not defined (section 8)
 =============================  ==========  =============  =======  ==========================================
+
+Every data phase outside the reset view begins with one wait state, so the
+slave takes at most one transfer in two cycles.
 
 The block is ready when the internal reset has ended and all banks have
 initialised its SRAMs, as ``STATUS.ready`` shows. The specification does not
@@ -255,25 +260,27 @@ performed returns 1. The value 0 is seen only through
 5.4 When a Write Takes Effect
 -----------------------------
 
-A configuration write reaches the banks over two register stages. All banks
-use the new value from the third cycle after W, the cycle that begins at
-edge W+2, as the following table shows.
+A configuration write reaches the lanes of the banks over three register
+stages. All banks use the new value from the fourth cycle after W, the cycle
+that begins at edge W+3, as the following table shows.
 
 =============  ==============================  ======================================
 Register       Used by                         New value used from
 =============  ==============================  ======================================
-CREDIT_SIZE    Pool reservations               Third cycle after W
-POOL_CAPACITY  Pool checks                     Third cycle after W
-TIMEOUT        Scrub updates                   Third cycle after W
-WEIGHTS        Refills and echoes              Third cycle after W
-PRESCALE       The top's timer                 The tick interval after the one running
-                                               at W
+CREDIT_SIZE    Pool reservations               Fourth cycle after W
+POOL_CAPACITY  Pool checks                     Fourth cycle after W
+TIMEOUT        Scrub updates                   Fourth cycle after W
+WEIGHTS        Refills and echoes              Fourth cycle after W
+PRESCALE       The top's timer                 Second cycle after W
 =============  ==============================  ======================================
 
-Each written value reaches the banks, in the order written, for as many
-cycles as the register held it. The specification does not fix the length of
-the tick interval that is running when ``PRESCALE`` is written. From the next
-tick on, ticks come once every ``PRESCALE`` cycles.
+Each written value reaches the banks, in the order written, for as many cycles
+as the register held it. An echo computes its weight in the memory stage, so
+an echo whose update comes in the fourth cycle after W still takes the old
+weight. From edge W+1 the timer compares its count with the new ``PRESCALE``,
+so the tick interval running at W ends once it has lasted the new number of
+cycles, but not before edge W+2. From the next tick on, ticks come once every
+``PRESCALE`` cycles.
 
 6. Requests that Meet
 =====================
@@ -330,11 +337,11 @@ Grant-lost event after a reclaim                  When the slot has not been gra
 6.2 Pools
 ---------
 
-Each port's pool counts used credit, reserved or granted and not yet
-returned. Credit is reserved at the dispatch of a grant operation. It is
-released in the execute stage by a grant (the unused part of its reservation),
-by a data-landed or grant-lost event, or by a scrub. The following table gives
-the outcome where these meet.
+Each port's pool counts used credit, reserved or granted and not yet returned.
+Credit is reserved at the dispatch of a grant operation. It is released by the
+update in the execute stage, and reaches the pool one cycle later, for a grant
+(the unused part of its reservation), a data-landed or grant-lost event, or a
+scrub. The following table gives the outcome where these meet.
 
 ================================================  ===================================================================
 Requests                                          Outcome
@@ -384,9 +391,9 @@ Initialisation and ``WEIGHTS``                    Initialisation loads all slots
                                                   on each path.
 ================================================  ===================================================================
 
-The specification does not say whether a refill adds each weight before or
-after moving it one step, so a check of the grants per path allows one grant
-per path and refill while the weights move.
+A refill adds each weight as read and moves it one step afterwards
+(specification, section "Grants and the Path Pick"). A check of the grants per
+path may still allow one grant per path and refill while the weights move.
 
 A slot is reclaimed no earlier than ``TIMEOUT`` minus one ticks after its last
 grant left its output, because the bank age advances by at most one while a
@@ -426,7 +433,9 @@ R+133+k+d and updates it at edge R+135+k+d.
 The scrubber raises a claim at the edges R+36+32j. A lane that dispatches no
 scrub in the eight cycles that end at edges R+37+32j to R+44+32j is forced to
 dispatch one in the cycle that ends at edge R+45+32j, ahead of any event or
-picked grant. Only a lane that is kept busy sees forced scrubs.
+picked grant. The lanes dispatch nothing before edge R+133, so the first
+forced scrub can come at edge R+141 (j = 3). Only a lane that is kept busy
+sees forced scrubs.
 
 The update reclaims the slot when its outstanding units are not zero and
 (A - last) mod 512 is at least the effective ``TIMEOUT`` in force in the
@@ -468,7 +477,7 @@ Requests                                          Outcome
 ================================================  ===================================================================
 Write then read of one register, back to back     The read returns the new value (section 5.2).
 Two writes to one register, back to back          The second value stays. Both reach the banks in turn, the first for
-                                                  one cycle.
+                                                  two cycles.
 Write to a read-only register                     The write is ignored with OKAY. A counter or ``TIME`` that changes
                                                   in the same cycle changes as if no write had been made.
 Read of a counter or ``TIME`` while it changes    Returns the value before or after the change (section 5.2).
@@ -525,9 +534,10 @@ Edge             At the pins
 F and F+1        Normal operation on all interfaces.
 F+2              The AHB-Lite slave's reset view turns low and stays low up to R+1. At these
                  edges each address phase is sampled and no transfer is performed, and
-                 ``ahb_hreadyout`` is high in the cycles that end at F+3 to R+1.
-F+5              The internal reset takes effect and stays applied up to R+4. Each register takes
-                 its reset value at F+5, so ``ev<i>_ready`` and ``gnt<i>_valid`` are low after it.
+                 ``ahb_hreadyout`` is high in the cycles that end at F+2 to R+1.
+F+5              The internal reset takes effect and stays applied up to R+4. Each register with a
+                 reset takes its reset value at F+5, so ``ev<i>_ready`` and ``gnt<i>_valid`` are
+                 low after it.
 R+1              Last edge of the reset view. The address phase sampled here is kept, held with wait
                  states and performed once the block is ready.
 R+5              First edge without the internal reset. The banks initialise their SRAMs in 128
@@ -553,8 +563,9 @@ Grant output       A grant taken at F+5 or earlier has been delivered. A grant n
 AHB-Lite slave     A transfer whose data phase ends at F+1 or earlier is performed, and what it wrote is
                    reset at F+5. A transfer whose data phase ends from F+2 to R+1, a transfer held with wait
                    states included, completes with OKAY and no effect, and its read data is not defined.
-                   A transfer whose address phase is sampled at R+1 or later is held until the block is
-                   ready and then performed.
+                   The one exception is a transfer of another size than word whose ERROR response has
+                   begun by F+1, which ends at F+2 with ERROR. A transfer whose address phase is sampled
+                   at R+1 or later is held until the block is ready and then performed.
 =================  =======================================================================================
 
 Only the address phase sampled at R+1 can be held, because the slave

@@ -28,19 +28,20 @@ The sizes are given in the following table.
 =============  =========  =================  ==============================
 Level          Instances  Cells (planned)    Macros
 =============  =========  =================  ==============================
-``cgs_top``    1          13,336             8 ``cgs_bank``
+``cgs_top``    1          13,446             8 ``cgs_bank``
 ``cgs_bank``   8          36,000 each        16 ``fakeregfile_128x64`` each
-Flat                      301,336            128 SRAMs
+Flat                      301,446            128 SRAMs
 =============  =========  =================  ==============================
 
-The top was first estimated at 29,000 cells. Its planned size is now the
-count of its synthesis (``make top-synth``), 13,336 standard cells besides the
-eight bank instances, because an event descriptor carries only 36 significant
-bits (bits 35:0) and the top's event path is built for those rather than for
-the 96-bit port. The two-entry skid buffer of each input holds 37 bits an
-entry (the 36 bits and a flag that a reserved bit is set). The event spine and
-its stage register between rows 1 and 2 carry 33 bits for each input, with the
-bank number sent as one valid bit for each bank instead.
+The top was first estimated at 29,000 cells. Its planned size is now the count
+of its synthesis (``make top-synth``) in the clean rebuild of commit 5bb28cd,
+13,446 standard cells besides the eight bank instances, because an event
+descriptor carries only 36 significant bits (bits 35:0) and the top's event
+path is built for those rather than for the 96-bit port. The two-entry skid
+buffer of each input holds 37 bits an entry (the 36 bits and a flag that a
+reserved bit is set). The event spine and its stage register between rows 1
+and 2 carry 33 bits for each input, with the bank number sent as one valid bit
+for each bank instead.
 
 The bank parameter ``LANES`` sets the size. Each lane owns a fixed set of the
 bank's eight local ports, as the following table shows.
@@ -151,10 +152,11 @@ egress can detect a missing grant.
 ============
 
 The AHB-Lite slave decodes ``ahb_haddr[7:2]``. Only 32-bit word accesses are
-supported. A transfer with ``ahb_hsize`` other than word gets the two-cycle
-ERROR response and has no effect. Writes to read-only or unmapped addresses
-are ignored with an OKAY response, and reads of unmapped addresses return 0.
-The register map is given in the following table.
+supported. Every data phase starts with one wait state. A transfer with
+``ahb_hsize`` other than word gets the two-cycle ERROR response after it and
+has no effect. Writes to read-only or unmapped addresses are ignored with an
+OKAY response, and reads of unmapped addresses return 0. The register map is
+given in the following table.
 
 =======  ==============  ====  ============  ==================================================
 Offset   Name            Type  Reset         Description
@@ -174,9 +176,12 @@ Offset   Name            Type  Reset         Description
 =======  ==============  ====  ============  ==================================================
 
 The counters at 0x20 to 0x2C are 32 bits wide, saturate at their maximum and
-are cleared only by reset. A configuration write reaches every bank over two
-register stages, so every bank applies a new value from the same cycle, the
-third after the write's data phase.
+are cleared only by reset. A configuration write reaches the lanes of every
+bank over three register stages (the top's broadcast stage, the bank's pin
+register and the lanes' own copy), so every bank applies a new value from the
+same cycle, the fourth after the write's data phase. The pools form their room
+flags from the pin registers, so that a new capacity or credit size also
+applies from that cycle.
 
 6. Scheduling Rules
 ===================
@@ -353,8 +358,9 @@ three stages.
   the slot address goes to the port's SRAM pair.
 * M (memory): the read data leaves the SRAM and is registered.
 * X (execute): the entry is updated and written back at the end of the cycle,
-  the pool releases and the ready bit are updated, and a grant enters the
-  lane's queue.
+  the ready bit is updated, and a grant enters the lane's queue. The units
+  that the update releases reach the pool one cycle later, which keeps the
+  room flag out of the execute loop.
 
 An SRAM read does not see a write at the same clock edge, so the two results
 after an operation are held in forwarding registers. An operation in X takes
@@ -366,7 +372,7 @@ The operation of each cycle is chosen in this order:
 1. a scrub, when the scrubber's claim (raised once in 32 cycles) has waited
    eight cycles;
 2. a picked grant, when a pick has been possible in each of the last seven
-   cycles without a grant operation;
+   cycles and was not taken;
 3. an event, when a queue head is addressed to the lane;
 4. a picked grant;
 5. a scrub, which takes any remaining cycle.
@@ -421,11 +427,14 @@ cycle later.
 ---------
 
 The timer counts ticks from 0 after reset and wraps at 2^32. A tick is one
-cycle in every ``PRESCALE`` cycles, counted from the end of the internal reset,
-initialisation included. A ``PRESCALE`` write applies from the next tick on.
-The ``tick`` pulse reaches every bank in the same cycle over the configuration
-stages. A grant's ``time`` field is the timer value in the cycle in which the
-grant enters the top's grant queue of its output, after the spine register.
+cycle in every ``PRESCALE`` cycles, counted from the end of the internal
+reset, initialisation included. The timer uses a new ``PRESCALE`` from the
+second cycle after the write's data phase. The tick interval that is running
+then ends once it has lasted the new number of cycles, or at once if it
+already has, and every later interval has the new length. The ``tick`` pulse
+reaches every bank in the same cycle over the configuration stages. A grant's
+``time`` field is the timer value in the cycle in which the grant enters the
+top's grant queue of its output, after the spine register.
 
 9. Pipeline and Grant Latency
 =============================
@@ -472,9 +481,11 @@ lands. The testbench prints the rates under that load as ``events_per_kcycle``
 clears the whole block. ``rst_n`` is asynchronous. It passes a three-stage
 synchronizer and a two-stage registered reset tree, so the internal reset is
 asserted and released in every bank in the same cycle, five cycles after the
-pin. Every flip-flop has a synchronous reset, and every clock gate is enabled
-while the internal reset is asserted. The SRAMs are not cleared by reset but
-rewritten by the initialisation.
+pin. Every reset is synchronous. Registers whose contents a valid bit
+qualifies, the stages of the synchronizers and the reset tree, and the
+AHB-Lite slave's state, address phase and outputs are not reset. Every clock
+gate is enabled while the internal reset is asserted. The SRAMs are not
+cleared by reset but rewritten by the initialisation.
 
 The minimum reset length is 8 cycles of ``clk`` with ``rst_n`` low: three for
 the synchronizer, two for the tree, one with the reset applied, and two for the
@@ -494,7 +505,8 @@ transfer captured before the reset. A transfer whose address phase comes in the
 cycle after the first rising clock edge at which ``rst_n`` is high, or later,
 is held with wait states until the block is ready and then performed. The
 address-phase registers are not reset. In the reset view the slave answers
-OKAY and read data is 0.
+OKAY and read data is 0, apart from the view's first cycle, which still shows
+the response and read data registered before it.
 
 A register write is visible to a read whose address phase follows the write's
 data phase directly.
@@ -511,13 +523,13 @@ func    ``clk``       port clk    0.952 ns  ``scan_en`` = 0
 shift   ``scan_clk``  port clk    10 ns     ``scan_en`` = 1
 ======  ============  ==========  ========  ================
 
-Every flip-flop of the design is a scan flop with a synchronous reset; the
-spare flops of section 15 are the only others. Each bank has four
-scan chains and the top has sixteen. Top chain i runs through a share of the
-top's own flops, then through chains 2(i mod 2) and 2(i mod 2)+1 of bank i/2.
-Chain lengths are balanced within 10%. Clock gates use the kit's ICG cell
-behind the wrapper ``cgs_clock_gate``, with the test enable on ``scan_en``.
-They gate the lane stage registers, the queue entries and the ready bitmaps.
+Every flip-flop of the design is a scan flop, and the spare flops of section
+15 are the only others. Each bank has four scan chains and the top has
+sixteen. Top chain i runs through a share of the top's own flops, then through
+chains 2(i mod 2) and 2(i mod 2)+1 of bank i/2. Chain lengths are balanced
+within 10%. Clock gates use the kit's ICG cell behind the wrapper
+``cgs_clock_gate``, with the test enable on ``scan_en``. They gate the lane
+stage registers, the queue entries and the ready bitmaps.
 
 13. Timing Budgets
 ==================
@@ -631,9 +643,13 @@ The counts of each level are given in the following table.
 =========  ======  ===========  ==========  =========================
 Level      Groups  Spare cells  Tie cells   Share of the level's cells
 =========  ======  ===========  ==========  =========================
-cgs_bank   32      384          32          1.0% of 38,000
-cgs_top    23      276          23          1.0% of 28,000
+cgs_bank   32      384          32          1.0% of 38,340
+cgs_top    23      276          23          1.0% of 28,058
 =========  ======  ===========  ==========  =========================
+
+The groups were sized for about 38,000 cells in the bank and 28,000 in the
+top. The shares are taken of the final netlists of the clean rebuild of
+commit 5bb28cd, tie cells aside.
 
 Spare cells are counted as cells in the SLVT share, and as placed area in
 the bank's utilization check, whose 62% figure is taken from the
