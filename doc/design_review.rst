@@ -13,7 +13,9 @@ The architecture plan was read against the requirements by readers who had no
 part in it. They worked concrete cases through the plan and reported only the
 faults that they could show with a failing case. A second reading of the plan
 added the cases S1 to S6. The plan and the specification were then changed as
-the table says. Serious findings each have a test or a run.
+the table says. Serious findings each have a test or a run. A further
+reading of the architecture changes made after these fixes follows in
+section 3.
 
 2. Findings
 ===========
@@ -78,3 +80,205 @@ S5     serious   A slot granted past its 10-bit outstanding field       Requeste
 S6     serious   Rounding byte counts to 64-byte units leaks or         Every count in events and grants is in 64-byte units, and   ``credit``
                  double-releases credit                                 the returns of a grant add up to exactly its units
 =====  ========  =====================================================  ==========================================================  =============================
+
+3. Later Architecture Changes
+=============================
+
+After the fixes of section 2, the specification, the RTL and the layout
+departed from the architecture plan in further places. Each such change is
+read here once more against the requirements, in the same way as the plan's
+review, and a finding is given only with a case that fails. The reading
+went through the architecture plan, the findings above, the
+specification (Ouzel-CGS Credit Grant Scheduler), the Ouzel-CGS Interface
+Description, the Ouzel-CGS Integration Notes, the RTL and the commit
+history. The cases marked as simulated were run on a copy of the frozen RTL
+with a short directed bench outside the repository, and the other cases
+were worked by hand. No check or test was added by this reading.
+
+The requirements are those of the note that starts the banked floorplan and
+assembly of Ouzel-CGS. Its parts are named by their opening words (Targets,
+Known risks, Deliverable, Verification and sign-off), and its untitled
+paragraphs by their subject (design, floorplan and reset paragraphs).
+Section titles in quotes belong to the document named before them. A change
+is listed where the specification, the RTL or the layout departs from the
+plan as it stood after its review, fixes that went beyond their finding
+included.
+
+The changes, the cases worked through them and the findings are listed in
+the following table. Test names are runs of the top-level testbench, as in
+section 2. The edges A, W, F and R are those of the Interface Description.
+
+====  ==========================================  ========================  ======================================================  ================================  ================================
+ID    Change and where it is specified            Read against              Cases worked                                            Finding                           Action or test
+====  ==========================================  ========================  ======================================================  ================================  ================================
+C1    Events carry 36 significant bits. Bits      Design paragraphs         An event with bit 40 set leaves the skid head without   None                              ``echo`` (an echo with reserved
+      95:36 are reserved, and an event with one   (96-bit event inputs,     taking a bank credit and counts once. The reserved-bit                                    bits), top sign-off timing
+      of them set is accepted, dropped at the     cell estimates), Targets  check sits before the skid register, within the 447 ps
+      input and counted in ``MALFORMED``. The     (475 ps input delay)      that the input delay leaves, and holds the worst event
+      skid buffer holds 37 bits an entry and the                            path of the top's sign-off (``ev6_data[67]``, +39.1
+      spine 33 bits an input, and the top is                                ps). The spine carries 8 x 33 data wires and 64 valid
+      planned at its synthesized 13,446 cells                               wires instead of 8 x 96.
+      instead of 29,000. Specification,
+      "Overview", "Event" and "Ingress and Event
+      Spine".
+
+C2    Grants carry a 6-bit ``seq`` and the        Design paragraphs         At bank 6 a grant sent at edge t is in the spine        None                              ``backpressure``, ``order``, and
+      32-bit timer value at their entry to the    (64-bit valid/ready       register at t+1 and valid at ``gnt6`` in the cycle                                        the ``seq`` check of every run
+      top. The top keeps a four-entry queue and   grant outputs), Targets   that ends at t+3. Taken there, its credit serves a
+      a two-entry output skid buffer for each     (380 ps output delay)     send at t+6, so six credits carry one grant per cycle
+      bank, and the bank sends only against six                             at the north rows, and the south loop is five. At most
+      credits that ``gnt_delivered`` returns.                               six grants stand between the bank register and the
+      Specification, "Grant", "Grant Merge" and                             pin, which the queue and the skid buffer hold, so a
+      "Grant Path".                                                         held output loses none. A bank has at most 30
+                                                                            undelivered grants, six in each lane's two queues and
+                                                                            six past its merge, within the 6-bit counts of the
+                                                                            bank age.
+
+C3    The register map adds ``ID``, ``STATUS``,   Design paragraphs         A bank of four lanes counts at most 4 in a cycle,       None                              ``ahb``, ``credit`` and
+      ``TIME`` and four saturating counters       (registers for weights,   which 3 bits hold, and all banks together at most 32.                                     ``workload`` read the counters
+      (``MALFORMED``, ``CLIPPED``,                credit size and timeout)  At that rate a counter saturates after about 134
+      ``EMPTY_PICKS`` and ``RECLAIMED``), fed by                            million cycles (0.13 s) and then holds its maximum.
+      3-bit counts from each bank.                                          The requirements name no capacity register, so one
+      ``POOL_CAPACITY`` is one value for every                              value for all ports breaks none of them.
+      port, where the plan named a per-port
+      capacity. Specification, "Registers" and
+      "Bank Ports".
+
+C4    The plan applied a capacity write from the  Deliverable (the outcome  Simulated. ``CREDIT_SIZE`` was written from 16 to 8 at  Minor. The documented cycle is    Corrected in this release: both
+      next cycle. The specification               wherever requests meet    edge W. The bank's pin register holds 8 from W+2 and    one early, so a check that        documents give the cycle that
+      ("Registers") and the Interface             on one resource)          the lane's reservation size from W+3, so the first      expects the new size in the       begins at W+3. No run checks the
+      Description ("When a Write Takes Effect")                             reservation of 8 units is made in the cycle that        cycle that begins at W+2 fails.   exact cycle, because the testbench
+      give the third cycle after the edge W that                            begins at W+3. ``TIMEOUT`` reaches the lanes at W+3 in                                    allows 64 cycles around a size or
+      ends the write (the cycle that begins at                              the same way. Every bank still changes in the same                                        capacity change.
+      W+2), over two register stages. The RTL                               cycle, and no credit is made or lost, because the
+      has three stages, the top's broadcast                                 reservation travels with the operation.
+      register, the bank's pin register, and the
+      lane register or the pool's room flag.
+
+C5    Every transfer passes the AHB-Lite slave's  Deliverable (ports and    Simulated. A write to ``TIMEOUT`` sampled at edge A     Minor. A check written from the   Corrected in this release: the
+      hold state, which came with the fixes of    registers specified       has ``ahb_hreadyout`` low in the cycle that ends at     interface's table expects         Interface Description's table
+      R5 and S2, so a word transfer with the      fully enough to verify    A+1 and high in the next, and the register changes at   ``ahb_hreadyout`` high in the     gives the wait state of every
+      block ready has one wait state. The         from)                     A+2. A read returns its data in the cycle that ends at  first data-phase cycle and        response. No run checks it,
+      Interface Description ("Transfers") gives                             A+2. By the RTL an ERROR response has one OKAY wait     fails.                            because the testbench's master
+      a one-cycle data phase with the write at                              state before its two ERROR cycles. A read directly                                        takes any number of wait states.
+      A+1, and a two-cycle ERROR response.                                  behind a write still returns the new value.
+
+C6    The internal reset is applied five edges    Reset paragraph (no port  Simulated, with ``rst_n`` sampled low from edge F. An   Serious for the bus. A master     Open, in frozen RTL. The slave
+      after the pin (three synchronizer and two   accepts a transfer while  event held valid on ``ev1`` is accepted at F+5, the     that is not itself in reset has   could answer a NONSEQ or SEQ
+      tree stages), and the minimum reset is 8    the logic behind it is    edge at which the internal reset is applied, and is     its writes answered OKAY and      transfer in the view with the
+      cycles. The AHB-Lite slave has a reset      in reset)                 discarded. An AHB-Lite write to ``PRESCALE`` whose      lost, as in R5. Minor for the     two-cycle ERROR response and an
+      view on its own two-stage synchronizer, in                            data phase ends at F+8, with the reset applied,         event inputs, one event at F+5,   IDLE with OKAY, and
+      which ``ahb_hreadyout`` is high and every                             completes with no wait state and OKAY, and              which the reset discards in any   ``ev<i>_ready`` could fall one
+      transfer completes with OKAY and no effect                            ``PRESCALE`` reads 1050 after the reset. At the         case.                             tree stage earlier. ``reset``
+      (S2). The plan held bus transfers with                                minimum length this holds for every data phase that                                       checks the present behaviour (a
+      wait states until the reset and the                                   ends from F+5 to R+1, at least five edges.                                                write in the reset completes
+      initialisation had ended. Specification,                                                                                                                        with no effect), so no run
+      "Resets", and Interface Description,                                                                                                                            checks the rule.
+      "Reset".
+
+C7    ``requested`` and ``outstanding`` have 10   Design paragraphs (the    A 1,500 B demand is asked as 24 units and granted as    Minor. A demand beyond the        Open. The Interface Description
+      bits of 64-byte units, a slot's requested   block tracks which        16 and 8, with the pool whole. A source with 100 KB to  slot's room is dropped without a  must give sources the rule of at
+      and outstanding units together are held to  sources want to send and  send asks for 1,600 units on an idle slot.              sign to its source.               most 1,023 units asked and not
+      1,023 (65,472 B), and a demand is cut to    grants a kilobyte at a    ``requested`` becomes 1,023, ``CLIPPED`` counts one,                                      yet returned on a slot. ``ahb``
+      the room left and counted in ``CLIPPED``    time)                     and the slot is granted 1,023 units in 64 grants. The                                     and ``credit`` check the cut and
+      (S5, S6). The plan gave the four fields 32                            other 577 units are never granted, and nothing at the                                     its count.
+      bits between them. Specification, "Units                              grant output tells the source, while the event's units
+      and Conventions", "Slot Entry", "Events"                              field allows 65,535.
+      and "Slot Limit".
+
+C8    Returns reach the pool one cycle after      Known risks (credit       Capacity 32 and credit size 16 with nothing used.       None                              ``credit``
+      execute, and the room flag of each port is  check and decrement in    Picks of two slots of one port in cycles t and t+1
+      formed a cycle ahead from the cycle's own   one cycle, back-to-back   both reserve, and the third is refused, so one port is
+      reservation. Specification, "Pool", and     grants of one port)       granted on back-to-back cycles. A return of 16 units
+      Interface Description, "Pools".                                       whose update ends at edge E lets a pick dispatch in
+                                                                            the cycle that ends at E+2, one cycle later than a
+                                                                            release in execute would. A credit size change from 16
+                                                                            to 8 with grants in flight grants at most 16 units
+                                                                            each and releases the rest.
+
+C9    A demand forms its own first grant only     Targets (at most 14       Simulated. A lone demand to bank 6 gives 9 cycles. One  Minor. The case meets the         Open. The specification now states
+      when its port has no ready slot, the pool   cycles at every bank for  event on each input in one cycle gives 16 cycles, with  specification's definition but    the plan's condition and gives one
+      has room and the lane's two-entry           an idle port with free    the demand to idle port 48 on ``ev0`` and data-landed   not its bound. The design meets   cycle for each event of another
+      first-grant queue has room, and the merge   credit), Known risks      events on ``ev1`` to ``ev7`` for port 49, which shares  the plan's lone-demand            input taken ahead in the lane, for
+      serves first grants ahead of the lane       (north pair)              lane 0, because the lane's round robin takes input 0    condition, so the definition is   information. No run places seven
+      queues (S3, S4). A pick that waited seven                             last. The same case at bank 2 gives 14. A forced pick   at fault.                         such events.
+      cycles and a scrub claim that waited eight                            and a forced scrub in the wait can add one cycle each.
+      go ahead of events. The bound is defined                              ``latency`` measures at most 8 and 9, its phase with
+      for a demand that is the only event on its                            the other ports busy with picked grants included.
+      input and is claimed also while the bank's
+      other ports are busy, where the plan also
+      asked that the demand be the only traffic
+      in its bank. Specification, "Grants and
+      the Path Pick", "Lane Pipeline", "Grant
+      Merge" and "Pipeline and Grant Latency".
+
+C10   Deficits count grants in 6 bits. A refill   Design paragraphs         With every weight at 4, a round gives four grants to    None                              ``echo``, ``paths``
+      adds each weight up to 63 and then steps    (deficit-weighted round   each path. An echo of level 2 on path 3 with deficit 3
+      each weight one toward its configured       robin, echoes cut the     sets weight 1 and deficit 1, and the next refills give
+      value, and an echo sets max(1, W >>         path's weight)            path 3 one, two, three and then four grants a round.
+      level), or 1 at level 3, and caps the                                 An echo of level 0 restores the configured weight at
+      deficit at the new weight (R13 in detail).                            once, and a weight of 15 at level 1 becomes 7. No
+      Specification, "Events" and "Grants and                               weight falls to 0, so a refill always leaves a path.
+      the Path Pick".
+
+C11   ``last`` holds a 9-bit bank age rather      Design paragraphs (the    A busy lane scrubs at least once in 32 cycles, so a     None                              ``scrub`` (held grant, exact
+      than a timer value, and the age stops       scrubber reclaims credit  sweep of 256 positions takes at most 8,192 cycles, 128                                    reclaim cycle)
+      while an undelivered grant carries an       whose data never          ticks at the minimum prescale (256 ticks for 512
+      older stamp (S1). ``TIMEOUT`` has 8 bits    arrived)                  positions at two lanes). A slot seen at age 254 with
+      with a floor of 2, ``PRESCALE`` a floor of                            ``TIMEOUT`` 255 is seen again at age 254 + 257 = 511
+      64, and a scrub claim is forced after                                 at most, below the wrap at 512. A grant stamped 5 and
+      eight cycles. The plan kept the stamps of                             held 120 ticks with ``TIMEOUT`` 100 stops the age at
+      the undelivered grants. Specification,                                6, and its slot is reclaimed 99 to 100 ticks and at
+      "Scrubber and Bank Age" and "Lane                                     most one sweep after delivery.
+      Pipeline".
+
+C12   Every bank port group gets 571 ps outside   Known risks (every bank   ``ev_credit`` has the longest top side, 460 um of wire  None                              Bank sign-off port checks, flat
+      the bank and 381 ps inside, after its top   port its own budget,      at 0.45 ps/um, 100 ps of logic and 30 ps of setup, 337                                    timing and the correlation run
+      side was derived at the worst bank, where   flat timing across both   ps against 571 ps. Inside, 351 ps after the
+      the plan derived each port's budget from    levels)                   uncertainty are left for a pin register and its wire.
+      its distance. Specification, "Timing                                  On the abstracts the paths across the bank pins have
+      Budgets".                                                             +142.6 ps (top to bank) and +100.4 ps (bank to top),
+                                                                            within 1.5 ps of flat timing.
+
+C13   The outlines follow the synthesized bank:   Targets (62%              The bank's cells and SRAMs, 9,018.0 um2, fill 61.87%    None                              Floorplan checks of both levels
+      a core of 153.36 x 95.04 um, a die of       utilization, channels at  of its 14,575.3 um2 core. 36.18 + 4 x 95.04 + 3 x
+      375.84 x 449.28 um, channels of 10.26 um,   most 12 um), floorplan    10.26 + 2.16 gives 449.28 um, 1.20 times the width.
+      a south band of 36.18 um and a spine of     paragraph                 The keep-out spans 70 to 10 um west of the centre, so
+      64.8 um, where the plan had about 155 x                               it is centred 40 um west, and the strip from its top
+      95, 378 x 450, 10 and 36 um.                                          to bank row 0 is 6.18 um, as R8 took it. The 1,314
+      Specification, "Floorplan and RTL Freeze".                            stream pins in the 196 um east of it fall one every
+                                                                            0.30 um on each of M5 and M7.
+
+C14   The top has a dense M7 mesh over each       Targets (layers, static   The bank's 0.40% and the top's 1.32% (VDD) and 1.55%    None                              Sign-off grid and drop checks of
+      bank, with straps at the ends and the       IR drop at most 3% per    (VSS) add to 1.72% and 1.95%, each level within its                                       both levels, top floorplan check
+      middle of the banks' M6 supply pins, and    rail), floorplan          0.75% or 2.25% share. M7 over the banks had carried
+      M8 and M9 straps 1.5 um wide every 5 um,    paragraph (power crosses  290 um of top signal wire before the mesh. The
+      where the plan had M8 and M9 straps with    the keep-out on M8 and    keep-out has obstructions on M1 to M7 that reach 1 um
+      vias down to M7 and the banks' pins.        M9)                       past it, so only M8 and M9 cross it.
+      Integration Notes, "Power".
+
+C15   Both levels carry spare groups of twelve    Targets (full scan, SLVT  8 x 32 + 23 = 279 spare flops stay off the 16 chains,   None                              Top scan check (reports the
+      RVT gates, one spare flop and a tie cell,   at most 28%),             which hold 2,909 or 2,910 flops each. With D low and Q                                    spare flops), SLVT check,
+      about 1% of their cells (384 and 276        Deliverable (every cell   open they hold no state of the design, and the                                            sign-off of both levels
+      spares). The gates are ``dont_touch``, and  serves the function),     four-state check sees no unknown control output. SLVT
+      the flop is clocked with D tied low and     Verification and          is 15.9% of 334,778 cells, and 16.1% without the 3,627
+      kept off the scan chains. A repair stage    sign-off (ECO on the      spare and tie cells. The repair added 215 hold buffers
+      follows detailed routing at both levels.    frozen database)          in the bank, and the top closed at +39.1 ps setup and
+      Specification, "ECO Provisions", and                                  +21.8 ps hold after it.
+      Integration Notes, "ECO Procedure".
+====  ==========================================  ========================  ======================================================  ================================  ================================
+
+One serious finding is open. In C6 the AHB-Lite slave completes transfers
+with OKAY while the registers are in reset, which the reset paragraph of the
+requirements rules out. Its fix changes the frozen RTL, so it needs an ECO
+by the procedure of the Integration Notes, section "ECO Procedure", or a
+change of the requirement. The minor findings are open as well. C4, C5, C7
+and C9 are faults of the documents, which must give the cycle at which
+configuration takes effect, the wait state of every bus transfer, the slot
+limit as a rule for sources and the plan's condition on the latency bound.
+The event accepted at F+5 in C6 needs the same RTL change as the bus. No
+test checks the rules that C4, C5, C6 and C9 ask for.
+
+The clock structure, the SRAMs and their wrapper, the mirrored placement of
+the banks, the four lanes, the queue depths and the scan chain plan are as
+the architecture plan gives them, so they are not listed.

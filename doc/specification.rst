@@ -460,10 +460,20 @@ Output skid register, top queue passed through      1             1
 Total latency in cycles                             7             9
 ==================================================  ============  ============
 
-The bound is 14 cycles at every bank. It holds also while the bank's other
-ports are kept busy with picked grants: a picked grant or a forced scrub can
-delay the dispatch by one cycle each, and the first grant passes the lanes'
-grant queues in the merge.
+The bound is 14 cycles at every bank, for a demand that is the only event
+on its input and the only event addressed to its lane, the condition of the
+architecture plan. It holds also while the bank's other ports are kept busy
+with picked grants: a picked grant or a forced scrub can delay the dispatch
+by one cycle each, and the first grant passes the lanes' grant queues in the
+merge.
+
+Events of other inputs that the lane takes first delay the demand by one
+cycle each. This is given for information, because the bound is not claimed
+for it. With one event on every input in the same cycle, the seven others
+addressed to the demand's lane, the first grant comes after 16 cycles at
+bank 6 and 14 at bank 2. Read for any traffic in the bank, the requirements'
+bound is therefore not met in that case (Ouzel-CGS Design Review, section 3,
+C9).
 
 10. Throughput
 ==============
