@@ -163,17 +163,17 @@ C5    Every transfer passes the AHB-Lite slave's  Deliverable (ports and    Simu
       a one-cycle data phase with the write at                              state before its two ERROR cycles. A read directly                                        takes any number of wait states.
       A+1, and a two-cycle ERROR response.                                  behind a write still returns the new value.
 
-C6    The internal reset is applied five edges    Reset paragraph (no port  Simulated, with ``rst_n`` sampled low from edge F. An   Serious for the bus. A master     Open, in frozen RTL. The slave
-      after the pin (three synchronizer and two   accepts a transfer while  event held valid on ``ev1`` is accepted at F+5, the     that is not itself in reset has   could answer a NONSEQ or SEQ
-      tree stages), and the minimum reset is 8    the logic behind it is    edge at which the internal reset is applied, and is     its writes answered OKAY and      transfer in the view with the
-      cycles. The AHB-Lite slave has a reset      in reset)                 discarded. An AHB-Lite write to ``PRESCALE`` whose      lost, as in R5. Minor for the     two-cycle ERROR response and an
-      view on its own two-stage synchronizer, in                            data phase ends at F+8, with the reset applied,         event inputs, one event at F+5,   IDLE with OKAY, and
-      which ``ahb_hreadyout`` is high and every                             completes with no wait state and OKAY, and              which the reset discards in any   ``ev<i>_ready`` could fall one
-      transfer completes with OKAY and no effect                            ``PRESCALE`` reads 1050 after the reset. At the         case.                             tree stage earlier. ``reset``
-      (S2). The plan held bus transfers with                                minimum length this holds for every data phase that                                       checks the present behaviour (a
-      wait states until the reset and the                                   ends from F+5 to R+1, at least five edges.                                                write in the reset completes
-      initialisation had ended. Specification,                                                                                                                        with no effect), so no run
-      "Resets", and Interface Description,                                                                                                                            checks the rule.
+C6    The internal reset is applied five edges    Reset paragraph (no port  Simulated, with ``rst_n`` sampled low from edge F. An   Serious for the bus. A master     Open in the released RTL. The ECO
+      after the pin (three synchronizer and two   accepts a transfer while  event held valid on ``ev1`` is accepted at F+5, the     that is not itself in reset has   in ``eco/`` (patches 0001 and
+      tree stages), and the minimum reset is 8    the logic behind it is    edge at which the internal reset is applied, and is     its writes answered OKAY and      0002) answers a NONSEQ or SEQ
+      cycles. The AHB-Lite slave has a reset      in reset)                 discarded. An AHB-Lite write to ``PRESCALE`` whose      lost, as in R5. Minor for the     transfer in the view with the
+      view on its own two-stage synchronizer, in                            data phase ends at F+8, with the reset applied,         event inputs, one event at F+5,   ERROR response, keeps OKAY for
+      which ``ahb_hreadyout`` is high and every                             completes with no wait state and OKAY, and              which the reset discards in any   IDLE and BUSY, and lowers
+      transfer completes with OKAY and no effect                            ``PRESCALE`` reads 1050 after the reset. At the         case.                             ``ev<i>_ready`` one tree stage
+      (S2). The plan held bus transfers with                                minimum length this holds for every data phase that                                       earlier. Its reset test fails on
+      wait states until the reset and the                                   ends from F+5 to R+1, at least five edges.                                                the released RTL and passes on the
+      initialisation had ended. Specification,                                                                                                                        patched copy. It is simulated
+      "Resets", and Interface Description,                                                                                                                            only, not laid out or signed off.
       "Reset".
 
 C7    ``requested`` and ``outstanding`` have 10   Design paragraphs (the    A 1,500 B demand is asked as 24 units and granted as    Minor. A demand beyond the        Open. The Interface Description
@@ -270,9 +270,11 @@ C15   Both levels carry spare groups of twelve    Targets (full scan, SLVT  8 x 
 
 One serious finding is open. In C6 the AHB-Lite slave completes transfers
 with OKAY while the registers are in reset, which the reset paragraph of the
-requirements rules out. Its fix changes the frozen RTL, so it needs an ECO
-by the procedure of the Integration Notes, section "ECO Procedure", or a
-change of the requirement. The minor findings are open as well. C4, C5, C7
+requirements rules out. Its fix changes the frozen RTL, so it is made as
+an ECO by the procedure of the Integration Notes, section "ECO Procedure".
+The RTL and testbench patches stand in ``eco/`` and were simulated on the
+patched copy. The layout change and the ECO's sign-off are not done, so the
+released design still has the fault. The minor findings are open as well. C4, C5, C7
 and C9 are faults of the documents, which must give the cycle at which
 configuration takes effect, the wait state of every bus transfer, the slot
 limit as a rule for sources and the plan's condition on the latency bound.
