@@ -446,6 +446,8 @@ script-tests:
 	$(PYTHON) scripts/netlist_latency.py tests/cases/latency_good
 	$(call must_fail,$(SCRIPT_TESTS)/latency_bad.log,'FAIL: a latency is over the bound',\
 		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_bad)
+	$(call must_fail,$(SCRIPT_TESTS)/latency_nonote.log,'busy note for bank [3]',\
+		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_nonote)
 
 # Bank floorplan, one message for each of its five items
 	$(call must_fail,$(SCRIPT_TESTS)/bank_floorplan_bad.log,\

@@ -4,7 +4,9 @@
 # ============================================================================
 """Reads the latency run of the testbench on the routed netlist, from each
 start state of a sign-off run's gate-level folder, and the same run on the
-RTL, and prints the worst first-grant latency of each bank for both.
+RTL, and prints the worst first-grant latency of each bank for both, with
+the bank idle, with the acceptance swept over a scrub period and with the
+bank busy.
 
 Fails when a log is missing, a run did not pass, a bank's
 figure is missing, or a figure is over the bound.
@@ -16,7 +18,9 @@ import re
 import sys
 
 FIGURE = re.compile(r"^FIGURE grant_latency_bank([0-7]) (\d+)\s*$")
+CASES = re.compile(r"^NOTE: bank ([0-7]) first-grant latency: idle (\d+), swept (\d+), busy bank (\d+)\s*$")
 BANKS = range(8)
+KINDS = ("idle", "swept", "busy", "worst")
 
 
 def read_run(path):
@@ -27,18 +31,23 @@ def read_run(path):
     for line in lines:
         match = FIGURE.match(line)
         if match:
-            figures[int(match.group(1))] = int(match.group(2))
-    missing = [bank for bank in BANKS if bank not in figures]
+            figures.setdefault(int(match.group(1)), {})["worst"] = int(match.group(2))
+        match = CASES.match(line)
+        if match:
+            bank = figures.setdefault(int(match.group(1)), {})
+            bank.update(zip(KINDS, (int(value) for value in match.group(2, 3, 4))))
+    missing = [bank for bank in BANKS if set(figures.get(bank, {})) != set(KINDS)]
     if missing:
-        raise ValueError(f"{path}: no figure for bank {missing}")
+        raise ValueError(f"{path}: no figure or no idle, swept and busy note for bank {missing}")
     return figures
 
 
 def worst(paths):
-    result = {bank: 0 for bank in BANKS}
+    result = {bank: {kind: 0 for kind in KINDS} for bank in BANKS}
     for path in paths:
-        for bank, value in read_run(path).items():
-            result[bank] = max(result[bank], value)
+        for bank, values in read_run(path).items():
+            for kind in KINDS:
+                result[bank][kind] = max(result[bank][kind], values[kind])
     return result
 
 
@@ -60,11 +69,14 @@ def main():
         print(f"FAIL: {error}")
         return 1
 
-    print(f"{'bank':<6}{'rtl':>6}{'netlist':>9}   ({len(netlist)} netlist starts)")
+    print(f"Worst first-grant latency in cycles, RTL and netlist ({len(netlist)} netlist starts)")
+    header = "".join(f"{source + ' ' + kind:>15}" for source in ("rtl", "netlist") for kind in KINDS)
+    print(f"{'bank':<6}{header}")
     failed = False
     for bank in BANKS:
-        print(f"{bank:<6}{figures['rtl'][bank]:>6}{figures['netlist'][bank]:>9}")
-        failed |= max(figures["rtl"][bank], figures["netlist"][bank]) > args.bound
+        row = "".join(f"{figures[source][bank][kind]:>15}" for source in ("rtl", "netlist") for kind in KINDS)
+        print(f"{bank:<6}{row}")
+        failed |= any(figures[source][bank][kind] > args.bound for source in figures for kind in KINDS)
     print("FAIL: a latency is over the bound" if failed else f"PASS: every latency within {args.bound} cycles")
     return 1 if failed else 0
 
