@@ -176,12 +176,12 @@ C6    The internal reset is applied five edges    Reset paragraph (no port  Simu
       "Resets", and Interface Description,                                                                                                                            only, not laid out or signed off.
       "Reset".
 
-C7    ``requested`` and ``outstanding`` have 10   Design paragraphs (the    A 1,500 B demand is asked as 24 units and granted as    Minor. A demand beyond the        Open. The Interface Description
-      bits of 64-byte units, a slot's requested   block tracks which        16 and 8, with the pool whole. A source with 100 KB to  slot's room is dropped without a  must give sources the rule of at
-      and outstanding units together are held to  sources want to send and  send asks for 1,600 units on an idle slot.              sign to its source.               most 1,023 units asked and not
-      1,023 (65,472 B), and a demand is cut to    grants a kilobyte at a    ``requested`` becomes 1,023, ``CLIPPED`` counts one,                                      yet returned on a slot. ``ahb``
-      the room left and counted in ``CLIPPED``    time)                     and the slot is granted 1,023 units in 64 grants. The                                     and ``credit`` check the cut and
-      (S5, S6). The plan gave the four fields 32                            other 577 units are never granted, and nothing at the                                     its count.
+C7    ``requested`` and ``outstanding`` have 10   Design paragraphs (the    A 1,500 B demand is asked as 24 units and granted as    Minor. A demand beyond the        Corrected in this release: the
+      bits of 64-byte units, a slot's requested   block tracks which        16 and 8, with the pool whole. A source with 100 KB to  slot's room is dropped without a  Interface Description gives
+      and outstanding units together are held to  sources want to send and  send asks for 1,600 units on an idle slot.              sign to its source.               sources the rule of at most 1,023
+      1,023 (65,472 B), and a demand is cut to    grants a kilobyte at a    ``requested`` becomes 1,023, ``CLIPPED`` counts one,                                      units asked and not yet returned
+      the room left and counted in ``CLIPPED``    time)                     and the slot is granted 1,023 units in 64 grants. The                                     on a slot. ``ahb`` and ``credit``
+      (S5, S6). The plan gave the four fields 32                            other 577 units are never granted, and nothing at the                                     check the cut and its count.
       bits between them. Specification, "Units                              grant output tells the source, while the event's units
       and Conventions", "Slot Entry", "Events"                              field allows 65,535.
       and "Slot Limit".
@@ -270,16 +270,20 @@ C15   Both levels carry spare groups of twelve    Targets (full scan, SLVT  8 x 
 
 One serious finding is open. In C6 the AHB-Lite slave completes transfers
 with OKAY while the registers are in reset, which the reset paragraph of the
-requirements rules out. Its fix changes the frozen RTL, so it is made as
-an ECO by the procedure of the Integration Notes, section "ECO Procedure".
-The RTL and testbench patches stand in ``eco/`` and were simulated on the
-patched copy. The layout change and the ECO's sign-off are not done, so the
-released design still has the fault. The minor findings are open as well. C4, C5, C7
-and C9 are faults of the documents, which must give the cycle at which
-configuration takes effect, the wait state of every bus transfer, the slot
-limit as a rule for sources and the plan's condition on the latency bound.
-The event accepted at F+5 in C6 needs the same RTL change as the bus. No
-test checks the rules that C4, C5, C6 and C9 ask for.
+requirements rules out, and an event input accepts one event at F+5. The
+fix changes the frozen RTL, so it is made as an ECO by the procedure of the
+Integration Notes, section "ECO Procedure". The RTL and testbench patches
+stand in ``eco/`` and were simulated on the patched copy. The layout change
+and the ECO's sign-off are not done, so the released design still has the
+fault.
+
+C4, C5 and C7 were faults of the documents, which now give the cycle at
+which configuration takes effect, the wait state of every bus transfer and
+the slot limit as a rule for sources. For C9 the specification now states
+the plan's condition on the latency bound. Read for any traffic in the
+bank, the requirements' bound is not met in the case given, so C9 stays
+open. No test of the released bench checks the rules that C4, C5, C6 and
+C9 ask for.
 
 The clock structure, the SRAMs and their wrapper, the mirrored placement of
 the banks, the four lanes, the queue depths and the scan chain plan are as

@@ -125,6 +125,10 @@ The update that each kind makes is given in the specification, section
 "Events", and the slot limit of 1,023 units in section "Slot Limit". The
 following points decide what a scoreboard expects.
 
+* A source must keep the units that it has asked for on a slot and not yet
+  had returned to at most 1,023 (65,472 bytes). A demand beyond that room is
+  cut to it and counted in ``CLIPPED``, and the units cut are never granted.
+  Nothing at the grant output tells the source.
 * Returns are counted against the slot, not against a grant. The block cannot
   tell which grant a return answers, and it ignores units beyond the slot's
   outstanding credit.
