@@ -490,8 +490,11 @@ ci-top-checks: ci-top-signoff top-check top-final-check top-early top-equiv top-
 ci-bank-signoff:
 	signoff run -j $(THREADS) signoff/$(BANK).toml --only $(LAYOUT_GROUPS) --out build/ci/bank_layout
 
+# The top's routing check is CI's longest step, so it gets the most threads.
+CI_TOP_SIGNOFF_THREADS ?= 8
+
 ci-top-signoff:
-	signoff run -j $(THREADS) signoff/cgs_top.toml --only $(LAYOUT_GROUPS) --out build/ci/top_layout
+	signoff run -j $(CI_TOP_SIGNOFF_THREADS) signoff/cgs_top.toml --only $(LAYOUT_GROUPS) --out build/ci/top_layout
 
 # ----------------------------------------------------------------------------
 # Sign-off
