@@ -120,7 +120,8 @@ differ from those of section 8, which come from the sign-off's extraction.
 The following table gives the worst slack in ps of each port group and of
 the paths across the bank pins, for setup at SS and hold at FF. It was made
 by ``make top-correlation`` on the layout of the clean rebuild of commit
-5bb28cd.
+5bb28cd, and again, with the same figures, in the release run
+(runs/release_1_0.rst), whose layout equals it.
 
 ============================  ==============  ==========  ==============  ==========
 Paths                         Setup abstract  Setup flat  Hold abstract   Hold flat
@@ -325,17 +326,37 @@ each port group.
 The grant latency is counted from the cycle in which a demand is accepted at
 ``ev<i>`` to the cycle in which its first grant is valid at ``gnt<b>``, for an
 idle port with free credit, as the specification defines it in section
-"Pipeline and Grant Latency". The planned and measured figures are given in
-the following table. The measured figure is the worst of the testbench's
-latency run, with the bank idle and busy, from RTL and from the routed
-netlist, which agree.
+"Pipeline and Grant Latency". The bound is 14 cycles (13.3 ns at 1.05 GHz),
+and the plan gives 7 cycles (6.7 ns) for banks 0 to 3 and 9 cycles (8.6 ns)
+for banks 4 to 7.
 
-=======  ========  ========  ===========  ==================  ========
-Banks    Rows      Planned   At 1.05 GHz  Bound               Measured
-=======  ========  ========  ===========  ==================  ========
-0 to 3   0 and 1   7 cycles  6.7 ns       14 cycles, 13.3 ns  8 cycles
-4 to 7   2 and 3   9 cycles  8.6 ns       14 cycles, 13.3 ns  9 cycles
-=======  ========  ========  ===========  ==================  ========
+The measured latency of each bank is given in the following table. It is the
+worst of the testbench's latency run in the release run
+(runs/release_1_0.rst), on the RTL and on the routed netlist from four start
+states, with the bank idle, with the acceptance swept over a scrub period,
+and with the bank's other ports kept busy with picked grants.
+``scripts/netlist_latency.py`` prints the table from a sign-off run's
+folder.
+
+====  ===  =======  ====================  ====================  =====
+Bank  Row  Planned  RTL                   Netlist               Bound
+                    idle, swept, busy     idle, swept, busy
+====  ===  =======  ====================  ====================  =====
+0     0    7        7, 7, 8               7, 7, 8               14
+1     0    7        7, 7, 7               7, 7, 7               14
+2     1    7        7, 7, 7               7, 7, 7               14
+3     1    7        7, 7, 7               7, 7, 7               14
+4     2    9        9, 9, 9               9, 9, 9               14
+5     2    9        9, 9, 9               9, 9, 9               14
+6     3    9        9, 9, 9               9, 9, 9               14
+7     3    9        9, 9, 9               9, 9, 9               14
+====  ===  =======  ====================  ====================  =====
+
+The busy figure of bank 0 is one cycle over the plan, as the specification
+allows for a picked grant or a forced scrub ahead of the demand's dispatch.
+Events of other inputs
+addressed to the same lane delay a demand by one cycle each, and the bound
+is not claimed for them (Ouzel-CGS Design Review, section 3, C9).
 
 The two extra cycles of the north rows are the spine registers on the event
 and the grant path. The testbench reports the latency of each bank as

@@ -30,3 +30,5 @@ bank_eco_spares,2026-12-24,cgs_bank,final,0.0397,0.0,0.0106,0,0,5141.5,spare cel
 top_cts_margin,2026-12-24,cgs_top,final,0.0394,0.0,0.0261,0,0,3906.4,spare cells and repair stage; setup margin 30 ps at the tree stage takes the event inputs from +19.6 to +39.2 ps
 bank_closure_rebuild,2026-12-25,cgs_bank,signoff,0.0531,0.0,0.0102,0,0,5141.5,clean rebuild of 5bb28cd; whole run passes with 28 checks and the outline goal; mutants 30 of 30 and 20 of 20
 top_closure_rebuild,2026-12-25,cgs_top,signoff,0.0391,0.0,0.0218,0,0,3906.4,clean rebuild of 5bb28cd; whole run passes with 29 checks, outline goal included; mutants 28 of 30 and 20 of 20
+bank_release_1_0,2026-12-25,cgs_bank,signoff,0.0531,0.0,0.0102,0,0,5141.5,release 1.0 from a clean checkout of 8935320; release bars pass with 29 checks; every recorded figure unchanged
+top_release_1_0,2026-12-25,cgs_top,signoff,0.0391,0.0,0.0218,0,0,3906.4,release 1.0 from a clean checkout of 8935320; release bars pass with 30 checks; every recorded figure unchanged
