@@ -292,6 +292,7 @@ bank-scan: $(BANK_BUILD)/final.v $(BANK_SCAN)/cells.v scripts/scan_check.py
 # ----------------------------------------------------------------------------
 
 include flow/cgs_top/top.mk
+include flow/cgs_top/eco.mk
 
 # ----------------------------------------------------------------------------
 # Function
@@ -307,12 +308,14 @@ model-test:
 # Lock, design description, every bench run and the coverage of each level,
 # through the sign-off command, and the mutants of the top's RTL, whose draw
 # covers the bank's modules too. The bank's own draw runs in the whole
-# sign-off.
+# sign-off. The patched testbench then runs on the patched RTL of release
+# 1.1.
 MUTANT_THREADS ?= 6
 
-function:
+function: $(ECO_DESIGN)
 	signoff run -j $(THREADS) signoff/$(BANK).toml --only lock,design,bench,coverage --out build/ci/bank_function
 	signoff run -j $(MUTANT_THREADS) signoff/cgs_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
+	signoff run -j $(THREADS) signoff/$(RELEASE_CONFIG).toml --only design,bench --out build/ci/eco_function
 
 # Four-state reset run: no control output unknown after reset
 xcheck:
@@ -339,7 +342,7 @@ xcheck-fault: xcheck
 	@echo "Four-state check: the copy without valid resets fails"
 
 # SLVT share of all cells, the bank counted eight times
-slvt: $(BANK_BUILD)/final.v $(TOP_FINAL)/$(TOP).v
+slvt: $(BANK_BUILD)/final.v $(RELEASE_FINAL)/$(TOP).v
 	$(PYTHON) scripts/slvt_share.py $^ --weights $(BANK_BUILD)/final.v=8
 
 # ----------------------------------------------------------------------------
@@ -367,26 +370,6 @@ mutant-proofs:
 	$(call module_differs,cgs_scrubber,reset=1,$(MUTANT_PROOFS)/slot_reset/proof,$(BANK_SLOW_LIBS),\
 		rtl/cgs_scrubber.sv,$(MUTANT_PROOFS)/slot_reset/rtl/cgs_scrubber.sv)
 	@echo "Mutant proofs: mutant 13 of the top's draw equals the RTL, the slot reset of 64 differs"
-
-# ----------------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------------
-
-# A copy of the checkout with every patch of eco/ applied, in name order.
-# The checkout itself is never patched.
-ECO_TREE := build/eco/tree
-
-.PHONY: eco-tree
-eco-tree:
-	rm -rf $(ECO_TREE)
-	@mkdir -p $(ECO_TREE)
-	git ls-files -z | grep -zv '^build' | xargs -0 cp --parents -t $(ECO_TREE)
-	@patches=$$(ls eco/*.patch 2>/dev/null | sort); \
-	if [ -z "$$patches" ]; then echo "eco/ holds no patch: the copy is the checkout"; exit 0; fi; \
-	for file in $$patches; do \
-		echo "Applying $$file"; \
-		patch -d $(ECO_TREE) -p1 --forward --batch < $$file || { echo "$$file does not apply"; exit 1; }; \
-	done
 
 # ----------------------------------------------------------------------------
 # Documentation pictures
@@ -422,7 +405,7 @@ CHECK_THREADS ?= 3
 ci:
 	$(MAKE) --no-print-directory -j3 ci-quick function ci-layout
 
-ci-quick: model-test script-tests xcheck-fault mutant-proofs
+ci-quick: model-test script-tests xcheck-fault eco-xcheck mutant-proofs
 
 ci-layout: layout-checks
 
@@ -484,8 +467,8 @@ LAYOUT_GROUPS := routing,slack,electrical,constrained,sdc,macros,grid,placement
 ci-bank-checks:
 	$(MAKE) --no-print-directory -j2 THREADS=$(CHECK_THREADS) ci-bank-signoff bank-check bank-early bank-equiv bank-scan
 
-ci-top-checks: ci-top-signoff top-check top-final-check top-early top-equiv top-scan top-flat top-flat-fault slvt \
-	handoff-flat-equiv top-correlation
+ci-top-checks: ci-top-signoff top-check top-final-check top-early top-equiv eco-equiv top-scan top-flat top-flat-fault \
+	slvt handoff-flat-equiv top-correlation
 
 ci-bank-signoff:
 	signoff run -j $(THREADS) signoff/$(BANK).toml --only $(LAYOUT_GROUPS) --out build/ci/bank_layout
@@ -493,25 +476,39 @@ ci-bank-signoff:
 # The top's routing check is CI's longest step, so it gets the most threads.
 CI_TOP_SIGNOFF_THREADS ?= 8
 
-ci-top-signoff:
-	signoff run -j $(CI_TOP_SIGNOFF_THREADS) signoff/cgs_top.toml --only $(LAYOUT_GROUPS) --out build/ci/top_layout
+ci-top-signoff: $(ECO_DESIGN) $(ECO_SYNTH)/$(TOP).v $(RELEASE_FINAL)/$(TOP).gds
+	signoff run -j $(CI_TOP_SIGNOFF_THREADS) signoff/$(RELEASE_CONFIG).toml --only $(LAYOUT_GROUPS),frozen \
+		--out build/ci/top_layout
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from this checkout to GDS, the whole sign-off of each level,
-# one at a time, and the project's own checks
-.PHONY: signoff
+# Release 1.1: every level from this checkout to GDS with the ECO of the top,
+# the whole sign-off of the bank and of the ECO'd top side by side, and the
+# project's own checks. signoff-1.0 signs off the top of release 1.0.
+.PHONY: signoff signoff-bank signoff-release signoff-1.0
 # SIGNOFF_FLAGS=--record writes the figures of a run whose layout moved them
 # into runs/signoff.csv.
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS        ?=
+SIGNOFF_BANK_THREADS ?= 4
+SIGNOFF_TOP_THREADS  ?= 8
 
-signoff: layout-checks xcheck model-test
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(BANK).toml --out build/signoff/$(BANK)
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/cgs_top.toml --out build/signoff/cgs_top
+signoff: layout-checks xcheck eco-xcheck model-test
+	$(MAKE) --no-print-directory -j2 signoff-bank signoff-release
 	$(MAKE) --no-print-directory top-ports
 	$(PYTHON) scripts/netlist_latency.py build/signoff/$(BANK)
+	$(PYTHON) scripts/netlist_latency.py build/signoff/$(RELEASE_CONFIG)
+
+signoff-bank:
+	signoff run -j $(SIGNOFF_BANK_THREADS) $(SIGNOFF_FLAGS) signoff/$(BANK).toml --out build/signoff/$(BANK)
+
+signoff-release: $(ECO_DESIGN) $(ECO_SYNTH)/$(TOP).v $(RELEASE_FINAL)/$(TOP).gds
+	signoff run -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) signoff/$(RELEASE_CONFIG).toml --out build/signoff/$(RELEASE_CONFIG)
+
+signoff-1.0: layout-checks xcheck model-test
+	signoff run -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) signoff/cgs_top.toml --out build/signoff/cgs_top
+	$(MAKE) --no-print-directory eco-ports-before
 	$(PYTHON) scripts/netlist_latency.py build/signoff/cgs_top
 
 # ----------------------------------------------------------------------------

@@ -32,6 +32,12 @@ TOP_FINAL_HOOKS := \
 TOP_FINAL    := $(TOP_BUILD)/final
 BANK_GDS     ?= build/cgs_bank/final/cgs_bank.gds
 
+# The released top, which the hand-off views and the checks on the routed
+# top take: release 1.1, the ECO of eco.mk on the routed top of release 1.0
+RELEASE_BUILD  := build/cgs_top_eco
+RELEASE_FINAL  := $(RELEASE_BUILD)/final
+RELEASE_CONFIG := cgs_top-eco
+
 .PHONY: top top-synth top-floorplan top-place top-picture top-check top-early top-power-sources
 .PHONY: top-cts top-grt top-route top-eco top-final top-gds top-routed-picture top-flat top-final-check top-equiv top-scan handoff
 top: top-place top-picture top-check
@@ -45,7 +51,7 @@ top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).def
 top-gds: $(TOP_FINAL)/$(TOP).gds top-routed-picture
 top-routed-picture: $(TOP_BUILD)/routed.png
-top-flat: $(TOP_BUILD)/flat/func.pass $(TOP_BUILD)/flat/shift.pass
+top-flat: $(RELEASE_BUILD)/flat/func.pass $(RELEASE_BUILD)/flat/shift.pass
 top-picture: $(TOP_BUILD)/placed.png
 top-power-sources: signoff/$(TOP).power.toml
 
@@ -162,8 +168,8 @@ HANDOFF_SDC := $(wildcard constraints/$(TOP)*.sdc constraints/$(BANK)*.sdc)
 
 handoff: $(HANDOFF)/$(TOP).lef
 
-$(TOP_STAMPS)/handoff: $(TOP_FINAL)/$(TOP).gds FORCE
-	$(call stamp,$@,$(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef $(TOP_FINAL)/$(TOP).gds \
+$(TOP_STAMPS)/handoff: $(RELEASE_FINAL)/$(TOP).gds FORCE
+	$(call stamp,$@,$(RELEASE_FINAL)/$(TOP).odb $(RELEASE_FINAL)/$(TOP).spef $(RELEASE_FINAL)/$(TOP).gds \
 		$(HANDOFF_SDC) $(BANK_VIEWS)/$(BANK).lef $(foreach corner,SS TT FF,$(BANK_VIEWS)/$(BANK)_$(corner).lib) \
 		$(BANK_VIEWS)/$(BANK).v $(BANK_VIEWS)/$(BANK).spef $(BANK_BUILD)/final.odb $(BANK_VIEW_SCRIPT) \
 		scripts/flatten_netlist.py tools/tools.mk,handoff)
@@ -173,8 +179,8 @@ $(HANDOFF)/$(TOP).lef: $(TOP_STAMPS)/handoff
 	@mkdir -p $(HANDOFF)/constraints
 	for file in $(HANDOFF_SDC); do grep -v '^set_driving_cell' $$file > $(HANDOFF)/constraints/$$(basename $$file); done
 	$(foreach mode,func shift,\
-		VIEW_LIBS="$(call corner_libs,SS) $(BANK_VIEWS)/$(BANK)_SS.lib" VIEW_DB=$(TOP_FINAL)/$(TOP).odb \
-		VIEW_SDC=$(HANDOFF)/constraints/$(TOP).$(mode).sdc VIEW_SPEF=$(TOP_FINAL)/$(TOP).spef \
+		VIEW_LIBS="$(call corner_libs,SS) $(BANK_VIEWS)/$(BANK)_SS.lib" VIEW_DB=$(RELEASE_FINAL)/$(TOP).odb \
+		VIEW_SDC=$(HANDOFF)/constraints/$(TOP).$(mode).sdc VIEW_SPEF=$(RELEASE_FINAL)/$(TOP).spef \
 		VIEW_SDC_OUT=$(HANDOFF)/$(TOP).$(mode).sdc VIEW_NAME= VIEW_LIB= VIEW_LEF= DESIGN_NAME=$(TOP) \
 		$(call layout_script,$(BANK_VIEW_SCRIPT),$(HANDOFF)/$(mode).log);)
 	$(foreach mode,func shift,\
@@ -183,15 +189,15 @@ $(HANDOFF)/$(TOP).lef: $(TOP_STAMPS)/handoff
 		VIEW_SDC_OUT=$(HANDOFF)/$(BANK).$(mode).sdc VIEW_NAME= VIEW_LIB= VIEW_LEF= DESIGN_NAME=$(BANK) \
 		$(call layout_script,$(BANK_VIEW_SCRIPT),$(HANDOFF)/$(BANK)_$(mode).log);)
 	$(foreach corner,SS TT FF,\
-		VIEW_LIBS="$(call corner_libs,$(corner)) $(BANK_VIEWS)/$(BANK)_$(corner).lib" VIEW_DB=$(TOP_FINAL)/$(TOP).odb \
-		VIEW_SDC=$(HANDOFF)/constraints/$(TOP).func.sdc VIEW_SPEF=$(TOP_FINAL)/$(TOP).spef \
+		VIEW_LIBS="$(call corner_libs,$(corner)) $(BANK_VIEWS)/$(BANK)_$(corner).lib" VIEW_DB=$(RELEASE_FINAL)/$(TOP).odb \
+		VIEW_SDC=$(HANDOFF)/constraints/$(TOP).func.sdc VIEW_SPEF=$(RELEASE_FINAL)/$(TOP).spef \
 		VIEW_NAME=$(TOP)_$(corner) VIEW_LIB=$(HANDOFF)/$(TOP)_$(corner).lib DESIGN_NAME=$(TOP) \
 		VIEW_LEF=$(if $(filter SS,$(corner)),$@.new) \
 		$(call layout_script,$(BANK_VIEW_SCRIPT),$(HANDOFF)/$(corner).log);)
-	cp $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).spef $(HANDOFF)/
-	cat $(TOP_FINAL)/$(TOP).v $(BANK_VIEWS)/$(BANK).v > $(HANDOFF)/$(TOP).v
+	cp $(RELEASE_FINAL)/$(TOP).gds $(RELEASE_FINAL)/$(TOP).spef $(HANDOFF)/
+	cat $(RELEASE_FINAL)/$(TOP).v $(BANK_VIEWS)/$(BANK).v > $(HANDOFF)/$(TOP).v
 	$(PYTHON) scripts/flatten_netlist.py --top $(TOP) --out $(HANDOFF)/$(TOP)_flat.v \
-		$(TOP_FINAL)/$(TOP).v $(BANK_VIEWS)/$(BANK).v
+		$(RELEASE_FINAL)/$(TOP).v $(BANK_VIEWS)/$(BANK).v
 	cp $(BANK_VIEWS)/$(BANK).lef $(BANK_VIEWS)/$(BANK).spef $(BANK_VIEWS)/$(BANK)_*.lib $(HANDOFF)/
 	mv $@.new $@
 
@@ -199,24 +205,24 @@ $(HANDOFF)/$(TOP).lef: $(TOP_STAMPS)/handoff
 # passes with no negative slack, and its report stays either way.
 BANK_NETLIST_FINAL ?= $(BANK_VIEWS)/cgs_bank.v
 BANK_SPEF          ?= $(BANK_VIEWS)/cgs_bank.spef
-FLAT_SETTINGS       = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TOP_FINAL)/$(TOP).v \
+FLAT_SETTINGS       = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(RELEASE_FINAL)/$(TOP).v \
 	BANK_NETLIST=$(BANK_NETLIST_FINAL) BANK_SPEF=$(BANK_SPEF)
 
-$(TOP_BUILD)/flat/%.pass: $(TOP_FINAL)/$(TOP).odb $(BANK_NETLIST_FINAL) $(BANK_SPEF) \
+$(RELEASE_BUILD)/flat/%.pass: $(RELEASE_FINAL)/$(TOP).odb $(BANK_NETLIST_FINAL) $(BANK_SPEF) \
 		scripts/flat_timing.tcl constraints/$(TOP).%.sdc $(TOP_SDC)
 	@mkdir -p $(dir $@)
-	( FLAT_MODE=$* FLAT_REPORT=$(TOP_BUILD)/flat/$*.rpt TOP_SPEF=$(TOP_FINAL)/$(TOP).spef $(FLAT_SETTINGS) \
-		$(call layout_script,scripts/flat_timing.tcl,$(TOP_BUILD)/flat/$*.log) ) \
-		|| { head -5 $(TOP_BUILD)/flat/$*.rpt; exit 1; }
-	head -5 $(TOP_BUILD)/flat/$*.rpt
+	( FLAT_MODE=$* FLAT_REPORT=$(RELEASE_BUILD)/flat/$*.rpt TOP_SPEF=$(RELEASE_FINAL)/$(TOP).spef $(FLAT_SETTINGS) \
+		$(call layout_script,scripts/flat_timing.tcl,$(RELEASE_BUILD)/flat/$*.log) ) \
+		|| { head -5 $(RELEASE_BUILD)/flat/$*.rpt; exit 1; }
+	head -5 $(RELEASE_BUILD)/flat/$*.rpt
 	touch $@
 
 # Proof of the flat hand-off netlist against the routed netlists of both
 # levels, then the same on a copy with the data pins of two bank flops
 # swapped, which has to differ.
-FLAT_EQUIV     := $(TOP_BUILD)/flat_equiv
+FLAT_EQUIV     := $(RELEASE_BUILD)/flat_equiv
 FLAT_EQUIV_RUN  = EQUIV_THREADS=$(THREADS) tools/netlist_equiv.sh
-FLAT_GOLDEN     = $(TOP_FINAL)/$(TOP).v $(BANK_VIEWS)/$(BANK).v
+FLAT_GOLDEN     = $(RELEASE_FINAL)/$(TOP).v $(BANK_VIEWS)/$(BANK).v
 FLAT_SWAP      ?= 'u_bank3/g_lane[0].u_lane.u_queue.count[0]$$_SDFF_PP0_/D' \
 	'u_bank3/g_lane[0].u_lane.u_queue.count[1]$$_SDFF_PP0_/D'
 
@@ -235,14 +241,14 @@ handoff-flat-equiv: $(HANDOFF)/$(TOP).lef
 # with the top timed on the bank abstracts and timed flat on every bank's
 # parasitics: setup at SS, hold at FF, in func. Each view is timed in a
 # session of its own, and a third joins them into the table.
-CORRELATION := $(TOP_BUILD)/correlation
+CORRELATION := $(RELEASE_BUILD)/correlation
 CORRELATION_SETTINGS = CORRELATION_SDC=constraints/$(TOP).func.sdc CORRELATION_MODE=func \
-	TOP_NETLIST=$(TOP_FINAL)/$(TOP).v TOP_SPEF=$(TOP_FINAL)/$(TOP).spef
+	TOP_NETLIST=$(RELEASE_FINAL)/$(TOP).v TOP_SPEF=$(RELEASE_FINAL)/$(TOP).spef
 
 .PHONY: top-correlation
-top-correlation: $(TOP_BUILD)/correlation.rpt
+top-correlation: $(RELEASE_BUILD)/correlation.rpt
 
-$(TOP_BUILD)/correlation.rpt: $(TOP_FINAL)/$(TOP).v $(TOP_FINAL)/$(TOP).spef $(BANK_NETLIST_FINAL) $(BANK_SPEF) \
+$(RELEASE_BUILD)/correlation.rpt: $(RELEASE_FINAL)/$(TOP).v $(RELEASE_FINAL)/$(TOP).spef $(BANK_NETLIST_FINAL) $(BANK_SPEF) \
 		$(BANK_VIEWS)/$(BANK)_SS.lib $(BANK_VIEWS)/$(BANK)_FF.lib scripts/correlation.tcl constraints/$(TOP).func.sdc $(TOP_SDC)
 	@mkdir -p $(CORRELATION)
 	CORRELATION_VIEW=abstract CORRELATION_OUT=$(CORRELATION)/abstract.txt $(CORRELATION_SETTINGS) \
@@ -263,13 +269,13 @@ $(TOP_BUILD)/correlation.rpt: $(TOP_FINAL)/$(TOP).v $(TOP_FINAL)/$(TOP).spef $(B
 # doubled has to fail on negative setup slack. The fault goes into the
 # parasitics, not the clock period, because the flat timing script reads the
 # mode's constraints from constraints/ only.
-FLAT_FAULT ?= $(TOP_BUILD)/flat/fault
+FLAT_FAULT ?= $(RELEASE_BUILD)/flat/fault
 
 .PHONY: top-flat-fault
-top-flat-fault: $(TOP_BUILD)/flat/func.pass
+top-flat-fault: $(RELEASE_BUILD)/flat/func.pass
 	@mkdir -p $(FLAT_FAULT)
 	rm -f $(FLAT_FAULT)/func.rpt
-	sed '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT 2 PF/' $(TOP_FINAL)/$(TOP).spef > $(FLAT_FAULT)/$(TOP).spef
+	sed '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT 2 PF/' $(RELEASE_FINAL)/$(TOP).spef > $(FLAT_FAULT)/$(TOP).spef
 	grep -q '^\*C_UNIT 2 PF$$' $(FLAT_FAULT)/$(TOP).spef
 	if ( FLAT_MODE=func FLAT_REPORT=$(FLAT_FAULT)/func.rpt TOP_SPEF=$(FLAT_FAULT)/$(TOP).spef $(FLAT_SETTINGS) \
 		$(call layout_script,scripts/flat_timing.tcl,$(FLAT_FAULT)/func.log) ) > /dev/null; then \
@@ -281,7 +287,7 @@ top-flat-fault: $(TOP_BUILD)/flat/func.pass
 # Worst path of each port group, on the layout and parasitics of the last
 # whole sign-off run: setup at SS, hold at FF. The sign-off's database is
 # read by OpenROAD, which wrote it.
-TOP_SIGNOFF := build/signoff/$(TOP)
+TOP_SIGNOFF := build/signoff/$(RELEASE_CONFIG)
 
 .PHONY: top-ports
 top-ports:
@@ -311,7 +317,7 @@ $(TOP_BUILD)/routed.png: $(TOP_FINAL)/$(TOP).def flow/$(TOP)/routed_picture.tcl
 top-check: $(TOP_BUILD)/place.def
 	$(PYTHON) scripts/check_top_floorplan.py $< --lef $(BANK_VIEWS)/cgs_bank.lef
 
-top-final-check: $(TOP_FINAL)/$(TOP).def
+top-final-check: $(RELEASE_FINAL)/$(TOP).def
 	$(PYTHON) scripts/check_top_floorplan.py $< --lef $(BANK_VIEWS)/cgs_bank.lef
 
 top-early: $(TOP_BUILD)/place.def
@@ -330,17 +336,17 @@ top-equiv: $(TOP_FINAL)/$(TOP).v
 # included, then the same on a copy with one chain cut among the top's own
 # flops, which has to fail. The chains must be balanced within 10% and may not
 # end on the first stage of a synchronizer (u_*_sync.stage[0]).
-top-scan: $(TOP_FINAL)/$(TOP).v $(BANK_NETLIST_FINAL) $(BANK_SCAN)/cells.v scripts/scan_check.py
+top-scan: $(RELEASE_FINAL)/$(TOP).v $(BANK_NETLIST_FINAL) $(BANK_SCAN)/cells.v scripts/scan_check.py
 	$(PYTHON) scripts/scan_check.py --netlist $< --top $(TOP) --chains 16 --block cgs_bank=$(BANK_NETLIST_FINAL) \
-		--balance 10 --first-stage '_sync\.stage\[0\]' --out $(TOP_BUILD)/scan/chains \
+		--balance 10 --first-stage '_sync\.stage\[0\]' --out $(RELEASE_BUILD)/scan/chains \
 		--models $(BANK_SCAN)/cells.v sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v
-	$(call simulate,$(TOP_BUILD)/scan/chains/files.f,scan_tb,$(TOP_BUILD)/scan/chains/sim.log) \
-		|| { tail -20 $(TOP_BUILD)/scan/chains/sim.log; exit 1; }
-	grep -q '^scan: 16 passed, 0 failed' $(TOP_BUILD)/scan/chains/sim.log
+	$(call simulate,$(RELEASE_BUILD)/scan/chains/files.f,scan_tb,$(RELEASE_BUILD)/scan/chains/sim.log) \
+		|| { tail -20 $(RELEASE_BUILD)/scan/chains/sim.log; exit 1; }
+	grep -q '^scan: 16 passed, 0 failed' $(RELEASE_BUILD)/scan/chains/sim.log
 	$(PYTHON) scripts/scan_check.py --netlist $< --top $(TOP) --chains 16 --block cgs_bank=$(BANK_NETLIST_FINAL) \
-		--out $(TOP_BUILD)/scan/cut --break-chain 5 \
+		--out $(RELEASE_BUILD)/scan/cut --break-chain 5 \
 		--models $(BANK_SCAN)/cells.v sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v
-	if $(call simulate,$(TOP_BUILD)/scan/cut/files.f,scan_tb,$(TOP_BUILD)/scan/cut/sim.log); then \
+	if $(call simulate,$(RELEASE_BUILD)/scan/cut/files.f,scan_tb,$(RELEASE_BUILD)/scan/cut/sim.log); then \
 		echo "Scan check passed a cut chain"; exit 1; fi
-	grep -q '^scan: 15 passed, 1 failed' $(TOP_BUILD)/scan/cut/sim.log
+	grep -q '^scan: 15 passed, 1 failed' $(RELEASE_BUILD)/scan/cut/sim.log
 	@echo "Scan: 16 chains shift through both levels, and the cut chain fails"
