@@ -467,8 +467,8 @@ LAYOUT_GROUPS := routing,slack,electrical,constrained,sdc,macros,grid,placement
 ci-bank-checks:
 	$(MAKE) --no-print-directory -j2 THREADS=$(CHECK_THREADS) ci-bank-signoff bank-check bank-early bank-equiv bank-scan
 
-ci-top-checks: ci-top-signoff top-check top-final-check top-early top-equiv eco-equiv top-scan top-flat top-flat-fault \
-	slvt handoff-flat-equiv top-correlation
+ci-top-checks: ci-top-signoff top-check top-final-check top-early top-equiv eco-equiv eco-spares-fault top-scan top-flat \
+	top-flat-fault slvt handoff-flat-equiv top-correlation
 
 ci-bank-signoff:
 	signoff run -j $(THREADS) signoff/$(BANK).toml --only $(LAYOUT_GROUPS) --out build/ci/bank_layout

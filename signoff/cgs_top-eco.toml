@@ -90,7 +90,7 @@ figure = "cells_moved"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 154
+max = 183
 
 # The frozen RTL of release 1.0 fails the patched reset test
 [[fault]]

@@ -121,3 +121,21 @@ eco-xcheck: $(ECO_TREE)/.applied
 .PHONY: eco-ports-before
 eco-ports-before:
 	$(MAKE) --no-print-directory top-ports TOP_SIGNOFF=build/signoff/$(TOP)
+
+# The stage on a copy of the routed top whose AOI21 spares are all taken has
+# to stop for want of one
+ECO_FAULT := $(ECO_BUILD)/fault
+
+.PHONY: eco-spares-fault
+eco-spares-fault: $(TOP_FINAL)/$(TOP).odb $(ECO_RESET) tests/cases/eco_used_spares.tcl
+	@mkdir -p $(ECO_FAULT)
+	FAULT_DB_IN=$< FAULT_DB_OUT=$(ECO_FAULT)/used_spares.odb \
+	$(call layout_script,tests/cases/eco_used_spares.tcl,$(ECO_FAULT)/used_spares.log)
+	if ( ECO_DB_IN=$(ECO_FAULT)/used_spares.odb ECO_DEF_IN=$(TOP_FINAL)/$(TOP).def ECO_DB_OUT=$(ECO_FAULT)/eco.odb \
+		ECO_REPORT=$(ECO_FAULT)/eco.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+		MIN_ROUTING_LAYER=$(call config_value,$(TOP_CONFIG),MIN_ROUTING_LAYER) \
+		MAX_ROUTING_LAYER=$(call config_value,$(TOP_CONFIG),MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4 \
+		$(call layout_script,$(ECO_RESET),$(ECO_FAULT)/eco.log) ) > /dev/null; then \
+		echo "The ECO stage passed a top without free AOI21 spares"; exit 1; fi
+	grep -q 'no free spare AOI21x1_ASAP7_75t_R left for bit0_hold_n' $(ECO_FAULT)/eco.log
+	@echo "ECO stage: a top without free AOI21 spares stops it"

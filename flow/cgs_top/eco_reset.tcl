@@ -3,10 +3,10 @@
 # ============================================================================
 
 # The change of eco/0001-reset-refuses-transfers.patch, mapped by hand onto
-# the top's spare gates. Every existing gate keeps its function. New gates
-# feed the state registers, the response's error input, one input of the
-# OR3 that gives the address capture term, the port buffer of hreadyout
-# and the ingress enable:
+# the top's spare gates and three gates that the change frees. Every other
+# gate keeps its function. The new gates feed the state registers, the
+# response's error input, the OR3 that drives hreadyout, the address capture
+# inverter and the ingress enable:
 #
 #   bit0      = refuse | hold & ~(ready & word) | transfer & ~(~bus_rst_n & error)
 #   bit1      = old1 | ~bus_rst_n & refuse
@@ -16,9 +16,11 @@
 #   capture   = ~s0 | ~bus_rst_n | s1 & s2
 #   enable    = ready & top_rst_n & bank_rst_n          every ingress
 #
-# refuse is state 101 and error 011. hold is ~bus_rst_n's complement and
-# state 001, and transfer the AND4 of the bus inputs and the capture term,
-# which is the whole next state of bit 0 while the bus reset view lasts.
+# refuse is state 101 and error 011, s0 to s2 the state bits. hold is
+# ~bus_rst_n's complement and state 001, and transfer the AND4 of the bus
+# inputs and the capture term, which is the whole next state of bit 0 while
+# the bus reset view lasts. old0, old1 and the response's AND-OR are the
+# existing next-state gates.
 
 read_db $::env(ECO_DB_IN)
 set block [ord::get_db_block]
@@ -132,12 +134,64 @@ foreach bit {0 1 2} {
 }
 set bus_reset_n [pin_net {u_reset.u_bus_sync.stage[1]$_DFF_P_} QN]
 
+# Each of these QN outputs drives a hold buffer to a scan input beside it.
+# The spares take the buffer's copy, so that their wires leave the weak QN
+# output with its local loads alone.
+proc buffered_copy {net} {
+    set found {}
+    foreach iterm [inputs $net] {
+        if {[is_buffer [$iterm getInst]]} {
+            lappend found [output_net [$iterm getInst]]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco_reset: [$net getName] drives [llength $found] buffers"
+    }
+    return [lindex $found 0]
+}
+foreach bit {0 1 2} {
+    set state_copy($bit) [buffered_copy $state_n($bit)]
+}
+set bus_reset_copy [buffered_copy $bus_reset_n]
+
 foreach {key register} [list bit0 "$slave.state\[0\]\$_DFF_P_" bit1 "$slave.state\[1\]\$_DFF_P_" \
                             bit2 "$slave.state\[2\]\$_DFF_P_" hresp "$slave.ahb_hresp\$_DFF_P_"] {
     set pin [[instance $register] findITerm D]
     dict set registers $key $pin
     set old($key) [logic_net [$pin getNet]]
 }
+
+# The hold buffer ahead of bit 0's D pin and the AND2 of the old error end
+# lose their loads to the change. Both sit beside the state registers.
+set hold_buffer [[driver [[dict get $registers bit0] getNet]] getInst]
+if {![is_buffer $hold_buffer] || [[input_pin $hold_buffer] getNet] ne $old(bit0)} {
+    error "eco_reset: no hold buffer between bit 0's logic and its register"
+}
+set old_error_gate [[driver $old(bit2)] getInst]
+if {![regexp {^AND2} [[$old_error_gate getMaster] getName]]} {
+    error "eco_reset: the old error end comes from [[$old_error_gate getMaster] getName], not an AND2"
+}
+
+# Synthesis and repair left two NOR2 gates of ~bus_rst_n and s2 beside the
+# registers. The second one's loads move to the first, which frees it.
+set twins {}
+foreach iterm [inputs $bus_reset_n] {
+    set inst [$iterm getInst]
+    if {![regexp {^NOR2} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set others [lmap pin [$inst getITerms] {
+        expr {[[$pin getMTerm] getIoType] eq "INPUT" && [$pin getNet] ne $bus_reset_n ? [$pin getNet] : [continue]}
+    }]
+    if {$others eq [list $state(2)]} {
+        lappend twins $inst
+    }
+}
+if {[llength $twins] != 2} {
+    error "eco_reset: [llength $twins] NOR2 gates of ~bus_rst_n and s2, where two were built"
+}
+set twins [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $twins]
+lassign $twins twin_kept twin_freed
 
 # Pin of a gate on a given net
 proc pin_on {inst net} {
@@ -171,32 +225,32 @@ set response_pin [pin_on $response $old(bit2)]
 
 # hreadyout: the gate behind the port's buffers is the OR3 of ~s0,
 # ~bus_rst_n and s2, whose output also selects the address capture through
-# an inverter. Its s2 input takes the new decode, which makes it the
-# patched capture term. The new hreadyout drives the buffer at the port
-# itself, which leaves the buffer ahead of it without load.
+# an inverter. The OR3 keeps ~s0 and takes the new hreadyout terms on its
+# other two inputs, and the inverter takes the new capture term.
 set ready_port [$block findBTerm ahb_hreadyout]
 set chain      [$ready_port getNet]
-set port_entry ""
 while 1 {
     set source [driver $chain]
     if {$source eq "" || ![is_buffer [$source getInst]]} {
         break
     }
-    if {$port_entry eq ""} {
-        set port_entry [input_pin [$source getInst]]
-    }
     set chain [[input_pin [$source getInst]] getNet]
-}
-if {$port_entry eq ""} {
-    error "eco_reset: ahb_hreadyout has no output buffer"
 }
 set ready_gate [[driver $chain] getInst]
 if {![regexp {^OR3} [[$ready_gate getMaster] getName]]} {
     error "eco_reset: hreadyout comes from [[$ready_gate getMaster] getName], not an OR3"
 }
-set capture_pin [pin_on $ready_gate $state(2)]
-pin_on $ready_gate $bus_reset_n
+set ready_pins [list [pin_on $ready_gate $state(2)] [pin_on $ready_gate $bus_reset_n]]
 pin_on $ready_gate $state_n(0)
+set capture_pin ""
+foreach iterm [inputs $chain] {
+    if {[is_inverter [$iterm getInst]]} {
+        set capture_pin $iterm
+    }
+}
+if {$capture_pin eq ""} {
+    error "eco_reset: no inverter of the capture term on [$chain getName]"
+}
 
 # Ingress: the net that carries ready & top_rst_n into every ingress's
 # registered ready, found as the input shared by all eight paths
@@ -237,44 +291,52 @@ if {$bank_reset eq ""} {
 # ----------------------------------------------------------------------------
 
 # One row a gate: name, cell, where it belongs, and the net of each input.
-# A name in the input list is another row's output. Each row takes the free
-# spare of its cell nearest its place: beside the state registers for the
-# hreadyout and capture decode and the refuse decode, midway between the
-# bus inputs and the registers for the gates on the sampled transfer's path,
-# near the bus inputs for the error decode, which has time to travel, and
-# beside the ingress enable's driver. An AOI22 or OAI22 with its inputs in
-# pairs serves as a NOR2 or NAND2. The far gates take ~bus_rst_n's complement
-# through a buffer, which keeps the load off the hreadyout decode.
+# A name in the input list is another row's output or a copy made below.
+# Each row takes the free spare of its cell nearest its place: beside the
+# state registers for the hreadyout, capture, refuse and error decode,
+# midway between the bus inputs and the registers for the gates on the
+# sampled transfer's path, near the bus inputs for the error term of the
+# response, which has time to travel, and beside the ingress enable's
+# driver. An AOI21, AOI22 or OAI22 with its inputs in pairs serves as a
+# NOR2 or NAND2. hreadyout has one more gate level than in release 1.0, so
+# its decode takes the QN outputs themselves and every other long wire
+# leaves from a buffer or a copy.
 set nets [dict create \
     s0 $state(0) s1 $state(1) s2 $state(2) \
     n0 $state_n(0) n1 $state_n(1) n2 $state_n(2) \
     bus_reset_n $bus_reset_n bank_reset $bank_reset \
     hold_ready_n $hold_ready_n hold $hold transfer $transfer old1 $old(bit1) \
-    ingress_enable $ingress_enable]
+    ingress_enable $ingress_enable \
+    n0_copy $state_copy(0) n1_copy $state_copy(1) n2_copy $state_copy(2) \
+    bus_reset_n_copy $bus_reset_copy \
+    both_high [odb::dbNet_create $block eco_both_high] \
+    s1_far [odb::dbNet_create $block eco_s1_far] \
+    s2_far [odb::dbNet_create $block eco_s2_far]]
 
 set gates {
     either_high     NAND2x1  state    {A n1 B n2}
     bus_reset       INVx2    state    {A bus_reset_n}
+    view_both_low   NOR2x1   state    {A bus_reset B either_high}
+    active          AOI22x1  state    {A1 n0_copy A2 n0_copy B1 bus_reset_n_copy B2 bus_reset_n_copy}
+    capture         OAI21x1  state    {A1 n1_copy A2 n2_copy B active}
+    refuse_low      NAND2x1  state    {A s0 B s2_far}
+    refuse          AOI21x1  state    {A1 refuse_low A2 refuse_low B s1_far}
+    refuse_n        INVx2    state    {A refuse}
+    error_low       OAI22x1  state    {A1 s0 A2 s0 B1 s1_far B2 s1_far}
+    error           NOR2x1   state    {A error_low B s2_far}
     bus_reset_far   BUFx2    state    {A bus_reset}
-    ready_decode    OAI22x1  state    {A1 n1 A2 n2 B1 bus_reset B2 either_high}
-    ready_n         NOR2x1   state    {A n0 B ready_decode}
-    ready           INVx2    state    {A ready_n}
-    refuse_low      NAND2x1  state    {A s0 B s2}
-    refuse          NOR2x1   state    {A refuse_low B s1}
-    refuse_n        OAI21x1  state    {A1 refuse A2 refuse B refuse}
-    bit0_hold_n     AOI21x1  state    {A1 hold_ready_n A2 hold B refuse}
-    view_refuse     AOI22x1  state    {A1 bus_reset A2 bus_reset B1 refuse_n B2 refuse_n}
     bit0_transfer   OAI21x1  middle   {A1 bus_reset_far A2 error_n B transfer}
+    bit0_hold_n     AOI21x1  middle   {A1 hold_ready_n A2 hold B refuse}
     bit0            NAND2x1  middle   {A bit0_hold_n B bit0_transfer}
     view_not_refuse NOR2x1   middle   {A bus_reset_far B refuse}
-    bit2_transfer   NAND2x1  middle   {A view_not_refuse B transfer}
-    bit2            OAI22x1  middle   {A1 error_n A2 error_n B1 bit2_transfer B2 bit2_transfer}
+    bit2_transfer   OAI22x1  middle   {A1 view_not_refuse A2 view_not_refuse B1 transfer B2 transfer}
+    bit2            NAND2x1  middle   {A error_n B bit2_transfer}
+    view_refuse     AOI22x1  middle   {A1 bus_reset_far A2 bus_reset_far B1 refuse_n B2 refuse_n}
     bit1_n          NOR2x1   middle   {A old1 B view_refuse}
     bit1            INVx2    middle   {A bit1_n}
-    error_low       NAND2x1  bus      {A s0 B s1}
-    error           NOR2x1   bus      {A error_low B s2}
-    error_n         INVx2    bus      {A error}
-    error_next      OAI21x1  bus      {A1 bus_reset_far A2 refuse_n B error_n}
+    error_n         INVx2    middle   {A error}
+    error_next_n    OAI21x1  bus      {A1 bus_reset_far A2 refuse_n B error_n}
+    error_next      BUFx2    bus      {A error_next_n}
     enable_n        NAND2x1  ingress  {A ingress_enable B bank_reset}
     enable          INVx2    ingress  {A enable_n}
 }
@@ -295,17 +357,36 @@ set places [dict create \
 
 # Loads that move to a new net: the state registers' D pins, which leaves
 # the hold buffer of bit 0 without load, since its new path is long enough,
-# the response's error input, the OR3's s2 input, which makes it the
-# capture term, and the port buffer of hreadyout
+# the response's error input, the OR3's s2 and ~bus_rst_n inputs, the
+# capture inverter, and every load of the old ingress enable
 set moves [list \
     [dict get $registers bit0] bit0 \
     [dict get $registers bit1] bit1 \
     [dict get $registers bit2] bit2 \
     $response_pin            error_next \
-    $capture_pin             ready_decode \
-    $port_entry              ready]
+    [lindex $ready_pins 0]   both_high \
+    [lindex $ready_pins 1]   view_both_low \
+    $capture_pin             capture]
 foreach iterm [inputs $ingress_enable] {
     lappend moves $iterm enable
+}
+dict set nets twin_kept [output_net $twin_kept]
+foreach iterm [inputs [output_net $twin_freed]] {
+    lappend moves $iterm twin_kept
+}
+
+# hreadyout's decode takes ~state[1], ~state[2] and ~bus_rst_n straight
+# from the QN outputs, and the other loads of ~state[1] and ~bus_rst_n
+# beside the registers move to the hold buffers' copies, which lightens the
+# QN outputs on that path
+foreach {qn copy} [list $state_n(1) n1_copy $bus_reset_n bus_reset_n_copy] {
+    foreach iterm [inputs $qn] {
+        set inst [$iterm getInst]
+        if {[is_inverter $inst] || [output_net $inst] eq [dict get $nets $copy] || $iterm in $moves} {
+            continue
+        }
+        lappend moves $iterm $copy
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -434,6 +515,45 @@ foreach {iterm target} $moves {
     }
     $iterm disconnect
     $iterm connect [dict get $nets $target]
+}
+
+# ----------------------------------------------------------------------------
+# Freed gates
+# ----------------------------------------------------------------------------
+
+# The freed AND2 beside the state registers gives s1 & s2 to the OR3, which
+# keeps that term of hreadyout beside the registers. The freed hold buffer
+# takes s1 to the spares, and the freed NOR2 inverts the copy of ~state[2]
+# for them, which keeps their wires off the small inverters of s1 and s2.
+set reused {}
+foreach {inst sources target} [list $old_error_gate [list $state(1) $state(2)] both_high \
+                                  $hold_buffer [list $state(1)] s1_far \
+                                  $twin_freed [list $state_copy(2) $state_copy(2)] s2_far] {
+    set out [output_net $inst]
+    if {[llength [inputs $out]] + [llength [$out getBTerms]] > 0} {
+        error "eco_reset: [$inst getName] still has loads"
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        dict set touched [[$iterm getNet] getName] 1
+        $iterm disconnect
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            $iterm connect [dict get $nets $target]
+        } else {
+            set source [lindex $sources 0]
+            set sources [lrange $sources 1 end]
+            $iterm connect $source
+            dict set touched [$source getName] 1
+        }
+    }
+    if {[llength $sources]} {
+        error "eco_reset: [$inst getName] has fewer inputs than it is given"
+    }
+    dict set touched eco_$target 1
+    lappend reused [list [$inst getName] [[$inst getMaster] getName] $target]
 }
 
 # A gate left without load stays in place as a spare: its inputs go to the
@@ -582,11 +702,12 @@ puts $report [format "Wire of touched nets    %9.1f um before, %.1f um after, %+
     [expr {double($length_after - $length_before) / $units}]]
 puts $report [format "Router DRC markers      %6d after %d calls" $markers $calls]
 puts $report [format "Gates left without load %6d" [llength $unloaded]]
+puts $report [format "Freed gates reused      %6d" [llength $reused]]
 puts $report ""
-puts $report [format "%-14s %-9s %-12s %9s %9s %9s" Function Cell Spare "x um" "y um" "from um"]
+puts $report [format "%-16s %-9s %-12s %9s %9s %9s" Function Cell Spare "x um" "y um" "from um"]
 foreach entry $placed {
     lassign $entry name cell spare x y d
-    puts $report [format "%-14s %-9s %-12s %9.2f %9.2f %9.1f" $name $cell $spare \
+    puts $report [format "%-16s %-9s %-12s %9.2f %9.2f %9.1f" $name $cell $spare \
         [expr {double($x) / $units}] [expr {double($y) / $units}] [expr {double($d) / $units}]]
 }
 puts $report ""
@@ -594,6 +715,10 @@ puts $report [format "%-24s %6s %6s %6s" Spare Before Used Left]
 dict for {master count} $kinds {
     set left [llength [dict get $free $master]]
     puts $report [format "%-24s %6d %6d %6d" $master $count [expr {$count - $left}] $left]
+}
+foreach entry $reused {
+    lassign $entry name master target
+    puts $report "Freed and reused: $name ($master) drives $target"
 }
 foreach entry $unloaded {
     lassign $entry name master tie
