@@ -375,10 +375,11 @@ mutant-proofs:
 # Documentation pictures
 # ----------------------------------------------------------------------------
 
-# Small pictures of the routed levels for the documents, committed with this
-# rule as their generator
+# Small pictures of the routed levels and a close-up of the ECO's new nets
+# over the south band, for the documents, committed with this rule as their
+# generator
 .PHONY: doc-pictures
-doc-pictures: $(BANK_BUILD)/final.def $(TOP_FINAL)/$(TOP).def
+doc-pictures: $(BANK_BUILD)/final.def $(RELEASE_FINAL)/$(TOP).def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.3 \
 	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(REGISTER_FILE_LEF)" \
@@ -386,8 +387,13 @@ doc-pictures: $(BANK_BUILD)/final.def $(TOP_FINAL)/$(TOP).def
 	$(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > build/doc_bank_picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.8 \
 	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(BANK_VIEWS)/$(BANK).lef" \
-	DEF_FILE=$(TOP_FINAL)/$(TOP).def IMAGE_FILE=doc/images/cgs_top_routed.png \
+	DEF_FILE=$(RELEASE_FINAL)/$(TOP).def IMAGE_FILE=doc/images/cgs_top_routed.png \
 	$(OPENROAD) -no_init -no_splash -exit flow/cgs_top/routed_picture.tcl > build/doc_top_picture.log 2>&1
+	$(PYTHON) scripts/eco_nets_def.py $(RELEASE_FINAL)/$(TOP).def $(ECO_BUILD)/eco_nets.def
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.12 IMAGE_AREA="0 0 200 64" \
+	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(BANK_VIEWS)/$(BANK).lef" \
+	DEF_FILE=$(ECO_BUILD)/eco_nets.def IMAGE_FILE=doc/images/cgs_top_eco.png \
+	$(OPENROAD) -no_init -no_splash -exit flow/cgs_top/eco_picture.tcl > build/doc_eco_picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -32,3 +32,7 @@ bank_closure_rebuild,2026-12-25,cgs_bank,signoff,0.0531,0.0,0.0102,0,0,5141.5,cl
 top_closure_rebuild,2026-12-25,cgs_top,signoff,0.0391,0.0,0.0218,0,0,3906.4,clean rebuild of 5bb28cd; whole run passes with 29 checks, outline goal included; mutants 28 of 30 and 20 of 20
 bank_release_1_0,2026-12-25,cgs_bank,signoff,0.0531,0.0,0.0102,0,0,5141.5,release 1.0 from a clean checkout of 8935320; release bars pass with 29 checks; every recorded figure unchanged
 top_release_1_0,2026-12-25,cgs_top,signoff,0.0391,0.0,0.0218,0,0,3906.4,release 1.0 from a clean checkout of 8935320; release bars pass with 30 checks; every recorded figure unchanged
+eco_reset_v1,2026-12-25,cgs_top,eco,-0.2861,-0.3480,0.0260,0,55,3906.4,ECO as whole new functions on the nearest spares of each kind; x1 spares 50 to 85 um away drive long wires; router left 55 violations (runs/eco_reset_layout.rst)
+eco_reset_v2,2026-12-25,cgs_top,eco,-0.0006,,0.0261,0,0,3906.4,ECO as corrections of the old next-state terms with places by path; sign-off slack +36.1 ps but flat hreadyout -29.7 ps
+eco_reset_v3,2026-12-25,cgs_top,eco,-0.0021,,0.0261,0,0,3906.4,hreadyout decode through the old OR3; QN outputs loaded by the wire to the spares; flat hreadyout -34.0 ps
+eco_reset_v4,2026-12-25,cgs_top,eco,0.0155,0.0,0.0261,0,0,3906.4,QN copies from the scan hold buffers and three freed gates reused; flat hreadyout +13.1 ps; sign-off slack +31.2 ps setup and +22.1 ps hold

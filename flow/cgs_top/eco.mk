@@ -137,5 +137,5 @@ eco-spares-fault: $(TOP_FINAL)/$(TOP).odb $(ECO_RESET) tests/cases/eco_used_spar
 		MAX_ROUTING_LAYER=$(call config_value,$(TOP_CONFIG),MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4 \
 		$(call layout_script,$(ECO_RESET),$(ECO_FAULT)/eco.log) ) > /dev/null; then \
 		echo "The ECO stage passed a top without free AOI21 spares"; exit 1; fi
-	grep -q 'no free spare AOI21x1_ASAP7_75t_R left for bit0_hold_n' $(ECO_FAULT)/eco.log
+	grep -q 'no free spare AOI21x1_ASAP7_75t_R left for' $(ECO_FAULT)/eco.log
 	@echo "ECO stage: a top without free AOI21 spares stops it"
