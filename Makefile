@@ -492,13 +492,15 @@ ci-top-signoff: $(ECO_DESIGN) $(ECO_SYNTH)/$(TOP).v $(RELEASE_FINAL)/$(TOP).gds
 
 # Release 1.1: every level from this checkout to GDS with the ECO of the top,
 # the whole sign-off of the bank and of the ECO'd top side by side, and the
-# project's own checks. signoff-1.0 signs off the top of release 1.0.
+# project's own checks. signoff-1.0 signs off the top of release 1.0. The
+# top's levels check reads the bank's finished run, so the bank gets enough
+# threads to end well before the top, whose DRC takes an hour.
 .PHONY: signoff signoff-bank signoff-release signoff-1.0
 # SIGNOFF_FLAGS=--record writes the figures of a run whose layout moved them
 # into runs/signoff.csv.
 SIGNOFF_FLAGS        ?=
-SIGNOFF_BANK_THREADS ?= 4
-SIGNOFF_TOP_THREADS  ?= 8
+SIGNOFF_BANK_THREADS ?= 5
+SIGNOFF_TOP_THREADS  ?= 9
 
 signoff: layout-checks xcheck eco-xcheck model-test
 	$(MAKE) --no-print-directory -j2 signoff-bank signoff-release

@@ -163,18 +163,18 @@ C5    Every transfer passes the AHB-Lite slave's  Deliverable (ports and    Simu
       a one-cycle data phase with the write at                              state before its two ERROR cycles. A read directly                                        takes any number of wait states.
       A+1, and a two-cycle ERROR response.                                  behind a write still returns the new value.
 
-C6    The internal reset is applied five edges    Reset paragraph (no port  Simulated, with ``rst_n`` sampled low from edge F. An   Serious for the bus. A master     Open in the released RTL. The ECO
-      after the pin (three synchronizer and two   accepts a transfer while  event held valid on ``ev1`` is accepted at F+5, the     that is not itself in reset has   in ``eco/`` (patches 0001 and
-      tree stages), and the minimum reset is 8    the logic behind it is    edge at which the internal reset is applied, and is     its writes answered OKAY and      0002) answers a NONSEQ or SEQ
-      cycles. The AHB-Lite slave has a reset      in reset)                 discarded. An AHB-Lite write to ``PRESCALE`` whose      lost, as in R5. Minor for the     transfer in the view with the
-      view on its own two-stage synchronizer, in                            data phase ends at F+8, with the reset applied,         event inputs, one event at F+5,   ERROR response, keeps OKAY for
-      which ``ahb_hreadyout`` is high and every                             completes with no wait state and OKAY, and              which the reset discards in any   IDLE and BUSY, and lowers
-      transfer completes with OKAY and no effect                            ``PRESCALE`` reads 1050 after the reset. At the         case.                             ``ev<i>_ready`` one tree stage
-      (S2). The plan held bus transfers with                                minimum length this holds for every data phase that                                       earlier. Its reset test fails on
-      wait states until the reset and the                                   ends from F+5 to R+1, at least five edges.                                                the released RTL and passes on the
-      initialisation had ended. Specification,                                                                                                                        patched copy. It is simulated
-      "Resets", and Interface Description,                                                                                                                            only, not laid out or signed off.
-      "Reset".
+C6    The internal reset is applied five edges    Reset paragraph (no port  Simulated, with ``rst_n`` sampled low from edge F. An   Serious for the bus. A master     Closed in release 1.1 by a
+      after the pin (three synchronizer and two   accepts a transfer while  event held valid on ``ev1`` is accepted at F+5, the     that is not itself in reset has   metal-only ECO of the top, with
+      tree stages), and the minimum reset is 8    the logic behind it is    edge at which the internal reset is applied, and is     its writes answered OKAY and      the patches 0001 and 0002 in
+      cycles. The AHB-Lite slave has a reset      in reset)                 discarded. An AHB-Lite write to ``PRESCALE`` whose      lost, as in R5. Minor for the     ``eco/``. A NONSEQ or SEQ
+      view on its own two-stage synchronizer, in                            data phase ends at F+8, with the reset applied,         event inputs, one event at F+5,   transfer in the view gets the
+      which ``ahb_hreadyout`` is high and every                             completes with no wait state and OKAY, and              which the reset discards in any   ERROR response, IDLE and BUSY
+      transfer completes with OKAY and no effect                            ``PRESCALE`` reads 1050 after the reset. At the         case.                             keep OKAY, and ``ev<i>_ready``
+      (S2). The plan held bus transfers with                                minimum length this holds for every data phase that                                       falls one tree stage earlier.
+      wait states until the reset and the                                   ends from F+5 to R+1, at least five edges.                                                ``reset``, run on the RTL and on
+      initialisation had ended. Specification,                                                                                                                        the ECO netlist, and the ECO's
+      "Resets", and Interface Description,                                                                                                                            sign-off run. Release 1.0 keeps
+      "Reset".                                                                                                                                                        the fault.
 
 C7    ``requested`` and ``outstanding`` have 10   Design paragraphs (the    A 1,500 B demand is asked as 24 units and granted as    Minor. A demand beyond the        Corrected in this release: the
       bits of 64-byte units, a slot's requested   block tracks which        16 and 8, with the pool whole. A source with 100 KB to  slot's room is dropped without a  Interface Description gives
@@ -268,22 +268,23 @@ C15   Both levels carry spare groups of twelve    Targets (full scan, SLVT  8 x 
       Integration Notes, "ECO Procedure".
 ====  ==========================================  ========================  ======================================================  ================================  ================================
 
-One serious finding is open. In C6 the AHB-Lite slave completes transfers
-with OKAY while the registers are in reset, which the reset paragraph of the
-requirements rules out, and an event input accepts one event at F+5. The
-fix changes the frozen RTL, so it is made as an ECO by the procedure of the
-Integration Notes, section "ECO Procedure". The RTL and testbench patches
-stand in ``eco/`` and were simulated on the patched copy. The layout change
-and the ECO's sign-off are not done, so the released design still has the
-fault.
+C6 is the one serious finding that release 1.0 leaves open. Its AHB-Lite
+slave completes transfers with OKAY while the registers are in reset, which
+the reset paragraph of the requirements rules out, and an event input
+accepts one event at F+5. The fix changes the frozen RTL, so release 1.1
+makes it as a metal-only ECO of the routed top by the procedure of the
+Integration Notes, section "ECO Procedure". The ECO has its own sign-off, in
+which the ``reset`` test runs on the patched RTL and on the ECO netlist. No
+serious finding is open in release 1.1. The frozen RTL and the layout of
+release 1.0 keep the fault.
 
 C4, C5 and C7 were faults of the documents, which now give the cycle at
 which configuration takes effect, the wait state of every bus transfer and
 the slot limit as a rule for sources. For C9 the specification now states
 the plan's condition on the latency bound. Read for any traffic in the
 bank, the requirements' bound is not met in the case given, so C9 stays
-open. No test of the released bench checks the rules that C4, C5, C6 and
-C9 ask for.
+open. No test of the bench checks the rules that C4, C5 and C9 ask for.
+The patched bench of release 1.1 checks those of C6 in every test.
 
 The clock structure, the SRAMs and their wrapper, the mirrored placement of
 the banks, the four lanes, the queue depths and the scan chain plan are as

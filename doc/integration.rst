@@ -187,12 +187,21 @@ shorter pulse is not supported.
 
 After ``rst_n`` rises, the internal reset ends five cycles later and the banks
 initialise their SRAMs in 128 cycles, so the block is ready no earlier than
-133 cycles (127 ns) after the first edge at which ``rst_n`` is high. Until
-then the event inputs are not ready, and an AHB-Lite transfer is held with
-wait states. A bus timeout in the chip must allow at least 133 wait states
-(127 ns) for the first transfer after a reset. Outside a reset, every transfer
-has one wait state. The cycle-by-cycle behaviour is given in Ouzel-CGS
-Interface Description, section "Reset".
+133 cycles (127 ns) after the first edge at which ``rst_n`` is high. The event
+inputs accept no event from the sixth edge at which ``rst_n`` is sampled low
+until the block is ready.
+
+The AHB-Lite slave refuses a NONSEQ or SEQ transfer whose address phase is
+sampled from the third edge at which ``rst_n`` is sampled low up to the first
+edge at which it is sampled high again. It answers with one wait state and the
+two-cycle ERROR response and performs nothing, so a master that is not reset
+with the block learns that the transfer was lost. A transfer sampled after
+that edge, up to the end of the initialisation, is held with wait states until
+the block is ready and then performed. A bus timeout in the chip must allow at
+least 133 wait states (127 ns) for the first transfer after a reset. Outside a
+reset, every transfer has one wait state. The cycle-by-cycle behaviour is
+given in Ouzel-CGS Interface Description, section "Reset". Release 1.0
+answered these transfers with OKAY and no effect.
 
 5. Scan
 =======
@@ -369,33 +378,64 @@ events and 6,004 grants per 1,000 cycles.
 10. ECO Procedure
 =================
 
-A change after sign-off is made as an ECO on the signed-off databases. The
-RTL, constraints and layout scripts of the frozen design stay as they are,
-so that ``make`` still rebuilds the databases that the ECO starts from.
+A change after sign-off is made as a metal-only ECO on the signed-off
+databases. The RTL, constraints and layout scripts of the frozen design stay
+as they are, so that ``make`` still rebuilds the databases that the ECO
+starts from.
 
 A functional change is written as patches in ``eco/``, against the RTL and
 the testbench, one file for each change, in the form that ``patch -p1``
 reads. ``make eco-tree`` copies the checkout, without ``build/``, to
 ``build/eco/tree`` and applies every patch there in name order. It fails if
-a patch does not apply, and says so if ``eco/`` holds none. The patched copy
-is synthesized and simulated in its own folder, and the original checkout
-is never changed.
+a patch does not apply, and says so if ``eco/`` holds none. The original
+checkout is never changed. ``make eco-synth`` synthesizes the patched RTL of
+the level, and that netlist is the reference for the equivalence check of
+the ECO.
 
-The change itself is a script on the routed database of the level
-(``build/cgs_bank/final.odb`` or ``build/cgs_top/final/cgs_top.odb``). It
-reconnects spare cells (specification, section "ECO Provisions") to the
-changed registers' fan-in cones taken from the patched netlist, removes the
-gates that no longer drive anything, and reroutes only the nets that it
-touched, as the repair stage after detailed routing does. Timing repair,
-extraction and the final reports then run as in the main flow.
+The layout change is a script on the routed database of the level, which
+make rebuilds from the frozen RTL. The script finds its anchor points by
+query, maps the changed logic onto the spare gates (specification, section
+"ECO Provisions"), taking for each mapped gate the nearest unused spare of
+its kind, reconnects the loads and reroutes the nets that it touched.
+It adds, removes, moves and resizes no cell, fill and decap included, so
+only the metal and via layers up to M7 change. A gate that the change
+leaves without load stays placed, its inputs are tied to the nearest spare
+tie net, and it becomes a spare, which the same change may use again. No
+buffer insertion or sizing repair runs after the change. A path that needs
+help gets a spare buffer or a better choice of spares. The router may move
+wires and vias of neighbouring nets to make way, without changing their
+connections. The stage reports the nets touched, the nets whose wiring
+differs from the start's DEF, the spares used by kind and place, the spares
+left by kind, the freed gates and the wire added. It fails when a mapped
+function has no spare of its kind left or the router leaves a violation.
+``make eco-final`` then extracts the changed database and writes its
+netlist, DEF, SPEF and merged GDS.
 
 Each ECO gets its own sign-off configuration, ``signoff/NAME-eco.toml``. It
-includes the same locked limits as the level, names the patched RTL and the
-ECO's netlist, database and GDS under ``[files]``, and holds a ``[frozen]``
-table whose start is the signed-off database. The table keeps the outline,
-the pins and the placement of every cell but the spares that the ECO uses,
-which are listed under ``except`` with the reason. The ECO's own targets,
-such as the changed behaviour in a directed bench run or a bound on the
-cells that may move, are added as goals of that configuration. The ECO is
-signed off when that configuration ends ``SIGNOFF PASS``.
+includes the same locked limits and power sources as the level, and names
+the patched RTL and testbench from ``build/eco/tree`` and the ECO's
+netlist, DEF and GDS. Its ``[frozen]`` table starts from the routed database
+of the signed-off release and keeps the base layers, the placement, the
+pins and their order, the outline and the clock tree, and it holds the
+layers above the top signal layer (V7 to V9), which carry the grid alone.
+M1 to M7 and the vias between them change. The goals hold ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 and
+``nets_rerouted`` at most at the count that the layout stage reports. A
+fault of the configuration plants the frozen RTL in the patched copy, and
+the changed test has to fail on it. The ECO is signed off when that
+configuration ends ``SIGNOFF PASS``.
 
+Release 1.1 is the worked example, described in Ouzel-CGS ECO: Transfers
+Refused in Reset. Its ECO makes the AHB-Lite slave refuse a NONSEQ or SEQ
+transfer sampled in its reset view with the ERROR response and lowers
+``ev<i>_ready`` one reset tree stage earlier (section 4). It changes the top
+alone. ``make eco-synth`` writes the reference netlist
+``build/cgs_top_eco/synth/cgs_top.v``. ``make eco-layout`` runs
+``flow/cgs_top/eco_reset.tcl`` on ``build/cgs_top/final/cgs_top.odb`` and
+writes its report to ``build/cgs_top_eco/eco.rpt``, and ``make eco-final``
+writes the views to ``build/cgs_top_eco/final/``. The configuration is
+``signoff/cgs_top-eco.toml``. ``make signoff`` builds the layouts of release
+1.0, applies the ECO and runs the sign-off of the bank
+(``signoff/cgs_bank.toml``) and of the changed top side by side, with the
+project's own checks. ``make signoff-1.0`` still runs the top's sign-off of
+release 1.0 (``signoff/cgs_top.toml``).

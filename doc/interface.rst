@@ -49,8 +49,8 @@ Port                   Dir   Width  Use                                        I
 ``ahb_hprot``          in    4      Not used                                   Ignored
 ``ahb_hwdata``         in    32     Write data                                 Ignored
 ``ahb_hready``         in    1      Bus ready                                  Sampled
-``ahb_hreadyout``      out   1      Slave ready                                1 in reset view
-``ahb_hresp``          out   1      Response, 1 for ERROR                      0 (OKAY)
+``ahb_hreadyout``      out   1      Slave ready                                Section 8
+``ahb_hresp``          out   1      Response, 1 for ERROR                      Section 8
 ``ahb_hrdata``         out   32     Read data                                  0
 ``scan_en``            in    1      Scan shift enable, forces clock gates on   0 in functional use
 ``scan_in``            in    16     Scan chain inputs                          Ignored
@@ -193,7 +193,9 @@ Size other than word           3 cycles    0, 0, then 1   OKAY,    None
 Word transfer before ready     Wait        0, then 1      OKAY     Performed as above once the block is
                                states,                             ready
                                then 1
-Any transfer in reset view     1 cycle     1              OKAY     None, read data not defined (section 8)
+Transfer sampled at F+2 to R   3 cycles    0, 0, then 1   OKAY,    None (section 8)
+                                                          ERROR,
+                                                          ERROR
 =============================  ==========  =============  =======  ==========================================
 
 Every data phase outside the reset view begins with one wait state, so the
@@ -526,24 +528,25 @@ other banks as well.
 ========
 
 ``rst_n`` clears the whole block, with the stages given in the specification,
-section "Resets". Edges are counted here from F, the first rising edge of
-``clk`` at which ``rst_n`` is sampled low, and from R, the first at which it is
-sampled high again. ``rst_n`` must be low for at least 8 edges, so R is F+8 or
-later, and ``clk`` must run throughout. The sequence at the pins is given in
-the following table.
+section "Resets". This section gives the behaviour of release 1.1. Edges are
+counted here from F, the first rising edge of ``clk`` at which ``rst_n`` is
+sampled low, and from R, the first at which it is sampled high again.
+``rst_n`` must be low for at least 8 edges, so R is F+8 or later, and ``clk``
+must run throughout. The sequence at the pins is given in the following table.
 
 ===============  ===================================================================================
 Edge             At the pins
 ===============  ===================================================================================
 F and F+1        Normal operation on all interfaces.
-F+2              The AHB-Lite slave's reset view turns low and stays low up to R+1. At these
-                 edges each address phase is sampled and no transfer is performed, and
-                 ``ahb_hreadyout`` is high in the cycles that end at F+2 to R+1.
+F+2              The AHB-Lite slave's reset view begins and lasts up to R+1. At these edges every
+                 address phase is sampled and no transfer is performed.
+F+4              Last edge at which an event can be accepted. ``ev<i>_ready`` is low in the cycle
+                 that ends at F+5 and stays low until the block is ready.
 F+5              The internal reset takes effect and stays applied up to R+4. Each register with a
-                 reset takes its reset value at F+5, so ``ev<i>_ready`` and ``gnt<i>_valid`` are
-                 low after it.
-R+1              Last edge of the reset view. The address phase sampled here is kept, held with wait
-                 states and performed once the block is ready.
+                 reset takes its reset value at F+5, so ``gnt<i>_valid`` is low after it.
+R                Last edge at which a NONSEQ or SEQ transfer is sampled and refused.
+R+1              Last edge of the reset view. A NONSEQ or SEQ address phase sampled here is held
+                 with wait states and performed once the block is ready.
 R+5              First edge without the internal reset. The banks initialise their SRAMs in 128
                  cycles.
 R+133 or later   The block is ready. ``ev<i>_ready`` rises, a held transfer completes and
@@ -558,21 +561,46 @@ interface in the following table.
 =================  =======================================================================================
 Interface          Transfer around a reset
 =================  =======================================================================================
-Event input        An event accepted at F+5 or earlier is lost, with all effects it has had on entries,
-                   pools, grants and counters. No event is accepted from F+6 until the block is ready. A
+Event input        An event accepted at F+4 or earlier is lost, with all effects it has had on entries,
+                   pools, grants and counters. No event is accepted from F+5 until the block is ready. A
                    source that keeps valid high through the reset has its event accepted after that.
 Grant output       A grant taken at F+5 or earlier has been delivered. A grant not taken by F+5 is
                    dropped, and ``gnt<i>_valid`` falls without a transfer. The first grant after the reset
                    carries ``seq`` 0.
-AHB-Lite slave     A transfer whose data phase ends at F+1 or earlier is performed, and what it wrote is
-                   reset at F+5. A transfer whose data phase ends from F+2 to R+1, a transfer held with wait
-                   states included, completes with OKAY and no effect, and its read data is not defined.
-                   The one exception is a transfer of another size than word whose ERROR response has
-                   begun by F+1, which ends at F+2 with ERROR. A transfer whose address phase is sampled
-                   at R+1 or later is held until the block is ready and then performed.
+AHB-Lite slave     A NONSEQ or SEQ transfer sampled from F+2 to R is refused with the ERROR response and
+                   has no effect. A transfer sampled at R+1 or later is held until the block is ready and
+                   then performed. The cases are given in the following table.
 =================  =======================================================================================
 
-Only the address phase sampled at R+1 can be held, because the slave
-overwrites each earlier one with the next. The SRAMs are not cleared by the
-reset but rewritten by the initialisation, with the weights of section 6.3 and
-every other field 0.
+The slave's data phases around a reset are given in the following table. E is
+the edge that samples a transfer's address phase, and each data-phase cycle
+is named by the edge that ends it. ``ahb_hreadyout`` and ``ahb_hresp`` are
+given for each of these cycles in turn. A NONSEQ or SEQ transfer is refused
+whatever its size and address.
+
+================================  ==================  ===========  ============  ====================================
+Transfer                          Cycles              hreadyout    hresp         Effect
+================================  ==================  ===========  ============  ====================================
+Data phase ended by F+1           As in section 5.1                              Performed, and what it wrote is
+                                                                                 reset at F+5
+Non-word, ERROR cycle at F+2      Two ERROR cycles,   0, then 1    ERROR,        None
+                                  the last at F+2 or               ERROR
+                                  F+3
+Other data phase open at F+1      Ends at F+2         1            OKAY          None, read data not defined. A
+                                                                                 held transfer is included.
+NONSEQ or SEQ at E, F+2 to R      E+1, E+2, E+3       0, 0, 1      OKAY,         None
+                                                                   ERROR,
+                                                                   ERROR
+IDLE or BUSY at E, F+2 to R+1     E+1                 1            OKAY          None
+NONSEQ or SEQ at R+1 or later     Wait states until                              Performed
+                                  the block is
+                                  ready, then as in
+                                  section 5.1
+================================  ==================  ===========  ============  ====================================
+
+A refused transfer takes all three cycles, also when the view ends within
+them. Release 1.0 answered every transfer sampled in the view with OKAY at
+E+1 and no effect, and accepted one event at F+5.
+
+The SRAMs are not cleared by the reset but rewritten by the initialisation,
+with the weights of section 6.3 and every other field 0.

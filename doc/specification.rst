@@ -501,22 +501,46 @@ The minimum reset length is 8 cycles of ``clk`` with ``rst_n`` low: three for
 the synchronizer, two for the tree, one with the reset applied, and two for the
 AHB reset view below.
 
+Edges are counted from F, the first rising edge of ``clk`` that samples
+``rst_n`` low, and from R, the first that samples it high again. The internal
+reset is applied at F+5 and released at R+5. No port accepts a transfer while
+the logic behind it is in reset.
+
 A reset discards every event and grant held inside the block, including an
-event accepted in the cycles before the internal reset is asserted.
+event accepted in the cycles before the internal reset is asserted. The event
+inputs take their enable from the reset tree stage ahead of the internal reset
+as well as from the ready flag. ``ev<i>_ready`` is therefore low from F+5, the
+edge that applies the internal reset, and the last event before the reset is
+accepted at F+4.
 
 After the internal reset ends, the banks initialise their SRAMs in 128 cycles.
 Until every bank reports ``init_done``, ``ev<i>_ready`` is low and AHB
-transfers wait, so ``STATUS`` reads 1 whenever a read completes.
+transfers sampled after the reset wait, so ``STATUS`` reads 1 whenever a read
+completes with OKAY.
 
-The AHB-Lite slave sees the pin through a two-stage synchronizer of its own.
-While it sees ``rst_n`` low, it drives ``ahb_hreadyout`` high, samples every
-address phase and performs no transfer, so the master's IDLE clears any
-transfer captured before the reset. A transfer whose address phase comes in the
-cycle after the first rising clock edge at which ``rst_n`` is high, or later,
-is held with wait states until the block is ready and then performed. The
-address-phase registers are not reset. In the reset view the slave answers
-OKAY and read data is 0, apart from the view's first cycle, which still shows
-the response and read data registered before it.
+The AHB-Lite slave sees the pin through a two-stage synchronizer of its own,
+so its reset view covers the edges F+2 to R+1. In the view it samples every
+address phase and performs no transfer. A NONSEQ or SEQ transfer sampled from
+F+2 to R gets one wait state and then the two-cycle ERROR response, and has
+no effect. The wait state is needed because the slave learns only one cycle
+later whether the view has ended. A transfer sampled at R+1, the last edge of
+the view, came after the pin had risen, so it is held with wait states until
+the block is ready and then performed, as is every later transfer. IDLE and
+BUSY get OKAY at once with ``ahb_hreadyout`` high.
+
+A transfer whose data phase is still open at F+1 sees ``ahb_hreadyout``
+forced high in the view's first cycle, so that the IDLE of a master in reset
+clears it, and it ends at F+2 with OKAY and no effect. The exception is a
+transfer of another size than word whose first ERROR cycle ends at F+1 or
+F+2, which gets both ERROR cycles. The address-phase registers are not
+reset. Read data is 0 in the view, apart from the view's first cycle, which
+still shows the read data registered before it.
+
+The frozen RTL (section 14), and with it the layout data of release 1.0,
+keep the earlier behaviour. In it the slave answers every transfer of the
+view with OKAY and no effect, and an event input accepts one event at F+5.
+Release 1.1 makes the change above as a metal-only ECO on the routed top
+(section 15). The bank is unchanged.
 
 A register write is visible to a read whose address phase follows the write's
 data phase directly.
@@ -674,4 +698,17 @@ SS and FF against the layout constraints, which time the ``func`` and
 what changed, and extracts again. Its margins are 5 ps for setup and hold.
 Where nothing needs repair, it passes the routed database on unchanged and
 says so in its report.
+
+The ECO of release 1.1 (section 11) changes the top alone. It maps the
+changed logic onto the nearest unused spare of each kind and adds, removes,
+moves or resizes no cell, so only the metal and via layers up to M7 change.
+A gate that it leaves without load stays placed, with its inputs tied to a
+spare tie net, and becomes a spare. No repair runs after the change.
+
+The ECO of release 1.1 used 25 of the top's 253 spare gates (five
+``INVx2``, two ``BUFx2``, five ``NAND2x1``, four ``NOR2x1``, three
+``OAI21x1`` and two each of ``AOI21x1``, ``AOI22x1`` and ``OAI22x1``) in
+three groups between the AHB-Lite slave and the bus inputs and one beside
+the ingress enable. It also reused three gates that it freed beside the
+state registers, so it left none without load.
 

@@ -66,3 +66,37 @@ cgs_top,setup_slack_ns,0.039068
 cgs_top,synth_cells,13446
 cgs_top,timed_endpoints,25964
 cgs_top,wire_length_um,477830
+cgs_top-eco,bench_cycles,2283
+cgs_top-eco,bench_empty_picks,0
+cgs_top-eco,bench_events_per_kcycle,7999
+cgs_top-eco,bench_grant_latency_bank0,8
+cgs_top-eco,bench_grant_latency_bank1,7
+cgs_top-eco,bench_grant_latency_bank2,7
+cgs_top-eco,bench_grant_latency_bank3,7
+cgs_top-eco,bench_grant_latency_bank4,9
+cgs_top-eco,bench_grant_latency_bank5,9
+cgs_top-eco,bench_grant_latency_bank6,9
+cgs_top-eco,bench_grant_latency_bank7,9
+cgs_top-eco,bench_grants_per_kcycle,6004
+cgs_top-eco,bench_held_grant_reclaim_cycles,262
+cgs_top-eco,bench_idle_port_latency_under_load,19
+cgs_top-eco,bench_lane_burst_grants_per_kcycle,968
+cgs_top-eco,bench_lost_credit_return_cycles,848
+cgs_top-eco,bench_starve_input_events_per_kcycle,851
+cgs_top-eco,bench_starved_slot_wait_cycles,124
+cgs_top-eco,bench_stream_events_per_kcycle,968
+cgs_top-eco,bench_workload_end_ns,1850
+cgs_top-eco,bench_workload_start_ns,422
+cgs_top-eco,cell_area_um2,3906.38
+cgs_top-eco,core_area_um2,168857
+cgs_top-eco,die_area_um2,168857
+cgs_top-eco,excepted_endpoints,24
+cgs_top-eco,exceptions,6
+cgs_top-eco,hold_slack_ns,0.022106
+cgs_top-eco,max_delays_ns,10.952
+cgs_top-eco,period_ns,0.952
+cgs_top-eco,power_mw,10.467
+cgs_top-eco,setup_slack_ns,0.031217
+cgs_top-eco,synth_cells,13312
+cgs_top-eco,timed_endpoints,25964
+cgs_top-eco,wire_length_um,478964
