@@ -491,19 +491,20 @@ ci-top-signoff: $(ECO_DESIGN) $(ECO_SYNTH)/$(TOP).v $(RELEASE_FINAL)/$(TOP).gds
 # ----------------------------------------------------------------------------
 
 # Release 1.1: every level from this checkout to GDS with the ECO of the top,
-# the whole sign-off of the bank and of the ECO'd top side by side, and the
+# the whole sign-off of the bank and then of the ECO'd top, and the
 # project's own checks. signoff-1.0 signs off the top of release 1.0. The
-# top's levels check reads the bank's finished run, so the bank gets enough
-# threads to end well before the top, whose DRC takes an hour.
+# top's power, drop and levels checks take each bank's power and verdict
+# from the bank's finished run, so the bank is signed off first.
 .PHONY: signoff signoff-bank signoff-release signoff-1.0
 # SIGNOFF_FLAGS=--record writes the figures of a run whose layout moved them
 # into runs/signoff.csv.
 SIGNOFF_FLAGS        ?=
-SIGNOFF_BANK_THREADS ?= 5
-SIGNOFF_TOP_THREADS  ?= 9
+SIGNOFF_BANK_THREADS ?= 10
+SIGNOFF_TOP_THREADS  ?= 10
 
 signoff: layout-checks xcheck eco-xcheck model-test
-	$(MAKE) --no-print-directory -j2 signoff-bank signoff-release
+	$(MAKE) --no-print-directory signoff-bank
+	$(MAKE) --no-print-directory signoff-release
 	$(MAKE) --no-print-directory top-ports
 	$(PYTHON) scripts/netlist_latency.py build/signoff/$(BANK)
 	$(PYTHON) scripts/netlist_latency.py build/signoff/$(RELEASE_CONFIG)
@@ -515,6 +516,7 @@ signoff-release: $(ECO_DESIGN) $(ECO_SYNTH)/$(TOP).v $(RELEASE_FINAL)/$(TOP).gds
 	signoff run -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) signoff/$(RELEASE_CONFIG).toml --out build/signoff/$(RELEASE_CONFIG)
 
 signoff-1.0: layout-checks xcheck model-test
+	$(MAKE) --no-print-directory signoff-bank
 	signoff run -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) signoff/cgs_top.toml --out build/signoff/cgs_top
 	$(MAKE) --no-print-directory eco-ports-before
 	$(PYTHON) scripts/netlist_latency.py build/signoff/cgs_top

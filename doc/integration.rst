@@ -436,6 +436,6 @@ writes its report to ``build/cgs_top_eco/eco.rpt``, and ``make eco-final``
 writes the views to ``build/cgs_top_eco/final/``. The configuration is
 ``signoff/cgs_top-eco.toml``. ``make signoff`` builds the layouts of release
 1.0, applies the ECO and runs the sign-off of the bank
-(``signoff/cgs_bank.toml``) and of the changed top side by side, with the
+(``signoff/cgs_bank.toml``) and then of the changed top, with the
 project's own checks. ``make signoff-1.0`` still runs the top's sign-off of
 release 1.0 (``signoff/cgs_top.toml``).

@@ -35,7 +35,7 @@ Version                                     Flow report     Flat,        Sign-of
 ==========================================  ==============  ===========  ====================  ===========
 
 Release 1.0 closed at +39.1 ps setup in its sign-off, with ``ahb_hreadyout``
-at +155.4 ps in its port group report. The sign-off command's ``equiv`` and
+at +146.5 ps in its port group report. The sign-off command's ``equiv`` and
 ``rtl`` checks proved versions 2 and 4 equal to the synthesized patched RTL
 and to the patched RTL, and its ``frozen`` check found no cell added,
 removed, moved or resized and V7 to V9 unchanged in both.

@@ -95,7 +95,7 @@ cgs_top-eco,exceptions,6
 cgs_top-eco,hold_slack_ns,0.022106
 cgs_top-eco,max_delays_ns,10.952
 cgs_top-eco,period_ns,0.952
-cgs_top-eco,power_mw,10.467
+cgs_top-eco,power_mw,1081.74
 cgs_top-eco,setup_slack_ns,0.031217
 cgs_top-eco,synth_cells,13312
 cgs_top-eco,timed_endpoints,25964
