@@ -6,8 +6,9 @@
 Ouzel-CGS ECO: Transfers Refused in Reset
 ==========================================
 
-This ECO is not signed off. It holds the RTL and testbench patches, and
-they have been simulated only.
+This ECO makes release 1.1 of Ouzel-CGS. It is laid out as a metal-only
+change of the routed top of release 1.0 and signed off with its own
+configuration, ``signoff/cgs_top-eco.toml``. The bank is unchanged.
 
 1. Change
 =========
@@ -98,9 +99,121 @@ The testbench changes are these:
 
 Every other check of the bench is kept as it was.
 
-3. Verification
-===============
+3. Layout
+=========
 
+``make eco-tree`` makes the patched copy in ``build/eco/tree``, and
+``make eco-synth`` synthesizes its top RTL to
+``build/cgs_top_eco/synth/cgs_top.v``, the reference netlist of the
+equivalence check. ``make eco-layout`` runs ``flow/cgs_top/eco_reset.tcl``
+on the routed top database of release 1.0,
+``build/cgs_top/final/cgs_top.odb``, which make rebuilds from the frozen
+RTL, and ``make eco-final`` extracts the result and writes its netlist, DEF,
+SPEF and merged GDS to ``build/cgs_top_eco/final/``.
+
+The mapping was made by hand. Every existing gate keeps its function, and
+the changed functions are written as corrections of the existing next-state
+terms in the two states that the patch adds or changes, refuse (101) and
+error (011). While the bus reset view lasts, the next state of bit 0 equals
+the sampled transfer, the AND4 of the bus inputs beside the west edge, so
+the gates on that late path sit in the spare group midway between the bus
+inputs and the slave. The script finds its anchor points by query: the state,
+response, bus reset synchronizer and ingress ready registers, the AND-OR
+gates of the old next state, the OR3 behind the ``ahb_hreadyout`` buffers
+and the inverter of the capture term on its output, and the net that carries
+``ready & top_rst_n`` to all eight ingress ready registers. Each mapped gate
+takes the free spare of its kind nearest its place, and the stage fails when
+none is left. ``make eco-spares-fault`` runs it on a copy of the routed top
+whose AOI21 spares are all taken, where it has to stop with that message.
+
+The OR3 that drove ``ahb_hreadyout`` keeps ``~s0`` and takes ``s1 & s2`` and
+``~bus_rst_n & ~s1 & ~s2`` on its other two inputs. That adds a gate level
+to a path that had 146.5 ps to spare in release 1.0 (its port group
+report), so the decode takes the
+state registers' QN outputs directly and every other long wire from them
+leaves from a copy. The scan hold buffers on the QN outputs give copies of
+``~state`` and ``~bus_rst_n``, and three gates that the change frees beside
+the registers are reused: the AND2 of the old error end gives ``s1 & s2``,
+and the hold buffer of bit 0 and one of two NOR2 gates that synthesis and
+repair had built for the same function drive ``s1`` and ``s2`` to the
+spares. The capture inverter takes ``~s0 | ~bus_rst_n | s1 & s2``, the
+patched capture term.
+
+No cell is added, removed, moved or resized, fill and decap included, so
+only the metal and via layers up to M7 change. A gate that the change
+leaves without load would stay placed, its inputs tied to the nearest spare
+tie net, and become a spare. In this change every freed gate is reused. No
+buffer insertion or sizing repair runs after the change. The router moves
+wires and vias of some neighbouring nets to make way, without changing
+their connections, and the stage reports them as rerouted.
+
+The stage's report of the release 1.1 run gives the figures in the
+following table.
+
+==================================  =============================================
+Figure                              Value
+==================================  =============================================
+Nets touched                        54
+Nets rerouted                       183, of them 129 not touched by the change
+Spare gates used                    25 of 253, in groups 8, 21, 2 and 10
+Spare gates left                    228, and all 23 spare flops
+Freed gates reused                  3
+Wire of the touched nets            198.2 um before, 1,318.3 um after
+Router DRC markers                  0 after one call
+==================================  =============================================
+
+The ECO's new nets over the south band of the top, from the bus inputs on
+the west edge (left) past groups 2, 21 and 8 to the slave, and the ingress
+enable in group 10 (top right), are shown below. The picture is made by
+``make doc-pictures``.
+
+.. image:: ../doc/images/cgs_top_eco.png
+   :width: 640
+   :alt: New nets of the ECO over the south band of the top
+
+The spares used by kind are five ``INVx2``, two ``BUFx2``, five
+``NAND2x1``, four ``NOR2x1``, two each of ``AOI21x1``, ``AOI22x1`` and
+``OAI22x1`` and three ``OAI21x1``. Group 8 lies 20 um from the state
+registers and holds the decode of hreadyout, capture, refuse and error.
+Group 21 lies midway between the bus inputs and the slave and holds the
+gates on the sampled transfer's path and the next state of bit 1. Group 2
+holds the error term of the response, and group 10 the ingress enable.
+
+4. Sign-off
+===========
+
+``signoff/cgs_top-eco.toml`` includes the top's locked limits and power
+sources. It names the patched RTL and testbench from ``build/eco/tree``
+through ``build/cgs_top_eco/cgs_top.json``, which ``make eco-design``
+writes from ``designs/cgs_top.json``, and the ECO's netlist, DEF and GDS.
+Its ``[frozen]`` table starts from the routed top of release 1.0 and keeps
+the base layers, the placement, the pins and their order, the outline and
+the clock tree. It holds V7 to V9, which carry the grid alone, and M1 to M7
+with the vias between them change. The goals hold ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 and
+``nets_rerouted`` at most at the stage's count. A ``[[fault]]`` puts the
+frozen RTL back into the patched copy, and the ``reset`` test has to fail
+on it.
+
+``make signoff`` builds the layouts of release 1.0, applies the ECO and
+runs the whole sign-off of the bank (``signoff/cgs_bank.toml``) and of the
+changed top after it, since the top's power, drop and levels checks read
+the bank's finished run, with the project's own checks.
+``make signoff-1.0`` still runs the top's configuration of release 1.0
+(``signoff/cgs_top.toml``).
+
+The release 1.1 run of ``make signoff`` (``runs/release_1_1.rst``) ended
+``SIGNOFF PASS`` at the release bars for the bank, with 29 checks, and for
+the changed top, with 32, in 133 minutes. The changed top closed at +31.2 ps
+setup and +22.1 ps hold, against +39.1 ps and +21.8 ps for release 1.0. Its
+``frozen`` check found no cell added, removed, resized or moved and 181 nets
+rerouted, its ``equiv`` and ``rtl`` checks proved the ECO netlist, and its
+fault, the frozen RTL in the patched copy, failed the ``reset`` test.
+
+5. Runs Before Layout
+=====================
+
+Before the layout, the patches were simulated and the top was synthesized.
 The runs are listed in the following table. The patched copy was made with
 ``make eco-tree ECO_TREE=build/eco10/tree``, and the frozen copy is the
 checkout with 0002 alone applied by ``patch -p1``. Each sign-off run was
@@ -164,35 +277,20 @@ State register to ``ahb_hreadyout``       253.6 ps    257.2 ps
 Reset tree to ``ev<i>_ready`` registers   681.7 ps    597.4 ps
 ========================================  ==========  ==========
 
-4. Open Items
+6. Open Items
 =============
 
-The following parts of the ECO procedure of the Integration Notes, section
-"ECO Procedure", are not done:
+The ECO leaves the following weak points:
 
-- The layout change, a script on the routed top database that connects
-  spare cells to the changed fan-in cones of the slave's state, ready and
-  response logic and of the ingress enable, removes the gates left without
-  load and reroutes the touched nets. Only the top changes. No spare flop is
-  needed.
-- The ECO's own sign-off configuration, ``signoff/cgs_top-eco.toml``, with
-  its ``[frozen]`` table and the spare cells used, and goals for the
-  ``reset`` run and the cells that may move.
-- Its sign-off. Gate-level simulation, coverage, mutants, equivalence and
-  every layout check are unrun for the ECO.
-- The Specification, section "Resets", the Interface Description, section
-  "Reset", and Ouzel-CGS Design Review, section 3, C6, still describe the
-  frozen behaviour.
+- Rerouting. The router moved wires and vias of 129 nets that the change
+  does not touch, next to its new connections, without changing their
+  connections. Holding those wires while the new nets are routed was not
+  tried.
+- Margins. The paths that the change lengthens close with less slack than
+  in release 1.0: the bus inputs to the state registers at +31.2 ps against
+  +74.1 ps, and ``ahb_hreadyout`` at +78.3 ps against +146.5 ps in the top
+  port group report, and at +13.1 ps in the flat timing of both levels.
 
-The following points are weak:
-
-- Timing. ``ahb_hreadyout`` leaves the block through one more decode of the
-  state, against the 0.52 ns port budget, and the AHB inputs pass one more
-  select on their way to the state and ``ahb_hresp``. ``bank_rst_n``
-  already runs to all eight banks and now also drives the ingress enable
-  through one added gate, so the new path is long in wire though short in
-  logic. None of this has been timed on the routed database, where the top
-  closed at +39.1 ps setup.
 - AHB-Lite. The refusal has a wait state before its two ERROR cycles, which
   AHB-Lite allows and which the non-word ERROR already has. A word transfer
   whose data phase is open at F+1 still ends at F+2 with OKAY and no

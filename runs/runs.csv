@@ -36,3 +36,5 @@ eco_reset_v1,2026-12-25,cgs_top,eco,-0.2861,-0.3480,0.0260,0,55,3906.4,ECO as wh
 eco_reset_v2,2026-12-25,cgs_top,eco,-0.0006,,0.0261,0,0,3906.4,ECO as corrections of the old next-state terms with places by path; sign-off slack +36.1 ps but flat hreadyout -29.7 ps
 eco_reset_v3,2026-12-25,cgs_top,eco,-0.0021,,0.0261,0,0,3906.4,hreadyout decode through the old OR3; QN outputs loaded by the wire to the spares; flat hreadyout -34.0 ps
 eco_reset_v4,2026-12-25,cgs_top,eco,0.0155,0.0,0.0261,0,0,3906.4,QN copies from the scan hold buffers and three freed gates reused; flat hreadyout +13.1 ps; sign-off slack +31.2 ps setup and +22.1 ps hold
+bank_release_1_1,2026-12-25,cgs_bank,signoff,0.0531,0.0,0.0102,0,0,5141.5,release 1.1 from a clean checkout of 739d5e3; release bars pass with 29 checks; every recorded figure unchanged
+top_release_1_1,2026-12-25,cgs_top-eco,signoff,0.0312,0.0,0.0221,0,0,3906.4,release 1.1 from a clean checkout of 739d5e3; ECO'd top passes the release bars with 32 checks; 0 cells added, removed, resized or moved; 181 nets rerouted
