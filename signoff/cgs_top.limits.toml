@@ -80,6 +80,16 @@ max = 14
 figure = "bench_max_grant_latency_bank7"
 max = 14
 
+# Grant latency of a demand to an idle port with free credit, in clock
+# cycles, worst over every bank: under the uniform workload, and with an
+# event on every input in the demand's cycle, bound for its lane or bank
+[[goal]]
+figure = "bench_max_idle_port_latency_under_load"
+max = 14
+[[goal]]
+figure = "bench_max_idle_port_latency_burst"
+max = 14
+
 # Sustained rates under the uniform workload, per 1,000 cycles
 [[goal]]
 figure = "bench_events_per_kcycle"
