@@ -39,9 +39,8 @@ of its synthesis (``make top-synth``) in the clean rebuild of commit 5bb28cd,
 descriptor carries only 36 significant bits (bits 35:0) and the top's event
 path is built for those rather than for the 96-bit port. The two-entry skid
 buffer of each input holds 37 bits an entry (the 36 bits and a flag that a
-reserved bit is set). The event spine and its stage register between rows 1
-and 2 carry 33 bits for each input, with the bank number sent as one valid bit
-for each bank instead.
+reserved bit is set). The event spine carries 33 bits for each input, with
+the bank number sent as one valid bit for each bank instead.
 
 The bank parameter ``LANES`` sets the size. Each lane owns a fixed set of the
 bank's eight local ports, as the following table shows.
@@ -140,13 +139,18 @@ Bits        Field     Meaning
 12:6        slot      Source slot
 15:13       path      Fabric path chosen for the data
 25:16       units     Granted 64-byte units, 1 to 1,023
-57:26       time      Timer value (section 8) when the grant entered the top
+57:26       time      Timer value (section 8) when the grant left the top's
+                      queues for the output buffer
 63:58       seq       Sequence number of output i, plus one for every grant
 ==========  ========  =========================================================
 
-The grants of bank *b* always leave on output *b*, in the order in which the
-bank's merge sent them. ``seq`` starts at 0 after reset and wraps at 64, so the
-egress can detect a missing grant.
+The grants of bank *b* always leave on output *b*. A bank sends two classes of
+grant, first grants and picked grants (section 6.5), and a first grant may pass
+picked grants on the way (sections 7.4 and 8.2). Within each class the grants
+leave in the order in which the bank's merge sent them. ``seq`` and ``time``
+are written as the grant leaves the top's queues, so ``seq`` counts the grants
+in the order in which they leave the output. It starts at 0 after reset and
+wraps at 64, so the egress can detect a missing grant.
 
 5. Registers
 ============
@@ -318,7 +322,10 @@ Port                     Dir   Width  Description
 ``ev_data``              in    264    33 bits for each input, input i in [33i+32:33i]
 ``ev_credit``            out   8      One queue entry of input i freed
 ``gnt_valid``            out   1      Grant valid
-``gnt_data``             out   24     Bank grant (section 7.4)
+``gnt_data``             out   25     Bank grant (section 7.4)
+``gnt_credit``           in    1      One entry of the top's grant queue freed
+``gnt_first_credit``     in    1      One entry of the top's first-grant queue
+                                      freed
 ``gnt_delivered``        in    1      One grant of this bank left its output
 ``gnt_delivered_age``    in    1      Bit 0 of that grant's stamp
 ``cfg_credit_size``      in    10     CREDIT_SIZE
@@ -341,12 +348,34 @@ The 33 bits of an input on ``ev_data`` are, from bit 0: kind (2), local port
 7.2 Event Queues and Dispatch
 -----------------------------
 
-The bank keeps a queue of four entries for each input, written from the pin
-registers, and pulses ``ev_credit[i]`` one cycle after an entry of queue i
-leaves. The dispatcher of each lane takes, by round robin over the eight
-inputs, one queue head that is addressed to the lane's ports. Events of one
-input to one port therefore keep their order, while events of different inputs
-may be taken in either order.
+The bank keeps a queue of four entries for each input and pulses
+``ev_credit[i]`` one cycle after an entry of queue i leaves. The newest entry
+is the input's pin register. When the other three entries are empty it is the
+queue head, and it can be taken in the cycle after the event reached the pin;
+otherwise it moves into the other three as they free. The dispatcher of each lane looks at the eight queue heads and takes
+at most one of them in each cycle. Only heads are taken, so events of one
+input keep their order, while events of different inputs may be taken in
+either order.
+
+A head is a *first-grant demand* of a lane when all of the following hold in
+the cycle:
+
+* it is a demand to one of the lane's ports;
+* that port has no ready slot in the cycle, judged from its ready bits, which
+  a slot's update sets or clears in its X stage (section 6.5);
+* that port's pool has room for one ``CREDIT_SIZE`` in the cycle (section
+  6.2);
+* the lane has a free first-grant entry (section 7.3).
+
+Several demands to one idle port can each be a first-grant demand, in
+consecutive cycles, since a first grant clears or sets its slot's ready bit
+only in its X stage.
+
+The dispatcher keeps two round-robin pointers over the inputs. The first-grant
+pointer chooses among the inputs whose head is a first-grant demand, and the
+event pointer among the inputs whose head is addressed to the lane. Each
+pointer moves only when its own choice is taken, so first-grant demands do not
+move the order in which other events are served.
 
 7.3 Lane Pipeline
 -----------------
@@ -369,27 +398,67 @@ data otherwise.
 
 The operation of each cycle is chosen in this order:
 
-1. a scrub, when the scrubber's claim (raised once in 32 cycles) has waited
+1. a first-grant demand, chosen by the first-grant pointer, unless the
+   priority is withheld (below);
+2. a scrub, when the scrubber's claim (raised once in 32 cycles) has waited
    eight cycles;
-2. a picked grant, when a pick has been possible in each of the last seven
+3. a picked grant, when a pick has been possible in each of the last seven
    cycles and was not taken;
-3. an event, when a queue head is addressed to the lane;
-4. a picked grant;
-5. a scrub, which takes any remaining cycle.
+4. an event, when a queue head is addressed to the lane, chosen by the event
+   pointer. A demand taken here only marks its slot ready;
+5. a picked grant;
+6. a scrub, which takes any remaining cycle.
 
 A picked grant needs a free entry in the lane's four-entry grant queue,
 counting the grants in M and X. A first grant needs a free entry in the lane's
-two-entry first-grant queue, also counting those in M and X.
+four-entry first-grant queue: the entries taken plus the first-grant demands
+in M and X must be fewer than four in the dispatch cycle. A first-grant demand
+whose update forms no grant (zero units, or cut to nothing by the slot limit)
+frees its place when it leaves X. A demand taken by rule 4 forms its first
+grant in the same way when its port is idle and an entry is free in that
+cycle; otherwise it only marks its slot ready, and the slot is granted by the
+pick.
+
+The priority of rule 1 is withheld while three first-grant demands have been
+taken by rule 1, each in a cycle in which another operation waited (a queue
+head that is not a first-grant demand, a forced scrub or a forced pick),
+since the lane last took an operation by rules 2 to 6. It is given back as
+soon as the lane takes such an operation. A forced pick comes at most once in
+eight cycles and a forced scrub at most once in 32. Hence:
+
+* a claimed scrub is taken within 8 + 3 cycles of its claim;
+* a possible pick waits at most 11 cycles: 7 cycles by rule 3, then at most
+  three first-grant demands and one forced scrub;
+* a head addressed to the lane is taken within 72 cycles of reaching the head
+  of its queue. While it waits, the lane takes at most three first-grant
+  demands between two other operations, and of any two other operations at
+  most one is a forced pick, so the lane takes an event by rule 4 at least
+  once in eight cycles, apart from one forced scrub in 32. The event pointer
+  reaches the waiting head after at most seven other heads.
 
 7.4 Grant Merge
 ---------------
 
-A round-robin merge sends one grant per cycle from the lanes to the bank's
-grant register. First-grant queues are served before the grant queues. The
-bank sends a grant only when it holds a credit for the top's queue of its
-output. It starts with six credits and gets one back on ``gnt_delivered``.
-The 24-bit bank grant holds, from bit 0: local port (3), slot (7), path (3),
-units (10) and bit 0 of the stamp (1).
+The merge sends at most one grant per cycle from the lanes to the bank's
+grant register, in two classes with credits of their own. A first grant needs
+a credit for the top's first-grant queue of the bank's output and a picked
+grant a credit for the top's grant queue. The bank starts with four credits
+of each class, and gets one back on ``gnt_first_credit`` or ``gnt_credit``
+when an entry of that queue is freed. The lanes' first-grant queues are served
+by round robin among themselves, and so are the lanes' grant queues, each with
+a pointer of its own.
+
+In each cycle the merge sends a first grant when one waits and a first-grant
+credit is held, and otherwise a picked grant when one waits and a credit for
+it is held. The one exception bounds the wait of picked grants: when a picked
+grant could have been sent (one waited and a credit for it was held) in each
+of the last eight cycles and a first grant went instead each time, the picked
+grant goes first. A picked grant therefore waits at most eight cycles behind
+first grants at the merge, and a burst of eight first grants is never split.
+
+The 25-bit bank grant holds, from bit 0: local port (3), slot (7), path (3),
+units (10), bit 0 of the stamp (1) and the class (1, high for a first
+grant).
 
 8. Top Level
 ============
@@ -407,21 +476,31 @@ field and keeps one credit counter for each bank, equal to the free entries of
 its queue in that bank, four after reset. The input sends its head only when
 the target bank has a credit, so no ready signal crosses the spine. The 33-bit
 event of every input runs up the spine once and is tapped by every bank, and
-the top drives one valid bit for each input and bank. One register stage on
-the bus between bank rows 1 and 2 delays the events of rows 2 and 3 by one
-cycle. The credit returns reach the counters in one cycle with no spine
-register.
+the top drives one valid bit for each input and bank. The spine has no
+register stage, so every bank row sees an event in the same cycle, one cycle
+after the input skid register. The credit returns reach the counters in one
+cycle with no spine register.
 
 8.2 Grant Path
 --------------
 
-Each bank's grant stream has one spine register stage for rows 2 and 3. The
-top keeps a four-entry grant queue for each bank, which an empty queue passes
-straight through, followed by a two-entry skid buffer at the output, so
-``gnt<i>_ready`` drives only the local skid multiplexer. The top inserts the
-bank number into the port field, the timer value and the sequence number.
+Each bank's grant stream reaches the top's queues of its output with no
+spine register, from every row. The top keeps two four-entry queues for each
+bank, one for first grants and one for picked grants, each passed straight
+through when empty. A multiplexer moves one grant a cycle from the queues into
+a two-entry skid buffer at the output, so ``gnt<i>_ready`` drives only the
+local skid multiplexer. The multiplexer takes the first-grant queue's head
+before the grant queue's, with the same exception as the bank's merge: when
+the grant queue's head waited in each of the last eight cycles and a first
+grant moved instead each time, the picked grant moves first. A grant that
+passes straight through an empty queue leaves it in the same cycle and
+returns its credit like any other.
+
+As a grant leaves its queue, the top inserts the bank number into the port
+field, the timer value and the output's sequence number, and one cycle later
+pulses ``gnt_first_credit`` or ``gnt_credit`` of the bank for the freed entry.
 When a grant leaves output b, the top returns ``gnt_delivered`` to bank b one
-cycle later.
+cycle later, for the bank age (section 6.6).
 
 8.3 Timer
 ---------
@@ -433,47 +512,91 @@ second cycle after the write's data phase. The tick interval that is running
 then ends once it has lasted the new number of cycles, or at once if it
 already has, and every later interval has the new length. The ``tick`` pulse
 reaches every bank in the same cycle over the configuration stages. A grant's
-``time`` field is the timer value in the cycle in which the grant enters the
-top's grant queue of its output, after the spine register.
+``time`` field is the timer value in the cycle in which the grant leaves the
+top's queues of its output for the skid buffer.
 
 9. Pipeline and Grant Latency
 =============================
 
 The grant latency is counted from the cycle in which a demand is accepted at
 ``ev<i>`` to the cycle in which its first grant is valid at ``gnt<b>``, for a
-demand to a port that has no ready slot and free pool credit, with the demand
-the only event on its input and ``gnt<b>_ready`` high. The register stages of
-that path are listed in the following table.
+demand to an *idle port*: one with no requested units and room for one
+``CREDIT_SIZE`` in its pool, with ``gnt<b>_ready`` high. The bound is 14 cycles
+at every bank, whatever the other ports and inputs carry. The register stages
+of a demand that meets no other first grant on its way are listed in the
+following table. They are the same at every bank row.
 
-==================================================  ============  ============
-Stage                                               Rows 0 and 1  Rows 2 and 3
-==================================================  ============  ============
-Input skid register                                 1             1
-Event spine register                                0             1
-Bank event queue, written at the pins               1             1
-Dispatch with credit reserve, to the SRAM address   1             1
-Read register                                       1             1
-Execute, entry update and first grant               1             1
-Bank grant register, through the merge              1             1
-Grant spine register                                0             1
-Output skid register, top queue passed through      1             1
-Total latency in cycles                             7             9
-==================================================  ============  ============
+==================================================  ======
+Stage                                               Cycles
+==================================================  ======
+Input skid register                                 1
+Bank event queue, written at the pins               1
+Dispatch with credit reserve, to the SRAM address   1
+Read register                                       1
+Execute, entry update and first grant               1
+Bank grant register, through the merge              1
+Output skid register, top queues passed through     1
+Total latency in cycles                             7
+==================================================  ======
 
-The bound is 14 cycles at every bank, for a demand that is the only event
-on its input and the only event addressed to its lane, the condition of the
-architecture plan. It holds also while the bank's other ports are kept busy
-with picked grants: a picked grant or a forced scrub can delay the dispatch
-by one cycle each, and the first grant passes the lanes' grant queues in the
-merge.
+Each output carries one grant per cycle, so eight demands to the eight idle
+ports of one bank in one cycle give eight first grants on one output, and the
+last of them leaves seven cycles after the first. The lone latency of 7
+cycles at every bank is what keeps that case within 14. On its way a first
+grant goes ahead of everything that is not a first grant:
 
-Events of other inputs that the lane takes first delay the demand by one
-cycle each. This is given for information, because the bound is not claimed
-for it. With one event on every input in the same cycle, the seven others
-addressed to the demand's lane, the first grant comes after 16 cycles at
-bank 6 and 14 at bank 2. Read for any traffic in the bank, the requirements'
-bound is therefore not met in that case (Ouzel-CGS Design Review, section 3,
-C9).
+* at dispatch, before every other operation of its lane (section 7.3);
+* in the merge, before the lanes' picked grants, with credits of its own
+  (section 7.4);
+* in the top, through a queue of its own that goes before the grant queue
+  (section 8.2).
+
+A first grant is therefore delayed only by other first grants of its bank, by
+an operation of its lane while the priority is withheld (section 7.3), by at
+most one picked grant at the merge and one at the top under the bounds of
+sections 7.4 and 8.2, by earlier events of its own input ahead of it in the
+input's skid buffer or bank queue, and by ``gnt<b>_ready`` low. Its latency is
+7 cycles plus one for each of these. The latencies that the testbench checks for each demand
+are given in the following table, for every bank.
+
+=============================================================  ==================
+Case                                                           First grant after
+=============================================================  ==================
+Lone demand to an idle port, idle chip                         7 cycles
+Lone demand, acceptance swept over a scrub claim period        7 cycles
+Lone demand, the bank's other seven ports busy with picked     7 cycles
+grants
+Burst (a): an event on every input in the demand's cycle, the  7 cycles
+seven others addressed to the demand's lane and none of them
+a demand to an idle port, the demand on each input position
+Burst (b): eight demands in one cycle, one to each idle port   7 to 14 cycles, one
+of one bank                                                    on each cycle
+Burst (c): burst (a) with the lane's other port busy with      7 cycles
+picked grants
+Bursts (a) and (b), acceptance swept over a scrub claim        As (a) and (b)
+period
+=============================================================  ==================
+
+In burst (a) the demand is a first-grant demand and goes before the seven
+other heads. In burst (b) each lane takes its two demands in consecutive
+cycles, and the eight first grants leave the merge in eight consecutive
+cycles, in the order of its first-grant round robin. A forced scrub or a
+forced pick does not delay a first-grant demand, and in these cases the
+priority is never withheld, so a scrub claim changes no figure of the table.
+Eight demands to one idle port in one cycle also give 7 to 14 cycles, since
+each of them is a first-grant demand and the lane takes one in each cycle.
+
+The bound cannot hold for every traffic: one output carries one grant per
+cycle, so first grants of one bank that arrive faster than that for long
+enough exceed it, as do two bursts (b) to one bank a few cycles apart. The
+bound is claimed for the cases of the table and measured under the uniform
+load.
+
+Under the uniform load of section 10 the testbench reports the worst latency
+of every demand to an idle port as ``idle_port_latency_under_load``, and the
+worst of the burst cases as ``idle_port_latency_burst``. A demand to an idle
+port that finds both first-grant entries of its lane taken is granted by the
+pick instead (section 7.3), which the uniform load shows in that figure.
 
 10. Throughput
 ==============
@@ -589,13 +712,15 @@ left inside the bank and the time that the top side of each group needs.
 ===========================  ==============  ==============  ==============  ===============================================
 Bank ports                   Input delay     Output delay    Inside          Top side
 ===========================  ==============  ==============  ==============  ===============================================
-``ev_valid``, ``ev_data``    571 ps (60.0%)                  381 ps (40.0%)  173 ps, 250 um from the input skid or spine
-                                                                             stage register
+``ev_valid``, ``ev_data``    571 ps (60.0%)                  381 ps (40.0%)  267 ps, 460 um from the input skid
+                                                                             register
 ``ev_credit``                                571 ps (60.0%)  381 ps (40.0%)  337 ps, 460 um and 100 ps of logic to the input
                                                                              credit counter
-``gnt_valid``, ``gnt_data``                  571 ps (60.0%)  381 ps (40.0%)  223 ps, 250 um and 80 ps of logic to the grant
-                                                                             queue or spine stage register
-``gnt_delivered*``           571 ps (60.0%)                  381 ps (40.0%)  267 ps, 460 um from the delivery register
+``gnt_valid``, ``gnt_data``                  571 ps (60.0%)  381 ps (40.0%)  317 ps, 460 um and 80 ps of logic to the top's
+                                                                             queues and output skid register
+``gnt_delivered*``,          571 ps (60.0%)                  381 ps (40.0%)  267 ps, 460 um from the delivery or queue
+``gnt_credit``,                                                              credit register
+``gnt_first_credit``
 ``cfg_*``, ``tick``          571 ps (60.0%)                  381 ps (40.0%)  168 ps, 240 um from the second configuration
                                                                              stage
 ``count_*``, ``init_done``                   571 ps (60.0%)  381 ps (40.0%)  288 ps, 240 um and 150 ps of logic to the count

@@ -57,12 +57,14 @@ module cgs_ahb_slave
     STATE_HOLD,
     STATE_DONE,
     STATE_ERROR,
-    STATE_ERROR_END
+    STATE_ERROR_END,
+    STATE_REFUSE
   } state_t;
 
   state_t      state;
   state_t      state_next;
   logic        transfer;
+  logic [1:0]  transfer_history;
   logic        capture;
   logic        address_write;
   logic [5:0]  address;
@@ -76,32 +78,46 @@ module cgs_ahb_slave
   assign transfer      = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign unused_htrans = ahb_htrans[0];
 
-  // Transfer state
+  // Transfer state. It has no reset. In the internal reset, which begins three
+  // edges into the view, REFUSE and ERROR follow only a transfer at one of the
+  // last two edges. Without one, the next state is set from the transfer
+  // alone, as the case would set it, so that a four-state run from power-up
+  // finds the state known. The pins see no change.
   always_comb begin
     state_next = state;
-    if (!bus_rst_n)
-      state_next = transfer ? STATE_HOLD : STATE_IDLE;
+    if (!bus_rst_n && !rst_n && transfer_history == 2'b00)
+      state_next = transfer ? STATE_REFUSE : STATE_IDLE;
+    else if (!bus_rst_n)
+      case (state)
+        STATE_REFUSE: state_next = STATE_ERROR;
+        STATE_ERROR:  state_next = STATE_ERROR_END;
+        default:      state_next = transfer ? STATE_REFUSE : STATE_IDLE;
+      endcase
     else
       case (state)
-        STATE_HOLD:  if (ready) state_next = address_size == SIZE_WORD ? STATE_DONE : STATE_ERROR;
-        STATE_ERROR: state_next = STATE_ERROR_END;
-        default:     state_next = transfer ? STATE_HOLD : STATE_IDLE;
+        STATE_HOLD:   if (ready) state_next = address_size == SIZE_WORD ? STATE_DONE : STATE_ERROR;
+        STATE_REFUSE: state_next = STATE_HOLD;
+        STATE_ERROR:  state_next = STATE_ERROR_END;
+        default:      state_next = transfer ? STATE_HOLD : STATE_IDLE;
       endcase
   end
 
-  // The state needs no reset, since the bus reset view sets it each cycle.
-  // A transfer sampled in the last cycle of that view is held, because its
-  // address phase came after the pin had risen.
+  // A transfer sampled in the bus reset view gets one wait state and then
+  // the two-cycle ERROR response. The wait state tells whether the view
+  // still lasts. If it has ended, the transfer was sampled at the view's last
+  // edge, after the pin had risen, and is held as usual.
   always_ff @(posedge clk) begin
-    state     <= state_next;
-    ahb_hresp <= state_next == STATE_ERROR || state_next == STATE_ERROR_END;
+    state            <= state_next;
+    ahb_hresp        <= state_next == STATE_ERROR || state_next == STATE_ERROR_END;
+    transfer_history <= {transfer_history[0], transfer};
   end
 
-  // Ready is forced high while the view sees the reset, so that the master's
-  // IDLE replaces any sampled transfer. It is decoded from the state
+  // Ready is forced high in the view for a transfer held from before it, so
+  // that the master's IDLE replaces it. It is decoded from the state
   // register rather than registered itself, so that a transfer sampled at
   // the edge that ends the view waits in its first data-phase cycle.
-  assign ahb_hreadyout = ~bus_rst_n | (state != STATE_HOLD && state != STATE_ERROR);
+  assign ahb_hreadyout = (~bus_rst_n & state == STATE_HOLD) |
+                         (state != STATE_HOLD && state != STATE_ERROR && state != STATE_REFUSE);
 
   // Address phase, never reset
   assign capture = ahb_hreadyout | ~bus_rst_n;

@@ -13,7 +13,9 @@ module cgs_bank
   input  logic [INPUTS*BANK_EVENT_WIDTH-1:0]   ev_data,
   output logic [INPUTS-1:0]                    ev_credit,
   output logic                                 gnt_valid,
-  output bank_grant_t                          gnt_data,
+  output bank_link_t                           gnt_data,
+  input  logic                                 gnt_credit,
+  input  logic                                 gnt_first_credit,
   input  logic                                 gnt_delivered,
   input  logic                                 gnt_delivered_age,
   input  logic [CREDIT_WIDTH-1:0]              cfg_credit_size,
@@ -56,6 +58,8 @@ module cgs_bank
   logic [TIMEOUT_WIDTH-1:0]  timeout_pin;
   logic [31:0]               weights_pin;
   logic                      tick_pin;
+  logic                      credit_return_pin;
+  logic                      first_credit_pin;
   logic                      delivered_pin;
   logic                      delivered_age_pin;
 
@@ -66,6 +70,8 @@ module cgs_bank
       timeout_pin       <= TIMEOUT_RESET;
       weights_pin       <= WEIGHTS_RESET;
       tick_pin          <= 1'b0;
+      credit_return_pin <= 1'b0;
+      first_credit_pin  <= 1'b0;
       delivered_pin     <= 1'b0;
       delivered_age_pin <= 1'b0;
     end else begin
@@ -74,6 +80,8 @@ module cgs_bank
       timeout_pin       <= cfg_timeout;
       weights_pin       <= cfg_weights;
       tick_pin          <= tick;
+      credit_return_pin <= gnt_credit;
+      first_credit_pin  <= gnt_first_credit;
       delivered_pin     <= gnt_delivered;
       delivered_age_pin <= gnt_delivered_age;
     end
@@ -217,17 +225,18 @@ module cgs_bank
   cgs_grant_merge #(
     .LANES (LANES)
   ) u_merge (
-    .clk         (clk),
-    .reset       (reset),
-    .first_valid (first_valid),
-    .first_head  (first_head),
-    .first_pop   (first_pop),
-    .queue_valid (queue_valid),
-    .queue_head  (queue_head),
-    .queue_pop   (queue_pop),
-    .delivered   (delivered_pin),
-    .grant_valid (gnt_valid),
-    .grant       (gnt_data)
+    .clk          (clk),
+    .reset        (reset),
+    .first_valid  (first_valid),
+    .first_head   (first_head),
+    .first_pop    (first_pop),
+    .queue_valid  (queue_valid),
+    .queue_head   (queue_head),
+    .queue_pop    (queue_pop),
+    .first_credit (first_credit_pin),
+    .queue_credit (credit_return_pin),
+    .grant_valid  (gnt_valid),
+    .grant        (gnt_data)
   );
 
   cgs_bank_age #(

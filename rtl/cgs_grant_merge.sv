@@ -2,6 +2,13 @@
 // cgs_grant_merge.sv  Lane grant merge into the bank grant register
 // ============================================================================
 
+// Two classes of grant leave the bank: first grants, from the lanes'
+// first-grant queues, and picked grants, from the lanes' grant queues. Each
+// class has a queue of its own in the top and credits of its own here, so a
+// first grant never waits for room behind picked grants (C9). First grants go
+// first; a picked grant that was passed over in each of the last eight
+// cycles goes ahead of them, which bounds its wait.
+
 module cgs_grant_merge
   import cgs_pkg::*;
 #(
@@ -17,14 +24,18 @@ module cgs_grant_merge
   input  bank_grant_t [LANES-1:0] queue_head,
   output logic [LANES-1:0]        queue_pop,
 
-  input  logic                    delivered,
+  // One entry of the top's first-grant queue or grant queue freed
+  input  logic                    first_credit,
+  input  logic                    queue_credit,
   output logic                    grant_valid,
-  output bank_grant_t             grant
+  output bank_link_t              grant
 );
 
-  localparam int LANE_BITS     = (LANES > 1) ? $clog2(LANES) : 1;
-  // Six credits cover the top's four-entry grant queue and two-entry skid
-  localparam int START_CREDITS = 6;
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  // Four credits of each class cover the four-entry queues of the top and
+  // the four-cycle loop of a credit (top register, pin register, counter)
+  localparam int START_CREDITS = 4;
+  localparam int PASS_LIMIT    = 8;
 
   logic [LANE_BITS-1:0] first_pointer;
   logic [LANE_BITS-1:0] queue_pointer;
@@ -32,8 +43,12 @@ module cgs_grant_merge
   logic [LANE_BITS-1:0] queue_lane;
   logic                 first_any;
   logic                 queue_any;
-  logic [2:0]           credits;
-  logic                 has_credit;
+  logic [2:0]           first_credits;
+  logic [2:0]           queue_credits;
+  logic                 first_ready;
+  logic                 queue_ready;
+  logic [3:0]           passed;
+  logic                 queue_forced;
   logic                 send_first;
   logic                 send_queue;
 
@@ -51,10 +66,11 @@ module cgs_grant_merge
     .index   (queue_lane)
   );
 
-  // First grants go ahead of the grant queues
-  assign has_credit = credits != 3'd0;
-  assign send_first = has_credit && first_any;
-  assign send_queue = has_credit && !first_any && queue_any;
+  assign first_ready  = first_any && (first_credits != 3'd0);
+  assign queue_ready  = queue_any && (queue_credits != 3'd0);
+  assign queue_forced = queue_ready && (passed == 4'(PASS_LIMIT));
+  assign send_first   = first_ready && !queue_forced;
+  assign send_queue   = queue_ready && !send_first;
 
   assign first_pop = send_first ? (LANES'(1) << first_lane) : '0;
   assign queue_pop = send_queue ? (LANES'(1) << queue_lane) : '0;
@@ -63,7 +79,9 @@ module cgs_grant_merge
     if (reset) begin
       first_pointer <= '0;
       queue_pointer <= '0;
-      credits       <= 3'(START_CREDITS);
+      first_credits <= 3'(START_CREDITS);
+      queue_credits <= 3'(START_CREDITS);
+      passed        <= '0;
       grant_valid   <= 1'b0;
     end else begin
       if (send_first) begin
@@ -72,7 +90,10 @@ module cgs_grant_merge
       if (send_queue) begin
         queue_pointer <= queue_lane;
       end
-      credits     <= credits - 3'(send_first || send_queue) + 3'(delivered);
+      first_credits <= first_credits - 3'(send_first) + 3'(first_credit);
+      queue_credits <= queue_credits - 3'(send_queue) + 3'(queue_credit);
+      // Cycles in a row in which a picked grant could go and a first grant went
+      passed      <= (queue_ready && send_first) ? passed + 4'd1 : 4'd0;
       grant_valid <= send_first || send_queue;
     end
   end
@@ -80,9 +101,9 @@ module cgs_grant_merge
   // Grant data is qualified by the valid bit
   always_ff @(posedge clk) begin
     if (send_first) begin
-      grant <= first_head[first_lane];
+      grant <= '{first: 1'b1, grant: first_head[first_lane]};
     end else if (send_queue) begin
-      grant <= queue_head[queue_lane];
+      grant <= '{first: 1'b0, grant: queue_head[queue_lane]};
     end
   end
 

@@ -45,7 +45,10 @@ module cgs_lane
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int FIRST_DEPTH = 2;
+  localparam int FIRST_DEPTH = 4;
+  // First-grant demands taken while other operations wait, before the
+  // priority is withheld for a cycle
+  localparam int FIRST_RUN   = 3;
 
   // --------------------------------------------------------------------------
   // Declarations
@@ -59,9 +62,15 @@ module cgs_lane
 
   // Candidates
   logic                   event_request;
+  logic                   first_request;
+  logic                   other_request;
+  logic                   selected_first;
   bank_event_t            incoming;
   logic [INDEX_WIDTH-1:0] incoming_port;
-  logic                   incoming_first;
+  logic [PORTS-1:0]       port_idle;
+  logic [1:0]             first_run;
+  logic                   withhold;
+  logic                   others_wait;
   logic                   pick_possible;
   logic [INDEX_WIDTH-1:0] pick_port;
   logic [6:0]             pick_slot;
@@ -168,27 +177,48 @@ module cgs_lane
   // Candidates
   // --------------------------------------------------------------------------
 
+  // A port is idle for a first grant when it has no ready slot and its pool
+  // has room. A demand to an idle port, taken while the lane has a free
+  // first-grant entry, forms its own first grant. Such demands go before
+  // every other operation of the lane (C9), until three of them have been
+  // taken while another operation waited (an event head, a forced scrub or
+  // a forced pick) since the lane last took any other operation. The
+  // priority is then withheld until the lane takes another operation.
+  assign port_idle   = ~port_ready & room;
+  assign others_wait = other_request || scrub_forced || pick_forced;
+  assign withhold    = first_run == 2'(FIRST_RUN);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_run <= '0;
+    end else if (take_pick || take_scrub || (take_event && !first_request)) begin
+      first_run <= '0;
+    end else if (take_event && first_request && others_wait) begin
+      first_run <= first_run + 2'd1;
+    end
+  end
+
   cgs_event_dispatch #(
     .FIRST_PORT (FIRST_PORT),
     .PORTS      (PORTS)
   ) u_dispatch (
-    .clk        (clk),
-    .reset      (reset),
-    .head_valid (head_valid),
-    .heads      (heads),
-    .take       (take_event),
-    .request    (event_request),
-    .selected   (incoming),
-    .pop        (pop)
+    .clk            (clk),
+    .reset          (reset),
+    .head_valid     (head_valid),
+    .heads          (heads),
+    .port_idle      (port_idle),
+    .first_free     (first_free),
+    .withhold       (withhold),
+    .take           (take_event),
+    .request        (event_request),
+    .other_request  (other_request),
+    .first_request  (first_request),
+    .selected       (incoming),
+    .selected_first (selected_first),
+    .pop            (pop)
   );
 
   assign incoming_port = INDEX_WIDTH'(incoming.port - 3'(FIRST_PORT));
-
-  // A demand to a port with no ready slot forms its own first grant
-  assign incoming_first = (incoming.kind == KIND_DEMAND)
-                       && !port_ready[incoming_port]
-                       && room[incoming_port]
-                       && first_free;
 
   cgs_source_pick #(
     .PORTS (PORTS)
@@ -228,11 +258,13 @@ module cgs_lane
 
   assign pick_forced = (starve_count == 3'd7) && pick_possible;
 
-  assign take_event = running && !scrub_forced && !pick_forced && event_request;
-  assign take_pick  = running && !scrub_forced && pick_possible && (pick_forced || !event_request);
+  // Order: first-grant demand, forced scrub, forced pick, event, pick, scrub
+  assign take_event = running && event_request && (first_request || (!scrub_forced && !pick_forced));
+  assign take_pick  = running && !first_request && !scrub_forced && pick_possible
+                   && (pick_forced || !event_request);
   assign take_scrub = running && !take_event && !take_pick;
 
-  assign dispatch_grant = take_pick || (take_event && incoming_first);
+  assign dispatch_grant = take_pick || (take_event && selected_first);
 
   always_comb begin
     if (take_pick) begin

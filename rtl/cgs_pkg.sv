@@ -44,6 +44,13 @@ package cgs_pkg;
 
   localparam int BANK_GRANT_WIDTH = $bits(bank_grant_t);
 
+  // Grant on the bank's output port, 25 bits, with its class: high for a
+  // first grant, low for a picked grant
+  typedef struct packed {
+    logic        first;
+    bank_grant_t grant;
+  } bank_link_t;
+
   // Slot entry, 128 bits over two SRAMs
   typedef struct packed {
     logic [7:0][1:0] congestion;

@@ -105,10 +105,11 @@ module cgs_top
   // Bank connections
   logic [BANKS-1:0][INPUTS-1:0]             bank_ev_valid;
   logic [BANKS-1:0][INPUTS-1:0]             bank_ev_credit;
-  logic [INPUTS*BANK_EVENT_WIDTH-1:0]       south_data;
-  logic [INPUTS*BANK_EVENT_WIDTH-1:0]       north_data;
+  logic [INPUTS*BANK_EVENT_WIDTH-1:0]       spine_data;
   logic [BANKS-1:0]                         bank_gnt_valid;
-  bank_grant_t [BANKS-1:0]                  bank_gnt_data;
+  bank_link_t [BANKS-1:0]                   bank_gnt_data;
+  logic [BANKS-1:0]                         gnt_credit;
+  logic [BANKS-1:0]                         gnt_first_credit;
   logic [BANKS-1:0]                         gnt_delivered;
   logic [BANKS-1:0]                         gnt_delivered_age;
   logic [CREDIT_WIDTH-1:0]                  cfg_credit_size;
@@ -128,6 +129,7 @@ module cgs_top
   logic                                     top_rst_n;
   logic                                     bus_rst_n;
   logic                                     ready;
+  logic                                     ingress_enable;
   bank_event_t [INPUTS-1:0]                 head_events;
   logic [INPUTS-1:0][BANKS-1:0]             head_valid;
   logic [INPUTS-1:0]                        dropped;
@@ -163,6 +165,10 @@ module cgs_top
   // Event ingress and spine
   // ==========================================================================
 
+  // ev<i>_ready is registered, so its enable takes the tree stage ahead of
+  // top_rst_n. Ready is then already low at the edge that applies the reset.
+  assign ingress_enable = ready & bank_rst_n;
+
   for (genvar i = 0; i < INPUTS; i++) begin : g_ingress
     logic [BANKS-1:0] credit_return;
 
@@ -173,7 +179,7 @@ module cgs_top
     cgs_ingress u_ingress (
       .clk           (clk),
       .rst_n         (top_rst_n),
-      .enable        (ready),
+      .enable        (ingress_enable),
       .ev_valid      (ev_valid[i]),
       .ev_ready      (ev_ready[i]),
       .ev_data       (ev_data[i]),
@@ -185,12 +191,9 @@ module cgs_top
   end
 
   cgs_event_spine u_event_spine (
-    .clk        (clk),
-    .rst_n      (top_rst_n),
     .events     (head_events),
     .valid      (head_valid),
-    .south_data (south_data),
-    .north_data (north_data),
+    .bank_data  (spine_data),
     .bank_valid (bank_ev_valid)
   );
 
@@ -200,8 +203,7 @@ module cgs_top
 
   for (genvar b = 0; b < BANKS; b++) begin : g_egress
     cgs_egress #(
-      .BANK        (b),
-      .SPINE_STAGE (b >= BANKS / 2)
+      .BANK (b)
     ) u_egress (
       .clk            (clk),
       .rst_n          (top_rst_n),
@@ -212,6 +214,8 @@ module cgs_top
       .gnt_valid      (gnt_valid[b]),
       .gnt_ready      (gnt_ready[b]),
       .gnt_data       (gnt_data[b]),
+      .first_credit   (gnt_first_credit[b]),
+      .queue_credit   (gnt_credit[b]),
       .delivered      (gnt_delivered[b]),
       .delivered_age  (gnt_delivered_age[b])
     );
@@ -325,10 +329,12 @@ module cgs_top
     .clk               (clk),
     .rst_n             (bank_rst_n),
     .ev_valid          (bank_ev_valid[0]),
-    .ev_data           (south_data),
+    .ev_data           (spine_data),
     .ev_credit         (bank_ev_credit[0]),
     .gnt_valid         (bank_gnt_valid[0]),
     .gnt_data          (bank_gnt_data[0]),
+    .gnt_credit        (gnt_credit[0]),
+    .gnt_first_credit  (gnt_first_credit[0]),
     .gnt_delivered     (gnt_delivered[0]),
     .gnt_delivered_age (gnt_delivered_age[0]),
     .cfg_credit_size   (cfg_credit_size),
@@ -349,10 +355,12 @@ module cgs_top
     .clk               (clk),
     .rst_n             (bank_rst_n),
     .ev_valid          (bank_ev_valid[1]),
-    .ev_data           (south_data),
+    .ev_data           (spine_data),
     .ev_credit         (bank_ev_credit[1]),
     .gnt_valid         (bank_gnt_valid[1]),
     .gnt_data          (bank_gnt_data[1]),
+    .gnt_credit        (gnt_credit[1]),
+    .gnt_first_credit  (gnt_first_credit[1]),
     .gnt_delivered     (gnt_delivered[1]),
     .gnt_delivered_age (gnt_delivered_age[1]),
     .cfg_credit_size   (cfg_credit_size),
@@ -373,10 +381,12 @@ module cgs_top
     .clk               (clk),
     .rst_n             (bank_rst_n),
     .ev_valid          (bank_ev_valid[2]),
-    .ev_data           (south_data),
+    .ev_data           (spine_data),
     .ev_credit         (bank_ev_credit[2]),
     .gnt_valid         (bank_gnt_valid[2]),
     .gnt_data          (bank_gnt_data[2]),
+    .gnt_credit        (gnt_credit[2]),
+    .gnt_first_credit  (gnt_first_credit[2]),
     .gnt_delivered     (gnt_delivered[2]),
     .gnt_delivered_age (gnt_delivered_age[2]),
     .cfg_credit_size   (cfg_credit_size),
@@ -397,10 +407,12 @@ module cgs_top
     .clk               (clk),
     .rst_n             (bank_rst_n),
     .ev_valid          (bank_ev_valid[3]),
-    .ev_data           (south_data),
+    .ev_data           (spine_data),
     .ev_credit         (bank_ev_credit[3]),
     .gnt_valid         (bank_gnt_valid[3]),
     .gnt_data          (bank_gnt_data[3]),
+    .gnt_credit        (gnt_credit[3]),
+    .gnt_first_credit  (gnt_first_credit[3]),
     .gnt_delivered     (gnt_delivered[3]),
     .gnt_delivered_age (gnt_delivered_age[3]),
     .cfg_credit_size   (cfg_credit_size),
@@ -421,10 +433,12 @@ module cgs_top
     .clk               (clk),
     .rst_n             (bank_rst_n),
     .ev_valid          (bank_ev_valid[4]),
-    .ev_data           (north_data),
+    .ev_data           (spine_data),
     .ev_credit         (bank_ev_credit[4]),
     .gnt_valid         (bank_gnt_valid[4]),
     .gnt_data          (bank_gnt_data[4]),
+    .gnt_credit        (gnt_credit[4]),
+    .gnt_first_credit  (gnt_first_credit[4]),
     .gnt_delivered     (gnt_delivered[4]),
     .gnt_delivered_age (gnt_delivered_age[4]),
     .cfg_credit_size   (cfg_credit_size),
@@ -445,10 +459,12 @@ module cgs_top
     .clk               (clk),
     .rst_n             (bank_rst_n),
     .ev_valid          (bank_ev_valid[5]),
-    .ev_data           (north_data),
+    .ev_data           (spine_data),
     .ev_credit         (bank_ev_credit[5]),
     .gnt_valid         (bank_gnt_valid[5]),
     .gnt_data          (bank_gnt_data[5]),
+    .gnt_credit        (gnt_credit[5]),
+    .gnt_first_credit  (gnt_first_credit[5]),
     .gnt_delivered     (gnt_delivered[5]),
     .gnt_delivered_age (gnt_delivered_age[5]),
     .cfg_credit_size   (cfg_credit_size),
@@ -469,10 +485,12 @@ module cgs_top
     .clk               (clk),
     .rst_n             (bank_rst_n),
     .ev_valid          (bank_ev_valid[6]),
-    .ev_data           (north_data),
+    .ev_data           (spine_data),
     .ev_credit         (bank_ev_credit[6]),
     .gnt_valid         (bank_gnt_valid[6]),
     .gnt_data          (bank_gnt_data[6]),
+    .gnt_credit        (gnt_credit[6]),
+    .gnt_first_credit  (gnt_first_credit[6]),
     .gnt_delivered     (gnt_delivered[6]),
     .gnt_delivered_age (gnt_delivered_age[6]),
     .cfg_credit_size   (cfg_credit_size),
@@ -493,10 +511,12 @@ module cgs_top
     .clk               (clk),
     .rst_n             (bank_rst_n),
     .ev_valid          (bank_ev_valid[7]),
-    .ev_data           (north_data),
+    .ev_data           (spine_data),
     .ev_credit         (bank_ev_credit[7]),
     .gnt_valid         (bank_gnt_valid[7]),
     .gnt_data          (bank_gnt_data[7]),
+    .gnt_credit        (gnt_credit[7]),
+    .gnt_first_credit  (gnt_first_credit[7]),
     .gnt_delivered     (gnt_delivered[7]),
     .gnt_delivered_age (gnt_delivered_age[7]),
     .cfg_credit_size   (cfg_credit_size),
