@@ -292,7 +292,6 @@ bank-scan: $(BANK_BUILD)/final.v $(BANK_SCAN)/cells.v scripts/scan_check.py
 # ----------------------------------------------------------------------------
 
 include flow/cgs_top/top.mk
-include flow/cgs_top/eco.mk
 
 # ----------------------------------------------------------------------------
 # Function
@@ -308,14 +307,12 @@ model-test:
 # Lock, design description, every bench run and the coverage of each level,
 # through the sign-off command, and the mutants of the top's RTL, whose draw
 # covers the bank's modules too. The bank's own draw runs in the whole
-# sign-off. The patched testbench then runs on the patched RTL of release
-# 1.1.
+# sign-off.
 MUTANT_THREADS ?= 6
 
-function: $(ECO_DESIGN)
+function:
 	signoff run -j $(THREADS) signoff/$(BANK).toml --only lock,design,bench,coverage --out build/ci/bank_function
 	signoff run -j $(MUTANT_THREADS) signoff/cgs_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
-	signoff run -j $(THREADS) signoff/$(RELEASE_CONFIG).toml --only design,bench --out build/ci/eco_function
 
 # Four-state reset run: no control output unknown after reset
 xcheck:
@@ -375,9 +372,8 @@ mutant-proofs:
 # Documentation pictures
 # ----------------------------------------------------------------------------
 
-# Small pictures of the routed levels and a close-up of the ECO's new nets
-# over the south band, for the documents, committed with this rule as their
-# generator
+# Small pictures of the routed levels for the documents, committed with this
+# rule as their generator
 .PHONY: doc-pictures
 doc-pictures: $(BANK_BUILD)/final.def $(RELEASE_FINAL)/$(TOP).def
 	@mkdir -p doc/images
@@ -389,11 +385,6 @@ doc-pictures: $(BANK_BUILD)/final.def $(RELEASE_FINAL)/$(TOP).def
 	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(BANK_VIEWS)/$(BANK).lef" \
 	DEF_FILE=$(RELEASE_FINAL)/$(TOP).def IMAGE_FILE=doc/images/cgs_top_routed.png \
 	$(OPENROAD) -no_init -no_splash -exit flow/cgs_top/routed_picture.tcl > build/doc_top_picture.log 2>&1
-	$(PYTHON) scripts/eco_nets_def.py $(RELEASE_FINAL)/$(TOP).def $(ECO_BUILD)/eco_nets.def
-	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.12 IMAGE_AREA="0 0 200 64" \
-	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(BANK_VIEWS)/$(BANK).lef" \
-	DEF_FILE=$(ECO_BUILD)/eco_nets.def IMAGE_FILE=doc/images/cgs_top_eco.png \
-	$(OPENROAD) -no_init -no_splash -exit flow/cgs_top/eco_picture.tcl > build/doc_eco_picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -411,7 +402,7 @@ CHECK_THREADS ?= 3
 ci:
 	$(MAKE) --no-print-directory -j3 ci-quick function ci-layout
 
-ci-quick: model-test script-tests xcheck-fault eco-xcheck mutant-proofs
+ci-quick: model-test script-tests xcheck-fault mutant-proofs
 
 ci-layout: layout-checks
 
@@ -437,6 +428,10 @@ script-tests:
 		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_bad)
 	$(call must_fail,$(SCRIPT_TESTS)/latency_nonote.log,'busy note for bank [3]',\
 		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_nonote)
+	$(call must_fail,$(SCRIPT_TESTS)/latency_noburst.log,'no burst run under',\
+		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_noburst)
+	$(call must_fail,$(SCRIPT_TESTS)/latency_overload.log,'FAIL: a latency is over the bound',\
+		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_overload)
 
 # Bank floorplan, one message for each of its five items
 	$(call must_fail,$(SCRIPT_TESTS)/bank_floorplan_bad.log,\
@@ -473,7 +468,7 @@ LAYOUT_GROUPS := routing,slack,electrical,constrained,sdc,macros,grid,placement
 ci-bank-checks:
 	$(MAKE) --no-print-directory -j2 THREADS=$(CHECK_THREADS) ci-bank-signoff bank-check bank-early bank-equiv bank-scan
 
-ci-top-checks: ci-top-signoff top-check top-final-check top-early top-equiv eco-equiv eco-spares-fault top-scan top-flat \
+ci-top-checks: ci-top-signoff top-check top-final-check top-early top-equiv top-scan top-flat \
 	top-flat-fault slvt handoff-flat-equiv top-correlation
 
 ci-bank-signoff:
@@ -482,44 +477,38 @@ ci-bank-signoff:
 # The top's routing check is CI's longest step, so it gets the most threads.
 CI_TOP_SIGNOFF_THREADS ?= 8
 
-ci-top-signoff: $(ECO_DESIGN) $(ECO_SYNTH)/$(TOP).v $(RELEASE_FINAL)/$(TOP).gds
-	signoff run -j $(CI_TOP_SIGNOFF_THREADS) signoff/$(RELEASE_CONFIG).toml --only $(LAYOUT_GROUPS),frozen \
+ci-top-signoff: $(RELEASE_FINAL)/$(TOP).gds
+	signoff run -j $(CI_TOP_SIGNOFF_THREADS) signoff/$(RELEASE_CONFIG).toml --only $(LAYOUT_GROUPS) \
 		--out build/ci/top_layout
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Release 1.1: every level from this checkout to GDS with the ECO of the top,
-# the whole sign-off of the bank and then of the ECO'd top, and the
-# project's own checks. signoff-1.0 signs off the top of release 1.0. The
-# top's power, drop and levels checks take each bank's power and verdict
-# from the bank's finished run, so the bank is signed off first.
-.PHONY: signoff signoff-bank signoff-release signoff-1.0
+# Release 1.2: every level from this checkout to GDS, the whole sign-off of
+# the bank and then of the top, and the project's own checks. The top's
+# power, drop and levels checks take each bank's power and verdict from the
+# bank's finished run, so the bank is signed off first. Releases 1.0 and 1.1
+# are rebuilt from their own commits (README).
+.PHONY: signoff signoff-bank signoff-top
 # SIGNOFF_FLAGS=--record writes the figures of a run whose layout moved them
 # into runs/signoff.csv.
 SIGNOFF_FLAGS        ?=
 SIGNOFF_BANK_THREADS ?= 10
 SIGNOFF_TOP_THREADS  ?= 10
 
-signoff: layout-checks xcheck eco-xcheck model-test
+signoff: layout-checks xcheck model-test
 	$(MAKE) --no-print-directory signoff-bank
-	$(MAKE) --no-print-directory signoff-release
+	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory top-ports
 	$(PYTHON) scripts/netlist_latency.py build/signoff/$(BANK)
-	$(PYTHON) scripts/netlist_latency.py build/signoff/$(RELEASE_CONFIG)
+	$(PYTHON) scripts/netlist_latency.py build/signoff/$(TOP)
 
 signoff-bank:
 	signoff run -j $(SIGNOFF_BANK_THREADS) $(SIGNOFF_FLAGS) signoff/$(BANK).toml --out build/signoff/$(BANK)
 
-signoff-release: $(ECO_DESIGN) $(ECO_SYNTH)/$(TOP).v $(RELEASE_FINAL)/$(TOP).gds
-	signoff run -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) signoff/$(RELEASE_CONFIG).toml --out build/signoff/$(RELEASE_CONFIG)
-
-signoff-1.0: layout-checks xcheck model-test
-	$(MAKE) --no-print-directory signoff-bank
-	signoff run -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) signoff/cgs_top.toml --out build/signoff/cgs_top
-	$(MAKE) --no-print-directory eco-ports-before
-	$(PYTHON) scripts/netlist_latency.py build/signoff/cgs_top
+signoff-top: $(RELEASE_FINAL)/$(TOP).gds
+	signoff run -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) signoff/$(TOP).toml --out build/signoff/$(TOP)
 
 # ----------------------------------------------------------------------------
 # All

@@ -73,10 +73,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # from the spine centre), at 0.45 ps/um of buffered M5 to M7 wire at SS.
 #
 #   group                 top register              wire    logic  top side
-#   ev_valid, ev_data     input skid or spine stage 250 um      0    173 ps
+#   ev_valid, ev_data     input skid register       460 um      0    267 ps
 #   ev_credit             input credit counter      460 um    100    337 ps
-#   gnt_valid, gnt_data   grant queue or spine      250 um     80    223 ps
-#   gnt_delivered*        delivery register         460 um      0    267 ps
+#   gnt_valid, gnt_data   top queues, output skid   460 um     80    317 ps
+#   gnt_delivered*,       delivery or queue         460 um      0    267 ps
+#   gnt_*credit           credit register
 #   cfg_*, tick           second config stage       240 um      0    168 ps
 #   count_*, init_done    count adders in spine     240 um    150    288 ps
 #   rst_n                 last reset tree stage     240 um      0    168 ps
@@ -92,9 +93,9 @@ if {$mode eq "shift"} {
 } else {
     set share 0.60
 }
-set event_delay   [expr {max(round($share * $clock_period), 173)}]
+set event_delay   [expr {max(round($share * $clock_period), 267)}]
 set credit_delay  [expr {max(round($share * $clock_period), 337)}]
-set grant_delay   [expr {max(round($share * $clock_period), 223)}]
+set grant_delay   [expr {max(round($share * $clock_period), 317)}]
 set deliver_delay [expr {max(round($share * $clock_period), 267)}]
 set config_delay  [expr {max(round($share * $clock_period), 168)}]
 set count_delay   [expr {max(round($share * $clock_period), 288)}]
@@ -113,8 +114,8 @@ set_output_delay {*}$outside -min 0             [get_ports {ev_credit[*]}]
 # Grants
 set_output_delay {*}$outside -max $grant_delay   [get_ports {gnt_valid gnt_data[*]}]
 set_output_delay {*}$outside -min 0              [get_ports {gnt_valid gnt_data[*]}]
-set_input_delay  {*}$outside -max $deliver_delay [get_ports {gnt_delivered gnt_delivered_age}]
-set_input_delay  {*}$outside -min 0              [get_ports {gnt_delivered gnt_delivered_age}]
+set_input_delay  {*}$outside -max $deliver_delay [get_ports {gnt_delivered gnt_delivered_age gnt_credit gnt_first_credit}]
+set_input_delay  {*}$outside -min 0              [get_ports {gnt_delivered gnt_delivered_age gnt_credit gnt_first_credit}]
 
 # Configuration and tick
 set_input_delay {*}$outside -max $config_delay [get_ports {cfg_* tick}]

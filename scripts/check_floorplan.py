@@ -222,7 +222,8 @@ def expected_order(pins):
     order = []
     for index, name in enumerate(valid):
         order += [name] + data[index * width:(index + 1) * width] + credit[index:index + 1]
-    for name in ("gnt_valid", "gnt_data", "gnt_delivered", "gnt_delivered_age",
+    for name in ("gnt_valid", "gnt_data", "gnt_credit", "gnt_first_credit", "gnt_delivered",
+                 "gnt_delivered_age",
                  "cfg_credit_size", "cfg_pool_capacity", "cfg_timeout", "cfg_weights", "tick",
                  "count_clipped", "count_empty", "count_reclaimed", "init_done", "rst_n",
                  "scan_en", "scan_in", "scan_out"):

@@ -99,6 +99,39 @@ foreach {corner side check} {slow max setup slow min hold fast min hold} {
 }
 puts $report ""
 
+# Spine paths of each bank at the slow corner: the events from the input
+# skid registers into the bank, the grants from the bank's grant register to
+# the top's queues, and the grant credits back, none with a spine register.
+if {$mode eq "func"} {
+  puts $report [format "%-8s %-14s %10s  %s" Bank "Spine paths" "Slack ps" "Endpoint"]
+  foreach bank $banks {
+    foreach {label pins} {
+      "events in"     {ev_valid* ev_data*}
+      "grants out"    {gnt_valid gnt_data*}
+      "grant credits" {gnt_credit gnt_first_credit}
+    } {
+      set through [get_pins -quiet [lmap pin $pins {string cat $bank / $pin}]]
+      set paths {}
+      if {[llength $through]} {
+        set paths [find_timing_paths -through $through -path_delay max -corner slow -sort_by_slack]
+      }
+      if {![llength $paths]} {
+        puts $report "$bank $label: no path timed"
+        set failed 1
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      puts $report [format "%-8s %-14s %10.1f  %s" $bank $label $slack \
+        [get_full_name [get_property $path endpoint]]]
+      if {$slack < 0} {
+        set failed 1
+      }
+    }
+  }
+  puts $report ""
+}
+
 foreach {corner side} {slow max slow min fast min} {
   with_output_to_variable text {
     report_checks -path_delay $side -corner $corner -group_path_count 5 -format full_clock_expanded -digits 1

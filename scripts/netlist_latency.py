@@ -6,9 +6,11 @@
 start state of a sign-off run's gate-level folder, and the same run on the
 RTL, and prints the worst first-grant latency of each bank for both, with
 the bank idle, with the acceptance swept over a scrub period and with the
-bank busy.
+bank busy. It also reads the worst latency of a demand to an idle port
+under the uniform load (workload run) and in the burst cases (burst run),
+from the RTL and from every netlist start.
 
-Fails when a log is missing, a run did not pass, a bank's
+Fails when a log is missing, a run did not pass, a bank's or a case's
 figure is missing, or a figure is over the bound.
 """
 
@@ -21,6 +23,11 @@ FIGURE = re.compile(r"^FIGURE grant_latency_bank([0-7]) (\d+)\s*$")
 CASES = re.compile(r"^NOTE: bank ([0-7]) first-grant latency: idle (\d+), swept (\d+), busy bank (\d+)\s*$")
 BANKS = range(8)
 KINDS = ("idle", "swept", "busy", "worst")
+# Worst latency of a demand to an idle port, by run
+LOAD_FIGURES = {
+    "workload": re.compile(r"^FIGURE idle_port_latency_under_load (\d+)\s*$"),
+    "burst":    re.compile(r"^FIGURE idle_port_latency_burst (\d+)\s*$"),
+}
 
 
 def read_run(path):
@@ -40,6 +47,16 @@ def read_run(path):
     if missing:
         raise ValueError(f"{path}: no figure or no idle, swept and busy note for bank {missing}")
     return figures
+
+
+def read_load(path, test):
+    lines = [line.strip() for line in path.read_text(errors="replace").splitlines()]
+    if "BENCH PASS" not in lines or "BENCH FAIL" in lines:
+        raise ValueError(f"{path}: the run did not pass")
+    values = [int(match.group(1)) for match in map(LOAD_FIGURES[test].match, lines) if match]
+    if len(values) != 1:
+        raise ValueError(f"{path}: {len(values)} lines of the {test} figure, one expected")
+    return values[0]
 
 
 def worst(paths):
@@ -77,6 +94,22 @@ def main():
         row = "".join(f"{figures[source][bank][kind]:>15}" for source in ("rtl", "netlist") for kind in KINDS)
         print(f"{bank:<6}{row}")
         failed |= any(figures[source][bank][kind] > args.bound for source in figures for kind in KINDS)
+
+    print("Worst latency of a demand to an idle port, RTL and netlist")
+    for test in LOAD_FIGURES:
+        rtl_logs = sorted((args.folder / "bench").glob(f"run.test={test},*.log"))
+        netlist_logs = sorted((args.folder / "gatesim" / "final").glob(f"run.test={test},*.log"))
+        if not rtl_logs or not netlist_logs:
+            print(f"FAIL: no {test} run under {args.folder}/bench or {args.folder}/gatesim/final")
+            return 1
+        try:
+            rtl_value = max(read_load(path, test) for path in rtl_logs)
+            netlist_value = max(read_load(path, test) for path in netlist_logs)
+        except (OSError, ValueError) as error:
+            print(f"FAIL: {error}")
+            return 1
+        print(f"{test:<10}{rtl_value:>8}{netlist_value:>10}   ({len(netlist_logs)} netlist starts)")
+        failed |= max(rtl_value, netlist_value) > args.bound
     print("FAIL: a latency is over the bound" if failed else f"PASS: every latency within {args.bound} cycles")
     return 1 if failed else 0
 

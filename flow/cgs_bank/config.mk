@@ -36,6 +36,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* I
 
 export BANK_UTILIZATION    = 62
 export BANK_CORE_HEIGHT    = 95
+# Outline frozen with the RTL of release 1.0 (specification, section
+# "Floorplan and RTL Freeze"); later RTL is laid out in it
+export BANK_CORE_WIDTH     = 153.36
 export BANK_PIN_BAND       = 22
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08

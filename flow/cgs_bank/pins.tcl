@@ -27,9 +27,9 @@ proc port_bits {block name} {
 # ----------------------------------------------------------------------------
 
 # South to north, as the spine bus runs: each event input with its credit
-# return, then grants, configuration, tick, counts, init_done, reset and
-# scan. The west banks sit at R0 and the east banks at MY, so this order
-# holds along the spine on both sides.
+# return, then grants with their credit returns, configuration, tick, counts,
+# init_done, reset and scan. The west banks sit at R0 and the east banks at
+# MY, so this order holds along the spine on both sides.
 set valid_bits  [port_bits $block ev_valid]
 set data_bits   [port_bits $block ev_data]
 set credit_bits [port_bits $block ev_credit]
@@ -42,8 +42,8 @@ for {set input 0} {$input < [llength $valid_bits]} {incr input} {
         [expr {($input + 1) * $event_width - 1}]]
     lappend order [lindex $credit_bits $input]
 }
-foreach name {gnt_valid gnt_data gnt_delivered gnt_delivered_age
-              cfg_credit_size cfg_pool_capacity cfg_timeout cfg_weights tick
+foreach name {gnt_valid gnt_data gnt_credit gnt_first_credit gnt_delivered
+              gnt_delivered_age cfg_credit_size cfg_pool_capacity cfg_timeout cfg_weights tick
               count_clipped count_empty count_reclaimed init_done rst_n
               scan_en scan_in scan_out} {
     lappend order {*}[port_bits $block $name]

@@ -33,10 +33,10 @@ TOP_FINAL    := $(TOP_BUILD)/final
 BANK_GDS     ?= build/cgs_bank/final/cgs_bank.gds
 
 # The released top, which the hand-off views and the checks on the routed
-# top take: release 1.1, the ECO of eco.mk on the routed top of release 1.0
-RELEASE_BUILD  := build/cgs_top_eco
-RELEASE_FINAL  := $(RELEASE_BUILD)/final
-RELEASE_CONFIG := cgs_top-eco
+# top take: release 1.2, the top of this checkout through the whole flow
+RELEASE_BUILD  := $(TOP_BUILD)
+RELEASE_FINAL  := $(TOP_FINAL)
+RELEASE_CONFIG := $(TOP)
 
 .PHONY: top top-synth top-floorplan top-place top-picture top-check top-early top-power-sources
 .PHONY: top-cts top-grt top-route top-eco top-final top-gds top-routed-picture top-flat top-final-check top-equiv top-scan handoff

@@ -43,6 +43,14 @@ set height [expr {round($::env(BANK_CORE_HEIGHT) / $height_grid) * $height_grid}
 set width  [expr {($cell_area + $macro_area) / $utilization / $height}]
 set width  [expr {ceil($width / $width_grid - 1e-9) * $width_grid}]
 
+# A frozen outline keeps its width, and the utilization is reported against
+# the target.
+if {[info exists ::env(BANK_CORE_WIDTH)] && $::env(BANK_CORE_WIDTH) ne ""} {
+    puts [format "Outline frozen at %.3f um wide; the synthesized area at %.0f%% needs %.3f um" \
+        $::env(BANK_CORE_WIDTH) [expr {100.0 * $utilization}] $width]
+    set width [expr {round($::env(BANK_CORE_WIDTH) / $width_grid) * $width_grid}]
+}
+
 set outline [format "0 0 %.3f %.3f" $width $height]
 set ::env(DIE_AREA)  $outline
 set ::env(CORE_AREA) $outline
