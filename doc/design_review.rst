@@ -289,3 +289,112 @@ The patched bench of release 1.1 checks those of C6 in every test.
 The clock structure, the SRAMs and their wrapper, the mirrored placement of
 the banks, the four lanes, the queue depths and the scan chain plan are as
 the architecture plan gives them, so they are not listed.
+
+4. Review of the First-Grant Class (Release 1.2)
+================================================
+
+Release 1.2 reopens C9 as serious, since the requirements bound the latency
+for an idle port with free credit and name no condition on the traffic of
+other ports and inputs. The specification was changed first (sections
+"Grant", "Grants and the Path Pick", "Bank Ports", "Event Queues and
+Dispatch", "Lane Pipeline", "Grant Merge", "Ingress and Event Spine", "Grant
+Path", "Timer", "Pipeline and Grant Latency" and "Timing Budgets"), and that
+text was read against the requirements by one reader who had no part in it
+and was given only the requirements and the changed specification. The
+reader worked the cases by hand, cycle by cycle, and ran nothing. The text
+read was the first version of the change, with two-entry first-grant queues,
+first-grant demands ahead of forced operations and seven-cycle exceptions in
+the merge and the output queues.
+
+The reader found these cases to meet the bound: a lone demand (7 cycles),
+burst (a) with the demand on any input (7), burst (b) at four lanes with no
+picked grant waiting (7 to 14), burst (c) (7), all of them over the 32
+cycles of a scrub claim period, the credit loops of both grant classes (one
+grant per cycle with four credits, no queue overflow with the skid buffer
+full), the ordering rules within a class and the order of ``seq`` and
+``time`` on an output. The findings, the changes made for them and what
+covers them are listed in the following table.
+
+====  ========  ===============================================  =======================================================  ====================================
+ID    Severity  Failing case                                     Change, or reason for none                               Covered by
+====  ========  ===============================================  =======================================================  ====================================
+F1    serious   Eight demands of 16 units from eight inputs to   Four first-grant entries in each lane, so the lane       Not covered by a test. The bench
+                one idle port in one cycle: demands beyond the   takes one first-grant demand in each cycle and the       measures only the first demand of
+                two first-grant entries of the lane are granted  eight first grants leave in cycles 7 to 14, when each    such a group, as the port has
+                by the pick, at 11 to 19 cycles.                 demand is at most ``CREDIT_SIZE``. Open for larger       requested units for the others.
+                                                                 demands: once the first grant leaves a remainder, the
+                                                                 port has a ready slot and later demands go to the
+                                                                 pick. Deciding eligibility when the demand enters its
+                                                                 queue would close it and was not done.
+F2    serious   Burst (b) at two lanes gives 15 cycles.          The four first-grant entries of F1 let a lane of four    Not run: the design is built and
+                                                                 ports take its four demands in consecutive cycles.       verified at four lanes only.
+F3    serious   Burst (b) while picked grants still wait in the  The exceptions of the merge and of the output queues     ``burst`` covers burst (b) with no
+                bank: the merge's seven-cycle exception splits   now take eight cycles, so eight first grants in a row    picked grant waiting. The case with
+                the burst and the last grant comes at 15.        are never split.                                         a backlog is not run.
+F4    serious   A demand behind one earlier event of its own     None. Only queue heads are taken, which keeps the        Specification, "Pipeline and Grant
+                input, in the bank's queue or the input's skid   order of one input's events; the specification now       Latency", and the Interface
+                buffer, is granted after 15 to 16 cycles.        names this delay and claims the bound for the cases of   Description, "Grant Latency". The
+                                                                 its table and the uniform load.                          uniform load includes such cases.
+F5    serious   Two bursts (b) to one bank six cycles apart      None possible: one output carries one grant per cycle.   Specification, "Pipeline and Grant
+                give at least 16 cycles in any design.           The specification states that the bound is claimed for   Latency". The traffic envelope is
+                                                                 its cases and measured under the uniform load.           a question for the requirements.
+F6    moderate  A pin register ahead of the bank queue would     The specification now says that the pin register is the  ``latency`` (7 cycles at every bank,
+                make the lone latency 8 cycles.                  queue's newest entry and its head when the queue is      checked exactly)
+                                                                 otherwise empty, as the RTL builds it.
+F7    moderate  A first-grant demand that forms no grant: when   Its place is freed as it leaves X. The bound on the      ``starve``
+                its entry is freed was undefined, and either     priority no longer rests on the entries: it is withheld
+                reading broke a bound of the lane.               after three first-grant demands taken while other
+                                                                 operations wait, until the lane takes another one.
+F8    moderate  Terms that decide outcomes were undefined:       Defined in "Lane Pipeline", "Grant Merge" and "Grant     ``burst``, ``starve``
+                when an entry is free, what "could have been     Path": an entry is free when the queue's entries and
+                sent" means, whether a grant passed through an   the first-grant demands in M and X are fewer than four;
+                empty queue returns a credit, when a port is     a picked grant could be sent when one waits and a
+                judged idle.                                     credit is held; a passed-through grant returns its
+                                                                 credit; idle is judged in the dispatch cycle.
+F9    minor     The grants of one slot can leave out of the      Stated in the Interface Description, "Requests that      ``order``
+                order of their updates across the two classes.   Meet".
+====  ========  ===============================================  =======================================================  ====================================
+
+The design read by the reviewer was changed after the reading in the ways
+the table gives, and in one more: first-grant demands go ahead of forced
+scrubs and forced picks, which keeps the latency of every case of the table
+at its figure, and the bounds of the lane follow from the withheld priority
+(a claimed scrub within 11 cycles, a possible pick within 11 and a queue
+head within 72).
+
+A second reader, again given only the requirements and the specification,
+read that version in the same way. Every case of the specification's latency
+table held at four lanes, over every phase of the scrub claim period, also
+with a forced scrub and a forced pick waiting; the two credit classes carry
+one grant per cycle and cannot overflow the top's queues. The findings and
+what was done for them are listed in the following table.
+
+====  ========  ===============================================  =======================================================
+ID    Severity  Failing case                                     Change, or reason for none
+====  ========  ===============================================  =======================================================
+G1    serious   Eight demands of twice ``CREDIT_SIZE`` to one    None; this is F1's open case, now stated as outside the
+                idle port in one cycle: the later ones go to     bound in the specification and the Interface
+                the pick, at up to 22 cycles.                    Description.
+G2    moderate  Eight demands of ``CREDIT_SIZE`` to one idle     Stated: the claim of 7 to 14 cycles for this case now
+                port with a forced scrub waiting: the priority   requires no forced operation waiting, and the withheld
+                is withheld after three and the last comes at    cycle is named.
+                15.
+G3    moderate  The merge's eight-cycle count runs over first    Stated in "Grant Merge": such a burst can be split once;
+                grants sent before a burst and can split it.     one that starts after a cycle with no first grant is not.
+G4    moderate  A forced scrub gave the priority back, so a      Changed in the RTL and the specification: a forced scrub
+                queue head could wait 87 cycles, not 72.         leaves the priority withheld, which the reader showed
+                                                                 makes 72 hold.
+G5    minor     The same made the pick bound 14, not 11.         The change of G4.
+G6    moderate  "One cycle for each earlier event of its own     Reworded: such events add the time that they wait, up to
+                input" understates a wait behind an event for    the bound for a queue head each.
+                a busy lane.
+G7    moderate  Rule 4 said a demand taken there only marks its  Reworded: a demand taken by rule 4 forms a first grant
+                slot ready, against the paragraph after it.      when its port is idle and an entry is free.
+G8    moderate  An event in the pin register with the other      Stated: the top sends only against a free entry, so the
+                three entries full had no defined place.         event waits in the pin register.
+G9    minor     Section 9 still spoke of two first-grant         Corrected to four.
+                entries.
+====  ========  ===============================================  =======================================================
+
+The changes of G4 to G9 were not read a third time. Their effect on the
+bounds is checked by the ``starve`` and ``burst`` runs of the testbench.

@@ -379,63 +379,36 @@ events and 6,004 grants per 1,000 cycles.
 =================
 
 A change after sign-off is made as a metal-only ECO on the signed-off
-databases. The RTL, constraints and layout scripts of the frozen design stay
-as they are, so that ``make`` still rebuilds the databases that the ECO
-starts from.
+databases, so that the RTL, constraints and layout scripts of the signed-off
+design stay as they are and ``make`` still rebuilds the databases that the
+ECO starts from. Release 1.1 was made this way, and its files stay in its
+commit (bd3ebdb), from which they are taken for the next ECO:
 
-A functional change is written as patches in ``eco/``, against the RTL and
-the testbench, one file for each change, in the form that ``patch -p1``
-reads. ``make eco-tree`` copies the checkout, without ``build/``, to
-``build/eco/tree`` and applies every patch there in name order. It fails if
-a patch does not apply, and says so if ``eco/`` holds none. The original
-checkout is never changed. ``make eco-synth`` synthesizes the patched RTL of
-the level, and that netlist is the reference for the equivalence check of
-the ECO.
+* ``eco/``: the functional change as patches against the RTL and the
+  testbench, one file for each change, applied in name order by
+  ``make eco-tree`` to a copy of the checkout in ``build/eco/tree``;
+* ``flow/cgs_top/eco.mk``: the targets ``eco-synth`` (the patched RTL
+  synthesized as the reference of the equivalence check), ``eco-layout``,
+  ``eco-final``, ``eco-equiv``, ``eco-xcheck`` and ``eco-spares-fault``;
+* ``flow/cgs_top/eco_reset.tcl``: the layout stage, which finds its anchors by
+  query, maps the changed logic onto the nearest unused spare gates of each
+  kind (specification, section "ECO Provisions"), reconnects the loads and
+  reroutes the touched nets. It adds, removes, moves and resizes no cell, so
+  only M1 to M7 and the vias between them change, and it fails when a kind
+  of spare runs out or the router leaves a violation;
+* ``signoff/cgs_top-eco.toml``: the ECO's own sign-off configuration, with
+  the same locked limits, the patched RTL and testbench, and a ``[frozen]``
+  table that starts from the signed-off routed database and keeps the base
+  layers, placement, pins, outline and clock tree, with the goals
+  ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``
+  at 0 and ``nets_rerouted`` at most at the stage's count.
 
-The layout change is a script on the routed database of the level, which
-make rebuilds from the frozen RTL. The script finds its anchor points by
-query, maps the changed logic onto the spare gates (specification, section
-"ECO Provisions"), taking for each mapped gate the nearest unused spare of
-its kind, reconnects the loads and reroutes the nets that it touched.
-It adds, removes, moves and resizes no cell, fill and decap included, so
-only the metal and via layers up to M7 change. A gate that the change
-leaves without load stays placed, its inputs are tied to the nearest spare
-tie net, and it becomes a spare, which the same change may use again. No
-buffer insertion or sizing repair runs after the change. A path that needs
-help gets a spare buffer or a better choice of spares. The router may move
-wires and vias of neighbouring nets to make way, without changing their
-connections. The stage reports the nets touched, the nets whose wiring
-differs from the start's DEF, the spares used by kind and place, the spares
-left by kind, the freed gates and the wire added. It fails when a mapped
-function has no spare of its kind left or the router leaves a violation.
-``make eco-final`` then extracts the changed database and writes its
-netlist, DEF, SPEF and merged GDS.
+A gate that the change leaves without load stays placed and becomes a
+spare. No buffer insertion or sizing repair runs after the change. The
+router may move wires and vias of neighbouring nets without changing their
+connections; in release 1.1 it moved those of 129 such nets.
 
-Each ECO gets its own sign-off configuration, ``signoff/NAME-eco.toml``. It
-includes the same locked limits and power sources as the level, and names
-the patched RTL and testbench from ``build/eco/tree`` and the ECO's
-netlist, DEF and GDS. Its ``[frozen]`` table starts from the routed database
-of the signed-off release and keeps the base layers, the placement, the
-pins and their order, the outline and the clock tree, and it holds the
-layers above the top signal layer (V7 to V9), which carry the grid alone.
-M1 to M7 and the vias between them change. The goals hold ``cells_added``,
-``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 and
-``nets_rerouted`` at most at the count that the layout stage reports. A
-fault of the configuration plants the frozen RTL in the patched copy, and
-the changed test has to fail on it. The ECO is signed off when that
-configuration ends ``SIGNOFF PASS``.
-
-Release 1.1 is the worked example, described in Ouzel-CGS ECO: Transfers
-Refused in Reset. Its ECO makes the AHB-Lite slave refuse a NONSEQ or SEQ
-transfer sampled in its reset view with the ERROR response and lowers
-``ev<i>_ready`` one reset tree stage earlier (section 4). It changes the top
-alone. ``make eco-synth`` writes the reference netlist
-``build/cgs_top_eco/synth/cgs_top.v``. ``make eco-layout`` runs
-``flow/cgs_top/eco_reset.tcl`` on ``build/cgs_top/final/cgs_top.odb`` and
-writes its report to ``build/cgs_top_eco/eco.rpt``, and ``make eco-final``
-writes the views to ``build/cgs_top_eco/final/``. The configuration is
-``signoff/cgs_top-eco.toml``. ``make signoff`` builds the layouts of release
-1.0, applies the ECO and runs the sign-off of the bank
-(``signoff/cgs_bank.toml``) and then of the changed top, with the
-project's own checks. ``make signoff-1.0`` still runs the top's sign-off of
-release 1.0 (``signoff/cgs_top.toml``).
+Release 1.2 has no ECO: the change of release 1.1 is in its RTL, and both
+levels are built from it through the whole flow. The spare gates of the
+specification, section "ECO Provisions", are placed in the release 1.2
+layouts as before.

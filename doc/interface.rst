@@ -99,7 +99,44 @@ at each output.
 * ``gnt<i>_ready`` may change in any cycle. It drives only the output's skid
   multiplexer, and ready high with valid low has no effect.
 * Output *b* carries only the grants of bank *b*, so bits 5:3 of each grant
-  on it equal *b*. They leave in the order in which the bank's merge sent them.
+  on it equal *b*. A first grant (the grant that a demand to an idle port
+  forms in its own update) may pass picked grants of the bank, also earlier
+  picked grants of its own slot; a picked grant waits behind first grants for
+  at most eight cycles at the bank's merge and eight at the output's queues.
+  Within each class the grants leave in the order in which the bank's merge
+  sent them.
+
+3.3 Grant Latency
+-----------------
+
+A demand accepted at ``ev<i>`` for a port with no requested units and room in
+its pool for one ``CREDIT_SIZE`` gets its first grant at ``gnt<b>`` 7 cycles
+after acceptance, at every bank, while ``gnt<b>_ready`` is high, unless other
+first grants of bank *b* come before it. The following table gives the cycle
+of the first grant for the cases that the specification bounds (its section
+"Pipeline and Grant Latency"). Cycle 0 is the cycle that ends with the
+acceptance edge.
+
+=================================================================  =====================
+Traffic in the acceptance cycle                                    First grant valid
+=================================================================  =====================
+Only the demand                                                    Cycle 7
+Seven events of the other inputs to the demand's lane, none of     Cycle 7
+them a demand to an idle port, with or without picked grants of
+the lane's other port
+Eight demands to the eight idle ports of one bank, one on each     Cycles 7 to 14, one
+input                                                              grant in each
+Eight demands to one idle port, one on each input, of at most      Cycles 7 to 14
+``CREDIT_SIZE`` units each, no forced scrub or pick waiting
+=================================================================  =====================
+
+The figures hold for any cycle of the scrubber's claim period. A demand that
+waits behind earlier events of its own input, in the input's skid buffer or
+in its queue in the bank, is granted that much later. Under the uniform load
+of the specification the worst latency measured is given in the integration
+notes. Eight demands to one idle port of more than ``CREDIT_SIZE`` units each
+are not bounded: once the first first grant leaves a remainder, the port has
+a ready slot and the later demands are granted by the pick.
 
 4. Descriptors
 ==============
@@ -155,9 +192,11 @@ path    Chosen by the slot's deficit-weighted round robin (specification,
         section "Grants and the Path Pick")
 units   1 to 1,023, and at most the effective ``CREDIT_SIZE`` in force
         when the grant operation was dispatched
-time    Timer value when the grant entered the top, in ticks
+time    Timer value when the grant left the top's queues for the output
+        buffer, in ticks
 seq     0 for the first grant on the output after reset, then one more for
-        each grant on that output, modulo 64
+        each grant on that output, modulo 64, in the order in which the
+        grants leave the output
 ======  ================================================================
 
 A grant with 0 units is never sent. The ``time`` of successive grants on one
@@ -317,6 +356,15 @@ Events of one input to one port                   In the order of acceptance. Ev
                                                   may be taken in either order.
 Event and picked grant of one slot in flight      Order free. The later of the two sees the result of the earlier
                                                   through forwarding.
+Demands to idle ports of one lane, of different   The lane takes demands to idle ports before its other events, by
+inputs                                            round robin over the inputs, one a cycle. Each forms a first grant
+                                                  while the lane has one of its four first-grant entries free,
+                                                  otherwise it only marks its slot ready. Which one comes first is
+                                                  free, and so are the grant sizes where the pool runs short.
+First grant and earlier picked grants of one      A picked grant of the slot formed before the demand may still wait
+slot                                              in the lanes' or the top's grant queue when the first grant passes
+                                                  it, so the slot's grants can leave out of the order of their
+                                                  updates. Each grant still carries its own units and path.
 Demand and data-landed event of one slot          In the order of acceptance when both come on one input, free
                                                   otherwise. A return taken first leaves more room under the slot
                                                   limit, so the demand is cut less. The pool release is the same.
@@ -501,8 +549,8 @@ table.
 Resource                                          Used by
 ================================================  ==============================
 Lane grant queues and first-grant queues          One lane of one bank
-Bank merge, grant register and its six credits    One bank
-Grant spine register and top grant queue          One bank
+Bank merge, grant register and its credits       One bank
+Top first-grant queue and grant queue             One bank
 Output skid buffer and ``seq`` counter            One bank and its output
 Bank age and scrubber                             One bank
 Event queue in a bank                             One input and one bank
@@ -511,7 +559,7 @@ Timer, registers and AHB-Lite slave               The whole block
 ================================================  ==============================
 
 While output *b* is held, its grants fill the output skid buffer and the top's
-queue, and then the lanes' queues of bank *b*. Its lanes then stop picking and
+two queues, and then the lanes' queues of bank *b*. Its lanes then stop picking and
 forming first grants, and a demand only marks its slot ready. Bank *b* still
 takes all kinds of event at the full rate, so backpressure on a grant output
 does not slow any event input. While a grant of bank *b* is held for more than

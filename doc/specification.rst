@@ -352,7 +352,10 @@ The bank keeps a queue of four entries for each input and pulses
 ``ev_credit[i]`` one cycle after an entry of queue i leaves. The newest entry
 is the input's pin register. When the other three entries are empty it is the
 queue head, and it can be taken in the cycle after the event reached the pin;
-otherwise it moves into the other three as they free. The dispatcher of each lane looks at the eight queue heads and takes
+otherwise it moves into the other three as soon as one is free. The top sends
+an event only against a free entry, so an event waits in the pin register
+while the other three are full, and the next event of that input comes only
+after it has moved or been taken. The dispatcher of each lane looks at the eight queue heads and takes
 at most one of them in each cycle. Only heads are taken, so events of one
 input keep their order, while events of different inputs may be taken in
 either order.
@@ -405,7 +408,7 @@ The operation of each cycle is chosen in this order:
 3. a picked grant, when a pick has been possible in each of the last seven
    cycles and was not taken;
 4. an event, when a queue head is addressed to the lane, chosen by the event
-   pointer. A demand taken here only marks its slot ready;
+   pointer;
 5. a picked grant;
 6. a scrub, which takes any remaining cycle.
 
@@ -422,19 +425,22 @@ pick.
 The priority of rule 1 is withheld while three first-grant demands have been
 taken by rule 1, each in a cycle in which another operation waited (a queue
 head that is not a first-grant demand, a forced scrub or a forced pick),
-since the lane last took an operation by rules 2 to 6. It is given back as
-soon as the lane takes such an operation. A forced pick comes at most once in
+since the lane last took an event by rule 4, a picked grant or a scrub that
+was not forced. It is given back as soon as the lane takes one of these; a
+forced scrub leaves it withheld. A forced pick comes at most once in
 eight cycles and a forced scrub at most once in 32. Hence:
 
 * a claimed scrub is taken within 8 + 3 cycles of its claim;
 * a possible pick waits at most 11 cycles: 7 cycles by rule 3, then at most
-  three first-grant demands and one forced scrub;
+  three first-grant demands and one forced scrub, after which the priority
+  stays withheld;
 * a head addressed to the lane is taken within 72 cycles of reaching the head
   of its queue. While it waits, the lane takes at most three first-grant
-  demands between two other operations, and of any two other operations at
+  demands between two operations of rules 3 to 6, and of any two of those at
   most one is a forced pick, so the lane takes an event by rule 4 at least
-  once in eight cycles, apart from one forced scrub in 32. The event pointer
-  reaches the waiting head after at most seven other heads.
+  once in eight cycles, plus one cycle for each forced scrub, at most one in
+  32. The event pointer reaches the waiting head after at most seven other
+  heads.
 
 7.4 Grant Merge
 ---------------
@@ -454,7 +460,10 @@ it is held. The one exception bounds the wait of picked grants: when a picked
 grant could have been sent (one waited and a credit for it was held) in each
 of the last eight cycles and a first grant went instead each time, the picked
 grant goes first. A picked grant therefore waits at most eight cycles behind
-first grants at the merge, and a burst of eight first grants is never split.
+first grants at the merge. The count also runs over first grants sent before
+a burst, so a burst of eight first grants that follows others while a picked
+grant waits can be split once; one that starts with no first grant sent in
+the cycle before it is never split.
 
 The 25-bit bank grant holds, from bit 0: local port (3), slot (7), path (3),
 units (10), bit 0 of the stamp (1) and the class (1, high for a first
@@ -556,7 +565,9 @@ an operation of its lane while the priority is withheld (section 7.3), by at
 most one picked grant at the merge and one at the top under the bounds of
 sections 7.4 and 8.2, by earlier events of its own input ahead of it in the
 input's skid buffer or bank queue, and by ``gnt<b>_ready`` low. Its latency is
-7 cycles plus one for each of these. The latencies that the testbench checks for each demand
+7 cycles plus one for each first grant, withheld cycle or picked grant ahead
+of it, plus the time that the earlier events of its input wait, each of which
+can take up to the bound of section 7.3 for a queue head. The latencies that the testbench checks for each demand
 are given in the following table, for every bank.
 
 =============================================================  ==================
@@ -583,8 +594,14 @@ cycles, and the eight first grants leave the merge in eight consecutive
 cycles, in the order of its first-grant round robin. A forced scrub or a
 forced pick does not delay a first-grant demand, and in these cases the
 priority is never withheld, so a scrub claim changes no figure of the table.
-Eight demands to one idle port in one cycle also give 7 to 14 cycles, since
-each of them is a first-grant demand and the lane takes one in each cycle.
+Eight demands to one idle port in one cycle, each of at most ``CREDIT_SIZE``
+units, also give 7 to 14 cycles when no forced scrub or forced pick waits in
+the lane, since each of them is a first-grant demand and the lane takes one
+in each cycle. With a forced operation waiting, the priority is withheld
+after three of them and the later ones come one cycle later. A demand of
+more units leaves a remainder and so a ready slot, and the demands to the
+port dispatched after that update are granted by the pick; this case is
+outside the bound (Ouzel-CGS Design Review, section 4, F1).
 
 The bound cannot hold for every traffic: one output carries one grant per
 cycle, so first grants of one bank that arrive faster than that for long
@@ -595,8 +612,8 @@ load.
 Under the uniform load of section 10 the testbench reports the worst latency
 of every demand to an idle port as ``idle_port_latency_under_load``, and the
 worst of the burst cases as ``idle_port_latency_burst``. A demand to an idle
-port that finds both first-grant entries of its lane taken is granted by the
-pick instead (section 7.3), which the uniform load shows in that figure.
+port that finds all four first-grant entries of its lane taken is granted by
+the pick instead (section 7.3), which the uniform load shows in that figure.
 
 10. Throughput
 ==============

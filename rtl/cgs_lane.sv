@@ -182,8 +182,9 @@ module cgs_lane
   // first-grant entry, forms its own first grant. Such demands go before
   // every other operation of the lane (C9), until three of them have been
   // taken while another operation waited (an event head, a forced scrub or
-  // a forced pick) since the lane last took any other operation. The
-  // priority is then withheld until the lane takes another operation.
+  // a forced pick) since the lane last took an event, a picked grant or an
+  // unforced scrub. The priority is then withheld until the lane takes one
+  // of those; a forced scrub leaves it withheld.
   assign port_idle   = ~port_ready & room;
   assign others_wait = other_request || scrub_forced || pick_forced;
   assign withhold    = first_run == 2'(FIRST_RUN);
@@ -191,7 +192,7 @@ module cgs_lane
   always_ff @(posedge clk) begin
     if (reset) begin
       first_run <= '0;
-    end else if (take_pick || take_scrub || (take_event && !first_request)) begin
+    end else if (take_pick || (take_scrub && !scrub_forced) || (take_event && !first_request)) begin
       first_run <= '0;
     end else if (take_event && first_request && others_wait) begin
       first_run <= first_run + 2'd1;
