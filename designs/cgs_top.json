@@ -68,7 +68,8 @@
       "+test=starve +seed=9",
       "+test=order +seed=10",
       "+test=rotation +seed=11",
-      "+test=paths +seed=12"
+      "+test=paths +seed=12",
+      "+test=burst +seed=13"
     ]
   },
   "macros": [

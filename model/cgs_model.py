@@ -56,28 +56,159 @@ COUNTERS = (MALFORMED, CLIPPED, EMPTY_PICKS, RECLAIMED)
 # Grant latency of a demand to an idle port
 # ----------------------------------------------------------------------------
 
-# stage: (cycles at rows 0 and 1, cycles at rows 2 and 3)
+# Register stages from acceptance at ev<i> to the first grant at gnt<b>, the
+# same at every bank row
 LATENCY_STAGES = {
-    "input skid register":                  (1, 1),
-    "event spine register":                 (0, 1),
-    "bank event queue":                     (1, 1),
-    "dispatch with credit reserve":         (1, 1),
-    "read register":                        (1, 1),
-    "execute with first grant":             (1, 1),
-    "bank grant register":                  (1, 1),
-    "grant spine register":                 (0, 1),
-    "output skid register":                 (1, 1),
+    "input skid register":                  1,
+    "bank event queue":                     1,
+    "dispatch with credit reserve":         1,
+    "read register":                        1,
+    "execute with first grant":             1,
+    "bank grant register":                  1,
+    "output skid register":                 1,
 }
 
+INPUTS        = 8
+LANES         = 4
+FIRST_ENTRIES = 4
+FIRST_RUN     = 3
+FIRST_CREDITS = 4
+PICKED_PASSES = 8
 
-# Rows count from the grant pins, with two banks in each row.
-def bank_row(bank):
-    return bank // 2
+# Cycles from a grant leaving the top's first-grant queue until the merge
+# can spend its credit again: the top's credit register, the bank's pin
+# register and the merge's credit count
+CREDIT_RETURN = 3
+
+# Offsets of the cycle model below, from the stage table
+TO_DISPATCH = LATENCY_STAGES["input skid register"] + LATENCY_STAGES["bank event queue"]
+TO_MERGE    = (LATENCY_STAGES["dispatch with credit reserve"] + LATENCY_STAGES["read register"]
+               + LATENCY_STAGES["execute with first grant"])
+TO_TOP      = LATENCY_STAGES["bank grant register"]
+TO_OUTPUT   = LATENCY_STAGES["output skid register"]
 
 
 def grant_latency(bank):
-    north = bank_row(bank) >= 2
-    return sum(cycles[north] for cycles in LATENCY_STAGES.values())
+    return sum(LATENCY_STAGES.values())
+
+
+# Round robin: the first candidate after the pointer, wrapping
+def next_after(pointer, candidates, size):
+    return min(candidates, key=lambda index: (index - pointer - 1) % size)
+
+
+# Demands to idle ports of one bank, each given as (input, local port) and
+# all accepted in the same cycle, each of at most CREDIT_SIZE units, with
+# gnt<b> ready throughout. The bank's other heads go after them. `forced`
+# names an operation that waits in every lane from the first cycle ("scrub"
+# or "pick"). With `busy`, a picked grant waits at the merge in every cycle,
+# as it does while the bank's other ports are busy. Returns the latency of
+# each demand, or None for one that finds every first-grant entry of its
+# lane taken and is left to the pick.
+def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDITS, lanes=LANES):
+    lane_ports = -(-PORTS_PER_BANK // lanes)
+    lane = [port // lane_ports for _, port in demands]
+    heads = [[index for index in range(len(demands)) if lane[index] == number] for number in range(lanes)]
+    latency = [None] * len(demands)
+    dispatched = {}
+    merged = {}
+    credit_back = []
+    first_pointer = [0] * lanes
+    run = [0] * lanes
+    forced_waits = [forced is not None] * lanes
+    merge_pointer = 0
+    merge_passes = 0
+    top_first = deque()
+    top_picked = deque()
+    top_passes = 0
+    left = len(demands)
+    cycle = 0
+    while left:
+        # Dispatch. A first grant holds its entry from M until the cycle after
+        # the merge takes it. Rule 1 is withheld after FIRST_RUN first-grant
+        # demands taken while another operation waited; a forced pick or a
+        # demand taken as an event by rule 4 gives it back, a forced scrub
+        # does not.
+        for number in range(lanes):
+            if not heads[number] and not forced_waits[number]:
+                continue
+            withheld = run[number] == FIRST_RUN
+            if forced_waits[number] and withheld:
+                forced_waits[number] = False
+                if forced == "pick":
+                    run[number] = 0
+                continue
+            if not heads[number]:
+                continue
+            source = next_after(first_pointer[number], [demands[index][0] for index in heads[number]], INPUTS)
+            index = next(index for index in heads[number] if demands[index][0] == source)
+            heads[number].remove(index)
+            held = sum(1 for other, at in dispatched.items()
+                       if lane[other] == number and at < cycle and merged.get(other, cycle) >= cycle)
+            if held >= FIRST_ENTRIES:
+                left -= 1
+                continue
+            if withheld:
+                run[number] = 0
+            else:
+                first_pointer[number] = source
+                run[number] += forced_waits[number]
+            dispatched[index] = cycle
+
+        # Merge: first grants by their own round robin and credits, ahead of
+        # a picked grant unless it has been passed over in each of the last
+        # PICKED_PASSES cycles
+        credits += credit_back.count(cycle)
+        formed = [index for index, at in dispatched.items() if index not in merged and at + TO_MERGE <= cycle]
+        if busy and merge_passes == PICKED_PASSES:
+            merge_passes = 0
+            top_picked.append(cycle + TO_TOP)
+        elif formed and credits:
+            merge_pointer = next_after(merge_pointer, [lane[index] for index in formed], lanes)
+            index = min((index for index in formed if lane[index] == merge_pointer), key=dispatched.get)
+            merged[index] = cycle
+            credits -= 1
+            top_first.append((cycle + TO_TOP, index))
+            merge_passes += busy
+        elif busy:
+            merge_passes = 0
+            top_picked.append(cycle + TO_TOP)
+
+        # Top: the first-grant queue's head ahead of the grant queue's, with
+        # the same exception
+        picked_waits = bool(top_picked) and top_picked[0] <= cycle
+        if picked_waits and top_passes == PICKED_PASSES:
+            top_passes = 0
+            top_picked.popleft()
+        elif top_first and top_first[0][0] <= cycle:
+            _, index = top_first.popleft()
+            latency[index] = TO_DISPATCH + cycle + TO_OUTPUT
+            credit_back.append(cycle + CREDIT_RETURN)
+            top_passes += picked_waits
+            left -= 1
+        elif picked_waits:
+            top_passes = 0
+            top_picked.popleft()
+        cycle += 1
+    return latency
+
+
+# Burst (a): the demand on input `position`, and an event on every other
+# input to the same lane, none of them a first-grant demand
+def burst_lane_latency(position, local_port=0):
+    return first_grant_latencies([(position, local_port)])[0]
+
+
+# Burst (b): a demand on every input, one to each idle port of the bank
+def burst_bank_latencies(busy=False, credits=FIRST_CREDITS):
+    return first_grant_latencies([(source, (source + 3) % PORTS_PER_BANK) for source in range(INPUTS)],
+                                 busy=busy, credits=credits)
+
+
+# Burst (c): burst (a) while the bank's other ports keep picked grants
+# waiting at the merge
+def burst_busy_latency(position, local_port=0):
+    return first_grant_latencies([(position, local_port)], busy=True)[0]
 
 
 # ----------------------------------------------------------------------------
@@ -124,9 +255,9 @@ def reclaim_edge(port, slot, last, timeout, dispatched=0, prescale=1050, lanes=4
     return edge
 
 
-# A ready slot of the same port that waits only for pool room
-def waiting_grant_edge(reclaim, bank):
-    return reclaim + RECLAIM_GRANT + (bank_row(bank) >= 2)
+# A ready slot of the same port that waits only for pool room, at any bank
+def waiting_grant_edge(reclaim):
+    return reclaim + RECLAIM_GRANT
 
 
 # ----------------------------------------------------------------------------

@@ -7,10 +7,11 @@ import unittest
 
 from cgs_model import (
     BANKS, CLIPPED, CREDIT_SIZE, DEMAND, ECHO, EMPTY_PICKS, ID, ID_VALUE,
-    LANDED, LATENCY_BOUND, LOST, MALFORMED, PATHS, POOL_CAPACITY, PRESCALE,
-    RECLAIMED, SLOT_LIMIT, SLOTS, STATUS, TIME, TIMEOUT, WEIGHTS, CgsModel,
-    Event, bank_age_at, grant_latency, lane_of, reclaim_edge, scrub_position,
-    scrub_visit, waiting_grant_edge,
+    INPUTS, LANDED, LATENCY_BOUND, LOST, MALFORMED, PATHS, POOL_CAPACITY,
+    PRESCALE, RECLAIMED, SLOT_LIMIT, SLOTS, STATUS, TIME, TIMEOUT, WEIGHTS,
+    CgsModel, Event, bank_age_at, burst_bank_latencies, burst_busy_latency,
+    burst_lane_latency, first_grant_latencies, grant_latency, lane_of,
+    reclaim_edge, scrub_position, scrub_visit, waiting_grant_edge,
 )
 
 
@@ -594,9 +595,9 @@ class WalkTest(unittest.TestCase):
     # The update and grant edges of two lanes as the testbench sees them
     def test_reclaim_cycles(self):
         self.assertEqual(reclaim_edge(4, 16, last=0, timeout=2, dispatched=2), 2201)
-        self.assertEqual(waiting_grant_edge(2201, 0), 2208)
+        self.assertEqual(waiting_grant_edge(2201), 2208)
         self.assertEqual(reclaim_edge(63, 127, last=0, timeout=2, dispatched=2), 2184)
-        self.assertEqual(waiting_grant_edge(2184, 7), 2192)
+        self.assertEqual(waiting_grant_edge(2184), 2191)
 
     def test_reclaim_waits_for_the_visit(self):
         first = reclaim_edge(4, 16, last=0, timeout=1, dispatched=0)
@@ -613,10 +614,51 @@ class WalkTest(unittest.TestCase):
 class LatencyTest(unittest.TestCase):
 
     def test_idle_port_latency_per_bank(self):
-        latencies = [grant_latency(bank) for bank in range(BANKS)]
-        self.assertEqual(latencies, [7, 7, 7, 7, 9, 9, 9, 9])
-        self.assertTrue(all(latency <= LATENCY_BOUND for latency in latencies))
+        self.assertEqual([grant_latency(bank) for bank in range(BANKS)], [7] * BANKS)
 
+    def test_lone_demand_meets_the_stage_table(self):
+        self.assertEqual(first_grant_latencies([(5, 6)]), [grant_latency(0)])
+
+    def test_burst_a_on_every_input(self):
+        self.assertEqual([burst_lane_latency(position) for position in range(INPUTS)], [7] * INPUTS)
+
+    def test_burst_b_one_first_grant_a_cycle(self):
+        latencies = burst_bank_latencies()
+        self.assertEqual(sorted(latencies), list(range(7, 15)))
+        self.assertEqual(max(latencies), LATENCY_BOUND)
+
+    def test_burst_c_passes_picked_grants(self):
+        self.assertEqual([burst_busy_latency(position, position % 2) for position in range(INPUTS)],
+                         [7] * INPUTS)
+
+    # Two lanes' first grants alternate at the merge
+    def test_two_lanes_share_the_merge(self):
+        self.assertEqual(first_grant_latencies([(0, 0), (1, 2)]), [8, 7])
+
+    # Four credits just cover the credit loop, and three leave gaps in (b)
+    def test_first_grant_credits(self):
+        self.assertEqual(max(burst_bank_latencies(credits=3)), 16)
+
+    # With one credit the merge holds the lane's four entries, and the sixth
+    # demand finds none free
+    def test_demand_left_to_the_pick(self):
+        latencies = first_grant_latencies([(source, 2) for source in range(6)], credits=1)
+        self.assertEqual(latencies.count(None), 1)
+
+    # The merge lets a waiting picked grant pass only after eight first
+    # grants, so burst (b) is not split while the bank's other ports are busy
+    def test_burst_b_with_picked_grants_waiting(self):
+        self.assertEqual(sorted(burst_bank_latencies(busy=True)), list(range(7, 15)))
+
+    # Eight demands to one idle port: one first grant a cycle, and with a
+    # forced scrub or pick waiting the priority is withheld after three and
+    # the later ones come one cycle later
+    def test_eight_demands_to_one_port(self):
+        demands = [(source, 5) for source in range(INPUTS)]
+        self.assertEqual(sorted(first_grant_latencies(demands)), list(range(7, 15)))
+        for forced in ("scrub", "pick"):
+            self.assertEqual(sorted(first_grant_latencies(demands, forced=forced)),
+                             [7, 8, 9, 11, 12, 13, 14, 15])
 
 if __name__ == "__main__":
     unittest.main()

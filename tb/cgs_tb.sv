@@ -165,4 +165,8 @@ module cgs_tb;
     bench.run();
   end
 
+`ifdef CGS_TRACE
+  cgs_tb_trace trace ();
+`endif
+
 endmodule

@@ -81,6 +81,9 @@ package cgs_tb_bench_pkg;
     int          latency_last [64][128];
     int          latency_max [8];
     longint      latency_count [8];
+    int          latency_worst_port [8];
+    int          latency_worst_slot [8];
+    longint      latency_worst_start [8];
 
     // Output checks
     int          expected_seq [8];
@@ -777,8 +780,12 @@ package cgs_tb_bench_pkg;
         latency_armed[port][slot] = 1'b0;
         latency_last[port][slot]  = latency;
         latency_count[output_index]++;
-        if (latency > latency_max[output_index])
-          latency_max[output_index] = latency;
+        if (latency > latency_max[output_index]) begin
+          latency_max[output_index]          = latency;
+          latency_worst_port[output_index]  = port;
+          latency_worst_slot[output_index]  = slot;
+          latency_worst_start[output_index] = latency_start[port][slot];
+        end
       end
 
       // Credit return
@@ -1014,6 +1021,11 @@ package cgs_tb_bench_pkg;
       bus.ahb_hwdata = ahb_data_busy ? ahb_data_request.wdata : '0;
     endfunction
 
+    // Address phase sampled in the slave's reset view, at F+2 to R
+    function bit sampled_in_view(longint at);
+      return at >= reset_fall + RESET_VIEW && (!released || at <= reset_release);
+    endfunction
+
     function void ahb_complete();
       int          id;
       bit          performed;
@@ -1023,6 +1035,13 @@ package cgs_tb_bench_pkg;
       ahb_result_two_cycle[id] = ahb_error_first;
       ahb_result_cycle[id]     = cycle;
       performed = ahb_data_request.sel && ahb_data_request.trans[1] && ahb_data_request.size == HSIZE_WORD;
+      if (ahb_data_request.sel && ahb_data_request.trans[1] && sampled_in_view(ahb_address_cycle[id])) begin
+        if (bus.ahb_hresp !== 1'b1 || !ahb_error_first)
+          fail($sformatf("AHB %s of 0x%08h sampled in the reset view at edge F+%0d completed without the two-cycle ERROR response",
+                         ahb_data_request.write ? "write" : "read", ahb_data_request.addr,
+                         ahb_address_cycle[id] - reset_fall));
+        return;
+      end
       // A data phase that ends in the slave's reset view has no effect
       if (!released || cycle <= reset_release + 1)
         return;
@@ -1087,11 +1106,12 @@ package cgs_tb_bench_pkg;
           fail($sformatf("gnt%0d_valid is %b while the block is in reset or initialising", index,
                          bus.gnt_valid[index]));
       end
-      if ((!released || cycle <= reset_release + 1) && bus.ahb_hreadyout !== 1'b1)
-        fail($sformatf("ahb_hreadyout is %b while the slave sees the reset (rst_n low from edge %0d)",
+      // Outside a refused transfer's response the slave answers OKAY at once
+      if ((!released || cycle <= reset_release + 1) && !ahb_data_busy && bus.ahb_hreadyout !== 1'b1)
+        fail($sformatf("ahb_hreadyout is %b with no transfer while the slave sees the reset (rst_n low from edge %0d)",
                        bus.ahb_hreadyout, reset_fall));
-      if ((!released || cycle <= reset_release + 1) && bus.ahb_hresp !== 1'b0)
-        fail($sformatf("ahb_hresp is %b while the slave sees the reset (rst_n low from edge %0d)",
+      if ((!released || cycle <= reset_release + 1) && !ahb_data_busy && bus.ahb_hresp !== 1'b0)
+        fail($sformatf("ahb_hresp is %b with no transfer while the slave sees the reset (rst_n low from edge %0d)",
                        bus.ahb_hresp, reset_fall));
     endfunction
 
@@ -1108,6 +1128,11 @@ package cgs_tb_bench_pkg;
         waiting_ready = 1'b1;
         clear_model();
       end
+
+      // No event is taken from the edge that applies the internal reset
+      if (!judge && cycle >= reset_fall + RESET_APPLIED && bus.ev_ready !== 8'h00)
+        fail($sformatf("ev_ready is %b (ev_valid %b) at edge F+%0d, with the internal reset applied",
+                       bus.ev_ready, bus.ev_valid, cycle - reset_fall));
 
       // Reset and initialisation
       if (judge && waiting_ready) begin
@@ -1147,8 +1172,8 @@ package cgs_tb_bench_pkg;
           end
         end
       end
-      if (judge)
-        ahb_sample();
+      // The master follows the bus through a reset, as one that is not reset would
+      ahb_sample();
     endfunction
 
     // The engine runs in its own process. Test code runs an eighth of a
@@ -1630,6 +1655,7 @@ package cgs_tb_bench_pkg;
       longint      events_rate;
       longint      grants_rate;
       int          worst;
+      int          worst_output;
       logic [31:0] value;
       cycle_limit = 9000;
       wait_ready();
@@ -1651,9 +1677,14 @@ package cgs_tb_bench_pkg;
       window_open = 1'b0;
       span = cycle - window_start;
       $display("FIGURE workload_end_ns %0d", longint'($realtime));
-      worst = 0;
+      worst_output = 0;
       for (int index = 0; index < 8; index++)
-        worst = max_int(worst, latency_max[index]);
+        if (latency_max[index] > latency_max[worst_output])
+          worst_output = index;
+      worst = latency_max[worst_output];
+      note($sformatf("worst first grant under load: port %0d slot %0d accepted at cycle %0d, %0d cycles",
+                     latency_worst_port[worst_output], latency_worst_slot[worst_output],
+                     latency_worst_start[worst_output], worst));
 
       demand_enable = 1'b0;
       drain(3000);
@@ -1666,6 +1697,9 @@ package cgs_tb_bench_pkg;
       $display("FIGURE grants_per_kcycle %0d", grants_rate);
       $display("FIGURE empty_picks %0d", value);
       $display("FIGURE idle_port_latency_under_load %0d", worst);
+      if (worst > LATENCY_BOUND)
+        fail($sformatf("a demand to an idle port got its first grant after %0d cycles under the uniform load, bound %0d",
+                       worst, LATENCY_BOUND));
       if (events_rate < EVENTS_GOAL)
         fail($sformatf("%0d events per 1,000 cycles under the uniform load, at least %0d required",
                        events_rate, EVENTS_GOAL));
@@ -1691,10 +1725,8 @@ package cgs_tb_bench_pkg;
 
     function void record_latency(int phase, int port, int slot);
       int bank;
-      int expected;
       int latency;
       bank     = port / 8;
-      expected = (bank < 4) ? LATENCY_SOUTH : LATENCY_NORTH;
       latency  = latency_last[port][slot];
       if (latency < 0) begin
         fail($sformatf("lone demand to port %0d slot %0d got no first grant", port, slot));
@@ -1702,12 +1734,9 @@ package cgs_tb_bench_pkg;
       end
       latency_last[port][slot] = -1;
       latency_phase_max[phase][bank] = max_int(latency_phase_max[phase][bank], latency);
-      if (phase < 2 && latency != expected)
+      if (latency != LATENCY_LONE)
         fail($sformatf("lone demand to idle port %0d: first grant after %0d cycles, expected %0d", port,
-                       latency, expected));
-      if (latency > LATENCY_BOUND)
-        fail($sformatf("demand to idle port %0d: first grant after %0d cycles, bound %0d", port, latency,
-                       LATENCY_BOUND));
+                       latency, LATENCY_LONE));
     endfunction
 
     task test_latency();
@@ -1798,6 +1827,300 @@ package cgs_tb_bench_pkg;
                  latency_phase_max[0][bank], latency_phase_max[1][bank], latency_phase_max[2][bank]);
         $display("FIGURE grant_latency_bank%0d %0d", bank, worst);
       end
+      check_counters(1'b1);
+    endtask
+
+    // =======================================================================
+    // Test: burst
+    // =======================================================================
+
+    localparam int BURST_PATTERNS  = 5;
+    localparam int BURST_ECHO_SLOT = 100;
+    localparam int BURST_FILL_SLOT = 110;
+
+    // Rounds start 32 cycles apart, or 33 to sweep the scrub claim period.
+    // The latencies are read 30 cycles after the start, nine cycles after
+    // bank 7's last first grant of (b) is due.
+    localparam int BURST_COLLECT   = 30;
+
+    int     burst_count [BURST_PATTERNS];
+    int     burst_missed [BURST_PATTERNS];
+    int     burst_worst [BURST_PATTERNS];
+    int     burst_worst_port [BURST_PATTERNS];
+    int     burst_worst_slot [BURST_PATTERNS];
+    longint burst_worst_start [BURST_PATTERNS];
+    int     burst_next_slot [64];
+
+    function string burst_name(int pattern);
+      case (pattern)
+        0:       return "(a)";
+        1:       return "(a) swept";
+        2:       return "(b)";
+        3:       return "(b) swept";
+        default: return "(c)";
+      endcase
+    endfunction
+
+    // The demand port of each lane alternates between the lane's two ports
+    // from bank to bank and lane to lane
+    function int burst_demand_port(int bank, int lane);
+      return 8 * bank + 2 * lane + (bank + lane) % 2;
+    endfunction
+
+    function int burst_other_port(int bank, int lane);
+      return 8 * bank + 2 * lane + 1 - (bank + lane) % 2;
+    endfunction
+
+    // A slot of its own for every measured demand, so that a trace of one
+    // port and slot follows exactly one demand
+    function int burst_slot(int port);
+      int slot;
+      slot = burst_next_slot[port];
+      burst_next_slot[port]++;
+      if (slot >= BURST_ECHO_SLOT)
+        fail($sformatf("burst: port %0d ran out of fresh slots", port));
+      return slot;
+    endfunction
+
+    // Event 1 to 7 of the seven that share the demand's cycle. All go to the
+    // demand's lane and none is a demand to an idle port.
+    function logic [95:0] burst_lane_event(int bank, int lane, int number);
+      int port;
+      int other;
+      port  = burst_demand_port(bank, lane);
+      other = burst_other_port(bank, lane);
+      case (number)
+        1:       return event_word(KIND_LANDED, other, BURST_FILL_SLOT, 0, 0, 1);
+        2:       return event_word(KIND_LOST, other, BURST_FILL_SLOT + 1, 0, 0, 1);
+        3:       return event_word(KIND_ECHO, other, BURST_FILL_SLOT, 3, 1, 0);
+        4:       return demand_word(other, BURST_FILL_SLOT, 1);
+        5:       return event_word(KIND_LANDED, port, FILLER_SLOT, 0, 0, 1);
+        6:       return event_word(KIND_ECHO, port, BURST_ECHO_SLOT, 6, 2, 0);
+        default: return demand_word(other, BURST_FILL_SLOT + 1, 1);
+      endcase
+    endfunction
+
+    // Checked in the cycle after the acceptance: the bench took the demand
+    // as one to an idle port and armed its latency at that acceptance
+    function bit burst_armed(int pattern, int port, int slot, longint accepted);
+      if (latency_armed[port][slot] && latency_start[port][slot] == accepted)
+        return 1'b1;
+      fail($sformatf("burst %s: demand to port %0d slot %0d accepted at cycle %0d was not to an idle port",
+                     burst_name(pattern), port, slot, accepted));
+      return 1'b0;
+    endfunction
+
+    function int burst_latency(int pattern, int port, int slot, longint accepted);
+      int latency;
+      latency = latency_last[port][slot];
+      latency_last[port][slot] = -1;
+      if (latency < 0) begin
+        burst_missed[pattern]++;
+        fail($sformatf("burst %s: demand to idle port %0d slot %0d accepted at cycle %0d got no first grant",
+                       burst_name(pattern), port, slot, accepted));
+        return -1;
+      end
+      burst_count[pattern]++;
+      if (latency > burst_worst[pattern]) begin
+        burst_worst[pattern]       = latency;
+        burst_worst_port[pattern]  = port;
+        burst_worst_slot[pattern]  = slot;
+        burst_worst_start[pattern] = accepted;
+      end
+      return latency;
+    endfunction
+
+    task burst_wait_until(longint start, int pattern);
+      if (cycle > start)
+        fail($sformatf("burst %s: round due at cycle %0d started late", burst_name(pattern), start));
+      while (cycle < start)
+        tick();
+    endtask
+
+    task burst_accept_check(int pattern, int bank);
+      tick();
+      if (!inputs_empty()) begin
+        fail($sformatf("burst %s: the eight events of bank %0d were not accepted in one cycle",
+                       burst_name(pattern), bank));
+        wait_accepted();
+      end
+    endtask
+
+    // Pattern (a) or (c) on every bank, bank b in cycle start + b, the
+    // demand on input `position`
+    task burst_round_lane(int pattern, int position, longint start);
+      int     port [8];
+      int     slot [8];
+      bit     armed [8];
+      longint accepted [8];
+      burst_wait_until(start, pattern);
+      for (int bank = 0; bank < 8; bank++) begin
+        int lane;
+        int other;
+        lane  = (bank + position) % 4;
+        other = burst_other_port(bank, lane);
+        port[bank] = burst_demand_port(bank, lane);
+        slot[bank] = burst_slot(port[bank]);
+        if (port_requested[other] == 0)
+          fail($sformatf("burst %s: port %0d has no units requested", burst_name(pattern), other));
+        for (int index = 0; index < 8; index++)
+          if (index == position)
+            send(index, demand_word(port[bank], slot[bank], 1));
+          else
+            send(index, burst_lane_event(bank, lane, (index - position + 8) % 8));
+        accepted[bank] = cycle;
+        burst_accept_check(pattern, bank);
+        armed[bank] = burst_armed(pattern, port[bank], slot[bank], accepted[bank]);
+      end
+      while (cycle < start + BURST_COLLECT)
+        tick();
+      for (int bank = 0; bank < 8; bank++) begin
+        int latency;
+        if (!armed[bank])
+          continue;
+        latency = burst_latency(pattern, port[bank], slot[bank], accepted[bank]);
+        if (latency >= 0 && latency != LATENCY_LONE) begin
+          burst_missed[pattern]++;
+          fail($sformatf("burst %s: demand to idle port %0d on input %0d got its first grant after %0d cycles, expected %0d",
+                         burst_name(pattern), port[bank], position, latency, LATENCY_LONE));
+        end
+      end
+    endtask
+
+    // Pattern (b) on every bank, bank b in cycle start + b: input i demands
+    // on local port (i + round) mod 8
+    task burst_round_bank(int pattern, int round, longint start);
+      int     slot [8][8];
+      bit     armed [8][8];
+      longint accepted [8];
+      burst_wait_until(start, pattern);
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int index = 0; index < 8; index++) begin
+          int port;
+          port = 8 * bank + (index + round) % 8;
+          slot[bank][index] = burst_slot(port);
+          send(index, demand_word(port, slot[bank][index], 1));
+        end
+        accepted[bank] = cycle;
+        burst_accept_check(pattern, bank);
+        for (int index = 0; index < 8; index++)
+          armed[bank][index] = burst_armed(pattern, 8 * bank + (index + round) % 8, slot[bank][index],
+                                           accepted[bank]);
+      end
+      while (cycle < start + BURST_COLLECT)
+        tick();
+      for (int bank = 0; bank < 8; bank++) begin
+        bit [LATENCY_BOUND:0] seen;
+        seen = '0;
+        for (int index = 0; index < 8; index++) begin
+          int port;
+          int latency;
+          if (!armed[bank][index])
+            continue;
+          port    = 8 * bank + (index + round) % 8;
+          latency = burst_latency(pattern, port, slot[bank][index], accepted[bank]);
+          if (latency < 0)
+            continue;
+          if (latency < LATENCY_LONE || latency > LATENCY_LONE + 7 || seen[latency]) begin
+            burst_missed[pattern]++;
+            fail($sformatf("burst %s: demand to idle port %0d on input %0d got its first grant after %0d cycles, expected one of %0d to %0d each once",
+                           burst_name(pattern), port, index, latency, LATENCY_LONE, LATENCY_LONE + 7));
+          end else begin
+            seen[latency] = 1'b1;
+          end
+        end
+      end
+    endtask
+
+    task test_burst();
+      longint start;
+      int     worst;
+      cycle_limit = 12000;
+      for (int pattern = 0; pattern < BURST_PATTERNS; pattern++) begin
+        burst_count[pattern]  = 0;
+        burst_missed[pattern] = 0;
+        burst_worst[pattern]  = 0;
+      end
+      for (int port = 0; port < 64; port++) begin
+        burst_next_slot[port] = 0;
+        land_mode[port]       = 0;
+      end
+      wait_ready();
+      return_inputs = '0;
+
+      // The other port of every lane holds its whole pool with units still
+      // requested, so it is neither idle nor picked
+      for (int bank = 0; bank < 8; bank++)
+        for (int lane = 0; lane < 4; lane++) begin
+          int other;
+          other = burst_other_port(bank, lane);
+          send(lane, demand_word(other, BURST_FILL_SLOT, 600));
+          send(lane + 4, demand_word(other, BURST_FILL_SLOT + 1, 600));
+        end
+      wait_accepted();
+      wait_grants_quiet(40);
+
+      // (a), one scrub claim phase, then swept over the claim period
+      start = cycle + 4;
+      for (int position = 0; position < 8; position++)
+        burst_round_lane(0, position, start + 32 * position);
+      start = cycle + 4;
+      for (int step = 0; step < 32; step++)
+        burst_round_lane(1, step % 8, start + 33 * step);
+
+      // (c): the other port of every lane busy with picked grants
+      write_config(REG_POOL_CAPACITY, 16'hFFFF);
+      for (int bank = 0; bank < 8; bank++)
+        for (int lane = 0; lane < 4; lane++)
+          for (int part = 0; part < 3; part++)
+            send((lane + part) % 8, demand_word(burst_other_port(bank, lane), BURST_FILL_SLOT + 2 + part, 600));
+      wait_accepted();
+      wait_cycles(20);
+      start = cycle + 4;
+      for (int position = 0; position < 8; position++)
+        burst_round_lane(4, position, start + 32 * position);
+      for (int bank = 0; bank < 8; bank++)
+        for (int lane = 0; lane < 4; lane++)
+          if (port_requested[burst_other_port(bank, lane)] == 0)
+            fail($sformatf("burst (c): port %0d ran out of requested units before the end",
+                           burst_other_port(bank, lane)));
+
+      // Every port idle again for (b)
+      return_inputs = 8'hFF;
+      for (int bank = 0; bank < 8; bank++)
+        for (int lane = 0; lane < 4; lane++) begin
+          land_mode[burst_other_port(bank, lane)] = 1;
+          return_all(burst_other_port(bank, lane));
+        end
+      drain(3000);
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+      return_inputs = '0;
+
+      // (b), then swept over the claim period
+      start = cycle + 4;
+      burst_round_bank(2, 0, start);
+      start = cycle + 4;
+      for (int step = 0; step < 32; step++)
+        burst_round_bank(3, step % 8, start + 33 * step);
+
+      worst = 0;
+      for (int pattern = 0; pattern < BURST_PATTERNS; pattern++) begin
+        if (burst_count[pattern] == 0)
+          fail($sformatf("burst %s measured no demand", burst_name(pattern)));
+        else
+          note($sformatf("burst %s: %0d demands, %0d off the expected latency, worst %0d cycles, port %0d slot %0d accepted at cycle %0d",
+                         burst_name(pattern), burst_count[pattern], burst_missed[pattern], burst_worst[pattern],
+                         burst_worst_port[pattern], burst_worst_slot[pattern], burst_worst_start[pattern]));
+        worst = max_int(worst, burst_worst[pattern]);
+      end
+      $display("FIGURE idle_port_latency_burst %0d", worst);
+
+      return_inputs = 8'hFF;
+      for (int port = 0; port < 64; port++) begin
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      drain(2000);
       check_counters(1'b1);
     endtask
 
@@ -1998,7 +2321,7 @@ package cgs_tb_bench_pkg;
       end
       for (int lane = 0; lane < 32; lane++) begin
         longint expected;
-        expected = update[lane] + RECLAIM_GRANT + ((lane / 4 >= 4) ? 1 : 0);
+        expected = update[lane] + RECLAIM_GRANT;
         if (grants_per_slot[port[lane]][waiting[lane]] != 1)
           fail($sformatf("port %0d slot %0d: %0d grants while its pool waited for the reclaim of slot %0d",
                          port[lane], waiting[lane], grants_per_slot[port[lane]][waiting[lane]], slot[lane]));
@@ -2293,6 +2616,18 @@ package cgs_tb_bench_pkg;
     // Test: reset
     // =======================================================================
 
+    task expect_refused(int id, string name);
+      if (!ahb_result_error[id] || !ahb_result_two_cycle[id])
+        fail($sformatf("%s: response error %0b two-cycle %0b, expected the ERROR response",
+                       name, ahb_result_error[id], ahb_result_two_cycle[id]));
+    endtask
+
+    task expect_okay_at_once(int id, string name);
+      if (ahb_result_error[id] || ahb_result_cycle[id] != ahb_address_cycle[id] + 1)
+        fail($sformatf("%s: response error %0b after %0d cycles, expected OKAY after one",
+                       name, ahb_result_error[id], ahb_result_cycle[id] - ahb_address_cycle[id]));
+    endtask
+
     task test_reset();
       int          status_id;
       int          id_read;
@@ -2361,7 +2696,7 @@ package cgs_tb_bench_pkg;
       if (ahb_result_data[read_id][9:0] !== 10'(RESET_CREDIT_SIZE))
         fail($sformatf("write cut by a reset: CREDIT_SIZE reads %0d", ahb_result_data[read_id][9:0]));
 
-      // A write during the reset completes with no effect
+      // A write during the reset is refused with ERROR and has no effect
       wait_ready();
       assert_reset();
       wait_cycles(RESET_ACTS - 1);
@@ -2369,8 +2704,50 @@ package cgs_tb_bench_pkg;
       wait_cycles(RESET_LENGTH - RESET_ACTS + 1);
       release_reset();
       ahb_wait(write_id);
+      expect_refused(write_id, "write during the reset");
       wait_ready();
       expect_register(REG_POOL_CAPACITY, RESET_CAPACITY, "POOL_CAPACITY after a write in reset");
+
+      // Long reset with a master that is not reset. Every NONSEQ and SEQ
+      // transfer of the reset view is refused, IDLE and BUSY are answered
+      // OKAY at once, and an event first offered at F+5 is not taken. A write
+      // sampled at R is refused and the one behind it is held and performed.
+      begin
+        int busy_id;
+        int sequential_id;
+        int idle_id;
+        int held_id;
+        assert_reset();
+        wait_cycles(RESET_APPLIED);
+        send(1, demand_word(9, 2, 1));
+        wait_cycles(RESET_ACTS - RESET_APPLIED);
+        ahb_pipelined = 1'b1;
+        write_id      = ahb_issue(1'b1, 1'b1, REG_POOL_CAPACITY, 55, HSIZE_WORD, HTRANS_NONSEQ);
+        read_id       = ahb_issue(1'b1, 1'b0, REG_CREDIT_SIZE, '0, HSIZE_WORD, HTRANS_NONSEQ);
+        busy_id       = ahb_issue(1'b1, 1'b0, REG_POOL_CAPACITY, '0, HSIZE_WORD, HTRANS_BUSY);
+        sequential_id = ahb_issue(1'b1, 1'b0, REG_POOL_CAPACITY, '0, HSIZE_WORD, HTRANS_SEQ);
+        idle_id       = ahb_issue(1'b1, 1'b0, REG_ID, '0, HSIZE_WORD, HTRANS_IDLE);
+        ahb_wait(idle_id);
+        expect_refused(write_id, "NONSEQ write in the reset view");
+        expect_refused(read_id, "NONSEQ read in the reset view");
+        expect_refused(sequential_id, "SEQ read in the reset view");
+        expect_okay_at_once(busy_id, "BUSY in the reset view");
+        expect_okay_at_once(idle_id, "IDLE in the reset view");
+        wait_cycles(int'(reset_fall + RESET_LONG - cycle));
+        release_reset();
+        write_id = ahb_issue(1'b1, 1'b1, REG_WEIGHTS, 32'h1111_1111, HSIZE_WORD, HTRANS_NONSEQ);
+        held_id  = ahb_issue(1'b1, 1'b1, REG_TIMEOUT, 66, HSIZE_WORD, HTRANS_NONSEQ);
+        ahb_wait(held_id);
+        ahb_pipelined = 1'b0;
+        expect_refused(write_id, "write sampled at R");
+        if (ahb_result_error[held_id] || ahb_result_cycle[held_id] < reset_release + RESET_RELEASE + INIT_CYCLES)
+          fail($sformatf("write behind the one sampled at R: error %0b, completed %0d cycles after the reset",
+                         ahb_result_error[held_id], ahb_result_cycle[held_id] - reset_release));
+        wait_ready();
+        expect_register(REG_POOL_CAPACITY, RESET_CAPACITY, "POOL_CAPACITY after a refused write");
+        expect_register(REG_WEIGHTS, RESET_WEIGHTS, "WEIGHTS after a refused write");
+        expect_register(REG_TIMEOUT, 66, "TIMEOUT written behind a refused write");
+      end
 
       // Reset in mid-traffic, with events offered and grants held through it
       traffic        = TRAFFIC_WORKLOAD;
@@ -2668,11 +3045,136 @@ package cgs_tb_bench_pkg;
     // Test: starve
     // =======================================================================
 
+    // First-grant demands to the idle port 42 (bank 5, lane 1) from inputs 0
+    // to 6, one in every cycle with the inputs in turn. The inputs send
+    // returns to a slot with nothing outstanding whenever they hold nothing
+    // else, so the lane's event pointer always has other heads and the
+    // priority of rule 1 is withheld after every three first grants. Port 43
+    // of the same lane keeps slots ready for the pick. Input 7 sends a
+    // grant-lost event to port 43 and, behind it, a demand to the idle port
+    // 46 of lane 3.
+    localparam int STREAM_CYCLES = 240;
+    localparam int STREAM_LOST   = 80;
+    localparam int LOST_SLOT     = 100;
+
+    // The demand behind the lost event leaves queue 7 only after it, so its
+    // first grant bounds the cycle in which the lost event was taken. From
+    // the lost event's acceptance: 2 cycles to the head of its queue (input
+    // skid register and bank event queue), taken within 72 cycles of
+    // reaching the head (Specification, section 7.3), the demand at the head
+    // one cycle later and taken at once by rule 1, then 5 stages to the
+    // output (dispatch, read, execute, bank grant register, output skid). On
+    // the way it may wait for one first grant of lane 1 in the merge's round
+    // robin, for the four that the first-grant credits allow between the
+    // merge and the output, and for one picked grant each at the merge and at
+    // the top (sections 7.4 and 8.2).
+    localparam int LOST_FOLLOW_BOUND = 2 + 72 + 1 + 5 + 1 + 4 + 2;
+
+    // A possible pick waits at most 11 cycles (section 7.3), so port 43 has a
+    // grant dispatched in every 12 cycles at least. Its picked grants are the
+    // bank's only ones, and the merge and the top hold each at most eight
+    // cycles behind first grants, which delays them but keeps their rate.
+    // Sixteen cycles are allowed for the stages to fill.
+    localparam int STREAM_PICKED_MIN = (STREAM_CYCLES - 16) / 12;
+
+    task starve_first_stream();
+      int     stream_slot;
+      longint before_picked;
+      longint before_stream;
+      longint lost_accepted;
+      longint stream_start;
+      longint picked;
+      int     follow;
+      int     skipped;
+      write_config(REG_POOL_CAPACITY, 16'hFFFF);
+      return_inputs = '0;
+      for (int port = 40; port < 48; port++)
+        land_mode[port] = 0;
+
+      // One unit outstanding on the slot that will be lost, then port 43 busy
+      send(7, demand_word(43, LOST_SLOT, 1));
+      wait_slot_grants(43, LOST_SLOT, 1, 100);
+      for (int slot = 0; slot < 5; slot++)
+        send(slot, demand_word(43, slot, 600));
+      wait_accepted();
+      wait_cycles(8);
+
+      stream_slot   = 0;
+      skipped       = 0;
+      lost_accepted = -1;
+      before_picked = grants_per_port[43];
+      before_stream = grants_per_port[42];
+      stream_start  = cycle;
+      while (cycle < stream_start + STREAM_CYCLES) begin
+        for (int index = 0; index < 7; index++) begin
+          if (index == cycle % 7) begin
+            for (int step = 0; step < LOST_SLOT; step++)
+              if (requested[42][stream_slot] != 0 || demand_pending[42][stream_slot])
+                stream_slot = (stream_slot + 1) % LOST_SLOT;
+            if (requested[42][stream_slot] != 0 || demand_pending[42][stream_slot]) begin
+              skipped++;
+            end else begin
+              send(index, demand_word(42, stream_slot, 1));
+              stream_slot = (stream_slot + 1) % LOST_SLOT;
+            end
+          end else if (input_queue[index].size() == 0) begin
+            send(index, event_word(KIND_LANDED, 42 + index % 2, FILLER_SLOT, 0, 0, 1));
+          end
+        end
+        if (cycle == stream_start + STREAM_LOST) begin
+          send(7, event_word(KIND_LOST, 43, LOST_SLOT, 0, 0, 1));
+          send(7, demand_word(46, 0, 1));
+          lost_accepted = cycle;
+        end
+        tick();
+        if (lost_accepted == cycle - 1 && input_queue[7].size() != 1)
+          fail("starve: the grant-lost event was not accepted at once");
+      end
+      picked = grants_per_port[43] - before_picked;
+      if (skipped != 0)
+        fail($sformatf("starve: %0d demands of the stream not sent, every slot of port 42 still requested",
+                       skipped));
+      $display("FIGURE stream_grants %0d", grants_per_port[42] - before_stream);
+      $display("FIGURE stream_picked_grants %0d", picked);
+      if (port_requested[43] == 0)
+        fail("starve: port 43 ran out of requested units during the stream");
+      if (picked < STREAM_PICKED_MIN)
+        fail($sformatf("starve: %0d picked grants of bank 5 left in %0d cycles of first-grant demands, at least %0d required",
+                       picked, STREAM_CYCLES, STREAM_PICKED_MIN));
+
+      while (latency_last[46][0] < 0 && cycle - lost_accepted < 400)
+        tick();
+      follow = latency_last[46][0];
+      if (latency_start[46][0] != lost_accepted + 1) begin
+        fail("starve: the demand behind the grant-lost event was not measured as one to an idle port");
+      end else if (follow < 0) begin
+        fail($sformatf("starve: the demand behind a grant-lost event of lane 1 has no first grant %0d cycles after the event",
+                       cycle - lost_accepted));
+      end else begin
+        follow += 1;
+        $display("FIGURE lost_event_follow_cycles %0d", follow);
+        if (follow > LOST_FOLLOW_BOUND)
+          fail($sformatf("starve: the demand behind a grant-lost event of lane 1 got its first grant %0d cycles after the event, bound %0d",
+                         follow, LOST_FOLLOW_BOUND));
+      end
+
+      return_inputs = 8'hFF;
+      for (int port = 40; port < 48; port++) begin
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      drain(3000);
+      if (grants_per_slot[43][LOST_SLOT] != 2)
+        fail($sformatf("starve: port 43 slot %0d has %0d grants, expected 2 with the lost unit granted again",
+                       LOST_SLOT, grants_per_slot[43][LOST_SLOT]));
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+    endtask
+
     task test_starve();
       int PORT = 35;
       longint start;
       longint accepted;
-      cycle_limit = 6000;
+      cycle_limit = 8000;
       wait_ready();
 
       // Slot 0 waits for picked grants while input 2 keeps the lane busy
@@ -2697,6 +3199,7 @@ package cgs_tb_bench_pkg;
       traffic       = TRAFFIC_NONE;
       return_inputs = 8'hFF;
       drain(1000);
+      starve_first_stream();
       check_counters(1'b1);
     endtask
 
@@ -2959,6 +3462,7 @@ package cgs_tb_bench_pkg;
       case (test_name)
         "workload":     test_workload();
         "latency":      test_latency();
+        "burst":        test_burst();
         "credit":       test_credit();
         "scrub":        test_scrub();
         "backpressure": test_backpressure();

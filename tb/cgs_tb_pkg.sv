@@ -43,6 +43,9 @@ package cgs_tb_pkg;
 
   // Timing of the reset, in cycles from the first edge that samples the pin
   localparam int RESET_LENGTH      = 8;
+  localparam int RESET_LONG        = 24;
+  localparam int RESET_VIEW        = 2;
+  localparam int RESET_APPLIED     = 5;
   localparam int RESET_ACTS        = 7;
   localparam int RESET_RELEASE     = 5;
   localparam int INIT_CYCLES       = 128;
@@ -54,9 +57,8 @@ package cgs_tb_pkg;
   localparam int AGE_EDGE          = 7;
   localparam int RECLAIM_GRANT     = 7;
 
-  // Grant latency of a lone demand to an idle port
-  localparam int LATENCY_SOUTH     = 7;
-  localparam int LATENCY_NORTH     = 9;
+  // First-grant latency of a demand to an idle port, at every bank
+  localparam int LATENCY_LONE      = 7;
   localparam int LATENCY_BOUND     = 14;
 
   // Throughput goals per 1,000 cycles

@@ -8,6 +8,18 @@ cd "$(dirname "$0")/.."
 
 build=build/tb
 period_ns=0.952
+
+# --trace PORT SLOT builds a copy with the stage trace of tb/cgs_tb_trace.sv
+# and runs the selected tests with it
+defines=
+trace_args=
+if [ "${1:-}" = --trace ]; then
+    [ $# -ge 3 ] || { echo "usage: $0 [--trace PORT SLOT] [TEST ...]"; exit 2; }
+    build=build/tb_trace
+    defines=+define+CGS_TRACE
+    trace_args="+trace_port=$2 +trace_slot=$3"
+    shift 3
+fi
 mkdir -p "$build"
 
 # Runs as signed off. Arguments select runs by test name.
@@ -24,6 +36,7 @@ cat > "$build/runs.txt" <<'EOF'
 +test=order +seed=10
 +test=rotation +seed=11
 +test=paths +seed=12
++test=burst +seed=13
 EOF
 
 # Sources
@@ -38,6 +51,7 @@ EOF
     echo tb/cgs_tb_if.sv
     echo tb/cgs_tb_bench.sv
     echo tb/cgs_tb.sv
+    [ -z "$defines" ] || echo tb/cgs_tb_trace.sv
 } > "$build/bench.f"
 {
     cat "$build/design.f"
@@ -46,7 +60,7 @@ EOF
 
 # Build
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-        -j 4 --build-jobs 4 --top-module cgs_tb -Mdir "$build/obj" -o cgs_tb \
+        -j 4 --build-jobs 4 --top-module cgs_tb -Mdir "$build/obj" -o cgs_tb $defines \
         -f "$build/bench.f" > "$build/build.log" 2>&1; then
     grep '%Error' "$build/build.log" | head -20
     echo "build failed"
@@ -83,13 +97,14 @@ while read -r args; do
     log="$build/$name.log"
     start=$(date +%s.%N)
     status=0
-    timeout 120 "$build/obj/cgs_tb" $args +period_ns=$period_ns > "$log" 2>&1 || status=$?
+    timeout 120 "$build/obj/cgs_tb" $args $trace_args +period_ns=$period_ns > "$log" 2>&1 || status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     total=$(echo "$total + $seconds" | bc)
     result=$(verdict "$status" "$log")
     [ "$result" = pass ] || failed=$((failed + 1))
     printf '%-26s %-4s %5.1f s\n' "$name" "$result" "$seconds"
     grep '^FIGURE' "$log" | sed 's/^/    /'
+    [ -z "$trace_args" ] || grep '^TRACE' "$log" | sed 's/^/    /'
 done < "$build/runs.txt"
 printf 'runs took %.1f s in all\n' "$total"
 

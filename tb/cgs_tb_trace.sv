@@ -1,0 +1,135 @@
+// ============================================================================
+// cgs_tb_trace.sv  Stage trace of one demand through the design
+// ============================================================================
+
+// Run one test with the trace on, from the repository root:
+//   $ tests/run_bench.sh --trace PORT SLOT TEST
+// or, without the script, after a plain run has written build/tb/bench.f:
+//   $ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+//       -j 4 --build-jobs 4 --top-module cgs_tb +define+CGS_TRACE -Mdir build/tb_trace/obj \
+//       -o cgs_tb -f build/tb/bench.f tb/cgs_tb_trace.sv
+//   $ build/tb_trace/obj/cgs_tb +test=burst +seed=13 +trace_port=42 +trace_slot=3
+
+`ifdef CGS_TRACE
+
+`timescale 1ns/1ps
+
+module cgs_tb_trace;
+
+  import cgs_pkg::*;
+
+  int trace_port;
+  int trace_slot;
+  int trace_bank;
+  int trace_lane;
+  int local_port;
+  bit enabled;
+
+  initial begin
+    enabled = $value$plusargs("trace_port=%d", trace_port) && $value$plusargs("trace_slot=%d", trace_slot);
+    if (enabled) begin
+      trace_bank = trace_port / 8;
+      local_port = trace_port % 8;
+      trace_lane = local_port / 2;
+      $display("TRACE port %0d slot %0d: bank %0d lane %0d", trace_port, trace_slot, trace_bank, trace_lane);
+    end
+  end
+
+  // One line for each stage that a demand to the traced port and slot
+  // reaches, and for each grant of the slot at the bank and at the output:
+  // accepted, bank_pin, dispatched, execute, bank_grant, output
+  function automatic void stage(string what);
+    $display("TRACE cycle %0d port %0d slot %0d %s", cgs_tb.bench.cycle, trace_port, trace_slot, what);
+  endfunction
+
+  function automatic bit traced_demand(logic [1:0] kind, int port, int slot);
+    return enabled && kind == KIND_DEMAND && port == local_port && slot == trace_slot;
+  endfunction
+
+  // Signals are read half a cycle after the edge, after the bench has driven
+  // the inputs and before it samples the outputs
+
+  // --------------------------------------------------------------------------
+  // Top pins
+  // --------------------------------------------------------------------------
+
+  always @(negedge cgs_tb.bus.clk) begin
+    if (enabled) begin
+      for (int index = 0; index < INPUTS; index++) begin
+        logic [EVENT_WIDTH-1:0] word;
+        word = cgs_tb.ev_data[index];
+        if (cgs_tb.ev_valid[index] && cgs_tb.bus.ev_ready[index] === 1'b1 && word[95:36] == '0 &&
+            word[1:0] == KIND_DEMAND && int'(word[7:2]) == trace_port && int'(word[14:8]) == trace_slot)
+          stage($sformatf("accepted ev%0d", index));
+      end
+      if (cgs_tb.bus.gnt_valid[trace_bank] === 1'b1 &&
+          int'(cgs_tb.bus.gnt_data[trace_bank][5:0]) == trace_port &&
+          int'(cgs_tb.bus.gnt_data[trace_bank][12:6]) == trace_slot)
+        stage(cgs_tb.gnt_ready[trace_bank] ? $sformatf("output gnt%0d", trace_bank)
+                                           : $sformatf("output gnt%0d held", trace_bank));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Banks and lanes
+  // --------------------------------------------------------------------------
+
+  // Hierarchical names follow the RTL: bank instances u_bank0 to u_bank7 of
+  // cgs_top, lanes g_lane[l].u_lane, and in each lane take_event, incoming
+  // and the execute_* stage registers. The class bit of the bank grant
+  // exists only on a 25-bit gnt_data, so it is read only there.
+  `define CGS_TRACE_BANK(B)                                                                          \
+    always @(negedge cgs_tb.bus.clk) begin                                                           \
+      if (enabled && trace_bank == B) begin                                                          \
+        for (int index = 0; index < INPUTS; index++) begin                                           \
+          bank_event_t pin_event;                                                                    \
+          pin_event = cgs_tb.dut.u_bank``B.ev_data[index * BANK_EVENT_WIDTH +: BANK_EVENT_WIDTH];    \
+          if (cgs_tb.dut.u_bank``B.ev_valid[index] &&                                                \
+              traced_demand(pin_event.kind, int'(pin_event.port), int'(pin_event.slot)))             \
+            stage($sformatf("bank_pin ev%0d", index));                                               \
+        end                                                                                          \
+        if (cgs_tb.dut.u_bank``B.gnt_valid && int'(cgs_tb.dut.u_bank``B.gnt_data[2:0]) == local_port \
+            && int'(cgs_tb.dut.u_bank``B.gnt_data[9:3]) == trace_slot)                              \
+          stage($sformatf("bank_grant%s", grant_class(cgs_tb.dut.u_bank``B.gnt_data)));             \
+      end                                                                                            \
+    end                                                                                              \
+    for (genvar lane = 0; lane < 4; lane++) begin : g_bank``B                                        \
+      always @(negedge cgs_tb.bus.clk) begin                                                         \
+        if (enabled && trace_bank == B && trace_lane == lane) begin                                  \
+          if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_event &&                                 \
+              traced_demand(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.kind,                  \
+                            int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.port),            \
+                            int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.slot)))           \
+            stage("dispatched");                                                                     \
+          if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.execute_valid &&                              \
+              cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.execute_event &&                              \
+              traced_demand(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.execute_kind,                   \
+                            2 * lane + int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.execute_port),  \
+                            int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.execute_slot)))            \
+            stage(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.execute_grant ? "execute first grant"     \
+                                                                         : "execute ordinary");     \
+        end                                                                                          \
+      end                                                                                            \
+    end
+
+  // Class of a bank grant: bit 24 on a 25-bit gnt_data, none on 24 bits
+  function automatic string grant_class(logic [31:0] data);
+    if ($bits(cgs_tb.dut.u_bank0.gnt_data) > 24)
+      return data[24] ? " first" : " picked";
+    return "";
+  endfunction
+
+  `CGS_TRACE_BANK(0)
+  `CGS_TRACE_BANK(1)
+  `CGS_TRACE_BANK(2)
+  `CGS_TRACE_BANK(3)
+  `CGS_TRACE_BANK(4)
+  `CGS_TRACE_BANK(5)
+  `CGS_TRACE_BANK(6)
+  `CGS_TRACE_BANK(7)
+
+  `undef CGS_TRACE_BANK
+
+endmodule
+
+`endif
