@@ -314,7 +314,8 @@ function:
 	signoff run -j $(THREADS) signoff/$(BANK).toml --only lock,design,bench,coverage --out build/ci/bank_function
 	signoff run -j $(MUTANT_THREADS) signoff/cgs_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 
-# Four-state reset run: no control output unknown after reset
+# Four-state reset run: no control output and no AHB slave state unknown
+# after reset
 xcheck:
 	@mkdir -p build/xcheck
 	printf '%s\n' $(design_files) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v \
@@ -337,6 +338,51 @@ xcheck-fault: xcheck
 		echo "Four-state check passed the faulty copy"; exit 1; fi
 	grep -q 'control output unknown' build/xcheck/fault/sim.log
 	@echo "Four-state check: the copy without valid resets fails"
+
+# The same testbench on the routed netlists of both levels, scan_en low and
+# every flop unknown at the start. The layout resizes clock gates, and each
+# size runs on the model of the gate that the RTL instantiates.
+NETLIST_XCHECK      := build/netlist_xcheck
+NETLIST_XCHECK_TOP  ?= $(RELEASE_FINAL)/$(TOP).v
+NETLIST_XCHECK_BANK ?= $(BANK_BUILD)/final.v
+NETLIST_XCHECK_RUN  ?= $(NETLIST_XCHECK)/final
+
+$(NETLIST_XCHECK)/cells.v: tools/tools.mk
+	@mkdir -p $(NETLIST_XCHECK)
+	$(call cell_models,$(call corner_libs,SS),$@)
+
+# $(call netlist_xcheck,TOP_NETLIST,BANK_NETLIST,FOLDER)
+netlist_xcheck = \
+	mkdir -p $(3) && \
+	for cell in $$(grep -ho '^ *ICG[A-Za-z0-9_]*' $(1) $(2) | sort -u); do \
+		[ $$cell = ICGx1_ASAP7_75t_R ] || printf 'module %s (GCLK, ENA, SE, CLK);\n  output GCLK;\n  input  ENA, SE, CLK;\n  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\nendmodule\n' $$cell; \
+	done > $(3)/clock_gates.v && \
+	printf '%s\n' +define+CGS_NETLIST $(NETLIST_XCHECK)/cells.v sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v \
+		$(3)/clock_gates.v $(2) $(1) tb/cgs_xcheck_tb.sv > $(3)/files.f && \
+	$(call simulate,$(3)/files.f,cgs_xcheck_tb,$(3)/sim.log)
+
+.PHONY: netlist-xcheck netlist-xcheck-fault
+netlist-xcheck: $(NETLIST_XCHECK_TOP) $(NETLIST_XCHECK_BANK) $(NETLIST_XCHECK)/cells.v
+	$(call netlist_xcheck,$(NETLIST_XCHECK_TOP),$(NETLIST_XCHECK_BANK),$(NETLIST_XCHECK_RUN)) \
+		|| { tail -20 $(NETLIST_XCHECK_RUN)/sim.log; exit 1; }
+	tail -1 $(NETLIST_XCHECK_RUN)/sim.log | grep -q '^BENCH PASS'
+
+# A top synthesized from a copy of the slave without the branch that sets
+# the state after two idle edges of the bus reset view has to fail.
+NETLIST_XCHECK_FAULT := $(NETLIST_XCHECK)/fault
+NETLIST_FAULT_RTL    := $(abspath $(subst rtl/cgs_ahb_slave.sv,$(NETLIST_XCHECK_FAULT)/cgs_ahb_slave.sv,$(TOP_RTL)))
+
+netlist-xcheck-fault: netlist-xcheck
+	@mkdir -p $(NETLIST_XCHECK_FAULT)/synth
+	sed '/view_idle == 2.b11)$$/,+1d; s/^    else if (!bus_rst_n)$$/    if (!bus_rst_n)/' rtl/cgs_ahb_slave.sv \
+		> $(NETLIST_XCHECK_FAULT)/cgs_ahb_slave.sv
+	! cmp -s rtl/cgs_ahb_slave.sv $(NETLIST_XCHECK_FAULT)/cgs_ahb_slave.sv
+	$(call synthesize,$(TOP),$(NETLIST_FAULT_RTL),$(abspath $(TOP_SDC)),$(CURDIR)/$(NETLIST_XCHECK_FAULT)/synth,$(abspath $(BANK_VIEWS)/cgs_bank_SS.lib),$(abspath $(BANK_VIEWS)/cgs_bank.lef))
+	if $(call netlist_xcheck,$(NETLIST_XCHECK_FAULT)/synth/$(TOP).v,$(NETLIST_XCHECK_BANK),$(NETLIST_XCHECK_FAULT)); then \
+		echo "Four-state netlist check passed the faulty top"; exit 1; fi
+	grep -q 'AHB slave state unknown' $(NETLIST_XCHECK_FAULT)/sim.log
+	grep -q 'control output unknown' $(NETLIST_XCHECK_FAULT)/sim.log
+	@echo "Four-state netlist check: the top without the slave's idle-view branch fails"
 
 # SLVT share of all cells, the bank counted eight times
 slvt: $(BANK_BUILD)/final.v $(RELEASE_FINAL)/$(TOP).v
@@ -468,7 +514,7 @@ LAYOUT_GROUPS := routing,slack,electrical,constrained,sdc,macros,grid,placement
 ci-bank-checks:
 	$(MAKE) --no-print-directory -j2 THREADS=$(CHECK_THREADS) ci-bank-signoff bank-check bank-early bank-equiv bank-scan
 
-ci-top-checks: ci-top-signoff top-check top-final-check top-early top-equiv top-scan top-flat \
+ci-top-checks: ci-top-signoff top-check top-final-check top-early top-equiv top-scan top-flat netlist-xcheck-fault \
 	top-flat-fault slvt handoff-flat-equiv top-correlation
 
 ci-bank-signoff:
@@ -497,7 +543,7 @@ SIGNOFF_FLAGS        ?=
 SIGNOFF_BANK_THREADS ?= 10
 SIGNOFF_TOP_THREADS  ?= 10
 
-signoff: layout-checks xcheck model-test
+signoff: layout-checks xcheck netlist-xcheck model-test
 	$(MAKE) --no-print-directory signoff-bank
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory top-ports

@@ -633,9 +633,12 @@ synchronizer and a two-stage registered reset tree, so the internal reset is
 asserted and released in every bank in the same cycle, five cycles after the
 pin. Every reset is synchronous. Registers whose contents a valid bit
 qualifies, the stages of the synchronizers and the reset tree, and the
-AHB-Lite slave's state, address phase and outputs are not reset. Every clock
-gate is enabled while the internal reset is asserted. The SRAMs are not
-cleared by reset but rewritten by the initialisation.
+AHB-Lite slave's state, address phase and outputs are not reset. After two
+edges of its reset view that sampled no transfer, the AHB-Lite slave sets its
+next state from the transfer alone, without reading its state. A four-state
+simulation from power-up then finds the state known; the pins see no change.
+Every clock gate is enabled while the internal reset is asserted. The SRAMs
+are not cleared by reset but rewritten by the initialisation.
 
 The minimum reset length is 8 cycles of ``clk`` with ``rst_n`` low: three for
 the synchronizer, two for the tree, one with the reset applied, and two for the
@@ -676,11 +679,10 @@ F+2, which gets both ERROR cycles. The address-phase registers are not
 reset. Read data is 0 in the view, apart from the view's first cycle, which
 still shows the read data registered before it.
 
-The frozen RTL (section 14), and with it the layout data of release 1.0,
-keep the earlier behaviour. In it the slave answers every transfer of the
-view with OKAY and no effect, and an event input accepts one event at F+5.
-Release 1.1 makes the change above as a metal-only ECO on the routed top
-(section 15). The bank is unchanged.
+Release 1.0 kept the earlier behaviour: its slave answered every transfer of
+the view with OKAY and no effect, and an event input accepted one event at
+F+5. Release 1.1 made the change above as a metal-only ECO on the routed top
+of release 1.0, and release 1.2 has it in the RTL.
 
 A register write is visible to a read whose address phase follows the write's
 data phase directly.

@@ -64,7 +64,7 @@ module cgs_ahb_slave
   state_t      state;
   state_t      state_next;
   logic        transfer;
-  logic [1:0]  transfer_history;
+  logic [1:0]  view_idle;
   logic        capture;
   logic        address_write;
   logic [5:0]  address;
@@ -78,14 +78,14 @@ module cgs_ahb_slave
   assign transfer      = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign unused_htrans = ahb_htrans[0];
 
-  // Transfer state. It has no reset. In the internal reset, which begins three
-  // edges into the view, REFUSE and ERROR follow only a transfer at one of the
-  // last two edges. Without one, the next state is set from the transfer
-  // alone, as the case would set it, so that a four-state run from power-up
-  // finds the state known. The pins see no change.
+  // Transfer state, not reset. After two edges of the view that sampled no
+  // transfer, the state can be neither REFUSE nor ERROR, so the next state
+  // is then set from the transfer alone, as the case would set it. The pins
+  // see no change, but a four-state run from power-up finds the state known,
+  // which the case alone cannot give it.
   always_comb begin
     state_next = state;
-    if (!bus_rst_n && !rst_n && transfer_history == 2'b00)
+    if (!bus_rst_n && view_idle == 2'b11)
       state_next = transfer ? STATE_REFUSE : STATE_IDLE;
     else if (!bus_rst_n)
       case (state)
@@ -107,9 +107,9 @@ module cgs_ahb_slave
   // still lasts. If it has ended, the transfer was sampled at the view's last
   // edge, after the pin had risen, and is held as usual.
   always_ff @(posedge clk) begin
-    state            <= state_next;
-    ahb_hresp        <= state_next == STATE_ERROR || state_next == STATE_ERROR_END;
-    transfer_history <= {transfer_history[0], transfer};
+    state     <= state_next;
+    ahb_hresp <= state_next == STATE_ERROR || state_next == STATE_ERROR_END;
+    view_idle <= {view_idle[0], ~bus_rst_n & ~transfer};
   end
 
   // Ready is forced high in the view for a transfer held from before it, so

@@ -113,6 +113,17 @@ module cgs_xcheck_tb;
   // Checks
   // ==========================================================================
 
+  // The gate-level run reads the slave's state at its flops' QN pins
+  wire [2:0] slave_state;
+
+`ifdef CGS_NETLIST
+  assign slave_state = ~{dut.\u_ahb_slave.state[2]$_DFF_P_ .QN,
+                         dut.\u_ahb_slave.state[1]$_DFF_P_ .QN,
+                         dut.\u_ahb_slave.state[0]$_DFF_P_ .QN};
+`else
+  assign slave_state = dut.u_ahb_slave.state;
+`endif
+
   int edge_count;
   int errors;
   int grants;
@@ -128,6 +139,10 @@ module cgs_xcheck_tb;
       $display("ERROR: edge %0d: control output unknown: ev_ready %b gnt_valid %b hreadyout %b hresp %b",
                edge_count + 1, ev_ready, gnt_valid, ahb_hreadyout, ahb_hresp);
     end
+    if (judge && $isunknown(slave_state)) begin
+      errors++;
+      $display("ERROR: edge %0d: AHB slave state unknown: %b", edge_count + 1, slave_state);
+    end
     for (int index = 0; index < 8; index++)
       if (judge && gnt_valid[index] === 1'b1 && gnt_ready[index])
         grants++;
@@ -139,13 +154,37 @@ module cgs_xcheck_tb;
     #(period_ns / 4.0);
   endtask
 
-  // Waits until hreadyout is high a quarter period before an edge
-  task automatic wait_hready();
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $error("%0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Waits until hreadyout is high a quarter period before an edge. An
+  // unknown hreadyout would hold the run for good, so the wait ends the run
+  // after 200 edges.
+  task automatic wait_hreadyout();
+    int waited;
+    waited = 0;
     #(period_ns / 2.0);
     while (ahb_hreadyout !== 1'b1) begin
+      if (waited == 200) begin
+        errors++;
+        $display("ERROR: edge %0d: ahb_hreadyout not high for 200 edges: %b", edge_count + 1, ahb_hreadyout);
+        finish_run();
+      end
+      waited++;
       step();
       #(period_ns / 2.0);
     end
+  endtask
+
+  task automatic wait_hready();
+    wait_hreadyout();
     step();
   endtask
 
@@ -158,11 +197,7 @@ module cgs_xcheck_tb;
     ahb_hsel   = 1'b0;
     ahb_htrans = 2'd0;
     ahb_hwdata = data;
-    #(period_ns / 2.0);
-    while (ahb_hreadyout !== 1'b1) begin
-      step();
-      #(period_ns / 2.0);
-    end
+    wait_hreadyout();
     read = ahb_hrdata;
     step();
   endtask
@@ -238,13 +273,7 @@ module cgs_xcheck_tb;
       $display("ERROR: no grant for eight demands");
     end
 
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", errors);
-      $error("%0d errors", errors);
-    end
-    $finish;
+    finish_run();
   end
 
 endmodule
