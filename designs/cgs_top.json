@@ -68,8 +68,7 @@
       "+test=starve +seed=9",
       "+test=order +seed=10",
       "+test=rotation +seed=11",
-      "+test=paths +seed=12",
-      "+test=burst +seed=13"
+      "+test=paths +seed=12"
     ]
   },
   "macros": [

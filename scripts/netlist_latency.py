@@ -23,10 +23,11 @@ FIGURE = re.compile(r"^FIGURE grant_latency_bank([0-7]) (\d+)\s*$")
 CASES = re.compile(r"^NOTE: bank ([0-7]) first-grant latency: idle (\d+), swept (\d+), busy bank (\d+)\s*$")
 BANKS = range(8)
 KINDS = ("idle", "swept", "busy", "worst")
-# Worst latency of a demand to an idle port, by run
+# Worst latency of a demand to an idle port: under the uniform load from the
+# workload run, and in the burst cases from the latency run
 LOAD_FIGURES = {
-    "workload": re.compile(r"^FIGURE idle_port_latency_under_load (\d+)\s*$"),
-    "burst":    re.compile(r"^FIGURE idle_port_latency_burst (\d+)\s*$"),
+    "under load": ("workload", re.compile(r"^FIGURE idle_port_latency_under_load (\d+)\s*$")),
+    "burst":      ("latency", re.compile(r"^FIGURE idle_port_latency_burst (\d+)\s*$")),
 }
 
 
@@ -49,13 +50,13 @@ def read_run(path):
     return figures
 
 
-def read_load(path, test):
+def read_load(path, case):
     lines = [line.strip() for line in path.read_text(errors="replace").splitlines()]
     if "BENCH PASS" not in lines or "BENCH FAIL" in lines:
         raise ValueError(f"{path}: the run did not pass")
-    values = [int(match.group(1)) for match in map(LOAD_FIGURES[test].match, lines) if match]
+    values = [int(match.group(1)) for match in map(LOAD_FIGURES[case][1].match, lines) if match]
     if len(values) != 1:
-        raise ValueError(f"{path}: {len(values)} lines of the {test} figure, one expected")
+        raise ValueError(f"{path}: {len(values)} lines of the {case} figure, one expected")
     return values[0]
 
 
@@ -96,19 +97,19 @@ def main():
         failed |= any(figures[source][bank][kind] > args.bound for source in figures for kind in KINDS)
 
     print("Worst latency of a demand to an idle port, RTL and netlist")
-    for test in LOAD_FIGURES:
+    for case, (test, _) in LOAD_FIGURES.items():
         rtl_logs = sorted((args.folder / "bench").glob(f"run.test={test},*.log"))
         netlist_logs = sorted((args.folder / "gatesim" / "final").glob(f"run.test={test},*.log"))
         if not rtl_logs or not netlist_logs:
             print(f"FAIL: no {test} run under {args.folder}/bench or {args.folder}/gatesim/final")
             return 1
         try:
-            rtl_value = max(read_load(path, test) for path in rtl_logs)
-            netlist_value = max(read_load(path, test) for path in netlist_logs)
+            rtl_value = max(read_load(path, case) for path in rtl_logs)
+            netlist_value = max(read_load(path, case) for path in netlist_logs)
         except (OSError, ValueError) as error:
             print(f"FAIL: {error}")
             return 1
-        print(f"{test:<10}{rtl_value:>8}{netlist_value:>10}   ({len(netlist_logs)} netlist starts)")
+        print(f"{case:<12}{rtl_value:>8}{netlist_value:>10}   ({len(netlist_logs)} netlist starts)")
         failed |= max(rtl_value, netlist_value) > args.bound
     print("FAIL: a latency is over the bound" if failed else f"PASS: every latency within {args.bound} cycles")
     return 1 if failed else 0

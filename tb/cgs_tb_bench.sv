@@ -3461,7 +3461,12 @@ package cgs_tb_bench_pkg;
 
       case (test_name)
         "workload":     test_workload();
-        "latency":      test_latency();
+        // The sign-off command allows twelve runs, so the latency run also
+        // runs the bursts
+        "latency":      begin
+          test_latency();
+          test_burst();
+        end
         "burst":        test_burst();
         "credit":       test_credit();
         "scrub":        test_scrub();

@@ -36,7 +36,6 @@ cat > "$build/runs.txt" <<'EOF'
 +test=order +seed=10
 +test=rotation +seed=11
 +test=paths +seed=12
-+test=burst +seed=13
 EOF
 
 # Sources
