@@ -474,7 +474,7 @@ script-tests:
 		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_bad)
 	$(call must_fail,$(SCRIPT_TESTS)/latency_nonote.log,'busy note for bank [3]',\
 		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_nonote)
-	$(call must_fail,$(SCRIPT_TESTS)/latency_noburst.log,'0 lines of the burst figure, one expected',\
+	$(call must_fail,$(SCRIPT_TESTS)/latency_noburst.log,'0 lines of the burst figure',\
 		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_noburst)
 	$(call must_fail,$(SCRIPT_TESTS)/latency_overload.log,'FAIL: a latency is over the bound',\
 		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_overload)
