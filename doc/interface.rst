@@ -576,9 +576,10 @@ other banks as well.
 ========
 
 ``rst_n`` clears the whole block, with the stages given in the specification,
-section "Resets". This section gives the behaviour of release 1.1. Edges are
-counted here from F, the first rising edge of ``clk`` at which ``rst_n`` is
-sampled low, and from R, the first at which it is sampled high again.
+section "Resets". This section gives the behaviour of releases 1.1 and 1.2.
+Edges are counted here from F, the first rising edge of ``clk`` at which
+``rst_n`` is sampled low, and from R, the first at which it is sampled high
+again.
 ``rst_n`` must be low for at least 8 edges, so R is F+8 or later, and ``clk``
 must run throughout. The sequence at the pins is given in the following table.
 

@@ -760,9 +760,17 @@ may sit right beside a pin.
 14. Floorplan and RTL Freeze
 ============================
 
-The RTL is frozen at the content of ``rtl/`` in commit c90232d, which no later
-commit changes. A later change of the RTL must name its reason in its commit
-message: a sign-off or timing report, a review finding or a failing test.
+The RTL of releases 1.0 and 1.1 is frozen at the content of ``rtl/`` in
+commit c90232d, and the outlines below follow from it. Release 1.2 changes
+the RTL for two review findings, C9 (the first-grant class, commits c45e06f
+and 55fab53) and C6 (the reset change of release 1.1 and the slave's known
+state, commits c45e06f and 8b6eb3f), and is laid out in the same outlines:
+the bank's width is held at 153.36 um (``BANK_CORE_WIDTH``) rather than
+derived again. Its bank synthesizes to 32,611 cells, 4,663.0 um2 with every
+flop at its scan twin, which with the register files fills 62.8% of the
+core, and its top to 12,628 cells. A later change of the RTL must name its
+reason in its commit message: a sign-off or timing report, a review finding
+or a failing test.
 
 The outlines follow from the synthesized bank at 62% utilization, counting
 cells and register files over the core. Every flop is counted at the size of
@@ -843,16 +851,11 @@ what changed, and extracts again. Its margins are 5 ps for setup and hold.
 Where nothing needs repair, it passes the routed database on unchanged and
 says so in its report.
 
-The ECO of release 1.1 (section 11) changes the top alone. It maps the
-changed logic onto the nearest unused spare of each kind and adds, removes,
-moves or resizes no cell, so only the metal and via layers up to M7 change.
-A gate that it leaves without load stays placed, with its inputs tied to a
-spare tie net, and becomes a spare. No repair runs after the change.
-
-The ECO of release 1.1 used 25 of the top's 253 spare gates (five
-``INVx2``, two ``BUFx2``, five ``NAND2x1``, four ``NOR2x1``, three
-``OAI21x1`` and two each of ``AOI21x1``, ``AOI22x1`` and ``OAI22x1``) in
-three groups between the AHB-Lite slave and the bus inputs and one beside
-the ingress enable. It also reused three gates that it freed beside the
-state registers, so it left none without load.
-
+The ECO of release 1.1 (section 11) changed the top of release 1.0 alone. It
+mapped the changed logic onto the nearest unused spare of each kind and
+added, removed, moved or resized no cell, so only the metal and via layers up
+to M7 changed. It used 25 of the top's 253 spare gates (five ``INVx2``, two
+``BUFx2``, five ``NAND2x1``, four ``NOR2x1``, three ``OAI21x1`` and two each
+of ``AOI21x1``, ``AOI22x1`` and ``OAI22x1``) and reused three gates that it
+freed beside the state registers. Release 1.2 has the change in its RTL and
+builds the top through the whole flow, so its spares are all free again.
