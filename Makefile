@@ -412,7 +412,38 @@ mutant-proofs:
 	$(call patched_copy,tests/cases/scrubber_slot_reset.patch,rtl/cgs_scrubber.sv,$(MUTANT_PROOFS)/slot_reset)
 	$(call module_differs,cgs_scrubber,reset=1,$(MUTANT_PROOFS)/slot_reset/proof,$(BANK_SLOW_LIBS),\
 		rtl/cgs_scrubber.sv,$(MUTANT_PROOFS)/slot_reset/rtl/cgs_scrubber.sv)
+	$(MAKE) --no-print-directory delivered-proof
 	@echo "Mutant proofs: mutant 13 of the top's draw equals the RTL, the slot reset of 64 differs"
+	@echo "Mutant proofs: the egress without the reset of delivered differs at the bank's pin register"
+
+# An egress copy without the reset of delivered is compared with the RTL in
+# the formal tool, each behind the bank's pin registers and both under one
+# reset tree with rst_n low for at least 8 cycles. The copy holds delivered
+# through the reset and the bank samples it at the release, so the proof has
+# to end in a counterexample on delivered_pin, while an unchanged copy has to
+# pass by induction.
+DELIVERED_PROOF := $(MUTANT_PROOFS)/delivered
+DELIVERED_SBY   := tests/cases/egress_delivered_proof.sby
+
+.PHONY: delivered-proof
+delivered-proof:
+	rm -rf $(DELIVERED_PROOF)
+	mkdir -p $(DELIVERED_PROOF)/copies
+	sed -e 's/^module cgs_egress$$/module cgs_egress_copy/' rtl/cgs_egress.sv \
+		> $(DELIVERED_PROOF)/copies/control.sv
+	sed -e 's/^module cgs_egress$$/module cgs_egress_copy/' -e '/^ *delivered *<= 1.b0;$$/d' rtl/cgs_egress.sv \
+		> $(DELIVERED_PROOF)/copies/mutant.sv
+	test "$$(diff rtl/cgs_egress.sv $(DELIVERED_PROOF)/copies/control.sv | grep -c '^[<>]')" = 2
+	test "$$(diff rtl/cgs_egress.sv $(DELIVERED_PROOF)/copies/mutant.sv | grep -c '^[<>]')" = 3
+	EGRESS_COPIES=$(DELIVERED_PROOF)/copies sby -j 2 --prefix $(DELIVERED_PROOF)/proof $(DELIVERED_SBY) control \
+		> $(DELIVERED_PROOF)/control.log 2>&1 || { tail -20 $(DELIVERED_PROOF)/control.log; exit 1; }
+	grep -q 'successful proof by k-induction' $(DELIVERED_PROOF)/control.log
+	status=0; EGRESS_COPIES=$(DELIVERED_PROOF)/copies sby -j 2 --prefix $(DELIVERED_PROOF)/proof $(DELIVERED_SBY) mutant \
+		> $(DELIVERED_PROOF)/mutant.log 2>&1 || status=$$?; \
+	if [ $$status -ne 2 ]; then tail -20 $(DELIVERED_PROOF)/mutant.log; echo "No counterexample for the egress copy"; exit 1; fi
+	grep -q 'returned FAIL for basecase' $(DELIVERED_PROOF)/mutant.log
+	grep -q 'failed assertion egress_delivered_proof.equal_delivered_pin' $(DELIVERED_PROOF)/mutant.log
+	grep 'failed assertion' $(DELIVERED_PROOF)/mutant.log
 
 # ----------------------------------------------------------------------------
 # Documentation pictures
