@@ -413,7 +413,7 @@ mutant-proofs:
 	$(call module_differs,cgs_scrubber,reset=1,$(MUTANT_PROOFS)/slot_reset/proof,$(BANK_SLOW_LIBS),\
 		rtl/cgs_scrubber.sv,$(MUTANT_PROOFS)/slot_reset/rtl/cgs_scrubber.sv)
 	$(MAKE) --no-print-directory delivered-proof
-	@echo "Mutant proofs: mutant 13 of the top's draw equals the RTL, the slot reset of 64 differs"
+	@echo "Mutant proofs: the scrubber's wait count reset to 8 (mutant 14 of release 1.2's draw, 13 of release 1.1's) equals the RTL, the slot reset of 64 differs"
 	@echo "Mutant proofs: the egress without the reset of delivered differs at the bank's pin register"
 
 # An egress copy without the reset of delivered is compared with the RTL in

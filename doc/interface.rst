@@ -495,8 +495,8 @@ The update reclaims the slot when its outstanding units are not zero and
 (A - last) mod 512 is at least the effective ``TIMEOUT`` in force in the
 update's cycle. A is the bank age in the update's cycle, and last is the bank
 age in the cycle of the update of the slot's last grant. A grant is valid at
-its output from the cycle that ends three edges after its update at banks 0
-to 3, and four edges after it at banks 4 to 7, when nothing waits ahead of it.
+its output from the cycle that ends three edges after its update at every
+bank, when nothing waits ahead of it.
 
 While ``PRESCALE`` has not been written since the reset, ``TIME`` becomes *n*
 at edge R+4+nP, where P is the effective ``PRESCALE``. The bank age advances
@@ -510,8 +510,7 @@ E = R+135+k+d+128Nm, for m = 0, 1, 2 and so on, that meets the comparison.
 Its units are back in the pool from edge E+1. A ready slot of the same port
 that waits only for pool room is dispatched as a picked grant in the cycle that
 ends at edge E+2, and that grant is valid at ``gnt<b>`` from the cycle that
-ends at edge E+7 at banks 0 to 3 and E+8 at banks 4 to 7, when the output is
-free. ``RECLAIMED`` counts the reclaim a few cycles later (section 5.2).
+ends at edge E+7 at every bank, when the output is free. ``RECLAIMED`` counts the reclaim a few cycles later (section 5.2).
 
 As an example, port 4 slot 16 is position 16 of lane 2 of bank 0. Granted at
 age 0 with ``TIMEOUT`` 2 and ``PRESCALE`` 1050, in a lane that has taken two

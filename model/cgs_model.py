@@ -260,6 +260,33 @@ def waiting_grant_edge(reclaim):
     return reclaim + RECLAIM_GRANT
 
 
+# Scrub claims, and the forced scrub and pick of a lane kept busy
+CLAIM_EDGE   = 36
+CLAIM_PERIOD = 32
+CLAIM_WAIT   = 8
+PICK_WAIT    = 7
+
+
+# Forced scrub of a lane busy from the cycle that ends at edge `busy_from`:
+# the first claim whose wait starts in that cycle or later
+def forced_scrub_edge(busy_from):
+    claim = CLAIM_EDGE + 1
+    while claim < busy_from:
+        claim += CLAIM_PERIOD
+    return claim + CLAIM_WAIT
+
+
+# The same reclaim with the lane kept busy from the cycle in which it would
+# dispatch the slot's position until the waiting pick is forced
+def busy_reclaim_edge(port, slot, last, timeout, dispatched=0, prescale=1050, lanes=4):
+    quiet = reclaim_edge(port, slot, last, timeout, dispatched, prescale, lanes)
+    return forced_scrub_edge(quiet - 2) + 2
+
+
+def busy_waiting_grant_edge(reclaim):
+    return reclaim + RECLAIM_GRANT + PICK_WAIT
+
+
 # ----------------------------------------------------------------------------
 # Transactions
 # ----------------------------------------------------------------------------

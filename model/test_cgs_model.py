@@ -10,7 +10,8 @@ from cgs_model import (
     INPUTS, LANDED, LATENCY_BOUND, LOST, MALFORMED, PATHS, POOL_CAPACITY,
     PRESCALE, RECLAIMED, SLOT_LIMIT, SLOTS, STATUS, TIME, TIMEOUT, WEIGHTS,
     CgsModel, Event, bank_age_at, burst_bank_latencies, burst_busy_latency,
-    burst_lane_latency, first_grant_latencies, grant_latency, lane_of,
+    burst_lane_latency, busy_reclaim_edge, busy_waiting_grant_edge,
+    first_grant_latencies, forced_scrub_edge, grant_latency, lane_of,
     reclaim_edge, scrub_position, scrub_visit, waiting_grant_edge,
 )
 
@@ -605,6 +606,22 @@ class WalkTest(unittest.TestCase):
         self.assertEqual(bank_age_at(first - 2 * SLOTS), 1)
         later = reclaim_edge(4, 16, last=0, timeout=2, dispatched=5)
         self.assertEqual(later - first, 5)
+
+    # The lanes dispatch nothing before edge 133, so the first forced scrub
+    # can come at edge 141
+    def test_forced_scrub(self):
+        self.assertEqual(forced_scrub_edge(133), 141)
+        self.assertEqual([forced_scrub_edge(edge) for edge in (2277, 2278, 2309, 2310)],
+                         [2285, 2317, 2317, 2349])
+
+    # A busy lane visits at the next forced scrub, and its waiting pick is
+    # forced after seven cycles. Port 28 slot 115 as the testbench sees it.
+    def test_busy_reclaim_cycles(self):
+        quiet = reclaim_edge(28, 115, last=0, timeout=2, dispatched=2)
+        self.assertEqual(quiet, 2300)
+        busy = busy_reclaim_edge(28, 115, last=0, timeout=2, dispatched=2)
+        self.assertEqual(busy, 2319)
+        self.assertEqual(busy_waiting_grant_edge(busy), 2333)
 
 
 # ----------------------------------------------------------------------------

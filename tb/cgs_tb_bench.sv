@@ -1511,6 +1511,48 @@ package cgs_tb_bench_pkg;
       drain(2000);
     endtask
 
+    // Ready slots of one credit size each on one port of every lane, held
+    // back by a capacity of 0. A capacity of `parts` credit sizes then lets
+    // the pick reserve on that port in consecutive cycles, and it must stop
+    // at exactly the capacity.
+    task check_pool_back_to_back(int half, int parts);
+      int     size;
+      longint granted [64];
+      size = credit_size_effective(cfg_credit_size);
+      write_config(REG_POOL_CAPACITY, 0);
+      for (int lane = 0; lane < 32; lane++) begin
+        int port;
+        port = 2 * lane + half;
+        if (!port_idle(port))
+          fail($sformatf("back-to-back pool check on port %0d with %0d requested and %0d outstanding", port,
+                         port_requested[port], port_outstanding[port]));
+        land_mode[port] = 0;
+        granted[port]   = grants_per_port[port];
+        for (int slot = 0; slot < parts + 2; slot++)
+          send((lane + slot) % 8, demand_word(port, 70 + slot, size));
+      end
+      wait_accepted();
+      wait_cycles(20);
+
+      write_config(REG_POOL_CAPACITY, parts * size);
+      wait_grants_quiet(40);
+      for (int lane = 0; lane < 32; lane++) begin
+        int port;
+        port = 2 * lane + half;
+        if (grants_per_port[port] - granted[port] != parts || port_outstanding[port] != parts * size)
+          fail($sformatf("capacity %0d: port %0d took %0d grants of %0d units and holds %0d units, expected %0d grants",
+                         parts * size, port, grants_per_port[port] - granted[port], size,
+                         port_outstanding[port], parts));
+      end
+
+      for (int lane = 0; lane < 32; lane++) begin
+        land_mode[2 * lane + half] = 1;
+        return_all(2 * lane + half);
+      end
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+      drain(2000);
+    endtask
+
     // =======================================================================
     // Run end
     // =======================================================================
@@ -2032,6 +2074,96 @@ package cgs_tb_bench_pkg;
       end
     endtask
 
+    // Withheld priority on lane (b + round) mod 4 of every bank b. Two lone
+    // events on input 7, a first-grant demand and a return, leave both
+    // pointers of the lane at input 7. Then, in cycle start + 16 + b, inputs
+    // 2 to 7 demand one unit each of the lane's two idle ports, and inputs 0
+    // and 1 send the lane a return and an echo. The demands go in input order,
+    // one per cycle, until FIRST_RUN of them have been taken with the return
+    // and the echo waiting. The event pointer then takes the return of input
+    // 0, which gives the priority back for the last three demands.
+    localparam int WITHHELD_CASE    = 16;
+    localparam int WITHHELD_COLLECT = 24;
+
+    // Rounds 41 cycles apart step the case by 9 cycles of the claim period,
+    // so 32 rounds take every phase once
+    localparam int WITHHELD_SPACING = 41;
+
+    int withheld_count;
+    int withheld_missed;
+
+    function int withheld_latency(int index);
+      int order;
+      order = index - 2;
+      return LATENCY_LONE + order + ((order >= FIRST_RUN) ? 1 : 0);
+    endfunction
+
+    task burst_withheld_round(int round, longint start);
+      int     lane [8];
+      int     slot [8][8];
+      longint accepted [8];
+      if (cycle > start)
+        fail($sformatf("withheld priority: round due at cycle %0d started late", start));
+      while (cycle < start)
+        tick();
+
+      // Pointers at input 7
+      for (int bank = 0; bank < 8; bank++) begin
+        int port;
+        lane[bank] = (bank + round) % 4;
+        port = 8 * bank + 2 * lane[bank] + round % 2;
+        send(7, demand_word(port, burst_slot(port), 1));
+      end
+      for (int bank = 0; bank < 8; bank++)
+        send(7, event_word(KIND_LANDED, 8 * bank + 2 * lane[bank], FILLER_SLOT, 0, 0, 1));
+      while (cycle < start + WITHHELD_CASE)
+        tick();
+
+      // The bench arms only the first demand of a port in a cycle, so every
+      // demand is armed here at its acceptance
+      for (int bank = 0; bank < 8; bank++) begin
+        int base;
+        base = 8 * bank + 2 * lane[bank];
+        for (int port = base; port < base + 2; port++)
+          if (port_requested[port] != 0 ||
+              port_outstanding[port] + credit_size_effective(cfg_credit_size) > cfg_capacity)
+            fail($sformatf("withheld priority: port %0d is not idle", port));
+        for (int index = 2; index < 8; index++) begin
+          slot[bank][index] = burst_slot(base + index % 2);
+          send(index, demand_word(base + index % 2, slot[bank][index], 1));
+        end
+        send(0, event_word(KIND_LANDED, base, FILLER_SLOT, 0, 0, 1));
+        send(1, event_word(KIND_ECHO, base + 1, BURST_ECHO_SLOT, 6, 2, 0));
+        accepted[bank] = cycle;
+        tick();
+        if (!inputs_empty()) begin
+          fail($sformatf("withheld priority: the eight events of bank %0d were not accepted in one cycle", bank));
+          wait_accepted();
+        end
+        for (int index = 2; index < 8; index++) begin
+          latency_armed[base + index % 2][slot[bank][index]] = 1'b1;
+          latency_start[base + index % 2][slot[bank][index]] = accepted[bank];
+          latency_last[base + index % 2][slot[bank][index]]  = -1;
+        end
+      end
+      while (cycle < start + WITHHELD_CASE + WITHHELD_COLLECT)
+        tick();
+
+      for (int bank = 0; bank < 8; bank++)
+        for (int index = 2; index < 8; index++) begin
+          int port;
+          int latency;
+          port    = 8 * bank + 2 * lane[bank] + index % 2;
+          latency = latency_last[port][slot[bank][index]];
+          withheld_count++;
+          if (latency != withheld_latency(index)) begin
+            withheld_missed++;
+            fail($sformatf("withheld priority: demand to idle port %0d on input %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d",
+                           port, index, accepted[bank], latency, withheld_latency(index)));
+          end
+        end
+    endtask
+
     task test_burst();
       longint start;
       int     worst;
@@ -2102,6 +2234,15 @@ package cgs_tb_bench_pkg;
       start = cycle + 4;
       for (int step = 0; step < 32; step++)
         burst_round_bank(3, step % 8, start + 33 * step);
+
+      // Withheld priority, swept over the claim period on every lane
+      withheld_count  = 0;
+      withheld_missed = 0;
+      start = cycle + 4;
+      for (int round = 0; round < 32; round++)
+        burst_withheld_round(round, start + WITHHELD_SPACING * round);
+      note($sformatf("withheld priority: %0d demands, %0d off the expected latency", withheld_count,
+                     withheld_missed));
 
       worst = 0;
       for (int pattern = 0; pattern < BURST_PATTERNS; pattern++) begin
@@ -2218,6 +2359,11 @@ package cgs_tb_bench_pkg;
       end
       write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
 
+      // Reservations in consecutive cycles up to two and three credit sizes
+      for (int half = 0; half < 2; half++)
+        for (int parts = 2; parts <= 3; parts++)
+          check_pool_back_to_back(half, parts);
+
       // Demands over the slot limit that form their own first grants
       begin
         longint units_before [64];
@@ -2256,17 +2402,29 @@ package cgs_tb_bench_pkg;
 
     // One slot on every lane times out with its port's pool full, and a
     // one-unit demand waits on the same port. The waiting grant shows the
-    // exact cycle of the scrub update that reclaimed the slot.
-    task check_reclaim_cycles(int timeout);
+    // exact cycle of the scrub update that reclaimed the slot. With `busy`,
+    // a stream of returns on input l mod 8 keeps lane l busy from the cycle
+    // in which it would dispatch the slot's position. The visit then waits
+    // for the next forced scrub, and the waiting pick until it is forced.
+    task check_reclaim_cycles(int timeout, bit busy);
       int     position [32];
       int     port [32];
       int     slot [32];
       int     waiting [32];
       longint granted [32];
       longint update [32];
+      longint expected [32];
+      longint stream_at [32];
+      int     stream_length [32];
+      longint stream_seen [32];
       bit     reclaimed [32];
       longint first;
       longint latest;
+      longint last_grant;
+      string  mode;
+      mode = "";
+      if (busy)
+        mode = " with every lane busy";
       write_config(REG_TIMEOUT, timeout);
       write_config(REG_POOL_CAPACITY, RESET_CREDIT_SIZE);
 
@@ -2290,8 +2448,9 @@ package cgs_tb_bench_pkg;
 
       // First visit whose update sees the age at the timeout. Every event
       // that the lane took since the reset held the walk back by one cycle.
-      first  = -1;
-      latest = 0;
+      first      = -1;
+      latest     = 0;
+      last_grant = 0;
       for (int lane = 0; lane < 32; lane++) begin
         longint taken;
         int     last;
@@ -2303,35 +2462,78 @@ package cgs_tb_bench_pkg;
         update[lane] = reset_edge() + WALK_UPDATE + lane_events[lane] + position[lane];
         while ((bank_age(update[lane]) - last + 512) % 512 < timeout)
           update[lane] += WALK_SWEEP;
+        expected[lane] = update[lane] + RECLAIM_GRANT;
+
+        // Busy lane. An event accepted at cycle a is dispatched in the cycle
+        // that ends at edge a + 3. The stream lasts until the pick is forced,
+        // with a few events to spare.
+        if (busy) begin
+          longint dispatch;
+          longint claim;
+          dispatch        = update[lane] - 2;
+          stream_at[lane] = dispatch - 3;
+          claim           = reset_edge() + CLAIM_EDGE + 1;
+          while (claim < dispatch)
+            claim += CLAIM_PERIOD;
+          update[lane]        = claim + CLAIM_WAIT + 2;
+          expected[lane]      = update[lane] + RECLAIM_GRANT + PICK_WAIT;
+          stream_length[lane] = int'(update[lane] + PICK_WAIT + 5 - dispatch);
+        end
         reclaimed[lane] = 1'b0;
+        last_grant = (expected[lane] > last_grant) ? expected[lane] : last_grant;
         if (first < 0 || update[lane] < first)
           first = update[lane];
         if (update[lane] > latest)
           latest = update[lane];
       end
 
-      // The model gives the units back at the update, before the waiting grant
-      while (cycle <= latest + RECLAIM_GRANT + 8) begin
-        tick();
+      // Streams on time, and the units back in the model at the update,
+      // before the waiting grant
+      while (cycle <= last_grant + 8) begin
         for (int lane = 0; lane < 32; lane++)
+          if (busy && cycle == stream_at[lane]) begin
+            if (input_queue[lane % 8].size() != 0)
+              fail($sformatf("reclaim cycles: stream to port %0d due at cycle %0d found input %0d busy",
+                             port[lane], cycle, lane % 8));
+            stream_seen[lane] = events_per_input[lane % 8];
+            for (int count = 0; count < stream_length[lane]; count++)
+              send(lane % 8, event_word(KIND_LANDED, port[lane], FILLER_SLOT + 4, 0, 0, 1));
+          end
+        tick();
+        for (int lane = 0; lane < 32; lane++) begin
+          if (busy && cycle == stream_at[lane] + 1 && events_per_input[lane % 8] == stream_seen[lane])
+            fail($sformatf("reclaim cycles: stream to port %0d not accepted at cycle %0d", port[lane],
+                           stream_at[lane]));
           if (!reclaimed[lane] && cycle > update[lane]) begin
             model_reclaim(port[lane], slot[lane]);
             reclaimed[lane] = 1'b1;
           end
+        end
       end
+
+      // Picked grants of one bank that are due in the same cycle leave the
+      // merge one per cycle, in the order of its round robin
       for (int lane = 0; lane < 32; lane++) begin
-        longint expected;
-        expected = update[lane] + RECLAIM_GRANT;
+        int     together;
+        longint seen;
+        together = 0;
+        for (int other = 4 * (lane / 4); other < 4 * (lane / 4) + 4; other++)
+          if (expected[other] == expected[lane])
+            together++;
+        seen = grant_edge[port[lane]][waiting[lane]];
         if (grants_per_slot[port[lane]][waiting[lane]] != 1)
           fail($sformatf("port %0d slot %0d: %0d grants while its pool waited for the reclaim of slot %0d",
                          port[lane], waiting[lane], grants_per_slot[port[lane]][waiting[lane]], slot[lane]));
-        else if (grant_edge[port[lane]][waiting[lane]] != expected)
-          fail($sformatf("port %0d slot %0d reclaimed for a grant at edge R+%0d, the scrub walk gives R+%0d",
-                         port[lane], slot[lane], grant_edge[port[lane]][waiting[lane]] - reset_edge(),
-                         expected - reset_edge()));
+        else if (seen < expected[lane] || seen >= expected[lane] + together)
+          fail($sformatf("port %0d slot %0d reclaimed for a grant at edge R+%0d, the scrub walk gives R+%0d%s%s",
+                         port[lane], slot[lane], seen - reset_edge(), expected[lane] - reset_edge(),
+                         (together > 1) ? $sformatf(" to R+%0d for %0d picked grants of bank %0d",
+                                                    expected[lane] + together - 1 - reset_edge(), together,
+                                                    lane / 4) : "",
+                         mode));
       end
-      note($sformatf("32 timed-out slots reclaimed by scrub updates at edges R+%0d to R+%0d", first - reset_edge(),
-                     latest - reset_edge()));
+      note($sformatf("32 timed-out slots reclaimed by scrub updates at edges R+%0d to R+%0d%s", first - reset_edge(),
+                     latest - reset_edge(), mode));
       write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
       write_config(REG_TIMEOUT, RESET_TIMEOUT);
       drain(1000);
@@ -2443,7 +2645,13 @@ package cgs_tb_bench_pkg;
       // back at its reset value
       pulse_reset(RESET_LENGTH);
       wait_ready();
-      check_reclaim_cycles(2);
+      check_reclaim_cycles(2, 1'b0);
+      check_counters(1'b1);
+
+      // The same with every lane kept busy at its slot's visit
+      pulse_reset(RESET_LENGTH);
+      wait_ready();
+      check_reclaim_cycles(2, 1'b1);
       check_counters(1'b1);
     endtask
 
@@ -2798,6 +3006,45 @@ package cgs_tb_bench_pkg;
           fail($sformatf("%0d grants left the outputs after a reset with no demand since",
                          grants_received - received));
         check_pools_full(ports);
+      end
+
+      // Reset as a grant leaves every output at F+4, the last edge before the
+      // internal reset. The banks must not count that delivery after the
+      // reset, or the bank age stops and no slot of the bank is reclaimed.
+      begin
+        logic [31:0] reclaimed;
+        for (int index = 0; index < 8; index++)
+          ready_hold_until[index] = cycle + 100000;
+        for (int bank = 0; bank < 8; bank++)
+          for (int lane = 0; lane < 4; lane++)
+            send(bank, demand_word(8 * bank + 2 * lane + 1, 6, 10 * RESET_CREDIT_SIZE));
+        wait_accepted();
+        wait_cycles(40);
+        if (bus.gnt_valid !== 8'hFF)
+          fail($sformatf("outputs held with grants waiting in every bank: gnt_valid %b", bus.gnt_valid));
+
+        // Outputs running from F+1 on
+        for (int index = 0; index < 8; index++)
+          ready_hold_until[index] = cycle + 1;
+        assert_reset();
+        wait_cycles(RESET_APPLIED - 1);
+
+        // Pins read once the engine has driven gnt_ready for edge F+4
+        #(period_ns / 4.0);
+        if (bus.gnt_valid !== 8'hFF || bus.gnt_ready !== 8'hFF)
+          fail($sformatf("transfer at edge F+4: gnt_valid %b gnt_ready %b, expected a grant leaving every output",
+                         bus.gnt_valid, bus.gnt_ready));
+        wait_cycles(RESET_LENGTH - RESET_APPLIED + 1);
+        release_reset();
+        wait_ready();
+
+        // Timed-out slots on every lane, reclaimed at the cycles of a plain reset
+        check_reclaim_cycles(2, 1'b0);
+        ahb_read(REG_RECLAIMED, reclaimed);
+        if (reclaimed != reclaimed_expected[31:0])
+          fail($sformatf("reset with a grant leaving every output at F+4: %0d of %0d timed-out slots reclaimed after it",
+                         reclaimed, reclaimed_expected));
+        check_counters(1'b1);
       end
 
       // Reset longer than the minimum
@@ -3170,6 +3417,222 @@ package cgs_tb_bench_pkg;
       write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
     endtask
 
+    // Port 53 of bank 6 busy with picked grants, and one-unit demands to the
+    // bank's seven other ports over all four lanes. Each demand must form a
+    // first grant, so that its port stays idle, and each lane therefore has
+    // at most four of them between the input and the output: a demand that
+    // found the lane's four first-grant entries taken would only mark its
+    // slot ready. The first window runs with output 6 ready, so the top's
+    // queues pass every grant straight through and only the merge's count
+    // acts. The second follows a hold of output 6 that fills the top's
+    // queues of both classes, so that the top's own count acts.
+    localparam int SHARE_BUSY_PORT  = 53;
+    localparam int SHARE_LANE_LIMIT = 4;
+    localparam int SHARE_CYCLES     = 90;
+    localparam int SHARE_HOLD       = 32;
+
+    // Output ready. A grant that the merge sends in cycle C leaves the
+    // output in C+2, through the bank grant register and the skid buffer.
+    // The five ready slots of port 53 keep a picked grant waiting in its
+    // lane, and its credit returns long before the next one is due, so a
+    // picked grant can be sent in every cycle. The merge sent no first grant
+    // before F-2, where F is the cycle in which the stream's first grant
+    // leaves, so it sends at most eight first grants, in F-2 to F+5, before
+    // the picked grant, which leaves by F+8, and the later ones leave nine
+    // cycles apart. With a first grant waiting in every cycle the merge
+    // sends a picked grant in no other cycle, so the window carries one
+    // grant of port 53 in every nine cycles and first grants in the rest.
+    localparam int MERGE_FIRST_WAIT = PICKED_PASS_LIMIT;
+    localparam int MERGE_FIRST_MIN  = SHARE_CYCLES - SHARE_CYCLES / (PICKED_PASS_LIMIT + 1);
+
+    // Output released in cycle R. The skid buffer sends its two held grants
+    // in R and R+1, and its ready is a register, so the queues move into it
+    // again from R+1. The head of the top's grant queue then moves after
+    // eight first grants, in R+9, and leaves in R+10, and each later one
+    // nine cycles after the one before. That queue holds four grants at the
+    // release and never runs empty, because the bank has the freed entry
+    // back three cycles after the move and sends a picked grant within nine
+    // cycles of that. Apart from the two held grants, the window carries
+    // first grants in every cycle without a grant of port 53.
+    localparam int QUEUE_FIRST_WAIT = 2 + PICKED_PASS_LIMIT;
+    localparam int QUEUE_FIRST_MIN  = SHARE_CYCLES - 2 -
+                                      (SHARE_CYCLES - QUEUE_FIRST_WAIT + PICKED_PASS_LIMIT) / (PICKED_PASS_LIMIT + 1);
+
+    int     share_sent [64];
+    longint share_granted [64];
+    int     share_slot [64];
+    int     share_input;
+    int     share_turn [4];
+
+    function int share_in_flight(int lane);
+      int count;
+      count = 0;
+      for (int port = 48 + 2 * lane; port < 50 + 2 * lane; port++)
+        if (port != SHARE_BUSY_PORT)
+          count += share_sent[port] - int'(grants_per_port[port] - share_granted[port]);
+      return count;
+    endfunction
+
+    function longint share_first_grants();
+      longint count;
+      count = 0;
+      for (int port = 48; port < 56; port++)
+        if (port != SHARE_BUSY_PORT)
+          count += grants_per_port[port] - share_granted[port];
+      return count;
+    endfunction
+
+    // Every lane topped up to its limit, with the inputs in turn
+    function void share_top_up();
+      for (int lane = 0; lane < 4; lane++) begin
+        while (share_in_flight(lane) < SHARE_LANE_LIMIT) begin
+          int port;
+          int slot;
+          int index;
+          index = -1;
+          for (int step = 0; step < 8 && index < 0; step++)
+            if (input_queue[(share_input + step) % 8].size() == 0)
+              index = (share_input + step) % 8;
+          if (index < 0)
+            return;
+          share_input = (index + 1) % 8;
+          port = 48 + 2 * lane + share_turn[lane];
+          if (port == SHARE_BUSY_PORT)
+            port = 48 + 2 * lane + 1 - share_turn[lane];
+          share_turn[lane] = 1 - share_turn[lane];
+          slot = share_slot[port];
+          while (requested[port][slot] != 0 || demand_pending[port][slot])
+            slot = (slot + 1) % FILLER_SLOT;
+          share_slot[port] = (slot + 1) % FILLER_SLOT;
+          send(index, demand_word(port, slot, 1));
+          share_sent[port]++;
+        end
+      end
+    endfunction
+
+    // Streams to the end of the window that starts in the given cycle and
+    // checks the grants of port 53 on output 6 in it: the first by start +
+    // first_wait, each later one at most nine cycles after the one before
+    task share_window(string name, longint start, int first_wait, longint first_base, int first_min);
+      longint busy_seen;
+      longint deadline;
+      longint last_busy;
+      longint picked;
+      longint firsts;
+      int     gap_max;
+      int     wait_seen;
+      bit     missed;
+      busy_seen = grants_per_port[SHARE_BUSY_PORT];
+      deadline  = start + first_wait;
+      last_busy = -1;
+      picked    = 0;
+      gap_max   = 0;
+      wait_seen = -1;
+      missed    = 1'b0;
+      while (1) begin
+        longint granted_at;
+        granted_at = cycle - 1;
+        if (grants_per_port[SHARE_BUSY_PORT] != busy_seen) begin
+          busy_seen = grants_per_port[SHARE_BUSY_PORT];
+          if (granted_at >= start) begin
+            picked++;
+            if (last_busy < 0)
+              wait_seen = int'(granted_at - start);
+            else
+              gap_max = max_int(gap_max, int'(granted_at - last_busy));
+            last_busy = granted_at;
+            deadline  = granted_at + PICKED_PASS_LIMIT + 1;
+          end
+        end
+        if (granted_at > deadline && !missed) begin
+          missed = 1'b1;
+          if (last_busy < 0)
+            fail($sformatf("starve: %s window, no grant of port %0d on output 6 by cycle %0d of the window",
+                           name, SHARE_BUSY_PORT, first_wait));
+          else
+            fail($sformatf("starve: %s window, no grant of port %0d on output 6 in the %0d cycles after the one in cycle %0d of the window",
+                           name, SHARE_BUSY_PORT, PICKED_PASS_LIMIT + 1, last_busy - start));
+        end
+        if (cycle >= start + SHARE_CYCLES)
+          break;
+        share_top_up();
+        tick();
+      end
+      firsts = share_first_grants() - first_base;
+      $display("FIGURE %s_window_first_grants %0d", name, firsts);
+      $display("FIGURE %s_window_picked_grants %0d", name, picked);
+      $display("FIGURE %s_window_first_picked_cycle %0d", name, wait_seen);
+      $display("FIGURE %s_window_picked_gap_max %0d", name, gap_max);
+      if (firsts < first_min)
+        fail($sformatf("starve: %s window, %0d first grants on output 6 in %0d cycles, at least %0d with the merge full",
+                       name, firsts, SHARE_CYCLES, first_min));
+      if (port_requested[SHARE_BUSY_PORT] == 0)
+        fail($sformatf("starve: %s window, port %0d ran out of requested units", name, SHARE_BUSY_PORT));
+    endtask
+
+    task starve_picked_share();
+      longint start;
+      longint first_base;
+      int     in_flight;
+      write_config(REG_POOL_CAPACITY, 16'hFFFF);
+      for (int port = 48; port < 56; port++) begin
+        land_mode[port]     = 0;
+        share_sent[port]    = 0;
+        share_granted[port] = grants_per_port[port];
+        share_slot[port]    = 0;
+      end
+      share_input = 0;
+      for (int lane = 0; lane < 4; lane++)
+        share_turn[lane] = 0;
+
+      // Port 53 busy
+      for (int slot = 0; slot < 5; slot++)
+        send(slot, demand_word(SHARE_BUSY_PORT, slot, 600));
+      wait_accepted();
+      wait_cycles(16);
+
+      // Stream up to its first grant on the output
+      start = cycle;
+      while (share_first_grants() == 0 && cycle - start < 40) begin
+        share_top_up();
+        tick();
+      end
+      if (share_first_grants() != 1) begin
+        fail($sformatf("starve: %0d first grants of the stream on output 6 in its first cycle",
+                       share_first_grants()));
+        return;
+      end
+      share_window("merge", cycle - 1, MERGE_FIRST_WAIT, 0, MERGE_FIRST_MIN);
+
+      // Output 6 held
+      start               = cycle + SHARE_HOLD;
+      ready_hold_until[6] = start;
+      while (cycle < start) begin
+        share_top_up();
+        tick();
+      end
+      first_base = share_first_grants();
+      share_window("queue", start, QUEUE_FIRST_WAIT, first_base, QUEUE_FIRST_MIN);
+
+      // Every first grant of the stream arrives
+      start = cycle;
+      do begin
+        tick();
+        in_flight = share_in_flight(0) + share_in_flight(1) + share_in_flight(2) + share_in_flight(3);
+      end while (in_flight != 0 && cycle - start < 200);
+      for (int port = 48; port < 56; port++)
+        if (port != SHARE_BUSY_PORT && grants_per_port[port] - share_granted[port] != share_sent[port])
+          fail($sformatf("starve: port %0d has %0d grants for %0d one-unit demands", port,
+                         grants_per_port[port] - share_granted[port], share_sent[port]));
+
+      for (int port = 48; port < 56; port++) begin
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      drain(3000);
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+    endtask
+
     task test_starve();
       int PORT = 35;
       longint start;
@@ -3200,6 +3663,7 @@ package cgs_tb_bench_pkg;
       return_inputs = 8'hFF;
       drain(1000);
       starve_first_stream();
+      starve_picked_share();
       check_counters(1'b1);
     endtask
 
@@ -3207,9 +3671,14 @@ package cgs_tb_bench_pkg;
     // Test: order
     // =======================================================================
 
+    localparam int ORDER_CREDIT = 1000;
+    localparam int ORDER_DEMAND = 100;
+    localparam int ORDER_SLOT   = 40;
+
     task test_order();
       longint start;
       longint burst_grants [8][96];
+      longint order_units [32];
       cycle_limit = 8000;
       wait_ready();
 
@@ -3243,6 +3712,62 @@ package cgs_tb_bench_pkg;
       for (int slot = 50; slot < 66; slot++)
         if (grants_per_slot[20][slot] != 1)
           fail($sformatf("port 20 slot %0d: %0d grants for one unit", slot, grants_per_slot[20][slot]));
+
+      // Event pointer of every lane. A return on input 3 leaves the pointer
+      // there. After idle cycles a demand on input 1 and the return of the
+      // slot's whole credit on input 5 come in one cycle, and the return must
+      // go first, so that the slot limit does not cut the demand.
+      write_config(REG_CREDIT_SIZE, ORDER_CREDIT);
+      write_config(REG_POOL_CAPACITY, ORDER_CREDIT);
+      for (int lane = 0; lane < 32; lane++) begin
+        int port;
+        port = 2 * lane + (lane / 4) % 2;
+        land_mode[port] = 0;
+        order_units[lane] = units_per_port[port];
+        send(lane % 8, demand_word(port, ORDER_SLOT, ORDER_CREDIT));
+      end
+      wait_accepted();
+      wait_grants_quiet(20);
+      for (int lane = 0; lane < 32; lane++) begin
+        int port;
+        port = 2 * lane + (lane / 4) % 2;
+        if (outstanding[port][ORDER_SLOT] != ORDER_CREDIT || port_outstanding[port] != ORDER_CREDIT)
+          fail($sformatf("port %0d slot %0d holds %0d units, expected the whole pool of %0d", port, ORDER_SLOT,
+                         outstanding[port][ORDER_SLOT], ORDER_CREDIT));
+        send(3, event_word(KIND_LANDED, port, FILLER_SLOT, 0, 0, 1));
+        wait_cycles(4);
+        send(1, demand_word(port, ORDER_SLOT, ORDER_DEMAND));
+        send(5, event_word(KIND_LANDED, port, ORDER_SLOT, 0, 0, ORDER_CREDIT));
+        tick();
+        if (!inputs_empty())
+          fail($sformatf("lane of port %0d: the demand and the return were not accepted in one cycle", port));
+        wait_accepted();
+        // The bench applies one cycle's events in input order and so cut the
+        // demand, which the lane takes after the return
+        if (requested[port][ORDER_SLOT] < ORDER_DEMAND) begin
+          int cut;
+          cut = ORDER_DEMAND - requested[port][ORDER_SLOT];
+          requested[port][ORDER_SLOT] += cut;
+          port_requested[port]        += cut;
+          total_requested             += cut;
+          clipped_expected--;
+        end
+      end
+      wait_grants_quiet(20);
+      for (int lane = 0; lane < 32; lane++) begin
+        int port;
+        port = 2 * lane + (lane / 4) % 2;
+        if (units_per_port[port] - order_units[lane] != ORDER_CREDIT + ORDER_DEMAND)
+          fail($sformatf("port %0d granted %0d units for a demand of %0d taken after the return, expected %0d",
+                         port, units_per_port[port] - order_units[lane] - ORDER_CREDIT, ORDER_DEMAND,
+                         ORDER_DEMAND));
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      write_config(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+      drain(1000);
+      expect_register(REG_CLIPPED, clipped_expected, "CLIPPED after demands taken after their slot's return");
 
       // One input streaming to each north bank
       for (int step = 0; step < 400; step++) begin

@@ -57,9 +57,25 @@ package cgs_tb_pkg;
   localparam int AGE_EDGE          = 7;
   localparam int RECLAIM_GRANT     = 7;
 
+  // Scrub claims at edges R+CLAIM_EDGE+32j. A lane busy for CLAIM_WAIT cycles
+  // after a claim must take the scrub in the next, and a pick that has been
+  // possible for PICK_WAIT cycles is taken in the next.
+  localparam int CLAIM_EDGE        = 36;
+  localparam int CLAIM_PERIOD      = 32;
+  localparam int CLAIM_WAIT        = 8;
+  localparam int PICK_WAIT         = 7;
+
   // First-grant latency of a demand to an idle port, at every bank
   localparam int LATENCY_LONE      = 7;
   localparam int LATENCY_BOUND     = 14;
+
+  // First-grant demands that a lane takes while other operations wait,
+  // before it withholds their priority
+  localparam int FIRST_RUN         = 3;
+
+  // First grants that may pass a waiting picked grant, at the bank's merge
+  // and again at the output's queues
+  localparam int PICKED_PASS_LIMIT = 8;
 
   // Throughput goals per 1,000 cycles
   localparam int EVENTS_GOAL       = 7900;
