@@ -17,6 +17,14 @@ cgs_bank,bench_idle_port_latency_under_load,10
 cgs_bank,bench_lane_burst_grants_per_kcycle,968
 cgs_bank,bench_lost_credit_return_cycles,850
 cgs_bank,bench_lost_event_follow_cycles,22
+cgs_bank,bench_merge_window_first_grants,80
+cgs_bank,bench_merge_window_first_picked_cycle,8
+cgs_bank,bench_merge_window_picked_gap_max,9
+cgs_bank,bench_merge_window_picked_grants,10
+cgs_bank,bench_queue_window_first_grants,81
+cgs_bank,bench_queue_window_first_picked_cycle,10
+cgs_bank,bench_queue_window_picked_gap_max,9
+cgs_bank,bench_queue_window_picked_grants,9
 cgs_bank,bench_starve_input_events_per_kcycle,853
 cgs_bank,bench_starved_slot_wait_cycles,113
 cgs_bank,bench_stream_events_per_kcycle,973
@@ -54,6 +62,14 @@ cgs_top,bench_idle_port_latency_under_load,10
 cgs_top,bench_lane_burst_grants_per_kcycle,968
 cgs_top,bench_lost_credit_return_cycles,850
 cgs_top,bench_lost_event_follow_cycles,22
+cgs_top,bench_merge_window_first_grants,80
+cgs_top,bench_merge_window_first_picked_cycle,8
+cgs_top,bench_merge_window_picked_gap_max,9
+cgs_top,bench_merge_window_picked_grants,10
+cgs_top,bench_queue_window_first_grants,81
+cgs_top,bench_queue_window_first_picked_cycle,10
+cgs_top,bench_queue_window_picked_gap_max,9
+cgs_top,bench_queue_window_picked_grants,9
 cgs_top,bench_starve_input_events_per_kcycle,853
 cgs_top,bench_starved_slot_wait_cycles,113
 cgs_top,bench_stream_events_per_kcycle,973
