@@ -196,13 +196,13 @@ C8    Returns reach the pool one cycle after      Known risks (credit       Capa
                                                                             to 8 with grants in flight grants at most 16 units
                                                                             each and releases the rest.
 
-C9    A demand forms its own first grant only     Targets (at most 14       Simulated. A lone demand to bank 6 gives 9 cycles. One  Minor. The case meets the         Open. The specification now states
-      when its port has no ready slot, the pool   cycles at every bank for  event on each input in one cycle gives 16 cycles, with  specification's definition but    the plan's condition and gives one
-      has room and the lane's two-entry           an idle port with free    the demand to idle port 48 on ``ev0`` and data-landed   not its bound. The design meets   cycle for each event of another
-      first-grant queue has room, and the merge   credit), Known risks      events on ``ev1`` to ``ev7`` for port 49, which shares  the plan's lone-demand            input taken ahead in the lane, for
-      serves first grants ahead of the lane       (north pair)              lane 0, because the lane's round robin takes input 0    condition, so the definition is   information. No run places seven
-      queues (S3, S4). A pick that waited seven                             last. The same case at bank 2 gives 14. A forced pick   at fault.                         such events.
-      cycles and a scrub claim that waited eight                            and a forced scrub in the wait can add one cycle each.
+C9    A demand forms its own first grant only     Targets (at most 14       Simulated. A lone demand to bank 6 gives 9 cycles. One  Serious, reopened after           Closed in release 1.2 by the
+      when its port has no ready slot, the pool   cycles at every bank for  event on each input in one cycle gives 16 cycles, with  release 1.1: the requirements     first-grant class and spines
+      has room and the lane's two-entry           an idle port with free    the demand to idle port 48 on ``ev0`` and data-landed   name no condition on other        without registers (section 4):
+      first-grant queue has room, and the merge   credit), Known risks      events on ``ev1`` to ``ev7`` for port 49, which shares  traffic. The plan's own           goals ``idle_port_latency_*``:
+      serves first grants ahead of the lane       (north pair)              lane 0, because the lane's round robin takes input 0    condition was the fault.          ``under_load`` 10, ``burst`` 14,
+      queues (S3, S4). A pick that waited seven                             last. The same case at bank 2 gives 14. A forced pick                                     RTL and netlist; ``latency``
+      cycles and a scrub claim that waited eight                            and a forced scrub in the wait can add one cycle each.                                    checks every burst demand
       go ahead of events. The bound is defined                              ``latency`` measures at most 8 and 9, its phase with
       for a demand that is the only event on its                            the other ports busy with picked grants included.
       input and is claimed also while the bank's
@@ -280,11 +280,13 @@ release 1.0 keep the fault.
 
 C4, C5 and C7 were faults of the documents, which now give the cycle at
 which configuration takes effect, the wait state of every bus transfer and
-the slot limit as a rule for sources. For C9 the specification now states
-the plan's condition on the latency bound. Read for any traffic in the
-bank, the requirements' bound is not met in the case given, so C9 stays
-open. No test of the bench checks the rules that C4, C5 and C9 ask for.
-The patched bench of release 1.1 checks those of C6 in every test.
+the slot limit as a rule for sources. C9 was first met by narrowing the
+bound to the plan's condition; read for any traffic, as the requirements
+state it, the bound was not met, so C9 was reopened as serious and is closed
+in release 1.2 by the change that section 4 reviews, with the two latency
+goals of the top passing on the RTL and the routed netlist. No test of the
+bench checks the rules that C4 and C5 ask for. The bench checks those of C6
+in every test since release 1.1.
 
 The clock structure, the SRAMs and their wrapper, the mirrored placement of
 the banks, the four lanes, the queue depths and the scan chain plan are as

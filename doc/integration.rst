@@ -335,45 +335,56 @@ each port group.
 The grant latency is counted from the cycle in which a demand is accepted at
 ``ev<i>`` to the cycle in which its first grant is valid at ``gnt<b>``, for an
 idle port with free credit, as the specification defines it in section
-"Pipeline and Grant Latency". The bound is 14 cycles (13.3 ns at 1.05 GHz),
-and the plan gives 7 cycles (6.7 ns) for banks 0 to 3 and 9 cycles (8.6 ns)
-for banks 4 to 7.
+"Pipeline and Grant Latency". The bound is 14 cycles (13.3 ns at 1.05 GHz) at
+every bank. A lone demand takes 7 cycles (6.7 ns) at every bank, since the
+event and grant spines have no register stage, and a demand to an idle port
+goes ahead of everything that is not a first grant on its way to the pin.
+The Interface Description, section "Grant Latency", gives the cycle of the
+first grant for each case that the bound covers, and the cases outside it.
 
-The measured latency of each bank is given in the following table. It is the
-worst of the testbench's latency run in the release run
-(runs/release_1_0.rst), on the RTL and on the routed netlist from four start
-states, with the bank idle, with the acceptance swept over a scrub period,
-and with the bank's other ports kept busy with picked grants.
-``scripts/netlist_latency.py`` prints the table from a sign-off run's
-folder.
+The measured latency of each bank is given in the following table. The
+figures are the worst of the testbench's ``latency`` run, with a lone demand
+while the chip is idle, with the acceptance swept over a scrub claim period,
+and with the bank's other ports busy with picked grants, on the RTL and on
+the routed netlist from four start states, in release 1.2's whole sign-off
+runs (runs/release_1_2.rst). ``scripts/netlist_latency.py`` prints these
+figures and those of the next table from a sign-off run's folder.
 
-====  ===  =======  ====================  ====================  =====
-Bank  Row  Planned  RTL                   Netlist               Bound
-                    idle, swept, busy     idle, swept, busy
-====  ===  =======  ====================  ====================  =====
-0     0    7        7, 7, 8               7, 7, 8               14
-1     0    7        7, 7, 7               7, 7, 7               14
-2     1    7        7, 7, 7               7, 7, 7               14
-3     1    7        7, 7, 7               7, 7, 7               14
-4     2    9        9, 9, 9               9, 9, 9               14
-5     2    9        9, 9, 9               9, 9, 9               14
-6     3    9        9, 9, 9               9, 9, 9               14
-7     3    9        9, 9, 9               9, 9, 9               14
-====  ===  =======  ====================  ====================  =====
+====  ====================  ====================  =====
+Bank  RTL                   Routed netlist        Bound
+      idle, swept, busy     idle, swept, busy
+====  ====================  ====================  =====
+0     7, 7, 7               7, 7, 7               14
+1     7, 7, 7               7, 7, 7               14
+2     7, 7, 7               7, 7, 7               14
+3     7, 7, 7               7, 7, 7               14
+4     7, 7, 7               7, 7, 7               14
+5     7, 7, 7               7, 7, 7               14
+6     7, 7, 7               7, 7, 7               14
+7     7, 7, 7               7, 7, 7               14
+====  ====================  ====================  =====
 
-The busy figure of bank 0 is one cycle over the plan, as the specification
-allows for a picked grant or a forced scrub ahead of the demand's dispatch.
-Events of other inputs
-addressed to the same lane delay a demand by one cycle each, and the bound
-is not claimed for them (Ouzel-CGS Design Review, section 3, C9).
+The under-load and burst figures are the worst over all banks, as the
+testbench reports them, and are given in the following table.
 
-The two extra cycles of the north rows are the spine registers on the event
-and the grant path. The testbench reports the latency of each bank as
-``grant_latency_bank<b>``, from RTL and from the routed netlist. Under the
-uniform load of the specification, section "Throughput", the block must take
-at least 7,900 events and give at least 5,900 grants per 1,000 cycles, that is
-8.3 and 6.2 per nanosecond at 1.05 GHz. The workload run measured 7,999
-events and 6,004 grants per 1,000 cycles.
+===================================  ====  ==============  =====
+Figure                               RTL   Routed netlist  Bound
+===================================  ====  ==============  =====
+``idle_port_latency_under_load``     10    10              14
+``idle_port_latency_burst``          14    14              14
+===================================  ====  ==============  =====
+
+The burst figure of 14 is the eighth of eight first grants on one output,
+the case that sets the bound; burst (b) runs at every bank and gives 7 to 14
+cycles at each. Under load the worst demand went to bank 6 and waited one
+cycle at dispatch and two at the merge behind other first grants. In release
+1.1 the same testbench measured 9 cycles for a lone demand at banks 4 to 7,
+19 under load and 17 in the bursts (runs/latency_first_grant.rst).
+
+Under the uniform load of the specification, section "Throughput", the
+block must take at least 7,900 events and give at least 5,900 grants per
+1,000 cycles, that is 8.3 and 6.2 per nanosecond at 1.05 GHz. The workload
+run measured 8,000 events and 6,003 grants per 1,000 cycles.
 
 10. ECO Procedure
 =================

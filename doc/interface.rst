@@ -548,7 +548,7 @@ table.
 Resource                                          Used by
 ================================================  ==============================
 Lane grant queues and first-grant queues          One lane of one bank
-Bank merge, grant register and its credits       One bank
+Bank merge, grant register and its credits        One bank
 Top first-grant queue and grant queue             One bank
 Output skid buffer and ``seq`` counter            One bank and its output
 Bank age and scrubber                             One bank

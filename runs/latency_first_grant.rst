@@ -35,17 +35,17 @@ command allows twelve runs.
 The following table gives the figures of both designs. The bound of both
 goals is 14 cycles.
 
-=================================================  ======================  ====================
-Figure                                             Release 1.1 RTL         Release 1.2 RTL
-=================================================  ======================  ====================
-``idle_port_latency_under_load``                   19 (fails)              10
-``idle_port_latency_burst``                        17 (fails)              14
-Lone latency, banks 0 to 7                         8, 7, 7, 7, 9, 9, 9, 9  7 at every bank
-``events_per_kcycle``, ``grants_per_kcycle``       7,999, 6,004            8,000, 6,003
-``starve``: demand behind a grant-lost event       14                      22 (bound 87)
-``starve``: picked grants of port 43 in 240 cycles 24                      33 (at least 18)
-``starve``: grants to the streamed port 42         21                      149
-=================================================  ======================  ====================
+================================================  ======================  ================
+Figure                                            Release 1.1 RTL         Release 1.2 RTL
+================================================  ======================  ================
+``idle_port_latency_under_load``                  19 (fails)              10
+``idle_port_latency_burst``                       17 (fails)              14
+Lone latency, banks 0 to 7                        8, 7, 7, 7, 9, 9, 9, 9  7 at every bank
+``events_per_kcycle``, ``grants_per_kcycle``      7,999, 6,004            8,000, 6,003
+``starve``: demand behind a grant-lost event      14                      22 (bound 87)
+``starve``: picked grants of port 43, 240 cycles  24                      33 (at least 18)
+``starve``: grants to the streamed port 42        21                      149
+================================================  ======================  ================
 
 The burst run checks every demand against the specification's latency
 table. The following table gives the demands measured in each pattern, those
@@ -99,16 +99,16 @@ fourteen cycles after its execute stage.
 
 Release 1.2:
 
-====================================  ========  ==========  ========  ==========  ======  =======
-Case                                  Bank pin  Dispatched  Execute   Bank grant  Output  Latency
-====================================  ========  ==========  ========  ==========  ======  =======
-(a), port 0 slot 0, cycle 458         A+1       A+2         A+4       A+6         A+7     7
-(a) swept, port 0 slot 2, cycle 716   A+1       A+2         A+4       A+6         A+7     7
-(b), port 7 slot 12, cycle 2364       A+1       A+3         A+5       A+13        A+14    14
-(b) swept, port 7 slot 13, cycle 2398 A+1       A+3         A+5       A+13        A+14    14
-(c), port 0 slot 10, cycle 1824       A+1       A+2         A+4       A+6         A+7     7
-Workload, port 49 slot 85, cycle 1012 A+1       A+3         A+5       A+9         A+10    10
-====================================  ========  ==========  ========  ==========  ======  =======
+=======================================  ========  ==========  ========  ==========  ======  =======
+Case                                     Bank pin  Dispatched  Execute   Bank grant  Output  Latency
+=======================================  ========  ==========  ========  ==========  ======  =======
+(a), port 0 slot 0, cycle 458            A+1       A+2         A+4       A+6         A+7     7
+(a) swept, port 0 slot 2, cycle 716      A+1       A+2         A+4       A+6         A+7     7
+(b), port 7 slot 12, cycle 2364          A+1       A+3         A+5       A+13        A+14    14
+(b) swept, port 7 slot 13, cycle 2398    A+1       A+3         A+5       A+13        A+14    14
+(c), port 0 slot 10, cycle 1824          A+1       A+2         A+4       A+6         A+7     7
+Workload, port 49 slot 85, cycle 1012    A+1       A+3         A+5       A+9         A+10    10
+=======================================  ========  ==========  ========  ==========  ======  =======
 
 Every row sees the event at its pins one cycle after acceptance and puts its
 grant on the output one cycle after the bank grant. In (b) the demand is the
