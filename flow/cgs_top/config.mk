@@ -146,9 +146,13 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # ----------------------------------------------------------------------------
 
 # Repair on the routed database against the extracted parasitics. The stage
-# passes the database on unchanged where both margins are met.
+# passes the database on unchanged where both margins are met. Routing and
+# extraction take up to 13 ps of the tree stage's hold margin, and flat
+# timing reads an input port's hold up to 20 ps worse than the top's own
+# view (ahb_hwdata[20] to its WEIGHTS register: +17.3 ps at FF in the top's
+# view, -1.9 ps flat), so hold is repaired again to 25 ps here.
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 5
+export ECO_HOLD_MARGIN  = 25
 
 # ----------------------------------------------------------------------------
 # Final
