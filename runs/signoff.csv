@@ -77,19 +77,19 @@ cgs_top,bench_stream_grants,149
 cgs_top,bench_stream_picked_grants,33
 cgs_top,bench_workload_end_ns,1850
 cgs_top,bench_workload_start_ns,422
-cgs_top,cell_area_um2,3393.09
+cgs_top,cell_area_um2,3396.38
 cgs_top,core_area_um2,168857
 cgs_top,die_area_um2,168857
 cgs_top,excepted_endpoints,24
 cgs_top,exceptions,6
-cgs_top,hold_slack_ns,0.017331
+cgs_top,hold_slack_ns,0.02813
 cgs_top,max_delays_ns,10.952
 cgs_top,period_ns,0.952
-cgs_top,power_mw,1085.3
-cgs_top,setup_slack_ns,0.036759
+cgs_top,power_mw,1085.27
+cgs_top,setup_slack_ns,0.027387
 cgs_top,synth_cells,12628
 cgs_top,timed_endpoints,23108
-cgs_top,wire_length_um,462535
+cgs_top,wire_length_um,462791
 cgs_top-eco,bench_cycles,2283
 cgs_top-eco,bench_empty_picks,0
 cgs_top-eco,bench_events_per_kcycle,7999
