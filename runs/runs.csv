@@ -8,7 +8,7 @@ top_logic_interim,2026-12-24,cgs_top,signoff,,,,,,3591.1,equiv and rtl fail on t
 top_real_views,2026-12-24,cgs_top,final,0.0152,0.0,0.0123,228,0,3511.1,trunk on the routed bank views from synthesis to final in 2 minutes
 top_signoff_timing,2026-12-24,cgs_top,signoff,0.0181,0.0,0.0131,228,0,3511.1,slack electrical and clocks pass on the routed bank views
 top_flat,2026-12-24,cgs_top,flat,0.0416,0.0,0.0026,,,3511.1,flat timing of top and eight banks with extracted parasitics in func and shift
-bench_reset_view,2026-12-24,cgs_top,bench,,,,,,,reset run failed on ahb_hreadyout low in the reset view; ready forced high in the view, 13 of 13 bench items pass
+bench_reset_view,2026-12-24,cgs_top,bench,,,,,,,"reset run failed on ahb_hreadyout low in the reset view; ready forced high in the view, 13 of 13 bench items pass"
 bank_cts_margin,2026-12-24,cgs_bank,cts,0.0052,0.0,0.0100,,,5237.6,hold margin of 10 ps in place of 15 cut the first-pass hold buffers from 5903 to 4432
 bank_route_pins,2026-12-24,cgs_bank,route,0.0192,0.0,0.0101,0,2625,5324.8,router markers on the R0 register-file pin columns where an M5 track crosses the pins
 bank_route_tracks,2026-12-24,cgs_bank,route,0.0033,0.0,0.0102,0,0,5325.3,macros moved by whole sites until the M5 track beyond each pin column clears it; route closes
@@ -29,7 +29,7 @@ top_signoff_pass,2026-12-24,cgs_top,signoff,0.0080,0.0,0.0178,14,0,3835.3,whole 
 bank_eco_spares,2026-12-24,cgs_bank,final,0.0397,0.0,0.0106,0,0,5141.5,spare cells and the repair stage after detailed routing; 215 hold buffers from the repair
 top_cts_margin,2026-12-24,cgs_top,final,0.0394,0.0,0.0261,0,0,3906.4,spare cells and repair stage; setup margin 30 ps at the tree stage takes the event inputs from +19.6 to +39.2 ps
 bank_closure_rebuild,2026-12-25,cgs_bank,signoff,0.0531,0.0,0.0102,0,0,5141.5,clean rebuild of 5bb28cd; whole run passes with 28 checks and the outline goal; mutants 30 of 30 and 20 of 20
-top_closure_rebuild,2026-12-25,cgs_top,signoff,0.0391,0.0,0.0218,0,0,3906.4,clean rebuild of 5bb28cd; whole run passes with 29 checks, outline goal included; mutants 28 of 30 and 20 of 20
+top_closure_rebuild,2026-12-25,cgs_top,signoff,0.0391,0.0,0.0218,0,0,3906.4,"clean rebuild of 5bb28cd; whole run passes with 29 checks, outline goal included; mutants 28 of 30 and 20 of 20"
 bank_release_1_0,2026-12-25,cgs_bank,signoff,0.0531,0.0,0.0102,0,0,5141.5,release 1.0 from a clean checkout of 8935320; release bars pass with 29 checks; every recorded figure unchanged
 top_release_1_0,2026-12-25,cgs_top,signoff,0.0391,0.0,0.0218,0,0,3906.4,release 1.0 from a clean checkout of 8935320; release bars pass with 30 checks; every recorded figure unchanged
 eco_reset_v1,2026-12-25,cgs_top,eco,-0.2861,-0.3480,0.0260,0,55,3906.4,ECO as whole new functions on the nearest spares of each kind; x1 spares 50 to 85 um away drive long wires; router left 55 violations (runs/eco_reset_layout.rst)
@@ -37,4 +37,11 @@ eco_reset_v2,2026-12-25,cgs_top,eco,-0.0006,,0.0261,0,0,3906.4,ECO as correction
 eco_reset_v3,2026-12-25,cgs_top,eco,-0.0021,,0.0261,0,0,3906.4,hreadyout decode through the old OR3; QN outputs loaded by the wire to the spares; flat hreadyout -34.0 ps
 eco_reset_v4,2026-12-25,cgs_top,eco,0.0155,0.0,0.0261,0,0,3906.4,QN copies from the scan hold buffers and three freed gates reused; flat hreadyout +13.1 ps; sign-off slack +31.2 ps setup and +22.1 ps hold
 bank_release_1_1,2026-12-25,cgs_bank,signoff,0.0531,0.0,0.0102,0,0,5141.5,release 1.1 from a clean checkout of 739d5e3; release bars pass with 29 checks; every recorded figure unchanged
-top_release_1_1,2026-12-25,cgs_top-eco,signoff,0.0312,0.0,0.0221,0,0,3906.4,release 1.1 from a clean checkout of 739d5e3; ECO'd top passes the release bars with 32 checks; 0 cells added, removed, resized or moved; 181 nets rerouted
+top_release_1_1,2026-12-25,cgs_top-eco,signoff,0.0312,0.0,0.0221,0,0,3906.4,"release 1.1 from a clean checkout of 739d5e3; ECO'd top passes the release bars with 32 checks; 0 cells added, removed, resized or moved; 181 nets rerouted"
+rtl12_lane_variants,2026-12-25,cgs_top,bench,,,,,,,first-grant class on the RTL: under-load worst 15 with two first-grant entries and 20 with one first grant of a port in flight; four entries give 10 to 11 over eight seeds
+rtl12_bank_final,2026-12-26,cgs_bank,final,0.0348,0.0,0.0099,0,0,5309.4,release 1.2 RTL in the frozen 153.36 um outline at 62.8% synthesized; repair added 245 cells
+rtl12_top_final,2026-12-26,cgs_top,final,0.0344,0.0,0.0197,,0,3393.1,release 1.2 top without spine registers; spine paths at least +79.9 ps flat at SS
+release12_bank_record,2026-12-26,cgs_bank,signoff,0.0448,0.0,0.0095,0,0,5309.4,whole run with --record passes 27 checks; mutants 30 of 30 and 19 of 20; 134.4 mW; latency 7 at every bank
+release12_top_record,2026-12-26,cgs_top,signoff,0.0368,0.0,0.0173,,0,3393.1,whole run with --record passes 28 checks; under load 10 and bursts 14 cycles on RTL and netlist; mutants 28 of 30 and 14 of 20
+top_flat_ahb_hold,2026-12-26,cgs_top,flat,0.0302,0.0,-0.0019,,,3393.1,flat hold at FF -1.9 ps from ahb_hwdata[20] to WEIGHTS (+17.3 ps in the top's view) stopped CI's top-flat
+top_eco_hold_25,2026-12-26,cgs_top,signoff,0.0274,0.0,0.0281,,0,3396.4,repair hold margin 25 ps: 260 cells added; flat +30.2 ps setup and +10.1 ps hold at FF; layout figures recorded again
