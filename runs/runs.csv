@@ -45,3 +45,5 @@ release12_bank_record,2026-12-26,cgs_bank,signoff,0.0448,0.0,0.0095,0,0,5309.4,w
 release12_top_record,2026-12-26,cgs_top,signoff,0.0368,0.0,0.0173,,0,3393.1,whole run with --record passes 28 checks; under load 10 and bursts 14 cycles on RTL and netlist; mutants 28 of 30 and 14 of 20
 top_flat_ahb_hold,2026-12-26,cgs_top,flat,0.0302,0.0,-0.0019,,,3393.1,flat hold at FF -1.9 ps from ahb_hwdata[20] to WEIGHTS (+17.3 ps in the top's view) stopped CI's top-flat
 top_eco_hold_25,2026-12-26,cgs_top,signoff,0.0274,0.0,0.0281,,0,3396.4,repair hold margin 25 ps: 260 cells added; flat +30.2 ps setup and +10.1 ps hold at FF; layout figures recorded again
+bank_release_1_2,2026-12-26,cgs_bank,signoff,0.0448,0.0,0.0095,0,0,5309.4,release 1.2 from a clean checkout of 691e9ea; release bars pass with 29 checks; 47 recorded figures unchanged; mutants 30 of 30 and 20 of 20
+top_release_1_2,2026-12-26,cgs_top,signoff,0.0274,0.0,0.0281,,0,3396.4,release 1.2 from a clean checkout of 691e9ea; release bars pass with 30 checks; goals under load 10 and bursts 14 cycles; mutants 29 of 30 and 19 of 20
