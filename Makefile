@@ -413,8 +413,10 @@ mutant-proofs:
 	$(call module_differs,cgs_scrubber,reset=1,$(MUTANT_PROOFS)/slot_reset/proof,$(BANK_SLOW_LIBS),\
 		rtl/cgs_scrubber.sv,$(MUTANT_PROOFS)/slot_reset/rtl/cgs_scrubber.sv)
 	$(MAKE) --no-print-directory delivered-proof
+	$(MAKE) --no-print-directory dispatch-proof
 	@echo "Mutant proofs: the scrubber's wait count reset to 8 (mutant 14 of release 1.2's draw, 13 of release 1.1's) equals the RTL, the slot reset of 64 differs"
 	@echo "Mutant proofs: the egress without the reset of delivered differs at the bank's pin register"
+	@echo "Mutant proofs: the first-grant pointer moving without take (top mutant 105 of the control draw) equals the RTL after reset, the top without the ready flag on its event inputs fails"
 
 # An egress copy without the reset of delivered is compared with the RTL in
 # the formal tool, each behind the bank's pin registers and both under one
@@ -444,6 +446,41 @@ delivered-proof:
 	grep -q 'returned FAIL for basecase' $(DELIVERED_PROOF)/mutant.log
 	grep -q 'failed assertion egress_delivered_proof.equal_delivered_pin' $(DELIVERED_PROOF)/mutant.log
 	grep 'failed assertion' $(DELIVERED_PROOF)/mutant.log
+
+# A dispatch copy whose first-grant pointer moves whenever its request is
+# high, even without take, can differ from the RTL only in a cycle where a
+# queue head is valid in a bank whose initialisation is not done. The lemmas
+# of the .sby file prove by induction that no such cycle follows a reset, and
+# a top copy whose event inputs are enabled without the ready flag, and the
+# lane without the bank's rule, have to end in a counterexample.
+DISPATCH_PROOF := $(MUTANT_PROOFS)/dispatch
+DISPATCH_SBY   := tests/cases/dispatch_take_proof.sby
+DISPATCH_RUN    = DISPATCH_COPIES=$(DISPATCH_PROOF)/copies sby -j 2 --prefix $(DISPATCH_PROOF)/proof $(DISPATCH_SBY)
+
+.PHONY: dispatch-proof
+dispatch-proof:
+	rm -rf $(DISPATCH_PROOF)
+	mkdir -p $(DISPATCH_PROOF)/copies
+	sed -e 's/^module cgs_event_dispatch$$/module cgs_event_dispatch_copy/' \
+		-e 's/^    end else if (take) begin$$/    end else if (take || first_request) begin/' \
+		rtl/cgs_event_dispatch.sv > $(DISPATCH_PROOF)/copies/dispatch.sv
+	sed -e 's/^  assign ingress_enable = ready & bank_rst_n;$$/  assign ingress_enable = bank_rst_n;/' \
+		rtl/cgs_top.sv > $(DISPATCH_PROOF)/copies/top.sv
+	test "$$(diff rtl/cgs_event_dispatch.sv $(DISPATCH_PROOF)/copies/dispatch.sv | grep -c '^[<>]')" = 4
+	test "$$(diff rtl/cgs_top.sv $(DISPATCH_PROOF)/copies/top.sv | grep -c '^[<>]')" = 2
+	for task in init top bank lane; do \
+		$(DISPATCH_RUN) $$task > $(DISPATCH_PROOF)/$$task.log 2>&1 \
+			|| { tail -20 $(DISPATCH_PROOF)/$$task.log; exit 1; }; \
+		grep -q 'successful proof by k-induction' $(DISPATCH_PROOF)/$$task.log || exit 1; \
+	done
+	for task in top_fault lane_free; do \
+		status=0; $(DISPATCH_RUN) $$task > $(DISPATCH_PROOF)/$$task.log 2>&1 || status=$$?; \
+		if [ $$status -ne 2 ]; then tail -20 $(DISPATCH_PROOF)/$$task.log; echo "No counterexample for $$task"; exit 1; fi; \
+		grep -q 'returned FAIL for basecase' $(DISPATCH_PROOF)/$$task.log || exit 1; \
+	done
+	grep -q 'failed assertion dispatch_take_top.*events_rule' $(DISPATCH_PROOF)/top_fault.log
+	grep -q 'failed assertion dispatch_take_lane.equal_' $(DISPATCH_PROOF)/lane_free.log
+	grep 'failed assertion' $(DISPATCH_PROOF)/top_fault.log $(DISPATCH_PROOF)/lane_free.log
 
 # ----------------------------------------------------------------------------
 # Documentation pictures
