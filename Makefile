@@ -570,9 +570,17 @@ script-tests:
 
 # The bank first, then its checks beside the top's build, then the top's
 # checks
+# The bank's files that both sides read are made first, so that the bank's
+# checks and the top's build and checks can then run side by side in two
+# makes without building one file twice.
 layout-checks:
-	$(MAKE) --no-print-directory bank-final bank-gds bank-views
-	$(MAKE) --no-print-directory -j2 ci-bank-checks top-final top-gds handoff
+	$(MAKE) --no-print-directory bank-final bank-gds bank-views \
+		$(BANK_BUILD)/final.v $(BANK_BUILD)/place.def $(BANK_SCAN)/cells.v
+	$(MAKE) --no-print-directory -j2 ci-bank-checks ci-top-side
+
+.PHONY: ci-top-side
+ci-top-side:
+	$(MAKE) --no-print-directory top-final top-gds handoff
 	$(MAKE) --no-print-directory -j3 THREADS=$(CHECK_THREADS) ci-top-checks
 
 # The sign-off command's layout checks are the longest, so they come first.
@@ -585,8 +593,12 @@ ci-bank-checks:
 ci-top-checks: ci-top-signoff top-check top-final-check top-early top-equiv top-scan top-flat netlist-xcheck-fault \
 	top-flat-fault slvt handoff-flat-equiv top-correlation
 
+# With six threads the bank's constraint audits of both modes, its longest
+# step, run at once.
+CI_BANK_SIGNOFF_THREADS ?= 6
+
 ci-bank-signoff:
-	signoff run -j $(THREADS) signoff/$(BANK).toml --only $(LAYOUT_GROUPS) --out build/ci/bank_layout
+	signoff run -j $(CI_BANK_SIGNOFF_THREADS) signoff/$(BANK).toml --only $(LAYOUT_GROUPS) --out build/ci/bank_layout
 
 # The top's routing check is CI's longest step, so it gets the most threads.
 CI_TOP_SIGNOFF_THREADS ?= 8
