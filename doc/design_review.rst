@@ -398,5 +398,68 @@ G9    minor     Section 9 still spoke of two first-grant         Corrected to fo
                 entries.
 ====  ========  ===============================================  =======================================================
 
-The changes of G4 to G9 were not read a third time. Their effect on the
-bounds is checked by the ``starve`` and ``burst`` runs of the testbench.
+A third reader, given only the requirements, the specification and the
+Interface Description's sections "Grant Latency" and "Requests that Meet",
+read the changes G4 to G9 after the release 1.2 run, by hand and cycle by
+cycle. G5, G8 and G9 hold as written, and the figures of G4 (a claimed scrub
+within 11 cycles, a possible pick within 11) follow from the rules. The reader
+confirmed every case of the latency table, burst (b) with the first-grant
+credit loop at one grant per cycle, the case of eight demands of
+``CREDIT_SIZE`` to one idle port with one forced operation waiting (15
+cycles), and 67 cycles for a waiting head that is not a first-grant demand.
+The findings are listed in the following table. Each change is to the text of
+the specification and the Interface Description only, so that they state what
+the RTL of release 1.2 does; no RTL or test was changed for them, and none of
+H1, H2 and H6 is covered by a test.
+
+====  ========  ===============================================  =======================================================
+ID    Severity  Failing case                                     Change
+====  ========  ===============================================  =======================================================
+H1    moderate  Eight demands of ``CREDIT_SIZE`` to one idle     Stated in "Pipeline and Grant Latency": one cycle for
+                port with a forced scrub and a forced pick both  each forced operation taken, 16 with both.
+                waiting: three are taken, then the scrub (the
+                priority stays withheld), then the pick, and
+                the last grant comes at 16, not 15.
+H2    moderate  G1's case is worse than 22: with slot numbers    Figures stated in "Pipeline and Grant Latency"; the
+                that make the pick pass the last demand's slot   case stays open (F1).
+                before its ready bit shows and wrap, 23 cycles
+                with the lane otherwise idle, 32 with the
+                lane's other port busy with picked grants.
+H3    moderate  Eight demands of ``CREDIT_SIZE`` to one idle     "With room in the pool for every one of them" added to
+                port whose pool has room for only one: the       the claim in both documents.
+                later seven are not first-grant demands and
+                wait for returned credit.
+H4    moderate  A scrub forced in the cycle that ends at         Interface Description, "Scrub Walk and Reclaim Cycle",
+                R+45+32j can follow three first-grant demands,   gives both; the specification counts the scrub wait as
+                so it comes by R+48+32j; the Interface           the pick wait (11 cycles).
+                Description gave R+45+32j only.
+H5    moderate  The Interface Description said demands to idle   "Requests that Meet" states the exception.
+                ports go before every other event; after three
+                of them with another operation waiting, an
+                event can go first.
+H6    moderate  The 72-cycle bound for a queue head assumed      "Lane Pipeline" now claims 72 only for a head that is
+                that every rule 1 take counts; for a head that   not a first-grant demand and names this case with its
+                is a first-grant demand and stops being one      figure, without a bound.
+                while it waits, the takes of other such demands
+                need not count. Worst case found by hand: 69
+                cycles.
+H7    minor     An event that waits in the input's skid buffer   Added to the latency sum in "Pipeline and Grant
+                for a free queue entry adds two cycles of        Latency".
+                credit return that the latency sum left out.
+H8    minor     "Whatever the other ports and inputs carry"      The bound is claimed for the cases of the table and the
+                contradicted the later statement that the bound  uniform load.
+                cannot hold for every traffic.
+H9    minor     The Interface Description's 7 cycles "unless     Withheld cycles added in "Grant Latency".
+                other first grants come before it" left out
+                withheld cycles (8 cycles with three zero-unit
+                first-grant demands and a forced scrub ahead).
+H10   minor     G7's "its port is idle" was a third wording of   Rule 4 now refers to the conditions of section 7.2, and
+                the first-grant condition, with a different      such a demand counts among the first-grant demands in M
+                outcome while an earlier first grant is in M.    and X, as the RTL does.
+H11   minor     A pin-register head not taken in its first       It moves into the other three entries as soon as one is
+                cycle had no stated place.                       free.
+H12   minor     "A queue head that is not a first-grant demand"  Both reworded to the RTL's conditions.
+                was not limited to heads addressed to the lane,
+                and "a picked grant or a scrub that was not
+                forced" could exclude forced picks.
+====  ========  ===============================================  =======================================================

@@ -112,10 +112,11 @@ at each output.
 A demand accepted at ``ev<i>`` for a port with no requested units and room in
 its pool for one ``CREDIT_SIZE`` gets its first grant at ``gnt<b>`` 7 cycles
 after acceptance, at every bank, while ``gnt<b>_ready`` is high, unless other
-first grants of bank *b* come before it. The following table gives the cycle
-of the first grant for the cases that the specification bounds (its section
-"Pipeline and Grant Latency"). Cycle 0 is the cycle that ends with the
-acceptance edge.
+first grants of bank *b* come before it or its lane withholds the priority of
+such demands for a cycle (specification, section "Lane Pipeline"). The
+following table gives the cycle of the first grant for the cases that the
+specification bounds (its section "Pipeline and Grant Latency"). Cycle 0 is
+the cycle that ends with the acceptance edge.
 
 =================================================================  =====================
 Traffic in the acceptance cycle                                    First grant valid
@@ -127,7 +128,8 @@ the lane's other port
 Eight demands to the eight idle ports of one bank, one on each     Cycles 7 to 14, one
 input                                                              grant in each
 Eight demands to one idle port, one on each input, of at most      Cycles 7 to 14
-``CREDIT_SIZE`` units each, no forced scrub or pick waiting
+``CREDIT_SIZE`` units each, room in the pool for all of them, no
+forced scrub or pick waiting
 =================================================================  =====================
 
 The figures hold for any cycle of the scrubber's claim period. A demand that
@@ -357,10 +359,14 @@ Events of one input to one port                   In the order of acceptance. Ev
 Event and picked grant of one slot in flight      Order free. The later of the two sees the result of the earlier
                                                   through forwarding.
 Demands to idle ports of one lane, of different   The lane takes demands to idle ports before its other events, by
-inputs                                            round robin over the inputs, one a cycle. Each forms a first grant
-                                                  while the lane has one of its four first-grant entries free,
-                                                  otherwise it only marks its slot ready. Which one comes first is
-                                                  free, and so are the grant sizes where the pool runs short.
+inputs                                            round robin over the inputs, one a cycle, until it has taken three
+                                                  of them while another operation waited. It then takes one
+                                                  operation by its other rules, which can be an event taken before
+                                                  a waiting demand to an idle port. Each such demand forms a first
+                                                  grant while the lane has one of its four first-grant entries
+                                                  free, otherwise it only marks its slot ready. Which one comes
+                                                  first is free, and so are the grant sizes where the pool runs
+                                                  short.
 First grant and earlier picked grants of one      A picked grant of the slot formed before the demand may still wait
 slot                                              in the lanes' or the top's grant queue when the first grant passes
                                                   it, so the slot's grants can leave out of the order of their
@@ -486,10 +492,11 @@ R+133+k+d and updates it at edge R+135+k+d.
 
 The scrubber raises a claim at the edges R+36+32j. A lane that dispatches no
 scrub in the eight cycles that end at edges R+37+32j to R+44+32j is forced to
-dispatch one in the cycle that ends at edge R+45+32j, ahead of any event or
-picked grant. The lanes dispatch nothing before edge R+133, so the first
-forced scrub can come at edge R+141 (j = 3). Only a lane that is kept busy
-sees forced scrubs.
+dispatch one ahead of any event or picked grant, in the cycle that ends at
+edge R+45+32j, or, when demands to idle ports are taken first, after at most
+three of them, by the cycle that ends at edge R+48+32j. The lanes dispatch
+nothing before edge R+133, so the first forced scrub can come at edge R+141
+(j = 3). Only a lane that is kept busy sees forced scrubs.
 
 The update reclaims the slot when its outstanding units are not zero and
 (A - last) mod 512 is at least the effective ``TIMEOUT`` in force in the

@@ -351,8 +351,9 @@ The 33 bits of an input on ``ev_data`` are, from bit 0: kind (2), local port
 The bank keeps a queue of four entries for each input and pulses
 ``ev_credit[i]`` one cycle after an entry of queue i leaves. The newest entry
 is the input's pin register. When the other three entries are empty it is the
-queue head, and it can be taken in the cycle after the event reached the pin;
-otherwise it moves into the other three as soon as one is free. The top sends
+queue head, and it can be taken in the cycle after the event reached the pin.
+An event in the pin register that is not taken moves into the other three as
+soon as one is free, in the same cycle when one is. The top sends
 an event only against a free entry, so an event waits in the pin register
 while the other three are full, and the next event of that input comes only
 after it has moved or been taken. The dispatcher of each lane looks at the eight queue heads and takes
@@ -418,29 +419,38 @@ four-entry first-grant queue: the entries taken plus the first-grant demands
 in M and X must be fewer than four in the dispatch cycle. A first-grant demand
 whose update forms no grant (zero units, or cut to nothing by the slot limit)
 frees its place when it leaves X. A demand taken by rule 4 forms its first
-grant in the same way when its port is idle and an entry is free in that
-cycle; otherwise it only marks its slot ready, and the slot is granted by the
-pick.
+grant in the same way when it meets the conditions of a first-grant demand in
+that cycle (section 7.2), and it then counts among the first-grant demands in
+M and X; otherwise it only marks its slot ready, and the slot is granted by
+the pick.
 
 The priority of rule 1 is withheld while three first-grant demands have been
 taken by rule 1, each in a cycle in which another operation waited (a queue
-head that is not a first-grant demand, a forced scrub or a forced pick),
-since the lane last took an event by rule 4, a picked grant or a scrub that
-was not forced. It is given back as soon as the lane takes one of these; a
+head addressed to the lane that is not a first-grant demand, a forced scrub
+or a forced pick), since the lane last took an event by rule 4, a picked
+grant, forced or not, or a scrub that was not forced. It is given back as soon as the lane takes one of these; a
 forced scrub leaves it withheld. A forced pick comes at most once in
 eight cycles and a forced scrub at most once in 32. Hence:
 
-* a claimed scrub is taken within 8 + 3 cycles of its claim;
+* a claimed scrub waits at most 11 cycles: eight until rule 2 forces it,
+  then at most three first-grant demands;
 * a possible pick waits at most 11 cycles: 7 cycles by rule 3, then at most
   three first-grant demands and one forced scrub, after which the priority
   stays withheld;
-* a head addressed to the lane is taken within 72 cycles of reaching the head
-  of its queue. While it waits, the lane takes at most three first-grant
-  demands between two operations of rules 3 to 6, and of any two of those at
-  most one is a forced pick, so the lane takes an event by rule 4 at least
-  once in eight cycles, plus one cycle for each forced scrub, at most one in
-  32. The event pointer reaches the waiting head after at most seven other
-  heads.
+* a head addressed to the lane that is not a first-grant demand is taken
+  within 72 cycles of reaching the head of its queue. While it waits, the
+  lane takes at most three first-grant demands between two operations of
+  rules 3 to 6, and of any two of those at most one is a forced pick, so the
+  lane takes an event by rule 4 at least once in eight cycles, plus one cycle
+  for each forced scrub, at most one in 32. The event pointer reaches the
+  waiting head after at most seven other heads.
+
+A head that is a first-grant demand is taken by rule 1 while it remains one.
+The argument above does not cover a demand that stops being one while it
+waits, because its port gets a ready slot: the takes of other first-grant
+demands then need not count towards withholding. The worst such case worked
+by hand is taken 69 cycles after it reached the head (Ouzel-CGS Design
+Review, section 4, H6); no bound is claimed for it.
 
 7.4 Grant Merge
 ---------------
@@ -531,7 +541,9 @@ The grant latency is counted from the cycle in which a demand is accepted at
 ``ev<i>`` to the cycle in which its first grant is valid at ``gnt<b>``, for a
 demand to an *idle port*: one with no requested units and room for one
 ``CREDIT_SIZE`` in its pool, with ``gnt<b>_ready`` high. The bound is 14 cycles
-at every bank, whatever the other ports and inputs carry. The register stages
+at every bank. The design meets it in the cases of the second table below,
+whatever the other ports carry in them, and under the uniform load of section
+10. The register stages
 of a demand that meets no other first grant on its way are listed in the
 following table. They are the same at every bank row.
 
@@ -567,7 +579,9 @@ sections 7.4 and 8.2, by earlier events of its own input ahead of it in the
 input's skid buffer or bank queue, and by ``gnt<b>_ready`` low. Its latency is
 7 cycles plus one for each first grant, withheld cycle or picked grant ahead
 of it, plus the time that the earlier events of its input wait, each of which
-can take up to the bound of section 7.3 for a queue head. The latencies that the testbench checks for each demand
+can take up to the bound of section 7.3 for a queue head, plus two cycles of
+credit return for each earlier event that waited in the input's skid buffer
+for a free queue entry. The latencies that the testbench checks for each demand
 are given in the following table, for every bank.
 
 =============================================================  ==================
@@ -595,13 +609,17 @@ cycles, in the order of its first-grant round robin. A forced scrub or a
 forced pick does not delay a first-grant demand, and in these cases the
 priority is never withheld, so a scrub claim changes no figure of the table.
 Eight demands to one idle port in one cycle, each of at most ``CREDIT_SIZE``
-units, also give 7 to 14 cycles when no forced scrub or forced pick waits in
-the lane, since each of them is a first-grant demand and the lane takes one
-in each cycle. With a forced operation waiting, the priority is withheld
-after three of them and the later ones come one cycle later. A demand of
-more units leaves a remainder and so a ready slot, and the demands to the
-port dispatched after that update are granted by the pick; this case is
-outside the bound (Ouzel-CGS Design Review, section 4, F1).
+units, with room in the port's pool for every one of them, also give 7 to 14
+cycles when no forced scrub or forced pick waits in the lane, since each of
+them is a first-grant demand and the lane takes one in each cycle. With a
+forced operation waiting, the priority is withheld after three of them and
+the later ones come one cycle later for each forced operation taken, so the
+last comes after 16 cycles when a forced scrub and a forced pick both wait.
+A demand of more units leaves a remainder and so a ready slot, and the
+demands to the port dispatched after that update are granted by the pick;
+this case is outside the bound, and the worst case worked by hand gives 23
+cycles with the lane otherwise idle and 32 with the lane's other port busy
+with picked grants (Ouzel-CGS Design Review, section 4, F1 and H2).
 
 The bound cannot hold for every traffic: one output carries one grant per
 cycle, so first grants of one bank that arrive faster than that for long
