@@ -2164,10 +2164,293 @@ package cgs_tb_bench_pkg;
         end
     endtask
 
+    // Eight demands in one cycle to one idle port of every bank, one on each
+    // input, bank b accepted in cycle start + b. With CREDIT_SIZE units in
+    // each, every demand is a first-grant demand, so the lane takes one in each
+    // cycle and the first grants leave in cycles 7 to 14. A scrub is forced
+    // only after eight cycles without one, and the lane takes nothing but
+    // these eight, so none is forced while they wait. No port of the lane
+    // has a ready slot, so no pick is forced either.
+    localparam int INCAST_PATTERNS = 3;
+    localparam int INCAST_COLLECT  = 30;
+
+    // With twice CREDIT_SIZE units in each, the first demand's first grant
+    // leaves a ready slot, and the demands taken after its update are
+    // granted by the pick
+    localparam int INCAST_PICKED_COLLECT = 48;
+    localparam int INCAST_PICKED_WORST   = 23;
+
+    // Slot pointer of the ports of the twice CREDIT_SIZE case, above the
+    // slots of the other bursts
+    localparam int INCAST_POINTER = 88;
+
+    int     incast_count [INCAST_PATTERNS];
+    int     incast_missed [INCAST_PATTERNS];
+    int     incast_min [INCAST_PATTERNS][8];
+    int     incast_max [INCAST_PATTERNS][8];
+    int     incast_next_slot [64];
+
+    function string incast_name(int pattern);
+      case (pattern)
+        0:       return "eight to one port";
+        1:       return "eight to one port, swept";
+        default: return "eight to one port, twice CREDIT_SIZE";
+      endcase
+    endfunction
+
+    function int incast_slot(int port);
+      int slot;
+      slot = incast_next_slot[port];
+      incast_next_slot[port]++;
+      if (slot >= INCAST_POINTER || requested[port][slot] != 0 || outstanding[port][slot] != 0 ||
+          demand_pending[port][slot])
+        fail($sformatf("eight to one port: port %0d has no fresh slot left", port));
+      return slot;
+    endfunction
+
+    // The port idle with room for every unit of the eight demands, and the
+    // other port of its lane with nothing requested
+    function void incast_idle_check(int pattern, int port, int units);
+      int first_port;
+      first_port = 2 * (port / 2);
+      if (port_requested[first_port] != 0 || port_requested[first_port + 1] != 0 ||
+          port_outstanding[port] + 8 * units > cfg_capacity)
+        fail($sformatf("%s: port %0d is not idle with room for 8 x %0d units (requested %0d, lane %0d, outstanding %0d)",
+                       incast_name(pattern), port, units, port_requested[port],
+                       port_requested[first_port] + port_requested[first_port + 1], port_outstanding[port]));
+    endfunction
+
+    // Every demand of the eight armed at the acceptance, as the bench arms
+    // only the first demand to an idle port
+    task incast_accept(int pattern, int bank, int port, int slot [8], longint accepted);
+      tick();
+      if (!inputs_empty()) begin
+        fail($sformatf("%s: the eight demands of bank %0d were not accepted in one cycle", incast_name(pattern),
+                       bank));
+        wait_accepted();
+      end
+      for (int index = 0; index < 8; index++) begin
+        latency_armed[port][slot[index]] = 1'b1;
+        latency_start[port][slot[index]] = accepted;
+        latency_last[port][slot[index]]  = -1;
+      end
+    endtask
+
+    function int incast_latency(int pattern, int port, int slot, int index, longint accepted);
+      int bank;
+      int latency;
+      bank    = port / 8;
+      latency = latency_last[port][slot];
+      latency_last[port][slot] = -1;
+      if (latency < 0) begin
+        incast_missed[pattern]++;
+        fail($sformatf("%s: demand to port %0d slot %0d on input %0d accepted at cycle %0d got no first grant",
+                       incast_name(pattern), port, slot, index, accepted));
+        return -1;
+      end
+      incast_count[pattern]++;
+      incast_min[pattern][bank] = min_int(incast_min[pattern][bank], latency);
+      incast_max[pattern][bank] = max_int(incast_max[pattern][bank], latency);
+      return latency;
+    endfunction
+
+    // CREDIT_SIZE units each, on local port `local_port` of every bank.
+    // Eight distinct latencies within 7 to 14 are eight consecutive cycles.
+    task incast_round(int pattern, int local_port, longint start);
+      int     size;
+      int     slot [8][8];
+      longint accepted [8];
+      size = credit_size_effective(cfg_credit_size);
+      if (cycle > start)
+        fail($sformatf("%s: round due at cycle %0d started late", incast_name(pattern), start));
+      while (cycle < start)
+        tick();
+      for (int bank = 0; bank < 8; bank++) begin
+        int port;
+        port = 8 * bank + local_port;
+        incast_idle_check(pattern, port, size);
+        for (int index = 0; index < 8; index++) begin
+          slot[bank][index] = incast_slot(port);
+          send(index, demand_word(port, slot[bank][index], size));
+        end
+        accepted[bank] = cycle;
+        incast_accept(pattern, bank, port, slot[bank], accepted[bank]);
+      end
+      while (cycle < start + INCAST_COLLECT)
+        tick();
+
+      for (int bank = 0; bank < 8; bank++) begin
+        bit [LATENCY_BOUND:0] seen;
+        int port;
+        seen = '0;
+        port = 8 * bank + local_port;
+        for (int index = 0; index < 8; index++) begin
+          int latency;
+          latency = incast_latency(pattern, port, slot[bank][index], index, accepted[bank]);
+          if (latency < 0)
+            continue;
+          if (latency < LATENCY_LONE || latency > LATENCY_BOUND || seen[latency]) begin
+            incast_missed[pattern]++;
+            fail($sformatf("%s: demand to idle port %0d slot %0d on input %0d accepted at cycle %0d got its first grant after %0d cycles, expected one of %0d to %0d each once",
+                           incast_name(pattern), port, slot[bank][index], index, accepted[bank], latency,
+                           LATENCY_LONE, LATENCY_BOUND));
+          end else begin
+            seen[latency] = 1'b1;
+          end
+        end
+      end
+    endtask
+
+    // Slot of the demand on each input, counted from the slot pointer. Inputs
+    // 0 to 2 are first-grant demands. Inputs 3 to 7 are taken after the first
+    // remainder shows, so they only mark their slots ready, and the pick
+    // passes input 7's slot before its ready bit shows and reaches it again
+    // only after one grant of every other ready slot.
+    function int incast_picked_slot(int index);
+      case (index)
+        0, 1, 2: return INCAST_POINTER + 3 + index;
+        3:       return INCAST_POINTER + 1;
+        7:       return INCAST_POINTER + 2;
+        default: return INCAST_POINTER + 2 + index;
+      endcase
+    endfunction
+
+    // Twice CREDIT_SIZE units each on lane b mod 4 of every bank b
+    task incast_picked_round();
+      int     size;
+      int     port [8];
+      int     slot [8];
+      longint accepted [8];
+      longint setup_grants [8];
+      longint start;
+      size = credit_size_effective(cfg_credit_size);
+
+      // A demand of twice CREDIT_SIZE on input 7, first granted and then
+      // picked, leaves the slot pointer at INCAST_POINTER and the
+      // first-grant pointer at input 7. A return on input 7 leaves the
+      // event pointer there, so the lane takes the eight in input order.
+      for (int bank = 0; bank < 8; bank++) begin
+        port[bank] = 8 * bank + 2 * (bank % 4) + bank / 4;
+        incast_idle_check(2, port[bank], 2 * size);
+        setup_grants[bank] = grants_per_slot[port[bank]][INCAST_POINTER];
+        send(7, demand_word(port[bank], INCAST_POINTER, 2 * size));
+      end
+      for (int bank = 0; bank < 8; bank++)
+        send(7, event_word(KIND_LANDED, port[bank], FILLER_SLOT, 0, 0, 1));
+      for (int bank = 0; bank < 8; bank++)
+        wait_slot_grants(port[bank], INCAST_POINTER, setup_grants[bank] + 2, 200);
+      wait_accepted();
+
+      // Bank 0's demands are dispatched two cycles after a scrub claim,
+      // which the idle lane serves at once, and every lane's picks end before
+      // the next claim. A scrub forced among the picks would delay the last
+      // first grant by one more cycle, past the case worked by hand.
+      start = reset_edge() + CLAIM_EDGE - 1;
+      while (start < cycle + 8)
+        start += CLAIM_PERIOD;
+      while (cycle < start)
+        tick();
+      for (int bank = 0; bank < 8; bank++) begin
+        incast_idle_check(2, port[bank], 2 * size);
+        for (int index = 0; index < 8; index++) begin
+          slot[index] = incast_picked_slot(index);
+          if (requested[port[bank]][slot[index]] != 0 || demand_pending[port[bank]][slot[index]])
+            fail($sformatf("%s: port %0d slot %0d is not fresh", incast_name(2), port[bank], slot[index]));
+          send(index, demand_word(port[bank], slot[index], 2 * size));
+        end
+        accepted[bank] = cycle;
+        incast_accept(2, bank, port[bank], slot, accepted[bank]);
+      end
+      while (cycle < start + INCAST_PICKED_COLLECT)
+        tick();
+
+      for (int bank = 0; bank < 8; bank++) begin
+        string line;
+        line = "";
+        for (int index = 0; index < 8; index++)
+          line = {line, $sformatf(" %0d", incast_latency(2, port[bank], incast_picked_slot(index), index,
+                                                         accepted[bank]))};
+        note($sformatf("%s: port %0d, first grants of inputs 0 to 7 after%s cycles", incast_name(2), port[bank],
+                       line));
+        if (incast_max[2][bank] > INCAST_PICKED_WORST) begin
+          incast_missed[2]++;
+          fail($sformatf("%s: a demand to port %0d accepted at cycle %0d got its first grant after %0d cycles, worst case by hand %0d",
+                         incast_name(2), port[bank], accepted[bank], incast_max[2][bank], INCAST_PICKED_WORST));
+        end
+      end
+    endtask
+
+    task incast_cases();
+      longint start;
+      for (int pattern = 0; pattern < INCAST_PATTERNS; pattern++) begin
+        incast_count[pattern]  = 0;
+        incast_missed[pattern] = 0;
+        for (int bank = 0; bank < 8; bank++) begin
+          incast_min[pattern][bank] = 1 << 30;
+          incast_max[pattern][bank] = -1;
+        end
+      end
+
+      // Earlier grants returned, so every slot is fresh
+      return_inputs = 8'hFF;
+      for (int port = 0; port < 64; port++) begin
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      drain(3000);
+      return_inputs = '0;
+      for (int port = 0; port < 64; port++) begin
+        land_mode[port]        = 0;
+        incast_next_slot[port] = 0;
+      end
+
+      // Every local port, bank 0 dispatching right after a scrub claim, then
+      // swept over the claim period
+      start = reset_edge() + CLAIM_EDGE - 1;
+      while (start < cycle + 4)
+        start += CLAIM_PERIOD;
+      for (int local_port = 0; local_port < 8; local_port++)
+        incast_round(0, local_port, start + CLAIM_PERIOD * local_port);
+      start = cycle + 4;
+      for (int step = 0; step < 32; step++)
+        incast_round(1, step % 8, start + 33 * step);
+
+      incast_picked_round();
+
+      for (int pattern = 0; pattern < INCAST_PATTERNS; pattern++) begin
+        string banks;
+        int    low;
+        int    high;
+        banks = "";
+        low   = 1 << 30;
+        high  = -1;
+        for (int bank = 0; bank < 8; bank++) begin
+          low   = min_int(low, incast_min[pattern][bank]);
+          high  = max_int(high, incast_max[pattern][bank]);
+          banks = {banks, $sformatf(" %0d-%0d", incast_min[pattern][bank], incast_max[pattern][bank])};
+        end
+        if (incast_count[pattern] == 0)
+          fail($sformatf("%s measured no demand", incast_name(pattern)));
+        else
+          note($sformatf("%s: %0d demands, %0d failed, first grant after %0d to %0d cycles, banks 0 to 7:%s",
+                         incast_name(pattern), incast_count[pattern], incast_missed[pattern], low, high, banks));
+      end
+
+      return_inputs = 8'hFF;
+      for (int port = 0; port < 64; port++) begin
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      drain(3000);
+      return_inputs = '0;
+      for (int port = 0; port < 64; port++)
+        land_mode[port] = 0;
+    endtask
+
     task test_burst();
       longint start;
       int     worst;
-      cycle_limit = 12000;
+      cycle_limit = 14000;
       for (int pattern = 0; pattern < BURST_PATTERNS; pattern++) begin
         burst_count[pattern]  = 0;
         burst_missed[pattern] = 0;
@@ -2243,6 +2526,8 @@ package cgs_tb_bench_pkg;
         burst_withheld_round(round, start + WITHHELD_SPACING * round);
       note($sformatf("withheld priority: %0d demands, %0d off the expected latency", withheld_count,
                      withheld_missed));
+
+      incast_cases();
 
       worst = 0;
       for (int pattern = 0; pattern < BURST_PATTERNS; pattern++) begin
