@@ -409,8 +409,12 @@ credit loop at one grant per cycle, the case of eight demands of
 cycles), and 67 cycles for a waiting head that is not a first-grant demand.
 The findings are listed in the following table. Each change is to the text of
 the specification and the Interface Description only, so that they state what
-the RTL of release 1.2 does; no RTL or test was changed for them, and none of
-H1, H2 and H6 is covered by a test.
+the RTL of release 1.2 does, and no RTL was changed for them. The latency
+run of the testbench was then extended: it checks the eight demands of
+``CREDIT_SIZE`` to one idle port at every bank, also swept over a scrub claim
+period (2,560 demands, 7 to 14 cycles), and measures H2's first case at every
+bank (23 cycles, 24 with a scrub forced among the picks). H1 and H6 are
+covered by no test.
 
 ====  ========  ===============================================  =======================================================
 ID    Severity  Failing case                                     Change

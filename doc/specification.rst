@@ -598,8 +598,11 @@ Burst (b): eight demands in one cycle, one to each idle port   7 to 14 cycles, o
 of one bank                                                    on each cycle
 Burst (c): burst (a) with the lane's other port busy with      7 cycles
 picked grants
-Bursts (a) and (b), acceptance swept over a scrub claim        As (a) and (b)
-period
+Eight demands of ``CREDIT_SIZE`` in one cycle to one idle      7 to 14 cycles, one
+port, one on each input, room in the pool for all of them,     on each cycle
+the lane otherwise idle
+Bursts (a) and (b) and the eight demands to one port,          As (a) and (b) and
+acceptance swept over a scrub claim period                     the eight to one port
 =============================================================  ==================
 
 In burst (a) the demand is a first-grant demand and goes before the seven
@@ -617,9 +620,12 @@ the later ones come one cycle later for each forced operation taken, so the
 last comes after 16 cycles when a forced scrub and a forced pick both wait.
 A demand of more units leaves a remainder and so a ready slot, and the
 demands to the port dispatched after that update are granted by the pick;
-this case is outside the bound, and the worst case worked by hand gives 23
+this case is outside the bound. The worst case worked by hand gives 23
 cycles with the lane otherwise idle and 32 with the lane's other port busy
-with picked grants (Ouzel-CGS Design Review, section 4, F1 and H2).
+with picked grants (Ouzel-CGS Design Review, section 4, F1 and H2). The
+latency run sets up the first of these at every bank with eight demands of
+twice ``CREDIT_SIZE`` and measures 23 cycles; a scrub forced among the picks
+adds one, 24.
 
 The bound cannot hold for every traffic: one output carries one grant per
 cycle, so first grants of one bank that arrive faster than that for long
