@@ -2194,7 +2194,10 @@ package cgs_tb_bench_pkg;
       case (pattern)
         0:       return "eight to one port";
         1:       return "eight to one port, swept";
-        default: return "eight to one port, twice CREDIT_SIZE";
+        2:       return "eight to one port, twice CREDIT_SIZE";
+        3:       return "eight to one port, forced scrub";
+        4:       return "eight to one port, forced pick";
+        default: return "eight to one port, forced scrub and pick";
       endcase
     endfunction
 
@@ -2447,6 +2450,259 @@ package cgs_tb_bench_pkg;
         land_mode[port] = 0;
     endtask
 
+    // Eight demands of CREDIT_SIZE to one idle port of lane (b + case) mod 4
+    // of every bank b, with a forced operation waiting in the lane when they
+    // become heads in cycle H. The banks take one scrub claim period each.
+    // Cycles below are dispatch cycles, named by the edge that ends them,
+    // with C the claim edge.
+    //   forced scrub: one-unit first-grant demands to the lane's other port
+    //     fill C+1 to C+8, so the claim is forced from H = C+9
+    //   forced pick: a demand of twice CREDIT_SIZE to the other port in H-10
+    //     leaves a ready slot that the pick sees from H-7, and returns taken
+    //     by rule 4 in H-9 to H-1 keep it from being picked. H = C+14 comes
+    //     after the lane has served the claim and ends before the next one.
+    //   both: the forced pick set-up with H = C+9, so the returns also keep
+    //     the scrub out of C+1 to C+8
+    // The lane withholds the priority after three of the eight and takes the
+    // forced operations before the rest, one cycle each, so the last first
+    // grant comes after 15 cycles, 16 with both.
+    localparam int FORCED_CASES     = 3;
+    localparam int FORCED_SETUP     = 10;
+    localparam int FORCED_PICK_HEAD = 14;
+    localparam int FORCED_COLLECT   = 30;
+
+    int forced_count [FORCED_CASES];
+    int forced_missed [FORCED_CASES];
+    int forced_shown [FORCED_CASES];
+    int forced_min [FORCED_CASES][8];
+    int forced_max [FORCED_CASES][8];
+    int forced_picked_min [FORCED_CASES];
+    int forced_picked_max [FORCED_CASES];
+
+    function int forced_operations(int forced_case);
+      return (forced_case == 2) ? 2 : 1;
+    endfunction
+
+    function int forced_head(int forced_case);
+      return (forced_case == 1) ? FORCED_PICK_HEAD : CLAIM_WAIT + 1;
+    endfunction
+
+    // One set-up event, accepted in the given cycle
+    task forced_send(int pattern, longint at, int input_index, logic [95:0] word);
+      if (cycle > at)
+        fail($sformatf("%s: set-up event due at cycle %0d sent late", incast_name(pattern), at));
+      while (cycle < at)
+        tick();
+      send(input_index, word);
+      tick();
+      if (input_queue[input_index].size() != 0) begin
+        fail($sformatf("%s: set-up event on input %0d not accepted at cycle %0d", incast_name(pattern),
+                       input_index, at));
+        wait_accepted();
+      end
+    endtask
+
+    task incast_forced_round(int forced_case);
+      int     pattern;
+      int     size;
+      int     bound;
+      int     port [8];
+      int     other [8];
+      int     slot [8][8];
+      int     busy_slot [8][8];
+      int     ready_slot [8];
+      longint ready_grants [8];
+      longint accepted [8];
+      longint start;
+      pattern = INCAST_PATTERNS + forced_case;
+      size    = credit_size_effective(cfg_credit_size);
+      bound   = LATENCY_BOUND + forced_operations(forced_case);
+
+      // The eight are accepted three cycles before H
+      start = reset_edge() + CLAIM_EDGE + forced_head(forced_case) - 3;
+      while (start < cycle + FORCED_SETUP + 2)
+        start += CLAIM_PERIOD;
+
+      for (int bank = 0; bank < 8; bank++) begin
+        port[bank]     = 8 * bank + 2 * ((bank + forced_case) % 4) + bank / 4;
+        other[bank]    = port[bank] ^ 1;
+        accepted[bank] = start + CLAIM_PERIOD * bank;
+        while (cycle < accepted[bank] - FORCED_SETUP)
+          tick();
+        incast_idle_check(pattern, port[bank], size);
+
+        // Lane kept busy
+        if (forced_case == 0) begin
+          for (int number = 0; number < 8; number++) begin
+            longint at;
+            at = accepted[bank] - 8 + number;
+            busy_slot[bank][number] = incast_slot(other[bank]);
+            forced_send(pattern, at, number, demand_word(other[bank], busy_slot[bank][number], 1));
+            latency_armed[other[bank]][busy_slot[bank][number]] = 1'b1;
+            latency_start[other[bank]][busy_slot[bank][number]] = at;
+            latency_last[other[bank]][busy_slot[bank][number]]  = -1;
+          end
+        end else begin
+          ready_slot[bank]   = incast_slot(other[bank]);
+          ready_grants[bank] = grants_per_slot[other[bank]][ready_slot[bank]];
+          forced_send(pattern, accepted[bank] - FORCED_SETUP, 7,
+                      demand_word(other[bank], ready_slot[bank], 2 * size));
+          latency_armed[other[bank]][ready_slot[bank]] = 1'b1;
+          latency_start[other[bank]][ready_slot[bank]] = accepted[bank] - FORCED_SETUP;
+          latency_last[other[bank]][ready_slot[bank]]  = -1;
+          for (int number = 0; number < FORCED_SETUP - 1; number++)
+            forced_send(pattern, accepted[bank] - FORCED_SETUP + 1 + number, number % 8,
+                        event_word(KIND_LANDED, other[bank], FILLER_SLOT, 0, 0, 1));
+          if (requested[other[bank]][ready_slot[bank]] != size)
+            fail($sformatf("%s: port %0d slot %0d holds %0d units when the eight arrive, expected %0d waiting for the pick",
+                           incast_name(pattern), other[bank], ready_slot[bank],
+                           requested[other[bank]][ready_slot[bank]], size));
+        end
+
+        // The eight
+        if (cycle > accepted[bank])
+          fail($sformatf("%s: demands due at cycle %0d sent late", incast_name(pattern), accepted[bank]));
+        if (port_requested[port[bank]] != 0)
+          fail($sformatf("%s: port %0d is not idle", incast_name(pattern), port[bank]));
+        for (int index = 0; index < 8; index++) begin
+          slot[bank][index] = incast_slot(port[bank]);
+          send(index, demand_word(port[bank], slot[bank][index], size));
+        end
+        incast_accept(pattern, bank, port[bank], slot[bank], accepted[bank]);
+      end
+      while (cycle < accepted[7] + FORCED_COLLECT)
+        tick();
+
+      for (int bank = 0; bank < 8; bank++) begin
+        int low;
+        int high;
+        bit held;
+        low  = 1 << 30;
+        high = -1;
+        for (int index = 0; index < 8; index++) begin
+          int latency;
+          latency = latency_last[port[bank]][slot[bank][index]];
+          latency_last[port[bank]][slot[bank][index]] = -1;
+          if (latency < 0) begin
+            forced_missed[forced_case]++;
+            fail($sformatf("%s: demand to port %0d slot %0d on input %0d accepted at cycle %0d got no first grant",
+                           incast_name(pattern), port[bank], slot[bank][index], index, accepted[bank]));
+            continue;
+          end
+          forced_count[forced_case]++;
+          low  = min_int(low, latency);
+          high = max_int(high, latency);
+          if (latency < LATENCY_LONE || latency > bound) begin
+            forced_missed[forced_case]++;
+            fail($sformatf("%s: demand to idle port %0d slot %0d on input %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d to %0d",
+                           incast_name(pattern), port[bank], slot[bank][index], index, accepted[bank], latency,
+                           LATENCY_LONE, bound));
+          end
+        end
+        forced_min[forced_case][bank] = low;
+        forced_max[forced_case][bank] = high;
+
+        // The set-up held: the busy demands each took their own cycle, or
+        // the ready slot had its first grant in H-10
+        held = 1'b1;
+        if (forced_case == 0) begin
+          for (int number = 0; number < 8; number++) begin
+            int latency;
+            latency = latency_last[other[bank]][busy_slot[bank][number]];
+            latency_last[other[bank]][busy_slot[bank][number]] = -1;
+            if (latency != LATENCY_LONE) begin
+              held = 1'b0;
+              fail($sformatf("%s: busy demand to port %0d slot %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d, so the lane may have served the scrub claim",
+                             incast_name(pattern), other[bank], busy_slot[bank][number],
+                             accepted[bank] - 8 + number, latency, LATENCY_LONE));
+            end
+          end
+        end else if (latency_last[other[bank]][ready_slot[bank]] != LATENCY_LONE) begin
+          held = 1'b0;
+          fail($sformatf("%s: demand to port %0d slot %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d",
+                         incast_name(pattern), other[bank], ready_slot[bank], accepted[bank] - FORCED_SETUP,
+                         latency_last[other[bank]][ready_slot[bank]], LATENCY_LONE));
+        end
+
+        // The forced operations were taken among the eight. Each one costs
+        // the eight a cycle. A pick that the lane was not forced to take
+        // waits for every one of them, and a forced pick that went before
+        // them leaves nothing withheld.
+        if (high >= 0 && high < bound) begin
+          held = 1'b0;
+          fail($sformatf("%s: the last of the eight first grants of port %0d accepted at cycle %0d came after %0d cycles, not %0d, so not every forced operation was taken among them",
+                         incast_name(pattern), port[bank], accepted[bank], high, bound));
+        end
+        if (forced_case != 0) begin
+          int picked;
+          picked = int'(grant_edge[other[bank]][ready_slot[bank]] - 1 - accepted[bank]);
+          if (grants_per_slot[other[bank]][ready_slot[bank]] != ready_grants[bank] + 2) begin
+            held = 1'b0;
+            fail($sformatf("%s: port %0d slot %0d has %0d grants, expected a first grant and a picked grant",
+                           incast_name(pattern), other[bank], ready_slot[bank],
+                           grants_per_slot[other[bank]][ready_slot[bank]] - ready_grants[bank]));
+          end else if (picked <= low || picked >= high) begin
+            held = 1'b0;
+            fail($sformatf("%s: picked grant of port %0d slot %0d came after %0d cycles, outside the eight first grants of port %0d (%0d to %0d)",
+                           incast_name(pattern), other[bank], ready_slot[bank], picked, port[bank], low, high));
+          end else begin
+            forced_picked_min[forced_case] = min_int(forced_picked_min[forced_case], picked);
+            forced_picked_max[forced_case] = max_int(forced_picked_max[forced_case], picked);
+          end
+        end
+        forced_shown[forced_case] += held;
+      end
+    endtask
+
+    task incast_forced_cases();
+      return_inputs = '0;
+      for (int port = 0; port < 64; port++)
+        land_mode[port] = 0;
+      for (int forced_case = 0; forced_case < FORCED_CASES; forced_case++) begin
+        forced_count[forced_case]      = 0;
+        forced_missed[forced_case]     = 0;
+        forced_shown[forced_case]      = 0;
+        forced_picked_min[forced_case] = 1 << 30;
+        forced_picked_max[forced_case] = -1;
+        incast_forced_round(forced_case);
+      end
+
+      for (int forced_case = 0; forced_case < FORCED_CASES; forced_case++) begin
+        string banks;
+        string picked;
+        int    low;
+        int    high;
+        banks  = "";
+        picked = "";
+        low    = 1 << 30;
+        high   = -1;
+        for (int bank = 0; bank < 8; bank++) begin
+          low   = min_int(low, forced_min[forced_case][bank]);
+          high  = max_int(high, forced_max[forced_case][bank]);
+          banks = {banks, $sformatf(" %0d-%0d", forced_min[forced_case][bank], forced_max[forced_case][bank])};
+        end
+        if (forced_picked_max[forced_case] >= 0)
+          picked = $sformatf(", picked grant after %0d to %0d", forced_picked_min[forced_case],
+                             forced_picked_max[forced_case]);
+        if (forced_count[forced_case] == 0)
+          fail($sformatf("%s measured no demand", incast_name(INCAST_PATTERNS + forced_case)));
+        else
+          note($sformatf("%s: %0d demands, %0d failed, first grant after %0d to %0d cycles, forced operation shown at %0d of 8 banks%s, banks 0 to 7:%s",
+                         incast_name(INCAST_PATTERNS + forced_case), forced_count[forced_case],
+                         forced_missed[forced_case], low, high, forced_shown[forced_case], picked, banks));
+      end
+
+      return_inputs = 8'hFF;
+      for (int port = 0; port < 64; port++) begin
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      drain(3000);
+      return_inputs = '0;
+      for (int port = 0; port < 64; port++)
+        land_mode[port] = 0;
+    endtask
+
     task test_burst();
       longint start;
       int     worst;
@@ -2528,6 +2784,7 @@ package cgs_tb_bench_pkg;
                      withheld_missed));
 
       incast_cases();
+      incast_forced_cases();
 
       worst = 0;
       for (int pattern = 0; pattern < BURST_PATTERNS; pattern++) begin
