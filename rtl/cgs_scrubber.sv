@@ -38,9 +38,11 @@ module cgs_scrubber #(
       end else if (take) begin
         claim <= 1'b0;
       end
+      // The count stops at CLAIM_WAIT, so a forced claim stays forced
+      // until a scrub is taken, also when first-grant demands go ahead of it
       if (take || !claim) begin
         wait_count <= '0;
-      end else begin
+      end else if (!forced) begin
         wait_count <= wait_count + 1'b1;
       end
     end
