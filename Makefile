@@ -300,7 +300,7 @@ include flow/cgs_top/top.mk
 # Sources of the top and of each testbench, in the order of designs/cgs_top.json
 design_files = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/cgs_top.json")); print(" ".join(d["files"]))')
 
-.PHONY: model-test function xcheck slvt
+.PHONY: model-test function function-bank function-top xcheck slvt
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
@@ -310,8 +310,12 @@ model-test:
 # sign-off.
 MUTANT_THREADS ?= 6
 
-function:
+function: function-bank function-top
+
+function-bank:
 	signoff run -j $(THREADS) signoff/$(BANK).toml --only lock,design,bench,coverage --out build/ci/bank_function
+
+function-top:
 	signoff run -j $(MUTANT_THREADS) signoff/cgs_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 
 # Four-state reset run: no control output and no AHB slave state unknown
@@ -514,7 +518,7 @@ CHECK_THREADS ?= 3
 
 .PHONY: ci ci-quick ci-layout ci-bank-checks ci-top-checks layout-checks script-tests
 ci:
-	$(MAKE) --no-print-directory -j3 ci-quick function ci-layout
+	$(MAKE) --no-print-directory -j4 ci-quick function-bank function-top ci-layout
 
 ci-quick: model-test script-tests xcheck-fault mutant-proofs
 
