@@ -413,8 +413,22 @@ the RTL of release 1.2 does, and no RTL was changed for them. The latency
 run of the testbench was then extended: it checks the eight demands of
 ``CREDIT_SIZE`` to one idle port at every bank, also swept over a scrub claim
 period (2,560 demands, 7 to 14 cycles), and measures H2's first case at every
-bank (23 cycles, 24 with a scrub forced among the picks). H1 and H6 are
-covered by no test.
+bank (23 cycles, 24 with a scrub forced among the picks). It also sets up
+eight demands of ``CREDIT_SIZE`` to one idle port with a forced scrub, a
+forced pick and both waiting, at every bank, and checks 15, 15 and 16 cycles
+and that the forced operation was taken among them (H1). H6 is covered by no
+test.
+
+The forced-scrub cases failed on the RTL of release 1.2 at every bank: the
+last grant came at 14 cycles and no scrub was taken among the eight. The
+scrubber's wait count ran on past eight, so a claim was forced in one cycle
+only; a first-grant demand taken in that cycle left the claim unforced for
+another 16 cycles, and a lane that takes such demands in every cycle could
+miss the 11-cycle bound of "Lane Pipeline" in claim after claim. The count
+now stops at eight, so a forced claim stays forced until a scrub is taken
+(commit a8d5403), and the cases give 15 and 16 cycles as the specification
+states. The reference model already kept a forced scrub waiting until it was
+taken.
 
 ====  ========  ===============================================  =======================================================
 ID    Severity  Failing case                                     Change

@@ -405,7 +405,7 @@ The operation of each cycle is chosen in this order:
 1. a first-grant demand, chosen by the first-grant pointer, unless the
    priority is withheld (below);
 2. a scrub, when the scrubber's claim (raised once in 32 cycles) has waited
-   eight cycles;
+   eight cycles, and in every cycle after that until a scrub is taken;
 3. a picked grant, when a pick has been possible in each of the last seven
    cycles and was not taken;
 4. an event, when a queue head is addressed to the lane, chosen by the event
