@@ -47,3 +47,6 @@ top_flat_ahb_hold,2026-12-26,cgs_top,flat,0.0302,0.0,-0.0019,,,3393.1,flat hold 
 top_eco_hold_25,2026-12-26,cgs_top,signoff,0.0274,0.0,0.0281,,0,3396.4,repair hold margin 25 ps: 260 cells added; flat +30.2 ps setup and +10.1 ps hold at FF; layout figures recorded again
 bank_release_1_2,2026-12-26,cgs_bank,signoff,0.0448,0.0,0.0095,0,0,5309.4,release 1.2 from a clean checkout of 691e9ea; release bars pass with 29 checks; 47 recorded figures unchanged; mutants 30 of 30 and 20 of 20
 top_release_1_2,2026-12-26,cgs_top,signoff,0.0274,0.0,0.0281,,0,3396.4,release 1.2 from a clean checkout of 691e9ea; release bars pass with 30 checks; goals under load 10 and bursts 14 cycles; mutants 29 of 30 and 19 of 20
+top_scrubber_port,2026-12-26,cgs_top,signoff,0.0220,0.0,0.0279,,0,3384.1,"top rebuilt on the bank with the scrubber fix: layout checks fail electrical, port_buffers: gnt7_ready meets an AND3 that the repair folded its buffer into"
+bank_scrubber_fix,2026-12-26,cgs_bank,signoff,0.0493,0.0,0.0092,0,0,5316.7,scrubber claim held until taken (a8d5403); whole run with --record at d1d0438 passes 28 checks; mutants 30 of 30 and 20 of 20
+top_scrubber_fix,2026-12-26,cgs_top,signoff,0.0137,0.0,0.0279,,0,3385.2,repair stage buffers gnt7_ready again (d1d0438); whole run with --record passes 29 checks; flat +22.7 ps setup and +9.7 ps hold at FF; mutants 30 of 30 and 19 of 20
