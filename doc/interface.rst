@@ -109,14 +109,14 @@ at each output.
 3.3 Grant Latency
 -----------------
 
-A demand accepted at ``ev<i>`` for a port with no requested units and room in
-its pool for one ``CREDIT_SIZE`` gets its first grant at ``gnt<b>`` 7 cycles
-after acceptance, at every bank, while ``gnt<b>_ready`` is high, unless other
-first grants of bank *b* come before it or its lane withholds the priority of
-such demands for a cycle (specification, section "Lane Pipeline"). The
-following table gives the cycle of the first grant for the cases that the
-specification bounds (its section "Pipeline and Grant Latency"). Cycle 0 is
-the cycle that ends with the acceptance edge.
+A demand accepted at ``ev<i>`` for a port with no requested units, no demand
+in flight and room in its pool for one ``CREDIT_SIZE`` gets its first grant at
+``gnt<b>`` 7 cycles after acceptance, at every bank, while ``gnt<b>_ready`` is
+high, unless other first grants of bank *b* come before it or its lane
+withholds the priority of such demands for a cycle (specification, section
+"Lane Pipeline"). The following table gives the cycle of the first grant for
+the cases that the specification bounds (its section "Pipeline and Grant
+Latency"). Cycle 0 is the cycle that ends with the acceptance edge.
 
 =================================================================  =====================
 Traffic in the acceptance cycle                                    First grant valid
@@ -127,8 +127,9 @@ them a demand to an idle port, with or without picked grants of
 the lane's other port
 Eight demands to the eight idle ports of one bank, one on each     Cycles 7 to 14, one
 input                                                              grant in each
-Eight demands to one idle port, one on each input, of at most      Cycles 7 to 14
-``CREDIT_SIZE`` units each, room in the pool for all of them, no
+Eight demands to one idle port, one on each input, of any size     Cycles 7 to 14, one
+up to 1,023 units, room in the pool for a first grant of each,     grant in each
+with or without picked grants of the lane's other port and a
 forced scrub or pick waiting
 =================================================================  =====================
 
@@ -136,9 +137,11 @@ The figures hold for any cycle of the scrubber's claim period. A demand that
 waits behind earlier events of its own input, in the input's skid buffer or
 in its queue in the bank, is granted that much later. Under the uniform load
 of the specification the worst latency measured is given in the integration
-notes. Eight demands to one idle port of more than ``CREDIT_SIZE`` units each
-are not bounded: once the first first grant leaves a remainder, the port has
-a ready slot and the later demands are granted by the pick.
+notes. Each demand of the eight to one idle port gets a first grant of at
+most ``CREDIT_SIZE`` units, and the rest of a larger demand is granted later
+by the pick. Two such groups of eight, or a group and eight demands to the
+eight ports of the bank, whose first grants meet at the bank's output are
+outside the figures of the table.
 
 4. Descriptors
 ==============
@@ -174,8 +177,8 @@ following points decide what a scoreboard expects.
 * The data-landed and grant-lost events that answer one grant add up to the
   units of that grant. The block relies on this and does not check it.
 * A demand of 0 units, or one cut to 0 by the slot limit, still forms a first
-  grant operation when its port has no ready slot, the pool has room and the
-  lane has a free first-grant entry (specification, section "Grants and the
+  grant operation when its port had no ready slot as it entered its queue in
+  the bank, the pool has room and the lane has a free first-grant entry (specification, section "Grants and the
   Path Pick"). That operation finds no requested units, so it gives no grant
   and counts in ``EMPTY_PICKS``.
 
@@ -359,14 +362,17 @@ Events of one input to one port                   In the order of acceptance. Ev
 Event and picked grant of one slot in flight      Order free. The later of the two sees the result of the earlier
                                                   through forwarding.
 Demands to idle ports of one lane, of different   The lane takes demands to idle ports before its other events, by
-inputs                                            round robin over the inputs, one a cycle, until it has taken three
+inputs                                            round robin over the inputs, one a cycle, until it has taken eight
                                                   of them while another operation waited. It then takes one
                                                   operation by its other rules, which can be an event taken before
-                                                  a waiting demand to an idle port. Each such demand forms a first
-                                                  grant while the lane has one of its four first-grant entries
-                                                  free, otherwise it only marks its slot ready. Which one comes
-                                                  first is free, and so are the grant sizes where the pool runs
-                                                  short.
+                                                  a waiting demand to an idle port. A demand counts as one to an
+                                                  idle port when its port had no ready slot as the demand entered
+                                                  its queue in the bank, also when an earlier demand has left a
+                                                  ready slot by the time it is taken. Each such demand forms a
+                                                  first grant while its pool has room and the lane has one of its
+                                                  four first-grant entries free, otherwise it only marks its slot
+                                                  ready. Which one comes first is free, and so are the grant sizes
+                                                  where the pool runs short.
 First grant and earlier picked grants of one      A picked grant of the slot formed before the demand may still wait
 slot                                              in the lanes' or the top's grant queue when the first grant passes
                                                   it, so the slot's grants can leave out of the order of their
@@ -494,7 +500,7 @@ The scrubber raises a claim at the edges R+36+32j. A lane that dispatches no
 scrub in the eight cycles that end at edges R+37+32j to R+44+32j is forced to
 dispatch one ahead of any event or picked grant, in the cycle that ends at
 edge R+45+32j, or, when demands to idle ports are taken first, after at most
-three of them, by the cycle that ends at edge R+48+32j. The lanes dispatch
+eight of them, by the cycle that ends at edge R+53+32j. The lanes dispatch
 nothing before edge R+133, so the first forced scrub can come at edge R+141
 (j = 3). Only a lane that is kept busy sees forced scrubs.
 

@@ -262,10 +262,11 @@ ready bits in flip-flops. A grant comes from one of two sources.
   port's slot pointer. It skips the slots whose grant operations are in flight
   (stages M and X of section 7), so a slot is granted at most once in three
   cycles and a one-unit demand gives exactly one grant operation.
-* A demand forms its own first grant in its update when its port has no ready
-  slot at dispatch, the pool has room, and the lane has a free first-grant
-  entry (section 7.3). Otherwise the demand only sets the slot ready and joins
-  the round robin.
+* A demand forms its own first grant in its update when its port had no
+  ready slot as the demand entered its queue in the bank, and at dispatch the
+  pool has room and the lane has a free first-grant entry (sections 7.2 and
+  7.3). Otherwise the demand only sets the slot ready and joins the round
+  robin.
 
 In the grant's update the path is chosen by deficit-weighted round robin. The
 grant takes the next path after ``pointer`` whose deficit is not zero, counting
@@ -361,19 +362,25 @@ at most one of them in each cycle. Only heads are taken, so events of one
 input keep their order, while events of different inputs may be taken in
 either order.
 
-A head is a *first-grant demand* of a lane when all of the following hold in
-the cycle:
+Each queue entry carries a class bit. An event is of the *first-grant class*
+when it is a demand and the port that it addresses has no ready slot in the
+cycle in which the event first stands in the pin register, judged from the
+port's ready bits, which a slot's update sets or clears in its X stage
+(section 6.5). The bit is set in that cycle and moves with the event; it is
+never judged again. Every demand of an incast to an idle port is therefore of
+the first-grant class, also when an earlier demand of the incast has left a
+remainder, and so a ready slot, by the time that it reaches dispatch.
 
-* it is a demand to one of the lane's ports;
-* that port has no ready slot in the cycle, judged from its ready bits, which
-  a slot's update sets or clears in its X stage (section 6.5);
+A head is a *first-grant demand* of a lane in a cycle when all of the
+following hold:
+
+* it is of the first-grant class and addresses one of the lane's ports;
 * that port's pool has room for one ``CREDIT_SIZE`` in the cycle (section
   6.2);
 * the lane has a free first-grant entry (section 7.3).
 
-Several demands to one idle port can each be a first-grant demand, in
-consecutive cycles, since a first grant clears or sets its slot's ready bit
-only in its X stage.
+A head of the first-grant class that misses one of the last two conditions is
+served in that cycle like any other head addressed to the lane.
 
 The dispatcher keeps two round-robin pointers over the inputs. The first-grant
 pointer chooses among the inputs whose head is a first-grant demand, and the
@@ -419,38 +426,36 @@ four-entry first-grant queue: the entries taken plus the first-grant demands
 in M and X must be fewer than four in the dispatch cycle. A first-grant demand
 whose update forms no grant (zero units, or cut to nothing by the slot limit)
 frees its place when it leaves X. A demand taken by rule 4 forms its first
-grant in the same way when it meets the conditions of a first-grant demand in
-that cycle (section 7.2), and it then counts among the first-grant demands in
-M and X; otherwise it only marks its slot ready, and the slot is granted by
-the pick.
+grant in the same way when it is a first-grant demand in that cycle (section
+7.2), and it then counts among the first-grant demands in M and X; otherwise
+it only marks its slot ready, and the slot is granted by the pick.
 
-The priority of rule 1 is withheld while three first-grant demands have been
-taken by rule 1, each in a cycle in which another operation waited (a queue
-head addressed to the lane that is not a first-grant demand, a forced scrub
-or a forced pick), since the lane last took an event by rule 4, a picked
-grant, forced or not, or a scrub that was not forced. It is given back as soon as the lane takes one of these; a
-forced scrub leaves it withheld. A forced pick comes at most once in
-eight cycles and a forced scrub at most once in 32. Hence:
+The priority of rule 1 is withheld once eight first-grant demands have been
+taken by rule 1, each in a cycle in which another operation waited, since the
+lane last took an event by rule 4, a picked grant by rule 5 or a scrub by
+rule 6. Another operation waits when a second head is addressed to the lane,
+of either class, or when a scrub or a pick is forced. The priority is given
+back when the lane takes an operation by rule 4, 5 or 6; a forced scrub and a
+forced pick leave it withheld. The limit of eight lets the eight demands of
+one incast go in consecutive cycles, and a lane whose last operation was an
+event, a picked grant or a scrub of rules 4 to 6 starts an incast with none
+counted. A forced pick comes at most once in eight cycles and a forced scrub
+at most once in 32. Hence:
 
-* a claimed scrub waits at most 11 cycles: eight until rule 2 forces it,
-  then at most three first-grant demands;
-* a possible pick waits at most 11 cycles: 7 cycles by rule 3, then at most
-  three first-grant demands and one forced scrub, after which the priority
-  stays withheld;
-* a head addressed to the lane that is not a first-grant demand is taken
-  within 72 cycles of reaching the head of its queue. While it waits, the
-  lane takes at most three first-grant demands between two operations of
-  rules 3 to 6, and of any two of those at most one is a forced pick, so the
-  lane takes an event by rule 4 at least once in eight cycles, plus one cycle
-  for each forced scrub, at most one in 32. The event pointer reaches the
-  waiting head after at most seven other heads.
-
-A head that is a first-grant demand is taken by rule 1 while it remains one.
-The argument above does not cover a demand that stops being one while it
-waits, because its port gets a ready slot: the takes of other first-grant
-demands then need not count towards withholding. The worst such case worked
-by hand is taken 69 cycles after it reached the head (Ouzel-CGS Design
-Review, section 4, H6); no bound is claimed for it.
+* a claimed scrub waits at most 16 cycles: eight until rule 2 forces it,
+  then at most eight first-grant demands;
+* a possible pick waits at most 16 cycles: seven until rule 3 forces it, then
+  at most eight first-grant demands and one forced scrub, after which the
+  priority stays withheld;
+* every head addressed to the lane, of either class, is taken within 86
+  cycles of reaching the head of its queue. While it waits, each first-grant
+  demand taken by rule 1 counts towards withholding, since the waiting head
+  is a second head, and rules 5 and 6 take nothing. Between two events taken
+  by rule 4 the lane therefore takes at most eight first-grant demands besides
+  forced operations, and the event pointer reaches the waiting head after at
+  most seven other heads. The wait is thus at most 64 first-grant demands,
+  eight events, one forced pick in every eight cycles and one forced scrub in
+  every 32, which is 86 cycles.
 
 7.4 Grant Merge
 ---------------
@@ -539,8 +544,10 @@ top's queues of its output for the skid buffer.
 
 The grant latency is counted from the cycle in which a demand is accepted at
 ``ev<i>`` to the cycle in which its first grant is valid at ``gnt<b>``, for a
-demand to an *idle port*: one with no requested units and room for one
-``CREDIT_SIZE`` in its pool, with ``gnt<b>_ready`` high. The bound is 14 cycles
+demand to an *idle port*: one with no requested units, no demand in flight
+and room for one ``CREDIT_SIZE`` in its pool, with ``gnt<b>_ready`` high.
+Demands accepted in the same cycle count as one another's peers, not as
+demands in flight. The bound is 14 cycles
 at every bank. The design meets it in the cases of the second table below,
 whatever the other ports carry in them, and under the uniform load of section
 10. The register stages
@@ -562,11 +569,14 @@ Total latency in cycles                             7
 
 Each output carries one grant per cycle, so eight demands to the eight idle
 ports of one bank in one cycle give eight first grants on one output, and the
-last of them leaves seven cycles after the first. The lone latency of 7
-cycles at every bank is what keeps that case within 14. On its way a first
-grant goes ahead of everything that is not a first grant:
+last of them leaves seven cycles after the first. The same holds for an
+*incast*, eight demands in one cycle to one idle port, one on each input. The
+lone latency of 7 cycles at every bank is what keeps these cases within 14.
+On its way a first grant goes ahead of everything that is not a first grant:
 
-* at dispatch, before every other operation of its lane (section 7.3);
+* at dispatch, before every other operation of its lane, as a demand of the
+  first-grant class whose class was fixed when it entered its queue (sections
+  7.2 and 7.3);
 * in the merge, before the lanes' picked grants, with credits of its own
   (section 7.4);
 * in the top, through a queue of its own that goes before the grant queue
@@ -598,46 +608,54 @@ Burst (b): eight demands in one cycle, one to each idle port   7 to 14 cycles, o
 of one bank                                                    on each cycle
 Burst (c): burst (a) with the lane's other port busy with      7 cycles
 picked grants
-Eight demands of ``CREDIT_SIZE`` in one cycle to one idle      7 to 14 cycles, one
-port, one on each input, room in the pool for all of them,     on each cycle
-the lane otherwise idle
-Bursts (a) and (b) and the eight demands to one port,          As (a) and (b) and
-acceptance swept over a scrub claim period                     the eight to one port
+Incast: eight demands in one cycle to one idle port, one on    7 to 14 cycles, one
+each input, each of 1 unit, ``CREDIT_SIZE``, twice             on each cycle
+``CREDIT_SIZE``, 1,023 units or a mix of these, room in the
+pool for a first grant of each
+Incast, with the lane's other port busy with picked grants,    7 to 14 cycles, one
+a forced scrub waiting, a forced pick waiting, or both         on each cycle
+Bursts (a) and (b) and the incasts, acceptance swept over a    As unswept
+scrub claim period
 =============================================================  ==================
 
 In burst (a) the demand is a first-grant demand and goes before the seven
 other heads. In burst (b) each lane takes its two demands in consecutive
 cycles, and the eight first grants leave the merge in eight consecutive
-cycles, in the order of its first-grant round robin. A forced scrub or a
-forced pick does not delay a first-grant demand, and in these cases the
-priority is never withheld, so a scrub claim changes no figure of the table.
-Eight demands to one idle port in one cycle, each of at most ``CREDIT_SIZE``
-units, with room in the port's pool for every one of them, also give 7 to 14
-cycles when no forced scrub or forced pick waits in the lane, since each of
-them is a first-grant demand and the lane takes one in each cycle. With a
-forced operation waiting, the priority is withheld after three of them and
-the later ones come one cycle later for each forced operation taken, so the
-last comes after 16 cycles when a forced scrub and a forced pick both wait.
-A demand of more units leaves a remainder and so a ready slot, and the
-demands to the port dispatched after that update are granted by the pick;
-this case is outside the bound. The worst case worked by hand gives 23
-cycles with the lane otherwise idle and 32 with the lane's other port busy
-with picked grants (Ouzel-CGS Design Review, section 4, F1 and H2). The
-latency run sets up the first of these at every bank with eight demands of
-twice ``CREDIT_SIZE`` and measures 23 cycles; a scrub forced among the picks
-adds one, 24.
+cycles, in the order of its first-grant round robin. In an incast each of the
+eight demands enters its queue while the port has no ready slot, so all eight
+are of the first-grant class. The lane takes one of them in each cycle, in
+the order of its first-grant round robin, and the first grants leave the
+merge in eight consecutive cycles. A first grant takes at most
+``CREDIT_SIZE`` units, so a larger demand leaves a remainder that the pick
+grants later, and it makes the port ready without changing the class of the
+other seven. A forced scrub or a forced pick waits behind first-grant
+demands, and in these cases the lane has counted none towards withholding
+when the burst or incast arrives, since its last operation was an event, a
+picked grant or a scrub of rules 4 to 6. The eight demands of an incast
+therefore go in consecutive cycles, and the forced scrub and the forced pick
+are taken in the two cycles after the last of them, within their bounds of
+section 7.3. A scrub claim changes no figure of the table.
 
 The bound cannot hold for every traffic: one output carries one grant per
 cycle, so first grants of one bank that arrive faster than that for long
-enough exceed it, as do two bursts (b) to one bank a few cycles apart. The
-bound is claimed for the cases of the table and measured under the uniform
-load.
+enough exceed it. The cases outside the bound are these:
+
+* two bursts (b) or two incasts to one bank, or one of each, whose first
+  grants meet at the bank's output, such as two in consecutive cycles;
+* a demand behind earlier events of its own input, by the delay given above;
+* an incast to a lane whose priority is already withheld, or partly counted,
+  because first-grant demands went just before it while other operations
+  waited.
+
+The bound is claimed for the cases of the table and measured under the
+uniform load.
 
 Under the uniform load of section 10 the testbench reports the worst latency
-of every demand to an idle port as ``idle_port_latency_under_load``, and the
-worst of the burst cases as ``idle_port_latency_burst``. A demand to an idle
-port that finds all four first-grant entries of its lane taken is granted by
-the pick instead (section 7.3), which the uniform load shows in that figure.
+of every demand to an idle port as ``idle_port_latency_under_load``, the
+worst of the burst cases as ``idle_port_latency_burst`` and the worst of the
+incast cases as ``idle_port_latency_incast``. A demand to an idle port that
+finds all four first-grant entries of its lane taken is granted by the pick
+instead (section 7.3), which the uniform load shows in that figure.
 
 10. Throughput
 ==============

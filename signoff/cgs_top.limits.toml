@@ -90,6 +90,13 @@ max = 14
 figure = "bench_max_idle_port_latency_burst"
 max = 14
 
+# Incast: eight demands in one cycle to one idle port with room in its pool
+# for a first grant of each, of any size up to the largest demand, with a
+# forced scrub and a forced pick waiting in the lane, worst over every bank
+[[goal]]
+figure = "bench_max_idle_port_latency_incast"
+max = 14
+
 # Sustained rates under the uniform workload, per 1,000 cycles
 [[goal]]
 figure = "bench_events_per_kcycle"
