@@ -481,3 +481,98 @@ H12   minor     "A queue head that is not a first-grant demand"  Both reworded t
                 and "a picked grant or a scrub that was not
                 forced" could exclude forced picks.
 ====  ========  ===============================================  =======================================================
+
+5. Review of the Incast Change (Release 1.3)
+============================================
+
+Release 1.2 left F1, G1, G2, H1, H2 and H6 open: eight demands to one idle
+port in one cycle missed the 14-cycle bound once a demand left a remainder
+(23 cycles measured for eight demands of twice ``CREDIT_SIZE``) or a forced
+scrub or pick waited (15 and 16 cycles), and a head that stopped being a
+first-grant demand had no bound. Such an incast is the traffic that a
+receiver-driven transport is built for, and the requirements bound the
+latency of every demand to an idle port with free credit, so release 1.3
+changes the design. A demand's class is fixed when it enters its bank's
+queue, the first-grant priority is withheld only after eight first-grant
+demands taken while another operation waits, forced scrubs and picks leave
+it withheld, and the bounds of the lane were derived again (specification,
+sections "Grants and the Path Pick", "Event Queues and Dispatch", "Lane
+Pipeline" and "Pipeline and Grant Latency").
+
+The changed specification was read against the requirements, before the RTL
+was changed, by one reader who had no part in it and was given only the
+requirements and the specification. The reader worked the cases by hand,
+cycle by cycle, and ran nothing: incasts of every size with a forced scrub
+and a forced pick waiting at every phase of the claim period, an incast
+followed by a burst, streams of incasts to a lane's two ports, and a claimed
+scrub in each. The text read judged the class in the event's first cycle in
+the pin register. The RTL judges it one cycle earlier, as the event reaches
+the pins, and the specification now says so: placed with the judgment in the
+pin-register cycle, the bank missed setup by 67 ps on the dispatch path, and
+with it at the pins it met setup by 20 ps at placement. No case of the
+reading depends on that cycle.
+
+The reader found these cases to meet the bound: a lone demand (7 cycles,
+also over a claim period and with the bank's other ports busy with picked
+grants), burst (b) at four, three and two lanes, also with a forced scrub and
+a forced pick in every lane, the incast on distinct slots at each size (7 to
+14), the incast with a forced scrub and a forced pick waiting at each claim
+phase (the last grant at 14, the scrub and the pick each within 16 cycles),
+the incast with the lane's other port busy with picked grants (not split),
+an incast followed by a burst twelve or more cycles later, and streams of
+incasts ten or more cycles apart. No stream broke the bounds of a claimed
+scrub (16 cycles), a pick (16) or a queue head (86). The findings, the
+changes made for them and what covers them are listed in the following
+table.
+
+====  ========  ===============================================  =======================================================  ====================================
+ID    Severity  Failing case                                     Change, or reason for none                               Covered by
+====  ========  ===============================================  =======================================================  ====================================
+J1    serious   An incast fills its output for eight cycles, so  None possible: one output carries one grant per cycle,   Specification, "Pipeline and Grant
+                a lone demand to another port of the bank        so nine first grants in eight cycles delay one of them   Latency", list of cases outside the
+                accepted one cycle after it pushes one incast    past 14. The bound is claimed when no other first grant  bound. Not run.
+                demand to 15 (its lane finds its four            of the bank meets the case, and both cases are listed
+                first-grant entries taken and the demand goes    outside it. Eight first-grant entries would keep the
+                to the pick), and one accepted the cycle before  demand on the first-grant path but not within 14, and
+                it, with a picked grant waiting, makes the       were not added.
+                merge's exception split the incast (15).
+J2    serious   Burst (a) allowed first-grant-class demands to   Burst (a) now requires the seven others to be of no      ``latency`` (burst (a) with
+                a port with a demand in flight among the seven   first-grant class, as the testbench sets it up.          events that are not demands to
+                others; they go first and the demand comes at                                                             ports without a ready slot)
+                14, or 15 with a picked grant waiting.
+J3    serious   Whether a demand cut to nothing forms a first    Stated: a first grant is the smaller of the requested    ``latency`` (incast of 1,023
+                grant was ambiguous once first-grant demands     units after the demand's add and the reservation, and    units to one slot)
+                can meet a slot that already asks: eight         only a slot with none after the add gives no grant, as
+                demands of 1,023 units to one slot gave eight    the RTL does.
+                first grants or one.
+J4    serious   Whether the pick skips a slot whose first-grant  Stated: the pick skips every slot with a grant           ``latency`` (incast cases, where
+                demand is in M or X was unstated, and the two    operation in M or X, first-grant demands included, as    the remainders are picked while
+                readings give different grants.                  the RTL does; the three-cycle statement is limited to    later demands are in flight)
+                                                                 the pick.
+J5    moderate  The cases outside the bound were vague for an    The list now names a second incast or burst (b)          Specification, "Pipeline and Grant
+                incast followed by a burst: it fails up to       accepted fewer than eight cycles after the first, or     Latency". Not run.
+                seven cycles apart, and at eight with a picked   eight cycles after it while a picked grant waits.
+                grant waiting.
+J6    moderate  Two forced scrubs can be 24 cycles apart, not    Restated with ceilings: at most ceil(W / 32) forced      ``starve`` (stream of incasts,
+                32. The 86-cycle head bound still holds with     scrubs in W cycles; the head waits at most 85 cycles     worst head wait against 86)
+                ceilings (85 cycles of waiting).                 and is taken in the 86th.
+J7    moderate  A grant-lost event in flight makes a slot        The idle port now also excludes a grant-lost event in    Specification and Interface
+                ready, so a demand to a port that the            flight.                                                  Description, "Grant Latency".
+                definition called idle missed the first-grant
+                class (10 cycles, more behind other first
+                grants).
+J8    moderate  The cycle in which a returned credit can be      Stated: a credit spent in cycle t can be spent again     ``latency`` (incast cases, one
+                spent, and whether an entry counts in the        from t+4, and an entry counts as taken up to and         grant a cycle through the merge)
+                cycle that its grant leaves, were unstated;      including the cycle in which the merge sends its grant,
+                with one spare entry they decide the class of    as the RTL does.
+                an incast demand.
+J9    minor     "Served in that cycle like any other head" can   Reworded: it counts as any other head for rule 4.        None needed.
+                be read as "taken in that cycle".
+J10   minor     "Each lane takes its two demands" assumes four   Reworded to the demands of its own ports.                None needed.
+                lanes.
+J11   minor     A sweep takes at most 257 ticks with the wait    Corrected.                                               None needed.
+                of a claim, not under 256.
+J12   minor     A demand's class can be old after a long wait,   Stated as intended; the pick's bound is stated for a     None needed.
+                and the 16-cycle pick bound holds only for a     pick that stays possible.
+                pick that stays possible.
+====  ========  ===============================================  =======================================================  ====================================

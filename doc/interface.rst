@@ -110,21 +110,22 @@ at each output.
 -----------------
 
 A demand accepted at ``ev<i>`` for a port with no requested units, no demand
-in flight and room in its pool for one ``CREDIT_SIZE`` gets its first grant at
-``gnt<b>`` 7 cycles after acceptance, at every bank, while ``gnt<b>_ready`` is
-high, unless other first grants of bank *b* come before it or its lane
-withholds the priority of such demands for a cycle (specification, section
-"Lane Pipeline"). The following table gives the cycle of the first grant for
-the cases that the specification bounds (its section "Pipeline and Grant
-Latency"). Cycle 0 is the cycle that ends with the acceptance edge.
+or grant-lost event in flight and room in its pool for one ``CREDIT_SIZE``
+gets its first grant at ``gnt<b>`` 7 cycles after acceptance, at every bank,
+while ``gnt<b>_ready`` is high, unless other first grants of bank *b* come
+before it, on its way or at the output, or its lane withholds the priority of
+such demands for a cycle (specification, section "Lane Pipeline"). The
+following table gives the cycle of the first grant for the cases that the
+specification bounds (its section "Pipeline and Grant Latency"). Cycle 0 is
+the cycle that ends with the acceptance edge.
 
 =================================================================  =====================
 Traffic in the acceptance cycle                                    First grant valid
 =================================================================  =====================
 Only the demand                                                    Cycle 7
 Seven events of the other inputs to the demand's lane, none of     Cycle 7
-them a demand to an idle port, with or without picked grants of
-the lane's other port
+them a demand to a port without requested units, with or without
+picked grants of the lane's other port
 Eight demands to the eight idle ports of one bank, one on each     Cycles 7 to 14, one
 input                                                              grant in each
 Eight demands to one idle port, one on each input, of any size     Cycles 7 to 14, one
@@ -141,7 +142,9 @@ notes. Each demand of the eight to one idle port gets a first grant of at
 most ``CREDIT_SIZE`` units, and the rest of a larger demand is granted later
 by the pick. Two such groups of eight, or a group and eight demands to the
 eight ports of the bank, whose first grants meet at the bank's output are
-outside the figures of the table.
+outside the figures of the table, and so is any other first grant of bank
+*b* that meets the eight on their way (specification, section "Pipeline and
+Grant Latency").
 
 4. Descriptors
 ==============

@@ -259,9 +259,11 @@ ready bits in flip-flops. A grant comes from one of two sources.
 
 * The source pick of a lane selects a port by round robin among its ports that
   have a ready slot and pool room, and then the next ready slot after that
-  port's slot pointer. It skips the slots whose grant operations are in flight
-  (stages M and X of section 7), so a slot is granted at most once in three
-  cycles and a one-unit demand gives exactly one grant operation.
+  port's slot pointer. It skips the slots with a grant operation in flight
+  (stages M and X of section 7), a first-grant demand included, so the pick
+  grants a slot at most once in three cycles and a one-unit demand gives
+  exactly one grant operation. First-grant demands of several inputs to one
+  slot can grant it in consecutive cycles, through forwarding.
 * A demand forms its own first grant in its update when its port had no
   ready slot as the demand entered its queue in the bank, and at dispatch the
   pool has room and the lane has a free first-grant entry (sections 7.2 and
@@ -276,9 +278,12 @@ deficit with deficit = min(deficit + weight, 63), using the weights as read,
 then moves every weight one step toward its configured value, and then picks. Every weight is at least 1,
 so a refill always leaves a path to pick. The grant stamps ``last`` with the
 bank age. A grant operation that finds no requested units releases its whole
-reservation and counts in ``EMPTY_PICKS``. A first grant that finds nothing
-(a demand of zero units, or one cut to nothing by the slot limit) counts there
-too.
+reservation and counts in ``EMPTY_PICKS``. A first grant, like every grant,
+is the smaller of the slot's requested units after the demand's own add and
+the reservation, so a demand of zero units, or one cut to nothing by the slot
+limit, still grants from units that the slot already asks for. A first grant
+that finds no requested units after the add forms no grant and counts in
+``EMPTY_PICKS`` too.
 
 Each port's slot pointer is 0 after reset and names the slot of the port's
 last picked grant. The pick searches upward from the slot after it, wrapping,
@@ -299,7 +304,8 @@ slot's outstanding units are not zero and its age (bank age minus ``last``,
 modulo 512) is at least ``TIMEOUT``, the scrub update sets outstanding to zero,
 releases those units to the pool and counts in ``RECLAIMED``. A full sweep
 takes at most 32 x 512 cycles, which the minimum prescale of 64 cycles keeps
-under 256 ticks, so the modulo age never wraps before a visit.
+at most 257 ticks with the wait of a claim, so the modulo age never wraps
+before a visit.
 
 Because the entry has one ``last`` time, credit lost on a slot that keeps
 receiving grants is reclaimed only one timeout after that slot's last grant.
@@ -364,9 +370,9 @@ either order.
 
 Each queue entry carries a class bit. An event is of the *first-grant class*
 when it is a demand and the port that it addresses has no ready slot in the
-cycle in which the event first stands in the pin register, judged from the
-port's ready bits, which a slot's update sets or clears in its X stage
-(section 6.5). The bit is set in that cycle and moves with the event; it is
+cycle in which the event reaches the bank's pins, judged from the port's ready
+bits, which a slot's update sets or clears in its X stage (section 6.5). The
+bit is written into the pin register with the event and moves with it; it is
 never judged again. Every demand of an incast to an idle port is therefore of
 the first-grant class, also when an earlier demand of the incast has left a
 remainder, and so a ready slot, by the time that it reaches dispatch.
@@ -379,8 +385,11 @@ following hold:
   6.2);
 * the lane has a free first-grant entry (section 7.3).
 
-A head of the first-grant class that misses one of the last two conditions is
-served in that cycle like any other head addressed to the lane.
+A head of the first-grant class that misses one of the last two conditions
+counts in that cycle as any other head addressed to the lane, for rule 4.
+The class can be old when the demand waited behind earlier events of its
+input; the demand then still goes by rule 1 ahead of its port's picks, which
+is intended, since it is bounded by the withholding below.
 
 The dispatcher keeps two round-robin pointers over the inputs. The first-grant
 pointer chooses among the inputs whose head is a first-grant demand, and the
@@ -423,9 +432,10 @@ The operation of each cycle is chosen in this order:
 A picked grant needs a free entry in the lane's four-entry grant queue,
 counting the grants in M and X. A first grant needs a free entry in the lane's
 four-entry first-grant queue: the entries taken plus the first-grant demands
-in M and X must be fewer than four in the dispatch cycle. A first-grant demand
-whose update forms no grant (zero units, or cut to nothing by the slot limit)
-frees its place when it leaves X. A demand taken by rule 4 forms its first
+in M and X must be fewer than four in the dispatch cycle, and an entry counts
+as taken up to and including the cycle in which the merge sends its grant. A
+first-grant demand whose update forms no grant (no requested units after its
+add) frees its place when it leaves X. A demand taken by rule 4 forms its first
 grant in the same way when it is a first-grant demand in that cycle (section
 7.2), and it then counts among the first-grant demands in M and X; otherwise
 it only marks its slot ready, and the slot is granted by the pick.
@@ -439,23 +449,26 @@ back when the lane takes an operation by rule 4, 5 or 6; a forced scrub and a
 forced pick leave it withheld. The limit of eight lets the eight demands of
 one incast go in consecutive cycles, and a lane whose last operation was an
 event, a picked grant or a scrub of rules 4 to 6 starts an incast with none
-counted. A forced pick comes at most once in eight cycles and a forced scrub
-at most once in 32. Hence:
+counted. A forced pick comes at most once in eight cycles. The scrubber raises
+one claim every 32 cycles, so two forced scrubs can be as close as 24 cycles
+but there are at most ceil(W / 32) of them in W cycles. Hence:
 
 * a claimed scrub waits at most 16 cycles: eight until rule 2 forces it,
   then at most eight first-grant demands;
-* a possible pick waits at most 16 cycles: seven until rule 3 forces it, then
-  at most eight first-grant demands and one forced scrub, after which the
-  priority stays withheld;
+* a pick that stays possible waits at most 16 cycles: seven until rule 3
+  forces it, then at most eight first-grant demands and one forced scrub,
+  after which the priority stays withheld. A pick that stops being possible
+  (its grant queue or its pool full) starts the count again;
 * every head addressed to the lane, of either class, is taken within 86
   cycles of reaching the head of its queue. While it waits, each first-grant
   demand taken by rule 1 counts towards withholding, since the waiting head
   is a second head, and rules 5 and 6 take nothing. Between two events taken
   by rule 4 the lane therefore takes at most eight first-grant demands besides
   forced operations, and the event pointer reaches the waiting head after at
-  most seven other heads. The wait is thus at most 64 first-grant demands,
-  eight events, one forced pick in every eight cycles and one forced scrub in
-  every 32, which is 86 cycles.
+  most seven other heads. The W cycles in which it waits thus hold at most
+  64 first-grant demands, seven other events, ceil(W / 8) forced picks and
+  ceil(W / 32) forced scrubs, which gives W at most 85, and the head is taken
+  in the 86th cycle at the latest.
 
 7.4 Grant Merge
 ---------------
@@ -465,7 +478,10 @@ grant register, in two classes with credits of their own. A first grant needs
 a credit for the top's first-grant queue of the bank's output and a picked
 grant a credit for the top's grant queue. The bank starts with four credits
 of each class, and gets one back on ``gnt_first_credit`` or ``gnt_credit``
-when an entry of that queue is freed. The lanes' first-grant queues are served
+when an entry of that queue is freed. A credit spent on a grant that the merge
+sends in cycle t can be spent again from cycle t+4 (the top's queue passes the
+grant in t+1 and pulses the credit in t+2, the bank registers it at its pin
+in t+3 and counts it), so four credits carry one grant per cycle. The lanes' first-grant queues are served
 by round robin among themselves, and so are the lanes' grant queues, each with
 a pointer of its own.
 
@@ -544,15 +560,15 @@ top's queues of its output for the skid buffer.
 
 The grant latency is counted from the cycle in which a demand is accepted at
 ``ev<i>`` to the cycle in which its first grant is valid at ``gnt<b>``, for a
-demand to an *idle port*: one with no requested units, no demand in flight
-and room for one ``CREDIT_SIZE`` in its pool, with ``gnt<b>_ready`` high.
-Demands accepted in the same cycle count as one another's peers, not as
-demands in flight. The bound is 14 cycles
-at every bank. The design meets it in the cases of the second table below,
-whatever the other ports carry in them, and under the uniform load of section
-10. The register stages
-of a demand that meets no other first grant on its way are listed in the
-following table. They are the same at every bank row.
+demand to an *idle port*: one with no requested units, no event in flight that
+adds requested units (a demand or a grant-lost event) and room for one
+``CREDIT_SIZE`` in its pool, with ``gnt<b>_ready`` high. Demands accepted in
+the same cycle count as one another's peers, not as events in flight. The
+bound is 14 cycles at every bank. The design meets it in the cases of the
+second table below, when no other first grant of the bank meets them on the
+way, and under the uniform load of section 10. The register stages of a demand
+that meets no other first grant on its way are listed in the following table.
+They are the same at every bank row.
 
 ==================================================  ======
 Stage                                               Cycles
@@ -603,7 +619,7 @@ Lone demand, the bank's other seven ports busy with picked     7 cycles
 grants
 Burst (a): an event on every input in the demand's cycle, the  7 cycles
 seven others addressed to the demand's lane and none of them
-a demand to an idle port, the demand on each input position
+of the first-grant class, the demand on each input position
 Burst (b): eight demands in one cycle, one to each idle port   7 to 14 cycles, one
 of one bank                                                    on each cycle
 Burst (c): burst (a) with the lane's other port busy with      7 cycles
@@ -619,8 +635,8 @@ scrub claim period
 =============================================================  ==================
 
 In burst (a) the demand is a first-grant demand and goes before the seven
-other heads. In burst (b) each lane takes its two demands in consecutive
-cycles, and the eight first grants leave the merge in eight consecutive
+other heads. In burst (b) each lane takes the demands to its own ports in
+consecutive cycles, and the eight first grants leave the merge in eight consecutive
 cycles, in the order of its first-grant round robin. In an incast each of the
 eight demands enters its queue while the port has no ready slot, so all eight
 are of the first-grant class. The lane takes one of them in each cycle, in
@@ -638,10 +654,21 @@ section 7.3. A scrub claim changes no figure of the table.
 
 The bound cannot hold for every traffic: one output carries one grant per
 cycle, so first grants of one bank that arrive faster than that for long
-enough exceed it. The cases outside the bound are these:
+enough exceed it. An incast or burst (b) fills its output for eight cycles,
+so one more first grant of the bank in that window delays the last of them
+past 14 cycles, or is itself delayed. The cases outside the bound are these:
 
-* two bursts (b) or two incasts to one bank, or one of each, whose first
-  grants meet at the bank's output, such as two in consecutive cycles;
+* another first grant of the bank that reaches the merge while the eight of
+  an incast or burst (b) pass it, such as a lone demand to another port of the
+  bank accepted up to seven cycles after it; the lane that loses a merge cycle
+  can then find its four first-grant entries taken, and its next demand of
+  the incast is taken by rule 4 and granted by the pick;
+* an incast or burst (b) whose first grant follows another first grant of the
+  bank at the merge while a picked grant waits there, since the merge's
+  eight-cycle count then splits it (section 7.4);
+* a second incast or burst (b) to the bank accepted fewer than eight cycles
+  after the first, or eight cycles after it while a picked grant waits at the
+  merge;
 * a demand behind earlier events of its own input, by the delay given above;
 * an incast to a lane whose priority is already withheld, or partly counted,
   because first-grant demands went just before it while other operations
