@@ -142,6 +142,8 @@ module cgs_bank
 
   logic [INPUTS-1:0]              head_valid;
   bank_event_t [INPUTS-1:0]       heads;
+  logic [INPUTS-1:0]              head_first;
+  logic [PORTS_PER_BANK-1:0]      port_ready;
   logic [LANES-1:0][INPUTS-1:0]   lane_pop;
   logic [INPUTS-1:0]              pop;
 
@@ -159,9 +161,11 @@ module cgs_bank
       .scan_en    (scan_en),
       .in_valid   (ev_valid[i]),
       .in_event   (ev_data[i*BANK_EVENT_WIDTH +: BANK_EVENT_WIDTH]),
+      .port_ready (port_ready),
       .pop        (pop[i]),
       .head_valid (head_valid[i]),
       .head       (heads[i]),
+      .head_first (head_first[i]),
       .credit     (ev_credit[i])
     );
   end
@@ -204,7 +208,9 @@ module cgs_bank
       .age                (age),
       .head_valid         (head_valid),
       .heads              (heads),
+      .head_first         (head_first),
       .pop                (lane_pop[l]),
+      .port_ready         (port_ready[FIRST +: COUNT]),
       .first_valid        (first_valid[l]),
       .first_head         (first_head[l]),
       .first_pop          (first_pop[l]),

@@ -2,13 +2,13 @@
 // cgs_event_dispatch.sv  Choice among the queue heads of a lane
 // ============================================================================
 
-// A head is a first-grant demand when it is a demand to a port of the lane
-// that is idle (no ready slot, pool room) while the lane has a free
-// first-grant entry. First-grant demands are chosen by a round robin of
-// their own, ahead of the other heads unless the lane withholds the
-// priority, and the round robin over all heads addressed to the lane moves
-// only when it is taken, so the priority does not change the order in which
-// the other events are served.
+// A head is a first-grant demand when it carries the first-grant class, which
+// its queue fixed as it entered, addresses a port of the lane whose pool has
+// room, and the lane has a free first-grant entry. First-grant demands are
+// chosen by a round robin of their own, ahead of the other heads unless the
+// lane withholds the priority, and the round robin over all heads addressed
+// to the lane moves only when it is taken, so the priority does not change
+// the order in which the other events are served.
 
 module cgs_event_dispatch
   import cgs_pkg::*;
@@ -21,12 +21,13 @@ module cgs_event_dispatch
   input  logic                     reset,
   input  logic [INPUTS-1:0]        head_valid,
   input  bank_event_t [INPUTS-1:0] heads,
-  input  logic [PORTS-1:0]         port_idle,
+  input  logic [INPUTS-1:0]        head_first,
+  input  logic [PORTS-1:0]         port_room,
   input  logic                     first_free,
   input  logic                     withhold,
   input  logic                     take,
   output logic                     request,
-  output logic                     other_request,
+  output logic                     second_request,
   output logic                     first_request,
   output bank_event_t              selected,
   output logic                     selected_first,
@@ -52,7 +53,7 @@ module cgs_event_dispatch
       local_port      = 3'(heads[i].port - 3'(FIRST_PORT));
       index           = INDEX_WIDTH'(local_port);
       addressed[i]    = head_valid[i] && (local_port < 3'(PORTS));
-      first_demand[i] = addressed[i] && (heads[i].kind == KIND_DEMAND) && port_idle[index];
+      first_demand[i] = addressed[i] && head_first[i] && port_room[index];
     end
   end
 
@@ -70,8 +71,8 @@ module cgs_event_dispatch
     .index   (first_chosen)
   );
 
-  // Heads that are not first-grant demands in this cycle
-  assign other_request  = |(addressed & ~(first_demand & {INPUTS{first_free}}));
+  // At least two heads addressed to the lane
+  assign second_request = |(addressed & (addressed - INPUTS'(1)));
   assign first_request  = first_found && first_free && !withhold;
   assign chosen         = first_request ? first_chosen : event_chosen;
   assign selected       = heads[chosen];

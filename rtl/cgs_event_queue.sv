@@ -13,9 +13,13 @@ module cgs_event_queue
   input  logic        in_valid,
   input  bank_event_t in_event,
 
+  // Ports of the bank with a ready slot
+  input  logic [PORTS_PER_BANK-1:0] port_ready,
+
   input  logic        pop,
   output logic        head_valid,
   output bank_event_t head,
+  output logic        head_first,
   output logic        credit
 );
 
@@ -28,12 +32,14 @@ module cgs_event_queue
 
   logic        pin_valid;
   bank_event_t pin_event;
+  logic        pin_first;
   logic        pin_clk;
 
   logic [1:0]               store_count;
   logic [1:0]               read_pointer;
   logic [1:0]               write_pointer;
   bank_event_t [STORE-1:0]  store;
+  logic [STORE-1:0]         store_first;
 
   logic pin_taken;
   logic store_taken;
@@ -50,8 +56,11 @@ module cgs_event_queue
     .gated_clk   (pin_clk)
   );
 
+  // The first-grant class is judged once, from the ready bits of the cycle
+  // in which the event reaches the pins, and then travels with the event
   always_ff @(posedge pin_clk) begin
     pin_event <= in_event;
+    pin_first <= (in_event.kind == KIND_DEMAND) && !port_ready[in_event.port];
   end
 
   // --------------------------------------------------------------------------
@@ -73,24 +82,32 @@ module cgs_event_queue
       .gated_clk   (gated_clk)
     );
 
+    logic        stored_first;
+
     always_ff @(posedge gated_clk) begin
-      stored <= pin_event;
+      stored       <= pin_event;
+      stored_first <= pin_first;
     end
 
-    assign store[e] = stored;
+    assign store[e]       = stored;
+    assign store_first[e] = stored_first;
   end
 
   assign head_valid = pin_valid || (store_count != 2'd0);
 
   always_comb begin
     if (store_count == 2'd0) begin
-      head = pin_event;
+      head       = pin_event;
+      head_first = pin_first;
     end else if (read_pointer == 2'd0) begin
-      head = store[0];
+      head       = store[0];
+      head_first = store_first[0];
     end else if (read_pointer == 2'd1) begin
-      head = store[1];
+      head       = store[1];
+      head_first = store_first[1];
     end else begin
-      head = store[2];
+      head       = store[2];
+      head_first = store_first[2];
     end
   end
 

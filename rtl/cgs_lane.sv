@@ -27,7 +27,9 @@ module cgs_lane
   // Event queue heads
   input  logic [INPUTS-1:0]         head_valid,
   input  bank_event_t [INPUTS-1:0]  heads,
+  input  logic [INPUTS-1:0]         head_first,
   output logic [INPUTS-1:0]         pop,
+  output logic [PORTS-1:0]          port_ready,
 
   // Grant queues toward the merge
   output logic                      first_valid,
@@ -47,8 +49,8 @@ module cgs_lane
   localparam int QUEUE_DEPTH = 4;
   localparam int FIRST_DEPTH = 4;
   // First-grant demands taken while other operations wait, before the
-  // priority is withheld for a cycle
-  localparam int FIRST_RUN   = 3;
+  // priority is withheld; eight lets the eight demands of an incast go in a row
+  localparam int FIRST_RUN   = 8;
 
   // --------------------------------------------------------------------------
   // Declarations
@@ -56,19 +58,17 @@ module cgs_lane
 
   // Per port
   logic [PORTS-1:0][SLOTS-1:0] ready;
-  logic [PORTS-1:0]            port_ready;
   logic [PORTS-1:0]            room;
   entry_t [PORTS-1:0]          read_entry;
 
   // Candidates
   logic                   event_request;
   logic                   first_request;
-  logic                   other_request;
+  logic                   second_request;
   logic                   selected_first;
   bank_event_t            incoming;
   logic [INDEX_WIDTH-1:0] incoming_port;
-  logic [PORTS-1:0]       port_idle;
-  logic [1:0]             first_run;
+  logic [3:0]             first_run;
   logic                   withhold;
   logic                   others_wait;
   logic                   pick_possible;
@@ -177,25 +177,22 @@ module cgs_lane
   // Candidates
   // --------------------------------------------------------------------------
 
-  // A port is idle for a first grant when it has no ready slot and its pool
-  // has room. A demand to an idle port, taken while the lane has a free
-  // first-grant entry, forms its own first grant. Such demands go before
-  // every other operation of the lane (C9), until three of them have been
-  // taken while another operation waited (an event head, a forced scrub or
-  // a forced pick) since the lane last took an event, a picked grant or an
-  // unforced scrub. The priority is then withheld until the lane takes one
-  // of those; a forced scrub leaves it withheld.
-  assign port_idle   = ~port_ready & room;
-  assign others_wait = other_request || scrub_forced || pick_forced;
-  assign withhold    = first_run == 2'(FIRST_RUN);
+  // First-grant demands go before every other operation of the lane (C9),
+  // until eight of them have been taken while another operation waited (a
+  // second head addressed to the lane, a forced scrub or a forced pick) since
+  // the lane last took an event by rule 4, an unforced pick or an unforced
+  // scrub. The priority is then withheld until the lane takes one of those;
+  // forced scrubs and picks leave it withheld.
+  assign others_wait = second_request || scrub_forced || pick_forced;
+  assign withhold    = first_run == 4'(FIRST_RUN);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       first_run <= '0;
-    end else if (take_pick || (take_scrub && !scrub_forced) || (take_event && !first_request)) begin
+    end else if ((take_pick && !pick_forced) || (take_scrub && !scrub_forced) || (take_event && !first_request)) begin
       first_run <= '0;
     end else if (take_event && first_request && others_wait) begin
-      first_run <= first_run + 2'd1;
+      first_run <= first_run + 4'd1;
     end
   end
 
@@ -207,12 +204,13 @@ module cgs_lane
     .reset          (reset),
     .head_valid     (head_valid),
     .heads          (heads),
-    .port_idle      (port_idle),
+    .head_first     (head_first),
+    .port_room      (room),
     .first_free     (first_free),
     .withhold       (withhold),
     .take           (take_event),
     .request        (event_request),
-    .other_request  (other_request),
+    .second_request (second_request),
     .first_request  (first_request),
     .selected       (incoming),
     .selected_first (selected_first),

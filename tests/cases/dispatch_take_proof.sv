@@ -95,6 +95,7 @@ module dispatch_take_lane
   input  logic [AGE_WIDTH-1:0]      age,
   input  logic [INPUTS-1:0]         head_valid,
   input  bank_event_t [INPUTS-1:0]  heads,
+  input  logic [INPUTS-1:0]         head_first,
   input  logic                      first_pop,
   input  logic                      queue_pop
 );
@@ -104,6 +105,7 @@ module dispatch_take_lane
   dispatch_take_clock u_clock (.clk(clk));
 
   logic [INPUTS-1:0] pop;
+  logic [PORTS-1:0]  port_ready;
   logic              first_valid;
   bank_grant_t       first_head;
   logic              queue_valid;
@@ -131,7 +133,9 @@ module dispatch_take_lane
     .age                (age),
     .head_valid         (head_valid),
     .heads              (heads),
+    .head_first         (head_first),
     .pop                (pop),
+    .port_ready         (port_ready),
     .first_valid        (first_valid),
     .first_head         (first_head),
     .first_pop          (first_pop),
@@ -148,18 +152,18 @@ module dispatch_take_lane
   // Mutated dispatcher
   // --------------------------------------------------------------------------
 
-  logic [PORTS-1:0]  port_idle;
+  logic [PORTS-1:0]  port_room;
   logic              first_free;
   logic              withhold;
   logic              take;
   logic              copy_request;
-  logic              copy_other_request;
+  logic              copy_second_request;
   logic              copy_first_request;
   bank_event_t       copy_selected;
   logic              copy_selected_first;
   logic [INPUTS-1:0] copy_pop;
 
-  assign port_idle  = u_lane.port_idle;
+  assign port_room  = u_lane.room;
   assign first_free = u_lane.first_free;
   assign withhold   = u_lane.withhold;
   assign take       = u_lane.take_event;
@@ -172,12 +176,13 @@ module dispatch_take_lane
     .reset          (reset),
     .head_valid     (head_valid),
     .heads          (heads),
-    .port_idle      (port_idle),
+    .head_first     (head_first),
+    .port_room      (port_room),
     .first_free     (first_free),
     .withhold       (withhold),
     .take           (take),
     .request        (copy_request),
-    .other_request  (copy_other_request),
+    .second_request (copy_second_request),
     .first_request  (copy_first_request),
     .selected       (copy_selected),
     .selected_first (copy_selected_first),
@@ -212,7 +217,7 @@ module dispatch_take_lane
   always_comb begin
     if (armed) begin
       equal_request:        assert (copy_request == u_lane.u_dispatch.request);
-      equal_other_request:  assert (copy_other_request == u_lane.u_dispatch.other_request);
+      equal_second_request: assert (copy_second_request == u_lane.u_dispatch.second_request);
       equal_first_request:  assert (copy_first_request == u_lane.u_dispatch.first_request);
       equal_selected:       assert (copy_selected == u_lane.u_dispatch.selected);
       equal_selected_first: assert (copy_selected_first == u_lane.u_dispatch.selected_first);
