@@ -102,34 +102,40 @@ set fillers [lsort -unique [lmap inst [$block getInsts] {
 }]]
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Ports that meet logic, without a buffer or tie between
+proc bare_ports {block} {
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+        if {[lsearch -regexp $masters {^TIE}] >= 0} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {
+            expr {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+        }]
+        if {[llength $loads]} {
+            lappend found $bterm [lindex $loads 0]
+        }
+    }
+    return $found
+}
 
 # Port buffers
-# The repair can fold a port's buffer into a larger gate. A port that then
-# meets logic gets a buffer of its own again, held by dont_touch, and the
-# repair runs once more around it. Ports tied to a constant need none.
+# Placement repair can fold a port's buffer into a larger gate. Such a port
+# gets a buffer of its own again, held by dont_touch, ahead of the repair,
+# so that hold is repaired once. A second hold pass after the repair padded
+# endpoints that already met the margin and took 10 ps of the top's setup.
 set port_buffers {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-    }
-    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-    if {[lsearch -regexp $masters {^TIE}] >= 0} {
-        continue
-    }
-    set loads [lmap iterm [$net getITerms] {
-        expr {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
-    }]
-    if {[llength $loads] == 0} {
-        continue
-    }
+foreach {bterm load} [bare_ports $block] {
+    set net  [$bterm getNet]
     set base [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-    set location [[[lindex $loads 0] getInst] getLocation]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets [$net getName]] \
-        -location [lmap coordinate $location {expr {$coordinate / double([$block getDbUnitsPerMicron])}}] \
+        -location [lmap coordinate [[$load getInst] getLocation] {expr {$coordinate / double([$block getDbUnitsPerMicron])}}] \
         -buffer_name port_buffer_$base -net_name ${base}_port
     foreach inst [$block getInsts] {
         if {[string match port_buffer_$base* [$inst getName]]} {
@@ -138,9 +144,14 @@ foreach bterm [$block getBTerms] {
     }
     lappend port_buffers [$bterm getName]
 }
-if {[llength $port_buffers]} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+set bare [lmap {bterm load} [bare_ports $block] {$bterm getName}]
+if {[llength $bare]} {
+    utl::error FLW 60 "ports meet logic after the repair: [join $bare {, }]"
 }
 
 # New and resized cells are legalized around the others, which stay put
@@ -218,7 +229,7 @@ if {[dict size $changed] == 0 && $removed == 0} {
     set after [figures]
     set markers [llength [regexp -all -inline -line {violation type} [read [open $work.drc.rpt]]]]
     if {[llength $port_buffers]} {
-        lappend lines "Ports given a buffer again after the repair: [join $port_buffers {, }]"
+        lappend lines "Ports given a buffer of their own: [join $port_buffers {, }]"
     }
     lappend lines "The repair added $added cells, resized $resized and removed $removed,"
     lappend lines "$rerouted nets were routed again, and the router left $markers markers."
