@@ -548,6 +548,8 @@ script-tests:
 		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_nonote)
 	$(call must_fail,$(SCRIPT_TESTS)/latency_noburst.log,'0 lines of the burst figure',\
 		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_noburst)
+	$(call must_fail,$(SCRIPT_TESTS)/latency_noincast.log,'0 lines of the incast figure',\
+		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_noincast)
 	$(call must_fail,$(SCRIPT_TESTS)/latency_overload.log,'FAIL: a latency is over the bound',\
 		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_overload)
 

@@ -71,7 +71,7 @@ LATENCY_STAGES = {
 INPUTS        = 8
 LANES         = 4
 FIRST_ENTRIES = 4
-FIRST_RUN     = 3
+FIRST_RUN     = 8
 FIRST_CREDITS = 4
 PICKED_PASSES = 8
 
@@ -98,24 +98,32 @@ def next_after(pointer, candidates, size):
 
 
 # Demands to idle ports of one bank, each given as (input, local port) and
-# all accepted in the same cycle, each of at most CREDIT_SIZE units, with
-# gnt<b> ready throughout. The bank's other heads go after them. `forced`
-# names an operation that waits in every lane from the first cycle ("scrub"
-# or "pick"). With `busy`, a picked grant waits at the merge in every cycle,
-# as it does while the bank's other ports are busy. Returns the latency of
-# each demand, or None for one that finds every first-grant entry of its
-# lane taken and is left to the pick.
-def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDITS, lanes=LANES):
+# all accepted in the same cycle, with gnt<b> ready throughout. A demand's
+# class is fixed as it enters its queue, so each is a first-grant demand
+# whatever its size; the demands of one input are taken in their order. The
+# bank's other heads go after them. `forced` names the operations that wait
+# in every lane from the first cycle: "scrub", "pick", or both as a tuple,
+# and `picks` makes a pick possible in every lane from the first cycle, to
+# be forced after PICK_WAIT cycles. With `busy`, a picked grant waits at the
+# merge in every cycle, as it does while the bank's other ports are busy.
+# Returns the latency of each demand, or None for one that finds every
+# first-grant entry of its lane taken and is left to the pick. Each forced
+# operation taken is appended to `taken` as (lane, name, cycle), with cycle
+# 0 the first dispatch cycle.
+def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDITS, lanes=LANES, picks=False,
+                          taken=None):
     lane_ports = -(-PORTS_PER_BANK // lanes)
     lane = [port // lane_ports for _, port in demands]
     heads = [[index for index in range(len(demands)) if lane[index] == number] for number in range(lanes)]
+    waiting = (forced,) if isinstance(forced, str) else tuple(forced or ())
+    forced_waits = [[name for name in ("scrub", "pick") if name in waiting] for _ in range(lanes)]
+    pick_streak = [0] * lanes
     latency = [None] * len(demands)
     dispatched = {}
     merged = {}
     credit_back = []
     first_pointer = [0] * lanes
     run = [0] * lanes
-    forced_waits = [forced is not None] * lanes
     merge_pointer = 0
     merge_passes = 0
     top_first = deque()
@@ -123,25 +131,31 @@ def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDIT
     top_passes = 0
     left = len(demands)
     cycle = 0
-    while left:
+    while left or any(forced_waits):
         # Dispatch. A first grant holds its entry from M until the cycle after
         # the merge takes it. Rule 1 is withheld after FIRST_RUN first-grant
-        # demands taken while another operation waited; a forced pick or a
-        # demand taken as an event by rule 4 gives it back, a forced scrub
-        # does not.
+        # demands taken while another operation waited: a second head of the
+        # lane or a forced scrub or pick. Forced operations leave it withheld,
+        # and a demand taken by rule 4 gives it back.
         for number in range(lanes):
+            if picks and pick_streak[number] == PICK_WAIT and "pick" not in forced_waits[number]:
+                forced_waits[number].append("pick")
+            pick_streak[number] += picks
             if not heads[number] and not forced_waits[number]:
+                pick_streak[number] = 0
                 continue
-            withheld = run[number] == FIRST_RUN
-            if forced_waits[number] and withheld:
-                forced_waits[number] = False
-                if forced == "pick":
-                    run[number] = 0
+            withheld = run[number] >= FIRST_RUN
+            if forced_waits[number] and (withheld or not heads[number]):
+                name = forced_waits[number].pop(0)
+                if taken is not None:
+                    taken.append((number, name, cycle))
+                if name == "pick":
+                    pick_streak[number] = 0
                 continue
-            if not heads[number]:
-                continue
-            source = next_after(first_pointer[number], [demands[index][0] for index in heads[number]], INPUTS)
-            index = next(index for index in heads[number] if demands[index][0] == source)
+            eligible = [index for index in heads[number]
+                        if not any(demands[other][0] == demands[index][0] for other in heads[number] if other < index)]
+            source = next_after(first_pointer[number], [demands[index][0] for index in eligible], INPUTS)
+            index = next(index for index in eligible if demands[index][0] == source)
             heads[number].remove(index)
             held = sum(1 for other, at in dispatched.items()
                        if lane[other] == number and at < cycle and merged.get(other, cycle) >= cycle)
@@ -152,8 +166,11 @@ def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDIT
                 run[number] = 0
             else:
                 first_pointer[number] = source
-                run[number] += forced_waits[number]
+                run[number] += bool(heads[number]) or bool(forced_waits[number])
             dispatched[index] = cycle
+        if not left:
+            cycle += 1
+            continue
 
         # Merge: first grants by their own round robin and credits, ahead of
         # a picked grant unless it has been passed over in each of the last
@@ -400,17 +417,17 @@ class CgsModel:
 
     # Events
 
-    def accept(self, word, first_grant_free=True):
+    def accept(self, word, first_grant_free=True, first_class=None):
         if word >> 36:
             self.count(MALFORMED)
             return None
-        return self.apply(decode_event(word), first_grant_free)
+        return self.apply(decode_event(word), first_grant_free, first_class)
 
-    def apply(self, event, first_grant_free=True):
+    def apply(self, event, first_grant_free=True, first_class=None):
         entry = self.entries[event.port][event.slot]
 
         if event.kind == DEMAND:
-            return self.demand(event, first_grant_free)
+            return self.demand(event, first_grant_free, first_class)
 
         if event.kind == ECHO:
             configured = self.configured_weight(event.path)
@@ -427,13 +444,16 @@ class CgsModel:
             entry.requested += returned
         return None
 
-    def demand(self, event, first_grant_free):
+    # The class is judged as the demand enters its bank's queue, from the
+    # port's ready slots then. A caller that applies demands later than they
+    # entered, as for an incast, passes the class judged at entry.
+    def demand(self, event, first_grant_free, first_class=None):
         entry = self.entries[event.port][event.slot]
 
-        # The first-grant decision is taken at dispatch, before the demand
-        # itself makes the port ready.
+        if first_class is None:
+            first_class = not self.ready(event.port)
         reserved = None
-        if first_grant_free and not self.ready(event.port):
+        if first_grant_free and first_class:
             reserved = self.reserve(event.port)
 
         room = SLOT_LIMIT - entry.requested - entry.outstanding
@@ -486,6 +506,13 @@ class CgsModel:
         grant = Grant(port, slot, path, units, self.age[bank])
         self.undelivered[bank].append(grant)
         return grant
+
+    # Demands of one cycle to one port, one on each input: every class is
+    # judged before any of them is applied
+    def incast(self, port, slots, units):
+        first_class = not self.ready(port)
+        return [self.demand(Event(DEMAND, port, slot, size), True, first_class)
+                for slot, size in zip(slots, units)]
 
     def grant(self, port, slot):
         reserved = self.reserve(port)

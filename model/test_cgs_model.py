@@ -667,15 +667,117 @@ class LatencyTest(unittest.TestCase):
     def test_burst_b_with_picked_grants_waiting(self):
         self.assertEqual(sorted(burst_bank_latencies(busy=True)), list(range(7, 15)))
 
-    # Eight demands to one idle port: one first grant a cycle, and with a
-    # forced scrub or pick waiting the priority is withheld after three and
-    # the later ones come one cycle later
+    # Eight demands to one idle port: one first grant a cycle. A forced scrub
+    # or pick waits behind them and is taken in the two cycles after them.
     def test_eight_demands_to_one_port(self):
         demands = [(source, 5) for source in range(INPUTS)]
         self.assertEqual(sorted(first_grant_latencies(demands)), list(range(7, 15)))
-        for forced in ("scrub", "pick"):
-            self.assertEqual(sorted(first_grant_latencies(demands, forced=forced)),
-                             [7, 8, 9, 11, 12, 13, 14, 15])
+        for forced, cycles in (("scrub", [8]), ("pick", [8]), (("scrub", "pick"), [8, 9])):
+            taken = []
+            self.assertEqual(sorted(first_grant_latencies(demands, forced=forced, taken=taken)),
+                             list(range(7, 15)))
+            self.assertEqual([cycle for lane, _, cycle in taken if lane == 2], cycles)
+
+    # The lane's other port busy: its pick is forced after seven cycles and
+    # taken after the eight, and the busy merge does not split them
+    def test_incast_with_the_other_port_busy(self):
+        taken = []
+        latencies = first_grant_latencies([(source, 4) for source in range(INPUTS)], busy=True, picks=True,
+                                          taken=taken)
+        self.assertEqual(sorted(latencies), list(range(7, 15)))
+        self.assertEqual([(name, cycle) for lane, name, cycle in taken if lane == 2], [("pick", 8)])
+        taken = []
+        first_grant_latencies([(source, 4) for source in range(INPUTS)], busy=True, picks=True, forced="scrub",
+                              taken=taken)
+        self.assertEqual([(name, cycle) for lane, name, cycle in taken if lane == 2], [("scrub", 8), ("pick", 9)])
+
+    # Twelve first-grant demands from six inputs: the priority is withheld
+    # after eight while other heads wait, and a forced scrub then takes a
+    # cycle before the ninth, which rule 4 takes
+    def test_priority_withheld_after_eight(self):
+        demands = [(source, 0) for source in range(2, 8)] * 2
+        self.assertEqual(sorted(first_grant_latencies(demands)), list(range(7, 19)))
+        taken = []
+        self.assertEqual(sorted(first_grant_latencies(demands, forced="scrub", taken=taken)),
+                         list(range(7, 15)) + list(range(16, 20)))
+        self.assertEqual([cycle for lane, _, cycle in taken if lane == 0], [8])
+
+
+# ----------------------------------------------------------------------------
+# Incast
+# ----------------------------------------------------------------------------
+
+class IncastTest(unittest.TestCase):
+
+    SIZE = 16
+    SIZES = {
+        "1 unit":            [1] * INPUTS,
+        "CREDIT_SIZE":       [SIZE] * INPUTS,
+        "twice CREDIT_SIZE": [2 * SIZE] * INPUTS,
+        "1,023 units":       [SLOT_LIMIT] * INPUTS,
+        "mix":               [1, SIZE, 2 * SIZE, SLOT_LIMIT, 2 * SIZE, 1, SLOT_LIMIT, SIZE],
+    }
+    # Lane state: the model's arguments, and the forced operations taken
+    # after the eight with their dispatch cycles
+    STATES = {
+        "idle lane":             ({}, []),
+        "other port busy":       ({"busy": True, "picks": True}, [("pick", 8)]),
+        "forced scrub":          ({"forced": "scrub"}, [("scrub", 8)]),
+        "forced pick":           ({"forced": "pick"}, [("pick", 8)]),
+        "forced scrub and pick": ({"forced": ("scrub", "pick")}, [("scrub", 8), ("pick", 9)]),
+    }
+
+    # Each of the eight takes its first grant, of at most CREDIT_SIZE,
+    # whatever an earlier one left ready, and the rest waits for the pick
+    def test_first_grant_of_each_size(self):
+        for name, units in self.SIZES.items():
+            with self.subTest(size=name):
+                model = CgsModel()
+                grants = model.incast(3, range(8), units)
+                self.assertEqual([grant.units for grant in grants], [min(size, self.SIZE) for size in units])
+                self.assertEqual(sum(entry.requested for entry in model.entries[3]),
+                                 sum(max(0, size - self.SIZE) for size in units))
+                self.assertEqual(model.used[3], sum(min(size, self.SIZE) for size in units))
+
+    # The class is judged at entry: a demand judged after an earlier one
+    # left a remainder would only mark its slot ready
+    def test_class_fixed_at_entry(self):
+        model = CgsModel()
+        model.demand(Event(DEMAND, 3, 0, 2 * self.SIZE), True)
+        self.assertIsNone(model.demand(Event(DEMAND, 3, 1, 2 * self.SIZE), True))
+        self.assertEqual(model.demand(Event(DEMAND, 3, 2, 2 * self.SIZE), True, first_class=True).units,
+                         self.SIZE)
+
+    # Eight demands of 1,023 units to one slot: the later seven are cut to
+    # nothing and still take a first grant each from the requested units
+    def test_incast_to_one_slot(self):
+        model = CgsModel()
+        grants = model.incast(3, [9] * INPUTS, [SLOT_LIMIT] * INPUTS)
+        self.assertEqual([grant.units for grant in grants], [self.SIZE] * INPUTS)
+        self.assertEqual(model.read(CLIPPED), INPUTS - 1)
+        self.assertEqual(model.entries[3][9].requested, SLOT_LIMIT - INPUTS * self.SIZE)
+
+    # Room for exactly eight first grants: each still gets one
+    def test_room_for_a_first_grant_of_each(self):
+        model = CgsModel()
+        model.write(POOL_CAPACITY, INPUTS * self.SIZE)
+        grants = model.incast(3, range(8), [SLOT_LIMIT] * INPUTS)
+        self.assertEqual([grant.units for grant in grants], [self.SIZE] * INPUTS)
+        self.assertIsNone(model.grant_next(3))
+
+    # Every size in every lane state: 7 to 14 cycles, one in each, and the
+    # forced operations in the two cycles after the eight
+    def test_latency_of_each_size_and_state(self):
+        for size_name, units in self.SIZES.items():
+            for state_name, (state, forced) in self.STATES.items():
+                with self.subTest(size=size_name, state=state_name):
+                    model = CgsModel()
+                    self.assertTrue(all(model.incast(5, range(8), units)))
+                    taken = []
+                    latencies = first_grant_latencies([(source, 5) for source in range(INPUTS)], taken=taken,
+                                                      **state)
+                    self.assertEqual(sorted(latencies), list(range(7, 15)))
+                    self.assertEqual([(name, cycle) for lane, name, cycle in taken if lane == 2], forced)
 
 if __name__ == "__main__":
     unittest.main()

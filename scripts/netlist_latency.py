@@ -7,8 +7,8 @@ start state of a sign-off run's gate-level folder, and the same run on the
 RTL, and prints the worst first-grant latency of each bank for both, with
 the bank idle, with the acceptance swept over a scrub period and with the
 bank busy. It also reads the worst latency of a demand to an idle port
-under the uniform load (workload run) and in the burst cases (burst run),
-from the RTL and from every netlist start.
+under the uniform load (workload run), in the burst cases and in the incast
+cases (both from the latency run), from the RTL and from every netlist start.
 
 Fails when a log is missing, a run did not pass, a bank's or a case's
 figure is missing, or a figure is over the bound.
@@ -24,10 +24,11 @@ CASES = re.compile(r"^NOTE: bank ([0-7]) first-grant latency: idle (\d+), swept 
 BANKS = range(8)
 KINDS = ("idle", "swept", "busy", "worst")
 # Worst latency of a demand to an idle port: under the uniform load from the
-# workload run, and in the burst cases from the latency run
+# workload run, and in the burst and incast cases from the latency run
 LOAD_FIGURES = {
     "under load": ("workload", re.compile(r"^FIGURE idle_port_latency_under_load (\d+)\s*$")),
     "burst":      ("latency", re.compile(r"^FIGURE idle_port_latency_burst (\d+)\s*$")),
+    "incast":     ("latency", re.compile(r"^FIGURE idle_port_latency_incast (\d+)\s*$")),
 }
 
 

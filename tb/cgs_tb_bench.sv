@@ -85,6 +85,17 @@ package cgs_tb_bench_pkg;
     int          latency_worst_slot [8];
     longint      latency_worst_start [8];
 
+    // Output cycles of the grants of each lane that are not the first grant
+    // of a measured demand, while the incast cases follow them
+    bit          picked_log_on;
+    longint      picked_out [32][$];
+
+    // Output cycles of every grant of one slot of each bank, for the incast
+    // to one slot
+    int          one_slot_port [8];
+    int          one_slot_slot [8];
+    longint      one_slot_out [8][$];
+
     // Output checks
     int          expected_seq [8];
     longint      last_grant_time [8];
@@ -428,6 +439,8 @@ package cgs_tb_bench_pkg;
     endfunction
 
     function void init_bench();
+      for (int bank = 0; bank < 8; bank++)
+        one_slot_port[bank] = -1;
       cycle            = 0;
       cycle_limit      = 20000;
       error_count      = 0;
@@ -772,6 +785,11 @@ package cgs_tb_bench_pkg;
         fail($sformatf("output %0d grant time %0d before the previous %0d", output_index, stamp,
                        last_grant_time[output_index]));
       last_grant_time[output_index] = stamp;
+
+      if (picked_log_on && !latency_armed[port][slot])
+        picked_out[port / 2].push_back(cycle);
+      if (picked_log_on && port == one_slot_port[output_index] && slot == one_slot_slot[output_index])
+        one_slot_out[output_index].push_back(cycle);
 
       // Latency of a demand to an idle port
       if (latency_armed[port][slot]) begin
@@ -1913,14 +1931,16 @@ package cgs_tb_bench_pkg;
       return 8 * bank + 2 * lane + 1 - (bank + lane) % 2;
     endfunction
 
-    // A slot of its own for every measured demand, so that a trace of one
-    // port and slot follows exactly one demand
+    // A slot of its own for every measured demand while they last, so that
+    // a trace of one port and slot mostly follows one demand. The slots are
+    // reused in turn once every one has been taken.
     function int burst_slot(int port);
       int slot;
-      slot = burst_next_slot[port];
+      slot = burst_next_slot[port] % BURST_ECHO_SLOT;
       burst_next_slot[port]++;
-      if (slot >= BURST_ECHO_SLOT)
-        fail($sformatf("burst: port %0d ran out of fresh slots", port));
+      if (requested[port][slot] != 0 || demand_pending[port][slot] ||
+          outstanding[port][slot] >= SLOT_LIMIT_UNITS)
+        fail($sformatf("burst: port %0d slot %0d is not free for another demand", port, slot));
       return slot;
     endfunction
 
@@ -2076,31 +2096,52 @@ package cgs_tb_bench_pkg;
 
     // Withheld priority on lane (b + round) mod 4 of every bank b. Two lone
     // events on input 7, a first-grant demand and a return, leave both
-    // pointers of the lane at input 7. Then, in cycle start + 16 + b, inputs
+    // pointers of the lane at input 7. Then, in cycle start + 16 + 2b, inputs
     // 2 to 7 demand one unit each of the lane's two idle ports, and inputs 0
-    // and 1 send the lane a return and an echo. The demands go in input order,
-    // one per cycle, until FIRST_RUN of them have been taken with the return
-    // and the echo waiting. The event pointer then takes the return of input
-    // 0, which gives the priority back for the last three demands.
+    // and 1 send the lane a return and an echo; in the next cycle inputs 2
+    // to 7 demand once more. The twelve demands go in input order, one per
+    // cycle, until FIRST_RUN of them have been taken with the return and the
+    // echo waiting. The event pointer then takes the return of input 0,
+    // which gives the priority back for the last four demands.
     localparam int WITHHELD_CASE    = 16;
-    localparam int WITHHELD_COLLECT = 24;
+    localparam int WITHHELD_COLLECT = 36;
 
-    // Rounds 41 cycles apart step the case by 9 cycles of the claim period,
+    // Rounds 57 cycles apart step the case by 25 cycles of the claim period,
     // so 32 rounds take every phase once
-    localparam int WITHHELD_SPACING = 41;
+    localparam int WITHHELD_SPACING = 57;
 
     int withheld_count;
     int withheld_missed;
 
-    function int withheld_latency(int index);
-      int order;
-      order = index - 2;
-      return LATENCY_LONE + order + ((order >= FIRST_RUN) ? 1 : 0);
+    // Latencies of the two waves from the lane dispatch model, which also
+    // takes a scrub forced while the priority is withheld
+    int withheld_expected [8][2][8];
+
+    function void withheld_model(int bank, longint accepted);
+      int heads [2][8];
+      int last;
+      model_clear();
+      void'(model_head(accepted + 3, 0, 1'b0, 0));
+      void'(model_head(accepted + 3, 1, 1'b0, 0));
+      for (int wave = 0; wave < 2; wave++)
+        for (int index = 2; index < 8; index++)
+          heads[wave][index] = model_head(accepted + 3 + wave, index, 1'b1, 0);
+      lane_model(accepted - 8, accepted + WITHHELD_COLLECT);
+      last = 0;
+      for (int wave = 0; wave < 2; wave++)
+        for (int index = 2; index < 8; index++) begin
+          withheld_expected[bank][wave][index] = int'(model_taken[heads[wave][index]] - accepted - wave) +
+                                                 LATENCY_LONE - 3;
+          last = max_int(last, withheld_expected[bank][wave][index] + wave);
+        end
+      if (last <= LATENCY_LONE + 11)
+        fail($sformatf("withheld priority: the lane model takes the twelve demands of bank %0d accepted at cycle %0d without a withheld cycle",
+                       bank, accepted));
     endfunction
 
     task burst_withheld_round(int round, longint start);
       int     lane [8];
-      int     slot [8][8];
+      int     slot [8][2][8];
       longint accepted [8];
       if (cycle > start)
         fail($sformatf("withheld priority: round due at cycle %0d started late", start));
@@ -2116,597 +2157,1096 @@ package cgs_tb_bench_pkg;
       end
       for (int bank = 0; bank < 8; bank++)
         send(7, event_word(KIND_LANDED, 8 * bank + 2 * lane[bank], FILLER_SLOT, 0, 0, 1));
-      while (cycle < start + WITHHELD_CASE)
-        tick();
 
       // The bench arms only the first demand of a port in a cycle, so every
       // demand is armed here at its acceptance
       for (int bank = 0; bank < 8; bank++) begin
         int base;
         base = 8 * bank + 2 * lane[bank];
+        while (cycle < start + WITHHELD_CASE + 2 * bank)
+          tick();
         for (int port = base; port < base + 2; port++)
           if (port_requested[port] != 0 ||
-              port_outstanding[port] + credit_size_effective(cfg_credit_size) > cfg_capacity)
+              port_outstanding[port] + 12 * credit_size_effective(cfg_credit_size) > cfg_capacity)
             fail($sformatf("withheld priority: port %0d is not idle", port));
-        for (int index = 2; index < 8; index++) begin
-          slot[bank][index] = burst_slot(base + index % 2);
-          send(index, demand_word(base + index % 2, slot[bank][index], 1));
-        end
-        send(0, event_word(KIND_LANDED, base, FILLER_SLOT, 0, 0, 1));
-        send(1, event_word(KIND_ECHO, base + 1, BURST_ECHO_SLOT, 6, 2, 0));
         accepted[bank] = cycle;
-        tick();
-        if (!inputs_empty()) begin
-          fail($sformatf("withheld priority: the eight events of bank %0d were not accepted in one cycle", bank));
-          wait_accepted();
-        end
-        for (int index = 2; index < 8; index++) begin
-          latency_armed[base + index % 2][slot[bank][index]] = 1'b1;
-          latency_start[base + index % 2][slot[bank][index]] = accepted[bank];
-          latency_last[base + index % 2][slot[bank][index]]  = -1;
+        withheld_model(bank, accepted[bank]);
+        for (int wave = 0; wave < 2; wave++) begin
+          for (int index = 2; index < 8; index++) begin
+            slot[bank][wave][index] = burst_slot(base + index % 2);
+            send(index, demand_word(base + index % 2, slot[bank][wave][index], 1));
+          end
+          if (wave == 0) begin
+            send(0, event_word(KIND_LANDED, base, FILLER_SLOT, 0, 0, 1));
+            send(1, event_word(KIND_ECHO, base + 1, BURST_ECHO_SLOT, 6, 2, 0));
+          end
+          tick();
+          if (!inputs_empty()) begin
+            fail($sformatf("withheld priority: the events of bank %0d were not accepted in one cycle", bank));
+            wait_accepted();
+          end
+          for (int index = 2; index < 8; index++) begin
+            latency_armed[base + index % 2][slot[bank][wave][index]] = 1'b1;
+            latency_start[base + index % 2][slot[bank][wave][index]] = accepted[bank] + wave;
+            latency_last[base + index % 2][slot[bank][wave][index]]  = -1;
+          end
         end
       end
       while (cycle < start + WITHHELD_CASE + WITHHELD_COLLECT)
         tick();
 
       for (int bank = 0; bank < 8; bank++)
-        for (int index = 2; index < 8; index++) begin
-          int port;
-          int latency;
-          port    = 8 * bank + 2 * lane[bank] + index % 2;
-          latency = latency_last[port][slot[bank][index]];
-          withheld_count++;
-          if (latency != withheld_latency(index)) begin
-            withheld_missed++;
-            fail($sformatf("withheld priority: demand to idle port %0d on input %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d",
-                           port, index, accepted[bank], latency, withheld_latency(index)));
+        for (int wave = 0; wave < 2; wave++)
+          for (int index = 2; index < 8; index++) begin
+            int port;
+            int latency;
+            port    = 8 * bank + 2 * lane[bank] + index % 2;
+            latency = latency_last[port][slot[bank][wave][index]];
+            withheld_count++;
+            if (latency != withheld_expected[bank][wave][index]) begin
+              withheld_missed++;
+              fail($sformatf("withheld priority: demand to idle port %0d on input %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d",
+                             port, index, accepted[bank] + wave, latency, withheld_expected[bank][wave][index]));
+            end
           end
-        end
     endtask
 
-    // Eight demands in one cycle to one idle port of every bank, one on each
-    // input, bank b accepted in cycle start + b. With CREDIT_SIZE units in
-    // each, every demand is a first-grant demand, so the lane takes one in each
-    // cycle and the first grants leave in cycles 7 to 14. A scrub is forced
-    // only after eight cycles without one, and the lane takes nothing but
-    // these eight, so none is forced while they wait. No port of the lane
-    // has a ready slot, so no pick is forced either.
-    localparam int INCAST_PATTERNS = 3;
-    localparam int INCAST_COLLECT  = 30;
+    // =======================================================================
+    // Incast cases
+    // =======================================================================
 
-    // With twice CREDIT_SIZE units in each, the first demand's first grant
-    // leaves a ready slot, and the demands taken after its update are
-    // granted by the pick
-    localparam int INCAST_PICKED_COLLECT = 48;
-    localparam int INCAST_PICKED_WORST   = 23;
+    // Eight demands accepted in one cycle to one idle port, one on each
+    // input, in five sizes and five lane states, at every bank. Each case is
+    // planned cycle by cycle, and its lane is replayed by a dispatch model
+    // of the rules of the lane pipeline. The eight must get 7 to 14 cycles,
+    // one in each. A forced operation is seen through the first grant of a
+    // demand that becomes a head right after the eight (the follow-up), or
+    // through the first picked grant of the lane after them.
+    localparam int INCAST_SIZES   = 5;
+    localparam int SIZE_ONE       = 0;
+    localparam int SIZE_CREDIT    = 1;
+    localparam int SIZE_TWICE     = 2;
+    localparam int SIZE_LARGEST   = 3;
+    localparam int SIZE_MIX       = 4;
 
-    // Slot pointer of the ports of the twice CREDIT_SIZE case, above the
-    // slots of the other bursts
-    localparam int INCAST_POINTER = 88;
+    localparam int INCAST_STATES  = 5;
+    localparam int STATE_IDLE     = 0;
+    localparam int STATE_BUSY     = 1;
+    localparam int STATE_SCRUB    = 2;
+    localparam int STATE_PICK     = 3;
+    localparam int STATE_BOTH     = 4;
 
-    int     incast_count [INCAST_PATTERNS];
-    int     incast_missed [INCAST_PATTERNS];
-    int     incast_min [INCAST_PATTERNS][8];
-    int     incast_max [INCAST_PATTERNS][8];
+    localparam int INCAST_CASES   = 64;
+    localparam int INCAST_COLLECT = 40;
+    localparam int FOLLOW_DELAY   = 8;
+
+    // The forced pick is set up so that it is forced when the eight become
+    // heads, H. Unswept, H is 20 cycles after a claim edge, outside the wait
+    // of every claim.
+    localparam int PICK_HEAD_PHASE = 20;
+
+    // Picked grants of other lanes of the bank share the merge's round robin
+    // with the lane's own, so where they run beside a case its first picked
+    // grant may leave up to three cycles late. Where they wait at the merge
+    // through the eight first grants, the merge's exception sends one of
+    // them before the follow-up's first grant, one cycle later.
+    localparam int MERGE_SHARE = 3;
+
+    // Slots of each busy port, filled to the slot limit, for the picks of a
+    // busy batch
+    localparam int BUSY_SLOTS = 8;
+
+    // Cases of the batch in flight
+    int     case_count;
+    int     case_bank [INCAST_CASES];
+    int     case_port [INCAST_CASES];
+    int     case_other [INCAST_CASES];
+    int     case_size [INCAST_CASES];
+    int     case_state [INCAST_CASES];
+    int     case_tolerance [INCAST_CASES];
+    bit     case_one_slot [INCAST_CASES];
+    longint case_accepted [INCAST_CASES];
+    int     case_slot [INCAST_CASES][8];
+    int     case_units [INCAST_CASES][8];
+    int     case_follow_port [INCAST_CASES];
+    int     case_follow_slot [INCAST_CASES];
+    int     case_follow_input [INCAST_CASES];
+    int     case_setup_count [INCAST_CASES];
+    int     case_setup_port [INCAST_CASES][10];
+    int     case_setup_slot [INCAST_CASES][10];
+    int     case_setup_input [INCAST_CASES][10];
+    int     case_setup_units [INCAST_CASES][10];
+    longint case_setup_at [INCAST_CASES][10];
+
+    // Planned input events, in the order of their cycles
+    longint      plan_at [$];
+    int          plan_input [$];
+    logic [95:0] plan_word [$];
+    int          plan_arm_port [$];
+    int          plan_arm_slot [$];
+    int          plan_case [$];
+
+    // Results by state and size
+    int     incast_count [INCAST_STATES][INCAST_SIZES];
+    int     incast_missed [INCAST_STATES][INCAST_SIZES];
+    int     incast_min [INCAST_STATES][INCAST_SIZES][8];
+    int     incast_max [INCAST_STATES][INCAST_SIZES][8];
+    int     incast_worst_latency [INCAST_STATES][INCAST_SIZES];
+    int     incast_worst_port [INCAST_STATES][INCAST_SIZES];
+    int     incast_worst_slot [INCAST_STATES][INCAST_SIZES];
+    longint incast_worst_start [INCAST_STATES][INCAST_SIZES];
+    int     incast_phases [INCAST_STATES][INCAST_SIZES];
+    bit     incast_phase_seen [INCAST_STATES][INCAST_SIZES][32];
+    int     incast_worst;
+    int     follow_checked;
+    int     follow_delayed;
+    int     pick_checked;
+    int     scrub_wait_worst;
+    int     pick_wait_worst;
     int     incast_next_slot [64];
 
-    function string incast_name(int pattern);
-      case (pattern)
-        0:       return "eight to one port";
-        1:       return "eight to one port, swept";
-        2:       return "eight to one port, twice CREDIT_SIZE";
-        3:       return "eight to one port, forced scrub";
-        4:       return "eight to one port, forced pick";
-        default: return "eight to one port, forced scrub and pick";
+    function string size_name(int kind);
+      case (kind)
+        SIZE_ONE:     return "1 unit";
+        SIZE_CREDIT:  return "CREDIT_SIZE";
+        SIZE_TWICE:   return "twice CREDIT_SIZE";
+        SIZE_LARGEST: return "1,023 units";
+        default:      return "mix";
       endcase
     endfunction
 
+    function string state_name(int state);
+      case (state)
+        STATE_IDLE:  return "idle lane";
+        STATE_BUSY:  return "other port busy";
+        STATE_SCRUB: return "forced scrub";
+        STATE_PICK:  return "forced pick";
+        default:     return "forced scrub and pick";
+      endcase
+    endfunction
+
+    function int incast_units(int kind, int index);
+      int size;
+      size = credit_size_effective(cfg_credit_size);
+      if (kind == SIZE_MIX)
+        case (index)
+          0, 5:    kind = SIZE_ONE;
+          1, 7:    kind = SIZE_CREDIT;
+          2, 4:    kind = SIZE_TWICE;
+          default: kind = SIZE_LARGEST;
+        endcase
+      case (kind)
+        SIZE_ONE:    return 1;
+        SIZE_CREDIT: return size;
+        SIZE_TWICE:  return 2 * size;
+        default:     return SLOT_LIMIT_UNITS;
+      endcase
+    endfunction
+
+    // Picked grants that a demand leaves after its first grant
+    function int remainder_picks(int units);
+      int size;
+      size = credit_size_effective(cfg_credit_size);
+      return (units > size) ? (units - size + size - 1) / size : 0;
+    endfunction
+
+    // A fresh slot below the filler slots. It counts as pending from here
+    // on, so that one plan never hands it out twice.
     function int incast_slot(int port);
-      int slot;
-      slot = incast_next_slot[port];
-      incast_next_slot[port]++;
-      if (slot >= INCAST_POINTER || requested[port][slot] != 0 || outstanding[port][slot] != 0 ||
-          demand_pending[port][slot])
-        fail($sformatf("eight to one port: port %0d has no fresh slot left", port));
-      return slot;
-    endfunction
-
-    // The port idle with room for every unit of the eight demands, and the
-    // other port of its lane with nothing requested
-    function void incast_idle_check(int pattern, int port, int units);
-      int first_port;
-      first_port = 2 * (port / 2);
-      if (port_requested[first_port] != 0 || port_requested[first_port + 1] != 0 ||
-          port_outstanding[port] + 8 * units > cfg_capacity)
-        fail($sformatf("%s: port %0d is not idle with room for 8 x %0d units (requested %0d, lane %0d, outstanding %0d)",
-                       incast_name(pattern), port, units, port_requested[port],
-                       port_requested[first_port] + port_requested[first_port + 1], port_outstanding[port]));
-    endfunction
-
-    // Every demand of the eight armed at the acceptance, as the bench arms
-    // only the first demand to an idle port
-    task incast_accept(int pattern, int bank, int port, int slot [8], longint accepted);
-      tick();
-      if (!inputs_empty()) begin
-        fail($sformatf("%s: the eight demands of bank %0d were not accepted in one cycle", incast_name(pattern),
-                       bank));
-        wait_accepted();
+      for (int step = 0; step < FILLER_SLOT; step++) begin
+        int slot;
+        slot = incast_next_slot[port];
+        incast_next_slot[port] = (slot + 1) % FILLER_SLOT;
+        if (slot != BURST_ECHO_SLOT && requested[port][slot] == 0 && outstanding[port][slot] == 0 &&
+            !demand_pending[port][slot] && !latency_armed[port][slot]) begin
+          demand_pending[port][slot] = 1'b1;
+          return slot;
+        end
       end
+      fail($sformatf("incast: port %0d has no fresh slot left", port));
+      return 0;
+    endfunction
+
+    function longint claim_edge(int period);
+      return reset_edge() + CLAIM_EDGE + longint'(CLAIM_PERIOD) * period;
+    endfunction
+
+    // First claim edge at or after the given cycle
+    function longint claim_after(longint at);
+      int period;
+      period = 0;
+      while (claim_edge(period) < at)
+        period++;
+      return claim_edge(period);
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Plan
+    // -----------------------------------------------------------------------
+
+    function void plan_send(longint at, int input_index, logic [95:0] word, int arm_port, int arm_slot,
+                            int number);
+      int position;
+      position = plan_at.size();
+      while (position > 0 && plan_at[position - 1] > at)
+        position--;
+      plan_at.insert(position, at);
+      plan_input.insert(position, input_index);
+      plan_word.insert(position, word);
+      plan_arm_port.insert(position, arm_port);
+      plan_arm_slot.insert(position, arm_slot);
+      plan_case.insert(position, number);
+    endfunction
+
+    // The eight of one case, with the follow-up where the case has one
+    function int incast_add(int bank, int port, int size_kind, int state, longint accepted, bit follow_other,
+                            bit follow_own, bit pointer = 1'b0, bit one_slot = 1'b0);
+      int number;
+      number = case_count;
+      if (number >= INCAST_CASES) begin
+        fail("incast: too many cases in one batch");
+        return 0;
+      end
+      case_count++;
+      case_bank[number]        = bank;
+      case_port[number]        = port;
+      case_other[number]       = port ^ 1;
+      case_size[number]        = size_kind;
+      case_state[number]       = state;
+      case_tolerance[number]   = 0;
+      case_one_slot[number]    = 1'b0;
+      case_accepted[number]    = accepted;
+      case_setup_count[number] = 0;
+      case_follow_port[number] = -1;
       for (int index = 0; index < 8; index++) begin
-        latency_armed[port][slot[index]] = 1'b1;
-        latency_start[port][slot[index]] = accepted;
-        latency_last[port][slot[index]]  = -1;
+        if (one_slot && index > 0)
+          case_slot[number][index] = case_slot[number][0];
+        else
+          case_slot[number][index] = pointer ? pointer_slot(index) : incast_slot(port);
+        case_units[number][index] = incast_units(size_kind, index);
+        plan_send(accepted, index, demand_word(port, case_slot[number][index], case_units[number][index]), port,
+                  case_slot[number][index], (index == 0) ? number : -1);
       end
+
+      // A follow-up to the incast port only where the eight leave no ready
+      // slot there, otherwise to the other port of the lane where it is idle
+      if (follow_own && size_kind != SIZE_TWICE && size_kind != SIZE_LARGEST && size_kind != SIZE_MIX)
+        case_follow_port[number] = port;
+      else if (follow_other)
+        case_follow_port[number] = port ^ 1;
+      if (case_follow_port[number] >= 0) begin
+        case_follow_input[number] = bank % 8;
+        case_follow_slot[number]  = incast_slot(case_follow_port[number]);
+        plan_send(accepted + FOLLOW_DELAY, case_follow_input[number],
+                  demand_word(case_follow_port[number], case_follow_slot[number], 1), case_follow_port[number],
+                  case_follow_slot[number], -1);
+      end
+      return number;
+    endfunction
+
+    function void setup_event(int number, longint at, int input_index, int port, int slot, int units);
+      int step;
+      step = case_setup_count[number];
+      case_setup_count[number]++;
+      case_setup_at[number][step]    = at;
+      case_setup_input[number][step] = input_index;
+      case_setup_port[number][step]  = port;
+      case_setup_slot[number][step]  = slot;
+      case_setup_units[number][step] = units;
+      if (units > 0)
+        plan_send(at, input_index, demand_word(port, slot, units), port, slot, -1);
+      else
+        plan_send(at, input_index, event_word(KIND_LANDED, port, slot, 0, 0, 1), -1, 0, -1);
+    endfunction
+
+    // Forced scrub: one-unit first-grant demands to the other port keep the
+    // lane from scrubbing in the `count` cycles before H
+    function void setup_scrub(int number, int count);
+      for (int index = 0; index < count; index++)
+        setup_event(number, case_accepted[number] - count + index, index, case_other[number],
+                    incast_slot(case_other[number]), 1);
+    endfunction
+
+    // Forced pick: a demand of twice CREDIT_SIZE to the other port in H-10
+    // leaves a ready slot that the pick sees from H-7, and returns taken by
+    // rule 4 in H-9 to H-1 keep it from being picked. Where a claim edge
+    // falls at H-10 or H-11, its scrub is forced within the set-up and takes
+    // the place of the last return, which would otherwise stand ahead of
+    // one of the eight in its input's queue.
+    function void setup_pick(int number);
+      longint accepted;
+      int     phase;
+      int     returns;
+      accepted = case_accepted[number];
+      phase    = int'((accepted + 3 - claim_edge(0)) % CLAIM_PERIOD);
+      returns  = (phase == 10 || phase == 11) ? 8 : 9;
+      setup_event(number, accepted - 10, 7, case_other[number], incast_slot(case_other[number]),
+                  2 * credit_size_effective(cfg_credit_size));
+      for (int step = 0; step < returns; step++)
+        setup_event(number, accepted - 9 + step, step % 8, case_other[number], FILLER_SLOT, 0);
+    endfunction
+
+    // Twice CREDIT_SIZE with the slot pointer placed as in the case worked
+    // by hand under the earlier rule, where the later demands went to the
+    // pick and the pick passed the last demand's slot before its ready bit
+    // showed. A demand of twice CREDIT_SIZE on input 7, first granted and
+    // then picked, leaves the slot pointer at POINTER_SLOT and the
+    // first-grant pointer at input 7, and a return on input 7 leaves the
+    // event pointer there. The eight of bank 0 are dispatched two cycles
+    // after a claim edge.
+    localparam int POINTER_SLOT = 88;
+
+    function int pointer_slot(int index);
+      case (index)
+        0, 1, 2: return POINTER_SLOT + 3 + index;
+        3:       return POINTER_SLOT + 1;
+        7:       return POINTER_SLOT + 2;
+        default: return POINTER_SLOT + 2 + index;
+      endcase
+    endfunction
+
+    // Eight demands of 1,023 units to one slot: the later seven are cut to
+    // nothing by the slot limit and still take a first grant each from the
+    // units that the slot asks for
+    task batch_one_slot();
+      longint start;
+      start = cycle + 12;
+      for (int bank = 0; bank < 8; bank++) begin
+        int port;
+        int number;
+        port   = 8 * bank + 2 * ((bank + 1) % 4) + bank % 2;
+        number = incast_add(bank, port, SIZE_LARGEST, STATE_IDLE, start + BANK_SPACING * bank, 1'b0, 1'b0,
+                            1'b0, 1'b1);
+        case_one_slot[number] = 1'b1;
+        one_slot_port[bank]   = port;
+        one_slot_slot[bank]   = case_slot[number][0];
+      end
+      batch_run();
+      for (int bank = 0; bank < 8; bank++)
+        one_slot_port[bank] = -1;
+      batch_clear(RESET_CAPACITY);
     endtask
 
-    function int incast_latency(int pattern, int port, int slot, int index, longint accepted);
-      int bank;
-      int latency;
-      bank    = port / 8;
-      latency = latency_last[port][slot];
-      latency_last[port][slot] = -1;
-      if (latency < 0) begin
-        incast_missed[pattern]++;
-        fail($sformatf("%s: demand to port %0d slot %0d on input %0d accepted at cycle %0d got no first grant",
-                       incast_name(pattern), port, slot, index, accepted));
-        return -1;
-      end
-      incast_count[pattern]++;
-      incast_min[pattern][bank] = min_int(incast_min[pattern][bank], latency);
-      incast_max[pattern][bank] = max_int(incast_max[pattern][bank], latency);
-      return latency;
-    endfunction
-
-    // CREDIT_SIZE units each, on local port `local_port` of every bank.
-    // Eight distinct latencies within 7 to 14 are eight consecutive cycles.
-    task incast_round(int pattern, int local_port, longint start);
-      int     size;
-      int     slot [8][8];
-      longint accepted [8];
-      size = credit_size_effective(cfg_credit_size);
-      if (cycle > start)
-        fail($sformatf("%s: round due at cycle %0d started late", incast_name(pattern), start));
-      while (cycle < start)
-        tick();
+    task batch_pointer();
+      longint start;
+      start = claim_after(cycle + 80) - 1;
       for (int bank = 0; bank < 8; bank++) begin
-        int port;
-        port = 8 * bank + local_port;
-        incast_idle_check(pattern, port, size);
-        for (int index = 0; index < 8; index++) begin
-          slot[bank][index] = incast_slot(port);
-          send(index, demand_word(port, slot[bank][index], size));
+        int     port;
+        int     number;
+        longint accepted;
+        port     = 8 * bank + 2 * (bank % 4) + bank / 4;
+        accepted = start + BANK_SPACING * bank;
+        for (int slot = POINTER_SLOT; slot <= POINTER_SLOT + 9; slot++)
+          if (requested[port][slot] != 0 || outstanding[port][slot] != 0 || demand_pending[port][slot])
+            fail($sformatf("incast with the slot pointer: port %0d slot %0d is not fresh", port, slot));
+        number = incast_add(bank, port, SIZE_TWICE, STATE_IDLE, accepted, 1'b0, 1'b0, 1'b1);
+        case_tolerance[number] = MERGE_SHARE;
+        setup_event(number, start - 60 + 2 * bank, 7, port, POINTER_SLOT,
+                    2 * credit_size_effective(cfg_credit_size));
+        setup_event(number, start - 59 + 2 * bank, 7, port, FILLER_SLOT, 0);
+      end
+      batch_run();
+      batch_clear(RESET_CAPACITY);
+    endtask
+
+    // Sends every planned event in its cycle, checks that it was accepted
+    // there and arms the latency of the planned demands at the acceptance
+    task plan_run();
+      while (plan_at.size() != 0) begin
+        int count;
+        if (plan_at[0] < cycle)
+          fail($sformatf("incast: event planned for cycle %0d sent late", plan_at[0]));
+        while (cycle < plan_at[0])
+          tick();
+        count = 0;
+        while (count < plan_at.size() && plan_at[count] <= cycle)
+          count++;
+        for (int item = 0; item < count; item++) begin
+          if (plan_case[item] >= 0)
+            incast_idle_check(plan_case[item]);
+          if (input_queue[plan_input[item]].size() != 0)
+            fail($sformatf("incast: input %0d still holds an event in cycle %0d", plan_input[item], cycle));
+          send(plan_input[item], plan_word[item]);
         end
-        accepted[bank] = cycle;
-        incast_accept(pattern, bank, port, slot[bank], accepted[bank]);
-      end
-      while (cycle < start + INCAST_COLLECT)
         tick();
-
-      for (int bank = 0; bank < 8; bank++) begin
-        bit [LATENCY_BOUND:0] seen;
-        int port;
-        seen = '0;
-        port = 8 * bank + local_port;
-        for (int index = 0; index < 8; index++) begin
-          int latency;
-          latency = incast_latency(pattern, port, slot[bank][index], index, accepted[bank]);
-          if (latency < 0)
-            continue;
-          if (latency < LATENCY_LONE || latency > LATENCY_BOUND || seen[latency]) begin
-            incast_missed[pattern]++;
-            fail($sformatf("%s: demand to idle port %0d slot %0d on input %0d accepted at cycle %0d got its first grant after %0d cycles, expected one of %0d to %0d each once",
-                           incast_name(pattern), port, slot[bank][index], index, accepted[bank], latency,
-                           LATENCY_LONE, LATENCY_BOUND));
-          end else begin
-            seen[latency] = 1'b1;
+        for (int item = 0; item < count; item++) begin
+          if (input_queue[plan_input[item]].size() != 0) begin
+            fail($sformatf("incast: event on input %0d planned for cycle %0d not accepted in it",
+                           plan_input[item], cycle - 1));
+            wait_accepted();
+          end
+          if (plan_arm_port[item] >= 0) begin
+            latency_armed[plan_arm_port[item]][plan_arm_slot[item]] = 1'b1;
+            latency_start[plan_arm_port[item]][plan_arm_slot[item]] = plan_at[item];
+            latency_last[plan_arm_port[item]][plan_arm_slot[item]]  = -1;
           end
         end
+        repeat (count) begin
+          void'(plan_at.pop_front());
+          void'(plan_input.pop_front());
+          void'(plan_word.pop_front());
+          void'(plan_arm_port.pop_front());
+          void'(plan_arm_slot.pop_front());
+          void'(plan_case.pop_front());
+        end
       end
     endtask
 
-    // Slot of the demand on each input, counted from the slot pointer. Inputs
-    // 0 to 2 are first-grant demands. Inputs 3 to 7 are taken after the first
-    // remainder shows, so they only mark their slots ready, and the pick
-    // passes input 7's slot before its ready bit shows and reaches it again
-    // only after one grant of every other ready slot.
-    function int incast_picked_slot(int index);
-      case (index)
-        0, 1, 2: return INCAST_POINTER + 3 + index;
-        3:       return INCAST_POINTER + 1;
-        7:       return INCAST_POINTER + 2;
-        default: return INCAST_POINTER + 2 + index;
-      endcase
+    // In the cycle of the eight: the port idle with room for a first grant
+    // of each
+    function void incast_idle_check(int number);
+      int port;
+      port = case_port[number];
+      if (port_requested[port] != 0 ||
+          port_outstanding[port] + 8 * credit_size_effective(cfg_credit_size) > cfg_capacity)
+        fail($sformatf("incast %s, %s: port %0d is not idle with room for eight first grants (requested %0d, outstanding %0d, capacity %0d)",
+                       state_name(case_state[number]), size_name(case_size[number]), port,
+                       port_requested[port], port_outstanding[port], cfg_capacity));
     endfunction
 
-    // Twice CREDIT_SIZE units each on lane b mod 4 of every bank b
-    task incast_picked_round();
-      int     size;
-      int     port [8];
-      int     slot [8];
-      longint accepted [8];
-      longint setup_grants [8];
-      longint start;
-      size = credit_size_effective(cfg_credit_size);
+    // -----------------------------------------------------------------------
+    // Lane dispatch model
+    // -----------------------------------------------------------------------
 
-      // A demand of twice CREDIT_SIZE on input 7, first granted and then
-      // picked, leaves the slot pointer at INCAST_POINTER and the
-      // first-grant pointer at input 7. A return on input 7 leaves the
-      // event pointer there, so the lane takes the eight in input order.
-      for (int bank = 0; bank < 8; bank++) begin
-        port[bank] = 8 * bank + 2 * (bank % 4) + bank / 4;
-        incast_idle_check(2, port[bank], 2 * size);
-        setup_grants[bank] = grants_per_slot[port[bank]][INCAST_POINTER];
-        send(7, demand_word(port[bank], INCAST_POINTER, 2 * size));
+    // Heads in the order in which each input presents them. A head of the
+    // first-grant class is taken as a first-grant demand whenever rule 1
+    // applies; the model assumes pool room and a free first-grant entry,
+    // which the cases provide. A source of picks is usable from its cycle,
+    // for a number of picks or, at -1, without end.
+    longint model_from [$];
+    int     model_input [$];
+    bit     model_first [$];
+    int     model_picks [$];
+    longint model_taken [$];
+    longint source_from [$];
+    int     source_left [$];
+    longint model_pick_cycles [$];
+    longint model_forced_cycles [$];
+    longint model_forced_from [$];
+    int     model_scrub_wait;
+    int     model_pick_wait;
+
+    function void model_clear();
+      model_from.delete();
+      model_input.delete();
+      model_first.delete();
+      model_picks.delete();
+      model_taken.delete();
+      source_from.delete();
+      source_left.delete();
+      model_pick_cycles.delete();
+      model_forced_cycles.delete();
+      model_forced_from.delete();
+      model_scrub_wait = 0;
+      model_pick_wait  = 0;
+    endfunction
+
+    function int model_head(longint from, int input_index, bit first, int picks);
+      model_from.push_back(from);
+      model_input.push_back(input_index);
+      model_first.push_back(first);
+      model_picks.push_back(picks);
+      model_taken.push_back(-1);
+      return model_from.size() - 1;
+    endfunction
+
+    function void model_take(int head, longint at);
+      model_taken[head] = at;
+      if (model_first[head] && model_picks[head] > 0) begin
+        source_from.push_back(at + 3);
+        source_left.push_back(model_picks[head]);
       end
-      for (int bank = 0; bank < 8; bank++)
-        send(7, event_word(KIND_LANDED, port[bank], FILLER_SLOT, 0, 0, 1));
-      for (int bank = 0; bank < 8; bank++)
-        wait_slot_grants(port[bank], INCAST_POINTER, setup_grants[bank] + 2, 200);
-      wait_accepted();
+    endfunction
 
-      // Bank 0's demands are dispatched two cycles after a scrub claim,
-      // which the idle lane serves at once, and every lane's picks end before
-      // the next claim. A scrub forced among the picks would delay the last
-      // first grant by one more cycle, past the case worked by hand.
-      start = reset_edge() + CLAIM_EDGE - 1;
-      while (start < cycle + 8)
-        start += CLAIM_PERIOD;
-      while (cycle < start)
-        tick();
-      for (int bank = 0; bank < 8; bank++) begin
-        incast_idle_check(2, port[bank], 2 * size);
+    function void model_pick(longint at);
+      int chosen;
+      chosen = -1;
+      for (int source = 0; source < source_from.size(); source++)
+        if (source_from[source] <= at && source_left[source] != 0 && (chosen < 0 || source_left[source] > 0))
+          chosen = source;
+      if (chosen >= 0 && source_left[chosen] > 0)
+        source_left[chosen]--;
+      model_pick_cycles.push_back(at);
+    endfunction
+
+    function int model_round_robin(int pointer, bit candidates [8]);
+      for (int step = 1; step <= 8; step++)
+        if (candidates[(pointer + step) % 8])
+          return (pointer + step) % 8;
+      return -1;
+    endfunction
+
+    function void lane_model(longint first_cycle, longint last_cycle);
+      int     run;
+      int     first_pointer;
+      int     event_pointer;
+      int     streak;
+      bit     claim_waits;
+      longint claim;
+      run           = 0;
+      first_pointer = 7;
+      event_pointer = 7;
+      streak        = 0;
+      claim_waits   = 1'b0;
+      claim         = 0;
+      for (longint at = first_cycle; at <= last_cycle; at++) begin
+        int head [8];
+        bit seen [8];
+        bit first_heads [8];
+        bit any_heads [8];
+        int present;
+        int chosen;
+        bit possible;
+        bit picked;
+        bit scrub_forced;
+        bit pick_forced;
+
+        // Claim raised at the edge that starts the cycle
+        if (at - 1 >= reset_edge() + CLAIM_EDGE && (at - 1 - reset_edge() - CLAIM_EDGE) % CLAIM_PERIOD == 0) begin
+          claim       = at - 1;
+          claim_waits = 1'b1;
+        end
+
+        // Queue heads
+        present = 0;
         for (int index = 0; index < 8; index++) begin
-          slot[index] = incast_picked_slot(index);
-          if (requested[port[bank]][slot[index]] != 0 || demand_pending[port[bank]][slot[index]])
-            fail($sformatf("%s: port %0d slot %0d is not fresh", incast_name(2), port[bank], slot[index]));
-          send(index, demand_word(port[bank], slot[index], 2 * size));
+          head[index]        = -1;
+          seen[index]        = 1'b0;
+          first_heads[index] = 1'b0;
+          any_heads[index]   = 1'b0;
         end
-        accepted[bank] = cycle;
-        incast_accept(2, bank, port[bank], slot, accepted[bank]);
-      end
-      while (cycle < start + INCAST_PICKED_COLLECT)
-        tick();
+        for (int item = 0; item < model_from.size(); item++) begin
+          int index;
+          index = model_input[item];
+          if (model_taken[item] >= 0 || seen[index])
+            continue;
+          seen[index] = 1'b1;
+          if (model_from[item] <= at) begin
+            head[index]        = item;
+            any_heads[index]   = 1'b1;
+            first_heads[index] = model_first[item];
+            present++;
+          end
+        end
 
-      for (int bank = 0; bank < 8; bank++) begin
-        string line;
-        line = "";
-        for (int index = 0; index < 8; index++)
-          line = {line, $sformatf(" %0d", incast_latency(2, port[bank], incast_picked_slot(index), index,
-                                                         accepted[bank]))};
-        note($sformatf("%s: port %0d, first grants of inputs 0 to 7 after%s cycles", incast_name(2), port[bank],
-                       line));
-        if (incast_max[2][bank] > INCAST_PICKED_WORST) begin
-          incast_missed[2]++;
-          fail($sformatf("%s: a demand to port %0d accepted at cycle %0d got its first grant after %0d cycles, worst case by hand %0d",
-                         incast_name(2), port[bank], accepted[bank], incast_max[2][bank], INCAST_PICKED_WORST));
+        possible = 1'b0;
+        for (int source = 0; source < source_from.size(); source++)
+          if (source_from[source] <= at && source_left[source] != 0)
+            possible = 1'b1;
+        scrub_forced = claim_waits && at >= claim + CLAIM_WAIT + 1;
+        pick_forced  = possible && streak >= PICK_WAIT;
+        picked       = 1'b0;
+
+        // Rules 1 to 6
+        chosen = (run < FIRST_RUN) ? model_round_robin(first_pointer, first_heads) : -1;
+        if (chosen >= 0) begin
+          model_take(head[chosen], at);
+          first_pointer = chosen;
+          if (present > 1 || scrub_forced || pick_forced)
+            run++;
+        end else if (scrub_forced) begin
+          model_scrub_wait = max_int(model_scrub_wait, int'(at - claim - 1));
+          claim_waits = 1'b0;
+          model_forced_cycles.push_back(at);
+          model_forced_from.push_back(claim + CLAIM_WAIT + 1);
+        end else if (pick_forced) begin
+          model_pick_wait = max_int(model_pick_wait, streak);
+          model_pick(at);
+          model_forced_cycles.push_back(at);
+          model_forced_from.push_back(at - streak + PICK_WAIT);
+          picked = 1'b1;
+        end else if (present > 0) begin
+          chosen = model_round_robin(event_pointer, any_heads);
+          model_take(head[chosen], at);
+          event_pointer = chosen;
+          run = 0;
+        end else if (possible) begin
+          model_pick_wait = max_int(model_pick_wait, streak);
+          model_pick(at);
+          picked = 1'b1;
+          run = 0;
+        end else begin
+          if (claim_waits)
+            model_scrub_wait = max_int(model_scrub_wait, int'(at - claim - 1));
+          claim_waits = 1'b0;
+          run = 0;
+        end
+        streak = (possible && !picked) ? streak + 1 : 0;
+      end
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Check of one case
+    // -----------------------------------------------------------------------
+
+    function void incast_check(int number);
+      int     state;
+      int     size_kind;
+      int     bank;
+      int     port;
+      int     lane;
+      int     phase;
+      int     eight [8];
+      int     follow;
+      int     setups [10];
+      longint accepted;
+      longint first_cycle;
+      longint head_cycle;
+      longint model_pick_out;
+      longint seen_pick_out;
+      bit     [LATENCY_BOUND:0] taken_latency;
+      bit     failed;
+      state     = case_state[number];
+      size_kind = case_size[number];
+      bank      = case_bank[number];
+      port      = case_port[number];
+      lane      = port / 2;
+      accepted  = case_accepted[number];
+      head_cycle = accepted + 3;
+      phase     = int'((head_cycle - claim_edge(0)) % CLAIM_PERIOD);
+      failed    = 1'b0;
+
+      // Model, from a cycle in which the lane was idle or busy as set up
+      model_clear();
+      first_cycle = accepted - 64;
+      for (int step = 0; step < case_setup_count[number]; step++)
+        if (case_setup_at[number][step] < first_cycle + 8)
+          first_cycle = case_setup_at[number][step] - 8;
+      if (state == STATE_BUSY) begin
+        source_from.push_back(first_cycle);
+        source_left.push_back(-1);
+      end
+      for (int step = 0; step < case_setup_count[number]; step++)
+        setups[step] = model_head(case_setup_at[number][step] + 3, case_setup_input[number][step],
+                                  case_setup_units[number][step] > 0,
+                                  remainder_picks(case_setup_units[number][step]));
+      for (int index = 0; index < 8; index++)
+        eight[index] = model_head(head_cycle, index, 1'b1, remainder_picks(case_units[number][index]));
+      follow = -1;
+      if (case_follow_port[number] >= 0)
+        follow = model_head(accepted + FOLLOW_DELAY + 3, case_follow_input[number], 1'b1, 0);
+      lane_model(first_cycle, accepted + INCAST_COLLECT);
+
+      // The specification's figures in the model: the eight in consecutive
+      // cycles from H, every operation forced while they wait taken in the
+      // two cycles after them, and both waits within their bounds
+      taken_latency = '0;
+      for (int index = 0; index < 8; index++) begin
+        int latency;
+        latency = int'(model_taken[eight[index]] - accepted) + LATENCY_LONE - 3;
+        if (latency >= LATENCY_LONE && latency <= LATENCY_BOUND)
+          taken_latency[latency] = 1'b1;
+      end
+      if (taken_latency[LATENCY_BOUND:LATENCY_LONE] != '1)
+        fail($sformatf("incast %s, %s: the lane model takes the eight of port %0d accepted at cycle %0d in other cycles than H to H+7",
+                       state_name(state), size_name(size_kind), port, accepted));
+      foreach (model_forced_cycles[item])
+        if (model_forced_from[item] <= head_cycle + 7 && model_forced_cycles[item] > head_cycle + 9)
+          fail($sformatf("incast %s, %s: the lane model takes a forced operation %0d cycles after H, not in the two cycles after the eight",
+                         state_name(state), size_name(size_kind), model_forced_cycles[item] - head_cycle));
+      if (model_scrub_wait > FORCED_WAIT_BOUND || model_pick_wait > FORCED_WAIT_BOUND)
+        fail($sformatf("incast %s, %s: the lane model lets a scrub wait %0d cycles and a pick %0d, bound %0d",
+                       state_name(state), size_name(size_kind), model_scrub_wait, model_pick_wait,
+                       FORCED_WAIT_BOUND));
+      scrub_wait_worst = max_int(scrub_wait_worst, model_scrub_wait);
+      pick_wait_worst  = max_int(pick_wait_worst, model_pick_wait);
+
+      // The eight, or for one slot its eight grants
+      taken_latency = '0;
+      if (case_one_slot[number]) begin
+        int slot;
+        slot = case_slot[number][0];
+        latency_last[port][slot] = -1;
+        for (int item = 0; item < 8 && item < one_slot_out[bank].size(); item++) begin
+          int latency;
+          latency = int'(one_slot_out[bank][item] - accepted);
+          incast_count[state][size_kind]++;
+          incast_min[state][size_kind][bank] = min_int(incast_min[state][size_kind][bank], latency);
+          incast_max[state][size_kind][bank] = max_int(incast_max[state][size_kind][bank], latency);
+          incast_worst = max_int(incast_worst, latency);
+          if (latency < LATENCY_LONE || latency > LATENCY_BOUND || taken_latency[latency]) begin
+            failed = 1'b1;
+            fail($sformatf("incast to one slot: grant of port %0d slot %0d after %0d cycles, expected one in each cycle from %0d to %0d",
+                           port, slot, latency, LATENCY_LONE, LATENCY_BOUND));
+          end else begin
+            taken_latency[latency] = 1'b1;
+          end
+        end
+        if (taken_latency[LATENCY_BOUND:LATENCY_LONE] != '1) begin
+          failed = 1'b1;
+          fail($sformatf("incast to one slot: port %0d slot %0d accepted at cycle %0d has grants after %b (cycles %0d down to %0d)",
+                         port, slot, accepted, taken_latency[LATENCY_BOUND:LATENCY_LONE], LATENCY_BOUND,
+                         LATENCY_LONE));
+        end
+        one_slot_out[bank].delete();
+      end
+      for (int index = 0; index < 8 && !case_one_slot[number]; index++) begin
+        int slot;
+        int latency;
+        slot    = case_slot[number][index];
+        latency = latency_last[port][slot];
+        latency_last[port][slot] = -1;
+        if (latency < 0) begin
+          failed = 1'b1;
+          fail($sformatf("incast %s, %s: demand to port %0d slot %0d on input %0d accepted at cycle %0d got no first grant",
+                         state_name(state), size_name(size_kind), port, slot, index, accepted));
+          continue;
+        end
+        incast_count[state][size_kind]++;
+        incast_min[state][size_kind][bank] = min_int(incast_min[state][size_kind][bank], latency);
+        if (latency > incast_max[state][size_kind][bank])
+          incast_max[state][size_kind][bank] = latency;
+        incast_worst = max_int(incast_worst, latency);
+        if (incast_worst_port[state][size_kind] < 0 || latency > incast_worst_latency[state][size_kind]) begin
+          incast_worst_latency[state][size_kind] = latency;
+          incast_worst_port[state][size_kind]    = port;
+          incast_worst_slot[state][size_kind]    = slot;
+          incast_worst_start[state][size_kind]   = accepted;
+        end
+        if (latency < LATENCY_LONE || latency > LATENCY_BOUND || taken_latency[latency]) begin
+          failed = 1'b1;
+          fail($sformatf("incast %s, %s: demand of %0d units to idle port %0d slot %0d on input %0d accepted at cycle %0d got its first grant after %0d cycles, expected one of %0d to %0d each once",
+                         state_name(state), size_name(size_kind), case_units[number][index], port, slot, index,
+                         accepted, latency, LATENCY_LONE, LATENCY_BOUND));
+        end else begin
+          taken_latency[latency] = 1'b1;
         end
       end
+
+      // The set-up held
+      for (int step = 0; step < case_setup_count[number]; step++) begin
+        int other;
+        int slot;
+        int expected;
+        if (case_setup_units[number][step] == 0)
+          continue;
+        other    = case_setup_port[number][step];
+        slot     = case_setup_slot[number][step];
+        expected = int'(model_taken[setups[step]] - case_setup_at[number][step]) + LATENCY_LONE - 3;
+        if (latency_last[other][slot] != expected) begin
+          failed = 1'b1;
+          fail($sformatf("incast %s, %s: set-up demand to port %0d slot %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d, so the lane did not reach the state",
+                         state_name(state), size_name(size_kind), other, slot, case_setup_at[number][step],
+                         latency_last[other][slot], expected));
+        end
+        latency_last[other][slot] = -1;
+      end
+
+      // Follow-up: a head from H+8, taken after the forced operations
+      if (follow >= 0) begin
+        int expected;
+        int latency;
+        expected = int'(model_taken[follow] - accepted - FOLLOW_DELAY) + LATENCY_LONE - 3;
+        latency  = latency_last[case_follow_port[number]][case_follow_slot[number]];
+        latency_last[case_follow_port[number]][case_follow_slot[number]] = -1;
+        follow_checked++;
+        if (expected > LATENCY_LONE)
+          follow_delayed++;
+        if (latency < expected || latency > expected + ((case_tolerance[number] > 0) ? 1 : 0)) begin
+          failed = 1'b1;
+          fail($sformatf("incast %s, %s: follow-up demand to port %0d slot %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d with %0d forced operations taken before it",
+                         state_name(state), size_name(size_kind), case_follow_port[number],
+                         case_follow_slot[number], accepted + FOLLOW_DELAY, latency, expected,
+                         expected - LATENCY_LONE));
+        end
+      end
+
+      // First picked grant of the lane after the eight's first grants
+      model_pick_out = -1;
+      foreach (model_pick_cycles[item])
+        if (model_pick_out < 0 && model_pick_cycles[item] >= head_cycle)
+          model_pick_out = model_pick_cycles[item] + LATENCY_LONE - 3;
+      seen_pick_out = -1;
+      foreach (picked_out[lane][item])
+        if (seen_pick_out < 0 && picked_out[lane][item] > accepted + LATENCY_BOUND)
+          seen_pick_out = picked_out[lane][item];
+      if (model_pick_out >= 0 && !case_one_slot[number]) begin
+        pick_checked++;
+        if (seen_pick_out < model_pick_out || seen_pick_out > model_pick_out + case_tolerance[number]) begin
+          failed = 1'b1;
+          fail($sformatf("incast %s, %s: the first picked grant of lane %0d after the eight of port %0d accepted at cycle %0d left at cycle %0d, expected %0d%s",
+                         state_name(state), size_name(size_kind), lane % 4, port, accepted, seen_pick_out,
+                         model_pick_out,
+                         (case_tolerance[number] > 0) ? $sformatf(" to %0d", model_pick_out + case_tolerance[number]) : ""));
+        end
+      end
+
+      if (failed)
+        incast_missed[state][size_kind]++;
+      if (!incast_phase_seen[state][size_kind][phase]) begin
+        incast_phase_seen[state][size_kind][phase] = 1'b1;
+        incast_phases[state][size_kind]++;
+      end
+    endfunction
+
+    // Runs the plan, waits for the last grants and checks every case
+    task batch_run();
+      longint last;
+      last = 0;
+      for (int number = 0; number < case_count; number++)
+        last = (case_accepted[number] > last) ? case_accepted[number] : last;
+      picked_log_on = 1'b1;
+      plan_run();
+      while (cycle < last + INCAST_COLLECT)
+        tick();
+      for (int number = 0; number < case_count; number++)
+        incast_check(number);
+      case_count    = 0;
+      picked_log_on = 1'b0;
+      for (int lane = 0; lane < 32; lane++)
+        picked_out[lane].delete();
+    endtask
+
+    // Every grant returned, and every remainder granted at the largest
+    // credit size, so that every port is idle again
+    task batch_clear(int capacity);
+      bit remainder;
+      remainder = (total_requested != 0);
+      return_inputs = 8'hFF;
+      if (remainder) begin
+        write_config(REG_CREDIT_SIZE, SLOT_LIMIT_UNITS);
+        write_config(REG_POOL_CAPACITY, 16'hFFFF);
+      end
+      for (int port = 0; port < 64; port++) begin
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      drain(4000);
+      if (remainder)
+        write_config(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
+      if (remainder || capacity != cfg_capacity)
+        write_config(REG_POOL_CAPACITY, capacity);
+      return_inputs = '0;
+      for (int port = 0; port < 64; port++)
+        land_mode[port] = 0;
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Batches
+    // -----------------------------------------------------------------------
+
+    // Banks 3 cycles apart and rounds 40 apart, so four rounds take every
+    // bank and every phase of the claim period, and no follow-up meets the
+    // eight of another case on the inputs
+    localparam int BANK_SPACING  = 3;
+    localparam int ROUND_SPACING = 40;
+
+    // Idle lane. Each round uses another lane of the bank. Picked grants of
+    // an earlier round's remainders may still run on another lane.
+    task batch_idle(int size_kind);
+      longint start;
+      start = cycle + 12;
+      for (int round = 0; round < 4; round++)
+        for (int bank = 0; bank < 8; bank++) begin
+          int lane;
+          int number;
+          lane   = (bank + round) % 4;
+          number = incast_add(bank, 8 * bank + 2 * lane + bank % 2, size_kind, STATE_IDLE,
+                              start + ROUND_SPACING * round + BANK_SPACING * bank, 1'b1, 1'b1);
+          case_tolerance[number] = (size_kind == SIZE_ONE || size_kind == SIZE_CREDIT) ? 0 : MERGE_SHARE;
+        end
+      batch_run();
+      batch_clear(RESET_CAPACITY);
+    endtask
+
+    // The other port of lane b mod 4 of every bank b kept busy with picked
+    // grants, at the largest capacity. Rounds as in the idle batch, on the
+    // same port of the bank throughout, so a size that leaves a remainder
+    // comes last: CREDIT_SIZE swept, 1 unit, twice CREDIT_SIZE and 1,023
+    // units, or the mix alone.
+    task batch_busy(bit mix);
+      longint start;
+      int     round;
+      int     sizes [4];
+      int     rounds [4];
+      sizes  = mix ? '{SIZE_MIX, SIZE_MIX, SIZE_MIX, SIZE_MIX} : '{SIZE_CREDIT, SIZE_ONE, SIZE_TWICE, SIZE_LARGEST};
+      rounds = mix ? '{1, 0, 0, 0} : '{4, 1, 1, 1};
+      write_config(REG_POOL_CAPACITY, 16'hFFFF);
+      for (int bank = 0; bank < 8; bank++) begin
+        int other;
+        other = burst_other_port(bank, bank % 4);
+        for (int slot = 0; slot < BUSY_SLOTS; slot++)
+          send(slot, demand_word(other, incast_slot(other), SLOT_LIMIT_UNITS));
+      end
+      wait_accepted();
+      wait_cycles(16);
+      start = cycle + 12;
+      round = 0;
+      foreach (sizes[item])
+        for (int repeat_round = 0; repeat_round < rounds[item]; repeat_round++) begin
+          for (int bank = 0; bank < 8; bank++) begin
+            int number;
+            number = incast_add(bank, burst_demand_port(bank, bank % 4), sizes[item], STATE_BUSY,
+                                start + ROUND_SPACING * round + BANK_SPACING * bank, 1'b0, 1'b1);
+            case_tolerance[number] = 0;
+          end
+          round++;
+        end
+      batch_run();
+      for (int bank = 0; bank < 8; bank++)
+        if (port_requested[burst_other_port(bank, bank % 4)] == 0)
+          fail($sformatf("incast %s: port %0d ran out of requested units before the end", state_name(STATE_BUSY),
+                         burst_other_port(bank, bank % 4)));
+      batch_clear(RESET_CAPACITY);
+    endtask
+
+    // Forced scrub, or both: H = C+9-k for a claim edge C, with k = 0 or,
+    // swept, k from 0 to 8 over the banks and two rounds. The set-up keeps
+    // the lane from scrubbing from C+1 to H-1: one-unit first-grant demands
+    // to the other port, or for both the forced pick's set-up. The claim is
+    // forced from C+9, during the eight or at H.
+    task batch_forced_scrub(int state, int size_kind, int round, bit sweep);
+      longint claim;
+      claim = claim_after(cycle + 24);
+      for (int bank = 0; bank < 8; bank++) begin
+        int lane;
+        int port;
+        int lead;
+        int number;
+        longint accepted;
+        lead     = sweep ? (bank + round) % 9 : 0;
+        lane     = (bank + round) % 4;
+        port     = 8 * bank + 2 * lane + (bank + round / 4) % 2;
+        accepted = claim + CLAIM_PERIOD * bank + CLAIM_WAIT + 1 - lead - 3;
+        number   = incast_add(bank, port, size_kind, state, accepted, state == STATE_SCRUB, 1'b1);
+        if (state == STATE_SCRUB)
+          setup_scrub(number, CLAIM_WAIT - lead);
+        else
+          setup_pick(number);
+      end
+      batch_run();
+      if (size_kind != SIZE_ONE && size_kind != SIZE_CREDIT)
+        batch_clear(RESET_CAPACITY);
+    endtask
+
+    // Forced pick. Unswept, H lies 20 cycles after a claim edge at every
+    // bank. Swept, banks are 33 cycles apart and rounds start 8 phases
+    // apart, so four rounds take every phase; in the phases in which a claim
+    // waits through the set-up, the scrub is forced as well, and the model
+    // gives that case.
+    task batch_forced_pick(int size_kind, int round, bit sweep);
+      longint claim;
+      claim = claim_after(cycle + 24);
+      for (int bank = 0; bank < 8; bank++) begin
+        int lane;
+        int port;
+        longint head;
+        lane = (bank + round) % 4;
+        port = 8 * bank + 2 * lane + (bank + round / 4) % 2;
+        head = sweep ? claim + 8 * round + 33 * bank : claim + CLAIM_PERIOD * bank + PICK_HEAD_PHASE;
+        setup_pick(incast_add(bank, port, size_kind, STATE_PICK, head - 3, 1'b0, 1'b1));
+      end
+      batch_run();
+      if (size_kind != SIZE_ONE && size_kind != SIZE_CREDIT)
+        batch_clear(RESET_CAPACITY);
     endtask
 
     task incast_cases();
-      longint start;
-      for (int pattern = 0; pattern < INCAST_PATTERNS; pattern++) begin
-        incast_count[pattern]  = 0;
-        incast_missed[pattern] = 0;
-        for (int bank = 0; bank < 8; bank++) begin
-          incast_min[pattern][bank] = 1 << 30;
-          incast_max[pattern][bank] = -1;
-        end
-      end
-
-      // Earlier grants returned, so every slot is fresh
-      return_inputs = 8'hFF;
-      for (int port = 0; port < 64; port++) begin
-        land_mode[port] = 1;
-        return_all(port);
-      end
-      drain(3000);
-      return_inputs = '0;
-      for (int port = 0; port < 64; port++) begin
-        land_mode[port]        = 0;
-        incast_next_slot[port] = 0;
-      end
-
-      // Every local port, bank 0 dispatching right after a scrub claim, then
-      // swept over the claim period
-      start = reset_edge() + CLAIM_EDGE - 1;
-      while (start < cycle + 4)
-        start += CLAIM_PERIOD;
-      for (int local_port = 0; local_port < 8; local_port++)
-        incast_round(0, local_port, start + CLAIM_PERIOD * local_port);
-      start = cycle + 4;
-      for (int step = 0; step < 32; step++)
-        incast_round(1, step % 8, start + 33 * step);
-
-      incast_picked_round();
-
-      for (int pattern = 0; pattern < INCAST_PATTERNS; pattern++) begin
-        string banks;
-        int    low;
-        int    high;
-        banks = "";
-        low   = 1 << 30;
-        high  = -1;
-        for (int bank = 0; bank < 8; bank++) begin
-          low   = min_int(low, incast_min[pattern][bank]);
-          high  = max_int(high, incast_max[pattern][bank]);
-          banks = {banks, $sformatf(" %0d-%0d", incast_min[pattern][bank], incast_max[pattern][bank])};
-        end
-        if (incast_count[pattern] == 0)
-          fail($sformatf("%s measured no demand", incast_name(pattern)));
-        else
-          note($sformatf("%s: %0d demands, %0d failed, first grant after %0d to %0d cycles, banks 0 to 7:%s",
-                         incast_name(pattern), incast_count[pattern], incast_missed[pattern], low, high, banks));
-      end
-
-      return_inputs = 8'hFF;
-      for (int port = 0; port < 64; port++) begin
-        land_mode[port] = 1;
-        return_all(port);
-      end
-      drain(3000);
-      return_inputs = '0;
-      for (int port = 0; port < 64; port++)
-        land_mode[port] = 0;
-    endtask
-
-    // Eight demands of CREDIT_SIZE to one idle port of lane (b + case) mod 4
-    // of every bank b, with a forced operation waiting in the lane when they
-    // become heads in cycle H. The banks take one scrub claim period each.
-    // Cycles below are dispatch cycles, named by the edge that ends them,
-    // with C the claim edge.
-    //   forced scrub: one-unit first-grant demands to the lane's other port
-    //     fill C+1 to C+8, so the claim is forced from H = C+9
-    //   forced pick: a demand of twice CREDIT_SIZE to the other port in H-10
-    //     leaves a ready slot that the pick sees from H-7, and returns taken
-    //     by rule 4 in H-9 to H-1 keep it from being picked. H = C+14 comes
-    //     after the lane has served the claim and ends before the next one.
-    //   both: the forced pick set-up with H = C+9, so the returns also keep
-    //     the scrub out of C+1 to C+8
-    // The lane withholds the priority after three of the eight and takes the
-    // forced operations before the rest, one cycle each, so the last first
-    // grant comes after 15 cycles, 16 with both.
-    localparam int FORCED_CASES     = 3;
-    localparam int FORCED_SETUP     = 10;
-    localparam int FORCED_PICK_HEAD = 14;
-    localparam int FORCED_COLLECT   = 30;
-
-    int forced_count [FORCED_CASES];
-    int forced_missed [FORCED_CASES];
-    int forced_shown [FORCED_CASES];
-    int forced_min [FORCED_CASES][8];
-    int forced_max [FORCED_CASES][8];
-    int forced_picked_min [FORCED_CASES];
-    int forced_picked_max [FORCED_CASES];
-
-    function int forced_operations(int forced_case);
-      return (forced_case == 2) ? 2 : 1;
-    endfunction
-
-    function int forced_head(int forced_case);
-      return (forced_case == 1) ? FORCED_PICK_HEAD : CLAIM_WAIT + 1;
-    endfunction
-
-    // One set-up event, accepted in the given cycle
-    task forced_send(int pattern, longint at, int input_index, logic [95:0] word);
-      if (cycle > at)
-        fail($sformatf("%s: set-up event due at cycle %0d sent late", incast_name(pattern), at));
-      while (cycle < at)
-        tick();
-      send(input_index, word);
-      tick();
-      if (input_queue[input_index].size() != 0) begin
-        fail($sformatf("%s: set-up event on input %0d not accepted at cycle %0d", incast_name(pattern),
-                       input_index, at));
-        wait_accepted();
-      end
-    endtask
-
-    task incast_forced_round(int forced_case);
-      int     pattern;
-      int     size;
-      int     bound;
-      int     port [8];
-      int     other [8];
-      int     slot [8][8];
-      int     busy_slot [8][8];
-      int     ready_slot [8];
-      longint ready_grants [8];
-      longint accepted [8];
-      longint start;
-      pattern = INCAST_PATTERNS + forced_case;
-      size    = credit_size_effective(cfg_credit_size);
-      bound   = LATENCY_BOUND + forced_operations(forced_case);
-
-      // The eight are accepted three cycles before H
-      start = reset_edge() + CLAIM_EDGE + forced_head(forced_case) - 3;
-      while (start < cycle + FORCED_SETUP + 2)
-        start += CLAIM_PERIOD;
-
-      for (int bank = 0; bank < 8; bank++) begin
-        port[bank]     = 8 * bank + 2 * ((bank + forced_case) % 4) + bank / 4;
-        other[bank]    = port[bank] ^ 1;
-        accepted[bank] = start + CLAIM_PERIOD * bank;
-        while (cycle < accepted[bank] - FORCED_SETUP)
-          tick();
-        incast_idle_check(pattern, port[bank], size);
-
-        // Lane kept busy
-        if (forced_case == 0) begin
-          for (int number = 0; number < 8; number++) begin
-            longint at;
-            at = accepted[bank] - 8 + number;
-            busy_slot[bank][number] = incast_slot(other[bank]);
-            forced_send(pattern, at, number, demand_word(other[bank], busy_slot[bank][number], 1));
-            latency_armed[other[bank]][busy_slot[bank][number]] = 1'b1;
-            latency_start[other[bank]][busy_slot[bank][number]] = at;
-            latency_last[other[bank]][busy_slot[bank][number]]  = -1;
+      int    forced_states [2];
+      string swept;
+      forced_states = '{STATE_SCRUB, STATE_BOTH};
+      case_count       = 0;
+      incast_worst     = 0;
+      follow_checked   = 0;
+      follow_delayed   = 0;
+      pick_checked     = 0;
+      scrub_wait_worst = 0;
+      pick_wait_worst  = 0;
+      for (int state = 0; state < INCAST_STATES; state++)
+        for (int kind = 0; kind < INCAST_SIZES; kind++) begin
+          incast_count[state][kind]       = 0;
+          incast_missed[state][kind]      = 0;
+          incast_phases[state][kind]      = 0;
+          incast_worst_port[state][kind]  = -1;
+          incast_worst_latency[state][kind] = 0;
+          for (int phase = 0; phase < 32; phase++)
+            incast_phase_seen[state][kind][phase] = 1'b0;
+          for (int bank = 0; bank < 8; bank++) begin
+            incast_min[state][kind][bank] = 1 << 30;
+            incast_max[state][kind][bank] = -1;
           end
-        end else begin
-          ready_slot[bank]   = incast_slot(other[bank]);
-          ready_grants[bank] = grants_per_slot[other[bank]][ready_slot[bank]];
-          forced_send(pattern, accepted[bank] - FORCED_SETUP, 7,
-                      demand_word(other[bank], ready_slot[bank], 2 * size));
-          latency_armed[other[bank]][ready_slot[bank]] = 1'b1;
-          latency_start[other[bank]][ready_slot[bank]] = accepted[bank] - FORCED_SETUP;
-          latency_last[other[bank]][ready_slot[bank]]  = -1;
-          for (int number = 0; number < FORCED_SETUP - 1; number++)
-            forced_send(pattern, accepted[bank] - FORCED_SETUP + 1 + number, number % 8,
-                        event_word(KIND_LANDED, other[bank], FILLER_SLOT, 0, 0, 1));
-          if (requested[other[bank]][ready_slot[bank]] != size)
-            fail($sformatf("%s: port %0d slot %0d holds %0d units when the eight arrive, expected %0d waiting for the pick",
-                           incast_name(pattern), other[bank], ready_slot[bank],
-                           requested[other[bank]][ready_slot[bank]], size));
         end
+      for (int port = 0; port < 64; port++)
+        incast_next_slot[port] = 0;
+      batch_clear(RESET_CAPACITY);
 
-        // The eight
-        if (cycle > accepted[bank])
-          fail($sformatf("%s: demands due at cycle %0d sent late", incast_name(pattern), accepted[bank]));
-        if (port_requested[port[bank]] != 0)
-          fail($sformatf("%s: port %0d is not idle", incast_name(pattern), port[bank]));
-        for (int index = 0; index < 8; index++) begin
-          slot[bank][index] = incast_slot(port[bank]);
-          send(index, demand_word(port[bank], slot[bank][index], size));
-        end
-        incast_accept(pattern, bank, port[bank], slot[bank], accepted[bank]);
+      // Idle lane, every size swept, and the slot pointer case
+      for (int kind = 0; kind < INCAST_SIZES; kind++)
+        batch_idle(kind);
+      batch_pointer();
+      batch_one_slot();
+
+      // Other port busy
+      batch_busy(1'b0);
+      batch_busy(1'b1);
+
+      // Forced scrub, and both: CREDIT_SIZE over every k, then each size
+      foreach (forced_states[item]) begin
+        batch_forced_scrub(forced_states[item], SIZE_CREDIT, 0, 1'b1);
+        batch_forced_scrub(forced_states[item], SIZE_CREDIT, 1, 1'b1);
+        batch_forced_scrub(forced_states[item], SIZE_ONE, 2, 1'b0);
+        batch_forced_scrub(forced_states[item], SIZE_TWICE, 3, 1'b0);
+        batch_forced_scrub(forced_states[item], SIZE_LARGEST, 4, 1'b0);
+        batch_forced_scrub(forced_states[item], SIZE_MIX, 5, 1'b0);
+        batch_clear(RESET_CAPACITY);
       end
-      while (cycle < accepted[7] + FORCED_COLLECT)
-        tick();
 
-      for (int bank = 0; bank < 8; bank++) begin
-        int low;
-        int high;
-        bit held;
-        low  = 1 << 30;
-        high = -1;
-        for (int index = 0; index < 8; index++) begin
-          int latency;
-          latency = latency_last[port[bank]][slot[bank][index]];
-          latency_last[port[bank]][slot[bank][index]] = -1;
-          if (latency < 0) begin
-            forced_missed[forced_case]++;
-            fail($sformatf("%s: demand to port %0d slot %0d on input %0d accepted at cycle %0d got no first grant",
-                           incast_name(pattern), port[bank], slot[bank][index], index, accepted[bank]));
+      // Forced pick: CREDIT_SIZE swept, then each size
+      for (int round = 0; round < 4; round++)
+        batch_forced_pick(SIZE_CREDIT, round, 1'b1);
+      batch_forced_pick(SIZE_ONE, 4, 1'b0);
+      batch_forced_pick(SIZE_TWICE, 5, 1'b0);
+      batch_forced_pick(SIZE_LARGEST, 6, 1'b0);
+      batch_forced_pick(SIZE_MIX, 7, 1'b0);
+      batch_clear(RESET_CAPACITY);
+
+      // Results
+      swept = "";
+      for (int state = 0; state < INCAST_STATES; state++)
+        for (int kind = 0; kind < INCAST_SIZES; kind++) begin
+          string banks;
+          int    low;
+          int    high;
+          if (incast_count[state][kind] == 0) begin
+            fail($sformatf("incast %s, %s measured no demand", state_name(state), size_name(kind)));
             continue;
           end
-          forced_count[forced_case]++;
-          low  = min_int(low, latency);
-          high = max_int(high, latency);
-          if (latency < LATENCY_LONE || latency > bound) begin
-            forced_missed[forced_case]++;
-            fail($sformatf("%s: demand to idle port %0d slot %0d on input %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d to %0d",
-                           incast_name(pattern), port[bank], slot[bank][index], index, accepted[bank], latency,
-                           LATENCY_LONE, bound));
+          banks = "";
+          low   = 1 << 30;
+          high  = -1;
+          for (int bank = 0; bank < 8; bank++) begin
+            low   = min_int(low, incast_min[state][kind][bank]);
+            high  = max_int(high, incast_max[state][kind][bank]);
+            banks = {banks, $sformatf(" %0d-%0d", incast_min[state][kind][bank], incast_max[state][kind][bank])};
+            if (incast_max[state][kind][bank] < 0)
+              fail($sformatf("incast %s, %s measured no demand at bank %0d", state_name(state), size_name(kind),
+                             bank));
+          end
+          note($sformatf("incast %s, %s: %0d demands, %0d cases failed, first grant after %0d to %0d cycles, %0d phases of the claim period, banks 0 to 7:%s",
+                         state_name(state), size_name(kind), incast_count[state][kind], incast_missed[state][kind],
+                         low, high, incast_phases[state][kind], banks));
+          note($sformatf("incast %s, %s: worst %0d cycles, port %0d slot %0d accepted at cycle %0d",
+                         state_name(state), size_name(kind), incast_worst_latency[state][kind],
+                         incast_worst_port[state][kind], incast_worst_slot[state][kind],
+                         incast_worst_start[state][kind]));
+          if (incast_phases[state][kind] >= 9) begin
+            if (swept != "")
+              swept = {swept, "; "};
+            swept = {swept, $sformatf("%s with %s (%0d phases)", size_name(kind), state_name(state),
+                                      incast_phases[state][kind])};
           end
         end
-        forced_min[forced_case][bank] = low;
-        forced_max[forced_case][bank] = high;
-
-        // The set-up held: the busy demands each took their own cycle, or
-        // the ready slot had its first grant in H-10
-        held = 1'b1;
-        if (forced_case == 0) begin
-          for (int number = 0; number < 8; number++) begin
-            int latency;
-            latency = latency_last[other[bank]][busy_slot[bank][number]];
-            latency_last[other[bank]][busy_slot[bank][number]] = -1;
-            if (latency != LATENCY_LONE) begin
-              held = 1'b0;
-              fail($sformatf("%s: busy demand to port %0d slot %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d, so the lane may have served the scrub claim",
-                             incast_name(pattern), other[bank], busy_slot[bank][number],
-                             accepted[bank] - 8 + number, latency, LATENCY_LONE));
-            end
-          end
-        end else if (latency_last[other[bank]][ready_slot[bank]] != LATENCY_LONE) begin
-          held = 1'b0;
-          fail($sformatf("%s: demand to port %0d slot %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d",
-                         incast_name(pattern), other[bank], ready_slot[bank], accepted[bank] - FORCED_SETUP,
-                         latency_last[other[bank]][ready_slot[bank]], LATENCY_LONE));
-        end
-
-        // The forced operations were taken among the eight. Each one costs
-        // the eight a cycle. A pick that the lane was not forced to take
-        // waits for every one of them, and a forced pick that went before
-        // them leaves nothing withheld.
-        if (high >= 0 && high < bound) begin
-          held = 1'b0;
-          fail($sformatf("%s: the last of the eight first grants of port %0d accepted at cycle %0d came after %0d cycles, not %0d, so not every forced operation was taken among them",
-                         incast_name(pattern), port[bank], accepted[bank], high, bound));
-        end
-        if (forced_case != 0) begin
-          int picked;
-          picked = int'(grant_edge[other[bank]][ready_slot[bank]] - 1 - accepted[bank]);
-          if (grants_per_slot[other[bank]][ready_slot[bank]] != ready_grants[bank] + 2) begin
-            held = 1'b0;
-            fail($sformatf("%s: port %0d slot %0d has %0d grants, expected a first grant and a picked grant",
-                           incast_name(pattern), other[bank], ready_slot[bank],
-                           grants_per_slot[other[bank]][ready_slot[bank]] - ready_grants[bank]));
-          end else if (picked <= low || picked >= high) begin
-            held = 1'b0;
-            fail($sformatf("%s: picked grant of port %0d slot %0d came after %0d cycles, outside the eight first grants of port %0d (%0d to %0d)",
-                           incast_name(pattern), other[bank], ready_slot[bank], picked, port[bank], low, high));
-          end else begin
-            forced_picked_min[forced_case] = min_int(forced_picked_min[forced_case], picked);
-            forced_picked_max[forced_case] = max_int(forced_picked_max[forced_case], picked);
-          end
-        end
-        forced_shown[forced_case] += held;
-      end
-    endtask
-
-    task incast_forced_cases();
-      return_inputs = '0;
-      for (int port = 0; port < 64; port++)
-        land_mode[port] = 0;
-      for (int forced_case = 0; forced_case < FORCED_CASES; forced_case++) begin
-        forced_count[forced_case]      = 0;
-        forced_missed[forced_case]     = 0;
-        forced_shown[forced_case]      = 0;
-        forced_picked_min[forced_case] = 1 << 30;
-        forced_picked_max[forced_case] = -1;
-        incast_forced_round(forced_case);
-      end
-
-      for (int forced_case = 0; forced_case < FORCED_CASES; forced_case++) begin
-        string banks;
-        string picked;
-        int    low;
-        int    high;
-        banks  = "";
-        picked = "";
-        low    = 1 << 30;
-        high   = -1;
-        for (int bank = 0; bank < 8; bank++) begin
-          low   = min_int(low, forced_min[forced_case][bank]);
-          high  = max_int(high, forced_max[forced_case][bank]);
-          banks = {banks, $sformatf(" %0d-%0d", forced_min[forced_case][bank], forced_max[forced_case][bank])};
-        end
-        if (forced_picked_max[forced_case] >= 0)
-          picked = $sformatf(", picked grant after %0d to %0d", forced_picked_min[forced_case],
-                             forced_picked_max[forced_case]);
-        if (forced_count[forced_case] == 0)
-          fail($sformatf("%s measured no demand", incast_name(INCAST_PATTERNS + forced_case)));
-        else
-          note($sformatf("%s: %0d demands, %0d failed, first grant after %0d to %0d cycles, forced operation shown at %0d of 8 banks%s, banks 0 to 7:%s",
-                         incast_name(INCAST_PATTERNS + forced_case), forced_count[forced_case],
-                         forced_missed[forced_case], low, high, forced_shown[forced_case], picked, banks));
-      end
-
-      return_inputs = 8'hFF;
-      for (int port = 0; port < 64; port++) begin
-        land_mode[port] = 1;
-        return_all(port);
-      end
-      drain(3000);
-      return_inputs = '0;
-      for (int port = 0; port < 64; port++)
-        land_mode[port] = 0;
+      note($sformatf("incast swept over the claim period: %s", swept));
+      note($sformatf("incast forced operations: %0d follow-up demands checked, %0d of them behind a forced operation, %0d first picked grants checked, worst scrub wait %0d cycles after its claim, worst pick wait %0d cycles (bound %0d)",
+                     follow_checked, follow_delayed, pick_checked, scrub_wait_worst, pick_wait_worst,
+                     FORCED_WAIT_BOUND));
+      $display("FIGURE idle_port_latency_incast %0d", incast_worst);
     endtask
 
     task test_burst();
       longint start;
       int     worst;
-      cycle_limit = 14000;
+      cycle_limit = 40000;
       for (int pattern = 0; pattern < BURST_PATTERNS; pattern++) begin
         burst_count[pattern]  = 0;
         burst_missed[pattern] = 0;
@@ -2784,7 +3324,6 @@ package cgs_tb_bench_pkg;
                      withheld_missed));
 
       incast_cases();
-      incast_forced_cases();
 
       worst = 0;
       for (int pattern = 0; pattern < BURST_PATTERNS; pattern++) begin
@@ -3838,7 +4377,7 @@ package cgs_tb_bench_pkg;
     // to 6, one in every cycle with the inputs in turn. The inputs send
     // returns to a slot with nothing outstanding whenever they hold nothing
     // else, so the lane's event pointer always has other heads and the
-    // priority of rule 1 is withheld after every three first grants. Port 43
+    // priority of rule 1 is withheld after every eight first grants. Port 43
     // of the same lane keeps slots ready for the pick. Input 7 sends a
     // grant-lost event to port 43 and, behind it, a demand to the idle port
     // 46 of lane 3.
@@ -3849,7 +4388,7 @@ package cgs_tb_bench_pkg;
     // The demand behind the lost event leaves queue 7 only after it, so its
     // first grant bounds the cycle in which the lost event was taken. From
     // the lost event's acceptance: 2 cycles to the head of its queue (input
-    // skid register and bank event queue), taken within 72 cycles of
+    // skid register and bank event queue), taken within 86 cycles of
     // reaching the head (Specification, section 7.3), the demand at the head
     // one cycle later and taken at once by rule 1, then 5 stages to the
     // output (dispatch, read, execute, bank grant register, output skid). On
@@ -3857,14 +4396,14 @@ package cgs_tb_bench_pkg;
     // robin, for the four that the first-grant credits allow between the
     // merge and the output, and for one picked grant each at the merge and at
     // the top (sections 7.4 and 8.2).
-    localparam int LOST_FOLLOW_BOUND = 2 + 72 + 1 + 5 + 1 + 4 + 2;
+    localparam int LOST_FOLLOW_BOUND = 2 + HEAD_WAIT_BOUND + 1 + 5 + 1 + 4 + 2;
 
-    // A possible pick waits at most 11 cycles (section 7.3), so port 43 has a
-    // grant dispatched in every 12 cycles at least. Its picked grants are the
+    // A possible pick waits at most 16 cycles (section 7.3), so port 43 has a
+    // grant dispatched in every 17 cycles at least. Its picked grants are the
     // bank's only ones, and the merge and the top hold each at most eight
     // cycles behind first grants, which delays them but keeps their rate.
     // Sixteen cycles are allowed for the stages to fill.
-    localparam int STREAM_PICKED_MIN = (STREAM_CYCLES - 16) / 12;
+    localparam int STREAM_PICKED_MIN = (STREAM_CYCLES - 16) / (FORCED_WAIT_BOUND + 1);
 
     task starve_first_stream();
       int     stream_slot;
@@ -4175,6 +4714,330 @@ package cgs_tb_bench_pkg;
       write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
     endtask
 
+    // Incasts to lane 1 of bank 2 in a stream, alternating its ports. Port 18
+    // keeps four slots of 1,023 units ready, at the largest capacity, so a
+    // pick is possible on the lane throughout, and its incasts (twice
+    // CREDIT_SIZE or 1,023 units) are not of the first-grant class. Port 19
+    // stays idle between its incasts (1 unit or CREDIT_SIZE), whose demands
+    // are. The inputs send returns and echoes to the lane between the
+    // incasts. Every event to the lane is followed on its input by a
+    // one-unit demand to an idle port of lane 0, 2 or 3 of the same bank (a
+    // follower), which waits behind the event in the input's queue and is
+    // taken by its own idle lane in the cycle after the event, so its first
+    // grant, five cycles after its dispatch or later, bounds the cycle in
+    // which the event was taken. The event reaches the head two cycles after
+    // its acceptance, or in the cycle after the follower before it on its
+    // input was taken. That follower's first grant may have waited up to
+    // FOLLOWER_DELAY cycles on its way, so the wait counted from there is the
+    // longest that the event can have had. Each input offers a return or an
+    // echo in every other cycle while it is ready. More load than that
+    // fills the merge with first grants of the followers, so that some of
+    // them are taken by rule 4 and granted by the pick, much later, and the
+    // bound read from them no longer holds.
+    localparam int INCAST_STREAM_PORT = 18;
+    localparam int INCAST_STREAM      = 28;
+    localparam int STREAM_RECORDS     = 2048;
+
+    // A follower's first grant can wait one cycle for each of the other
+    // three lanes in the merge's round robin, and one for a picked grant that
+    // the merge's eight-cycle count lets pass
+    localparam int FOLLOWER_DELAY = 4;
+
+    // A picked grant of the lane leaves at most 16 cycles of dispatch wait,
+    // and eight cycles each behind first grants at the merge and at the top,
+    // after the one before it
+    localparam int STREAM_PICKED_GAP = FORCED_WAIT_BOUND + 1 + 2 * PICKED_PASS_LIMIT;
+
+    // Cycles from one incast to the next, or more where an input is still
+    // waiting for its follower: ten or more, eight at the edge of the
+    // envelope, and two (the followers between) back to back
+    function int stream_gap(int number);
+      case (number % 12)
+        0, 6:    return 12;
+        1, 9:    return 10;
+        2:       return 14;
+        3, 10:   return 8;
+        4, 5, 8: return 2;
+        7:       return 16;
+        default: return 11;
+      endcase
+    endfunction
+
+    // Events of the stream: to the lane, or a follower
+    bit     record_lane [STREAM_RECORDS];
+    int     record_earlier [STREAM_RECORDS];
+    int     record_input [STREAM_RECORDS];
+    int     record_port [STREAM_RECORDS];
+    int     record_slot [STREAM_RECORDS];
+    longint record_accepted [STREAM_RECORDS];
+    int     record_follower [STREAM_RECORDS];
+    int     record_count;
+    int     stream_pending [8];
+    int     stream_last [8];
+
+    function int stream_record(int input_index, bit lane, int port, int slot);
+      int number;
+      number = record_count;
+      if (number >= STREAM_RECORDS) begin
+        fail("starve: incast stream ran out of records");
+        return STREAM_RECORDS - 1;
+      end
+      record_count++;
+      record_lane[number]     = lane;
+      record_input[number]    = input_index;
+      record_port[number]     = port;
+      record_slot[number]     = slot;
+      record_accepted[number] = -1;
+      record_follower[number] = -1;
+      record_earlier[number]  = stream_last[input_index];
+      if (!lane && stream_last[input_index] >= 0)
+        record_follower[stream_last[input_index]] = number;
+      stream_pending[input_index] = number;
+      stream_last[input_index]    = number;
+      return number;
+    endfunction
+
+    // A slot with room for the units and nothing requested or in flight
+    function int stream_slot(int port, int units);
+      for (int step = 0; step < FILLER_SLOT; step++) begin
+        int slot;
+        slot = incast_next_slot[port];
+        incast_next_slot[port] = (slot + 1) % FILLER_SLOT;
+        if (slot != BURST_ECHO_SLOT && requested[port][slot] == 0 && !demand_pending[port][slot] &&
+            !latency_armed[port][slot] && outstanding[port][slot] + units <= SLOT_LIMIT_UNITS) begin
+          demand_pending[port][slot] = 1'b1;
+          return slot;
+        end
+      end
+      fail($sformatf("starve: port %0d has no slot left for %0d units", port, units));
+      return 0;
+    endfunction
+
+    // The input holds nothing and its last lane event has its follower
+    function bit stream_ready(int input_index);
+      int last;
+      last = stream_last[input_index];
+      return input_queue[input_index].size() == 0 && (last < 0 || !record_lane[last]);
+    endfunction
+
+    function void stream_follow(int input_index);
+      int port;
+      int slot;
+      case (input_index % 6)
+        0:       port = 16;
+        1:       port = 20;
+        2:       port = 22;
+        3:       port = 17;
+        4:       port = 21;
+        default: port = 23;
+      endcase
+      slot = stream_slot(port, 1);
+      void'(stream_record(input_index, 1'b0, port, slot));
+      send(input_index, demand_word(port, slot, 1));
+    endfunction
+
+    task starve_incast_stream();
+      int     incasts;
+      int     size;
+      int     lane;
+      int     head_worst;
+      int     takes;
+      int     gap_worst;
+      int     picked;
+      longint due;
+      longint start;
+      longint first_incast;
+      longint last_incast;
+      longint previous;
+      size         = credit_size_effective(cfg_credit_size);
+      lane         = INCAST_STREAM_PORT / 2;
+      first_incast = -1;
+      last_incast  = -1;
+      write_config(REG_POOL_CAPACITY, 16'hFFFF);
+      return_inputs = '0;
+      for (int port = 16; port < 24; port++)
+        land_mode[port] = 0;
+      for (int port = 19; port < 24; port++)
+        if (!port_idle(port))
+          fail($sformatf("starve: port %0d is not idle before the incast stream", port));
+      for (int index = 0; index < 8; index++) begin
+        stream_pending[index] = -1;
+        stream_last[index]    = -1;
+      end
+      record_count = 0;
+
+      // A pick possible on the lane throughout
+      for (int slot = 0; slot < 4; slot++)
+        send(slot, demand_word(INCAST_STREAM_PORT, stream_slot(INCAST_STREAM_PORT, SLOT_LIMIT_UNITS),
+                               SLOT_LIMIT_UNITS));
+      wait_accepted();
+      wait_cycles(12);
+      picked_log_on = 1'b1;
+      picked_out[lane].delete();
+
+      incasts = 0;
+      due     = cycle + 4;
+      start   = cycle;
+      while (1) begin
+        bit ready;
+        bit done;
+        ready = 1'b1;
+        done  = 1'b1;
+        for (int index = 0; index < 8; index++) begin
+          ready &= stream_ready(index);
+          done  &= input_queue[index].size() == 0 &&
+                   (stream_last[index] < 0 || !record_lane[stream_last[index]]);
+        end
+        if (incasts >= INCAST_STREAM && done)
+          break;
+        if (incasts < INCAST_STREAM && cycle >= due && ready) begin
+          int port;
+          port = INCAST_STREAM_PORT + incasts % 2;
+          for (int index = 0; index < 8; index++) begin
+            int units;
+            int slot;
+            if (port == INCAST_STREAM_PORT)
+              units = (incasts % 4 == 0) ? SLOT_LIMIT_UNITS : 2 * size;
+            else
+              units = (incasts % 4 == 1) ? 1 : size;
+            slot = stream_slot(port, units);
+            void'(stream_record(index, 1'b1, port, slot));
+            send(index, demand_word(port, slot, units));
+          end
+          incasts++;
+          due = cycle + stream_gap(incasts);
+          if (first_incast < 0)
+            first_incast = cycle;
+          last_incast = cycle;
+        end else begin
+          for (int index = 0; index < 8; index++) begin
+            int last;
+            last = stream_last[index];
+            if (input_queue[index].size() != 0)
+              continue;
+            if (last >= 0 && record_lane[last] && record_accepted[last] >= 0) begin
+              stream_follow(index);
+            end else if (incasts < INCAST_STREAM && cycle + 3 < due && stream_ready(index) &&
+                         (cycle + index) % 2 == 0) begin
+              int port;
+              port = INCAST_STREAM_PORT + (cycle / 3 + index) % 2;
+              void'(stream_record(index, 1'b1, port, FILLER_SLOT + index));
+              if (index % 4 == 3)
+                send(index, event_word(KIND_ECHO, port, BURST_ECHO_SLOT, index, 1, 0));
+              else
+                send(index, event_word(KIND_LANDED, port, FILLER_SLOT + index, 0, 0, 1));
+            end
+          end
+        end
+        tick();
+        for (int index = 0; index < 8; index++)
+          if (stream_pending[index] >= 0 && input_queue[index].size() == 0) begin
+            int number;
+            number = stream_pending[index];
+            record_accepted[number] = cycle - 1;
+            stream_pending[index]   = -1;
+            if (!record_lane[number]) begin
+              latency_armed[record_port[number]][record_slot[number]] = 1'b1;
+              latency_start[record_port[number]][record_slot[number]] = cycle - 1;
+              latency_last[record_port[number]][record_slot[number]]  = -1;
+            end
+          end
+        if (cycle - start > 8000) begin
+          fail("starve: incast stream did not end in 8,000 cycles");
+          break;
+        end
+      end
+
+      // Every follower granted
+      start = cycle;
+      while (cycle - start < 400) begin
+        bit waiting;
+        waiting = 1'b0;
+        for (int number = 0; number < record_count; number++)
+          if (!record_lane[number] && latency_last[record_port[number]][record_slot[number]] < 0)
+            waiting = 1'b1;
+        if (!waiting)
+          break;
+        tick();
+      end
+
+      // Wait of each lane event at the head of its queue, at most
+      head_worst = 0;
+      takes      = 0;
+      for (int number = 0; number < record_count; number++) begin
+        int     follower;
+        int     latency;
+        int     earlier;
+        longint taken;
+        longint head;
+        if (!record_lane[number])
+          continue;
+        follower = record_follower[number];
+        latency  = (follower < 0) ? -1 : latency_last[record_port[follower]][record_slot[follower]];
+        if (latency < 0 || record_accepted[number] < 0) begin
+          fail($sformatf("starve: incast stream event to port %0d on input %0d has no granted follower",
+                         record_port[number], record_input[number]));
+          continue;
+        end
+        taken = record_accepted[follower] + latency - (LATENCY_LONE - 2) - 1;
+        head  = record_accepted[number] + 2;
+        earlier = record_earlier[number];
+        if (earlier >= 0 && !record_lane[earlier] &&
+            latency_last[record_port[earlier]][record_slot[earlier]] >= 0) begin
+          longint behind;
+          behind = record_accepted[earlier] + latency_last[record_port[earlier]][record_slot[earlier]] -
+                   (LATENCY_LONE - 2) - FOLLOWER_DELAY + 1;
+          if (behind > head)
+            head = behind;
+        end
+        takes++;
+        head_worst = max_int(head_worst, int'(taken - head + 1));
+        if (taken - head + 1 > HEAD_WAIT_BOUND)
+          fail($sformatf("starve: event to port %0d on input %0d accepted at cycle %0d reached the head by cycle %0d and was taken by cycle %0d, in the %0dth cycle at the head at most, bound %0d",
+                         record_port[number], record_input[number], record_accepted[number], head, taken,
+                         taken - head + 1, HEAD_WAIT_BOUND));
+      end
+
+      // Picked grants of the lane at the output while the stream ran
+      gap_worst = 0;
+      picked    = 0;
+      previous  = -1;
+      foreach (picked_out[lane][item]) begin
+        longint at;
+        at = picked_out[lane][item];
+        if (at < first_incast || at > last_incast + LATENCY_BOUND)
+          continue;
+        if (previous >= 0)
+          gap_worst = max_int(gap_worst, int'(at - previous));
+        previous = at;
+        picked++;
+      end
+      picked_log_on = 1'b0;
+      picked_out[lane].delete();
+
+      note($sformatf("starve: incast stream of %0d incasts to ports %0d and %0d in cycles %0d to %0d, %0d events to the lane",
+                     incasts, INCAST_STREAM_PORT, INCAST_STREAM_PORT + 1, first_incast, last_incast, takes));
+      note($sformatf("starve: incast stream, worst queue head taken in the %0dth cycle at the head at most (bound %0d)",
+                     head_worst, HEAD_WAIT_BOUND));
+      note($sformatf("starve: incast stream, %0d picked grants of the lane, worst gap %0d cycles at the output (bound %0d)",
+                     picked, gap_worst, STREAM_PICKED_GAP));
+      if (picked == 0)
+        fail("starve: incast stream, no picked grant of the lane while it ran");
+      if (gap_worst > STREAM_PICKED_GAP)
+        fail($sformatf("starve: incast stream, %0d cycles between two picked grants of the lane at the output, bound %0d",
+                       gap_worst, STREAM_PICKED_GAP));
+
+      return_inputs = 8'hFF;
+      for (int port = 16; port < 24; port++) begin
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      write_config(REG_CREDIT_SIZE, SLOT_LIMIT_UNITS);
+      drain(4000);
+      write_config(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+    endtask
+
     task test_starve();
       int PORT = 35;
       longint start;
@@ -4206,6 +5069,7 @@ package cgs_tb_bench_pkg;
       drain(1000);
       starve_first_stream();
       starve_picked_share();
+      starve_incast_stream();
       check_counters(1'b1);
     endtask
 

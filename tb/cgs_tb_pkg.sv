@@ -59,11 +59,16 @@ package cgs_tb_pkg;
 
   // Scrub claims at edges R+CLAIM_EDGE+32j. A lane busy for CLAIM_WAIT cycles
   // after a claim must take the scrub in the next, and a pick that has been
-  // possible for PICK_WAIT cycles is taken in the next.
+  // possible for PICK_WAIT cycles is taken in the next. Either waits at most
+  // FORCED_WAIT_BOUND cycles behind first-grant demands.
   localparam int CLAIM_EDGE        = 36;
   localparam int CLAIM_PERIOD      = 32;
   localparam int CLAIM_WAIT        = 8;
   localparam int PICK_WAIT         = 7;
+  localparam int FORCED_WAIT_BOUND = 16;
+
+  // Cycles within which a queue head addressed to a lane is taken
+  localparam int HEAD_WAIT_BOUND   = 86;
 
   // First-grant latency of a demand to an idle port, at every bank
   localparam int LATENCY_LONE      = 7;
@@ -71,7 +76,7 @@ package cgs_tb_pkg;
 
   // First-grant demands that a lane takes while other operations wait,
   // before it withholds their priority
-  localparam int FIRST_RUN         = 3;
+  localparam int FIRST_RUN         = 8;
 
   // First grants that may pass a waiting picked grant, at the bank's merge
   // and again at the output's queues

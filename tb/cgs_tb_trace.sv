@@ -25,7 +25,39 @@ module cgs_tb_trace;
   int local_port;
   bit enabled;
 
+  // +probe_bank and +probe_lane select a lane whose forced scrubs and picks
+  // are timed: a claimed scrub has waited the eight cycles before it is
+  // forced, a pick the seven, plus the cycles for which it stays forced.
+  // The lanes dispatch nothing before edge R+133, while claims are already
+  // forced, so the count starts after that.
+  int probe_bank = -1;
+  int probe_lane = -1;
+  int scrub_forced_cycles;
+  int pick_forced_cycles;
+  int scrub_wait_worst;
+  int pick_wait_worst;
+  int scrubs_forced;
+  int picks_forced;
+
+  // Cycles of the traced demand's bank pins and execute stage, for the
+  // operations that go ahead of it at dispatch and in the merge
+  longint pin_cycle     = -1;
+  longint execute_cycle = -1;
+  bit     dispatched    = 1'b1;
+  bit     merged        = 1'b1;
+
+  // +trace_from and +trace_until limit the lines to a window of cycles,
+  // for a slot that several demands use in turn
+  longint trace_from;
+  longint trace_until;
+
   initial begin
+    void'($value$plusargs("probe_bank=%d", probe_bank));
+    void'($value$plusargs("probe_lane=%d", probe_lane));
+    if (!$value$plusargs("trace_from=%d", trace_from))
+      trace_from = 0;
+    if (!$value$plusargs("trace_until=%d", trace_until))
+      trace_until = 64'h7FFF_FFFF_FFFF_FFFF;
     enabled = $value$plusargs("trace_port=%d", trace_port) && $value$plusargs("trace_slot=%d", trace_slot);
     if (enabled) begin
       trace_bank = trace_port / 8;
@@ -37,13 +69,35 @@ module cgs_tb_trace;
 
   // One line for each stage that a demand to the traced port and slot
   // reaches, and for each grant of the slot at the bank and at the output:
-  // accepted, bank_pin, dispatched, execute, bank_grant, output
+  // accepted, bank_pin, dispatched, memory, execute, bank_grant, output.
+  // Lines marked "ahead" give what the lane dispatched while the demand
+  // waited at its queue head and what the merge sent while its first grant
+  // waited in the lane.
   function automatic void stage(string what);
+    if (cgs_tb.bench.cycle < trace_from || cgs_tb.bench.cycle > trace_until)
+      return;
     $display("TRACE cycle %0d port %0d slot %0d %s", cgs_tb.bench.cycle, trace_port, trace_slot, what);
   endfunction
 
   function automatic bit traced_demand(logic [1:0] kind, int port, int slot);
     return enabled && kind == KIND_DEMAND && port == local_port && slot == trace_slot;
+  endfunction
+
+  function automatic string note_if(logic condition, string text);
+    if (condition)
+      return text;
+    return "";
+  endfunction
+
+  function automatic string event_text(logic [1:0] kind, int port, int slot);
+    string name;
+    case (kind)
+      KIND_DEMAND: name = "demand";
+      KIND_LANDED: name = "landed";
+      KIND_LOST:   name = "lost";
+      default:     name = "echo";
+    endcase
+    return $sformatf("%s port %0d slot %0d", name, port, slot);
   endfunction
 
   // Signals are read half a cycle after the edge, after the bench has driven
@@ -85,29 +139,91 @@ module cgs_tb_trace;
           bank_event_t pin_event;                                                                    \
           pin_event = cgs_tb.dut.u_bank``B.ev_data[index * BANK_EVENT_WIDTH +: BANK_EVENT_WIDTH];    \
           if (cgs_tb.dut.u_bank``B.ev_valid[index] &&                                                \
-              traced_demand(pin_event.kind, int'(pin_event.port), int'(pin_event.slot)))             \
+              traced_demand(pin_event.kind, int'(pin_event.port), int'(pin_event.slot))) begin       \
             stage($sformatf("bank_pin ev%0d", index));                                               \
+            pin_cycle  = cgs_tb.bench.cycle;                                                         \
+            dispatched = 1'b0;                                                                       \
+          end                                                                                        \
         end                                                                                          \
         if (cgs_tb.dut.u_bank``B.gnt_valid && int'(cgs_tb.dut.u_bank``B.gnt_data[2:0]) == local_port \
-            && int'(cgs_tb.dut.u_bank``B.gnt_data[9:3]) == trace_slot)                              \
+            && int'(cgs_tb.dut.u_bank``B.gnt_data[9:3]) == trace_slot) begin                        \
           stage($sformatf("bank_grant%s", grant_class(cgs_tb.dut.u_bank``B.gnt_data)));             \
+          merged = 1'b1;                                                                             \
+        end else if (cgs_tb.dut.u_bank``B.gnt_valid && !merged &&                                    \
+                     cgs_tb.bench.cycle > execute_cycle + 1) begin                                   \
+          stage($sformatf("ahead at the merge: bank grant%s port %0d slot %0d",                      \
+                          grant_class(cgs_tb.dut.u_bank``B.gnt_data),                                \
+                          int'(cgs_tb.dut.u_bank``B.gnt_data[2:0]),                                  \
+                          int'(cgs_tb.dut.u_bank``B.gnt_data[9:3])));                                \
+        end                                                                                          \
       end                                                                                            \
     end                                                                                              \
     for (genvar lane = 0; lane < 4; lane++) begin : g_bank``B                                        \
       always @(negedge cgs_tb.bus.clk) begin                                                         \
+        if (probe_bank == B && probe_lane == lane && cgs_tb.bench.released &&                         \
+            cgs_tb.bench.cycle > cgs_tb.bench.reset_release + 134) begin                             \
+          if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.scrub_forced) begin                           \
+            scrub_forced_cycles++;                                                                   \
+            if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_scrub) begin                           \
+              scrub_wait_worst    = (scrub_forced_cycles + 7 > scrub_wait_worst)                     \
+                                    ? scrub_forced_cycles + 7 : scrub_wait_worst;                    \
+              scrubs_forced++;                                                                       \
+              scrub_forced_cycles = 0;                                                               \
+            end                                                                                      \
+          end                                                                                        \
+          if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.pick_forced) begin                            \
+            pick_forced_cycles++;                                                                    \
+            if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_pick) begin                            \
+              pick_wait_worst    = (pick_forced_cycles + 6 > pick_wait_worst)                        \
+                                   ? pick_forced_cycles + 6 : pick_wait_worst;                       \
+              picks_forced++;                                                                        \
+              pick_forced_cycles = 0;                                                                \
+            end                                                                                      \
+          end else begin                                                                             \
+            pick_forced_cycles = 0;                                                                  \
+          end                                                                                        \
+        end                                                                                          \
         if (enabled && trace_bank == B && trace_lane == lane) begin                                  \
           if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_event &&                                 \
               traced_demand(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.kind,                  \
                             int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.port),            \
-                            int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.slot)))           \
+                            int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.slot))) begin     \
             stage("dispatched");                                                                     \
+            dispatched = 1'b1;                                                                       \
+          end else if (!dispatched && cgs_tb.bench.cycle > pin_cycle) begin                          \
+            if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_event)                                 \
+              stage($sformatf("ahead at dispatch: %s%s",                                             \
+                              event_text(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.kind,     \
+                                         int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.port), \
+                                         int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.slot)), \
+                              note_if(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.selected_first,       \
+                                      " (first-grant demand)")));                                    \
+            else if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_pick)                             \
+              stage($sformatf("ahead at dispatch: pick%s",                                           \
+                              note_if(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.pick_forced, " (forced)"))); \
+            else if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_scrub)                            \
+              stage($sformatf("ahead at dispatch: scrub%s",                                          \
+                              note_if(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.scrub_forced, " (forced)"))); \
+          end                                                                                        \
+          if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.memory_valid &&                               \
+              cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.memory_event &&                               \
+              traced_demand(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.memory_kind,                    \
+                            2 * lane + int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.memory_port),   \
+                            int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.memory_slot)))             \
+            stage("memory");                                                                         \
           if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.execute_valid &&                              \
               cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.execute_event &&                              \
               traced_demand(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.execute_kind,                   \
                             2 * lane + int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.execute_port),  \
                             int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.execute_slot)))            \
+          begin                                                                                      \
             stage(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.execute_grant ? "execute first grant"     \
                                                                          : "execute ordinary");     \
+            if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.execute_grant) begin                        \
+              execute_cycle = cgs_tb.bench.cycle;                                                    \
+              merged        = 1'b0;                                                                  \
+            end                                                                                      \
+          end                                                                                        \
         end                                                                                          \
       end                                                                                            \
     end
@@ -118,6 +234,11 @@ module cgs_tb_trace;
       return data[24] ? " first" : " picked";
     return "";
   endfunction
+
+  final
+    if (probe_bank >= 0)
+      $display("TRACE probe bank %0d lane %0d: %0d forced scrubs, worst claimed scrub wait %0d cycles; %0d forced picks, worst pick wait %0d cycles",
+               probe_bank, probe_lane, scrubs_forced, scrub_wait_worst, picks_forced, pick_wait_worst);
 
   `CGS_TRACE_BANK(0)
   `CGS_TRACE_BANK(1)
