@@ -837,9 +837,12 @@ state, commits c45e06f and 8b6eb3f), and is laid out in the same outlines:
 the bank's width is held at 153.36 um (``BANK_CORE_WIDTH``) rather than
 derived again. Its bank synthesizes to 32,611 cells, 4,663.0 um2 with every
 flop at its scan twin, which with the register files fills 62.8% of the
-core, and its top to 12,628 cells. A later change of the RTL must name its
-reason in its commit message: a sign-off or timing report, a review finding
-or a failing test.
+core, and its top to 12,628 cells. Release 1.3 changes the bank's RTL for
+the scrubber's claim (commit a8d5403) and for the incast (commit 6314d75,
+review findings F1, G1, G2, H1, H2 and H6 and the top's goal
+``bench_max_idle_port_latency_incast``), and is laid out in the same
+outlines. A later change of the RTL must name its reason in its commit
+message: a sign-off or timing report, a review finding or a failing test.
 
 The outlines follow from the synthesized bank at 62% utilization, counting
 cells and register files over the core. Every flop is counted at the size of
