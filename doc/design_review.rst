@@ -576,3 +576,24 @@ J12   minor     A demand's class can be old after a long wait,   Stated as inten
                 and the 16-cycle pick bound holds only for a     pick that stays possible.
                 pick that stays possible.
 ====  ========  ===============================================  =======================================================  ====================================
+
+The RTL was then changed as the specification states (commit 6314d75). The
+testbench, written from the specification by an engineer who did not write
+the RTL, closes the earlier findings as follows. F1, G1 and H2 (demands of
+more than ``CREDIT_SIZE`` to one idle port) and G2 and H1 (a forced scrub or
+pick waiting) are closed by the top's goal
+``bench_max_idle_port_latency_incast``: the ``latency`` run sets up the
+incast at every bank in five sizes and five lane states, over the claim
+period as its notes state, checks every demand at 7 to 14 cycles, one in
+each, and measures 14 on the RTL, where the RTL before the change (that of
+commit d1d0438) gives 42 (``runs/incast_latency.rst``). H2's slot-pointer case and J3's
+eight demands of 1,023 units to one slot run there too. H6 is closed by the
+bound of 86 cycles, which now holds for every head of either class: the
+``starve`` run streams incasts to one lane and measures 66 cycles at worst.
+That check and the run's gap between picked grants (21 cycles against 33)
+were seen to fail with their bounds lowered, not on a changed design; the
+withheld priority itself is caught by the run's first-grant stream, which
+fails on an RTL whose priority is never withheld. The 16-cycle bound of a
+claimed scrub is measured only by the trace of ``tb/cgs_tb_trace.sv`` on the
+RTL (16 at worst in the latency run), since the scrub cannot be seen at the
+pins.

@@ -280,7 +280,8 @@ The block has one power domain. Each bank has M1 rails, M5 straps across the
 SRAMs' supply pins and M6 straps as its supply pins. The top covers the whole
 die with M8 and M9 straps 1.5 um wide every 5 um, the keep-out included. Over
 each bank a dense M7 mesh joins the bank's M6 pins to M8. The block draws
-1.08 W on the testbench's workload (133.9 mW in each bank).
+1.09 W on the testbench's workload (134.5 mW in each bank), in the whole
+sign-off runs of release 1.3.
 
 The chip feeds each rail from bumps on a 50 um grid, with the ``VDD`` and
 ``VSS`` grids offset by 25 um. The grid is planned for ``VDD`` bumps at
@@ -289,16 +290,16 @@ The chip feeds each rail from bumps on a 50 um grid, with the ``VDD`` and
 points under each 16 um bump, and it counts each SRAM at 2 mW, which makes
 32 mW for the SRAMs of one bank and 256 mW for all 128. The limit of 3% static
 IR drop per rail is shared between the two levels, because their drops add,
-as the following table shows.
+as the following table shows with the drops of release 1.3's sign-off runs.
 
 =============  ========  ===================================================  =============
 Level          Share     Covers                                               Measured
 =============  ========  ===================================================  =============
 ``cgs_bank``   0.75%     The bank's grid, cells and 16 SRAMs, from its M6     0.40%
                          pins
-``cgs_top``    2.25%     The M8 and M9 grid from the bumps to the banks' M6   1.32% (VDD),
+``cgs_top``    2.25%     The M8 and M9 grid from the bumps to the banks' M6   1.33% (VDD),
                          pins, and the top's cells                            1.55% (VSS)
-Total          3%        Each rail, ``VDD`` and ``VSS``                       1.72%, 1.95%
+Total          3%        Each rail, ``VDD`` and ``VSS``                       1.73%, 1.95%
 =============  ========  ===================================================  =============
 
 8. Port Timing Budgets
@@ -346,9 +347,9 @@ The measured latency of each bank is given in the following table. The
 figures are the worst of the testbench's ``latency`` run, with a lone demand
 while the chip is idle, with the acceptance swept over a scrub claim period,
 and with the bank's other ports busy with picked grants, on the RTL and on
-the routed netlist from four start states, in release 1.2's whole sign-off
-runs (runs/release_1_2.rst). ``scripts/netlist_latency.py`` prints these
-figures and those of the next table from a sign-off run's folder.
+the routed netlist from four start states, in the whole sign-off runs of
+release 1.3 (``runs/release_1_3.rst``). ``scripts/netlist_latency.py`` prints
+these figures and those of the next table from a sign-off run's folder.
 
 ====  ====================  ====================  =====
 Bank  RTL                   Routed netlist        Bound
@@ -364,27 +365,36 @@ Bank  RTL                   Routed netlist        Bound
 7     7, 7, 7               7, 7, 7               14
 ====  ====================  ====================  =====
 
-The under-load and burst figures are the worst over all banks, as the
-testbench reports them, and are given in the following table.
+The under-load, burst and incast figures are the worst over all banks, as
+the testbench reports them, and are given in the following table.
 
 ===================================  ====  ==============  =====
 Figure                               RTL   Routed netlist  Bound
 ===================================  ====  ==============  =====
-``idle_port_latency_under_load``     10    10              14
+``idle_port_latency_under_load``     12    12              14
 ``idle_port_latency_burst``          14    14              14
+``idle_port_latency_incast``         14    14              14
 ===================================  ====  ==============  =====
 
-The burst figure of 14 is the eighth of eight first grants on one output,
-the case that sets the bound; burst (b) runs at every bank and gives 7 to 14
-cycles at each. Under load the worst demand went to bank 6 and waited one
-cycle at dispatch and two at the merge behind other first grants. In release
-1.1 the same testbench measured 9 cycles for a lone demand at banks 4 to 7,
-19 under load and 17 in the bursts (runs/latency_first_grant.rst).
+The burst and incast figures of 14 are the eighth of eight first grants on
+one output, the case that sets the bound. Burst (b) runs at every bank, and
+the incast (eight demands in one cycle to one idle port, one on each input)
+runs at every bank in five sizes from 1 to 1,023 units and five lane states,
+with a forced scrub and a forced pick waiting among them; each gives 7 to 14
+cycles, one grant in each cycle. Under load the worst demand went to bank 4
+and waited one cycle at dispatch and four at the merge behind the first
+grants of four other ports of its bank. The figure was 10 in release 1.2:
+since a demand's class is now fixed as it enters its bank's queue, more
+demands under load are first-grant demands and meet one another at the
+merge. The RTL before the change (commit d1d0438) gave 42 cycles in the incast cases
+(``runs/incast_latency.rst``). In release 1.1 the same testbench measured 9
+cycles for a lone demand at banks 4 to 7, 19 under load and 17 in the bursts
+(``runs/latency_first_grant.rst``).
 
 Under the uniform load of the specification, section "Throughput", the
 block must take at least 7,900 events and give at least 5,900 grants per
 1,000 cycles, that is 8.3 and 6.2 per nanosecond at 1.05 GHz. The workload
-run measured 8,000 events and 6,003 grants per 1,000 cycles.
+run measured 8,000 events and 6,002 grants per 1,000 cycles.
 
 10. ECO Procedure
 =================
