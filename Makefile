@@ -343,6 +343,39 @@ xcheck-fault: xcheck
 	grep -q 'control output unknown' build/xcheck/fault/sim.log
 	@echo "Four-state check: the copy without valid resets fails"
 
+# Lane bounds on the RTL: the latency and starve runs on the trace build,
+# every lane probed, a claimed scrub and a pick each within 16 cycles. The
+# runs and the check on a copy whose lanes withhold the first-grant priority
+# only after 12 demands go side by side, three build threads and one. The copy
+# runs the starve run alone, built at -O0 to halve its compile time.
+LANE_BOUNDS       := build/lane_bounds
+LANE_BOUNDS_FAULT := $(LANE_BOUNDS)/first_run
+
+# $(call lane_bounds,BUILD,RTL,THREADS,OPTIMIZATION,TESTS)
+# The bounds are read also from runs that failed, and then the runs fail.
+lane_bounds = ( status=0; \
+	BENCH_BUILD=$(1) BENCH_RTL=$(2) BENCH_JOBS=$(3) BENCH_OPT=$(4) tests/run_bench.sh --probe $(5) || status=$$?; \
+	$(PYTHON) scripts/lane_bounds.py $(1) $(5) || exit 1; \
+	exit $$status )
+
+.PHONY: lane-bounds lane-bounds-rtl lane-bounds-fault
+lane-bounds:
+	rm -rf $(LANE_BOUNDS)
+	$(MAKE) --no-print-directory -j2 lane-bounds-rtl lane-bounds-fault
+
+lane-bounds-rtl:
+	$(call lane_bounds,$(LANE_BOUNDS)/rtl,rtl,3,-Os,latency starve)
+
+lane-bounds-fault:
+	@mkdir -p $(LANE_BOUNDS_FAULT)/rtl
+	cp rtl/*.sv $(LANE_BOUNDS_FAULT)/rtl/
+	sed 's/^  localparam int FIRST_RUN   = 8;$$/  localparam int FIRST_RUN   = 12;/' rtl/cgs_lane.sv \
+		> $(LANE_BOUNDS_FAULT)/rtl/cgs_lane.sv
+	test "$$(diff rtl/cgs_lane.sv $(LANE_BOUNDS_FAULT)/rtl/cgs_lane.sv | grep -c '^[<>]')" = 2
+	$(call must_fail,$(LANE_BOUNDS_FAULT)/check.log,'FAIL: a claimed scrub waited' 'FAIL: a pick waited',\
+		$(call lane_bounds,$(LANE_BOUNDS_FAULT)/bench,$(LANE_BOUNDS_FAULT)/rtl,1,-O0,starve))
+	grep '^FAIL' $(LANE_BOUNDS_FAULT)/check.log
+
 # The same testbench on the routed netlists of both levels, scan_en low and
 # every flop unknown at the start. The layout resizes clock gates, and each
 # size runs on the model of the gate that the RTL instantiates.
@@ -520,7 +553,7 @@ CHECK_THREADS ?= 3
 ci:
 	$(MAKE) --no-print-directory -j4 ci-quick function-bank function-top ci-layout
 
-ci-quick: model-test script-tests xcheck-fault mutant-proofs
+ci-quick: model-test script-tests xcheck-fault mutant-proofs lane-bounds
 
 ci-layout: layout-checks
 

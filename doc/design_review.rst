@@ -593,7 +593,8 @@ bound of 86 cycles, which now holds for every head of either class: the
 That check and the run's gap between picked grants (21 cycles against 33)
 were seen to fail with their bounds lowered, not on a changed design; the
 withheld priority itself is caught by the run's first-grant stream, which
-fails on an RTL whose priority is never withheld. The 16-cycle bound of a
-claimed scrub is measured only by the trace of ``tb/cgs_tb_trace.sv`` on the
-RTL (16 at worst in the latency run), since the scrub cannot be seen at the
-pins.
+fails on an RTL whose priority is never withheld. A scrub cannot be seen at
+the pins, so the 16-cycle bounds of a claimed scrub and a pick are checked
+on the RTL by ``make lane-bounds``, which probes every lane in the trace
+build of the testbench: 16 cycles for each at worst, and it fails on a copy
+of the RTL whose priority is withheld only after 12 demands (18 cycles).

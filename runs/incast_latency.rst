@@ -147,15 +147,29 @@ was taken by the 66th cycle at the head (bound 86), and the lane's picked
 grants left the output at most 21 cycles apart (bound 33, the 16-cycle wait
 at dispatch and eight cycles each at the merge and the top). On 09c4c2a the
 same stream gave 60 and 24 cycles, so neither check has yet been seen to
-fail on a design. A build with the
-trace's lane probe gave, for that lane in the same run, 28 forced scrubs
-with a worst claimed wait of 9 cycles and 66 forced picks with a worst wait
-of 9 cycles; in the latency run the same probe gave 16 and 16 cycles.
+fail on a design; they fail with their bounds lowered to 40 and 15 cycles.
+
+``make lane-bounds``, part of CI, builds the testbench with the stage trace,
+probes all 32 lanes in the latency and starve runs, and times each claimed
+scrub from its claim and each pick from the first cycle of an unbroken run
+in which it was possible, to the take. It fails above 16 cycles, when a
+lane is left out or when no forced scrub or pick was seen, and it fails on
+a copy of the RTL whose priority is withheld only after 12 demands. On the
+RTL of 6314d75 it gives the following:
 
 .. code-block:: text
 
-   build/tb_trace/obj/cgs_tb +test=starve +seed=9 +period_ns=0.952 +probe_bank=2 +probe_lane=1
-   TRACE probe bank 2 lane 1: 28 forced scrubs, worst claimed scrub wait 9 cycles; 66 forced picks, worst pick wait 9 cycles
+   test=latency,seed=2: claimed scrub worst 16 cycles (bank 7 lane 3, claimed in cycle 12077, taken in 12093), 673 forced of 19616 timed on 32 lanes
+   test=latency,seed=2: pick worst 16 cycles (bank 0 lane 0, possible from cycle 14862, taken in 14878), 304 forced of 21324 timed on 32 lanes
+   test=starve,seed=9: claimed scrub worst 13 cycles (bank 5 lane 1, claimed in cycle 653, taken in 666), 120 forced of 2912 timed on 32 lanes
+   test=starve,seed=9: pick worst 15 cycles (bank 5 lane 1, possible from cycle 759, taken in 774), 195 forced of 743 timed on 32 lanes
+   FAIL: a claimed scrub waited 18 cycles, bound 16 (bank 5 lane 1, claimed in cycle 589, taken in 607, test=starve,seed=9)
+   FAIL: a pick waited 18 cycles, bound 16 (bank 5 lane 1, possible from cycle 667, taken in 685, test=starve,seed=9)
+
+The last two lines are the copy with the limit of 12. The first claim of
+each lane after reset is not timed, since it is raised before the bank
+runs, and the probe takes the lane's own signals as its reference, so a
+fault that drops a possible pick for a cycle would restart its count.
 
 5. What the Runs Do Not Show
 ============================
@@ -164,8 +178,9 @@ of 9 cycles; in the latency run the same probe gave 16 and 16 cycles.
   grant of a demand that follows it, so it can only overstate the wait. It
   cannot see a scrub at all and sees picks only at the output, so the
   16-cycle bounds of a claimed scrub and a pick are checked there only as
-  far as the output gap allows; they were measured with the trace's lane
-  probe, which reads the lane's own signals and so runs on the RTL only.
+  far as the output gap allows. ``make lane-bounds`` checks them with the
+  trace's lane probe, which reads the lane's own signals and so runs on the
+  RTL only.
 * The lane model of the testbench assumes pool room and a free first-grant
   entry for every first-grant demand, as the cases provide, and models no
   merge. Where picked grants of another lane of the bank run beside an

@@ -9,6 +9,8 @@
 //       -j 4 --build-jobs 4 --top-module cgs_tb +define+CGS_TRACE -Mdir build/tb_trace/obj \
 //       -o cgs_tb -f build/tb/bench.f tb/cgs_tb_trace.sv
 //   $ build/tb_trace/obj/cgs_tb +test=burst +seed=13 +trace_port=42 +trace_slot=3
+// The lane probe alone, on every lane:
+//   $ tests/run_bench.sh --probe TEST
 
 `ifdef CGS_TRACE
 
@@ -25,19 +27,32 @@ module cgs_tb_trace;
   int local_port;
   bit enabled;
 
-  // +probe_bank and +probe_lane select a lane whose forced scrubs and picks
-  // are timed: a claimed scrub has waited the eight cycles before it is
-  // forced, a pick the seven, plus the cycles for which it stays forced.
-  // The lanes dispatch nothing before edge R+133, while claims are already
-  // forced, so the count starts after that.
-  int probe_bank = -1;
-  int probe_lane = -1;
-  int scrub_forced_cycles;
-  int pick_forced_cycles;
-  int scrub_wait_worst;
-  int pick_wait_worst;
-  int scrubs_forced;
-  int picks_forced;
+  // Lane probe, on one lane (+probe_bank, +probe_lane) or on all (+probe_all)
+  bit     probe_all;
+  int     probe_bank = -1;
+  int     probe_lane = -1;
+  int     lanes_probed;
+  longint claim_from [8][4];
+  bit     claim_before [8][4];
+  bit     scrub_before [8][4];
+  longint pick_from [8][4];
+
+  // Probe results
+  int     claims_timed;
+  int     claims_untimed;
+  int     scrubs_forced;
+  int     scrub_wait_worst = -1;
+  int     scrub_worst_bank = -1;
+  int     scrub_worst_lane = -1;
+  longint scrub_worst_from = -1;
+  longint scrub_worst_taken = -1;
+  int     picks_timed;
+  int     picks_forced;
+  int     pick_wait_worst = -1;
+  int     pick_worst_bank = -1;
+  int     pick_worst_lane = -1;
+  longint pick_worst_from = -1;
+  longint pick_worst_taken = -1;
 
   // Cycles of the traced demand's bank pins and execute stage, for the
   // operations that go ahead of it at dispatch and in the merge
@@ -52,8 +67,16 @@ module cgs_tb_trace;
   longint trace_until;
 
   initial begin
+    probe_all = $test$plusargs("probe_all");
     void'($value$plusargs("probe_bank=%d", probe_bank));
     void'($value$plusargs("probe_lane=%d", probe_lane));
+    for (int bank = 0; bank < 8; bank++)
+      for (int lane = 0; lane < 4; lane++) begin
+        claim_from[bank][lane] = -1;
+        pick_from[bank][lane]  = -1;
+        if (probed(bank, lane))
+          lanes_probed++;
+      end
     if (!$value$plusargs("trace_from=%d", trace_from))
       trace_from = 0;
     if (!$value$plusargs("trace_until=%d", trace_until))
@@ -125,6 +148,71 @@ module cgs_tb_trace;
   end
 
   // --------------------------------------------------------------------------
+  // Lane probe
+  // --------------------------------------------------------------------------
+
+  function automatic bit probed(int bank, int lane);
+    return probe_all || (probe_bank == bank && probe_lane == lane);
+  endfunction
+
+  // A claimed scrub waits from the cycle its claim is raised to the cycle a scrub is taken, and a pick
+  // from the first cycle of an unbroken run in which a pick is possible to the cycle one is taken.
+  function automatic void probe(int bank, int lane, bit running, bit claim, bit scrub_forced,
+                                bit take_scrub, bit pick_possible, bit pick_forced, bit take_pick);
+    longint now;
+    int     wait_cycles;
+    now = cgs_tb.bench.cycle;
+
+    // Scrub claim, raised again in the cycle after a take when a period ends in it
+    if (claim && (!claim_before[bank][lane] || scrub_before[bank][lane]))
+      claim_from[bank][lane] = now;
+    // Claims raised while the entries are initialised wait for the bank to run, so they go untimed
+    if (!running)
+      claim_from[bank][lane] = -1;
+    if (claim && take_scrub) begin
+      if (claim_from[bank][lane] < 0) begin
+        claims_untimed++;
+      end else begin
+        claims_timed++;
+        wait_cycles = int'(now - claim_from[bank][lane]);
+        if (wait_cycles > scrub_wait_worst) begin
+          scrub_wait_worst  = wait_cycles;
+          scrub_worst_bank  = bank;
+          scrub_worst_lane  = lane;
+          scrub_worst_from  = claim_from[bank][lane];
+          scrub_worst_taken = now;
+        end
+      end
+      if (scrub_forced)
+        scrubs_forced++;
+    end
+    claim_before[bank][lane] = claim;
+    scrub_before[bank][lane] = take_scrub;
+
+    // Pick
+    if (!running || !pick_possible) begin
+      pick_from[bank][lane] = -1;
+    end else begin
+      if (pick_from[bank][lane] < 0)
+        pick_from[bank][lane] = now;
+      if (take_pick) begin
+        picks_timed++;
+        wait_cycles = int'(now - pick_from[bank][lane]);
+        if (wait_cycles > pick_wait_worst) begin
+          pick_wait_worst  = wait_cycles;
+          pick_worst_bank  = bank;
+          pick_worst_lane  = lane;
+          pick_worst_from  = pick_from[bank][lane];
+          pick_worst_taken = now;
+        end
+        if (pick_forced)
+          picks_forced++;
+        pick_from[bank][lane] = -1;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Banks and lanes
   // --------------------------------------------------------------------------
 
@@ -160,29 +248,14 @@ module cgs_tb_trace;
     end                                                                                              \
     for (genvar lane = 0; lane < 4; lane++) begin : g_bank``B                                        \
       always @(negedge cgs_tb.bus.clk) begin                                                         \
-        if (probe_bank == B && probe_lane == lane && cgs_tb.bench.released &&                         \
-            cgs_tb.bench.cycle > cgs_tb.bench.reset_release + 134) begin                             \
-          if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.scrub_forced) begin                           \
-            scrub_forced_cycles++;                                                                   \
-            if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_scrub) begin                           \
-              scrub_wait_worst    = (scrub_forced_cycles + 7 > scrub_wait_worst)                     \
-                                    ? scrub_forced_cycles + 7 : scrub_wait_worst;                    \
-              scrubs_forced++;                                                                       \
-              scrub_forced_cycles = 0;                                                               \
-            end                                                                                      \
-          end                                                                                        \
-          if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.pick_forced) begin                            \
-            pick_forced_cycles++;                                                                    \
-            if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_pick) begin                            \
-              pick_wait_worst    = (pick_forced_cycles + 6 > pick_wait_worst)                        \
-                                   ? pick_forced_cycles + 6 : pick_wait_worst;                       \
-              picks_forced++;                                                                        \
-              pick_forced_cycles = 0;                                                                \
-            end                                                                                      \
-          end else begin                                                                             \
-            pick_forced_cycles = 0;                                                                  \
-          end                                                                                        \
-        end                                                                                          \
+        if (probed(B, lane))                                                                         \
+          probe(B, lane, cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.running,                           \
+                cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.u_scrubber.claim,                           \
+                cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.scrub_forced,                               \
+                cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_scrub,                                 \
+                cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.pick_possible,                              \
+                cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.pick_forced,                                \
+                cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_pick);                                 \
         if (enabled && trace_bank == B && trace_lane == lane) begin                                  \
           if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_event &&                                 \
               traced_demand(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.kind,                  \
@@ -236,9 +309,14 @@ module cgs_tb_trace;
   endfunction
 
   final
-    if (probe_bank >= 0)
-      $display("TRACE probe bank %0d lane %0d: %0d forced scrubs, worst claimed scrub wait %0d cycles; %0d forced picks, worst pick wait %0d cycles",
-               probe_bank, probe_lane, scrubs_forced, scrub_wait_worst, picks_forced, pick_wait_worst);
+    if (lanes_probed > 0) begin
+      $display("TRACE probe scrub: %0d lanes, %0d claims timed, %0d untimed, %0d forced, worst wait %0d cycles at bank %0d lane %0d (claimed in cycle %0d, taken in %0d)",
+               lanes_probed, claims_timed, claims_untimed, scrubs_forced, scrub_wait_worst,
+               scrub_worst_bank, scrub_worst_lane, scrub_worst_from, scrub_worst_taken);
+      $display("TRACE probe pick: %0d lanes, %0d picks timed, %0d forced, worst wait %0d cycles at bank %0d lane %0d (possible from cycle %0d, taken in %0d)",
+               lanes_probed, picks_timed, picks_forced, pick_wait_worst,
+               pick_worst_bank, pick_worst_lane, pick_worst_from, pick_worst_taken);
+    end
 
   `CGS_TRACE_BANK(0)
   `CGS_TRACE_BANK(1)

@@ -10,16 +10,42 @@ build=build/tb
 period_ns=0.952
 
 # --trace PORT SLOT builds a copy with the stage trace of tb/cgs_tb_trace.sv
-# and runs the selected tests with it
+# and runs the selected tests with it. --probe builds the same copy and times
+# the forced scrubs and picks of every lane.
 defines=
 trace_args=
-if [ "${1:-}" = --trace ]; then
-    [ $# -ge 3 ] || { echo "usage: $0 [--trace PORT SLOT] [TEST ...]"; exit 2; }
-    build=build/tb_trace
-    defines=+define+CGS_TRACE
-    trace_args="+trace_port=$2 +trace_slot=$3"
-    shift 3
-fi
+case "${1:-}" in
+    --trace)
+        [ $# -ge 3 ] || { echo "usage: $0 [--trace PORT SLOT | --probe] [TEST ...]"; exit 2; }
+        build=build/tb_trace
+        defines=+define+CGS_TRACE
+        trace_args="+trace_port=$2 +trace_slot=$3"
+        shift 3
+        ;;
+    --probe)
+        build=build/tb_trace
+        defines=+define+CGS_TRACE
+        trace_args=+probe_all
+        shift
+        ;;
+esac
+
+# The probe prints its results when the simulation ends. A failing run stops
+# at the bench's $error before that, so with the probe the error is let
+# through to $finish, and the verdict below still fails the run.
+error_limit=
+[ "$trace_args" != +probe_all ] || error_limit=+verilator+error+limit+2
+
+# BENCH_BUILD and BENCH_RTL replace the build folder and the RTL folder, for
+# builds of changed copies of the RTL. BENCH_JOBS sets the build's threads and
+# BENCH_OPT the C++ optimization, which at -O0 halves the compile time of a
+# build that runs only short tests.
+build=${BENCH_BUILD:-$build}
+rtl=${BENCH_RTL:-rtl}
+jobs=${BENCH_JOBS:-4}
+optimization=
+[ -z "${BENCH_OPT:-}" ] || optimization="OPT_FAST=$BENCH_OPT OPT_GLOBAL=$BENCH_OPT"
+[ -f "$rtl/cgs_pkg.sv" ] || { echo "no RTL in $rtl"; exit 2; }
 mkdir -p "$build"
 
 # Runs as signed off. Arguments select runs by test name.
@@ -40,8 +66,8 @@ EOF
 
 # Sources
 {
-    echo rtl/cgs_pkg.sv
-    ls rtl/*.sv | grep -v '^rtl/cgs_pkg.sv$'
+    echo "$rtl/cgs_pkg.sv"
+    ls "$rtl"/*.sv | grep -v "/cgs_pkg.sv$"
     ls sim/*.v
 } > "$build/design.f"
 {
@@ -59,17 +85,18 @@ EOF
 
 # Build
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-        -j 4 --build-jobs 4 --top-module cgs_tb -Mdir "$build/obj" -o cgs_tb $defines \
-        -f "$build/bench.f" > "$build/build.log" 2>&1; then
+        -j "$jobs" --build-jobs "$jobs" --top-module cgs_tb -Mdir "$build/obj" -o cgs_tb $defines \
+        ${optimization:+-MAKEFLAGS "$optimization"} -f "$build/bench.f" > "$build/build.log" 2>&1; then
     grep '%Error' "$build/build.log" | head -20
     echo "build failed"
     exit 1
 fi
 
 # A run passes on BENCH PASS as its last line, ignoring the simulator's own
-# closing report lines, which begin with "- "
+# closing report lines, which begin with "- ", and the lane probe's results,
+# which are printed at the very end
 verdict() {
-    if [ "$1" -eq 0 ] && [ "$(grep -v '^- ' "$2" | tail -1)" = "BENCH PASS" ] &&
+    if [ "$1" -eq 0 ] && [ "$(grep -v -e '^- ' -e '^TRACE probe ' "$2" | tail -1)" = "BENCH PASS" ] &&
             ! grep -q 'BENCH FAIL' "$2"; then
         echo pass
     else
@@ -96,7 +123,7 @@ while read -r args; do
     log="$build/$name.log"
     start=$(date +%s.%N)
     status=0
-    timeout 120 "$build/obj/cgs_tb" $args $trace_args +period_ns=$period_ns > "$log" 2>&1 || status=$?
+    timeout 120 "$build/obj/cgs_tb" $args $trace_args $error_limit +period_ns=$period_ns > "$log" 2>&1 || status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     total=$(echo "$total + $seconds" | bc)
     result=$(verdict "$status" "$log")
