@@ -52,3 +52,5 @@ bank_scrubber_fix,2026-12-26,cgs_bank,signoff,0.0493,0.0,0.0092,0,0,5316.7,scrub
 top_scrubber_fix,2026-12-26,cgs_top,signoff,0.0137,0.0,0.0279,,0,3385.2,repair stage buffers gnt7_ready again (d1d0438); whole run with --record passes 29 checks; flat +22.7 ps setup and +9.7 ps hold at FF; mutants 30 of 30 and 19 of 20
 bank_incast,2026-12-26,cgs_bank,signoff,0.0379,0.0,0.0103,0,0,5355.2,first-grant class fixed at queue entry and priority withheld after eight (6314d75); repair stage buffers ports before one repair pass (f9c93c2); whole run with --record at 44c15e4 passes 28 checks; mutants 30 of 30 and 20 of 20
 top_incast,2026-12-26,cgs_top,signoff,0.0244,0.0,0.0252,,0,3448.5,top rebuilt on the bank with the class at entry and the single repair pass; whole run with --record at 44c15e4 passes 29 checks; goals incast 14 and under load 12 cycles; flat +30.6 ps setup and +10.4 ps hold at FF; mutants 30 of 30 and 19 of 20
+bank_release_1_3,2026-12-26,cgs_bank,signoff,0.0379,0.0,0.0103,0,0,5355.2,release 1.3 from a clean checkout of eaf0b74; release bars pass with 29 checks; 46 recorded figures unchanged; mutants 30 of 30 and 20 of 20
+top_release_1_3,2026-12-26,cgs_top,signoff,0.0244,0.0,0.0252,,0,3448.5,release 1.3 from a clean checkout of eaf0b74; release bars pass with 30 checks; goals incast 14 and bursts 14 and under load 12 cycles; mutants 30 of 30 and 19 of 20
