@@ -186,8 +186,9 @@ during the reset, because every reset inside the block is synchronous. A
 shorter pulse is not supported.
 
 After ``rst_n`` rises, the internal reset ends five cycles later and the banks
-initialise their SRAMs in 128 cycles, so the block is ready no earlier than
-133 cycles (127 ns) after the first edge at which ``rst_n`` is high. The event
+initialise their SRAMs in 128 cycles, so the block is ready 135 cycles
+(128.5 ns) after the first edge at which ``rst_n`` is high: every event input
+is ready in the cycle that ends at that edge. The event
 inputs accept no event from the sixth edge at which ``rst_n`` is sampled low
 until the block is ready.
 

@@ -330,10 +330,11 @@ PRESCALE       The top's timer                 Second cycle after W
 Each written value reaches the banks, in the order written, for as many cycles
 as the register held it. An echo computes its weight in the memory stage, so
 an echo whose update comes in the fourth cycle after W still takes the old
-weight. From edge W+1 the timer compares its count with the new ``PRESCALE``,
-so the tick interval running at W ends once it has lasted the new number of
-cycles, but not before edge W+2. From the next tick on, ticks come once every
-``PRESCALE`` cycles.
+weight. From edge W+2 the timer compares its count with the new
+``PRESCALE``. A tick due at edge W+1 by the old value still comes there.
+Otherwise the interval running at W ends once it has lasted the new number of
+cycles, or at edge W+2 if it already has. From the next tick on, ticks come
+once every ``PRESCALE`` cycles.
 
 6. Requests that Meet
 =====================
@@ -432,7 +433,10 @@ The units granted on a port and not yet returned or reclaimed never exceed
 ``POOL_CAPACITY``, as long as the capacity has not been lowered below the used
 credit. When all grants have been answered by their returns or reclaimed, the
 used credit of each port is 0, so a demand of ``POOL_CAPACITY`` units is
-granted in full.
+granted in full when ``POOL_CAPACITY`` is a multiple of the effective
+``CREDIT_SIZE``. Otherwise the last ``POOL_CAPACITY`` mod ``CREDIT_SIZE`` units
+wait for a return, since a reservation is made only when a whole
+``CREDIT_SIZE`` fits.
 
 6.3 Timer, Scrubber and Weights
 -------------------------------
@@ -591,7 +595,7 @@ other banks as well.
 ========
 
 ``rst_n`` clears the whole block, with the stages given in the specification,
-section "Resets". This section gives the behaviour of releases 1.1 and 1.2.
+section "Resets".
 Edges are counted here from F, the first rising edge of ``clk`` at which
 ``rst_n`` is sampled low, and from R, the first at which it is sampled high
 again.
@@ -613,13 +617,12 @@ R+1              Last edge of the reset view. A NONSEQ or SEQ address phase samp
                  with wait states and performed once the block is ready.
 R+5              First edge without the internal reset. The banks initialise their SRAMs in 128
                  cycles.
-R+133 or later   The block is ready. ``ev<i>_ready`` rises, a held transfer completes and
-                 ``STATUS.ready`` reads 1.
+R+135            The block is ready. All eight ``ev<i>_ready`` are high in the cycle that ends at
+                 R+135, so an event can be accepted at R+135. A transfer held from R+1 completes at
+                 R+135, and ``STATUS.ready`` reads 1 from then.
 ===============  ===================================================================================
 
-The specification does not fix the few register stages between the end of the
-initialisation and the ports, so a check waits for ``ev<i>_ready`` rather than
-for a fixed edge. The outcome of a transfer around a reset is given for each
+The outcome of a transfer around a reset is given for each
 interface in the following table.
 
 =================  =======================================================================================

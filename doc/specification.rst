@@ -298,6 +298,9 @@ undelivered grant of the bank was stamped with the current age. While a grant
 is held by output backpressure for more than one tick the age stops, so a slot
 whose grant was held never ages, and its timeout starts within one tick of its
 grant's delivery. A grant counts as delivered when it leaves its output.
+For a tick on the bank's pins in cycle T, the bank counts every
+``gnt_delivered`` pulse on its pins in cycle T-1 or earlier, and not one in
+cycle T.
 
 The scrubber of each lane walks every slot of the lane's ports in turn. When a
 slot's outstanding units are not zero and its age (bank age minus ``last``,
@@ -688,9 +691,13 @@ instead (section 7.3), which the uniform load shows in that figure.
 ==============
 
 Each lane performs one update per cycle, so the chip retires 32 updates per
-cycle at four lanes. The uniform load is eight events per cycle over all 64
-ports, with demands sized for six grants per cycle and credit returned as data
-lands. The testbench prints the rates under that load as ``events_per_kcycle``
+cycle at four lanes. Under the *uniform load* every input offers an event in
+every cycle, with the register reset values and every output ready. Each
+grant is answered by one data-landed event of its units, offered 10 to 30
+cycles after the grant is taken, the delay drawn uniformly, on an input drawn
+at random. An input with no return to send offers a demand of three
+``CREDIT_SIZE`` (48 units) to a port and a slot drawn at random. This gives
+8,000 events and 6,000 grants per 1,000 cycles. The testbench prints the rates under that load as ``events_per_kcycle``
 (at least 7,900) and ``grants_per_kcycle`` (at least 5,900).
 
 11. Resets
@@ -728,7 +735,9 @@ accepted at F+4.
 After the internal reset ends, the banks initialise their SRAMs in 128 cycles.
 Until every bank reports ``init_done``, ``ev<i>_ready`` is low and AHB
 transfers sampled after the reset wait, so ``STATUS`` reads 1 whenever a read
-completes with OKAY.
+completes with OKAY. The block is ready at edge R+135: every ``ev<i>_ready``
+is high in the cycle that ends there, all eight in the same cycle, and a
+transfer held from R+1 completes at that edge.
 
 The AHB-Lite slave sees the pin through a two-stage synchronizer of its own,
 so its reset view covers the edges F+2 to R+1. In the view it samples every
