@@ -376,6 +376,26 @@ lane-bounds-fault:
 		$(call lane_bounds,$(LANE_BOUNDS_FAULT)/bench,$(LANE_BOUNDS_FAULT)/rtl,1,-O0,starve))
 	grep '^FAIL' $(LANE_BOUNDS_FAULT)/check.log
 
+# Idle-port latency under the uniform load, from 16 start states with a
+# 10,000-cycle window each, eight runs at a time on one build of the bench.
+# The table is read also from runs that failed, and then the target fails.
+LOAD_LATENCY        := build/load_latency
+LOAD_LATENCY_SEEDS  := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+LOAD_LATENCY_CYCLES := 10000
+LOAD_LATENCY_JOBS   ?= 8
+
+.PHONY: load-latency
+load-latency:
+	rm -f $(LOAD_LATENCY)/workload,seed=*.log
+	BENCH_BUILD=$(LOAD_LATENCY) BENCH_JOBS=$(LOAD_LATENCY_JOBS) tests/run_bench.sh --build
+	status=0; \
+	printf '%s\n' $(LOAD_LATENCY_SEEDS) | xargs -P $(LOAD_LATENCY_JOBS) -I SEED sh -c \
+		'timeout 300 $(LOAD_LATENCY)/obj/cgs_tb +test=workload +seed=SEED +load_cycles=$(LOAD_LATENCY_CYCLES) \
+		+period_ns=0.952 > "$(LOAD_LATENCY)/workload,seed=SEED.log" 2>&1' || status=$$?; \
+	$(PYTHON) scripts/load_latency.py $(LOAD_LATENCY) --cycles $(LOAD_LATENCY_CYCLES) \
+		--seeds $(LOAD_LATENCY_SEEDS) || exit 1; \
+	exit $$status
+
 # The same testbench on the routed netlists of both levels, scan_en low and
 # every flop unknown at the start. The layout resizes clock gates, and each
 # size runs on the model of the gate that the RTL instantiates.
@@ -553,7 +573,7 @@ CHECK_THREADS ?= 3
 ci:
 	$(MAKE) --no-print-directory -j4 ci-quick function-bank function-top ci-layout
 
-ci-quick: model-test script-tests xcheck-fault mutant-proofs lane-bounds
+ci-quick: model-test script-tests xcheck-fault mutant-proofs lane-bounds load-latency
 
 ci-layout: layout-checks
 
@@ -585,6 +605,21 @@ script-tests:
 		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_noincast)
 	$(call must_fail,$(SCRIPT_TESTS)/latency_overload.log,'FAIL: a latency is over the bound',\
 		$(PYTHON) scripts/netlist_latency.py tests/cases/latency_overload)
+
+# Uniform-load reader
+	$(PYTHON) scripts/load_latency.py tests/cases/load_latency_good --cycles 10000 --seeds 1 2
+	$(call must_fail,$(SCRIPT_TESTS)/load_latency_missing.log,'FAIL: no log of seed 2',\
+		$(PYTHON) scripts/load_latency.py tests/cases/load_latency_missing --cycles 10000 --seeds 1 2)
+	$(call must_fail,$(SCRIPT_TESTS)/load_latency_nofigure.log,'0 lines of idle_port_latency_under_load',\
+		$(PYTHON) scripts/load_latency.py tests/cases/load_latency_nofigure --cycles 10000 --seeds 1 2)
+	$(call must_fail,$(SCRIPT_TESTS)/load_latency_unparsed.log,'unparsed line: FIGURE idle_port_latency_under_load 1 2',\
+		$(PYTHON) scripts/load_latency.py tests/cases/load_latency_unparsed --cycles 10000 --seeds 1 2)
+	$(call must_fail,$(SCRIPT_TESTS)/load_latency_failed.log,'FAIL: the run of seed 2 did not pass',\
+		$(PYTHON) scripts/load_latency.py tests/cases/load_latency_failed --cycles 10000 --seeds 1 2)
+	$(call must_fail,$(SCRIPT_TESTS)/load_latency_over.log,'FAIL: seed 1: worst latency 17 cycles',\
+		$(PYTHON) scripts/load_latency.py tests/cases/load_latency_over --cycles 10000 --seeds 1 2)
+	$(call must_fail,$(SCRIPT_TESTS)/load_latency_window.log,'FAIL: seed 2 measured 8000 cycles',\
+		$(PYTHON) scripts/load_latency.py tests/cases/load_latency_window --cycles 10000 --seeds 1 2)
 
 # Bank floorplan, one message for each of its five items
 	$(call must_fail,$(SCRIPT_TESTS)/bank_floorplan_bad.log,\

@@ -46,6 +46,10 @@ package cgs_tb_bench_pkg;
     int          drop_next [64][128];
     bit          demand_pending [64][128];
 
+    // Returns of the uniform load, each waiting for the input it was drawn for
+    bit          return_spread;
+    return_t     input_returns [8][$];
+
     // Grant output policy
     int          ready_percent [8];
     longint      ready_hold_until [8];
@@ -84,6 +88,21 @@ package cgs_tb_bench_pkg;
     int          latency_worst_port [8];
     int          latency_worst_slot [8];
     longint      latency_worst_start [8];
+
+    // Demands to idle ports accepted in the workload's window. A demand
+    // accepted in the same cycle as one that found its port idle is taken
+    // as a peer, also to an idle port.
+    bit          idle_peers;
+    longint      idle_peer_cycle [64];
+    bit          load_armed [64][128];
+    int          load_input [64][128];
+    longint      load_demands;
+    longint      load_granted;
+    int          load_worst;
+    int          load_worst_port;
+    int          load_worst_slot;
+    int          load_worst_input;
+    longint      load_worst_start;
 
     // Output cycles of the grants of each lane that are not the first grant
     // of a measured demand, while the incast cases follow them
@@ -387,6 +406,7 @@ package cgs_tb_bench_pkg;
           drop_next[port][slot]        = 0;
           unreturned[port][slot]       = 0;
           latency_armed[port][slot]    = 1'b0;
+          load_armed[port][slot]       = 1'b0;
           latency_start[port][slot]    = 0;
           latency_last[port][slot]     = -1;
           grant_edge[port][slot]       = -1;
@@ -417,8 +437,11 @@ package cgs_tb_bench_pkg;
         expected_seq[index]    = 0;
         last_grant_time[index] = 0;
         input_queue[index].delete();
+        input_returns[index].delete();
       end
       return_queue.delete();
+      for (int port = 0; port < 64; port++)
+        idle_peer_cycle[port] = -1;
       malformed_expected = 0;
       clipped_expected   = 0;
       reclaimed_expected = 0;
@@ -452,6 +475,8 @@ package cgs_tb_bench_pkg;
       return_inputs    = 8'hFF;
       return_pointer   = 0;
       land_delay       = 0;
+      return_spread    = 1'b0;
+      idle_peers       = 1'b0;
       traffic          = TRAFFIC_NONE;
       demand_enable    = 1'b0;
       workload_units   = 48;
@@ -671,6 +696,12 @@ package cgs_tb_bench_pkg;
           note_order(input_index, port, slot, 1'b0);
           idle = (port_requested[port] == 0) &&
                  (port_outstanding[port] + credit_size_effective(cfg_credit_size) <= cfg_capacity);
+          if (idle_peers) begin
+            if (idle_peer_cycle[port] == cycle)
+              idle = 1'b1;
+            else if (idle)
+              idle_peer_cycle[port] = cycle;
+          end
           room  = SLOT_LIMIT_UNITS - requested[port][slot] - outstanding[port][slot];
           taken = units;
           if (taken > room) begin
@@ -684,6 +715,11 @@ package cgs_tb_bench_pkg;
           if (idle && taken > 0 && !latency_armed[port][slot]) begin
             latency_armed[port][slot] = 1'b1;
             latency_start[port][slot] = cycle;
+            if (window_open && idle_peers) begin
+              load_armed[port][slot] = 1'b1;
+              load_input[port][slot] = input_index;
+              load_demands++;
+            end
           end
         end
         KIND_LANDED: begin
@@ -804,6 +840,17 @@ package cgs_tb_bench_pkg;
           latency_worst_slot[output_index]  = slot;
           latency_worst_start[output_index] = latency_start[port][slot];
         end
+        if (load_armed[port][slot]) begin
+          load_armed[port][slot] = 1'b0;
+          load_granted++;
+          if (latency > load_worst) begin
+            load_worst       = latency;
+            load_worst_port  = port;
+            load_worst_slot  = slot;
+            load_worst_input = load_input[port][slot];
+            load_worst_start = latency_start[port][slot];
+          end
+        end
       end
 
       // Credit return
@@ -836,7 +883,26 @@ package cgs_tb_bench_pkg;
       item.path  = path;
       item.units = units;
       item.due   = cycle + land_delay;
+      if (return_spread) begin
+        int index;
+        int position;
+        item.due = cycle + random_range(RETURN_DELAY_MIN, RETURN_DELAY_MAX);
+        index    = random_range(0, 7);
+        position = input_returns[index].size();
+        while (position > 0 && input_returns[index][position - 1].due > item.due)
+          position--;
+        input_returns[index].insert(position, item);
+        return;
+      end
       return_queue.push_back(item);
+    endfunction
+
+    function int returns_waiting();
+      int count;
+      count = return_queue.size();
+      for (int index = 0; index < 8; index++)
+        count += input_returns[index].size();
+      return count;
     endfunction
 
     // Scrub reclaim seen through RECLAIMED
@@ -890,9 +956,17 @@ package cgs_tb_bench_pkg;
       return_pointer = (return_pointer + 1) % 8;
     endfunction
 
+    // An input offers its due returns in due order, else a demand
     function void generate_workload();
       for (int index = 0; index < 8; index++) begin
-        if (input_queue[index].size() == 0 && demand_enable) begin
+        if (input_queue[index].size() != 0)
+          continue;
+        if (input_returns[index].size() != 0 && input_returns[index][0].due <= cycle) begin
+          return_t item;
+          item = input_returns[index].pop_front();
+          input_queue[index].push_back(event_word(item.kind, item.port, item.slot, item.path, 0,
+                                                  item.units));
+        end else if (demand_enable) begin
           int port;
           int slot;
           port = random_range(0, 63);
@@ -1362,14 +1436,14 @@ package cgs_tb_bench_pkg;
       quiet = 0;
       while (quiet < 24) begin
         tick();
-        if (total_requested == 0 && return_queue.size() == 0 && inputs_empty() &&
+        if (total_requested == 0 && returns_waiting() == 0 && inputs_empty() &&
             (total_outstanding == 0 || !all_landing()))
           quiet++;
         else
           quiet = 0;
         if (cycle - start > limit) begin
           fail($sformatf("drain: %0d units requested, %0d outstanding, %0d returns waiting after %0d cycles",
-                         total_requested, total_outstanding, return_queue.size(), limit));
+                         total_requested, total_outstanding, returns_waiting(), limit));
           for (int index = 0; index < 8; index++)
             if (input_queue[index].size() != 0)
               note($sformatf("input %0d holds %0d events, head 0x%h", index, input_queue[index].size(),
@@ -1708,47 +1782,67 @@ package cgs_tb_bench_pkg;
     // Test: workload
     // =======================================================================
 
-    // Eight events per cycle: a return for every grant, and demands of three
-    // credit sizes in the remaining slots, so six grants per cycle
+    // Eight events per cycle: a return for every grant, each on a random
+    // input 10 to 30 cycles after the grant, and demands of three credit
+    // sizes from inputs with no return due, so six grants per cycle
     task test_workload();
+      int          warmup;
+      int          window;
       longint      span;
       longint      events_rate;
       longint      grants_rate;
-      int          worst;
-      int          worst_output;
       logic [31:0] value;
-      cycle_limit = 9000;
+      if (!$value$plusargs("load_warmup=%d", warmup))
+        warmup = LOAD_WARMUP;
+      if (!$value$plusargs("load_cycles=%d", window))
+        window = LOAD_CYCLES;
+      if (warmup < 100 || window < 1000) begin
+        fail($sformatf("workload: warm-up of %0d and window of %0d cycles, at least 100 and 1,000 needed",
+                       warmup, window));
+        return;
+      end
+      cycle_limit = warmup + window + 7200;
       wait_ready();
 
       traffic        = TRAFFIC_WORKLOAD;
+      return_spread  = 1'b1;
+      idle_peers     = 1'b1;
       demand_enable  = 1'b1;
       workload_units = 3 * RESET_CREDIT_SIZE;
-      wait_cycles(300);
+      wait_cycles(warmup);
 
       // Measurement window
-      for (int index = 0; index < 8; index++)
-        latency_max[index] = 0;
-      window_open   = 1'b1;
-      window_start  = cycle;
-      window_events = 0;
-      window_grants = 0;
+      load_demands     = 0;
+      load_granted     = 0;
+      load_worst       = 0;
+      load_worst_port  = -1;
+      load_worst_slot  = -1;
+      load_worst_input = -1;
+      load_worst_start = -1;
+      window_open      = 1'b1;
+      window_start     = cycle;
+      window_events    = 0;
+      window_grants    = 0;
       $display("FIGURE workload_start_ns %0d", longint'($realtime));
-      wait_cycles(1500);
+      wait_cycles(window);
       window_open = 1'b0;
       span = cycle - window_start;
       $display("FIGURE workload_end_ns %0d", longint'($realtime));
-      worst_output = 0;
-      for (int index = 0; index < 8; index++)
-        if (latency_max[index] > latency_max[worst_output])
-          worst_output = index;
-      worst = latency_max[worst_output];
-      note($sformatf("worst first grant under load: port %0d slot %0d accepted at cycle %0d, %0d cycles",
-                     latency_worst_port[worst_output], latency_worst_slot[worst_output],
-                     latency_worst_start[worst_output], worst));
 
+      // Demands of the window still waiting are granted in the drain
       demand_enable = 1'b0;
       drain(3000);
-      traffic = TRAFFIC_NONE;
+      traffic       = TRAFFIC_NONE;
+      return_spread = 1'b0;
+      idle_peers    = 1'b0;
+      note($sformatf("under load: %0d demands to idle ports in %0d cycles from cycle %0d, worst port %0d slot %0d input %0d accepted at cycle %0d, first grant after %0d cycles",
+                     load_demands, span, window_start, load_worst_port, load_worst_slot, load_worst_input,
+                     load_worst_start, load_worst));
+      if (load_demands == 0)
+        fail("workload: no demand to an idle port in the window");
+      if (load_granted != load_demands)
+        fail($sformatf("workload: %0d of %0d demands to idle ports got no first grant", load_demands - load_granted,
+                       load_demands));
 
       events_rate = window_events * 1000 / span;
       grants_rate = window_grants * 1000 / span;
@@ -1756,10 +1850,11 @@ package cgs_tb_bench_pkg;
       $display("FIGURE events_per_kcycle %0d", events_rate);
       $display("FIGURE grants_per_kcycle %0d", grants_rate);
       $display("FIGURE empty_picks %0d", value);
-      $display("FIGURE idle_port_latency_under_load %0d", worst);
-      if (worst > LATENCY_BOUND)
-        fail($sformatf("a demand to an idle port got its first grant after %0d cycles under the uniform load, bound %0d",
-                       worst, LATENCY_BOUND));
+      $display("FIGURE idle_port_latency_under_load %0d", load_worst);
+      if (load_worst > LATENCY_BOUND)
+        fail($sformatf("demand to idle port %0d slot %0d on input %0d accepted at cycle %0d got its first grant after %0d cycles under the uniform load, bound %0d",
+                       load_worst_port, load_worst_slot, load_worst_input, load_worst_start, load_worst,
+                       LATENCY_BOUND));
       if (events_rate < EVENTS_GOAL)
         fail($sformatf("%0d events per 1,000 cycles under the uniform load, at least %0d required",
                        events_rate, EVENTS_GOAL));

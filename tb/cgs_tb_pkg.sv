@@ -86,6 +86,13 @@ package cgs_tb_pkg;
   localparam int EVENTS_GOAL       = 7900;
   localparam int GRANTS_GOAL       = 5900;
 
+  // Uniform load: cycles before and in the measurement window, and the
+  // delay from a grant's transfer to its data-landed event
+  localparam int LOAD_WARMUP       = 300;
+  localparam int LOAD_CYCLES       = 8000;
+  localparam int RETURN_DELAY_MIN  = 10;
+  localparam int RETURN_DELAY_MAX  = 30;
+
   localparam int SLOT_LIMIT_UNITS  = 1023;
 
   // Slots from here up only take returns that find nothing outstanding

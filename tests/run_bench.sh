@@ -11,12 +11,18 @@ period_ns=0.952
 
 # --trace PORT SLOT builds a copy with the stage trace of tb/cgs_tb_trace.sv
 # and runs the selected tests with it. --probe builds the same copy and times
-# the forced scrubs and picks of every lane.
+# the forced scrubs and picks of every lane. --build builds the bench and runs
+# nothing, for runs with other seeds or plusargs.
 defines=
 trace_args=
+build_only=
 case "${1:-}" in
+    --build)
+        build_only=1
+        shift
+        ;;
     --trace)
-        [ $# -ge 3 ] || { echo "usage: $0 [--trace PORT SLOT | --probe] [TEST ...]"; exit 2; }
+        [ $# -ge 3 ] || { echo "usage: $0 [--trace PORT SLOT | --probe | --build] [TEST ...]"; exit 2; }
         build=build/tb_trace
         defines=+define+CGS_TRACE
         trace_args="+trace_port=$2 +trace_slot=$3"
@@ -91,6 +97,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
     echo "build failed"
     exit 1
 fi
+[ -z "$build_only" ] || exit 0
 
 # A run passes on BENCH PASS as its last line, ignoring the simulator's own
 # closing report lines, which begin with "- ", and the lane probe's results,
