@@ -506,7 +506,7 @@ delivered-proof:
 
 # A dispatch copy whose first-grant pointer moves whenever its request is
 # high, even without take, can differ from the RTL only in a cycle where a
-# queue head is valid in a bank whose initialisation is not done. The lemmas
+# queue entry is valid in a bank whose initialisation is not done. The lemmas
 # of the .sby file prove by induction that no such cycle follows a reset, and
 # a top copy whose event inputs are enabled without the ready flag, and the
 # lane without the bank's rule, have to end in a counterexample.

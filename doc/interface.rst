@@ -72,15 +72,21 @@ at each input.
 * ``ev<i>_ready`` comes from a register, so it does not depend on
   ``ev<i>_valid`` in the same cycle. A source may raise valid with ready low.
 * ``ev<i>_ready`` is low from the internal reset until the block is ready
-  (section 8). Apart from that it falls only after a transfer that fills the
-  input's two-entry skid buffer, which happens while the head waits for a
-  queue credit of its bank.
+  (section 8). Apart from that it is low in a cycle only when the input's
+  queue in some bank may be full for the event that the input could accept.
+  The input keeps a count of the free entries of its queue in each bank, and
+  ``ev<i>_ready`` is high when each count, after the event accepted in the
+  cycle before, is at least one. An input that sends every event to one bank
+  keeps one transfer per cycle while that bank takes each event in the cycle
+  after it arrives.
 * The source holds ``ev<i>_valid`` high and ``ev<i>_data`` unchanged from the
   cycle in which it raises valid until the transfer. The block samples the data
   only at the transfer edge.
-* An input sends its events to the banks in the order of acceptance. An event
-  that waits for a credit of its bank holds back the events behind it, also
-  those for other banks.
+* An input sends each event to its bank in the cycle after the transfer, in
+  the order of acceptance, so an accepted event never waits at the input. In
+  the bank, events of one input to one port are taken in the order of
+  acceptance, and an event may pass earlier events of its input to other
+  ports.
 * An event with a reserved bit set is accepted like any other, then dropped at
   the input and counted in ``MALFORMED``. It takes no bank credit and has no
   other effect.
@@ -135,8 +141,9 @@ forced scrub or pick waiting
 =================================================================  =====================
 
 The figures hold for any cycle of the scrubber's claim period. A demand that
-waits behind earlier events of its own input, in the input's skid buffer or
-in its queue in the bank, is granted that much later. Under the uniform load
+waits behind earlier events of its own input to its port, in its queue in the
+bank, is granted that much later. Events of its input to other ports do not
+delay it. Under the uniform load
 of the specification the worst latency measured is given in the integration
 notes. Each demand of the eight to one idle port gets a first grant of at
 most ``CREDIT_SIZE`` units, and the rest of a larger demand is granted later
@@ -573,7 +580,7 @@ Top first-grant queue and grant queue             One bank
 Output skid buffer and ``seq`` counter            One bank and its output
 Bank age and scrubber                             One bank
 Event queue in a bank                             One input and one bank
-Event input skid buffer                           One input, for all banks
+Event input credit counts and ``ev<i>_ready``     One input, for all banks
 Timer, registers and AHB-Lite slave               The whole block
 ================================================  ==============================
 
@@ -588,8 +595,9 @@ the registers and the bus go on unchanged.
 
 The event side does share resources. A lane retires one operation per cycle,
 and when more events come for its ports, the inputs' queues in that bank fill.
-An input whose head waits for such a bank holds back its later events to the
-other banks as well.
+Events of those inputs to other ports pass them in the queue, but an input
+whose queue in a bank is full lowers ``ev<i>_ready``, which holds back its
+next event to any bank until an entry is freed.
 
 8. Reset
 ========

@@ -37,9 +37,9 @@ The top was first estimated at 29,000 cells. Its planned size is now the count
 of its synthesis (``make top-synth``) in the clean rebuild of commit 5bb28cd,
 13,446 standard cells besides the eight bank instances, because an event
 descriptor carries only 36 significant bits (bits 35:0) and the top's event
-path is built for those rather than for the 96-bit port. The two-entry skid
-buffer of each input holds 37 bits an entry (the 36 bits and a flag that a
-reserved bit is set). The event spine carries 33 bits for each input, with
+path is built for those rather than for the 96-bit port. The input register
+of each input holds 37 bits (the 36 bits and a flag that a reserved bit is
+set). The event spine carries 33 bits for each input, with
 the bank number sent as one valid bit for each bank instead.
 
 The bank parameter ``LANES`` sets the size. Each lane owns a fixed set of the
@@ -358,47 +358,54 @@ The 33 bits of an input on ``ev_data`` are, from bit 0: kind (2), local port
 7.2 Event Queues and Dispatch
 -----------------------------
 
-The bank keeps a queue of four entries for each input and pulses
-``ev_credit[i]`` one cycle after an entry of queue i leaves. The newest entry
-is the input's pin register. When the other three entries are empty it is the
-queue head, and it can be taken in the cycle after the event reached the pin.
-An event in the pin register that is not taken moves into the other three as
-soon as one is free, in the same cycle when one is. The top sends
-an event only against a free entry, so an event waits in the pin register
-while the other three are full, and the next event of that input comes only
-after it has moved or been taken. The dispatcher of each lane looks at the eight queue heads and takes
-at most one of them in each cycle. Only heads are taken, so events of one
-input keep their order, while events of different inputs may be taken in
-either order.
+The bank keeps a queue of four entries for each input. An event is written at
+the bank's pins into a free entry of its input's queue, the lowest-numbered
+one, and it can be taken in the next cycle. The top sends an event only
+against a free entry, so an arriving event always finds one. Each entry keeps
+its age against the other valid entries of its queue. An entry is *eligible*
+when no older entry of its queue addresses the same port. The *lane head* of
+an input for a lane is the oldest entry of the input's queue that addresses
+one of the lane's ports, and it is always eligible. The dispatcher of each lane
+takes at most one eligible entry addressed to the lane in each cycle, so events
+of one input to one port keep their order, while events of one input to
+different ports, and events of different inputs, may be taken in either order.
+Each lane takes from the queues independently of the others, so up to four
+entries of one queue can leave in one cycle. The bank pulses ``ev_credit[i]``
+once for each entry of queue i that leaves, in the cycle after it leaves or,
+when several leave together, in the cycles after that, one pulse a cycle.
 
 Each queue entry carries a class bit. An event is of the *first-grant class*
 when it is a demand and the port that it addresses has no ready slot in the
 cycle in which the event reaches the bank's pins, judged from the port's ready
 bits, which a slot's update sets or clears in its X stage (section 6.5). The
-bit is written into the pin register with the event and moves with it; it is
-never judged again. Every demand of an incast to an idle port is therefore of
-the first-grant class, also when an earlier demand of the incast has left a
-remainder, and so a ready slot, by the time that it reaches dispatch.
+bit is written into the entry with the event and is never judged again. Every
+demand of an incast to an idle port is therefore of the first-grant class,
+also when an earlier demand of the incast has left a remainder, and so a ready
+slot, by the time that it reaches dispatch.
 
-A head is a *first-grant demand* of a lane in a cycle when all of the
+An entry is a *first-grant demand* of a lane in a cycle when all of the
 following hold:
 
-* it is of the first-grant class and addresses one of the lane's ports;
+* it is eligible, of the first-grant class and addresses one of the lane's
+  ports;
 * that port's pool has room for one ``CREDIT_SIZE`` in the cycle (section
   6.2);
 * the lane has a free first-grant entry (section 7.3).
 
-A head of the first-grant class that misses one of the last two conditions
-counts in that cycle as any other head addressed to the lane, for rule 4.
-The class can be old when the demand waited behind earlier events of its
-input; the demand then still goes by rule 1 ahead of its port's picks, which
-is intended, since it is bounded by the withholding below.
+A first-grant demand need not be its input's lane head: it may pass earlier
+events of its input to the lane's other port. When both ports of a lane have a
+first-grant demand in one input's queue, the older goes first. An entry of the
+first-grant class that misses one of the last two conditions counts in that
+cycle as any other entry, for rule 4. The class can be old when the demand
+waited behind earlier events of its input to its port; the demand then still
+goes by rule 1 ahead of its port's picks, which is intended, since it is
+bounded by the withholding below.
 
 The dispatcher keeps two round-robin pointers over the inputs. The first-grant
-pointer chooses among the inputs whose head is a first-grant demand, and the
-event pointer among the inputs whose head is addressed to the lane. Each
-pointer moves only when its own choice is taken, so first-grant demands do not
-move the order in which other events are served.
+pointer chooses among the inputs that hold a first-grant demand of the lane,
+and the event pointer among the inputs that have a lane head. Each pointer
+moves only when its own choice is taken, so first-grant demands do not move
+the order in which other events are served.
 
 7.3 Lane Pipeline
 -----------------
@@ -427,7 +434,7 @@ The operation of each cycle is chosen in this order:
    eight cycles, and in every cycle after that until a scrub is taken;
 3. a picked grant, when a pick has been possible in each of the last seven
    cycles and was not taken;
-4. an event, when a queue head is addressed to the lane, chosen by the event
+4. an event, when an input has a lane head (section 7.2), chosen by the event
    pointer;
 5. a picked grant;
 6. a scrub, which takes any remaining cycle.
@@ -446,8 +453,9 @@ it only marks its slot ready, and the slot is granted by the pick.
 The priority of rule 1 is withheld once eight first-grant demands have been
 taken by rule 1, each in a cycle in which another operation waited, since the
 lane last took an event by rule 4, a picked grant by rule 5 or a scrub by
-rule 6. Another operation waits when a second head is addressed to the lane,
-of either class, or when a scrub or a pick is forced. The priority is given
+rule 6. Another operation waits when at least two eligible entries of the
+bank's queues address the lane, of either class, or when a scrub or a pick is
+forced. The priority is given
 back when the lane takes an operation by rule 4, 5 or 6; a forced scrub and a
 forced pick leave it withheld. The limit of eight lets the eight demands of
 one incast go in consecutive cycles, and a lane whose last operation was an
@@ -462,16 +470,19 @@ but there are at most ceil(W / 32) of them in W cycles. Hence:
   forces it, then at most eight first-grant demands and one forced scrub,
   after which the priority stays withheld. A pick that stops being possible
   (its grant queue or its pool full) starts the count again;
-* every head addressed to the lane, of either class, is taken within 86
-  cycles of reaching the head of its queue. While it waits, each first-grant
-  demand taken by rule 1 counts towards withholding, since the waiting head
-  is a second head, and rules 5 and 6 take nothing. Between two events taken
-  by rule 4 the lane therefore takes at most eight first-grant demands besides
+* every lane head, of either class, is taken within 86 cycles of becoming
+  its input's lane head. While it waits, each first-grant demand taken by
+  rule 1 counts towards withholding, since the waiting head is a second
+  eligible entry, and rules 5 and 6 take nothing. Between two events taken by
+  rule 4 the lane therefore takes at most eight first-grant demands besides
   forced operations, and the event pointer reaches the waiting head after at
-  most seven other heads. The W cycles in which it waits thus hold at most
-  64 first-grant demands, seven other events, ceil(W / 8) forced picks and
-  ceil(W / 32) forced scrubs, which gives W at most 85, and the head is taken
-  in the 86th cycle at the latest.
+  most seven other lane heads. The W cycles in which it waits thus hold at
+  most 64 first-grant demands, seven other events, ceil(W / 8) forced picks
+  and ceil(W / 32) forced scrubs, which gives W at most 85, and the head is
+  taken in the 86th cycle at the latest;
+* an entry with k older entries of its queue addressed to the lane (k at most
+  three) is taken within 86(k + 1) cycles of being written, since each of
+  them and then the entry itself is a lane head for at most 86 cycles.
 
 7.4 Grant Merge
 ---------------
@@ -513,15 +524,28 @@ the two northern rows.
 8.1 Ingress and Event Spine
 ---------------------------
 
-Each event input has a two-entry skid buffer, so ``ev<i>_ready`` comes from a
-register. The input checks the reserved bits, decodes the bank from the port
-field and keeps one credit counter for each bank, equal to the free entries of
-its queue in that bank, four after reset. The input sends its head only when
-the target bank has a credit, so no ready signal crosses the spine. The 33-bit
-event of every input runs up the spine once and is tapped by every bank, and
-the top drives one valid bit for each input and bank. The spine has no
-register stage, so every bank row sees an event in the same cycle, one cycle
-after the input skid register. The credit returns reach the counters in one
+Each event input has an input register, written at each transfer, and
+``ev<i>_ready`` comes from a register. The input checks the reserved bits,
+decodes the bank from the port field and keeps one credit counter for each
+bank, equal to the free entries of its queue in that bank, four after reset.
+An event in the input register is sent to its bank in the cycle after its
+transfer, so no ready signal crosses the spine and an accepted event never
+waits at the input. To make this hold, ``ev<i>_ready`` is high in a cycle only
+when every bank has a credit for the event that it may accept. It is set
+from the counters as they stand after the cycle before, with that cycle's
+returns and send, less one for the bank that the event accepted in that cycle
+addresses, and it is high when each of them is at least one and the input is
+enabled. An event with a reserved bit set counts against the bank of its port
+field here, although it is dropped from the input register and takes no
+credit. A credit returned by a bank in cycle t is counted at the end of t and
+can serve an event accepted in t+1, which is sent in t+2, so four credits
+carry one event per cycle from an input to one bank when the bank takes each
+event in the cycle after it arrives.
+
+The 33-bit event of every input runs up the spine once and is tapped by every
+bank, and the top drives one valid bit for each input and bank. The spine has
+no register stage, so every bank row sees an event in the same cycle, one
+cycle after the input register. The credit returns reach the counters in one
 cycle with no spine register.
 
 8.2 Grant Path
@@ -576,7 +600,7 @@ They are the same at every bank row.
 ==================================================  ======
 Stage                                               Cycles
 ==================================================  ======
-Input skid register                                 1
+Input register                                      1
 Bank event queue, written at the pins               1
 Dispatch with credit reserve, to the SRAM address   1
 Read register                                       1
@@ -604,13 +628,14 @@ On its way a first grant goes ahead of everything that is not a first grant:
 A first grant is therefore delayed only by other first grants of its bank, by
 an operation of its lane while the priority is withheld (section 7.3), by at
 most one picked grant at the merge and one at the top under the bounds of
-sections 7.4 and 8.2, by earlier events of its own input ahead of it in the
-input's skid buffer or bank queue, and by ``gnt<b>_ready`` low. Its latency is
-7 cycles plus one for each first grant, withheld cycle or picked grant ahead
-of it, plus the time that the earlier events of its input wait, each of which
-can take up to the bound of section 7.3 for a queue head, plus two cycles of
-credit return for each earlier event that waited in the input's skid buffer
-for a free queue entry. The latencies that the testbench checks for each demand
+sections 7.4 and 8.2, by earlier events of its own input to its port ahead
+of it in its bank queue, and by ``gnt<b>_ready`` low. Events of its input to
+other ports, of its lane or of other lanes and banks, do not delay it, since
+it passes them in the queue (section 7.2) and nothing waits at the input
+(section 8.1). Its latency is 7 cycles plus one for each first grant, withheld
+cycle or picked grant ahead of it, plus the time that the earlier events of
+its input to its port wait, each of which can take up to the bound of section
+7.3 for a lane head. The latencies that the testbench checks for each demand
 are given in the following table, for every bank.
 
 =============================================================  ==================
@@ -672,7 +697,8 @@ past 14 cycles, or is itself delayed. The cases outside the bound are these:
 * a second incast or burst (b) to the bank accepted fewer than eight cycles
   after the first, or eight cycles after it while a picked grant waits at the
   merge;
-* a demand behind earlier events of its own input, by the delay given above;
+* a demand behind earlier events of its own input to its port, by the delay
+  given above;
 * an incast to a lane whose priority is already withheld, or partly counted,
   because first-grant demands went just before it while other operations
   waited.

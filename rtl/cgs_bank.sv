@@ -34,7 +34,8 @@ module cgs_bank
   output logic [3:0]                           scan_out
 );
 
-  localparam int LANE_PORTS = (PORTS_PER_BANK + LANES - 1) / LANES;
+  localparam int LANE_PORTS    = (PORTS_PER_BANK + LANES - 1) / LANES;
+  localparam int QUEUE_ENTRIES = 4;
 
   // Register reset values
   localparam logic [CREDIT_WIDTH-1:0]   CREDIT_RESET   = 10'd16;
@@ -140,13 +141,16 @@ module cgs_bank
   // Event queues
   // --------------------------------------------------------------------------
 
-  logic [INPUTS-1:0]              head_valid;
-  bank_event_t [INPUTS-1:0]       heads;
-  logic [INPUTS-1:0]              head_first;
-  logic [PORTS_PER_BANK-1:0]      port_ready;
-  logic [LANES-1:0][INPUTS-1:0]   lane_pop;
-  logic [INPUTS-1:0]              pop;
+  logic [INPUTS-1:0][QUEUE_ENTRIES-1:0]                    entry_valid;
+  bank_event_t [INPUTS-1:0][QUEUE_ENTRIES-1:0]             entries;
+  logic [INPUTS-1:0][QUEUE_ENTRIES-1:0]                    entry_first;
+  logic [INPUTS-1:0][QUEUE_ENTRIES-1:0]                    entry_blocked;
+  logic [INPUTS-1:0][QUEUE_ENTRIES-1:0][QUEUE_ENTRIES-1:0] entry_older;
+  logic [PORTS_PER_BANK-1:0]                               port_ready;
+  logic [LANES-1:0][INPUTS-1:0][QUEUE_ENTRIES-1:0]         lane_pop;
+  logic [INPUTS-1:0][QUEUE_ENTRIES-1:0]                    pop;
 
+  // Each entry addresses one lane, so the lanes never pop the same entry
   always_comb begin
     pop = '0;
     for (int l = 0; l < LANES; l++) begin
@@ -155,18 +159,22 @@ module cgs_bank
   end
 
   for (genvar i = 0; i < INPUTS; i++) begin : g_input
-    cgs_event_queue u_queue (
-      .clk        (clk),
-      .reset      (reset),
-      .scan_en    (scan_en),
-      .in_valid   (ev_valid[i]),
-      .in_event   (ev_data[i*BANK_EVENT_WIDTH +: BANK_EVENT_WIDTH]),
-      .port_ready (port_ready),
-      .pop        (pop[i]),
-      .head_valid (head_valid[i]),
-      .head       (heads[i]),
-      .head_first (head_first[i]),
-      .credit     (ev_credit[i])
+    cgs_event_queue #(
+      .ENTRIES (QUEUE_ENTRIES)
+    ) u_queue (
+      .clk           (clk),
+      .reset         (reset),
+      .scan_en       (scan_en),
+      .in_valid      (ev_valid[i]),
+      .in_event      (ev_data[i*BANK_EVENT_WIDTH +: BANK_EVENT_WIDTH]),
+      .port_ready    (port_ready),
+      .pop           (pop[i]),
+      .entry_valid   (entry_valid[i]),
+      .entries       (entries[i]),
+      .entry_first   (entry_first[i]),
+      .entry_blocked (entry_blocked[i]),
+      .entry_older   (entry_older[i]),
+      .credit        (ev_credit[i])
     );
   end
 
@@ -192,7 +200,8 @@ module cgs_bank
 
     cgs_lane #(
       .FIRST_PORT (FIRST),
-      .PORTS      (COUNT)
+      .PORTS      (COUNT),
+      .ENTRIES    (QUEUE_ENTRIES)
     ) u_lane (
       .clk                (clk),
       .reset              (reset),
@@ -206,9 +215,11 @@ module cgs_bank
       .timeout            (timeout),
       .weights            (weights),
       .age                (age),
-      .head_valid         (head_valid),
-      .heads              (heads),
-      .head_first         (head_first),
+      .entry_valid        (entry_valid),
+      .entries            (entries),
+      .entry_first        (entry_first),
+      .entry_blocked      (entry_blocked),
+      .entry_older        (entry_older),
       .pop                (lane_pop[l]),
       .port_ready         (port_ready[FIRST +: COUNT]),
       .first_valid        (first_valid[l]),

@@ -4,7 +4,11 @@
 
 module cgs_event_queue
   import cgs_pkg::*;
-(
+#(
+  parameter  int ENTRIES     = 4,
+  localparam int OWED_WIDTH  = $clog2(ENTRIES),
+  localparam int COUNT_WIDTH = $clog2(ENTRIES + 1)
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -16,122 +20,176 @@ module cgs_event_queue
   // Ports of the bank with a ready slot
   input  logic [PORTS_PER_BANK-1:0] port_ready,
 
-  input  logic        pop,
-  output logic        head_valid,
-  output bank_event_t head,
-  output logic        head_first,
-  output logic        credit
+  // Entries toward the lanes
+  input  logic [ENTRIES-1:0]              pop,
+  output logic [ENTRIES-1:0]              entry_valid,
+  output bank_event_t [ENTRIES-1:0]       entries,
+  output logic [ENTRIES-1:0]              entry_first,
+  output logic [ENTRIES-1:0]              entry_blocked,
+  output logic [ENTRIES-1:0][ENTRIES-1:0] entry_older,
+  output logic                            credit
 );
 
-  // The pin register is the newest of the four entries. It moves into the
-  // three-entry store unless it is taken as the head, and waits while the
-  // store is full. The top sends only against a free entry, so a waiting pin
-  // entry is never overwritten.
-
-  localparam int STORE = 3;
-
-  logic        pin_valid;
-  bank_event_t pin_event;
-  logic        pin_first;
-  logic        pin_clk;
-
-  logic [1:0]               store_count;
-  logic [1:0]               read_pointer;
-  logic [1:0]               write_pointer;
-  bank_event_t [STORE-1:0]  store;
-  logic [STORE-1:0]         store_first;
-
-  logic pin_taken;
-  logic store_taken;
-  logic move;
+  logic [ENTRIES-1:0]              valid;
+  logic [ENTRIES-1:0]              lowest_free;
+  logic [ENTRIES-1:0]              write;
+  logic [ENTRIES-1:0]              fresh;
+  logic                            in_first;
+  logic                            pin_first;
+  logic [ENTRIES-1:0]              in_same;
+  logic [ENTRIES-1:0][ENTRIES-1:0] same;
+  logic [ENTRIES-1:0]              popped;
+  logic [OWED_WIDTH-1:0]           owed_last;
+  logic [COUNT_WIDTH-1:0]          owed;
 
   // --------------------------------------------------------------------------
-  // Pin entry
+  // Pin side
   // --------------------------------------------------------------------------
 
-  cgs_clock_gate u_pin_gate (
-    .clk         (clk),
-    .enable      (in_valid || reset),
-    .test_enable (scan_en),
-    .gated_clk   (pin_clk)
-  );
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      lowest_free[e] = !valid[e];
+      for (int f = 0; f < e; f++) begin
+        lowest_free[e] = lowest_free[e] && valid[f];
+      end
+    end
+  end
+
+  assign write = in_valid ? lowest_free : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fresh <= '0;
+    end else begin
+      fresh <= write;
+    end
+  end
 
   // The first-grant class is judged once, from the ready bits of the cycle
-  // in which the event reaches the pins, and then travels with the event
-  always_ff @(posedge pin_clk) begin
-    pin_event <= in_event;
-    pin_first <= (in_event.kind == KIND_DEMAND) && !port_ready[in_event.port];
+  // in which the event reaches the pins, and then travels with the event.
+  // It is registered once for the queue and copied into its entry in the
+  // next cycle, which reads the register meanwhile, so that the class at
+  // the pins loads one flop.
+  assign in_first = (in_event.kind == KIND_DEMAND) && !port_ready[in_event.port];
+
+  always_ff @(posedge clk) begin
+    pin_first <= in_first;
+  end
+
+  // Entries that the arriving event shares its port with, from the
+  // registered ports alone, because this cycle's pops come late from the
+  // lanes. A match with a free entry is masked where it is read.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      in_same[e] = in_event.port == entries[e].port;
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Store
+  // Entries
   // --------------------------------------------------------------------------
 
-  assign pin_taken   = pop && (store_count == 2'd0);
-  assign store_taken = pop && (store_count != 2'd0);
-  assign move        = pin_valid && !pin_taken && ((store_count != 2'(STORE)) || store_taken);
-
-  for (genvar e = 0; e < STORE; e++) begin : g_entry
-    logic        gated_clk;
-    bank_event_t stored;
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic               gated_clk;
+    bank_event_t        stored;
+    logic [ENTRIES-2:0] stored_same;
+    logic [ENTRIES-2:0] in_others;
+    logic               stored_first;
 
     cgs_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((move && (write_pointer == 2'(e))) || reset),
+      .enable      (write[e] || reset),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
-    logic        stored_first;
-
     always_ff @(posedge gated_clk) begin
-      stored       <= pin_event;
-      stored_first <= pin_first;
+      stored      <= in_event;
+      stored_same <= in_others;
     end
 
-    assign store[e]       = stored;
-    assign store_first[e] = stored_first;
-  end
+    always_ff @(posedge clk) begin
+      if (fresh[e]) begin
+        stored_first <= pin_first;
+      end
+    end
 
-  assign head_valid = pin_valid || (store_count != 2'd0);
+    assign entries[e]     = stored;
+    assign entry_first[e] = fresh[e] ? pin_first : stored_first;
 
-  always_comb begin
-    if (store_count == 2'd0) begin
-      head       = pin_event;
-      head_first = pin_first;
-    end else if (read_pointer == 2'd0) begin
-      head       = store[0];
-      head_first = store_first[0];
-    end else if (read_pointer == 2'd1) begin
-      head       = store[1];
-      head_first = store_first[1];
-    end else begin
-      head       = store[2];
-      head_first = store_first[2];
+    // Port matches with the other entries
+    for (genvar f = 0; f < ENTRIES; f++) begin : g_other
+      if (f < e) begin : g_below
+        assign in_others[f] = in_same[f];
+        assign same[e][f]   = stored_same[f];
+      end else if (f > e) begin : g_above
+        assign in_others[f-1] = in_same[f];
+        assign same[e][f]     = stored_same[f-1];
+      end else begin : g_self
+        assign same[e][f] = 1'b0;
+      end
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Control
-  // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pin_valid     <= 1'b0;
-      store_count   <= '0;
-      read_pointer  <= '0;
-      write_pointer <= '0;
-      credit        <= 1'b0;
+      valid <= '0;
     end else begin
-      pin_valid <= in_valid || (pin_valid && !pin_taken && !move);
-      if (move) begin
-        write_pointer <= (write_pointer == 2'(STORE - 1)) ? 2'd0 : write_pointer + 2'd1;
+      valid <= write | (valid & ~pop);
+    end
+  end
+
+  assign entry_valid = valid;
+
+  // --------------------------------------------------------------------------
+  // Age
+  // --------------------------------------------------------------------------
+
+  // The age of a pair is set when its later entry is written, so it is
+  // stale only while one of the two is free
+  for (genvar a = 0; a < ENTRIES; a++) begin : g_row
+    for (genvar b = a + 1; b < ENTRIES; b++) begin : g_pair
+      logic earlier;
+
+      always_ff @(posedge clk) begin
+        if (write[a] || write[b]) begin
+          earlier <= lowest_free[b];
+        end
       end
-      if (store_taken) begin
-        read_pointer <= (read_pointer == 2'(STORE - 1)) ? 2'd0 : read_pointer + 2'd1;
-      end
-      store_count <= store_count + 2'(move) - 2'(store_taken);
-      credit      <= pop;
+
+      assign entry_older[b][a] = earlier;
+      assign entry_older[a][b] = !earlier;
+    end
+
+    assign entry_older[a][a] = 1'b0;
+  end
+
+  // An older valid entry to the same port. It was valid when the entry was
+  // written, so the entry's own match bits name it.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_blocked[e] = |(valid & entry_older[e] & same[e]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Credits
+  // --------------------------------------------------------------------------
+
+  // Entries that leave together return their credits one a cycle. The
+  // credits owed are counted a cycle late from the registered pops, so that
+  // this cycle's pops, which come late from the lanes, only raise the pulse.
+  assign owed = COUNT_WIDTH'(owed_last) + COUNT_WIDTH'($countones(popped)) - COUNT_WIDTH'(credit);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      popped    <= '0;
+      owed_last <= '0;
+      credit    <= 1'b0;
+    end else begin
+      popped    <= pop;
+      owed_last <= OWED_WIDTH'(owed);
+      credit    <= (owed != '0) || (|pop);
     end
   end
 

@@ -5,7 +5,7 @@
 // The 33-bit event of every input runs up the spine once and is tapped by
 // every bank, and each bank gets one valid bit for each input. The spine has
 // no register stage, so every bank row sees an event one cycle after the
-// input skid register (C9).
+// input register (C9).
 
 module cgs_event_spine
   import cgs_pkg::*;

@@ -1,5 +1,5 @@
 // ============================================================================
-// cgs_ingress.sv  Event input buffer, check and bank credits
+// cgs_ingress.sv  Event input register, check and bank credits
 // ============================================================================
 
 module cgs_ingress
@@ -26,51 +26,83 @@ module cgs_ingress
     bank_event_t body;
   } entry_t;
 
-  entry_t            pin_entry;
-  entry_t            head;
-  logic              head_valid;
-  logic              head_pop;
-  logic [BANKS-1:0]  credit_ok;
+  entry_t           pin_entry;
+  logic             accept;
+  logic             held_valid;
+  entry_t           held;
+  logic [BANKS-1:0] room_idle;
+  logic [BANKS-1:0] room_taken;
 
   // Pin side
   assign pin_entry.malformed = |ev_data[EVENT_WIDTH-1:36];
   assign pin_entry.bank      = ev_data[7:5];
   assign pin_entry.body      = {ev_data[35:8], ev_data[4:0]};
 
-  cgs_skid_buffer #(.WIDTH($bits(entry_t))) u_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (enable),
-    .in_valid  (ev_valid),
-    .in_ready  (ev_ready),
-    .in_data   (pin_entry),
-    .out_valid (head_valid),
-    .out_ready (head_pop),
-    .out_data  (head)
-  );
+  assign accept = ev_valid && ev_ready;
 
-  // Head dispatch, a malformed head leaves without being sent
-  always_comb begin
-    for (int b = 0; b < BANKS; b++)
-      bank_valid[b] = head_valid && !head.malformed && head.bank == 3'(b) && credit_ok[b];
+  // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= accept;
+    end
   end
 
-  assign dropped    = head_valid & head.malformed;
-  assign head_pop   = dropped | (|bank_valid);
-  assign bank_event = head.body;
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      held <= pin_entry;
+    end
+  end
 
+  // Every accepted event is sent in the next cycle, and a malformed one
+  // leaves without being sent
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_valid[b] = held_valid && !held.malformed && held.bank == 3'(b);
+    end
+  end
+
+  assign dropped    = held_valid && held.malformed;
+  assign bank_event = held.body;
+
+  // --------------------------------------------------------------------------
   // Credit counters
+  // --------------------------------------------------------------------------
+
+  // Room for an event accepted in the next cycle, counted with and without
+  // one for the bank that this cycle's event addresses, so that the late
+  // credit return only selects between comparisons of registered counts
   for (genvar b = 0; b < BANKS; b++) begin : g_credit
     logic [2:0] credit;
+    logic [2:0] kept;
+
+    assign kept = credit - 3'(bank_valid[b]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!rst_n) begin
         credit <= CREDITS;
-      else
-        credit <= credit + 3'(credit_return[b]) - 3'(bank_valid[b]);
+      end else begin
+        credit <= kept + 3'(credit_return[b]);
+      end
     end
 
-    assign credit_ok[b] = |credit;
+    assign room_idle[b]  = credit_return[b] || (kept != 3'd0);
+    assign room_taken[b] = credit_return[b] ? (kept != 3'd0) : (kept > 3'd1);
+  end
+
+  // Room with one for this cycle's event implies room without it, so only
+  // the event's bank needs the first. A malformed event counts against the
+  // bank of its port field here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_ready <= 1'b0;
+    end else begin
+      ev_ready <= enable && (&room_idle) && (!accept || room_taken[pin_entry.bank]);
+    end
   end
 
 endmodule

@@ -7,6 +7,7 @@ module cgs_lane
 #(
   parameter  int FIRST_PORT  = 0,
   parameter  int PORTS       = 2,
+  parameter  int ENTRIES     = 4,
   localparam int INDEX_WIDTH = $clog2(PORTS)
 ) (
   input  logic                      clk,
@@ -24,12 +25,14 @@ module cgs_lane
   input  logic [PATHS-1:0][3:0]     weights,
   input  logic [AGE_WIDTH-1:0]      age,
 
-  // Event queue heads
-  input  logic [INPUTS-1:0]         head_valid,
-  input  bank_event_t [INPUTS-1:0]  heads,
-  input  logic [INPUTS-1:0]         head_first,
-  output logic [INPUTS-1:0]         pop,
-  output logic [PORTS-1:0]          port_ready,
+  // Event queue entries
+  input  logic [INPUTS-1:0][ENTRIES-1:0]              entry_valid,
+  input  bank_event_t [INPUTS-1:0][ENTRIES-1:0]       entries,
+  input  logic [INPUTS-1:0][ENTRIES-1:0]              entry_first,
+  input  logic [INPUTS-1:0][ENTRIES-1:0]              entry_blocked,
+  input  logic [INPUTS-1:0][ENTRIES-1:0][ENTRIES-1:0] entry_older,
+  output logic [INPUTS-1:0][ENTRIES-1:0]              pop,
+  output logic [PORTS-1:0]                            port_ready,
 
   // Grant queues toward the merge
   output logic                      first_valid,
@@ -178,11 +181,11 @@ module cgs_lane
   // --------------------------------------------------------------------------
 
   // First-grant demands go before every other operation of the lane (C9),
-  // until eight of them have been taken while another operation waited (a
-  // second head addressed to the lane, a forced scrub or a forced pick) since
-  // the lane last took an event by rule 4, an unforced pick or an unforced
-  // scrub. The priority is then withheld until the lane takes one of those;
-  // forced scrubs and picks leave it withheld.
+  // until eight of them have been taken while another operation waited (two
+  // eligible entries addressed to the lane, a forced scrub or a forced pick)
+  // since the lane last took an event by rule 4, an unforced pick or an
+  // unforced scrub. The priority is then withheld until the lane takes one of
+  // those; forced scrubs and picks leave it withheld.
   assign others_wait = second_request || scrub_forced || pick_forced;
   assign withhold    = first_run == 4'(FIRST_RUN);
 
@@ -198,13 +201,16 @@ module cgs_lane
 
   cgs_event_dispatch #(
     .FIRST_PORT (FIRST_PORT),
-    .PORTS      (PORTS)
+    .PORTS      (PORTS),
+    .ENTRIES    (ENTRIES)
   ) u_dispatch (
     .clk            (clk),
     .reset          (reset),
-    .head_valid     (head_valid),
-    .heads          (heads),
-    .head_first     (head_first),
+    .entry_valid    (entry_valid),
+    .entries        (entries),
+    .entry_first    (entry_first),
+    .entry_blocked  (entry_blocked),
+    .entry_older    (entry_older),
     .port_room      (room),
     .first_free     (first_free),
     .withhold       (withhold),

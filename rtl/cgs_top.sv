@@ -130,8 +130,8 @@ module cgs_top
   logic                                     bus_rst_n;
   logic                                     ready;
   logic                                     ingress_enable;
-  bank_event_t [INPUTS-1:0]                 head_events;
-  logic [INPUTS-1:0][BANKS-1:0]             head_valid;
+  bank_event_t [INPUTS-1:0]                 ingress_events;
+  logic [INPUTS-1:0][BANKS-1:0]             ingress_valid;
   logic [INPUTS-1:0]                        dropped;
   logic [31:0]                              time_value;
   logic                                     tick;
@@ -184,15 +184,15 @@ module cgs_top
       .ev_ready      (ev_ready[i]),
       .ev_data       (ev_data[i]),
       .credit_return (credit_return),
-      .bank_valid    (head_valid[i]),
-      .bank_event    (head_events[i]),
+      .bank_valid    (ingress_valid[i]),
+      .bank_event    (ingress_events[i]),
       .dropped       (dropped[i])
     );
   end
 
   cgs_event_spine u_event_spine (
-    .events     (head_events),
-    .valid      (head_valid),
+    .events     (ingress_events),
+    .valid      (ingress_valid),
     .bank_data  (spine_data),
     .bank_valid (bank_ev_valid)
   );

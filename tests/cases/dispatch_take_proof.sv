@@ -79,45 +79,49 @@ module dispatch_take_lane
 #(
   parameter int FIRST_PORT = 6,
   parameter int PORTS      = 2,
+  parameter int ENTRIES    = 4,
   parameter bit CONTRACT   = 1,
   parameter bit INVARIANTS = 1
 ) (
-  input  logic                      reset,
-  input  logic                      scan_en,
-  input  logic                      running,
-  input  logic                      init_write,
-  input  logic [6:0]                init_slot,
-  input  logic [CREDIT_WIDTH-1:0]   credit_size,
-  input  logic [CREDIT_WIDTH-1:0]   credit_size_next,
-  input  logic [CAPACITY_WIDTH-1:0] pool_capacity_next,
-  input  logic [TIMEOUT_WIDTH-1:0]  timeout,
-  input  logic [PATHS-1:0][3:0]     weights,
-  input  logic [AGE_WIDTH-1:0]      age,
-  input  logic [INPUTS-1:0]         head_valid,
-  input  bank_event_t [INPUTS-1:0]  heads,
-  input  logic [INPUTS-1:0]         head_first,
-  input  logic                      first_pop,
-  input  logic                      queue_pop
+  input  logic                                        reset,
+  input  logic                                        scan_en,
+  input  logic                                        running,
+  input  logic                                        init_write,
+  input  logic [6:0]                                  init_slot,
+  input  logic [CREDIT_WIDTH-1:0]                     credit_size,
+  input  logic [CREDIT_WIDTH-1:0]                     credit_size_next,
+  input  logic [CAPACITY_WIDTH-1:0]                   pool_capacity_next,
+  input  logic [TIMEOUT_WIDTH-1:0]                    timeout,
+  input  logic [PATHS-1:0][3:0]                       weights,
+  input  logic [AGE_WIDTH-1:0]                        age,
+  input  logic [INPUTS-1:0][ENTRIES-1:0]              entry_valid,
+  input  bank_event_t [INPUTS-1:0][ENTRIES-1:0]       entries,
+  input  logic [INPUTS-1:0][ENTRIES-1:0]              entry_first,
+  input  logic [INPUTS-1:0][ENTRIES-1:0]              entry_blocked,
+  input  logic [INPUTS-1:0][ENTRIES-1:0][ENTRIES-1:0] entry_older,
+  input  logic                                        first_pop,
+  input  logic                                        queue_pop
 );
 
   logic clk;
 
   dispatch_take_clock u_clock (.clk(clk));
 
-  logic [INPUTS-1:0] pop;
-  logic [PORTS-1:0]  port_ready;
-  logic              first_valid;
-  bank_grant_t       first_head;
-  logic              queue_valid;
-  bank_grant_t       queue_head;
-  logic              formed;
-  logic              clipped;
-  logic              empty;
-  logic              reclaimed;
+  logic [INPUTS-1:0][ENTRIES-1:0] pop;
+  logic [PORTS-1:0]               port_ready;
+  logic                           first_valid;
+  bank_grant_t                    first_head;
+  logic                           queue_valid;
+  bank_grant_t                    queue_head;
+  logic                           formed;
+  logic                           clipped;
+  logic                           empty;
+  logic                           reclaimed;
 
   cgs_lane #(
     .FIRST_PORT (FIRST_PORT),
-    .PORTS      (PORTS)
+    .PORTS      (PORTS),
+    .ENTRIES    (ENTRIES)
   ) u_lane (
     .clk                (clk),
     .reset              (reset),
@@ -131,9 +135,11 @@ module dispatch_take_lane
     .timeout            (timeout),
     .weights            (weights),
     .age                (age),
-    .head_valid         (head_valid),
-    .heads              (heads),
-    .head_first         (head_first),
+    .entry_valid        (entry_valid),
+    .entries            (entries),
+    .entry_first        (entry_first),
+    .entry_blocked      (entry_blocked),
+    .entry_older        (entry_older),
     .pop                (pop),
     .port_ready         (port_ready),
     .first_valid        (first_valid),
@@ -152,16 +158,16 @@ module dispatch_take_lane
   // Mutated dispatcher
   // --------------------------------------------------------------------------
 
-  logic [PORTS-1:0]  port_room;
-  logic              first_free;
-  logic              withhold;
-  logic              take;
-  logic              copy_request;
-  logic              copy_second_request;
-  logic              copy_first_request;
-  bank_event_t       copy_selected;
-  logic              copy_selected_first;
-  logic [INPUTS-1:0] copy_pop;
+  logic [PORTS-1:0]               port_room;
+  logic                           first_free;
+  logic                           withhold;
+  logic                           take;
+  logic                           copy_request;
+  logic                           copy_second_request;
+  logic                           copy_first_request;
+  bank_event_t                    copy_selected;
+  logic                           copy_selected_first;
+  logic [INPUTS-1:0][ENTRIES-1:0] copy_pop;
 
   assign port_room  = u_lane.room;
   assign first_free = u_lane.first_free;
@@ -170,13 +176,16 @@ module dispatch_take_lane
 
   cgs_event_dispatch_copy #(
     .FIRST_PORT (FIRST_PORT),
-    .PORTS      (PORTS)
+    .PORTS      (PORTS),
+    .ENTRIES    (ENTRIES)
   ) u_copy (
     .clk            (clk),
     .reset          (reset),
-    .head_valid     (head_valid),
-    .heads          (heads),
-    .head_first     (head_first),
+    .entry_valid    (entry_valid),
+    .entries        (entries),
+    .entry_first    (entry_first),
+    .entry_blocked  (entry_blocked),
+    .entry_older    (entry_older),
     .port_room      (port_room),
     .first_free     (first_free),
     .withhold       (withhold),
@@ -206,7 +215,7 @@ module dispatch_take_lane
   if (CONTRACT) begin : g_contract
     always_comb begin
       if (armed && !reset && !running)
-        assume (head_valid == '0);
+        assume (entry_valid == '0);
     end
   end
 
@@ -324,12 +333,12 @@ module dispatch_take_bank
     init_kept:        assert (done_kept);
   end
 
-  // Queue heads under the top's event rule
+  // Queue entries under the top's event rule
   if (EVENT_RULE) begin : g_events
     always_comb begin
       assume (events_held);
       if (u_contract.armed && !u_bank.reset && !init_done)
-        no_head: assert (u_bank.head_valid == '0);
+        no_entry: assert (u_bank.entry_valid == '0);
     end
   end
 
@@ -496,9 +505,8 @@ module dispatch_take_top #(
       always_comb begin
         if (armed) begin
           input_done: assert (&u_top.init_done
-                              || !(u_top.g_ingress[i].u_ingress.u_skid.in_ready
-                                   || u_top.g_ingress[i].u_ingress.u_skid.out_valid
-                                   || u_top.g_ingress[i].u_ingress.u_skid.spare_valid));
+                              || !(u_top.g_ingress[i].u_ingress.ev_ready
+                                   || u_top.g_ingress[i].u_ingress.held_valid));
         end
       end
     end
