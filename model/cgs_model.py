@@ -59,7 +59,7 @@ COUNTERS = (MALFORMED, CLIPPED, EMPTY_PICKS, RECLAIMED)
 # Register stages from acceptance at ev<i> to the first grant at gnt<b>, the
 # same at every bank row
 LATENCY_STAGES = {
-    "input skid register":                  1,
+    "input register":                       1,
     "bank event queue":                     1,
     "dispatch with credit reserve":         1,
     "read register":                        1,
@@ -81,7 +81,7 @@ PICKED_PASSES = 8
 CREDIT_RETURN = 3
 
 # Offsets of the cycle model below, from the stage table
-TO_DISPATCH = LATENCY_STAGES["input skid register"] + LATENCY_STAGES["bank event queue"]
+TO_DISPATCH = LATENCY_STAGES["input register"] + LATENCY_STAGES["bank event queue"]
 TO_MERGE    = (LATENCY_STAGES["dispatch with credit reserve"] + LATENCY_STAGES["read register"]
                + LATENCY_STAGES["execute with first grant"])
 TO_TOP      = LATENCY_STAGES["bank grant register"]
@@ -97,92 +97,157 @@ def next_after(pointer, candidates, size):
     return min(candidates, key=lambda index: (index - pointer - 1) % size)
 
 
-# Demands to idle ports of one bank, each given as (input, local port) and
-# all accepted in the same cycle, with gnt<b> ready throughout. A demand's
-# class is fixed as it enters its queue, so each is a first-grant demand
-# whatever its size; the demands of one input are taken in their order. The
-# bank's other heads go after them. `forced` names the operations that wait
-# in every lane from the first cycle: "scrub", "pick", or both as a tuple,
-# and `picks` makes a pick possible in every lane from the first cycle, to
-# be forced after PICK_WAIT cycles. With `busy`, a picked grant waits at the
-# merge in every cycle, as it does while the bank's other ports are busy.
-# Returns the latency of each demand, or None for one that finds every
+# An entry of a bank's event queues in the latency cases: the input that
+# sent it, its local port, whether it is a demand of the first-grant class
+# (its class fixed as it entered the queue), and the cycle in which it can
+# first be taken, counted from the first dispatch cycle of the case. The
+# other events (returns, echoes, demands that found a ready slot) are
+# taken but form no grant.
+@dataclass
+class QueueEntry:
+    source: int
+    port: int
+    first: bool = True
+    arrival: int = 0
+
+
+# Waits since arrival from which rule 1 counts them as equal
+WAIT_EQUAL = 3
+
+
+# Entries of one bank's queues, each given as a QueueEntry or as the tuple
+# of its fields, with gnt<b> ready throughout. An input's entries are
+# ordered by arrival and then by their place in the list. An entry is
+# eligible when no older entry of its input addresses its port, and an
+# input's lane head is its oldest entry of the lane. Rule 1 takes the
+# first-grant demands and the holding entries (an eligible entry behind
+# which its input holds a demand of the first-grant class to its port) that
+# have waited longest, by the first-grant round robin among their inputs,
+# and rule 4 takes the lane head that the event round robin names. A
+# holding entry is updated as the event it holds and forms no grant. The
+# merge sends the lanes' first grants oldest first by arrival, and by a
+# round robin among lanes whose heads arrived together.
+#
+# `forced` names the operations that wait in every lane from the first
+# cycle: "scrub", "pick", or both as a tuple, and `picks` makes a pick
+# possible in every lane from the first cycle, to be forced after PICK_WAIT
+# cycles. With `busy`, a picked grant waits at the merge in every cycle, as
+# it does while the bank's other ports are busy. Returns the latency of
+# each demand from its acceptance, or None for an entry that forms no first
+# grant: another event, a holding entry, or a demand that finds every
 # first-grant entry of its lane taken and is left to the pick. Each forced
-# operation taken is appended to `taken` as (lane, name, cycle), with cycle
-# 0 the first dispatch cycle.
+# operation taken is appended to `taken` as (lane, name, cycle), and each
+# entry taken to `order` as (index, rule, cycle).
 def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDITS, lanes=LANES, picks=False,
-                          taken=None):
+                          taken=None, order=None):
+    entries = [item if isinstance(item, QueueEntry) else QueueEntry(*item) for item in demands]
     lane_ports = -(-PORTS_PER_BANK // lanes)
-    lane = [port // lane_ports for _, port in demands]
-    heads = [[index for index in range(len(demands)) if lane[index] == number] for number in range(lanes)]
+    lane = [entry.port // lane_ports for entry in entries]
+    age = sorted(range(len(entries)), key=lambda index: (entries[index].arrival, index))
+    rank = {index: place for place, index in enumerate(age)}
     waiting = (forced,) if isinstance(forced, str) else tuple(forced or ())
     forced_waits = [[name for name in ("scrub", "pick") if name in waiting] for _ in range(lanes)]
     pick_streak = [0] * lanes
-    latency = [None] * len(demands)
+    latency = [None] * len(entries)
+    queued = set(range(len(entries)))
     dispatched = {}
     merged = {}
     credit_back = []
     first_pointer = [0] * lanes
+    event_pointer = [0] * lanes
     run = [0] * lanes
     merge_pointer = 0
     merge_passes = 0
     top_first = deque()
     top_picked = deque()
     top_passes = 0
-    left = len(demands)
+    left = len(entries)
     cycle = 0
+
+    def older(one, other):
+        return entries[one].source == entries[other].source and rank[one] < rank[other]
+
     while left or any(forced_waits):
-        # Dispatch. A first grant holds its entry from M until the cycle after
-        # the merge takes it. Rule 1 is withheld after FIRST_RUN first-grant
-        # demands taken while another operation waited: a second head of the
-        # lane or a forced scrub or pick. Forced operations leave it withheld,
-        # and a demand taken by rule 4 gives it back.
+        if cycle > 10000:
+            raise RuntimeError("latency case does not finish")
+
+        # Dispatch, by the rules of the lane pipeline in their order. A first
+        # grant holds its entry from M until the cycle after the merge takes
+        # it. Rule 1 is withheld after FIRST_RUN operations taken while
+        # another operation waited: a second eligible entry of the lane or a
+        # forced scrub or pick. Forced operations leave it withheld, and an
+        # entry taken by rule 4 gives it back.
         for number in range(lanes):
+            present = [index for index in age
+                       if index in queued and lane[index] == number and entries[index].arrival <= cycle]
             if picks and pick_streak[number] == PICK_WAIT and "pick" not in forced_waits[number]:
                 forced_waits[number].append("pick")
             pick_streak[number] += picks
-            if not heads[number] and not forced_waits[number]:
+            if not present and not forced_waits[number]:
                 pick_streak[number] = 0
                 continue
+            held = sum(1 for other, at in dispatched.items()
+                       if lane[other] == number and at < cycle and merged.get(other, cycle) >= cycle)
+            free = held < FIRST_ENTRIES
+            eligible = [index for index in present
+                        if not any(older(other, index) and entries[other].port == entries[index].port
+                                   for other in present)]
+            heads = [index for index in present if not any(older(other, index) for other in present)]
+            candidates = [index for index in eligible
+                          if free and (entries[index].first or
+                                       any(older(index, other) and entries[other].port == entries[index].port
+                                           and entries[other].first for other in present))]
             withheld = run[number] >= FIRST_RUN
-            if forced_waits[number] and (withheld or not heads[number]):
+            others_wait = len(eligible) >= 2 or bool(forced_waits[number])
+            if candidates and not withheld:
+                wait = {index: min(cycle - entries[index].arrival, WAIT_EQUAL) for index in candidates}
+                longest = max(wait.values())
+                source = next_after(first_pointer[number],
+                                    [entries[index].source for index in candidates if wait[index] == longest],
+                                    INPUTS)
+                index = next(index for index in candidates if entries[index].source == source)
+                first_pointer[number] = source
+                run[number] += others_wait
+                rule = 1
+            elif forced_waits[number]:
                 name = forced_waits[number].pop(0)
                 if taken is not None:
                     taken.append((number, name, cycle))
                 if name == "pick":
                     pick_streak[number] = 0
                 continue
-            eligible = [index for index in heads[number]
-                        if not any(demands[other][0] == demands[index][0] for other in heads[number] if other < index)]
-            source = next_after(first_pointer[number], [demands[index][0] for index in eligible], INPUTS)
-            index = next(index for index in eligible if demands[index][0] == source)
-            heads[number].remove(index)
-            held = sum(1 for other, at in dispatched.items()
-                       if lane[other] == number and at < cycle and merged.get(other, cycle) >= cycle)
-            if held >= FIRST_ENTRIES:
-                left -= 1
-                continue
-            if withheld:
+            elif heads:
+                source = next_after(event_pointer[number], [entries[index].source for index in heads], INPUTS)
+                index = next(index for index in heads if entries[index].source == source)
+                event_pointer[number] = source
                 run[number] = 0
+                rule = 4
             else:
-                first_pointer[number] = source
-                run[number] += bool(heads[number]) or bool(forced_waits[number])
-            dispatched[index] = cycle
-        if not left:
-            cycle += 1
-            continue
+                continue
+            queued.remove(index)
+            if order is not None:
+                order.append((index, rule, cycle))
+            if entries[index].first and free:
+                dispatched[index] = cycle
+            else:
+                left -= 1
 
-        # Merge: first grants by their own round robin and credits, ahead of
-        # a picked grant unless it has been passed over in each of the last
-        # PICKED_PASSES cycles
+        # Merge: the oldest of the lanes' first grants by arrival, with its
+        # own credits, ahead of a picked grant unless that has been passed
+        # over in each of the last PICKED_PASSES cycles
         credits += credit_back.count(cycle)
         formed = [index for index, at in dispatched.items() if index not in merged and at + TO_MERGE <= cycle]
+        lane_heads = {}
+        for index in sorted(formed, key=dispatched.get):
+            lane_heads.setdefault(lane[index], index)
         if busy and merge_passes == PICKED_PASSES:
             merge_passes = 0
             top_picked.append(cycle + TO_TOP)
-        elif formed and credits:
-            merge_pointer = next_after(merge_pointer, [lane[index] for index in formed], lanes)
-            index = min((index for index in formed if lane[index] == merge_pointer), key=dispatched.get)
+        elif lane_heads and credits:
+            oldest = min(entries[index].arrival for index in lane_heads.values())
+            merge_pointer = next_after(merge_pointer, [number for number, index in lane_heads.items()
+                                                       if entries[index].arrival == oldest], lanes)
+            index = lane_heads[merge_pointer]
             merged[index] = cycle
             credits -= 1
             top_first.append((cycle + TO_TOP, index))
@@ -199,7 +264,7 @@ def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDIT
             top_picked.popleft()
         elif top_first and top_first[0][0] <= cycle:
             _, index = top_first.popleft()
-            latency[index] = TO_DISPATCH + cycle + TO_OUTPUT
+            latency[index] = TO_DISPATCH + cycle + TO_OUTPUT - entries[index].arrival
             credit_back.append(cycle + CREDIT_RETURN)
             top_passes += picked_waits
             left -= 1
@@ -211,9 +276,11 @@ def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDIT
 
 
 # Burst (a): the demand on input `position`, and an event on every other
-# input to the same lane, none of them a first-grant demand
-def burst_lane_latency(position, local_port=0):
-    return first_grant_latencies([(position, local_port)])[0]
+# input to the lane's other port, none of them a first-grant demand
+def burst_lane_latency(position, local_port=0, busy=False):
+    other_port = local_port ^ 1
+    entries = [QueueEntry(source, other_port, first=False) for source in range(INPUTS) if source != position]
+    return first_grant_latencies(entries + [QueueEntry(position, local_port)], busy=busy)[-1]
 
 
 # Burst (b): a demand on every input, one to each idle port of the bank
@@ -225,7 +292,7 @@ def burst_bank_latencies(busy=False, credits=FIRST_CREDITS):
 # Burst (c): burst (a) while the bank's other ports keep picked grants
 # waiting at the merge
 def burst_busy_latency(position, local_port=0):
-    return first_grant_latencies([(position, local_port)], busy=True)[0]
+    return burst_lane_latency(position, local_port, busy=True)
 
 
 # ----------------------------------------------------------------------------

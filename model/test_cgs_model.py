@@ -12,7 +12,7 @@ from cgs_model import (
     CgsModel, Event, bank_age_at, burst_bank_latencies, burst_busy_latency,
     burst_lane_latency, busy_reclaim_edge, busy_waiting_grant_edge,
     first_grant_latencies, forced_scrub_edge, grant_latency, lane_of,
-    reclaim_edge, scrub_position, scrub_visit, waiting_grant_edge,
+    QueueEntry, reclaim_edge, scrub_position, scrub_visit, waiting_grant_edge,
 )
 
 
@@ -701,6 +701,62 @@ class LatencyTest(unittest.TestCase):
         self.assertEqual(sorted(first_grant_latencies(demands, forced="scrub", taken=taken)),
                          list(range(7, 15)) + list(range(16, 20)))
         self.assertEqual([cycle for lane, _, cycle in taken if lane == 0], [8])
+
+
+# ----------------------------------------------------------------------------
+# Queue order and rule 1
+# ----------------------------------------------------------------------------
+
+class QueueOrderTest(unittest.TestCase):
+
+    # A demand to an idle port passes its input's earlier return to the
+    # lane's other port and is taken at once. The return waits for rule 4.
+    def test_demand_passes_earlier_event_to_other_port(self):
+        order = []
+        latencies = first_grant_latencies([QueueEntry(0, 0, first=False), QueueEntry(0, 1)], order=order)
+        self.assertEqual(latencies, [None, 7])
+        self.assertEqual(order, [(1, 1, 0), (0, 4, 1)])
+
+    # Behind its input's data-landed event to the same port, the demand waits,
+    # and the event goes by rule 1 as a holding entry ahead of the other
+    # inputs' lane heads, which rule 4 would have served before it
+    def test_holding_entry_taken_by_rule_1(self):
+        heads = [QueueEntry(source, 1, first=False) for source in range(7)]
+        order = []
+        latencies = first_grant_latencies(heads + [QueueEntry(7, 0, first=False), QueueEntry(7, 0)], order=order)
+        self.assertEqual(order[:2], [(7, 1, 0), (8, 1, 1)])
+        self.assertEqual(latencies[7:], [None, 8])
+        self.assertEqual([(rule, cycle) for _, rule, cycle in order[2:]], [(4, cycle) for cycle in range(2, 9)])
+
+    # The same event without the demand behind it is a lane head like the
+    # others, and the round robin reaches input 7 after inputs 1 to 6
+    def test_event_without_demand_waits_for_rule_4(self):
+        heads = [QueueEntry(source, 1, first=False) for source in range(7)]
+        order = []
+        first_grant_latencies(heads + [QueueEntry(7, 0, first=False)], order=order)
+        self.assertIn((7, 4, 6), order)
+
+    # Of two first-grant demands of one lane, the one that has waited longer
+    # goes first, although the round robin would name the other's input
+    def test_older_first_grant_demand_first(self):
+        order = []
+        latencies = first_grant_latencies([(2, 0), (5, 0), QueueEntry(3, 1, arrival=1)], order=order)
+        self.assertEqual([(index, cycle) for index, _, cycle in order], [(0, 0), (1, 1), (2, 2)])
+        self.assertEqual(latencies, [7, 8, 8])
+
+    # Waits of three cycles or more count as equal, and the round robin then
+    # takes input 6 before input 0, which arrived earlier
+    def test_long_waits_equal(self):
+        demands = [(source, 0) for source in range(5)] + [QueueEntry(6, 1, arrival=1), QueueEntry(5, 1, arrival=2)]
+        order = []
+        first_grant_latencies(demands, order=order)
+        self.assertEqual([index for index, _, _ in order], [1, 2, 3, 4, 5, 0, 6])
+
+    # The merge sends the older of two lanes' first grants, where its round
+    # robin would send the other lane's
+    def test_merge_takes_older_first_grant(self):
+        latencies = first_grant_latencies([(0, 0), (1, 0), QueueEntry(3, 2, arrival=1)])
+        self.assertEqual(latencies, [8, 7, 8])
 
 
 # ----------------------------------------------------------------------------
