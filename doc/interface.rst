@@ -372,8 +372,9 @@ Events of one input to one port                   In the order of acceptance. Ev
                                                   may be taken in either order.
 Event and picked grant of one slot in flight      Order free. The later of the two sees the result of the earlier
                                                   through forwarding.
-Demands to idle ports of one lane, of different   The lane takes demands to idle ports before its other events, by
-inputs                                            round robin over the inputs, one a cycle, until it has taken eight
+Demands to idle ports of one lane, of different   The lane takes demands to idle ports before its other events, the
+inputs                                            longest waiting first and by round robin over the inputs among
+                                                  equal waits, one a cycle, until it has taken eight
                                                   of them while another operation waited. It then takes one
                                                   operation by its other rules, which can be an event taken before
                                                   a waiting demand to an idle port. A demand counts as one to an
@@ -384,10 +385,14 @@ inputs                                            round robin over the inputs, o
                                                   four first-grant entries free, otherwise it only marks its slot
                                                   ready. Which one comes first is free, and so are the grant sizes
                                                   where the pool runs short.
-First grant and earlier picked grants of one      A picked grant of the slot formed before the demand may still wait
-slot                                              in the lanes' or the top's grant queue when the first grant passes
-                                                  it, so the slot's grants can leave out of the order of their
-                                                  updates. Each grant still carries its own units and path.
+First grant and picked grants of one slot         Order free. A picked grant of the slot formed before the demand may
+                                                  still wait in the lanes' or the top's grant queue when the first
+                                                  grant passes it. A picked grant formed after the first grant can
+                                                  leave before it when the first grant waits behind older first
+                                                  grants at the bank's merge or the top's queues and the picked
+                                                  grant is sent after eight cycles of first grants. The slot's
+                                                  grants can therefore leave out of the order of their updates.
+                                                  Each grant still carries its own units and path.
 Demand and data-landed event of one slot          In the order of acceptance when both come on one input, free
                                                   otherwise. A return taken first leaves more room under the slot
                                                   limit, so the demand is cut less. The pool release is the same.

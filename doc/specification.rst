@@ -362,7 +362,10 @@ The bank keeps a queue of four entries for each input. An event is written at
 the bank's pins into a free entry of its input's queue, the lowest-numbered
 one, and it can be taken in the next cycle. The top sends an event only
 against a free entry, so an arriving event always finds one. Each entry keeps
-its age against the other valid entries of its queue. An entry is *eligible*
+its age against the other valid entries of its queue, and its *arrival*, the
+value in the cycle in which it was written of a five-bit count of cycles that
+the bank keeps from reset. An event reaches every bank in the cycle after its
+acceptance, so arrivals are in the order of acceptance. An entry is *eligible*
 when no older entry of its queue addresses the same port. The *lane head* of
 an input for a lane is the oldest entry of the input's queue that addresses
 one of the lane's ports, and it is always eligible. The dispatcher of each lane
@@ -393,19 +396,28 @@ following hold:
 * the lane has a free first-grant entry (section 7.3).
 
 A first-grant demand need not be its input's lane head: it may pass earlier
-events of its input to the lane's other port. When both ports of a lane have a
-first-grant demand in one input's queue, the older goes first. An entry of the
+events of its input to the lane's other port. An eligible entry is a *holding
+entry* of the lane when a younger entry of its queue to the same port is of
+the first-grant class, that port's pool has room for one ``CREDIT_SIZE`` and
+the lane has a free first-grant entry. Rule 1 takes holding entries as it
+takes first-grant demands, so that a demand to an idle port does not wait
+behind the earlier events of its input to its port in the round robin of rule
+4. A holding entry is updated as the event that it holds, and it forms no
+first grant. When both ports of a lane have a first-grant demand or a
+holding entry in one input's queue, the older goes first. An entry of the
 first-grant class that misses one of the last two conditions counts in that
 cycle as any other entry, for rule 4. The class can be old when the demand
 waited behind earlier events of its input to its port; the demand then still
 goes by rule 1 ahead of its port's picks, which is intended, since it is
 bounded by the withholding below.
 
-The dispatcher keeps two round-robin pointers over the inputs. The first-grant
-pointer chooses among the inputs that hold a first-grant demand of the lane,
-and the event pointer among the inputs that have a lane head. Each pointer
-moves only when its own choice is taken, so first-grant demands do not move
-the order in which other events are served.
+Rule 1 takes the first-grant demand or holding entry that has waited longest
+since its arrival, with waits of three cycles or more counted as equal. The
+dispatcher keeps two round-robin pointers over the inputs. The first-grant
+pointer chooses among the inputs whose entries have that longest wait, and
+the event pointer among the inputs that have a lane head. Each pointer moves
+only when its own choice is taken, so first-grant demands do not move the
+order in which other events are served.
 
 7.3 Lane Pipeline
 -----------------
@@ -428,8 +440,8 @@ data otherwise.
 
 The operation of each cycle is chosen in this order:
 
-1. a first-grant demand, chosen by the first-grant pointer, unless the
-   priority is withheld (below);
+1. a first-grant demand or a holding entry (section 7.2), the one that has
+   waited longest, unless the priority is withheld (below);
 2. a scrub, when the scrubber's claim (raised once in 32 cycles) has waited
    eight cycles, and in every cycle after that until a scrub is taken;
 3. a picked grant, when a pick has been possible in each of the last seven
@@ -450,8 +462,8 @@ grant in the same way when it is a first-grant demand in that cycle (section
 7.2), and it then counts among the first-grant demands in M and X; otherwise
 it only marks its slot ready, and the slot is granted by the pick.
 
-The priority of rule 1 is withheld once eight first-grant demands have been
-taken by rule 1, each in a cycle in which another operation waited, since the
+The priority of rule 1 is withheld once eight operations have been taken by
+rule 1, each in a cycle in which another operation waited, since the
 lane last took an event by rule 4, a picked grant by rule 5 or a scrub by
 rule 6. Another operation waits when at least two eligible entries of the
 bank's queues address the lane, of either class, or when a scrub or a pick is
@@ -465,19 +477,19 @@ one claim every 32 cycles, so two forced scrubs can be as close as 24 cycles
 but there are at most ceil(W / 32) of them in W cycles. Hence:
 
 * a claimed scrub waits at most 16 cycles: eight until rule 2 forces it,
-  then at most eight first-grant demands;
+  then at most eight operations of rule 1;
 * a pick that stays possible waits at most 16 cycles: seven until rule 3
-  forces it, then at most eight first-grant demands and one forced scrub,
+  forces it, then at most eight operations of rule 1 and one forced scrub,
   after which the priority stays withheld. A pick that stops being possible
   (its grant queue or its pool full) starts the count again;
 * every lane head, of either class, is taken within 86 cycles of becoming
-  its input's lane head. While it waits, each first-grant demand taken by
-  rule 1 counts towards withholding, since the waiting head is a second
-  eligible entry, and rules 5 and 6 take nothing. Between two events taken by
-  rule 4 the lane therefore takes at most eight first-grant demands besides
-  forced operations, and the event pointer reaches the waiting head after at
-  most seven other lane heads. The W cycles in which it waits thus hold at
-  most 64 first-grant demands, seven other events, ceil(W / 8) forced picks
+  its input's lane head. While it waits, each operation of rule 1 counts
+  towards withholding, since the waiting head is a second eligible entry, and
+  rules 5 and 6 take nothing. Between two events taken by rule 4 the lane
+  therefore takes at most eight operations of rule 1 besides forced
+  operations, and the event pointer reaches the waiting head after at most
+  seven other lane heads. The W cycles in which it waits thus hold at most
+  64 operations of rule 1, seven other events, ceil(W / 8) forced picks
   and ceil(W / 32) forced scrubs, which gives W at most 85, and the head is
   taken in the 86th cycle at the latest;
 * an entry with k older entries of its queue addressed to the lane (k at most
@@ -495,9 +507,12 @@ of each class, and gets one back on ``gnt_first_credit`` or ``gnt_credit``
 when an entry of that queue is freed. A credit spent on a grant that the merge
 sends in cycle t can be spent again from cycle t+4 (the top's queue passes the
 grant in t+1 and pulses the credit in t+2, the bank registers it at its pin
-in t+3 and counts it), so four credits carry one grant per cycle. The lanes' first-grant queues are served
-by round robin among themselves, and so are the lanes' grant queues, each with
-a pointer of its own.
+in t+3 and counts it), so four credits carry one grant per cycle. The lanes' first-grant queues are
+served oldest first, by the arrival of each grant's demand at the bank (section
+7.2), and by a round robin among the lanes whose heads have the same arrival.
+Arrivals are compared by their age modulo 32, which orders every first grant
+that has waited less than 32 cycles; only a held output keeps one longer. The
+lanes' grant queues are served by a round robin of their own.
 
 In each cycle the merge sends a first grant when one waits and a first-grant
 credit is held, and otherwise a picked grant when one waits and a credit for
@@ -625,17 +640,21 @@ On its way a first grant goes ahead of everything that is not a first grant:
 * in the top, through a queue of its own that goes before the grant queue
   (section 8.2).
 
-A first grant is therefore delayed only by other first grants of its bank, by
-an operation of its lane while the priority is withheld (section 7.3), by at
+First grants of one bank go oldest first: at dispatch by their wait since
+arrival, up to three cycles (section 7.3), and at the merge by their arrival
+(section 7.4). A first grant is therefore delayed only by other first grants of
+its bank accepted before it or in the same cycle, and by younger ones of its
+lane that were dispatched while it had waited three cycles or more, by an
+operation of its lane while the priority is withheld (section 7.3), by at
 most one picked grant at the merge and one at the top under the bounds of
-sections 7.4 and 8.2, by earlier events of its own input to its port ahead
-of it in its bank queue, and by ``gnt<b>_ready`` low. Events of its input to
-other ports, of its lane or of other lanes and banks, do not delay it, since
-it passes them in the queue (section 7.2) and nothing waits at the input
-(section 8.1). Its latency is 7 cycles plus one for each first grant, withheld
-cycle or picked grant ahead of it, plus the time that the earlier events of
-its input to its port wait, each of which can take up to the bound of section
-7.3 for a lane head. The latencies that the testbench checks for each demand
+sections 7.4 and 8.2, by earlier events of its own input to its port ahead of
+it in its bank queue, and by ``gnt<b>_ready`` low. The earlier events of its
+input to its port go by rule 1 as holding entries while it waits behind them
+(section 7.2). Events of its input to other ports, of its lane or of other
+lanes and banks, do not delay it, since it passes them in the queue (section
+7.2) and nothing waits at the input (section 8.1). Its latency is 7 cycles
+plus one for each first grant, holding entry, withheld cycle or picked grant
+ahead of it. The latencies that the testbench checks for each demand
 are given in the following table, for every bank.
 
 =============================================================  ==================
@@ -864,20 +883,16 @@ may sit right beside a pin.
 14. Floorplan and RTL Freeze
 ============================
 
-The RTL of releases 1.0 and 1.1 is frozen at the content of ``rtl/`` in
-commit c90232d, and the outlines below follow from it. Release 1.2 changes
-the RTL for two review findings, C9 (the first-grant class, commits c45e06f
-and 55fab53) and C6 (the reset change of release 1.1 and the slave's known
-state, commits c45e06f and 8b6eb3f), and is laid out in the same outlines:
-the bank's width is held at 153.36 um (``BANK_CORE_WIDTH``) rather than
-derived again. Its bank synthesizes to 32,611 cells, 4,663.0 um2 with every
-flop at its scan twin, which with the register files fills 62.8% of the
-core, and its top to 12,628 cells. Release 1.3 changes the bank's RTL for
-the scrubber's claim (commit a8d5403) and for the incast (commit 6314d75,
-review findings F1, G1, G2, H1, H2 and H6 and the top's goal
-``bench_max_idle_port_latency_incast``), and is laid out in the same
-outlines. A later change of the RTL must name its reason in its commit
-message: a sign-off or timing report, a review finding or a failing test.
+The outlines were derived from the RTL of release 1.0, frozen at the content
+of ``rtl/`` in commit c90232d, and are held since: the bank's width is fixed
+at 153.36 um (``BANK_CORE_WIDTH``) rather than derived again. Each later change
+of the RTL names its reason in its commit message (a sign-off or timing
+report, a review finding or a failing test) and is laid out in the same
+outlines. The present bank synthesizes to 40,856 cells, which with every flop
+at its scan twin and the register files fill 70.1% of the core, against the
+62% from which the outline was derived, and the top to 12,536 cells. The
+floorplan check compares the synthesized figure with ``BANK_UTILIZATION``
+(70%) within one point.
 
 The outlines follow from the synthesized bank at 62% utilization, counting
 cells and register files over the core. Every flop is counted at the size of
@@ -945,7 +960,7 @@ top. The shares are taken of the final netlists of the clean rebuild of
 commit 5bb28cd, tie cells aside.
 
 Spare cells are counted as cells in the SLVT share, and as placed area in
-the bank's utilization check, whose 62% figure is taken from the
+the bank's utilization check, whose figure is taken from the
 synthesized netlist and so leaves them out. The scan checks leave the spare
 flops off the chains and report their number. Their D pins are tied low, so
 they take no part in the function and the equivalence proofs ignore them.

@@ -138,6 +138,26 @@ module cgs_bank
   );
 
   // --------------------------------------------------------------------------
+  // Cycle count
+  // --------------------------------------------------------------------------
+
+  // Arrival stamp of the queue entries, and an equal copy from which the
+  // merge measures age. The copy keeps the loads of the 32 entries off the
+  // merge's path.
+  logic [ARRIVAL_WIDTH-1:0] cycle_count;
+  logic [ARRIVAL_WIDTH-1:0] merge_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cycle_count <= '0;
+      merge_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 1'b1;
+      merge_count <= merge_count + 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Event queues
   // --------------------------------------------------------------------------
 
@@ -146,6 +166,9 @@ module cgs_bank
   logic [INPUTS-1:0][QUEUE_ENTRIES-1:0]                    entry_first;
   logic [INPUTS-1:0][QUEUE_ENTRIES-1:0]                    entry_blocked;
   logic [INPUTS-1:0][QUEUE_ENTRIES-1:0][QUEUE_ENTRIES-1:0] entry_older;
+  logic [INPUTS-1:0][QUEUE_ENTRIES-1:0]                    entry_holding;
+  logic [INPUTS-1:0][QUEUE_ENTRIES-1:0][1:0]               entry_wait;
+  logic [INPUTS-1:0][QUEUE_ENTRIES-1:0][ARRIVAL_WIDTH-1:0] entry_arrival;
   logic [PORTS_PER_BANK-1:0]                               port_ready;
   logic [LANES-1:0][INPUTS-1:0][QUEUE_ENTRIES-1:0]         lane_pop;
   logic [INPUTS-1:0][QUEUE_ENTRIES-1:0]                    pop;
@@ -167,6 +190,7 @@ module cgs_bank
       .scan_en       (scan_en),
       .in_valid      (ev_valid[i]),
       .in_event      (ev_data[i*BANK_EVENT_WIDTH +: BANK_EVENT_WIDTH]),
+      .count         (cycle_count),
       .port_ready    (port_ready),
       .pop           (pop[i]),
       .entry_valid   (entry_valid[i]),
@@ -174,6 +198,9 @@ module cgs_bank
       .entry_first   (entry_first[i]),
       .entry_blocked (entry_blocked[i]),
       .entry_older   (entry_older[i]),
+      .entry_holding (entry_holding[i]),
+      .entry_wait    (entry_wait[i]),
+      .entry_arrival (entry_arrival[i]),
       .credit        (ev_credit[i])
     );
   end
@@ -182,17 +209,18 @@ module cgs_bank
   // Lanes
   // --------------------------------------------------------------------------
 
-  logic [AGE_WIDTH-1:0]    age;
-  logic [LANES-1:0]        first_valid;
-  bank_grant_t [LANES-1:0] first_head;
-  logic [LANES-1:0]        first_pop;
-  logic [LANES-1:0]        queue_valid;
-  bank_grant_t [LANES-1:0] queue_head;
-  logic [LANES-1:0]        queue_pop;
-  logic [LANES-1:0]        formed;
-  logic [LANES-1:0]        clipped;
-  logic [LANES-1:0]        empty;
-  logic [LANES-1:0]        reclaimed;
+  logic [AGE_WIDTH-1:0]                age;
+  logic [LANES-1:0]                    first_valid;
+  bank_grant_t [LANES-1:0]             first_head;
+  logic [LANES-1:0][ARRIVAL_WIDTH-1:0] first_arrival;
+  logic [LANES-1:0]                    first_pop;
+  logic [LANES-1:0]                    queue_valid;
+  bank_grant_t [LANES-1:0]             queue_head;
+  logic [LANES-1:0]                    queue_pop;
+  logic [LANES-1:0]                    formed;
+  logic [LANES-1:0]                    clipped;
+  logic [LANES-1:0]                    empty;
+  logic [LANES-1:0]                    reclaimed;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     localparam int FIRST = l * LANE_PORTS;
@@ -220,10 +248,14 @@ module cgs_bank
       .entry_first        (entry_first),
       .entry_blocked      (entry_blocked),
       .entry_older        (entry_older),
+      .entry_holding      (entry_holding),
+      .entry_wait         (entry_wait),
+      .entry_arrival      (entry_arrival),
       .pop                (lane_pop[l]),
       .port_ready         (port_ready[FIRST +: COUNT]),
       .first_valid        (first_valid[l]),
       .first_head         (first_head[l]),
+      .first_arrival      (first_arrival[l]),
       .first_pop          (first_pop[l]),
       .queue_valid        (queue_valid[l]),
       .queue_head         (queue_head[l]),
@@ -242,18 +274,20 @@ module cgs_bank
   cgs_grant_merge #(
     .LANES (LANES)
   ) u_merge (
-    .clk          (clk),
-    .reset        (reset),
-    .first_valid  (first_valid),
-    .first_head   (first_head),
-    .first_pop    (first_pop),
-    .queue_valid  (queue_valid),
-    .queue_head   (queue_head),
-    .queue_pop    (queue_pop),
-    .first_credit (first_credit_pin),
-    .queue_credit (credit_return_pin),
-    .grant_valid  (gnt_valid),
-    .grant        (gnt_data)
+    .clk           (clk),
+    .reset         (reset),
+    .count         (merge_count),
+    .first_valid   (first_valid),
+    .first_head    (first_head),
+    .first_arrival (first_arrival),
+    .first_pop     (first_pop),
+    .queue_valid   (queue_valid),
+    .queue_head    (queue_head),
+    .queue_pop     (queue_pop),
+    .first_credit  (first_credit_pin),
+    .queue_credit  (credit_return_pin),
+    .grant_valid   (gnt_valid),
+    .grant         (gnt_data)
   );
 
   cgs_bank_age #(

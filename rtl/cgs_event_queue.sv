@@ -9,25 +9,29 @@ module cgs_event_queue
   localparam int OWED_WIDTH  = $clog2(ENTRIES),
   localparam int COUNT_WIDTH = $clog2(ENTRIES + 1)
 ) (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        scan_en,
+  input  logic                                  clk,
+  input  logic                                  reset,
+  input  logic                                  scan_en,
 
-  // Bank pins
-  input  logic        in_valid,
-  input  bank_event_t in_event,
+  // Bank pins and cycle count
+  input  logic                                  in_valid,
+  input  bank_event_t                           in_event,
+  input  logic [ARRIVAL_WIDTH-1:0]              count,
 
   // Ports of the bank with a ready slot
-  input  logic [PORTS_PER_BANK-1:0] port_ready,
+  input  logic [PORTS_PER_BANK-1:0]             port_ready,
 
   // Entries toward the lanes
-  input  logic [ENTRIES-1:0]              pop,
-  output logic [ENTRIES-1:0]              entry_valid,
-  output bank_event_t [ENTRIES-1:0]       entries,
-  output logic [ENTRIES-1:0]              entry_first,
-  output logic [ENTRIES-1:0]              entry_blocked,
-  output logic [ENTRIES-1:0][ENTRIES-1:0] entry_older,
-  output logic                            credit
+  input  logic [ENTRIES-1:0]                    pop,
+  output logic [ENTRIES-1:0]                    entry_valid,
+  output bank_event_t [ENTRIES-1:0]             entries,
+  output logic [ENTRIES-1:0]                    entry_first,
+  output logic [ENTRIES-1:0]                    entry_blocked,
+  output logic [ENTRIES-1:0][ENTRIES-1:0]       entry_older,
+  output logic [ENTRIES-1:0]                    entry_holding,
+  output logic [ENTRIES-1:0][1:0]               entry_wait,
+  output logic [ENTRIES-1:0][ARRIVAL_WIDTH-1:0] entry_arrival,
+  output logic                                  credit
 );
 
   logic [ENTRIES-1:0]              valid;
@@ -36,6 +40,7 @@ module cgs_event_queue
   logic [ENTRIES-1:0]              fresh;
   logic                            in_first;
   logic                            pin_first;
+  logic                            pin_valid;
   logic [ENTRIES-1:0]              in_same;
   logic [ENTRIES-1:0][ENTRIES-1:0] same;
   logic [ENTRIES-1:0]              popped;
@@ -76,6 +81,14 @@ module cgs_event_queue
     pin_first <= in_first;
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= in_valid;
+    end
+  end
+
   // Entries that the arriving event shares its port with, from the
   // registered ports alone, because this cycle's pops come late from the
   // lanes. A match with a free entry is masked where it is read.
@@ -90,11 +103,16 @@ module cgs_event_queue
   // --------------------------------------------------------------------------
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic               gated_clk;
-    bank_event_t        stored;
-    logic [ENTRIES-2:0] stored_same;
-    logic [ENTRIES-2:0] in_others;
-    logic               stored_first;
+    logic                     gated_clk;
+    bank_event_t              stored;
+    logic [ARRIVAL_WIDTH-1:0] stored_arrival;
+    logic [ENTRIES-2:0]       stored_same;
+    logic [ENTRIES-2:0]       in_others;
+    logic                     stored_first;
+    logic [1:0]               waited;
+    logic                     hold_match;
+    logic                     hold_new;
+    logic                     hold_stored;
 
     cgs_clock_gate u_gate (
       .clk         (clk),
@@ -104,8 +122,9 @@ module cgs_event_queue
     );
 
     always_ff @(posedge gated_clk) begin
-      stored      <= in_event;
-      stored_same <= in_others;
+      stored         <= in_event;
+      stored_arrival <= count;
+      stored_same    <= in_others;
     end
 
     always_ff @(posedge clk) begin
@@ -114,8 +133,42 @@ module cgs_event_queue
       end
     end
 
-    assign entries[e]     = stored;
-    assign entry_first[e] = fresh[e] ? pin_first : stored_first;
+    assign entries[e]       = stored;
+    assign entry_arrival[e] = stored_arrival;
+    assign entry_first[e]   = fresh[e] ? pin_first : stored_first;
+
+    // Wait since the write, as a thermometer: two cycles, three or more
+    always_ff @(posedge clk) begin
+      if (write[e]) begin
+        waited <= '0;
+      end else begin
+        waited <= {waited[0], 1'b1};
+      end
+    end
+
+    assign entry_wait[e] = waited;
+
+    // Holding: a younger entry to the same port is of the first-grant
+    // class. The port match at the pins is registered alone, and in the
+    // next cycle it counts when an event arrived, this entry was valid
+    // before it (not fresh), and the class in pin_first is set. The bit then
+    // stays until this entry is written again, because the younger entry
+    // cannot leave before it.
+    always_ff @(posedge clk) begin
+      hold_match <= in_same[e];
+    end
+
+    assign hold_new = hold_match && pin_valid && pin_first && !fresh[e];
+
+    always_ff @(posedge clk) begin
+      if (write[e]) begin
+        hold_stored <= 1'b0;
+      end else if (hold_new) begin
+        hold_stored <= 1'b1;
+      end
+    end
+
+    assign entry_holding[e] = hold_stored || hold_new;
 
     // Port matches with the other entries
     for (genvar f = 0; f < ENTRIES; f++) begin : g_other

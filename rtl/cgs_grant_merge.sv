@@ -6,29 +6,32 @@
 // first-grant queues, and picked grants, from the lanes' grant queues. Each
 // class has a queue of its own in the top and credits of its own here, so a
 // first grant never waits for room behind picked grants (C9). First grants go
-// first; a picked grant that was passed over in each of the last eight
-// cycles goes ahead of them, which bounds its wait.
+// first, the one whose demand arrived earliest, and a picked grant that was
+// passed over in each of the last eight cycles goes ahead of them, which
+// bounds its wait.
 
 module cgs_grant_merge
   import cgs_pkg::*;
 #(
   parameter int LANES = 4
 ) (
-  input  logic                    clk,
-  input  logic                    reset,
+  input  logic                                clk,
+  input  logic                                reset,
+  input  logic [ARRIVAL_WIDTH-1:0]            count,
 
-  input  logic [LANES-1:0]        first_valid,
-  input  bank_grant_t [LANES-1:0] first_head,
-  output logic [LANES-1:0]        first_pop,
-  input  logic [LANES-1:0]        queue_valid,
-  input  bank_grant_t [LANES-1:0] queue_head,
-  output logic [LANES-1:0]        queue_pop,
+  input  logic [LANES-1:0]                    first_valid,
+  input  bank_grant_t [LANES-1:0]             first_head,
+  input  logic [LANES-1:0][ARRIVAL_WIDTH-1:0] first_arrival,
+  output logic [LANES-1:0]                    first_pop,
+  input  logic [LANES-1:0]                    queue_valid,
+  input  bank_grant_t [LANES-1:0]             queue_head,
+  output logic [LANES-1:0]                    queue_pop,
 
   // One entry of the top's first-grant queue or grant queue freed
-  input  logic                    first_credit,
-  input  logic                    queue_credit,
-  output logic                    grant_valid,
-  output bank_link_t              grant
+  input  logic                                first_credit,
+  input  logic                                queue_credit,
+  output logic                                grant_valid,
+  output bank_link_t                          grant
 );
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
@@ -37,27 +40,53 @@ module cgs_grant_merge
   localparam int START_CREDITS = 4;
   localparam int PASS_LIMIT    = 8;
 
-  logic [LANE_BITS-1:0] first_pointer;
-  logic [LANE_BITS-1:0] queue_pointer;
-  logic [LANE_BITS-1:0] first_lane;
-  logic [LANE_BITS-1:0] queue_lane;
-  logic                 first_any;
-  logic                 queue_any;
-  logic [2:0]           first_credits;
-  logic [2:0]           queue_credits;
-  logic                 first_ready;
-  logic                 queue_ready;
-  logic [3:0]           passed;
-  logic                 queue_forced;
-  logic                 send_first;
-  logic                 send_queue;
+  logic [LANES-1:0][ARRIVAL_WIDTH-1:0] head_age;
+  logic [LANES-1:0]                    first_oldest;
+  logic [LANE_BITS-1:0]                first_pointer;
+  logic [LANE_BITS-1:0]                queue_pointer;
+  logic [LANE_BITS-1:0]                first_lane;
+  logic [LANE_BITS-1:0]                queue_lane;
+  logic                                first_any;
+  logic                                queue_any;
+  logic [2:0]                          first_credits;
+  logic [2:0]                          queue_credits;
+  logic                                first_ready;
+  logic                                queue_ready;
+  logic [3:0]                          passed;
+  logic                                queue_forced;
+  logic                                send_first;
+  logic                                send_queue;
 
+  // Age of each first-grant head since its demand arrived, modulo 32. A wait
+  // of 32 cycles or more wraps, which only a held output can give.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      head_age[l] = count - first_arrival[l];
+    end
+  end
+
+  // Oldest heads, and the round robin among those of equal age
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      first_oldest[l] = first_valid[l];
+      for (int m = 0; m < LANES; m++) begin
+        if ((m != l) && first_valid[m] && (head_age[m] > head_age[l])) begin
+          first_oldest[l] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Some valid head is always oldest, so whether one waits is taken from
+  // the valid bits, which keeps the ages off the send decision
   cgs_find_next #(.WIDTH(LANES)) u_first (
-    .request (first_valid),
+    .request (first_oldest),
     .pointer (first_pointer),
-    .found   (first_any),
+    .found   (),
     .index   (first_lane)
   );
+
+  assign first_any = |first_valid;
 
   cgs_find_next #(.WIDTH(LANES)) u_queue (
     .request (queue_valid),

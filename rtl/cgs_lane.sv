@@ -26,17 +26,21 @@ module cgs_lane
   input  logic [AGE_WIDTH-1:0]      age,
 
   // Event queue entries
-  input  logic [INPUTS-1:0][ENTRIES-1:0]              entry_valid,
-  input  bank_event_t [INPUTS-1:0][ENTRIES-1:0]       entries,
-  input  logic [INPUTS-1:0][ENTRIES-1:0]              entry_first,
-  input  logic [INPUTS-1:0][ENTRIES-1:0]              entry_blocked,
-  input  logic [INPUTS-1:0][ENTRIES-1:0][ENTRIES-1:0] entry_older,
-  output logic [INPUTS-1:0][ENTRIES-1:0]              pop,
-  output logic [PORTS-1:0]                            port_ready,
+  input  logic [INPUTS-1:0][ENTRIES-1:0]                    entry_valid,
+  input  bank_event_t [INPUTS-1:0][ENTRIES-1:0]             entries,
+  input  logic [INPUTS-1:0][ENTRIES-1:0]                    entry_first,
+  input  logic [INPUTS-1:0][ENTRIES-1:0]                    entry_blocked,
+  input  logic [INPUTS-1:0][ENTRIES-1:0][ENTRIES-1:0]       entry_older,
+  input  logic [INPUTS-1:0][ENTRIES-1:0]                    entry_holding,
+  input  logic [INPUTS-1:0][ENTRIES-1:0][1:0]               entry_wait,
+  input  logic [INPUTS-1:0][ENTRIES-1:0][ARRIVAL_WIDTH-1:0] entry_arrival,
+  output logic [INPUTS-1:0][ENTRIES-1:0]                    pop,
+  output logic [PORTS-1:0]                                  port_ready,
 
   // Grant queues toward the merge
   output logic                      first_valid,
   output bank_grant_t               first_head,
+  output logic [ARRIVAL_WIDTH-1:0]  first_arrival,
   input  logic                      first_pop,
   output logic                      queue_valid,
   output bank_grant_t               queue_head,
@@ -51,7 +55,7 @@ module cgs_lane
 
   localparam int QUEUE_DEPTH = 4;
   localparam int FIRST_DEPTH = 4;
-  // First-grant demands taken while other operations wait, before the
+  // Operations of rule 1 taken while other operations wait, before the
   // priority is withheld; eight lets the eight demands of an incast go in a row
   localparam int FIRST_RUN   = 8;
 
@@ -69,7 +73,7 @@ module cgs_lane
   logic                   first_request;
   logic                   second_request;
   logic                   selected_first;
-  bank_event_t            incoming;
+  taken_event_t           incoming;
   logic [INDEX_WIDTH-1:0] incoming_port;
   logic [3:0]             first_run;
   logic                   withhold;
@@ -92,41 +96,44 @@ module cgs_lane
   logic [6:0]             dispatch_slot;
 
   // Memory stage
-  logic                    memory_valid;
-  logic                    memory_event;
-  logic                    memory_grant;
-  logic                    memory_scrub;
-  logic [1:0]              memory_kind;
-  logic [INDEX_WIDTH-1:0]  memory_port;
-  logic [6:0]              memory_slot;
-  logic [2:0]              memory_path;
-  logic [1:0]              memory_level;
-  logic [15:0]             memory_units;
-  logic [CREDIT_WIDTH-1:0] memory_reserved;
-  logic [3:0]              memory_shifted;
-  logic [3:0]              memory_echo_weight;
-  logic                    memory_match_newest;
-  logic                    memory_match_older;
-  logic                    memory_clk;
+  logic [INPUTS-1:0][ENTRIES-1:0] memory_taken;
+  logic                           memory_valid;
+  logic                           memory_event;
+  logic                           memory_grant;
+  logic                           memory_scrub;
+  logic [1:0]                     memory_kind;
+  logic [INDEX_WIDTH-1:0]         memory_port;
+  logic [6:0]                     memory_slot;
+  logic [2:0]                     memory_path;
+  logic [1:0]                     memory_level;
+  logic [15:0]                    memory_units;
+  logic [ARRIVAL_WIDTH-1:0]       memory_arrival;
+  logic [CREDIT_WIDTH-1:0]        memory_reserved;
+  logic [3:0]                     memory_shifted;
+  logic [3:0]                     memory_echo_weight;
+  logic                           memory_match_newest;
+  logic                           memory_match_older;
+  logic                           memory_clk;
 
   // Execute stage
-  logic                    execute_valid;
-  logic                    execute_event;
-  logic                    execute_grant;
-  logic                    execute_scrub;
-  logic [1:0]              execute_kind;
-  logic [INDEX_WIDTH-1:0]  execute_port;
-  logic [6:0]              execute_slot;
-  logic [2:0]              execute_path;
-  logic [1:0]              execute_level;
-  logic [15:0]             execute_units;
-  logic [CREDIT_WIDTH-1:0] execute_reserved;
-  logic [3:0]              execute_echo_weight;
-  logic                    execute_newest;
-  logic                    execute_older;
-  logic                    execute_read;
-  logic                    execute_clk;
-  entry_t                  read_data;
+  logic                     execute_valid;
+  logic                     execute_event;
+  logic                     execute_grant;
+  logic                     execute_scrub;
+  logic [1:0]               execute_kind;
+  logic [INDEX_WIDTH-1:0]   execute_port;
+  logic [6:0]               execute_slot;
+  logic [2:0]               execute_path;
+  logic [1:0]               execute_level;
+  logic [15:0]              execute_units;
+  logic [ARRIVAL_WIDTH-1:0] execute_arrival;
+  logic [CREDIT_WIDTH-1:0]  execute_reserved;
+  logic [3:0]               execute_echo_weight;
+  logic                     execute_newest;
+  logic                     execute_older;
+  logic                     execute_read;
+  logic                     execute_clk;
+  entry_t                   read_data;
 
   // Forwarding
   logic                   newest_valid;
@@ -180,12 +187,12 @@ module cgs_lane
   // Candidates
   // --------------------------------------------------------------------------
 
-  // First-grant demands go before every other operation of the lane (C9),
-  // until eight of them have been taken while another operation waited (two
-  // eligible entries addressed to the lane, a forced scrub or a forced pick)
-  // since the lane last took an event by rule 4, an unforced pick or an
-  // unforced scrub. The priority is then withheld until the lane takes one of
-  // those; forced scrubs and picks leave it withheld.
+  // First-grant demands and holding entries go before every other operation
+  // of the lane (C9), until eight of them have been taken while another
+  // operation waited (two eligible entries addressed to the lane, a forced
+  // scrub or a forced pick) since the lane last took an event by rule 4, an
+  // unforced pick or an unforced scrub. The priority is then withheld until
+  // the lane takes one of those; forced scrubs and picks leave it withheld.
   assign others_wait = second_request || scrub_forced || pick_forced;
   assign withhold    = first_run == 4'(FIRST_RUN);
 
@@ -211,6 +218,8 @@ module cgs_lane
     .entry_first    (entry_first),
     .entry_blocked  (entry_blocked),
     .entry_older    (entry_older),
+    .entry_holding  (entry_holding),
+    .entry_wait     (entry_wait),
     .port_room      (room),
     .first_free     (first_free),
     .withhold       (withhold),
@@ -331,16 +340,33 @@ module cgs_lane
   end
 
   always_ff @(posedge memory_clk) begin
+    memory_taken    <= pop;
     memory_event    <= take_event;
     memory_grant    <= dispatch_grant;
     memory_scrub    <= take_scrub;
     memory_kind     <= incoming.kind;
     memory_port     <= dispatch_port;
     memory_slot     <= dispatch_slot;
-    memory_path     <= incoming.path;
-    memory_level    <= incoming.level;
-    memory_units    <= incoming.units;
     memory_reserved <= credit_size;
+  end
+
+  // The rest of the taken event is read from its queue entry here, off the
+  // dispatch path. The entry is free from the pop on, but it keeps its
+  // fields until it is written again, at the end of this cycle at the
+  // earliest.
+  always_comb begin
+    memory_path    = '0;
+    memory_level   = '0;
+    memory_units   = '0;
+    memory_arrival = '0;
+    for (int i = 0; i < INPUTS; i++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        memory_path    = memory_path | ({3{memory_taken[i][e]}} & entries[i][e].path);
+        memory_level   = memory_level | ({2{memory_taken[i][e]}} & entries[i][e].level);
+        memory_units   = memory_units | ({16{memory_taken[i][e]}} & entries[i][e].units);
+        memory_arrival = memory_arrival | ({ARRIVAL_WIDTH{memory_taken[i][e]}} & entry_arrival[i][e]);
+      end
+    end
   end
 
   // Echo weight from the configured weight of the path
@@ -382,6 +408,7 @@ module cgs_lane
     execute_path        <= memory_path;
     execute_level       <= memory_level;
     execute_units       <= memory_units;
+    execute_arrival     <= memory_arrival;
     execute_reserved    <= memory_reserved;
     execute_echo_weight <= memory_echo_weight;
     execute_newest      <= memory_match_newest;
@@ -510,9 +537,12 @@ module cgs_lane
   // lane's first port
   localparam int ENTRY_BITS = BANK_GRANT_WIDTH - 3 + INDEX_WIDTH;
 
+  // First grants also keep the arrival of their demand, for the merge
+  localparam int FIRST_BITS = ENTRY_BITS + ARRIVAL_WIDTH;
+
   logic [ENTRY_BITS-1:0] formed_entry;
   logic [ENTRY_BITS-1:0] queue_entry;
-  logic [ENTRY_BITS-1:0] first_entry;
+  logic [FIRST_BITS-1:0] first_entry;
 
   assign formed_entry = {age[0], grant_units, grant_path, execute_slot, execute_port};
 
@@ -534,14 +564,14 @@ module cgs_lane
 
   cgs_grant_queue #(
     .DEPTH (FIRST_DEPTH),
-    .WIDTH (ENTRY_BITS)
+    .WIDTH (FIRST_BITS)
   ) u_first_queue (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
     .write   (execute_first),
     .commit  (execute_first && granted),
-    .grant   (formed_entry),
+    .grant   ({execute_arrival, formed_entry}),
     .pop     (first_pop),
     .valid   (first_valid),
     .head    (first_entry),
@@ -552,6 +582,8 @@ module cgs_lane
                        3'(FIRST_PORT) + 3'(queue_entry[INDEX_WIDTH-1:0])};
   assign first_head = {first_entry[ENTRY_BITS-1:INDEX_WIDTH],
                        3'(FIRST_PORT) + 3'(first_entry[INDEX_WIDTH-1:0])};
+
+  assign first_arrival = first_entry[FIRST_BITS-1:ENTRY_BITS];
 
   // --------------------------------------------------------------------------
   // Results

@@ -33,6 +33,14 @@ package cgs_pkg;
 
   localparam int BANK_EVENT_WIDTH = $bits(bank_event_t);
 
+  // Event as a lane takes it at dispatch. Its other fields are read from
+  // its queue entry in the memory stage.
+  typedef struct packed {
+    logic [6:0] slot;
+    logic [2:0] port;
+    logic [1:0] kind;
+  } taken_event_t;
+
   // Grant as sent by a bank, 24 bits
   typedef struct packed {
     logic        age_bit;
@@ -70,5 +78,8 @@ package cgs_pkg;
   localparam int CAPACITY_WIDTH = 16;
   localparam int TIMEOUT_WIDTH  = 8;
   localparam int AGE_WIDTH      = 9;
+
+  // Bank cycle count, stamped into each event queue entry as its arrival
+  localparam int ARRIVAL_WIDTH  = 5;
 
 endpackage

@@ -34,7 +34,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* I
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export BANK_UTILIZATION    = 62
+export BANK_UTILIZATION    = 70
 export BANK_CORE_HEIGHT    = 95
 # Outline frozen with the RTL of release 1.0 (specification, section
 # "Floorplan and RTL Freeze"); later RTL is laid out in it

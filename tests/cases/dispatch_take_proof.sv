@@ -83,24 +83,27 @@ module dispatch_take_lane
   parameter bit CONTRACT   = 1,
   parameter bit INVARIANTS = 1
 ) (
-  input  logic                                        reset,
-  input  logic                                        scan_en,
-  input  logic                                        running,
-  input  logic                                        init_write,
-  input  logic [6:0]                                  init_slot,
-  input  logic [CREDIT_WIDTH-1:0]                     credit_size,
-  input  logic [CREDIT_WIDTH-1:0]                     credit_size_next,
-  input  logic [CAPACITY_WIDTH-1:0]                   pool_capacity_next,
-  input  logic [TIMEOUT_WIDTH-1:0]                    timeout,
-  input  logic [PATHS-1:0][3:0]                       weights,
-  input  logic [AGE_WIDTH-1:0]                        age,
-  input  logic [INPUTS-1:0][ENTRIES-1:0]              entry_valid,
-  input  bank_event_t [INPUTS-1:0][ENTRIES-1:0]       entries,
-  input  logic [INPUTS-1:0][ENTRIES-1:0]              entry_first,
-  input  logic [INPUTS-1:0][ENTRIES-1:0]              entry_blocked,
-  input  logic [INPUTS-1:0][ENTRIES-1:0][ENTRIES-1:0] entry_older,
-  input  logic                                        first_pop,
-  input  logic                                        queue_pop
+  input  logic                                              reset,
+  input  logic                                              scan_en,
+  input  logic                                              running,
+  input  logic                                              init_write,
+  input  logic [6:0]                                        init_slot,
+  input  logic [CREDIT_WIDTH-1:0]                           credit_size,
+  input  logic [CREDIT_WIDTH-1:0]                           credit_size_next,
+  input  logic [CAPACITY_WIDTH-1:0]                         pool_capacity_next,
+  input  logic [TIMEOUT_WIDTH-1:0]                          timeout,
+  input  logic [PATHS-1:0][3:0]                             weights,
+  input  logic [AGE_WIDTH-1:0]                              age,
+  input  logic [INPUTS-1:0][ENTRIES-1:0]                    entry_valid,
+  input  bank_event_t [INPUTS-1:0][ENTRIES-1:0]             entries,
+  input  logic [INPUTS-1:0][ENTRIES-1:0]                    entry_first,
+  input  logic [INPUTS-1:0][ENTRIES-1:0]                    entry_blocked,
+  input  logic [INPUTS-1:0][ENTRIES-1:0][ENTRIES-1:0]       entry_older,
+  input  logic [INPUTS-1:0][ENTRIES-1:0]                    entry_holding,
+  input  logic [INPUTS-1:0][ENTRIES-1:0][1:0]               entry_wait,
+  input  logic [INPUTS-1:0][ENTRIES-1:0][ARRIVAL_WIDTH-1:0] entry_arrival,
+  input  logic                                              first_pop,
+  input  logic                                              queue_pop
 );
 
   logic clk;
@@ -111,6 +114,7 @@ module dispatch_take_lane
   logic [PORTS-1:0]               port_ready;
   logic                           first_valid;
   bank_grant_t                    first_head;
+  logic [ARRIVAL_WIDTH-1:0]       first_arrival;
   logic                           queue_valid;
   bank_grant_t                    queue_head;
   logic                           formed;
@@ -140,10 +144,14 @@ module dispatch_take_lane
     .entry_first        (entry_first),
     .entry_blocked      (entry_blocked),
     .entry_older        (entry_older),
+    .entry_holding      (entry_holding),
+    .entry_wait         (entry_wait),
+    .entry_arrival      (entry_arrival),
     .pop                (pop),
     .port_ready         (port_ready),
     .first_valid        (first_valid),
     .first_head         (first_head),
+    .first_arrival      (first_arrival),
     .first_pop          (first_pop),
     .queue_valid        (queue_valid),
     .queue_head         (queue_head),
@@ -165,7 +173,7 @@ module dispatch_take_lane
   logic                           copy_request;
   logic                           copy_second_request;
   logic                           copy_first_request;
-  bank_event_t                    copy_selected;
+  taken_event_t                   copy_selected;
   logic                           copy_selected_first;
   logic [INPUTS-1:0][ENTRIES-1:0] copy_pop;
 
@@ -186,6 +194,8 @@ module dispatch_take_lane
     .entry_first    (entry_first),
     .entry_blocked  (entry_blocked),
     .entry_older    (entry_older),
+    .entry_holding  (entry_holding),
+    .entry_wait     (entry_wait),
     .port_room      (port_room),
     .first_free     (first_free),
     .withhold       (withhold),
