@@ -343,19 +343,24 @@ xcheck-fault: xcheck
 	grep -q 'control output unknown' build/xcheck/fault/sim.log
 	@echo "Four-state check: the copy without valid resets fails"
 
-# Lane bounds on the RTL: the latency and starve runs on the trace build,
-# every lane probed, a claimed scrub and a pick each within 16 cycles. The
-# runs and the check on a copy whose lanes withhold the first-grant priority
-# only after 12 demands go side by side, three build threads and one. The copy
-# runs the starve run alone, built at -O0 to halve its compile time.
+# Lane bounds and queue checks on the RTL: the twelve runs on the trace
+# build, which hands the banks' pins to the testbench. Every lane is probed,
+# and in the latency and starve runs a claimed scrub and a pick each wait at
+# most 16 cycles. Every run checks ev<i>_ready against the entries that the
+# banks free, and the starve run times its lane heads and its grant-lost
+# event by them, each within 86 cycles. The runs and the check on a copy
+# whose lanes withhold the first-grant priority only after 12 demands go
+# side by side, three build threads and one. The copy runs the starve run
+# alone, built at -O0 to halve its compile time.
 LANE_BOUNDS       := build/lane_bounds
 LANE_BOUNDS_FAULT := $(LANE_BOUNDS)/first_run
+LANE_BOUNDS_RUNS  := workload latency credit scrub backpressure echo reset ahb starve order rotation paths
 
-# $(call lane_bounds,BUILD,RTL,THREADS,OPTIMIZATION,TESTS)
-# The bounds are read also from runs that failed, and then the runs fail.
+# $(call lane_bounds,BUILD,RTL,THREADS,OPTIMIZATION,TESTS,LANE_TESTS)
+# The results are read also from runs that failed, and then the runs fail.
 lane_bounds = ( status=0; \
 	BENCH_BUILD=$(1) BENCH_RTL=$(2) BENCH_JOBS=$(3) BENCH_OPT=$(4) tests/run_bench.sh --probe $(5) || status=$$?; \
-	$(PYTHON) scripts/lane_bounds.py $(1) $(5) || exit 1; \
+	$(PYTHON) scripts/lane_bounds.py $(1) $(5) --lanes $(6) || exit 1; \
 	exit $$status )
 
 .PHONY: lane-bounds lane-bounds-rtl lane-bounds-fault
@@ -364,7 +369,7 @@ lane-bounds:
 	$(MAKE) --no-print-directory -j2 lane-bounds-rtl lane-bounds-fault
 
 lane-bounds-rtl:
-	$(call lane_bounds,$(LANE_BOUNDS)/rtl,rtl,3,-Os,latency starve)
+	$(call lane_bounds,$(LANE_BOUNDS)/rtl,rtl,3,-Os,$(LANE_BOUNDS_RUNS),latency starve)
 
 lane-bounds-fault:
 	@mkdir -p $(LANE_BOUNDS_FAULT)/rtl
@@ -373,7 +378,7 @@ lane-bounds-fault:
 		> $(LANE_BOUNDS_FAULT)/rtl/cgs_lane.sv
 	test "$$(diff rtl/cgs_lane.sv $(LANE_BOUNDS_FAULT)/rtl/cgs_lane.sv | grep -c '^[<>]')" = 2
 	$(call must_fail,$(LANE_BOUNDS_FAULT)/check.log,'FAIL: a claimed scrub waited' 'FAIL: a pick waited',\
-		$(call lane_bounds,$(LANE_BOUNDS_FAULT)/bench,$(LANE_BOUNDS_FAULT)/rtl,1,-O0,starve))
+		$(call lane_bounds,$(LANE_BOUNDS_FAULT)/bench,$(LANE_BOUNDS_FAULT)/rtl,1,-O0,starve,starve))
 	grep '^FAIL' $(LANE_BOUNDS_FAULT)/check.log
 
 # Idle-port latency under the uniform load, from 16 start states with a
@@ -539,6 +544,28 @@ dispatch-proof:
 	grep -q 'failed assertion dispatch_take_lane.equal_' $(DISPATCH_PROOF)/lane_free.log
 	grep 'failed assertion' $(DISPATCH_PROOF)/top_fault.log $(DISPATCH_PROOF)/lane_free.log
 
+# The input register's valid bit of each event input is reset, but no
+# check at the pins can tell a copy without that reset: the input is
+# enabled from the tree stage ahead of the internal reset, so no event is
+# accepted in a cycle that applies it. The proof shows that the bit equals
+# a register without reset from the third edge on, and a copy whose input
+# is enabled by the ready flag alone has to end in a counterexample.
+INGRESS_PROOF := build/ingress_proof
+INGRESS_SBY   := tests/cases/ingress_held_proof.sby
+
+.PHONY: ingress-proof
+ingress-proof:
+	rm -rf $(INGRESS_PROOF)
+	mkdir -p $(INGRESS_PROOF)
+	sby --prefix $(INGRESS_PROOF)/proof $(INGRESS_SBY) rtl > $(INGRESS_PROOF)/rtl.log 2>&1 \
+		|| { tail -20 $(INGRESS_PROOF)/rtl.log; exit 1; }
+	grep -q 'successful proof by k-induction' $(INGRESS_PROOF)/rtl.log
+	status=0; sby --prefix $(INGRESS_PROOF)/proof $(INGRESS_SBY) tree_free > $(INGRESS_PROOF)/tree_free.log 2>&1 \
+		|| status=$$?; \
+	if [ $$status -ne 2 ]; then tail -20 $(INGRESS_PROOF)/tree_free.log; echo "No counterexample for tree_free"; exit 1; fi
+	grep -q 'failed assertion ingress_held_proof.equal_held' $(INGRESS_PROOF)/tree_free.log
+	@echo "Ingress proof: the valid bit needs no reset behind the tree stage, and the input enabled without it differs"
+
 # ----------------------------------------------------------------------------
 # Documentation pictures
 # ----------------------------------------------------------------------------
@@ -573,7 +600,7 @@ CHECK_THREADS ?= 3
 ci:
 	$(MAKE) --no-print-directory -j4 ci-quick function-bank function-top ci-layout
 
-ci-quick: model-test script-tests xcheck-fault mutant-proofs lane-bounds load-latency
+ci-quick: model-test script-tests xcheck-fault mutant-proofs ingress-proof lane-bounds load-latency
 
 ci-layout: layout-checks
 
@@ -581,6 +608,7 @@ ci-layout: layout-checks
 # to fail and print every message listed with it, so that a crash or a miss
 # for another reason does not count.
 SCRIPT_TESTS ?= build/script_tests
+LANE_BOUNDS_CASE := latency starve order --lanes latency starve
 
 # $(call must_fail,LOG,'MESSAGE' ...,COMMAND)
 must_fail = \
@@ -620,6 +648,19 @@ script-tests:
 		$(PYTHON) scripts/load_latency.py tests/cases/load_latency_over --cycles 10000 --seeds 1 2)
 	$(call must_fail,$(SCRIPT_TESTS)/load_latency_window.log,'FAIL: seed 2 measured 8000 cycles',\
 		$(PYTHON) scripts/load_latency.py tests/cases/load_latency_window --cycles 10000 --seeds 1 2)
+
+# Probe build reader
+	$(PYTHON) scripts/lane_bounds.py tests/cases/lane_bounds_good $(LANE_BOUNDS_CASE)
+	$(call must_fail,$(SCRIPT_TESTS)/lane_bounds_pick.log,'FAIL: a pick waited 17 cycles',\
+		$(PYTHON) scripts/lane_bounds.py tests/cases/lane_bounds_pick $(LANE_BOUNDS_CASE))
+	$(call must_fail,$(SCRIPT_TESTS)/lane_bounds_noready.log,'no result of the ready check',\
+		$(PYTHON) scripts/lane_bounds.py tests/cases/lane_bounds_noready $(LANE_BOUNDS_CASE))
+	$(call must_fail,$(SCRIPT_TESTS)/lane_bounds_unparsed.log,'unparsed probe line: TRACE probe ready: 157480',\
+		$(PYTHON) scripts/lane_bounds.py tests/cases/lane_bounds_unparsed $(LANE_BOUNDS_CASE))
+	$(call must_fail,$(SCRIPT_TESTS)/lane_bounds_heads.log,'FAIL: a lane head waited 90 cycles',\
+		$(PYTHON) scripts/lane_bounds.py tests/cases/lane_bounds_heads $(LANE_BOUNDS_CASE))
+	$(call must_fail,$(SCRIPT_TESTS)/lane_bounds_nolost.log,'the grant-lost event was not timed',\
+		$(PYTHON) scripts/lane_bounds.py tests/cases/lane_bounds_nolost $(LANE_BOUNDS_CASE))
 
 # Bank floorplan, one message for each of its five items
 	$(call must_fail,$(SCRIPT_TESTS)/bank_floorplan_bad.log,\

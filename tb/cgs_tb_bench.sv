@@ -8,6 +8,113 @@ package cgs_tb_bench_pkg;
 
   import cgs_tb_pkg::*;
 
+  // One reading of a slot's path pick: the refill order (variant), the
+  // deficit-weighted round robin after the updates that it has matched or
+  // skipped, and the paths of the skipped updates, whose grants are still
+  // to come in the order of their updates
+  class path_reading;
+
+    int     variant;
+    int     pointer;
+    int     deficit [8];
+    int     weight [8];
+    int     skipped [$];
+    longint skipped_since;
+    bit     demand_seen;
+
+    function new(int variant_value);
+      variant       = variant_value;
+      pointer       = 0;
+      skipped_since = 0;
+      demand_seen   = 1'b0;
+      for (int path = 0; path < 8; path++) begin
+        deficit[path] = 0;
+        weight[path]  = 4;
+      end
+    endfunction
+
+    function void load(path_reading other);
+      variant       = other.variant;
+      pointer       = other.pointer;
+      skipped_since = other.skipped_since;
+      demand_seen   = other.demand_seen;
+      for (int path = 0; path < 8; path++) begin
+        deficit[path] = other.deficit[path];
+        weight[path]  = other.weight[path];
+      end
+      skipped = other.skipped;
+    endfunction
+
+    function path_reading copy();
+      path_reading other;
+      other = new(variant);
+      other.load(this);
+      return other;
+    endfunction
+
+    function bit same(path_reading other);
+      if (variant != other.variant || pointer != other.pointer || demand_seen != other.demand_seen ||
+          skipped.size() != other.skipped.size())
+        return 1'b0;
+      for (int path = 0; path < 8; path++)
+        if (deficit[path] != other.deficit[path] || weight[path] != other.weight[path])
+          return 1'b0;
+      foreach (skipped[item])
+        if (skipped[item] != other.skipped[item])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Path of the next update. Variant 0 refills the deficits before it
+    // moves the weights towards their targets, variant 1 after.
+    function int next_path(int target [8]);
+      bit any;
+      any = 1'b0;
+      for (int path = 0; path < 8; path++)
+        if (deficit[path] != 0)
+          any = 1'b1;
+      if (!any) begin
+        for (int path = 0; path < 8; path++) begin
+          if (variant == 0)
+            deficit[path] = min_int(weight[path], 63);
+          if (weight[path] < target[path])
+            weight[path]++;
+          else if (weight[path] > target[path])
+            weight[path]--;
+          if (variant == 1)
+            deficit[path] = min_int(weight[path], 63);
+        end
+      end
+      for (int step = 1; step <= 8; step++) begin
+        int path;
+        path = (pointer + step) % 8;
+        if (deficit[path] != 0) begin
+          deficit[path]--;
+          pointer = path;
+          return path;
+        end
+      end
+      return -1;
+    endfunction
+
+    function void echo(int path, int weight_value);
+      weight[path]  = weight_value;
+      deficit[path] = min_int(deficit[path], weight_value);
+    endfunction
+
+  endclass
+
+  // A demand or a grant of one slot, as the path check replays them: the
+  // grant's path, its cycle, the last cycle that held its output and the
+  // units that the slot still asks for after it
+  typedef struct {
+    bit     demand;
+    int     path;
+    longint cycle;
+    longint stall;
+    int     left;
+  } path_step_t;
+
   class cgs_tb_bench;
 
     virtual cgs_tb_if bus;
@@ -72,12 +179,15 @@ package cgs_tb_bench_pkg;
     longint      lane_events [32];
     longint      grant_edge [64][128];
 
-    // Path pick model, two readings of the refill order
+    // Path pick model: the readings of each slot that its grants allow,
+    // none until the slot is first used, and those of the last cycle in
+    // which it had nothing requested, with its demands and grants since.
+    // With path_search clear the readings follow the grants in order.
     bit          path_known [64][128];
-    bit [1:0]    path_variant [64][128];
-    int          path_pointer [2][64][128];
-    int          path_deficit [2][64][128][8];
-    int          path_weight [2][64][128][8];
+    bit          path_search [64][128];
+    path_reading path_readings [64][128][$];
+    path_reading path_checkpoint [64][128][$];
+    path_step_t  path_log [64][128][$];
 
     // Grant latency
     longint      latency_start [64][128];
@@ -105,9 +215,21 @@ package cgs_tb_bench_pkg;
     longint      load_worst_start;
 
     // Output cycles of the grants of each lane that are not the first grant
-    // of a measured demand, while the incast cases follow them
+    // of a measured demand, while the incast cases follow them, or with
+    // picked_by_class those that the bank sent as picked grants. The class
+    // of a slot's last grant is read at the bank's pins.
     bit          picked_log_on;
+    bit          picked_by_class;
+    int          picked_port;
+    bit          grant_first [64][128];
     longint      picked_out [32][$];
+
+    // Pins of the eight banks, set in every cycle by the trace build only.
+    // The checks that read them are made only when bank_pins is set.
+    bit          bank_pins;
+    logic [7:0]  bank_credit [8];
+    logic        bank_gnt_valid [8];
+    logic [24:0] bank_gnt_data [8];
 
     // Output cycles of every grant of one slot of each bank, for the incast
     // to one slot
@@ -133,6 +255,25 @@ package cgs_tb_bench_pkg;
     longint      input_first [8];
     longint      input_last [8];
     longint      input_gap;
+
+    // Free entries of each input's queue in each bank, as the input counts
+    // them, the bank of the event that each input sends in this cycle, and
+    // the ready that the counts give for the next cycle
+    int          input_credit [8][8];
+    int          credit_sent [8];
+    bit          ready_expected [8];
+    longint      ready_checked;
+    longint      ready_low;
+
+    // Without the bank pins: acceptance cycles of the last four events of
+    // each input to each bank, the latest first, and whether ev<i>_ready
+    // must be high next cycle
+    longint      input_recent [8][8][QUEUE_ENTRIES];
+    bit          ready_required [8];
+
+    // Queue entries freed in one bank, by input, while a test follows them
+    int          freed_bank;
+    longint      freed_at [8][$];
 
     // Counters
     longint      events_accepted;
@@ -331,7 +472,8 @@ package cgs_tb_bench_pkg;
     function void mark_paths_unsettled();
       for (int port = 0; port < 64; port++)
         for (int slot = 0; slot < 128; slot++)
-          if (requested[port][slot] != 0 || cycle - last_demand[port][slot] < 32)
+          if (requested[port][slot] != 0 || cycle - last_demand[port][slot] < 32 ||
+              path_log[port][slot].size() != 0)
             path_known[port][slot] = 1'b0;
     endfunction
 
@@ -412,14 +554,10 @@ package cgs_tb_bench_pkg;
           grant_edge[port][slot]       = -1;
           grants_per_slot[port][slot]  = 0;
           path_known[port][slot]       = 1'b1;
-          path_variant[port][slot]     = 2'b11;
-          for (int variant = 0; variant < 2; variant++) begin
-            path_pointer[variant][port][slot] = 0;
-            for (int path = 0; path < 8; path++) begin
-              path_deficit[variant][port][slot][path] = 0;
-              path_weight[variant][port][slot][path]  = 4;
-            end
-          end
+          path_search[port][slot]      = 1'b0;
+          path_readings[port][slot].delete();
+          path_checkpoint[port][slot].delete();
+          path_log[port][slot].delete();
           for (int path = 0; path < 8; path++)
             path_count[port][slot][path] = 0;
         end
@@ -442,6 +580,18 @@ package cgs_tb_bench_pkg;
       return_queue.delete();
       for (int port = 0; port < 64; port++)
         idle_peer_cycle[port] = -1;
+      for (int index = 0; index < 8; index++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          input_credit[index][bank] = QUEUE_ENTRIES;
+          for (int entry = 0; entry < QUEUE_ENTRIES; entry++)
+            input_recent[index][bank][entry] = -QUEUE_RETURN;
+        end
+        credit_sent[index]    = -1;
+        ready_expected[index] = 1'b1;
+        ready_required[index] = 1'b0;
+        freed_at[index].delete();
+      end
+      freed_bank = -1;
       malformed_expected = 0;
       clipped_expected   = 0;
       reclaimed_expected = 0;
@@ -464,6 +614,15 @@ package cgs_tb_bench_pkg;
     function void init_bench();
       for (int bank = 0; bank < 8; bank++)
         one_slot_port[bank] = -1;
+      picked_by_class  = 1'b0;
+      picked_port      = -1;
+      path_reorders    = 0;
+      ready_checked    = 0;
+      ready_low        = 0;
+      heads_timed      = -1;
+      head_worst       = 0;
+      entry_worst      = 0;
+      lost_head_wait   = -1;
       cycle            = 0;
       cycle_limit      = 20000;
       error_count      = 0;
@@ -539,68 +698,192 @@ package cgs_tb_bench_pkg;
     // Path pick model
     // =======================================================================
 
-    function int model_path(int variant, int port, int slot);
-      bit any;
-      int path;
-      any = 1'b0;
-      for (int index = 0; index < 8; index++)
-        if (path_deficit[variant][port][slot][index] != 0)
-          any = 1'b1;
-      if (!any) begin
-        for (int index = 0; index < 8; index++) begin
-          int target;
-          int weight;
-          target = weight_effective(cfg_weights, index);
-          weight = path_weight[variant][port][slot][index];
-          if (variant == 0)
-            path_deficit[variant][port][slot][index] = min_int(weight, 63);
-          if (weight < target)
-            weight++;
-          else if (weight > target)
-            weight--;
-          path_weight[variant][port][slot][index] = weight;
-          if (variant == 1)
-            path_deficit[variant][port][slot][index] = min_int(weight, 63);
-        end
+    function void start_readings(int port, int slot);
+      if (path_readings[port][slot].size() != 0)
+        return;
+      for (int variant = 0; variant < 2; variant++) begin
+        path_reading reading;
+        reading = new(variant);
+        path_readings[port][slot].push_back(reading);
+        path_checkpoint[port][slot].push_back(reading.copy());
       end
-      for (int step = 1; step <= 8; step++) begin
-        path = (path_pointer[variant][port][slot] + step) % 8;
-        if (path_deficit[variant][port][slot][path] != 0) begin
-          path_deficit[variant][port][slot][path]--;
-          path_pointer[variant][port][slot] = path;
-          return path;
-        end
-      end
-      return -1;
     endfunction
 
+    function void take_checkpoint(int port, int slot);
+      path_checkpoint[port][slot].delete();
+      foreach (path_readings[port][slot][item]) begin
+        path_readings[port][slot][item].demand_seen = 1'b0;
+        path_checkpoint[port][slot].push_back(path_readings[port][slot][item].copy());
+      end
+      path_log[port][slot].delete();
+      path_search[port][slot] = 1'b0;
+    endfunction
+
+    // An echo that reaches the path check finds nothing requested on its
+    // slot, so no grant of the slot is in flight
     function void model_echo(int port, int slot, int path, int level);
       int weight;
       weight = weight_effective(cfg_weights, path);
       weight = (level == 3) ? 1 : max_int(1, weight >> level);
-      for (int variant = 0; variant < 2; variant++) begin
-        path_weight[variant][port][slot][path]  = weight;
-        path_deficit[variant][port][slot][path] =
-          min_int(path_deficit[variant][port][slot][path], weight);
-      end
-    endfunction
-
-    function void check_path(int port, int slot, int path);
-      bit [1:0] hits;
       if (!path_known[port][slot])
         return;
-      hits = 2'b00;
-      for (int variant = 0; variant < 2; variant++)
-        if (path_variant[port][slot][variant])
-          if (model_path(variant, port, slot) == path)
-            hits[variant] = 1'b1;
-      if (hits == 2'b00) begin
+      start_readings(port, slot);
+      foreach (path_readings[port][slot][item])
+        path_readings[port][slot][item].echo(path, weight);
+      take_checkpoint(port, slot);
+    endfunction
+
+    function void model_demand(int port, int slot);
+      path_step_t step;
+      if (!path_known[port][slot])
+        return;
+      start_readings(port, slot);
+      step.demand = 1'b1;
+      path_log[port][slot].push_back(step);
+      if (path_search[port][slot])
+        foreach (path_readings[port][slot][item])
+          path_readings[port][slot][item].demand_seen = 1'b1;
+    endfunction
+
+    // Each grant takes its path from the round robin of its own update, but
+    // a slot's first grant and its picked grants may leave in either order,
+    // each class in the order of its updates. A grant is therefore either
+    // the earliest skipped update of a reading or a later update, past
+    // others that are then skipped. Skipping needs a demand to the slot
+    // since the last skip, since only a demand forms a first grant, and the
+    // skipped grants must leave within REORDER_WINDOW cycles, or before the
+    // slot has nothing more requested.
+    //
+    // Following every order costs time, so the readings follow the grants in
+    // order while they can. Only when no reading takes a grant in order are
+    // the demands and grants since the checkpoint replayed in every order.
+    //
+    // A grant can pass at most the grants of the other class that wait in
+    // the lane's queue, M and X included, and in the top's queue.
+    localparam int REORDER_SKIPS  = 8;
+    localparam int REORDER_WINDOW = 256;
+
+    path_reading path_scratch = new(0);
+    longint      path_reorders;
+
+    function void add_reading(ref path_reading readings [$], input path_reading reading);
+      foreach (readings[item])
+        if (readings[item].same(reading)) begin
+          if (reading.skipped_since > readings[item].skipped_since)
+            readings[item].skipped_since = reading.skipped_since;
+          return;
+        end
+      readings.push_back(reading);
+    endfunction
+
+    function void search_step(ref path_reading readings [$], input path_step_t step, input int target [8]);
+      path_reading found [$];
+      foreach (readings[item]) begin
+        path_reading reading;
+        longint      since;
+        int          paths [REORDER_SKIPS + 1];
+        int          skips [$];
+        bit          earliest;
+        int          ahead;
+        reading = readings[item];
+        since   = (step.stall > reading.skipped_since) ? step.stall : reading.skipped_since;
+        if (reading.skipped.size() != 0 && step.cycle - since > REORDER_WINDOW)
+          continue;
+
+        // The earliest skipped update, or a later one
+        earliest = reading.skipped.size() != 0 && reading.skipped[0] == step.path;
+        ahead    = reading.demand_seen ? REORDER_SKIPS : 0;
+        path_scratch.load(reading);
+        for (int skip = 0; skip <= ahead; skip++) begin
+          paths[skip] = path_scratch.next_path(target);
+          if (paths[skip] == step.path)
+            skips.push_back(skip);
+        end
+
+        // Each match but the last on a copy, the last on the reading itself
+        if (earliest) begin
+          path_reading match;
+          match = (skips.size() == 0) ? reading : reading.copy();
+          void'(match.skipped.pop_front());
+          add_reading(found, match);
+        end
+        foreach (skips[number]) begin
+          path_reading match;
+          match = (number == skips.size() - 1) ? reading : reading.copy();
+          for (int skip = 0; skip <= skips[number]; skip++)
+            void'(match.next_path(target));
+          if (skips[number] != 0) begin
+            if (match.skipped.size() == 0)
+              match.skipped_since = step.cycle;
+            match.demand_seen = 1'b0;
+            for (int skip = 0; skip < skips[number]; skip++)
+              match.skipped.push_back(paths[skip]);
+          end
+          add_reading(found, match);
+        end
+      end
+
+      // Nothing requested, so no skipped grant can still come
+      if (step.left == 0)
+        for (int item = found.size() - 1; item >= 0; item--)
+          if (found[item].skipped.size() != 0)
+            found.delete(item);
+      readings = found;
+    endfunction
+
+    function void check_path(int port, int slot, int path, int output_index);
+      path_step_t step;
+      int         target [8];
+      if (!path_known[port][slot])
+        return;
+      start_readings(port, slot);
+      for (int index = 0; index < 8; index++)
+        target[index] = int'(cfg_weights[4 * index +: 4]) == 0 ? 1 : int'(cfg_weights[4 * index +: 4]);
+      step.demand = 1'b0;
+      step.path   = path;
+      step.cycle  = cycle;
+      step.stall  = last_stall[output_index];
+      step.left   = requested[port][slot];
+
+      if (!path_search[port][slot]) begin
+        bit hits [$];
+        int kept;
+        kept = 0;
+        foreach (path_readings[port][slot][item]) begin
+          hits.push_back(path_readings[port][slot][item].next_path(target) == path);
+          kept += hits[item];
+        end
+        for (int item = hits.size() - 1; item >= 0 && kept != hits.size(); item--)
+          if (!hits[item])
+            path_readings[port][slot].delete(item);
+        if (kept == 0) begin
+          path_search[port][slot] = 1'b1;
+          foreach (path_checkpoint[port][slot][item])
+            path_readings[port][slot].push_back(path_checkpoint[port][slot][item].copy());
+          foreach (path_log[port][slot][item]) begin
+            if (path_log[port][slot][item].demand)
+              foreach (path_readings[port][slot][reading])
+                path_readings[port][slot][reading].demand_seen = 1'b1;
+            else
+              search_step(path_readings[port][slot], path_log[port][slot][item], target);
+          end
+          search_step(path_readings[port][slot], step, target);
+          path_reorders++;
+        end
+      end else begin
+        search_step(path_readings[port][slot], step, target);
+      end
+
+      if (path_readings[port][slot].size() == 0) begin
         fail($sformatf("port %0d slot %0d granted on path %0d, deficit-weighted round robin gives another",
                        port, slot, path));
         path_known[port][slot] = 1'b0;
-      end else begin
-        path_variant[port][slot] = hits;
+        return;
       end
+      if (requested[port][slot] == 0)
+        take_checkpoint(port, slot);
+      else
+        path_log[port][slot].push_back(step);
     endfunction
 
     // Order of events to one slot is free only across inputs
@@ -690,9 +973,7 @@ package cgs_tb_bench_pkg;
         KIND_DEMAND: begin
           bit idle;
           demand_pending[port][slot] = 1'b0;
-          // A first grant may pass grants of the same slot still queued
-          if (requested[port][slot] != 0)
-            path_known[port][slot] = 1'b0;
+          model_demand(port, slot);
           note_order(input_index, port, slot, 1'b0);
           idle = (port_requested[port] == 0) &&
                  (port_outstanding[port] + credit_size_effective(cfg_credit_size) <= cfg_capacity);
@@ -810,7 +1091,7 @@ package cgs_tb_bench_pkg;
                        port_outstanding[port], capacity_limit(output_index)));
 
       // Path
-      check_path(port, slot, path);
+      check_path(port, slot, path, output_index);
 
       // Time stamp
       if (stamp > timer_high() + 1)
@@ -822,7 +1103,9 @@ package cgs_tb_bench_pkg;
                        last_grant_time[output_index]));
       last_grant_time[output_index] = stamp;
 
-      if (picked_log_on && !latency_armed[port][slot])
+      if (picked_log_on && (picked_port >= 0      ? port == picked_port :
+                            picked_by_class       ? !grant_first[port][slot] :
+                                                    !latency_armed[port][slot]))
         picked_out[port / 2].push_back(cycle);
       if (picked_log_on && port == one_slot_port[output_index] && slot == one_slot_slot[output_index])
         one_slot_out[output_index].push_back(cycle);
@@ -1226,19 +1509,31 @@ package cgs_tb_bench_pkg;
         fail($sformatf("ev_ready is %b (ev_valid %b) at edge F+%0d, with the internal reset applied",
                        bus.ev_ready, bus.ev_valid, cycle - reset_fall));
 
-      // Reset and initialisation
+      // Reset and initialisation: all eight ev<i>_ready rise together in the
+      // cycle that ends at edge R+135
       if (judge && waiting_ready) begin
+        if (released && cycle - reset_release == READY_EDGE && bus.ev_ready !== 8'hFF)
+          fail($sformatf("ev_ready is %b in the cycle that ends at edge R+%0d, expected all eight high",
+                         bus.ev_ready, READY_EDGE));
         if (released && bus.ev_ready === 8'hFF) begin
           waiting_ready = 1'b0;
-          if (cycle <= reset_release + RESET_RELEASE + INIT_CYCLES)
-            fail($sformatf("block ready %0d cycles after the reset, before its SRAMs are initialised",
-                           cycle - reset_release));
+          if (cycle - reset_release != READY_EDGE)
+            fail($sformatf("ev_ready is all high from the cycle that ends at edge R+%0d, expected R+%0d",
+                           cycle - reset_release, READY_EDGE));
         end else begin
           check_reset_state();
         end
       end
       if (judge)
         check_known();
+      bound_input_credits();
+      if (bank_pins) begin
+        follow_input_credits();
+        for (int bank = 0; bank < 8; bank++)
+          if (bank_gnt_valid[bank] === 1'b1)
+            grant_first[8 * bank + int'(bank_gnt_data[bank][2:0])][bank_gnt_data[bank][9:3]] =
+              bank_gnt_data[bank][24];
+      end
 
       apply_config();
       for (int index = 0; index < 8; index++)
@@ -1266,6 +1561,125 @@ package cgs_tb_bench_pkg;
       end
       // The master follows the bus through a reset, as one that is not reset would
       ahb_sample();
+    endfunction
+
+    // The trace build hands over the banks' pins in every cycle, before the
+    // outputs are sampled
+    function void sample_bank_pins(logic [7:0][7:0] credit, logic [7:0] gnt_valid, logic [7:0][24:0] gnt_data);
+      bank_pins = 1'b1;
+      for (int bank = 0; bank < 8; bank++) begin
+        bank_credit[bank]    = credit[bank];
+        bank_gnt_valid[bank] = gnt_valid[bank];
+        bank_gnt_data[bank]  = gnt_data[bank];
+      end
+    endfunction
+
+    // Credits of every event input, counted as the input counts them from
+    // the entries that the banks free on their ev_credit pins. Once the
+    // block is ready, ev<i>_ready must be high exactly when each count,
+    // less one for the bank of the event accepted in the cycle before, is
+    // at least one. A malformed event counts against its bank there and is
+    // not sent.
+    function void follow_input_credits();
+      bit check;
+      check = judge && released && !waiting_ready;
+      for (int index = 0; index < 8; index++) begin
+        logic [95:0] word;
+        bit          accepted;
+        bit          room;
+        int          bank;
+        if (check) begin
+          ready_checked++;
+          if (bus.ev_ready[index] !== 1'b1)
+            ready_low++;
+        end
+        if (check && bus.ev_ready[index] !== ready_expected[index]) begin
+          string counts;
+          counts = "";
+          for (int other = 0; other < 8; other++)
+            counts = $sformatf("%s %0d", counts, input_credit[index][other]);
+          fail($sformatf("ev%0d_ready is %b, expected %b from the free entries of its queues (banks 0 to 7:%s)",
+                         index, bus.ev_ready[index], ready_expected[index], counts));
+        end
+
+        for (int other = 0; other < 8; other++) begin
+          if (bank_credit[other][index] === 1'b1) begin
+            input_credit[index][other]++;
+            if (freed_bank == other)
+              freed_at[index].push_back(cycle);
+          end
+        end
+        if (credit_sent[index] >= 0)
+          input_credit[index][credit_sent[index]]--;
+        for (int other = 0; other < 8; other++)
+          if (check && (input_credit[index][other] < 0 || input_credit[index][other] > QUEUE_ENTRIES))
+            fail($sformatf("input %0d counts %0d free entries in bank %0d", index, input_credit[index][other],
+                           other));
+
+        accepted = bus.ev_valid[index] && bus.ev_ready[index] === 1'b1;
+        room     = 1'b1;
+        for (int other = 0; other < 8; other++)
+          room &= input_credit[index][other] >= 1;
+        credit_sent[index] = -1;
+        if (accepted) begin
+          word = input_queue[index][0];
+          bank = int'(word[7:5]);
+          room &= input_credit[index][bank] >= 2;
+          if (word[95:36] == '0)
+            credit_sent[index] = bank;
+        end
+        ready_expected[index] = room;
+      end
+    endfunction
+
+    // The same rule bounded from the top's pins. An entry with k older
+    // entries for its lane is taken within 86(k + 1) cycles of being written
+    // and its ev_credit pulse follows within four cycles, so an event
+    // accepted in cycle A is counted back by cycle A + QUEUE_RETURN. A count
+    // can only be short while as many events to its bank are that recent,
+    // and ev<i>_ready must be high otherwise.
+    localparam int QUEUE_RETURN = 1 + QUEUE_ENTRIES * HEAD_WAIT_BOUND + QUEUE_ENTRIES;
+
+    function int recent_events(int input_index, int bank);
+      int count;
+      count = 0;
+      for (int entry = 0; entry < QUEUE_ENTRIES; entry++)
+        if (cycle - input_recent[input_index][bank][entry] < QUEUE_RETURN)
+          count++;
+      return count;
+    endfunction
+
+    function void bound_input_credits();
+      bit check;
+      check = judge && released && !waiting_ready;
+      for (int index = 0; index < 8; index++) begin
+        logic [95:0] word;
+        bit          required;
+        int          bank;
+        if (check && ready_required[index] && bus.ev_ready[index] !== 1'b1) begin
+          string counts;
+          counts = "";
+          for (int other = 0; other < 8; other++)
+            counts = $sformatf("%s %0d", counts, recent_events(index, other));
+          fail($sformatf("ev%0d_ready is %b with too few events accepted in the last %0d cycles to fill a queue (banks 0 to 7:%s)",
+                         index, bus.ev_ready[index], QUEUE_RETURN - 1, counts));
+        end
+
+        required = 1'b1;
+        for (int other = 0; other < 8; other++)
+          required &= cycle - input_recent[index][other][QUEUE_ENTRIES - 1] >= QUEUE_RETURN;
+        if (bus.ev_valid[index] && bus.ev_ready[index] === 1'b1) begin
+          word = input_queue[index][0];
+          bank = int'(word[7:5]);
+          required &= cycle - input_recent[index][bank][QUEUE_ENTRIES - 2] >= QUEUE_RETURN;
+          if (word[95:36] == '0) begin
+            for (int entry = QUEUE_ENTRIES - 1; entry > 0; entry--)
+              input_recent[index][bank][entry] = input_recent[index][bank][entry - 1];
+            input_recent[index][bank][0] = cycle;
+          end
+        end
+        ready_required[index] = required;
+      end
     endfunction
 
     // The engine runs in its own process. Test code runs an eighth of a
@@ -1666,6 +2080,9 @@ package cgs_tb_bench_pkg;
     endtask
 
     task finish_run();
+      if (path_reorders != 0)
+        note($sformatf("path check: grants of %0d slots left out of the order of their updates",
+                       path_reorders));
       $display("FIGURE cycles %0d", cycle);
       if (error_count == 0) begin
         $display("BENCH PASS");
@@ -4468,6 +4885,9 @@ package cgs_tb_bench_pkg;
     // Test: starve
     // =======================================================================
 
+    // An event accepted in cycle A can be taken from its bank's queue in A+2
+    localparam int QUEUE_FIRST_TAKE = 2;
+
     // First-grant demands to the idle port 42 (bank 5, lane 1) from inputs 0
     // to 6, one in every cycle with the inputs in turn. The inputs send
     // returns to a slot with nothing outstanding whenever they hold nothing
@@ -4480,18 +4900,12 @@ package cgs_tb_bench_pkg;
     localparam int STREAM_LOST   = 80;
     localparam int LOST_SLOT     = 100;
 
-    // The demand behind the lost event leaves queue 7 only after it, so its
-    // first grant bounds the cycle in which the lost event was taken. From
-    // the lost event's acceptance: 2 cycles to the head of its queue (input
-    // skid register and bank event queue), taken within 86 cycles of
-    // reaching the head (Specification, section 7.3), the demand at the head
-    // one cycle later and taken at once by rule 1, then 5 stages to the
-    // output (dispatch, read, execute, bank grant register, output skid). On
-    // the way it may wait for one first grant of lane 1 in the merge's round
-    // robin, for the four that the first-grant credits allow between the
-    // merge and the output, and for one picked grant each at the merge and at
-    // the top (sections 7.4 and 8.2).
-    localparam int LOST_FOLLOW_BOUND = 2 + HEAD_WAIT_BOUND + 1 + 5 + 1 + 4 + 2;
+    // The grant-lost event is its input's only entry for lane 1 and is timed
+    // by the bank's ev_credit pulses for input 7: it has left its queue by
+    // the cycle before the second pulse after its acceptance, the demand to
+    // port 46 being the only other entry. The demand may pass it, since it
+    // addresses another port, and its first grant is only noted. Without
+    // the bank pins the event is not timed.
 
     // A possible pick waits at most 16 cycles (section 7.3), so port 43 has a
     // grant dispatched in every 17 cycles at least. Its picked grants are the
@@ -4525,6 +4939,8 @@ package cgs_tb_bench_pkg;
       stream_slot   = 0;
       skipped       = 0;
       lost_accepted = -1;
+      freed_at[7].delete();
+      freed_bank = 5;
       before_picked = grants_per_port[43];
       before_stream = grants_per_port[42];
       stream_start  = cycle;
@@ -4565,20 +4981,29 @@ package cgs_tb_bench_pkg;
         fail($sformatf("starve: %0d picked grants of bank 5 left in %0d cycles of first-grant demands, at least %0d required",
                        picked, STREAM_CYCLES, STREAM_PICKED_MIN));
 
-      while (latency_last[46][0] < 0 && cycle - lost_accepted < 400)
+      while ((latency_last[46][0] < 0 || (bank_pins && freed_at[7].size() < 2)) && cycle - lost_accepted < 400)
         tick();
+      freed_bank = -1;
       follow = latency_last[46][0];
-      if (latency_start[46][0] != lost_accepted + 1) begin
+      if (latency_start[46][0] != lost_accepted + 1)
         fail("starve: the demand behind the grant-lost event was not measured as one to an idle port");
-      end else if (follow < 0) begin
+      else if (follow < 0)
         fail($sformatf("starve: the demand behind a grant-lost event of lane 1 has no first grant %0d cycles after the event",
                        cycle - lost_accepted));
+      else
+        $display("FIGURE lost_event_follow_cycles %0d", follow + 1);
+      if (!bank_pins) begin
+        note("starve: the grant-lost event is timed only with the bank pins, not in this build");
+      end else if (freed_at[7].size() != 2) begin
+        fail($sformatf("starve: bank 5 freed %0d entries of input 7 in %0d cycles after the grant-lost event, expected 2",
+                       freed_at[7].size(), cycle - lost_accepted));
       end else begin
-        follow += 1;
-        $display("FIGURE lost_event_follow_cycles %0d", follow);
-        if (follow > LOST_FOLLOW_BOUND)
-          fail($sformatf("starve: the demand behind a grant-lost event of lane 1 got its first grant %0d cycles after the event, bound %0d",
-                         follow, LOST_FOLLOW_BOUND));
+        lost_head_wait = int'(freed_at[7][1] - 1 - (lost_accepted + QUEUE_FIRST_TAKE) + 1);
+        note($sformatf("starve: the grant-lost event of lane 1 was taken in its %0dth cycle as its input's lane head at most (bound %0d)",
+                       lost_head_wait, HEAD_WAIT_BOUND));
+        if (lost_head_wait > HEAD_WAIT_BOUND)
+          fail($sformatf("starve: the grant-lost event of lane 1 accepted at cycle %0d left its queue by cycle %0d, in its %0dth cycle as the lane head at most, bound %0d",
+                         lost_accepted, freed_at[7][1] - 1, lost_head_wait, HEAD_WAIT_BOUND));
       end
 
       return_inputs = 8'hFF;
@@ -4813,39 +5238,45 @@ package cgs_tb_bench_pkg;
     // keeps four slots of 1,023 units ready, at the largest capacity, so a
     // pick is possible on the lane throughout, and its incasts (twice
     // CREDIT_SIZE or 1,023 units) are not of the first-grant class. Port 19
-    // stays idle between its incasts (1 unit or CREDIT_SIZE), whose demands
-    // are. The inputs send returns and echoes to the lane between the
-    // incasts. Every event to the lane is followed on its input by a
-    // one-unit demand to an idle port of lane 0, 2 or 3 of the same bank (a
-    // follower), which waits behind the event in the input's queue and is
-    // taken by its own idle lane in the cycle after the event, so its first
-    // grant, five cycles after its dispatch or later, bounds the cycle in
-    // which the event was taken. The event reaches the head two cycles after
-    // its acceptance, or in the cycle after the follower before it on its
-    // input was taken. That follower's first grant may have waited up to
-    // FOLLOWER_DELAY cycles on its way, so the wait counted from there is the
-    // longest that the event can have had. Each input offers a return or an
-    // echo in every other cycle while it is ready. More load than that
-    // fills the merge with first grants of the followers, so that some of
-    // them are taken by rule 4 and granted by the pick, much later, and the
-    // bound read from them no longer holds.
+    // has no ready slot, and its incasts (1 unit or CREDIT_SIZE) and its
+    // one-unit demands between them are of that class. Between the incasts
+    // each input sends an event to port 19 in every other cycle while it
+    // holds nothing else: inputs 3 and 7 an echo, the others a demand, or a
+    // return while their queue holds an entry for port 18. The demands keep
+    // rule 1 busy, so that the lane withholds its priority again and again
+    // while the entries for port 18 and the echoes wait for rule 4.
+    //
+    // Every event of the stream is for lane 1, so the lane takes at most one
+    // entry of an input's queue in a cycle, and the bank pulses that input's
+    // ev_credit in the next cycle. Each pulse thus dates one take, and it
+    // names the entry because the queue gives its entries up in the order in
+    // which they came. An entry to port 18 leaves only as its input's lane
+    // head, and only a demand to port 19, or a return or echo to port 19
+    // that such a demand holds, can pass it by rule 1. A demand to port 19 is
+    // therefore sent only to an input whose queue holds nothing for port 18.
+    // Each lane head is timed from the cycle in which it became the head,
+    // its first cycle in the queue or the one after the take of the entry
+    // before it.
+    //
+    // Without the bank pins the takes are not seen. The inputs then send
+    // their demands to port 19 whenever they hold nothing, also past entries
+    // for port 18, and the heads are not timed. Only the grants of port 18
+    // are then known to be picked grants, and the pick can serve port 19
+    // between two of them.
     localparam int INCAST_STREAM_PORT = 18;
     localparam int INCAST_STREAM      = 28;
     localparam int STREAM_RECORDS     = 2048;
-
-    // A follower's first grant can wait one cycle for each of the other
-    // three lanes in the merge's round robin, and one for a picked grant that
-    // the merge's eight-cycle count lets pass
-    localparam int FOLLOWER_DELAY = 4;
+    localparam int STREAM_BANK        = INCAST_STREAM_PORT / 8;
 
     // A picked grant of the lane leaves at most 16 cycles of dispatch wait,
     // and eight cycles each behind first grants at the merge and at the top,
-    // after the one before it
+    // after the one before it. The pick takes the lane's ports in turn, so
+    // every second one at least is for port 18.
     localparam int STREAM_PICKED_GAP = FORCED_WAIT_BOUND + 1 + 2 * PICKED_PASS_LIMIT;
+    localparam int STREAM_PORT_GAP   = 2 * (FORCED_WAIT_BOUND + 1) + 2 * PICKED_PASS_LIMIT;
 
-    // Cycles from one incast to the next, or more where an input is still
-    // waiting for its follower: ten or more, eight at the edge of the
-    // envelope, and two (the followers between) back to back
+    // Cycles from one incast to the next, or more while an input holds an
+    // event or, before an incast to port 19, an entry for port 18
     function int stream_gap(int number);
       case (number % 12)
         0, 6:    return 12;
@@ -4858,19 +5289,26 @@ package cgs_tb_bench_pkg;
       endcase
     endfunction
 
-    // Events of the stream: to the lane, or a follower
-    bit     record_lane [STREAM_RECORDS];
-    int     record_earlier [STREAM_RECORDS];
+    // Events of the stream, each in its input's queue from its acceptance
+    // until the pulse of its take
     int     record_input [STREAM_RECORDS];
     int     record_port [STREAM_RECORDS];
-    int     record_slot [STREAM_RECORDS];
+    int     record_older [STREAM_RECORDS];
     longint record_accepted [STREAM_RECORDS];
-    int     record_follower [STREAM_RECORDS];
+    longint record_head [STREAM_RECORDS];
+    longint record_taken [STREAM_RECORDS];
     int     record_count;
     int     stream_pending [8];
-    int     stream_last [8];
+    int     stream_queued [8][$];
+    longint stream_last_take [8];
 
-    function int stream_record(int input_index, bit lane, int port, int slot);
+    // Results, for the trace build's report
+    int     heads_timed;
+    int     head_worst;
+    int     entry_worst;
+    int     lost_head_wait;
+
+    function int stream_record(int input_index, int port);
       int number;
       number = record_count;
       if (number >= STREAM_RECORDS) begin
@@ -4878,17 +5316,13 @@ package cgs_tb_bench_pkg;
         return STREAM_RECORDS - 1;
       end
       record_count++;
-      record_lane[number]     = lane;
       record_input[number]    = input_index;
       record_port[number]     = port;
-      record_slot[number]     = slot;
+      record_older[number]    = 0;
       record_accepted[number] = -1;
-      record_follower[number] = -1;
-      record_earlier[number]  = stream_last[input_index];
-      if (!lane && stream_last[input_index] >= 0)
-        record_follower[stream_last[input_index]] = number;
+      record_head[number]     = -1;
+      record_taken[number]    = -1;
       stream_pending[input_index] = number;
-      stream_last[input_index]    = number;
       return number;
     endfunction
 
@@ -4908,37 +5342,62 @@ package cgs_tb_bench_pkg;
       return 0;
     endfunction
 
-    // The input holds nothing and its last lane event has its follower
-    function bit stream_ready(int input_index);
-      int last;
-      last = stream_last[input_index];
-      return input_queue[input_index].size() == 0 && (last < 0 || !record_lane[last]);
+    // The input holds nothing, and for a demand to port 19 its queue in the
+    // bank holds nothing for port 18
+    function bit stream_ready(int input_index, int port);
+      if (input_queue[input_index].size() != 0)
+        return 1'b0;
+      if (bank_pins && port != INCAST_STREAM_PORT)
+        foreach (stream_queued[input_index][item])
+          if (record_port[stream_queued[input_index][item]] == INCAST_STREAM_PORT)
+            return 1'b0;
+      return 1'b1;
     endfunction
 
-    function void stream_follow(int input_index);
-      int port;
-      int slot;
-      case (input_index % 6)
-        0:       port = 16;
-        1:       port = 20;
-        2:       port = 22;
-        3:       port = 17;
-        4:       port = 21;
-        default: port = 23;
-      endcase
-      slot = stream_slot(port, 1);
-      void'(stream_record(input_index, 1'b0, port, slot));
-      send(input_index, demand_word(port, slot, 1));
+    // Acceptances of the cycle before, then the takes that the bank's pulses
+    // date, each one cycle before its pulse
+    function void stream_follow();
+      for (int index = 0; index < 8; index++) begin
+        if (stream_pending[index] >= 0 && input_queue[index].size() == 0) begin
+          int number;
+          number = stream_pending[index];
+          record_accepted[number] = cycle - 1;
+          record_older[number]    = stream_queued[index].size();
+          if (bank_pins)
+            stream_queued[index].push_back(number);
+          stream_pending[index] = -1;
+        end
+        while (freed_at[index].size() != 0) begin
+          longint taken;
+          int     number;
+          taken = freed_at[index].pop_front() - 1;
+          if (stream_queued[index].size() == 0) begin
+            fail($sformatf("starve: bank %0d freed an entry of input %0d at cycle %0d, which has none queued",
+                           STREAM_BANK, index, taken));
+            continue;
+          end
+          number = stream_queued[index].pop_front();
+          record_taken[number] = taken;
+          record_head[number]  = record_accepted[number] + QUEUE_FIRST_TAKE;
+          if (stream_last_take[index] + 1 > record_head[number])
+            record_head[number] = stream_last_take[index] + 1;
+          stream_last_take[index] = taken;
+          if (taken < record_accepted[number] + QUEUE_FIRST_TAKE)
+            fail($sformatf("starve: event to port %0d on input %0d accepted at cycle %0d left its queue at cycle %0d",
+                           record_port[number], index, record_accepted[number], taken));
+        end
+      end
     endfunction
 
     task starve_incast_stream();
       int     incasts;
       int     size;
       int     lane;
-      int     head_worst;
       int     takes;
       int     gap_worst;
       int     picked;
+      int     pick_slots [4];
+      int     pick_left;
       longint due;
       longint start;
       longint first_incast;
@@ -4957,37 +5416,39 @@ package cgs_tb_bench_pkg;
           fail($sformatf("starve: port %0d is not idle before the incast stream", port));
       for (int index = 0; index < 8; index++) begin
         stream_pending[index] = -1;
-        stream_last[index]    = -1;
+        stream_queued[index].delete();
+        stream_last_take[index] = -1;
       end
       record_count = 0;
 
       // A pick possible on the lane throughout
-      for (int slot = 0; slot < 4; slot++)
-        send(slot, demand_word(INCAST_STREAM_PORT, stream_slot(INCAST_STREAM_PORT, SLOT_LIMIT_UNITS),
-                               SLOT_LIMIT_UNITS));
+      for (int slot = 0; slot < 4; slot++) begin
+        pick_slots[slot] = stream_slot(INCAST_STREAM_PORT, SLOT_LIMIT_UNITS);
+        send(slot, demand_word(INCAST_STREAM_PORT, pick_slots[slot], SLOT_LIMIT_UNITS));
+      end
       wait_accepted();
       wait_cycles(12);
-      picked_log_on = 1'b1;
+      picked_log_on   = 1'b1;
+      picked_by_class = bank_pins;
+      picked_port     = bank_pins ? -1 : INCAST_STREAM_PORT;
       picked_out[lane].delete();
+      for (int index = 0; index < 8; index++)
+        freed_at[index].delete();
+      freed_bank = STREAM_BANK;
 
       incasts = 0;
       due     = cycle + 4;
       start   = cycle;
       while (1) begin
         bit ready;
-        bit done;
+        int port;
+        port  = INCAST_STREAM_PORT + incasts % 2;
         ready = 1'b1;
-        done  = 1'b1;
-        for (int index = 0; index < 8; index++) begin
-          ready &= stream_ready(index);
-          done  &= input_queue[index].size() == 0 &&
-                   (stream_last[index] < 0 || !record_lane[stream_last[index]]);
-        end
-        if (incasts >= INCAST_STREAM && done)
+        for (int index = 0; index < 8; index++)
+          ready &= stream_ready(index, port);
+        if (incasts >= INCAST_STREAM && inputs_empty())
           break;
         if (incasts < INCAST_STREAM && cycle >= due && ready) begin
-          int port;
-          port = INCAST_STREAM_PORT + incasts % 2;
           for (int index = 0; index < 8; index++) begin
             int units;
             int slot;
@@ -4996,7 +5457,7 @@ package cgs_tb_bench_pkg;
             else
               units = (incasts % 4 == 1) ? 1 : size;
             slot = stream_slot(port, units);
-            void'(stream_record(index, 1'b1, port, slot));
+            void'(stream_record(index, port));
             send(index, demand_word(port, slot, units));
           end
           incasts++;
@@ -5004,123 +5465,120 @@ package cgs_tb_bench_pkg;
           if (first_incast < 0)
             first_incast = cycle;
           last_incast = cycle;
-        end else begin
+        end else if (incasts < INCAST_STREAM && cycle + 3 < due) begin
           for (int index = 0; index < 8; index++) begin
-            int last;
-            last = stream_last[index];
-            if (input_queue[index].size() != 0)
+            if (input_queue[index].size() != 0 || (cycle + index) % 2 != 0)
               continue;
-            if (last >= 0 && record_lane[last] && record_accepted[last] >= 0) begin
-              stream_follow(index);
-            end else if (incasts < INCAST_STREAM && cycle + 3 < due && stream_ready(index) &&
-                         (cycle + index) % 2 == 0) begin
-              int port;
-              port = INCAST_STREAM_PORT + (cycle / 3 + index) % 2;
-              void'(stream_record(index, 1'b1, port, FILLER_SLOT + index));
-              if (index % 4 == 3)
-                send(index, event_word(KIND_ECHO, port, BURST_ECHO_SLOT, index, 1, 0));
-              else
-                send(index, event_word(KIND_LANDED, port, FILLER_SLOT + index, 0, 0, 1));
-            end
+            port = INCAST_STREAM_PORT + 1;
+            void'(stream_record(index, port));
+            if (index % 4 == 3)
+              send(index, event_word(KIND_ECHO, port, BURST_ECHO_SLOT, index, 1, 0));
+            else if (stream_ready(index, port))
+              send(index, demand_word(port, stream_slot(port, 1), 1));
+            else
+              send(index, event_word(KIND_LANDED, port, FILLER_SLOT + index, 0, 0, 1));
           end
         end
         tick();
-        for (int index = 0; index < 8; index++)
-          if (stream_pending[index] >= 0 && input_queue[index].size() == 0) begin
-            int number;
-            number = stream_pending[index];
-            record_accepted[number] = cycle - 1;
-            stream_pending[index]   = -1;
-            if (!record_lane[number]) begin
-              latency_armed[record_port[number]][record_slot[number]] = 1'b1;
-              latency_start[record_port[number]][record_slot[number]] = cycle - 1;
-              latency_last[record_port[number]][record_slot[number]]  = -1;
-            end
-          end
+        stream_follow();
         if (cycle - start > 8000) begin
           fail("starve: incast stream did not end in 8,000 cycles");
           break;
         end
       end
 
-      // Every follower granted
+      // Every event of the stream taken
       start = cycle;
-      while (cycle - start < 400) begin
+      while (cycle - start < 4 * HEAD_WAIT_BOUND) begin
         bit waiting;
         waiting = 1'b0;
-        for (int number = 0; number < record_count; number++)
-          if (!record_lane[number] && latency_last[record_port[number]][record_slot[number]] < 0)
-            waiting = 1'b1;
+        for (int index = 0; index < 8; index++)
+          waiting |= stream_queued[index].size() != 0;
         if (!waiting)
           break;
         tick();
+        stream_follow();
       end
+      freed_bank = -1;
 
-      // Wait of each lane event at the head of its queue, at most
-      head_worst = 0;
-      takes      = 0;
-      for (int number = 0; number < record_count; number++) begin
-        int     follower;
-        int     latency;
-        int     earlier;
-        longint taken;
-        longint head;
-        if (!record_lane[number])
+      // The pick's slots kept port 18 ready throughout, with room for the
+      // picked grants on their way to the output
+      pick_left = 0;
+      for (int slot = 0; slot < 4; slot++)
+        pick_left += requested[INCAST_STREAM_PORT][pick_slots[slot]];
+      if (pick_left < 16 * size)
+        fail($sformatf("starve: port %0d has %0d units left on its four slots, too few to stay ready",
+                       INCAST_STREAM_PORT, pick_left));
+
+      // Wait of each event at the head of its queue, and in its queue
+      head_worst  = 0;
+      entry_worst = 0;
+      takes       = 0;
+      for (int number = 0; number < record_count && bank_pins; number++) begin
+        int wait_head;
+        int wait_entry;
+        if (record_accepted[number] < 0 || record_taken[number] < 0) begin
+          fail($sformatf("starve: incast stream event to port %0d on input %0d, accepted at cycle %0d, not taken",
+                         record_port[number], record_input[number], record_accepted[number]));
           continue;
-        follower = record_follower[number];
-        latency  = (follower < 0) ? -1 : latency_last[record_port[follower]][record_slot[follower]];
-        if (latency < 0 || record_accepted[number] < 0) begin
-          fail($sformatf("starve: incast stream event to port %0d on input %0d has no granted follower",
-                         record_port[number], record_input[number]));
-          continue;
-        end
-        taken = record_accepted[follower] + latency - (LATENCY_LONE - 2) - 1;
-        head  = record_accepted[number] + 2;
-        earlier = record_earlier[number];
-        if (earlier >= 0 && !record_lane[earlier] &&
-            latency_last[record_port[earlier]][record_slot[earlier]] >= 0) begin
-          longint behind;
-          behind = record_accepted[earlier] + latency_last[record_port[earlier]][record_slot[earlier]] -
-                   (LATENCY_LONE - 2) - FOLLOWER_DELAY + 1;
-          if (behind > head)
-            head = behind;
         end
         takes++;
-        head_worst = max_int(head_worst, int'(taken - head + 1));
-        if (taken - head + 1 > HEAD_WAIT_BOUND)
-          fail($sformatf("starve: event to port %0d on input %0d accepted at cycle %0d reached the head by cycle %0d and was taken by cycle %0d, in the %0dth cycle at the head at most, bound %0d",
-                         record_port[number], record_input[number], record_accepted[number], head, taken,
-                         taken - head + 1, HEAD_WAIT_BOUND));
+        wait_head  = int'(record_taken[number] - record_head[number] + 1);
+        wait_entry = int'(record_taken[number] - record_accepted[number] - QUEUE_FIRST_TAKE + 1);
+        head_worst  = max_int(head_worst, wait_head);
+        entry_worst = max_int(entry_worst, wait_entry);
+        if (wait_head > HEAD_WAIT_BOUND)
+          fail($sformatf("starve: event to port %0d on input %0d accepted at cycle %0d became its input's lane head at cycle %0d and was taken at cycle %0d, in its %0dth cycle as the head, bound %0d",
+                         record_port[number], record_input[number], record_accepted[number], record_head[number],
+                         record_taken[number], wait_head, HEAD_WAIT_BOUND));
+        if (wait_entry > HEAD_WAIT_BOUND * (record_older[number] + 1))
+          fail($sformatf("starve: event to port %0d on input %0d accepted at cycle %0d behind %0d older entries was taken at cycle %0d, in its %0dth cycle in the queue, bound %0d",
+                         record_port[number], record_input[number], record_accepted[number], record_older[number],
+                         record_taken[number], wait_entry, HEAD_WAIT_BOUND * (record_older[number] + 1)));
       end
 
-      // Picked grants of the lane at the output while the stream ran
+      // Picked grants of the lane at the output while the stream ran. A pick
+      // stays possible throughout, so the gaps from the first incast and to
+      // the last one count too.
       gap_worst = 0;
       picked    = 0;
-      previous  = -1;
+      previous  = first_incast;
       foreach (picked_out[lane][item]) begin
         longint at;
         at = picked_out[lane][item];
         if (at < first_incast || at > last_incast + LATENCY_BOUND)
           continue;
-        if (previous >= 0)
-          gap_worst = max_int(gap_worst, int'(at - previous));
+        gap_worst = max_int(gap_worst, int'(at - previous));
         previous = at;
         picked++;
       end
-      picked_log_on = 1'b0;
+      gap_worst = max_int(gap_worst, int'(last_incast - previous));
+      picked_log_on   = 1'b0;
+      picked_by_class = 1'b0;
+      picked_port     = -1;
       picked_out[lane].delete();
 
       note($sformatf("starve: incast stream of %0d incasts to ports %0d and %0d in cycles %0d to %0d, %0d events to the lane",
-                     incasts, INCAST_STREAM_PORT, INCAST_STREAM_PORT + 1, first_incast, last_incast, takes));
-      note($sformatf("starve: incast stream, worst queue head taken in the %0dth cycle at the head at most (bound %0d)",
-                     head_worst, HEAD_WAIT_BOUND));
-      note($sformatf("starve: incast stream, %0d picked grants of the lane, worst gap %0d cycles at the output (bound %0d)",
-                     picked, gap_worst, STREAM_PICKED_GAP));
+                     incasts, INCAST_STREAM_PORT, INCAST_STREAM_PORT + 1, first_incast, last_incast, record_count));
+      if (bank_pins) begin
+        heads_timed = takes;
+        note($sformatf("starve: incast stream, %0d events taken, worst lane head taken in its %0dth cycle as the head (bound %0d), worst entry in its %0dth cycle in the queue",
+                       takes, head_worst, HEAD_WAIT_BOUND, entry_worst));
+        note($sformatf("starve: incast stream, %0d picked grants of the lane, worst gap %0d cycles at the output (bound %0d)",
+                       picked, gap_worst, STREAM_PICKED_GAP));
+        if (gap_worst > STREAM_PICKED_GAP)
+          fail($sformatf("starve: incast stream, %0d cycles between two picked grants of the lane at the output, bound %0d",
+                         gap_worst, STREAM_PICKED_GAP));
+      end else begin
+        note("starve: incast stream, the lane heads are timed only with the bank pins, not in this build");
+        note($sformatf("starve: incast stream, %0d picked grants of port %0d, worst gap %0d cycles at the output (bound %0d)",
+                       picked, INCAST_STREAM_PORT, gap_worst, STREAM_PORT_GAP));
+        if (gap_worst > STREAM_PORT_GAP)
+          fail($sformatf("starve: incast stream, %0d cycles between two picked grants of port %0d at the output, bound %0d",
+                         gap_worst, INCAST_STREAM_PORT, STREAM_PORT_GAP));
+      end
       if (picked == 0)
         fail("starve: incast stream, no picked grant of the lane while it ran");
-      if (gap_worst > STREAM_PICKED_GAP)
-        fail($sformatf("starve: incast stream, %0d cycles between two picked grants of the lane at the output, bound %0d",
-                       gap_worst, STREAM_PICKED_GAP));
 
       return_inputs = 8'hFF;
       for (int port = 16; port < 24; port++) begin
@@ -5175,6 +5633,7 @@ package cgs_tb_bench_pkg;
     localparam int ORDER_CREDIT = 1000;
     localparam int ORDER_DEMAND = 100;
     localparam int ORDER_SLOT   = 40;
+    localparam int ORDER_STREAM = 96;
 
     task test_order();
       longint start;
@@ -5279,6 +5738,22 @@ package cgs_tb_bench_pkg;
       wait_accepted();
       $display("FIGURE stream_events_per_kcycle %0d", 400 * 1000 / (cycle - start));
       drain(200);
+
+      // One input streaming to one bank whose lanes are free: every event is
+      // taken in the cycle after it arrives, so the four credits carry one
+      // event per cycle
+      begin
+        longint span;
+        for (int step = 0; step < ORDER_STREAM; step++)
+          send(6, event_word(KIND_LANDED, 8 + 2 * (step % 4) + (step / 4) % 2, FILLER_SLOT + 3, 0, 0, 1));
+        follow_inputs(2 * ORDER_STREAM);
+        span = input_last[6] - input_first[6] + 1;
+        note($sformatf("input 6 streamed %0d events to the four lanes of bank 1 in %0d cycles", ORDER_STREAM,
+                       span));
+        if (span != ORDER_STREAM)
+          fail($sformatf("input 6: %0d events to a bank with free lanes took %0d cycles, expected one a cycle",
+                         ORDER_STREAM, span));
+      end
 
       // One input streaming to a lane of its own bank, on every bank. The
       // lane gives one cycle in 32 to the forced scrub.

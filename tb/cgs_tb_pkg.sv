@@ -49,6 +49,7 @@ package cgs_tb_pkg;
   localparam int RESET_ACTS        = 7;
   localparam int RESET_RELEASE     = 5;
   localparam int INIT_CYCLES       = 128;
+  localparam int READY_EDGE        = 135;
   localparam int CONFIG_DELAY      = 3;
 
   // Scrub walk, in edges after R (the first edge that samples rst_n high)
@@ -69,6 +70,9 @@ package cgs_tb_pkg;
 
   // Cycles within which a queue head addressed to a lane is taken
   localparam int HEAD_WAIT_BOUND   = 86;
+
+  // Entries of each input's event queue in a bank
+  localparam int QUEUE_ENTRIES     = 4;
 
   // First-grant latency of a demand to an idle port, at every bank
   localparam int LATENCY_LONE      = 7;

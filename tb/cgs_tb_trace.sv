@@ -11,6 +11,8 @@
 //   $ build/tb_trace/obj/cgs_tb +test=burst +seed=13 +trace_port=42 +trace_slot=3
 // The lane probe alone, on every lane:
 //   $ tests/run_bench.sh --probe TEST
+// Every trace build also hands the banks' pins to the testbench, for its
+// queue and ready checks.
 
 `ifdef CGS_TRACE
 
@@ -148,6 +150,20 @@ module cgs_tb_trace;
   end
 
   // --------------------------------------------------------------------------
+  // Bank pins
+  // --------------------------------------------------------------------------
+
+  logic [7:0][7:0]  bank_credit;
+  logic [7:0]       bank_gnt_valid;
+  logic [7:0][24:0] bank_gnt_data;
+
+  // The testbench reads the class in bit 24 of the bank grant. A bank
+  // without it gets no queue checks, and the probe's reader then fails.
+  always @(negedge cgs_tb.bus.clk)
+    if (cgs_tb.bench != null && $bits(cgs_tb.dut.u_bank0.gnt_data) == 25)
+      cgs_tb.bench.sample_bank_pins(bank_credit, bank_gnt_valid, bank_gnt_data);
+
+  // --------------------------------------------------------------------------
   // Lane probe
   // --------------------------------------------------------------------------
 
@@ -221,6 +237,9 @@ module cgs_tb_trace;
   // and the execute_* stage registers. The class bit of the bank grant
   // exists only on a 25-bit gnt_data, so it is read only there.
   `define CGS_TRACE_BANK(B)                                                                          \
+    assign bank_credit[B]    = cgs_tb.dut.u_bank``B.ev_credit;                                        \
+    assign bank_gnt_valid[B] = cgs_tb.dut.u_bank``B.gnt_valid;                                        \
+    assign bank_gnt_data[B]  = cgs_tb.dut.u_bank``B.gnt_data;                                         \
     always @(negedge cgs_tb.bus.clk) begin                                                           \
       if (enabled && trace_bank == B) begin                                                          \
         for (int index = 0; index < INPUTS; index++) begin                                           \
@@ -307,6 +326,17 @@ module cgs_tb_trace;
       return data[24] ? " first" : " picked";
     return "";
   endfunction
+
+  // Queue and ready checks of the testbench, counted over the run
+  final
+    if (cgs_tb.bench != null && cgs_tb.bench.bank_pins) begin
+      $display("TRACE probe ready: %0d input cycles checked, %0d with ev_ready low",
+               cgs_tb.bench.ready_checked, cgs_tb.bench.ready_low);
+      if (cgs_tb.bench.heads_timed >= 0)
+        $display("TRACE probe heads: %0d events timed, worst lane head %0d cycles, worst entry %0d cycles, grant-lost event %0d cycles, bound %0d",
+                 cgs_tb.bench.heads_timed, cgs_tb.bench.head_worst, cgs_tb.bench.entry_worst,
+                 cgs_tb.bench.lost_head_wait, cgs_tb_pkg::HEAD_WAIT_BOUND);
+    end
 
   final
     if (lanes_probed > 0) begin

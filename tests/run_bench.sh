@@ -11,8 +11,9 @@ period_ns=0.952
 
 # --trace PORT SLOT builds a copy with the stage trace of tb/cgs_tb_trace.sv
 # and runs the selected tests with it. --probe builds the same copy and times
-# the forced scrubs and picks of every lane. --build builds the bench and runs
-# nothing, for runs with other seeds or plusargs.
+# the forced scrubs and picks of every lane. Both copies hand the banks' pins
+# to the testbench, which then adds its queue and ready checks. --build
+# builds the bench and runs nothing, for runs with other seeds or plusargs.
 defines=
 trace_args=
 build_only=
@@ -100,7 +101,7 @@ fi
 [ -z "$build_only" ] || exit 0
 
 # A run passes on BENCH PASS as its last line, ignoring the simulator's own
-# closing report lines, which begin with "- ", and the lane probe's results,
+# closing report lines, which begin with "- ", and the probe's results,
 # which are printed at the very end
 verdict() {
     if [ "$1" -eq 0 ] && [ "$(grep -v -e '^- ' -e '^TRACE probe ' "$2" | tail -1)" = "BENCH PASS" ] &&
