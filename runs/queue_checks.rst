@@ -1,131 +1,256 @@
 .. ===========================================================================
-.. queue_checks.rst  Event queue, event input and ready checks at 852dcaa
+.. queue_checks.rst  Queue, ready and path checks, and the build of each
 .. ===========================================================================
 
 ==============================================================
-Event Queue and Event Input Checks, RTL of 852dcaa
+Event Queue, Ready and Path Checks, RTL of 852dcaa and 03af311
 ==============================================================
 
 1. Cause
 ========
 
-The starve run failed on the RTL of 852dcaa in its incast stream:
+The starve run failed on the RTL of 852dcaa in its incast stream, because
+its lane-head check dated each take by the first grant of a demand sent
+behind the event, and a lane now takes any eligible entry:
 
 .. code-block:: text
 
    ERROR: cycle 2678: starve: event to port 18 on input 0 accepted at cycle 2060 reached the head
    by cycle 2066 and was taken by cycle 2669, in the 604th cycle at the head at most, bound 86
 
-The check dated the take of each event to lane 1 of bank 2 by the first
-grant of a one-unit demand sent behind it on the same input to an idle lane
-of the bank. That held while each queue was served in order. A lane now takes
-any eligible entry, so the demand, addressed to another port, can leave
-first. Here it found the four first-grant entries of its lane taken, was
-granted by the pick, and its grant came 600 cycles after the event had been
-taken. The grant-lost check of the same run read its event in the same way.
-It passed without meaning, since its demand to port 46 passed the event
-(``lost_event_follow_cycles`` 8, against 58 in the signed-off record).
+The first repair dated every take by the bank's ``ev_credit`` pins, read with
+the bank's grant pins through hierarchical names in ``cgs_tb.sv``. The
+sign-off command runs the same four testbench files on the gate-level
+netlists and on mutants, with the rule that the testbench observes only the
+top's ports, so those reads could not stay there.
+
+On the RTL of 03af311, which serves the first grants of a bank oldest first
+at the merge, the workload run with ``+seed=2 +load_cycles=10000`` stopped on
+the path check:
+
+.. code-block:: text
+
+   ERROR: cycle 7362: port 58 slot 105 granted on path 0, deficit-weighted round robin gives another
+
+The stage trace of the slot shows its first grant executed in cycle 7356 and
+held at the merge behind three older first grants in cycles 7358 to 7360. A
+picked grant of the slot, formed after it, was sent in 7361 by the merge's
+eight-cycle rule and left the output in 7362, one cycle ahead of the first
+grant. The Interface Description, section 6.1, lists this order as free.
 
 2. Change
 =========
 
-Both checks now date each take by the bank's own ``ev_credit`` pin, which
-pulses once for each entry freed, in the cycle after the take. In the incast
-stream every event of an input in bank 2 is for lane 1, so at most one entry
-of the queue leaves in a cycle and each pulse dates one take. The
-pulses also name the entries. An entry for port 18, where a pick stays
-possible, leaves only as its input's lane head, and a demand to port 19 is
-sent only to an input whose queue holds nothing for port 18, so the queue
-gives its entries up in the order in which they came. Each lane head is
-checked against 86 cycles from the cycle in which it became the head, and
-each entry against 86(k+1) cycles in the queue. The follower demands are
-gone, and between the incasts the inputs send one-unit demands to port 19,
-which keep rule 1 busy while the other heads wait. The picked grants of the
-lane are told from first grants by the class bit at the bank's grant pins.
+2.1 Bank Pins in the Trace Build
+--------------------------------
 
-The engine counts the free entries of every input's queues from the same
-pins. Once the block is ready, ``ev<i>_ready`` must be high exactly when
-each count, less one for the bank of the event accepted in the cycle
-before, is at least one, in every run. The order run streams 96 events from
-input 6 to the four lanes of bank 1, which must take 96 cycles. Every reset
-of every run must end with all eight ``ev<i>_ready`` low up to and high in
-the cycle that ends at edge R+135.
+The four signed-off testbench files read no signal inside the design. The
+trace module, which only the trace build compiles, samples ``ev_credit``,
+``gnt_valid`` and ``gnt_data`` of the eight banks at each falling clock edge
+and hands them to the testbench, which makes the checks that need them only
+when they were handed over. The module prints their results when the run
+ends, for example in the starve run on the RTL of 03af311:
 
-3. Checks Seen to Fail
+.. code-block:: text
+
+   TRACE probe ready: 25544 input cycles checked, 5884 with ev_ready low
+   TRACE probe heads: 622 events timed, worst lane head 42 cycles, worst entry 57 cycles, grant-lost event 16 cycles, bound 86
+
+``make lane-bounds`` now runs all twelve runs on this build. The probe's
+reader fails a run without the ready line, a starve run without the heads
+line or with an untimed grant-lost event, and any head or grant-lost event
+beyond 86 cycles. It judges the lane probe of the latency and starve runs as
+before. Its good case and five bad cases run in ``make script-tests``.
+
+2.2 Checks at the Top's Pins
+----------------------------
+
+Both builds bound the ready rule from the top's pins. An entry with k older
+entries for its lane is taken within 86(k + 1) cycles of being written, k at
+most three, and its ``ev_credit`` pulse follows within four cycles, so an
+event accepted in cycle A is counted back by cycle A + 349. Once the block
+is ready, ``ev<i>_ready`` must therefore be high unless the input accepted
+four events to one bank, or three to the bank of the event accepted in the
+cycle before, in the last 348 cycles.
+
+Without the bank pins the incast stream of the starve run cannot see its
+takes. Its inputs then send their demands to port 19 whenever they hold
+nothing, so a demand may pass an entry for port 18, and the stream differs
+from the one in the trace build (3,240 against 3,336 cycles on the RTL of
+03af311, every figure of the run otherwise equal). Only the grants of port 18
+are known to be picked grants. The pick serves the lane's two ports in turn,
+so they may be 2 x 17 + 16 = 50 cycles apart. In both builds the gap from the
+first incast to the first picked grant and from the last one to the last
+incast now counts as well. Before, a stream with three picked grants in all
+passed when those three came close together.
+
+2.3 Path Check
+--------------
+
+The path check keeps the readings of each slot's round robin that its grants
+allow. A grant is taken either as the earliest update of a reading whose
+grant is still to come, or as a later update, past at most eight others
+(those that wait in the lane's queue, M and X included, and in the top's
+queue), which are then still to come. A reading may skip only after a demand
+to the slot since its last skip, and its skipped grants must leave within 256
+cycles, counted from the last cycle that held the output, and before the slot
+has nothing more requested. The readings follow the grants in order while one
+of them takes each grant, and only when none does are the demands and grants
+since the slot last had nothing requested replayed in every such order. A
+demand to a slot with units still requested no longer ends the check of that
+slot, since a first grant that passes the slot's earlier picked grants is one
+of these orders.
+
+Over the 16 seeds of the uniform load on the snapshot of 03af311, only seed 2
+has grants out of the order of their updates, those of port 58 slot 105. None
+of the twelve runs has any.
+
+3. Where Each Check Runs
+========================
+
+The plain build is the one that the sign-off command runs, and the trace
+build is the one of ``make lane-bounds`` in CI. The following table gives the
+build in which each check of this work is made.
+
+=================================================  ===========  ===========
+Check                                              Plain build  Trace build
+=================================================  ===========  ===========
+``ev<i>_ready`` exactly as the bank credits give   no           every run
+``ev<i>_ready`` high while no queue can be full    every run    every run
+All eight ``ev<i>_ready`` high at R+135            every reset  every reset
+96 events of one input to one bank in 96 cycles    order        order
+Lane heads within 86, entries within 86(k + 1)     no           starve
+Grant-lost event within 86 as the lane head        no           starve
+Picked grants of the stream's lane, 33 apart       no           starve
+Grants of port 18 in the stream, 50 apart          starve       no
+Path of each grant in every order allowed          every run    every run
+=================================================  ===========  ===========
+
+4. Checks Seen to Fail
 ======================
 
-Each copy below was made in a git worktree of 852dcaa under the build
-folder, and the testbench of this change was run on its RTL. The following
-table gives the change, the runs and what failed.
+Each RTL copy below was made in a git worktree of 03af311 outside the
+repository, and the bound was lowered in a copy of the testbench there.
+The following table gives the change, the build and runs, and what failed.
 
-======================  =============================================  ============  ====================================
-Copy                    Change                                         Runs          Result
-======================  =============================================  ============  ====================================
-Event pointer kept      ``event_pointer`` not moved when rule 4 takes  starve        FAIL: grant-lost event in its 281st
-                                                                                     cycle as the lane head, bound 86
-                                                                                     (incast stream worst 61)
-Bound 40                ``HEAD_WAIT_BOUND`` 40 in the testbench, RTL   starve        FAIL: grant-lost event 56 cycles,
-                        of 852dcaa                                                   stream event to port 19 42 cycles
-Three credits           ``CREDITS`` 3 in ``cgs_ingress``               order,        FAIL: 96 events took 127 cycles,
-                                                                       credit        ``ev2_ready`` low with a free entry
-                                                                                     in every bank
-Ready one cycle late    one more register on the ready flag            reset         FAIL: all high from R+136, expected
-                                                                                     R+135 (18 errors)
-Valid bit not reset     ``held_valid`` without reset                   all twelve,   pass, as expected (section 5)
-                                                                       xcheck
-======================  =============================================  ============  ====================================
+=====================  ===================================  ========  ============  ====================================
+Copy                   Change                               Build     Runs          Result
+=====================  ===================================  ========  ============  ====================================
+Event pointer kept     ``event_pointer`` not moved when     trace     starve        FAIL: grant-lost event in its 284th
+                       rule 4 takes                                                 cycle as the lane head, bound 86
+Event pointer kept     as above                             plain     starve        FAIL: ``ev4_ready`` low with three
+                                                                                    events to bank 5 in 348 cycles (505
+                                                                                    errors), 93 stream demands not sent
+Bound 40               ``HEAD_WAIT_BOUND`` 40 in the        trace     starve        FAIL: lane heads of port 19 on input
+                       testbench                                                    7 in their 41st and 42nd cycles
+Three credits          ``CREDITS`` 3 in ``cgs_ingress``     trace     credit,       FAIL: ``ev2_ready`` low with a free
+                                                                      order         entry in every bank
+Three credits          as above                             plain     order,        FAIL: 96 events took 127 cycles,
+                                                                      credit        ``ev2_ready`` low with three events
+                                                                                    to bank 1 in 348 cycles
+Ready one cycle late   one more register on the ready flag  plain     reset         FAIL: all high from R+136, expected
+                                                                                    R+135 (26 errors)
+Pick never forced      ``pick_forced`` tied low in          plain     starve        FAIL: 572 cycles between two picked
+                       ``cgs_lane``                                                 grants of port 18, bound 50
+Path after a refill    ``refill_path`` pointer + 2 in       plain     workload,     FAIL: port 5 slot 96 granted on path
+                       ``cgs_path_pick``                              echo, paths   4, 6,841 path errors in all
+First-grant run 12     ``FIRST_RUN`` 12 in ``cgs_lane``     trace     starve        FAIL: claimed scrub 20 cycles, pick
+                       (``make lane-bounds``)                                       20 cycles, bound 16
+=====================  ===================================  ========  ============  ====================================
 
-The copy that withholds rule 1 after 12 operations still fails the lane
-bounds in the starve run (scrub 20 cycles at bank 2 lane 1, pick 18 cycles
-at bank 5 lane 1), and the RTL meets them (16 and 15 cycles in the starve
-run).
+The kept event pointer raises the stream's worst lane head from 42 to 63
+cycles only, so that copy is caught by the grant-lost event and, in the plain
+build, by the ready bound. The copy without the reset of the input
+register's valid bit was not run again (section 6).
 
-4. Run Times
-============
+5. Runs
+=======
 
-The following table gives each run through ``tests/run_bench.sh`` with six
-build threads, on the RTL of 852dcaa, before and after the change. The
-starve run failed before.
+The following table gives each run of the twelve through the plain build on
+three RTLs: 852dcaa, 03af311 (``rtl/``) and its snapshot (the same RTL apart
+from the alignment of four lines). All pass. The times are wall-clock times
+on a machine that ran other builds beside them, at a load of 2 to 23.
 
-============  ======  ========  =====  ========  ======
-Run           Before  Cycles    After  Cycles    Result
-============  ======  ========  =====  ========  ======
-workload      8.0 s   8,792     7.6 s  8,792     pass
-latency       18.1 s  19,828    16.8 s 19,828    pass
-credit        4.6 s   4,912     4.5 s  4,912     pass
-scrub         7.9 s   8,524     7.7 s  8,524     pass
-backpressure  2.8 s   2,957     2.7 s  2,957     pass
-echo          1.9 s   2,015     1.7 s  2,015     pass
-reset         5.2 s   5,678     5.4 s  5,678     pass
-ahb           3.5 s   3,737     3.5 s  3,737     pass
-starve        3.2 s   3,206     2.9 s  3,318     pass
-order         2.8 s   3,196     2.8 s  3,292     pass
-rotation      4.8 s   5,105     4.2 s  5,105     pass
-paths         1.5 s   1,661     1.5 s  1,661     pass
-All           64.4 s            61.3 s
-============  ======  ========  =====  ========  ======
+============  =========  ========  =========  ========  =========  ========
+Run           852dcaa    Cycles    03af311    Cycles    Snapshot   Cycles
+============  =========  ========  =========  ========  =========  ========
+workload      8.8 s      8,792     9.9 s      8,788     9.9 s      8,788
+latency       17.4 s     19,828    21.6 s     19,828    18.2 s     19,828
+credit        4.7 s      4,912     4.8 s      4,912     4.5 s      4,912
+scrub         8.1 s      8,524     9.2 s      8,524     7.8 s      8,524
+backpressure  3.0 s      2,957     3.4 s      2,969     2.9 s      2,969
+echo          1.8 s      2,015     2.3 s      2,015     2.1 s      2,015
+reset         5.5 s      5,678     6.1 s      5,678     5.8 s      5,678
+ahb           3.9 s      3,737     4.0 s      3,737     3.5 s      3,737
+starve        3.2 s      3,378     3.5 s      3,240     3.7 s      3,240
+order         3.2 s      3,292     3.6 s      3,288     3.4 s      3,288
+rotation      4.5 s      5,105     5.8 s      5,105     5.2 s      5,105
+paths         1.5 s      1,661     1.9 s      1,661     1.8 s      1,661
+All           65.4 s               76.3 s               68.8 s
+============  =========  ========  =========  ========  =========  ========
 
-The incast stream reaches a worst lane head of 42 cycles (bound 86) and a
-worst entry of 58 cycles in the queue. The grant-lost event is taken in its
-56th cycle as the lane head, and the worst gap between picked grants of the
-stream's lane is 16 cycles (bound 33). The 16 seeds of the uniform load give
-the same latencies as before (four above 14 cycles: 16, 25, 17 and 17), and
-none fails the ready check.
+Run in turn on the RTL of 03af311, the twelve runs took 64.6 s of processor
+time with the testbench before this change and 69.1 s after it, but single
+runs varied by up to two seconds between repeats at this load. A profile of
+the workload run, which has the most grants, gives 37,664 samples before and
+37,833 after, with the testbench's own functions at 877 and 1,469 of them.
+``make lane-bounds`` took 5.9 minutes on the RTL of 03af311, about 50 s more
+than with the two runs it had before, since the RTL's side now runs twelve.
 
-5. Not Checked
+On the trace build, the stream's worst lane head is 42 cycles on both RTLs,
+its worst entry 58 cycles on 852dcaa and 57 on 03af311, and the grant-lost
+event is taken in its 56th and 16th cycle as the lane head. The lane probe
+gives 16 cycles for a claimed scrub and 16 for a pick on both.
+
+The 16 seeds of the uniform load on the snapshot (``make load-latency``,
+2.2 minutes) all pass:
+
+.. code-block:: text
+
+    seed  demands  worst  port  slot  input  accepted  events/kc  grants/kc  run
+       1     9667     10    40    11      7      1274       7994       5997  pass
+       2     9646     12    60   114      3      5009       7996       5998  pass
+       3     9721     14    19    97      4      5298       7995       5995  pass
+       4     9669     11     2    83      1      6724       7997       5994  pass
+       5     9574     13    11    87      1       662       7995       5990  pass
+       6     9469     11    16    47      7      9942       7995       5998  pass
+       7     9754     10     8   113      5       663       7995       5994  pass
+       8     9700     12     1   114      5      4548       7996       5993  pass
+       9     9558     11    24   106      3      3997       7996       5987  pass
+      10     9461     11    53    90      0      1621       7995       5989  pass
+      11     9619     12    19    46      3      6447       7996       5999  pass
+      12     9504     10    33    89      4       944       7995       5997  pass
+      13     9575     12    60    48      6      3994       7995       5996  pass
+      14     9344     10    14    79      2      2520       7996       5999  pass
+      15     9823     11    20   113      3      6304       7996       5994  pass
+      16     9790     12    15    57      5       646       7996       6001  pass
+   PASS: 16 runs, every latency within 14 cycles
+
+6. Not Checked
 ==============
+
+The lane heads, the grant-lost event and the exact ready rule are checked on
+the RTL only, in CI, and not on the gate-level netlists or the mutants of
+the sign-off command. At the top's pins the ready rule is only bounded, and
+since busy runs keep four recent events to some bank on every input, the
+bound acts only where an input is quiet or a queue is held far past its
+bound.
+
+The path check lets a reading skip once for each demand to its slot, and
+that demand counts until the slot has nothing requested. A copy that swaps
+two grants of a slot once after each demand would pass. The limits of eight
+skipped grants and 256 cycles are taken from the queue depths, not from a
+stated bound.
+
+The trace build now reads ``ev_credit`` at each bank, so it no longer builds
+on an RTL older than 852dcaa.
 
 A copy whose input register keeps its valid bit through the reset passes
 every run and the four-state check, and no check at the pins can tell it
-from the RTL. The input is enabled from the reset tree stage ahead of the
-internal reset, so ``ev<i>_ready`` is already low in every cycle that applies
-the reset, and the valid bit is then loaded with 0 either way. ``make
-ingress-proof`` proves by induction that the bit equals a register without
-reset from the third edge on, whatever the start state, and finds a
-counterexample when the input is enabled by the ready flag alone.
-
-The incast stream stays well inside the bound of 86 cycles. The kept event
-pointer raises its worst head to 61 cycles only, so that copy is caught by
-the grant-lost event alone, and a copy that withholds rule 1 after 64
-operations passes the whole starve run. A held AHB transfer is still checked
-only against the end of the initialisation, not for its completion at R+135.
+from the RTL, since the input is enabled from the reset tree stage ahead of
+the internal reset. ``make ingress-proof`` proves that the bit equals a
+register without reset from the third edge on, and finds a counterexample
+when the input is enabled by the ready flag alone. A copy that withholds rule
+1 after 64 operations passed the whole starve run on 852dcaa and was not run
+again. A held AHB transfer is still checked only against the end of the
+initialisation, not for its completion at R+135.
