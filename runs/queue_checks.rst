@@ -254,3 +254,129 @@ when the input is enabled by the ready flag alone. A copy that withholds rule
 1 after 64 operations passed the whole starve run on 852dcaa and was not run
 again. A held AHB transfer is still checked only against the end of the
 initialisation, not for its completion at R+135.
+
+7. Checks for Four Surviving Mutants
+====================================
+
+7.1 Cause
+---------
+
+Four mutants of the sign-off command passed all twelve runs on the RTL of
+03af311. Each changes one signal of the bank, so it acts in all eight banks.
+The following table gives the four and the rule that each breaks.
+
+=======  =====================================  ===========================================
+Mutant   Change                                 Rule broken
+=======  =====================================  ===========================================
+0        Entry 2 of input 1 never stores that   Earlier events of a demand's input to its
+         it is a holding entry                  port go by rule 1 (Event Queues and
+                                                Dispatch, Pipeline and Grant Latency)
+13       Bit 4 of the arrival of lane 1's       First grants leave the merge oldest first
+         first-grant head read as 1 in its age  (Grant Merge)
+17       Bit 23 of lane 0's rule-4 selection    A first grant is formed by rule 4 only for
+         inverted in the first-grant test       the first-grant demand that it takes
+29       Bit 13 of the units of one queue       Units are 16 bits (Event)
+         entry read as 0 by lane 3
+=======  =====================================  ===========================================
+
+No run queued events of one input behind a busy lane ahead of a demand to
+the same port, held an output with first grants of two lanes waiting less
+than 16 cycles apart, took an event by rule 4 while a demand waited in the
+last entry of input 5, or sent an event of 8,192 units or more.
+
+7.2 Checks
+----------
+
+Four checks were added to two of the twelve runs. The following table gives
+each check and its run.
+
+=====================  ============  ====================================================
+Check                  Run           Requirement
+=====================  ============  ====================================================
+Holding entries        order         Seven inputs keep lane 1 of bank 2 busy with returns
+                                     to port 19. In eight trials 37 cycles apart, input 1
+                                     sends three returns to port 18 and then a demand to
+                                     it. Each first grant is valid at most 7 + 3 = 10
+                                     cycles after the demand's acceptance.
+Withheld lane head     order         A return on input 4 sets the event pointer of lane 0
+                                     of bank 5. Seven inputs demand port 40 in two waves,
+                                     input 5 sends three returns to port 41 and, six
+                                     cycles later, a demand to port 40. ``EMPTY_PICKS``
+                                     is unchanged and every demand has one grant.
+Wide grant-lost units  order         The 96 slots of port 30 (lane 3 of bank 3) hold one
+                                     granted unit each. Every input sends twelve
+                                     grant-lost events of 8,192 units, and each slot is
+                                     granted once more.
+Merge order            backpressure  Output 4 is held for 12 cycles while eight first
+                                     grants of lanes 2 and 3 fill the top's queue, and a
+                                     demand to port 32 (lane 0) and, four cycles later,
+                                     one to port 34 (lane 1) wait at the merge. The
+                                     grant of port 32 leaves first. A second round
+                                     follows 80 cycles later.
+=====================  ============  ====================================================
+
+The mutant lowers the age of lane 1's head by 16 modulo 32 when bit 4 of its
+arrival is 0, which reverses the order only for heads less than 16 cycles
+apart. The merge check therefore keeps the two demands four cycles apart with
+lane 1 younger, and its two rounds, 80 cycles apart, give lane 1's demand
+arrivals that differ in bit 4. In the busy lane of the grant-lost check every
+input's queue fills, and its entries are reused in turn, so each of the 32
+entries of the bank carries some of the events.
+
+7.3 Checks Seen to Fail
+-----------------------
+
+Each mutant was made with sed in a copy of the RTL from a git worktree of
+a79a4f0 outside the repository. The entry-2 mutant needs the input number,
+which the copy passes to the queue as a parameter. The following table gives
+the copy, the run through the plain build and its first failing line.
+
+=========  ============  =====================================================================
+Copy       Run           First failing line
+=========  ============  =====================================================================
+0          order         holding entries: demand to idle port 18 behind three returns of its
+                         input got its first grant after 15 cycles, expected at most 10
+                         (5 of 8 trials)
+13         backpressure  merge order, round 1: first grant of lane 1 (port 34, accepted at
+                         cycle 2392) left output 4 at cycle 2405, before that of lane 0
+                         (port 32, accepted 4 cycles earlier) at cycle 2408
+17         order         withheld lane head: EMPTY_PICKS rose from 0 to 1 with only one-unit
+                         demands to idle port 40 and returns to port 41
+29         order         drain: 2 units requested, 94 outstanding, 0 returns waiting after
+                         1000 cycles, then port 30 slot 76: 1 grants for one unit lost once
+                         by an event of 8192 units
+=========  ============  =====================================================================
+
+Round 0 of the merge check passes on copy 13, since lane 1's arrival has bit
+4 set there. Copy 29 cuts entry 3 of input 6. A further copy that picks the
+cut entry by a plusarg failed the grant-lost check for each of the 32 entries
+of the bank.
+
+7.4 Runs
+--------
+
+All twelve runs pass on ``rtl/`` with the new checks. The following table
+gives the two runs that changed. The other ten keep their cycles.
+
+============  ==============  =============  =============  ============
+Run           Cycles before   Cycles after   Time before    Time after
+============  ==============  =============  =============  ============
+backpressure  2,969           3,105          3.2 s          2.9 s
+order         3,288           4,126          3.2 s          4.1 s
+All twelve                                   72.4 s         69.8 s
+============  ==============  =============  =============  ============
+
+The worst trial of the holding-entry check on the RTL gives exactly 10
+cycles. The times are wall-clock times on a shared machine and vary by a few
+seconds between repeats.
+
+7.5 Not Checked
+---------------
+
+The withheld lane-head check finds copy 17 through the return that rule 4
+takes while the demand in entry 3 waits. The other case of that mutant, the
+demand in entry 3 itself taken by rule 4 while the priority is withheld, is
+not built. The holding-entry check depends on where the event round robin
+stands when input 1 sends, so only five of its eight trials fail on copy 0.
+Wide units are checked on grant-lost events only, not on demands or
+data-landed events.

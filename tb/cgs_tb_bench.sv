@@ -4252,6 +4252,13 @@ package cgs_tb_bench_pkg;
     // Test: backpressure
     // =======================================================================
 
+    localparam int MERGE_OLDER_PORT   = 32;
+    localparam int MERGE_YOUNGER_PORT = 34;
+    localparam int MERGE_SLOT         = 100;
+    localparam int MERGE_GAP          = 4;
+    localparam int MERGE_HOLD         = 12;
+    localparam int MERGE_SPACING      = 80;
+
     task test_backpressure();
       longint start;
       longint base;
@@ -4290,6 +4297,53 @@ package cgs_tb_bench_pkg;
       land_delay          = 0;
       drain(1000);
       check_pools_full(one_port_per_bank());
+
+      // First grants leave the merge oldest first. Output 4 is held while
+      // eight first grants of lanes 2 and 3 fill the top's first-grant queue
+      // and skid buffer, and then a demand to lane 0 and, four cycles later,
+      // one to lane 1 wait at the merge. The second round comes 80 cycles
+      // after the first, so the arrivals of its demands differ from those of
+      // the first round in bit 4 of the bank's cycle count.
+      begin
+        longint accepted [2];
+        longint older_base;
+        longint younger_base;
+        for (int round = 0; round < 2; round++) begin
+          if (round > 0)
+            while (cycle < accepted[0] + MERGE_SPACING)
+              tick();
+          older_base          = grants_per_slot[MERGE_OLDER_PORT][MERGE_SLOT + round];
+          younger_base        = grants_per_slot[MERGE_YOUNGER_PORT][MERGE_SLOT + round];
+          accepted[round]     = cycle;
+          ready_hold_until[4] = cycle + MERGE_HOLD;
+          for (int index = 0; index < 8; index++)
+            send(index, demand_word(36 + index % 4, MERGE_SLOT + 4 * round + index / 4, 1));
+          tick();
+          wait_cycles(1);
+          send(0, demand_word(MERGE_OLDER_PORT, MERGE_SLOT + round, 1));
+          tick();
+          wait_cycles(MERGE_GAP - 1);
+          send(1, demand_word(MERGE_YOUNGER_PORT, MERGE_SLOT + round, 1));
+          tick();
+          if (!inputs_empty())
+            fail($sformatf("merge order, round %0d: demands not accepted in their cycles", round));
+          while (cycle < ready_hold_until[4] + 20)
+            tick();
+          if (grants_per_slot[MERGE_OLDER_PORT][MERGE_SLOT + round] != older_base + 1 ||
+              grants_per_slot[MERGE_YOUNGER_PORT][MERGE_SLOT + round] != younger_base + 1)
+            fail($sformatf("merge order, round %0d: %0d and %0d first grants for ports %0d and %0d, expected one each",
+                           round, grants_per_slot[MERGE_OLDER_PORT][MERGE_SLOT + round] - older_base,
+                           grants_per_slot[MERGE_YOUNGER_PORT][MERGE_SLOT + round] - younger_base,
+                           MERGE_OLDER_PORT, MERGE_YOUNGER_PORT));
+          else if (grant_edge[MERGE_YOUNGER_PORT][MERGE_SLOT + round] <
+                   grant_edge[MERGE_OLDER_PORT][MERGE_SLOT + round])
+            fail($sformatf("merge order, round %0d: first grant of lane 1 (port %0d, accepted at cycle %0d) left output 4 at cycle %0d, before that of lane 0 (port %0d, accepted %0d cycles earlier) at cycle %0d",
+                           round, MERGE_YOUNGER_PORT, accepted[round] + 2 + MERGE_GAP,
+                           grant_edge[MERGE_YOUNGER_PORT][MERGE_SLOT + round], MERGE_OLDER_PORT, MERGE_GAP,
+                           grant_edge[MERGE_OLDER_PORT][MERGE_SLOT + round]));
+        end
+      end
+      drain(1000);
 
       // One lane at one grant per cycle: two slots on each of two ports
       write_config(REG_CREDIT_SIZE, 1);
@@ -5630,10 +5684,19 @@ package cgs_tb_bench_pkg;
     // Test: order
     // =======================================================================
 
-    localparam int ORDER_CREDIT = 1000;
-    localparam int ORDER_DEMAND = 100;
-    localparam int ORDER_SLOT   = 40;
-    localparam int ORDER_STREAM = 96;
+    localparam int ORDER_CREDIT    = 1000;
+    localparam int ORDER_DEMAND    = 100;
+    localparam int ORDER_SLOT      = 40;
+    localparam int ORDER_STREAM    = 96;
+    localparam int HOLD_PORT       = 18;
+    localparam int HOLD_SLOT       = 70;
+    localparam int HOLD_TRIALS     = 8;
+    localparam int HOLD_SPACING    = 37;
+    localparam int LANE_HEAD_PORT  = 40;
+    localparam int LANE_HEAD_SLOT  = 80;
+    localparam int LANE_HEAD_DELAY = 6;
+    localparam int WIDE_PORT       = 30;
+    localparam int WIDE_UNITS      = 8192;
 
     task test_order();
       longint start;
@@ -5729,6 +5792,93 @@ package cgs_tb_bench_pkg;
       drain(1000);
       expect_register(REG_CLIPPED, clipped_expected, "CLIPPED after demands taken after their slot's return");
 
+      // Holding entries. Seven inputs keep lane 1 of bank 2 busy with
+      // returns to port 19 while input 1 queues three returns to port 18 and
+      // then a demand to it. Every trial starts at another point of the event
+      // round robin, so each entry of the queue holds one of the returns.
+      land_mode[HOLD_PORT] = 0;
+      for (int index = 0; index < 8; index++)
+        if (index != 1)
+          for (int step = 0; step < 48; step++)
+            send(index, event_word(KIND_LANDED, HOLD_PORT + 1, FILLER_SLOT, 0, 0, 1));
+      wait_cycles(12);
+      for (int trial = 0; trial < HOLD_TRIALS; trial++) begin
+        latency_last[HOLD_PORT][HOLD_SLOT + trial] = -1;
+        for (int step = 0; step < QUEUE_ENTRIES - 1; step++) begin
+          send(1, event_word(KIND_LANDED, HOLD_PORT, FILLER_SLOT, 0, 0, 1));
+          tick();
+        end
+        send(1, demand_word(HOLD_PORT, HOLD_SLOT + trial, 1));
+        tick();
+        if (input_queue[1].size() != 0)
+          fail($sformatf("holding entries, trial %0d: input 1 did not take its four events in four cycles", trial));
+        wait_cycles(HOLD_SPACING - QUEUE_ENTRIES);
+      end
+      wait_accepted();
+      wait_cycles(20);
+      begin
+        int worst;
+        worst = 0;
+        for (int trial = 0; trial < HOLD_TRIALS; trial++) begin
+          int latency;
+          latency = latency_last[HOLD_PORT][HOLD_SLOT + trial];
+          worst   = max_int(worst, latency);
+          if (latency < 0)
+            fail($sformatf("holding entries: demand to idle port %0d slot %0d got no first grant", HOLD_PORT,
+                           HOLD_SLOT + trial));
+          else if (latency > LATENCY_LONE + QUEUE_ENTRIES - 1)
+            fail($sformatf("holding entries: demand to idle port %0d behind three returns of its input got its first grant after %0d cycles, expected at most %0d",
+                           HOLD_PORT, latency, LATENCY_LONE + QUEUE_ENTRIES - 1));
+        end
+        note($sformatf("holding entries: worst first grant behind three returns after %0d cycles", worst));
+      end
+      land_mode[HOLD_PORT] = 1;
+      return_all(HOLD_PORT);
+      drain(500);
+
+      // Lane head taken while the priority is withheld. A lone return on
+      // input 4 leaves the event pointer of lane 0 of bank 5 there. Seven
+      // inputs then demand port 40 in two waves, input 5 sends three returns
+      // to port 41 and, six cycles after the first wave, a demand to port 40,
+      // which lands in the last entry of its queue. The event taken after
+      // the first FIRST_RUN first grants is the first return of input 5,
+      // while its demand waits. A return forms no grant, and every grant
+      // operation here finds requested units, so EMPTY_PICKS must not move.
+      begin
+        logic [31:0] empty_before;
+        logic [31:0] empty_after;
+        longint      grants_before [16];
+        ahb_read(REG_EMPTY_PICKS, empty_before);
+        for (int slot = 0; slot < 16; slot++)
+          grants_before[slot] = grants_per_slot[LANE_HEAD_PORT][LANE_HEAD_SLOT + slot];
+        send(4, event_word(KIND_LANDED, LANE_HEAD_PORT + 1, FILLER_SLOT, 0, 0, 1));
+        wait_cycles(12);
+        for (int wave = 0; wave < 3; wave++) begin
+          for (int index = 0; index < 8; index++)
+            if (index != 5 && wave < 2)
+              send(index, demand_word(LANE_HEAD_PORT, LANE_HEAD_SLOT + 8 * wave + index, 1));
+          send(5, event_word(KIND_LANDED, LANE_HEAD_PORT + 1, FILLER_SLOT, 0, 0, 1));
+          tick();
+        end
+        wait_cycles(LANE_HEAD_DELAY - 3);
+        send(5, demand_word(LANE_HEAD_PORT, LANE_HEAD_SLOT + 5, 1));
+        tick();
+        if (!inputs_empty())
+          fail("withheld lane head: events not accepted in their cycles");
+        wait_cycles(60);
+        ahb_read(REG_EMPTY_PICKS, empty_after);
+        if (empty_after != empty_before)
+          fail($sformatf("withheld lane head: EMPTY_PICKS rose from %0d to %0d with only one-unit demands to idle port %0d and returns to port %0d",
+                         empty_before, empty_after, LANE_HEAD_PORT, LANE_HEAD_PORT + 1));
+        for (int slot = 0; slot < 16; slot++)
+          if (slot % 8 != 5 || slot == 5)
+            if (grants_per_slot[LANE_HEAD_PORT][LANE_HEAD_SLOT + slot] != grants_before[slot] + 1)
+              fail($sformatf("withheld lane head: port %0d slot %0d got %0d grants for one unit", LANE_HEAD_PORT,
+                             LANE_HEAD_SLOT + slot,
+                             grants_per_slot[LANE_HEAD_PORT][LANE_HEAD_SLOT + slot] - grants_before[slot]));
+        drain(500);
+      end
+
       // One input streaming to each north bank
       for (int step = 0; step < 400; step++) begin
         send(0, event_word(KIND_LANDED, 63, FILLER_SLOT, 0, 0, 1));
@@ -5773,6 +5923,7 @@ package cgs_tb_bench_pkg;
 
       // Every input offers demands to one lane at once, one bank after the
       // other. The round robin serves each input once in eight events.
+      land_mode[WIDE_PORT] = 0;
       return_inputs = '0;
       for (int bank = 0; bank < 8; bank++) begin
         int port;
@@ -5794,6 +5945,23 @@ package cgs_tb_bench_pkg;
           if (grants_per_slot[8 * bank + 2 * (bank % 4)][slot] != burst_grants[bank][slot] + 1)
             fail($sformatf("port %0d slot %0d: %0d grants for one unit", 8 * bank + 2 * (bank % 4), slot,
                            grants_per_slot[8 * bank + 2 * (bank % 4)][slot] - burst_grants[bank][slot]));
+
+      // Grant-lost events of 8,192 units to the 96 slots of port 30, each
+      // holding the one unit granted above. The lane is as busy as in the
+      // bursts, so every entry of every input's queue carries such events.
+      // Each event must take back the slot's unit and ask for it again.
+      for (int index = 0; index < 8; index++)
+        for (int count = 0; count < 12; count++)
+          send(index, event_word(KIND_LOST, WIDE_PORT, 12 * index + count, 0, 0, WIDE_UNITS));
+      follow_inputs(1000);
+      drain(1000);
+      for (int slot = 0; slot < 96; slot++)
+        if (grants_per_slot[WIDE_PORT][slot] != burst_grants[3][slot] + 2)
+          fail($sformatf("port %0d slot %0d: %0d grants for one unit lost once by an event of %0d units",
+                         WIDE_PORT, slot, grants_per_slot[WIDE_PORT][slot] - burst_grants[3][slot], WIDE_UNITS));
+      land_mode[WIDE_PORT] = 1;
+      return_all(WIDE_PORT);
+      drain(1000);
       check_counters(1'b1);
     endtask
 
