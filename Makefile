@@ -478,7 +478,7 @@ mutant-proofs:
 	$(MAKE) --no-print-directory dispatch-proof
 	@echo "Mutant proofs: the scrubber's wait count reset to 8 (mutant 14 of release 1.2's draw, 13 of release 1.1's) equals the RTL, the slot reset of 64 differs"
 	@echo "Mutant proofs: the egress without the reset of delivered differs at the bank's pin register"
-	@echo "Mutant proofs: the first-grant pointer moving without take (top mutant 105 of the control draw) equals the RTL after reset, the top without the ready flag on its event inputs fails"
+	@echo "Mutant proofs: the first-grant pointer moving without take equals the RTL after reset, the top without the ready flag on its event inputs fails"
 
 # An egress copy without the reset of delivered is compared with the RTL in
 # the formal tool, each behind the bank's pin registers and both under one
