@@ -52,33 +52,11 @@ Bank SDC        ``cgs_bank.func.sdc``,           ``func``, ``shift``   The bank'
                                                                        layout, without driving cells
 ==============  ===============================  ====================  ==========================================
 
-The bank was signed off against the port budgets given for ``func`` in the
-following table, which the specification derives in section "Timing Budgets".
-They count from the mean clock arrival at the bank's registers, and a top path
-to or from a bank pin must fit in the budget of its group.
-
-===========================  ==============  ==============  ==============  ===============================================
-Bank ports                   Input delay     Output delay    Inside          Top side
-===========================  ==============  ==============  ==============  ===============================================
-``ev_valid``, ``ev_data``    571 ps (60.0%)                  381 ps (40.0%)  173 ps, 250 um from the input skid or spine
-                                                                             stage register
-``ev_credit``                                571 ps (60.0%)  381 ps (40.0%)  337 ps, 460 um and 100 ps of logic to the input
-                                                                             credit counter
-``gnt_valid``, ``gnt_data``                  571 ps (60.0%)  381 ps (40.0%)  223 ps, 250 um and 80 ps of logic to the grant
-                                                                             queue or spine stage register
-``gnt_delivered*``           571 ps (60.0%)                  381 ps (40.0%)  267 ps, 460 um from the delivery register
-``cfg_*``, ``tick``          571 ps (60.0%)                  381 ps (40.0%)  168 ps, 240 um from the second configuration
-                                                                             stage
-``count_*``, ``init_done``                   571 ps (60.0%)  381 ps (40.0%)  288 ps, 240 um and 150 ps of logic to the count
-                                                                             adders in the spine
-``rst_n``                    571 ps (60.0%)                  381 ps (40.0%)  168 ps, 240 um from the last reset tree stage
-``scan_*``                   571 ps (60.0%)  571 ps (60.0%)  381 ps (40.0%)  168 ps, 240 um from or to the top's chain flops
-===========================  ==============  ==============  ==============  ===============================================
-
-Each share is of the 952 ps period, and the 30 ps setup uncertainty comes out
-of the part inside. The top side is what the top's wire, register and logic
-need at the worst bank. In ``shift`` every bank port gets 5,000 ps. The
-minimum delays are 0.
+The bank was signed off against the port budgets that the specification
+gives for ``func`` in section "Timing Budgets", with the top side of each
+group. They count from the mean clock arrival at the bank's registers, and a
+top path to or from a bank pin must fit in the budget of its group. In
+``shift`` every bank port gets 5,000 ps, and the minimum delays are 0.
 
 Each Liberty view is written in a run with its corner alone loaded, and from
 constraints without driving cells, so that no arc counts the clock driver. The
@@ -171,9 +149,9 @@ Hold corners                        SS and FF
 The clock tree is inside the block. The top builds a trunk up the spine with a
 tap at each bank row, and each bank builds its own tree. The top's registers
 at each row are delayed by the bank's insertion delay, so that paths across
-the bank boundary see matched clock arrivals. In the sign-off run of the clean
-rebuild of commit 5bb28cd, the insertion delay from the ``clk`` pin to the
-top's registers averages 555 ps at SS (424 ps at TT, 349 ps at FF), and the
+the bank boundary see matched clock arrivals. In the top's sign-off run that
+the README names, the insertion delay from the ``clk`` pin to the top's
+registers averages 558 ps at SS (426 ps at TT, 349 ps at FF), and the
 Liberty views carry it in every port arc.
 
 4. Reset
@@ -201,8 +179,7 @@ that edge, up to the end of the initialisation, is held with wait states until
 the block is ready and then performed. A bus timeout in the chip must allow at
 least 133 wait states (127 ns) for the first transfer after a reset. Outside a
 reset, every transfer has one wait state. The cycle-by-cycle behaviour is
-given in Ouzel-CGS Interface Description, section "Reset". Release 1.0
-answered these transfers with OKAY and no effect.
+given in Ouzel-CGS Interface Description, section "Reset".
 
 5. Scan
 =======
@@ -219,10 +196,10 @@ Bank     Top chain       Bank chains
 *b*      2b+1            2, then 3
 =======  ==============  ==============
 
-Every chain holds 2,909 or 2,910 flops: 301 or 302 of the top's and two
-bank chains of 1,304. Chains 2, 5, 7, 10, 13 and 15 keep the polarity of
-``scan_in``, and the others invert it, because the kit's scan flops have
-only an inverted output. ``make top-scan`` shifts a pattern through every
+Every chain holds 3,302 or 3,303 flops: 236 or 237 of the top's and two
+bank chains of 1,533. Each scan flop of the kit has only an inverted output,
+so a chain's polarity follows its length: chains 3, 7, 11 and 15 (3,303
+flops) invert ``scan_in``, and the others keep its polarity. ``make top-scan`` shifts a pattern through every
 chain of the routed netlist.
 The SRAMs are not on the chains. The block needs a reset after a scan test
 before functional use.
@@ -281,8 +258,8 @@ The block has one power domain. Each bank has M1 rails, M5 straps across the
 SRAMs' supply pins and M6 straps as its supply pins. The top covers the whole
 die with M8 and M9 straps 1.5 um wide every 5 um, the keep-out included. Over
 each bank a dense M7 mesh joins the bank's M6 pins to M8. The block draws
-1.09 W on the testbench's workload (134.5 mW in each bank), in the whole
-sign-off runs of release 1.3.
+1.10 W on the testbench's workload (136.3 mW in each bank), in the whole
+sign-off runs that the README names.
 
 The chip feeds each rail from bumps on a 50 um grid, with the ``VDD`` and
 ``VSS`` grids offset by 25 um. The grid is planned for ``VDD`` bumps at
@@ -291,16 +268,16 @@ The chip feeds each rail from bumps on a 50 um grid, with the ``VDD`` and
 points under each 16 um bump, and it counts each SRAM at 2 mW, which makes
 32 mW for the SRAMs of one bank and 256 mW for all 128. The limit of 3% static
 IR drop per rail is shared between the two levels, because their drops add,
-as the following table shows with the drops of release 1.3's sign-off runs.
+as the following table shows with the drops of those sign-off runs.
 
 =============  ========  ===================================================  =============
 Level          Share     Covers                                               Measured
 =============  ========  ===================================================  =============
-``cgs_bank``   0.75%     The bank's grid, cells and 16 SRAMs, from its M6     0.40%
+``cgs_bank``   0.75%     The bank's grid, cells and 16 SRAMs, from its M6     0.46%
                          pins
-``cgs_top``    2.25%     The M8 and M9 grid from the bumps to the banks' M6   1.33% (VDD),
-                         pins, and the top's cells                            1.55% (VSS)
-Total          3%        Each rail, ``VDD`` and ``VSS``                       1.73%, 1.95%
+``cgs_top``    2.25%     The M8 and M9 grid from the bumps to the banks' M6   1.35% (VDD),
+                         pins, and the top's cells                            1.57% (VSS)
+Total          3%        Each rail, ``VDD`` and ``VSS``                       1.80%, 2.03%
 =============  ========  ===================================================  =============
 
 8. Port Timing Budgets
@@ -325,10 +302,11 @@ Every port             ``shift``   5,000 ps        4,970 ps
 =====================  ==========  ==============  ===============
 
 ``gnt<i>_ready`` drives only the skid multiplexer of its output (specification,
-section "Grant Path"). In the sign-off run of the clean rebuild of commit
-5bb28cd, the worst port path at SS has +39.1 ps of setup slack
-(``ev6_data[67]`` into its ingress register), and the worst port hold at FF
-is +21.8 ps (``ahb_hwdata[3]``). ``make top-ports`` gives the worst path of
+section "Grant Path"). In the top's sign-off run that the README names, the
+worst port path at SS has +12.5 ps of setup slack (``ahb_hwdata[15]`` into
+its register), the worst event input +18.5 ps (``ev6_data[5]`` into its
+input's ready register), and the worst port hold at FF is +34.2 ps
+(``ev7_data[12]``). ``make top-ports`` gives the worst path of
 each port group.
 
 9. Grant Latency and Rates
@@ -348,8 +326,8 @@ The measured latency of each bank is given in the following table. The
 figures are the worst of the testbench's ``latency`` run, with a lone demand
 while the chip is idle, with the acceptance swept over a scrub claim period,
 and with the bank's other ports busy with picked grants, on the RTL and on
-the routed netlist from four start states, in the whole sign-off runs of
-release 1.3 (``runs/release_1_3.rst``). ``scripts/netlist_latency.py`` prints
+the routed netlist from four start states, in the whole sign-off runs that
+the README names. ``scripts/netlist_latency.py`` prints
 these figures and those of the next table from a sign-off run's folder.
 
 ====  ====================  ====================  =====
@@ -372,7 +350,7 @@ the testbench reports them, and are given in the following table.
 ===================================  ====  ==============  =====
 Figure                               RTL   Routed netlist  Bound
 ===================================  ====  ==============  =====
-``idle_port_latency_under_load``     12    12              14
+``idle_port_latency_under_load``     10    10              14
 ``idle_port_latency_burst``          14    14              14
 ``idle_port_latency_incast``         14    14              14
 ===================================  ====  ==============  =====
@@ -382,20 +360,26 @@ one output, the case that sets the bound. Burst (b) runs at every bank, and
 the incast (eight demands in one cycle to one idle port, one on each input)
 runs at every bank in five sizes from 1 to 1,023 units and five lane states,
 with a forced scrub and a forced pick waiting among them; each gives 7 to 14
-cycles, one grant in each cycle. Under load the worst demand went to bank 4
-and waited one cycle at dispatch and four at the merge behind the first
-grants of four other ports of its bank. The figure was 10 in release 1.2:
-since a demand's class is now fixed as it enters its bank's queue, more
-demands under load are first-grant demands and meet one another at the
-merge. The RTL before the change (commit d1d0438) gave 42 cycles in the incast cases
-(``runs/incast_latency.rst``). In release 1.1 the same testbench measured 9
-cycles for a lone demand at banks 4 to 7, 19 under load and 17 in the bursts
-(``runs/latency_first_grant.rst``).
+cycles, one grant in each cycle.
+
+The under-load figure is the worst over every demand to an idle port in the
+workload run, which applies the uniform load of the specification, section
+"Throughput", for 8,000 cycles after 300 cycles of warm-up (about 7,800
+demands to idle ports). ``make load-latency`` runs the same load on the RTL
+from 16 seeds of 10,000 cycles, about 9,600 demands to idle ports in each,
+and measured at most LOAD_WORST cycles (``runs/load_latency.rst``). A demand
+under load waits only behind first grants of its bank accepted no later than
+it, behind the earlier events of its own input to its port, which go by the
+lane's first rule as holding entries, and for at most one picked grant at the
+merge and one at the output.
 
 Under the uniform load of the specification, section "Throughput", the
 block must take at least 7,900 events and give at least 5,900 grants per
 1,000 cycles, that is 8.3 and 6.2 per nanosecond at 1.05 GHz. The workload
-run measured 8,000 events and 6,002 grants per 1,000 cycles.
+run measured 7,994 events and 5,996 grants per 1,000 cycles. An input
+accepts an event only when each bank has a free entry of its queue for it,
+which under this load costs about 6 of the 8,000 transfers offered in 1,000
+cycles.
 
 10. ECO Procedure
 =================

@@ -115,10 +115,94 @@ execute stage. A change to the event queues and the input buffer alone is not
 expected to remove these four, since they come from the rate of first grants
 at one bank rather than from the order of an input.
 
-4. Not Checked
+4. First Change: Queues and Input Register
+==========================================
+
+Commit 852dcaa lets a lane take any entry of an input's queue that is the
+oldest of its port, and replaces the input's skid buffer by an input register
+whose ``ev<i>_ready`` is set from the bank credits, so that an accepted event
+is sent in the next cycle. ``make load-latency`` on its RTL (the testbench of
+commit 613f9f5) gave the following worst latencies.
+
+====  =======  =====  ===============  ======  ====
+Seed  Demands  Worst  Port/slot/input  A       Run
+====  =======  =====  ===============  ======  ====
+1     9,560    14     3/0/1            10,406  pass
+2     9,529    12     51/16/5          1,490   pass
+3     9,582    12     36/105/0         1,197   pass
+4     9,556    12     20/109/4         6,661   pass
+5     9,596    16     11/87/1          662     FAIL
+6     9,620    25     26/3/2           10,179  FAIL
+7     9,560    17     20/11/3          2,376   FAIL
+8     9,715    11     19/116/7         1,735   pass
+9     9,401    13     37/101/0         8,445   pass
+10    9,614    12     52/42/2          3,853   pass
+11    9,709    17     46/47/3          7,308   FAIL
+12    9,856    13     4/117/0          8,620   pass
+13    9,393    14     29/101/7         5,913   pass
+14    9,797    13     20/36/2          4,310   pass
+15    9,698    12     1/75/5           7,402   pass
+16    9,596    12     46/4/5           7,091   pass
+====  =======  =====  ===============  ======  ====
+
+The waits behind other lanes and at the input were gone, and four seeds still
+failed. Traces of their worst demands showed three causes:
+
+* first grants of one bank served out of age order (seeds 5 and 11): in seed
+  11 the demand to port 46 slot 47, accepted at 7,308, was dispatched after
+  two first-grant demands of its lane accepted at 7,309 and 7,310, and its
+  first grant then waited at the merge behind six first grants of other lanes,
+  all accepted from 7,309 to 7,312, because both chose by round robin;
+* a demand behind its own input's data-landed event to its port (seed 7):
+  the event waited ten cycles for its round-robin turn among the data-landed
+  events of other inputs, and the demand had to follow it;
+* a lane with its four first-grant entries taken (seed 6): the demand only
+  marked its slot ready, and the pick granted it after 25 cycles.
+
+5. Second Change: First Grants Oldest First
+===========================================
+
+Commit 03af311 keeps the arrival of each queue entry, makes rule 1 take the
+first-grant demand with the longest wait since arrival, lets an entry that
+holds back a first-grant-class demand of its queue to the same port go by
+rule 1 (a holding entry), and makes the merge send the first grant whose demand
+arrived earliest. With the testbench of commit d5d3e54, whose path check
+accepts a picked grant of a slot that leaves before the slot's waiting first
+grant, ``make load-latency`` gave the following.
+
+====  =======  =====  ===============  ======  ====
+Seed  Demands  Worst  Port/slot/input  A       Run
+====  =======  =====  ===============  ======  ====
+1     9,667    10     40/11/7          1,274   pass
+2     9,646    12     60/114/3         5,009   pass
+3     9,721    14     19/97/4          5,298   pass
+4     9,669    11     2/83/1           6,724   pass
+5     9,574    13     11/87/1          662     pass
+6     9,469    11     16/47/7          9,942   pass
+7     9,754    10     8/113/5          663     pass
+8     9,700    12     1/114/5          4,548   pass
+9     9,558    11     24/106/3         3,997   pass
+10    9,461    11     53/90/0          1,621   pass
+11    9,619    12     19/46/3          6,447   pass
+12    9,504    10     33/89/4          944     pass
+13    9,575    12     60/48/6          3,994   pass
+14    9,344    10     14/79/2          2,520   pass
+15    9,823    11     20/113/3         6,304   pass
+16    9,790    12     15/57/5          646     pass
+====  =======  =====  ===============  ======  ====
+
+Every seed passes, with 14 cycles at worst. The rates were 7,994 to 7,997
+events and 5,987 to 6,001 grants per 1,000 cycles. The table comes from the
+CI run of commit 3569b53, whose RTL is that of 03af311.
+
+The bank grows to 40,840 cells. A lane can still run out of first-grant
+entries: on the RTL one timing revision before 03af311 a first-grant-class
+demand was taken by rule 4 without a free entry 11 times in the 16 seeds
+(15 at 852dcaa), never a demand to an idle port.
+
+6. Not Checked
 ==============
 
-The gate-level and mutant runs of the sign-off were not made with the longer
-workload run, and the recorded figures that it moves (``bench_cycles``, the
-workload window, the rates and the latency under load) were not recorded
-again. The traces were made for the worst demand of each failing run only.
+The 16 seeds are run on the RTL only. The netlists run the load
+only in the sign-off's workload run (8,000 cycles, four start states each).
+The traces were made for the worst demand of each failing run only.
