@@ -97,35 +97,32 @@ every instance. Both read the layout's own SPEF files, and the figures
 differ from those of section 8, which come from the sign-off's extraction.
 The following table gives the worst slack in ps of each port group and of
 the paths across the bank pins, for setup at SS and hold at FF. It was made
-by ``make top-correlation`` on the layout of the clean rebuild of commit
-5bb28cd, and again, with the same figures, in the release run
-(runs/release_1_0.rst), whose layout equals it.
+by ``make top-correlation`` in the CI run of commit 3569b53, whose layout is
+that of the sign-off run that the README names.
 
 ============================  ==============  ==========  ==============  ==========
 Paths                         Setup abstract  Setup flat  Hold abstract   Hold flat
 ============================  ==============  ==========  ==============  ==========
-``ev*`` inputs                37.8            68.0        26.6            7.5
-``ev*_ready``                 159.5           126.5       48.6            66.6
-``gnt*_ready``                91.9            122.0       27.5            8.4
-``gnt*`` outputs              223.5           185.6       39.0            54.0
-``ahb_*`` inputs              73.9            104.0       26.8            7.7
-``ahb_*`` outputs             118.6           85.6        50.8            68.8
-Top registers to bank pins    142.6           143.0       85.0            85.5
-Bank pins to top registers    100.4           101.9       53.4            52.7
+``ev*`` inputs                17.0            32.5        33.7            23.8
+``ev*_ready``                 151.0           106.6       64.3            60.9
+``gnt*_ready``                33.4            49.0        40.7            30.8
+``gnt*`` outputs              96.9            52.4        37.7            36.5
+``ahb_*`` inputs              16.1            31.6        44.6            34.7
+``ahb_*`` outputs             93.0            56.3        71.1            67.8
+Top registers to bank pins    54.2            52.4        70.0            71.4
+Bank pins to top registers    24.9            28.5        66.8            65.7
 ============================  ==============  ==========  ==============  ==========
 
-The paths across the bank pins agree within 1.5 ps, and each worst path runs
-through the same bank pin in both views. The port groups move by 30 to 38 ps
-at SS and by 15 to 19 ps at FF, the inputs one way and the outputs the other.
-A port budget counts from the register nearest the mean clock arrival, and
-flat timing takes the banks' registers into that mean. This moves the mean
-from 547.1 ps to 517.9 ps at SS and from 341.3 ps to 321.6 ps at FF, and puts
-the reference register inside ``u_bank0``. The inputs move by 1 ps more than
-the mean, so their change comes from the budgets rather than from the
-abstracts. The outputs lose up to 8.7 ps more at SS than the mean moves,
-which was not traced further. The Liberty views of the block and its
-sign-off count the budgets as the abstract column does. The ``shift`` mode
-was not compared.
+The paths across the bank pins agree within 3.7 ps. The port groups move by
+15.5 ps at SS and by 9.8 ps at FF on the inputs, and by up to 44.4 ps at SS
+on the outputs. A port budget counts from the register nearest the mean
+clock arrival, and flat timing takes the banks' registers into that mean,
+which moves it from 549.9 ps to 534.5 ps at SS and from 340.9 ps to
+331.1 ps at FF. The inputs move by exactly the mean's change, so their change
+comes from the budgets rather than from the abstracts. The outputs lose up
+to 29 ps more at SS than the mean moves, which was not traced further. The
+Liberty views of the block and its sign-off count the budgets as the
+abstract column does. The ``shift`` mode was not compared.
 
 3. Clocks
 =========
