@@ -107,8 +107,10 @@ at each output.
 * Output *b* carries only the grants of bank *b*, so bits 5:3 of each grant
   on it equal *b*. A first grant (the grant that a demand to an idle port
   forms in its own update) may pass picked grants of the bank, also earlier
-  picked grants of its own slot; a picked grant waits behind first grants for
-  at most eight cycles at the bank's merge and eight at the output's queues.
+  picked grants of its own slot. The oldest waiting picked grant of the bank
+  goes after at most eight first grants at the bank's merge and eight at the
+  output's queues, so a picked grant behind others waits that long for each
+  of them.
   Within each class the grants leave in the order in which the bank's merge
   sent them.
 
@@ -188,9 +190,11 @@ following points decide what a scoreboard expects.
   units of that grant. The block relies on this and does not check it.
 * A demand of 0 units, or one cut to 0 by the slot limit, still forms a first
   grant operation when its port had no ready slot as it entered its queue in
-  the bank, the pool has room and the lane has a free first-grant entry (specification, section "Grants and the
-  Path Pick"). That operation finds no requested units, so it gives no grant
-  and counts in ``EMPTY_PICKS``.
+  the bank, the pool has room and the lane has a free first-grant entry
+  (specification, section "Grants and the Path Pick"). That operation grants
+  from the units that the slot already asks for, such as the remainder of an
+  earlier demand of the same incast. Only when the slot asks for none does it
+  give no grant, and it then counts in ``EMPTY_PICKS``.
 
 4.2 Grant
 ---------
@@ -373,18 +377,20 @@ Events of one input to one port                   In the order of acceptance. Ev
 Event and picked grant of one slot in flight      Order free. The later of the two sees the result of the earlier
                                                   through forwarding.
 Demands to idle ports of one lane, of different   The lane takes demands to idle ports before its other events, the
-inputs                                            longest waiting first and by round robin over the inputs among
-                                                  equal waits, one a cycle, until it has taken eight
-                                                  of them while another operation waited. It then takes one
-                                                  operation by its other rules, which can be an event taken before
-                                                  a waiting demand to an idle port. A demand counts as one to an
-                                                  idle port when its port had no ready slot as the demand entered
-                                                  its queue in the bank, also when an earlier demand has left a
-                                                  ready slot by the time it is taken. Each such demand forms a
-                                                  first grant while its pool has room and the lane has one of its
-                                                  four first-grant entries free, otherwise it only marks its slot
-                                                  ready. Which one comes first is free, and so are the grant sizes
-                                                  where the pool runs short.
+inputs                                            longest waiting first, waits of three cycles or more counting as
+                                                  equal, and by round robin over the inputs among equal waits, one a
+                                                  cycle, until it has counted eight demands taken while another
+                                                  operation waited or cycles in which a demand waited for a first-
+                                                  grant entry. It then takes one operation by its other rules, which
+                                                  can be an event taken before a waiting demand to an idle port. A
+                                                  demand counts as one to an idle port when its port had no ready
+                                                  slot as the demand entered its queue in the bank, also when an
+                                                  earlier demand has left a ready slot by the time it is taken. Each
+                                                  such demand forms a first grant while its pool has room, and waits
+                                                  for one of the lane's four first-grant entries when all are taken
+                                                  and the bank's merge holds a credit for a first grant. Otherwise it
+                                                  only marks its slot ready. Which one comes first is free, and so
+                                                  are the grant sizes where the pool runs short.
 First grant and picked grants of one slot         Order free. A picked grant of the slot formed before the demand may
                                                   still wait in the lanes' or the top's grant queue when the first
                                                   grant passes it. A picked grant formed after the first grant can
@@ -483,8 +489,9 @@ path may still allow one grant per path and refill while the weights move.
 A slot is reclaimed no earlier than ``TIMEOUT`` minus one ticks after its last
 grant left its output, because the bank age advances by at most one while a
 grant waits there. It is reclaimed no later than ``TIMEOUT`` ticks and one
-sweep after that, as long as no grant of its bank is held at its output for
-more than one tick meanwhile. ``TIMEOUT`` counts here with its effective
+sweep after that, as long as no grant of its bank waits undelivered for more
+than one tick meanwhile, held at its output or kept in the bank behind first
+grants. ``TIMEOUT`` counts here with its effective
 value. Section 6.4 gives the exact cycle.
 
 6.4 Scrub Walk and Reclaim Cycle
@@ -534,8 +541,9 @@ While ``PRESCALE`` has not been written since the reset, ``TIME`` becomes *n*
 at edge R+4+nP, where P is the effective ``PRESCALE``. The bank age advances
 three edges after each edge at which ``TIME`` does, unless a held grant stops
 it (specification, section "Scrubber and Bank Age"). In a bank whose grants
-are taken as soon as they are valid, the age in the cycle that ends at edge E
-is therefore floor((E-R-8) / P) mod 512.
+are taken as soon as they are valid, and none of whose picked grants waits a
+tick behind first grants, the age in the cycle that ends at edge E is
+therefore floor((E-R-8) / P) mod 512.
 
 A timed-out slot at position *k* is reclaimed by the first update at an edge
 E = R+135+k+d+128Nm, for m = 0, 1, 2 and so on, that meets the comparison.
@@ -591,7 +599,9 @@ Timer, registers and AHB-Lite slave               The whole block
 
 While output *b* is held, its grants fill the output skid buffer and the top's
 two queues, and then the lanes' queues of bank *b*. Its lanes then stop picking and
-forming first grants, and a demand only marks its slot ready. Bank *b* still
+forming first grants, and a demand only marks its slot ready, since a demand
+to an idle port waits for a first-grant entry only while the merge holds a
+credit for it. Bank *b* still
 takes all kinds of event at the full rate, so backpressure on a grant output
 does not slow any event input. While a grant of bank *b* is held for more than
 one tick, the bank age stops, so no slot of bank *b* is reclaimed, whichever

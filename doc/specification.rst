@@ -268,7 +268,9 @@ ready bits in flip-flops. A grant comes from one of two sources.
   ready slot as the demand entered its queue in the bank, and at dispatch the
   pool has room and the lane has a free first-grant entry (sections 7.2 and
   7.3). Otherwise the demand only sets the slot ready and joins the round
-  robin.
+  robin. A lane head of the first-grant class with room in its pool waits in
+  its queue for a free first-grant entry while the merge holds a first-grant
+  credit (section 7.2).
 
 In the grant's update the path is chosen by deficit-weighted round robin. The
 grant takes the next path after ``pointer`` whose deficit is not zero, counting
@@ -295,12 +297,14 @@ it is.
 
 Each bank keeps a 9-bit age, which advances by one at a tick only while every
 undelivered grant of the bank was stamped with the current age. While a grant
-is held by output backpressure for more than one tick the age stops, so a slot
-whose grant was held never ages, and its timeout starts within one tick of its
+waits undelivered for more than one tick the age stops, so a slot whose grant
+was held never ages, and its timeout starts within one tick of its
 grant's delivery. A grant counts as delivered when it leaves its output.
 For a tick on the bank's pins in cycle T, the bank counts every
 ``gnt_delivered`` pulse on its pins in cycle T-1 or earlier, and not one in
-cycle T.
+cycle T. Output backpressure holds grants that long, and so does a long run
+of first grants, behind which each picked grant of the bank waits at the
+merge for up to eight first grants per picked grant ahead of it.
 
 The scrubber of each lane walks every slot of the lane's ports in turn. When a
 slot's outstanding units are not zero and its age (bank age minus ``last``,
@@ -406,7 +410,15 @@ behind the earlier events of its input to its port in the round robin of rule
 first grant. When both ports of a lane have a first-grant demand or a
 holding entry in one input's queue, the older goes first. An entry of the
 first-grant class that misses one of the last two conditions counts in that
-cycle as any other entry, for rule 4. The class can be old when the demand
+cycle as any other entry, for rule 4, with one exception. When rule 4 chooses
+a lane head of the first-grant class whose pool has room while the lane has
+no free first-grant entry, the lane takes no operation in that cycle and the
+head stays in its queue, so that its grant does not go to the pick (section
+7.3). It then goes by rule 1 once an entry is free, which happens when the
+merge sends one of the lane's first grants (section 7.4). The head does not
+wait while the merge holds no first-grant credit, so a held output does not
+stop the queues, nor while the priority of rule 1 is withheld, which bounds
+the wait (section 7.3). The class can be old when the demand
 waited behind earlier events of its input to its port; the demand then still
 goes by rule 1 ahead of its port's picks, which is intended, since it is
 bounded by the withholding below.
@@ -460,12 +472,16 @@ first-grant demand whose update forms no grant (no requested units after its
 add) frees its place when it leaves X. A demand taken by rule 4 forms its first
 grant in the same way when it is a first-grant demand in that cycle (section
 7.2), and it then counts among the first-grant demands in M and X; otherwise
-it only marks its slot ready, and the slot is granted by the pick.
+it only marks its slot ready, and the slot is granted by the pick. When rule
+4 chooses a lane head of the first-grant class whose pool has room, no
+first-grant entry is free, the merge holds a first-grant credit and the
+priority is not withheld, the lane instead takes no operation in that cycle
+and the head *waits* (section 7.2).
 
-The priority of rule 1 is withheld once eight operations have been taken by
-rule 1, each in a cycle in which another operation waited, since the
-lane last took an event by rule 4, a picked grant by rule 5 or a scrub by
-rule 6. Another operation waits when at least two eligible entries of the
+The priority of rule 1 is withheld once eight cycles have been counted since
+the lane last took an event by rule 4, a picked grant by rule 5 or a scrub by
+rule 6. A cycle counts when the lane takes an operation by rule 1 while
+another operation waits, or when a lane head waits. Another operation waits when at least two eligible entries of the
 bank's queues address the lane, of either class, or when a scrub or a pick is
 forced. The priority is given
 back when the lane takes an operation by rule 4, 5 or 6; a forced scrub and a
@@ -484,12 +500,14 @@ but there are at most ceil(W / 32) of them in W cycles. Hence:
   (its grant queue or its pool full) starts the count again;
 * every lane head, of either class, is taken within 86 cycles of becoming
   its input's lane head. While it waits, each operation of rule 1 counts
-  towards withholding, since the waiting head is a second eligible entry, and
+  towards withholding, since the waiting head is a second eligible entry, a
+  cycle in which a lane head waits for a first-grant entry counts too, and
   rules 5 and 6 take nothing. Between two events taken by rule 4 the lane
-  therefore takes at most eight operations of rule 1 besides forced
-  operations, and the event pointer reaches the waiting head after at most
-  seven other lane heads. The W cycles in which it waits thus hold at most
-  64 operations of rule 1, seven other events, ceil(W / 8) forced picks
+  therefore has at most eight cycles of rule 1 or of such waits besides
+  forced operations, and the event pointer, which a waiting head does not
+  move, reaches the head after at most seven other lane heads. The W cycles
+  in which it waits thus hold at most 64 cycles of rule 1 or waits, seven
+  other events, ceil(W / 8) forced picks
   and ceil(W / 32) forced scrubs, which gives W at most 85, and the head is
   taken in the 86th cycle at the latest;
 * an entry with k older entries of its queue addressed to the lane (k at most
@@ -511,7 +529,9 @@ in t+3 and counts it), so four credits carry one grant per cycle. The lanes' fir
 served oldest first, by the arrival of each grant's demand at the bank (section
 7.2), and by a round robin among the lanes whose heads have the same arrival.
 Arrivals are compared by their age modulo 32, which orders every first grant
-that has waited less than 32 cycles; only a held output keeps one longer. The
+that has waited less than 32 cycles. A first grant can wait longer when its
+output carries fewer grants than its bank forms, held or not, and the order
+among such grants is free. No bound depends on it. The
 lanes' grant queues are served by a round robin of their own.
 
 In each cycle the merge sends a first grant when one waits and a first-grant
@@ -572,9 +592,13 @@ bank, one for first grants and one for picked grants, each passed straight
 through when empty. A multiplexer moves one grant a cycle from the queues into
 a two-entry skid buffer at the output, so ``gnt<i>_ready`` drives only the
 local skid multiplexer. The multiplexer takes the first-grant queue's head
-before the grant queue's, with the same exception as the bank's merge: when
-the grant queue's head waited in each of the last eight cycles and a first
-grant moved instead each time, the picked grant moves first. A grant that
+before the grant queue's, with an exception like the bank's merge: when eight
+first grants have moved while the grant queue's head waited, the picked grant
+moves first. Cycles in which nothing moves, because the skid buffer is full,
+keep the count, so an output that is held in some cycles still passes a
+picked grant after at most eight first grants. The bank's merge needs no such
+rule, since a picked grant that waits there with its credit can always be
+sent. A grant that
 passes straight through an empty queue leaves it in the same cycle and
 returns its credit like any other.
 
@@ -608,7 +632,8 @@ adds requested units (a demand or a grant-lost event) and room for one
 the same cycle count as one another's peers, not as events in flight. The
 bound is 14 cycles at every bank. The design meets it in the cases of the
 second table below, when no other first grant of the bank meets them on the
-way, and under the uniform load of section 10. The register stages of a demand
+way, and under the uniform load of section 10 apart from the cases listed
+below as outside the bound. The register stages of a demand
 that meets no other first grant on its way are listed in the following table.
 They are the same at every bank row.
 
@@ -707,9 +732,7 @@ past 14 cycles, or is itself delayed. The cases outside the bound are these:
 
 * another first grant of the bank that reaches the merge while the eight of
   an incast or burst (b) pass it, such as a lone demand to another port of the
-  bank accepted up to seven cycles after it; the lane that loses a merge cycle
-  can then find its four first-grant entries taken, and its next demand of
-  the incast is taken by rule 4 and granted by the pick;
+  bank accepted up to seven cycles after it;
 * an incast or burst (b) whose first grant follows another first grant of the
   bank at the merge while a picked grant waits there, since the merge's
   eight-cycle count then splits it (section 7.4);
@@ -720,7 +743,10 @@ past 14 cycles, or is itself delayed. The cases outside the bound are these:
   given above;
 * an incast to a lane whose priority is already withheld, or partly counted,
   because first-grant demands went just before it while other operations
-  waited.
+  waited;
+* a demand that finds more first grants of its bank, holding entries,
+  withheld cycles and picked grants ahead of it than the bound leaves room
+  for (more than seven), which the uniform load also brings about at times.
 
 The bound is claimed for the cases of the table and measured under the
 uniform load.
@@ -729,8 +755,8 @@ Under the uniform load of section 10 the testbench reports the worst latency
 of every demand to an idle port as ``idle_port_latency_under_load``, the
 worst of the burst cases as ``idle_port_latency_burst`` and the worst of the
 incast cases as ``idle_port_latency_incast``. A demand to an idle port that
-finds all four first-grant entries of its lane taken is granted by the pick
-instead (section 7.3), which the uniform load shows in that figure.
+finds all four first-grant entries of its lane taken waits for one (section
+7.2), and those four are first grants of its bank ahead of it.
 
 10. Throughput
 ==============

@@ -123,8 +123,11 @@ WAIT_EQUAL = 3
 # first-grant demands and the holding entries (an eligible entry behind
 # which its input holds a demand of the first-grant class to its port) that
 # have waited longest, by the first-grant round robin among their inputs,
-# and rule 4 takes the lane head that the event round robin names. A
-# holding entry is updated as the event it holds and forms no grant. The
+# and rule 4 takes the lane head that the event round robin names. When
+# that head is of the first-grant class, every first-grant entry of the lane
+# is taken and the merge holds a credit, the lane takes nothing in that
+# cycle, which counts towards withholding. A holding entry is updated as the
+# event it holds and forms no grant. The
 # merge sends the lanes' first grants oldest first by arrival, and by a
 # round robin among lanes whose heads arrived together.
 #
@@ -134,8 +137,7 @@ WAIT_EQUAL = 3
 # cycles. With `busy`, a picked grant waits at the merge in every cycle, as
 # it does while the bank's other ports are busy. Returns the latency of
 # each demand from its acceptance, or None for an entry that forms no first
-# grant: another event, a holding entry, or a demand that finds every
-# first-grant entry of its lane taken and is left to the pick. Each forced
+# grant: another event or a holding entry. Each forced
 # operation taken is appended to `taken` as (lane, name, cycle), and each
 # entry taken to `order` as (index, rule, cycle).
 def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDITS, lanes=LANES, picks=False,
@@ -219,6 +221,9 @@ def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDIT
             elif heads:
                 source = next_after(event_pointer[number], [entries[index].source for index in heads], INPUTS)
                 index = next(index for index in heads if entries[index].source == source)
+                if entries[index].first and not free and credits and not withheld:
+                    run[number] += 1
+                    continue
                 event_pointer[number] = source
                 run[number] = 0
                 rule = 4

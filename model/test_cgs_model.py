@@ -656,8 +656,9 @@ class LatencyTest(unittest.TestCase):
     def test_first_grant_credits(self):
         self.assertEqual(max(burst_bank_latencies(credits=3)), 16)
 
-    # With one credit the merge holds the lane's four entries, and the sixth
-    # demand finds none free
+    # With one credit the merge holds the lane's four entries and, in most
+    # cycles, no credit, so the sixth demand does not wait and is left to the
+    # pick
     def test_demand_left_to_the_pick(self):
         latencies = first_grant_latencies([(source, 2) for source in range(6)], credits=1)
         self.assertEqual(latencies.count(None), 1)

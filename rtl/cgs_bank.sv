@@ -61,6 +61,7 @@ module cgs_bank
   logic                      tick_pin;
   logic                      credit_return_pin;
   logic                      first_credit_pin;
+  logic                      first_credit_held;
   logic                      delivered_pin;
   logic                      delivered_age_pin;
 
@@ -257,6 +258,7 @@ module cgs_bank
       .first_head         (first_head[l]),
       .first_arrival      (first_arrival[l]),
       .first_pop          (first_pop[l]),
+      .first_credit_held  (first_credit_held),
       .queue_valid        (queue_valid[l]),
       .queue_head         (queue_head[l]),
       .queue_pop          (queue_pop[l]),
@@ -286,6 +288,7 @@ module cgs_bank
     .queue_pop     (queue_pop),
     .first_credit  (first_credit_pin),
     .queue_credit  (credit_return_pin),
+    .first_held    (first_credit_held),
     .grant_valid   (gnt_valid),
     .grant         (gnt_data)
   );

@@ -39,6 +39,7 @@ module cgs_event_dispatch
   output logic                                              first_request,
   output taken_event_t                                      selected,
   output logic                                              selected_first,
+  output logic                                              event_first,
   output logic [INPUTS-1:0][ENTRIES-1:0]                    pop
 );
 
@@ -62,7 +63,6 @@ module cgs_event_dispatch
   logic [INPUT_BITS-1:0]                     first_chosen;
   logic                                      first_found;
   logic                                      chosen_first;
-  logic                                      event_first;
   logic [INPUTS*ENTRIES-1:0]                 eligible_any;
   logic [INPUTS*ENTRIES-1:0]                 eligible_two;
   taken_event_t                              event_taken;

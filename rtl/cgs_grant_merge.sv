@@ -30,6 +30,7 @@ module cgs_grant_merge
   // One entry of the top's first-grant queue or grant queue freed
   input  logic                                first_credit,
   input  logic                                queue_credit,
+  output logic                                first_held,
   output logic                                grant_valid,
   output bank_link_t                          grant
 );
@@ -58,7 +59,7 @@ module cgs_grant_merge
   logic                                send_queue;
 
   // Age of each first-grant head since its demand arrived, modulo 32. A wait
-  // of 32 cycles or more wraps, which only a held output can give.
+  // of 32 cycles or more wraps, and the order among such grants is free.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       head_age[l] = count - first_arrival[l];
@@ -95,7 +96,8 @@ module cgs_grant_merge
     .index   (queue_lane)
   );
 
-  assign first_ready  = first_any && (first_credits != 3'd0);
+  assign first_held   = first_credits != 3'd0;
+  assign first_ready  = first_any && first_held;
   assign queue_ready  = queue_any && (queue_credits != 3'd0);
   assign queue_forced = queue_ready && (passed == 4'(PASS_LIMIT));
   assign send_first   = first_ready && !queue_forced;

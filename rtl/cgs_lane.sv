@@ -42,6 +42,7 @@ module cgs_lane
   output bank_grant_t               first_head,
   output logic [ARRIVAL_WIDTH-1:0]  first_arrival,
   input  logic                      first_pop,
+  input  logic                      first_credit_held,
   output logic                      queue_valid,
   output bank_grant_t               queue_head,
   input  logic                      queue_pop,
@@ -73,6 +74,8 @@ module cgs_lane
   logic                   first_request;
   logic                   second_request;
   logic                   selected_first;
+  logic                   event_first;
+  logic                   head_waits;
   taken_event_t           incoming;
   logic [INDEX_WIDTH-1:0] incoming_port;
   logic [3:0]             first_run;
@@ -188,17 +191,21 @@ module cgs_lane
   // --------------------------------------------------------------------------
 
   // First-grant demands and holding entries go before every other operation
-  // of the lane (C9), until eight of them have been taken while another
-  // operation waited (two eligible entries addressed to the lane, a forced
-  // scrub or a forced pick) since the lane last took an event by rule 4, an
-  // unforced pick or an unforced scrub. The priority is then withheld until
-  // the lane takes one of those; forced scrubs and picks leave it withheld.
+  // of the lane (C9), until eight of them, or of the cycles in which a lane
+  // head waited for a first-grant entry, have been counted since the lane
+  // last took an event by rule 4, an unforced pick or an unforced scrub. A
+  // demand counts when another operation waited (two eligible entries
+  // addressed to the lane, a forced scrub or a forced pick). The priority
+  // is then withheld until the lane takes one of those; forced scrubs and
+  // picks leave it withheld.
   assign others_wait = second_request || scrub_forced || pick_forced;
   assign withhold    = first_run == 4'(FIRST_RUN);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       first_run <= '0;
+    end else if (head_waits) begin
+      first_run <= first_run + 4'd1;
     end else if ((take_pick && !pick_forced) || (take_scrub && !scrub_forced) || (take_event && !first_request)) begin
       first_run <= '0;
     end else if (take_event && first_request && others_wait) begin
@@ -223,12 +230,13 @@ module cgs_lane
     .port_room      (room),
     .first_free     (first_free),
     .withhold       (withhold),
-    .take           (take_event),
+    .take           (take_event && !head_waits),
     .request        (event_request),
     .second_request (second_request),
     .first_request  (first_request),
     .selected       (incoming),
     .selected_first (selected_first),
+    .event_first    (event_first),
     .pop            (pop)
   );
 
@@ -279,6 +287,14 @@ module cgs_lane
   assign take_scrub = running && !take_event && !take_pick;
 
   assign dispatch_grant = take_pick || (take_event && selected_first);
+
+  // A lane head of the first-grant class chosen by rule 4 while no
+  // first-grant entry is free waits in its queue, and the cycle passes
+  // with no operation, so that its first grant does not go to the pick. The
+  // wait counts towards withholding, which bounds it, and it needs a
+  // first-grant credit at the merge, so a held output does not stop the
+  // queues.
+  assign head_waits = take_event && !first_free && first_credit_held && !withhold && event_first;
 
   always_comb begin
     if (take_pick) begin
@@ -335,7 +351,7 @@ module cgs_lane
     if (reset) begin
       memory_valid <= 1'b0;
     end else begin
-      memory_valid <= running;
+      memory_valid <= running && !head_waits;
     end
   end
 
