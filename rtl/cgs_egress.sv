@@ -5,11 +5,11 @@
 // The bank's grants arrive with no spine register, from every row. First
 // grants and picked grants wait in queues of their own, each passed straight
 // through when empty, and a multiplexer moves one grant a cycle into the
-// output skid buffer, first grants first (C9). A picked grant that could
-// have moved in each of the last eight cycles, and was passed over by a first
-// grant each time, moves first. Each grant is stamped with the timer and the
-// output's sequence number as it leaves its queue, and the freed entry is
-// returned to the bank as a credit of its class one cycle later.
+// output skid buffer, first grants first (C9). A picked grant that has been
+// passed over by eight first grants moves first. Each grant is stamped with
+// the timer and the output's sequence number as it leaves its queue, and the
+// freed entry is returned to the bank as a credit of its class one cycle
+// later.
 
 module cgs_egress
   import cgs_pkg::*;
@@ -108,8 +108,13 @@ module cgs_egress
       passed <= '0;
       seq    <= '0;
     end else begin
-      // Cycles in a row in which a picked grant could move and a first grant moved
-      passed <= (queue_valid && move_first) ? passed + 4'd1 : 4'd0;
+      // First grants moved while a picked grant waited. Cycles in which the
+      // skid buffer is full keep the count, or a held output that moves
+      // seven grants in eight cycles would never let a picked grant go.
+      if (move_queue)
+        passed <= '0;
+      else if (queue_valid && move_first)
+        passed <= passed + 4'd1;
       if (move_first || move_queue)
         seq <= seq + 1'b1;
     end
