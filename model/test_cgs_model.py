@@ -759,6 +759,22 @@ class QueueOrderTest(unittest.TestCase):
         latencies = first_grant_latencies([(0, 0), (1, 0), QueueEntry(3, 2, arrival=1)])
         self.assertEqual(latencies, [8, 7, 8])
 
+    # Bank 6, picked grants waiting at the merge. An earlier first grant of
+    # port 53 leaves the merge's round robin at lane 2, so port 48's first
+    # grant goes ahead of the lane's first one. The four demands to port 53
+    # then hold all four first-grant entries of lane 2 in the cycle in which
+    # the demand to idle port 52 could first be taken. It must wait a cycle
+    # for a free entry and take its first grant by rule 1, since rule 4
+    # would leave it to the pick.
+    def test_demand_waits_for_a_free_first_grant_entry(self):
+        demands = [QueueEntry(6, 5)] + [QueueEntry(source, port, arrival=arrival) for source, port, arrival in
+                                        ((0, 5, 4), (1, 5, 4), (2, 5, 4), (3, 0, 4), (4, 5, 5), (5, 4, 6))]
+        order = []
+        latency = first_grant_latencies(demands, busy=True, order=order)[-1]
+        self.assertIsNotNone(latency, "the demand to port 52 formed no first grant")
+        self.assertLessEqual(latency, LATENCY_BOUND)
+        self.assertIn(1, [rule for index, rule, _ in order if index == len(demands) - 1])
+
 
 # ----------------------------------------------------------------------------
 # Incast

@@ -380,3 +380,192 @@ not built. The holding-entry check depends on where the event round robin
 stands when input 1 sends, so only five of its eight trials fail on copy 0.
 Wide units are checked on grant-lost events only, not on demands or
 data-landed events.
+
+8. Lane with Its First-Grant Entries Taken
+==========================================
+
+8.1 Cause
+---------
+
+On the RTL of c03f659 a lane counts a first-grant entry as taken up to and
+including the cycle in which the merge sends its grant. When a lane took
+four demands to one port by rule 1 in consecutive cycles and the merge sent
+the first grant of another lane ahead of the lane's first one, the lane had
+no free entry in the next cycle. A demand to the lane's other port that
+reached dispatch in that cycle was then taken by rule 4 as its input's lane
+head, formed no first grant and only marked its slot ready, so the pick
+granted it 15 to 29 cycles after its acceptance. One cycle later an entry
+would have been free. The uniform load brings this about in a few runs in a
+hundred (run record Idle-Port Latency under the Uniform Load, section 7). No
+run of the testbench built the case.
+
+Commit 505abb9 makes such a lane head wait in its queue until an entry is
+free, and it then goes by rule 1 (specification, sections Event Queues and
+Dispatch and Lane Pipeline).
+
+8.2 Check
+---------
+
+The latency run now builds the case at every bank, after its lone-demand
+phases, and the model tests build it at bank 6. The following table gives the ports that bank b uses, with lane
+L = b mod 4. At bank 6 they are the ports of the case as first found: port
+52 measured, port 53 filled, port 48 the other idle port, and ports 50, 54
+and 55 busy.
+
+=================  ==========================================  ========================================
+Port               Bank b                                      Traffic
+=================  ==========================================  ========================================
+Measured           Port 2L+1 of the bank at banks 0 to 3,      48 units in cycle c, input 5
+                   port 2L at banks 4 to 7
+Filled             The other port of lane L                    48 units in cycle c-2 on inputs 0 to 2,
+                                                               and in cycle c-1 on input 4; echoes
+Other idle port    Lane (L+2) mod 4, same position as the      48 units in cycle c-2, input 3
+                   measured port
+Busy               Both ports of lane (L+1) mod 4, one port    1,000 units each 40 cycles before the
+                   of lane (L+3) mod 4                         first round, brought up to 500 units
+                                                               before a round when below 300
+=================  ==========================================  ========================================
+
+Inputs 6 and 7 carry the data-landed event of every grant of these ports,
+10 cycles after the grant, and an input with no return offers an echo of
+level 0 to the filled port in every second cycle, input 6 in even cycles
+and input 7 in odd ones. The lane therefore has events for rule 4 while its
+pick waits. Each bank runs four rounds, each once the three case ports have
+nothing requested, round r in a cycle equal to r modulo 4.
+
+The round leaves the merge's first-grant pointer at the measured lane, since
+that lane sends the round's last first grant, so in the next round the first
+grant of the other idle port goes ahead of the filled port's first one, as
+the fault needs. Whether rule 4 then takes the demand to the measured port
+or an echo depends on where the lane's event pointer stands, which the four
+start phases vary.
+
+Five demands of each round are measured: the three of cycle c-2 to the
+filled port, as peers, the one to the other idle port and the one to the
+measured port. The demand of cycle c-1 finds the filled port with units
+requested. Each measured demand must have its first grant within 14 cycles,
+and the run fails otherwise with a line that names the bank, round, port,
+slot, acceptance cycle and cycles. The worst of them counts in the bank's
+figure ``grant_latency_bank<b>`` and in a note of its own beside the note of
+the lone-demand phases, which the netlist latency reader parses unchanged:
+
+.. code-block:: text
+
+   NOTE: bank 6 first-grant latency: idle 7, swept 7, busy bank 7
+   NOTE: bank 6 first-grant latency with the lane's first-grant entries taken: 20 of 20 demands, worst 10
+   FIGURE grant_latency_bank6 10
+
+The model test ``test_demand_waits_for_a_free_first_grant_entry`` gives the
+case of bank 6 to ``first_grant_latencies``, with picked grants waiting at
+the merge and an earlier first grant of port 53 that leaves the merge's round
+robin at lane 2. The demand to port 52 must have a first grant within 14
+cycles, taken by rule 1.
+
+8.3 Checks Seen to Fail
+-----------------------
+
+The RTL of c03f659 is kept in a git worktree outside the repository. The
+latency run through the plain build fails there in 20 of the 32 rounds, and
+at every bank:
+
+.. code-block:: text
+
+   ERROR: cycle 3582: first-grant entries taken, bank 0 round 0: demand to idle port 1 slot 64
+          accepted at cycle 3566 got its first grant after 15 cycles, bound 14
+
+The following table gives the rounds that failed and their latencies.
+
+====  =================  ====  =================
+Bank  Rounds (cycles)    Bank  Rounds (cycles)
+====  =================  ====  =================
+0     0 (15), 1 (16)     4     0 (16), 1 (16),
+                               2 (15)
+1     0 (18), 1 (16),    5     0 (16), 1 (15),
+      2 (16)                   2 (15)
+2     2 (16)             6     0 (18), 1 (15)
+3     0 (15), 1 (16),    7     0 (18), 1 (16)
+      2 (15), 3 (15)
+====  =================  ====  =================
+
+The stage trace of the measured demand of round 0 at bank 6 shows the path
+of the fault on c03f659, and the wait on eb9a0b7 (the lane change of 505abb9
+and the egress change of eb9a0b7), where the demand is chosen in the cycle
+in which no entry is free and taken in the next:
+
+.. code-block:: text
+
+   c03f659:
+   TRACE cycle 5102 port 52 slot 64 accepted ev5
+   TRACE cycle 5104 port 52 slot 64 ahead at dispatch: demand port 5 slot 64 (first-grant demand)
+   TRACE cycle 5105 port 52 slot 64 ahead at dispatch: demand port 5 slot 67 (first-grant demand)
+   TRACE cycle 5106 port 52 slot 64 dispatched
+   TRACE cycle 5108 port 52 slot 64 execute ordinary
+   TRACE cycle 5119 port 52 slot 64 bank_grant picked
+   TRACE cycle 5120 port 52 slot 64 output gnt6
+
+   eb9a0b7:
+   TRACE cycle 5054 port 52 slot 64 accepted ev5
+   TRACE cycle 5056 port 52 slot 64 ahead at dispatch: demand port 5 slot 64 (first-grant demand)
+   TRACE cycle 5057 port 52 slot 64 ahead at dispatch: demand port 5 slot 67 (first-grant demand)
+   TRACE cycle 5058 port 52 slot 64 dispatched
+   TRACE cycle 5059 port 52 slot 64 dispatched
+   TRACE cycle 5061 port 52 slot 64 execute first grant
+   TRACE cycle 5063 port 52 slot 64 bank_grant first
+   TRACE cycle 5064 port 52 slot 64 output gnt6
+
+The model test fails on the model of c03f659, which leaves the demand to the
+pick:
+
+.. code-block:: text
+
+   AssertionError: unexpectedly None : the demand to port 52 formed no first grant
+
+8.4 Runs
+--------
+
+The following table gives the worst latency of the case and the figure of
+each bank on both RTLs. The lone-demand phases give 7 cycles at every bank
+on both.
+
+====  ==================  ==================
+Bank  c03f659             eb9a0b7
+====  ==================  ==================
+0     16, run fails       10, figure 10
+1     18, run fails       10, figure 10
+2     16, run fails       10, figure 10
+3     16, run fails       10, figure 10
+4     16, run fails       10, figure 10
+5     16, run fails       10, figure 10
+6     18, run fails       10, figure 10
+7     18, run fails       10, figure 10
+====  ==================  ==================
+
+On eb9a0b7 every measured demand takes 7 to 10 cycles, and all twelve runs
+pass. The latency run grows from 19,828 to 21,940 cycles. Run in turn on
+eb9a0b7 with the testbench before and after this change, on a machine that
+ran layout jobs beside them at a load of 5 to 10, the latency run took 16.0
+and 17.2 s and the twelve runs 56.7 and 59.2 s. A last run of the twelve
+on the final testbench, at a load of 5, took 55.6 s. The 40 s that the
+sign-off command asks of all runs together was already exceeded before the
+change.
+
+The latency run through the probe build on eb9a0b7 keeps the lane bounds:
+
+.. code-block:: text
+
+   test=latency,seed=2: claimed scrub worst 16 cycles (bank 7 lane 3, claimed in cycle 14253, taken in 14269), 732 forced of 21792 timed on 32 lanes
+   test=latency,seed=2: pick worst 16 cycles (bank 0 lane 0, possible from cycle 17038, taken in 17054), 383 forced of 23315 timed on 32 lanes
+
+The model tests pass on the model of 505abb9, all 65.
+
+8.5 Not Checked
+---------------
+
+The case measures one lane of each bank, lane b mod 4, in one orientation of
+its ports, and on c03f659 only 20 of its 32 rounds fail. In the others rule
+4 takes an echo of input 6 or 7 in the cycle without a free entry, as the
+trace of bank 0, round 2 shows, and the demand goes by rule 1 in the next.
+Returns come back 10 cycles after their grants rather than 10 to 60.
+The gate-level netlists and the mutants of the sign-off command were not
+run with the case. Of ``make lane-bounds`` only the latency run was made
+through the probe build, and the twelve runs were not brought under 40 s.

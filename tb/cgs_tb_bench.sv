@@ -342,6 +342,8 @@ package cgs_tb_bench_pkg;
     int          starve_port;
     int          starve_slot_next;
     int          starve_filler_slot;
+    int          echo_port;
+    int          echo_slot;
 
     // =======================================================================
     // Messages
@@ -651,6 +653,8 @@ package cgs_tb_bench_pkg;
       starve_port      = 0;
       starve_slot_next = 1;
       starve_filler_slot = FILLER_SLOT;
+      echo_port        = 0;
+      echo_slot        = FILLER_SLOT;
       events_accepted  = 0;
       grants_received  = 0;
       window_open      = 1'b0;
@@ -1347,6 +1351,14 @@ package cgs_tb_bench_pkg;
       input_queue[starve_input].push_back(event_word(KIND_LANDED, starve_port, starve_filler_slot, 0, 0, 1));
     endfunction
 
+    // An echo of level 0 on each return input with nothing to send, input 6
+    // in even cycles and input 7 in odd ones
+    function void generate_echoes();
+      for (int index = 0; index < 8; index++)
+        if (return_inputs[index] && input_queue[index].size() == 0 && (cycle + index) % 2 == 0)
+          input_queue[index].push_back(event_word(KIND_ECHO, echo_port, echo_slot, int'(cycle % 8), 0, 0));
+    endfunction
+
     // =======================================================================
     // AHB master
     // =======================================================================
@@ -1457,6 +1469,7 @@ package cgs_tb_bench_pkg;
         TRAFFIC_RANDOM:   generate_random();
         TRAFFIC_BUSY:     generate_busy();
         TRAFFIC_STARVE:   generate_starve();
+        TRAFFIC_ECHO:     generate_echoes();
         default: ;
       endcase
       for (int index = 0; index < 8; index++) begin
@@ -2289,7 +2302,7 @@ package cgs_tb_bench_pkg;
     // Test: latency
     // =======================================================================
 
-    int latency_phase_max [3][8];
+    int latency_phase_max [4][8];
 
     function int lone_local_port(int bank);
       return (bank % 2 == 0) ? 3 : 4;
@@ -2311,10 +2324,199 @@ package cgs_tb_bench_pkg;
                        latency, LATENCY_LONE));
     endfunction
 
+    // Lane with its first-grant entries taken. At each bank, four demands
+    // to one port of an idle lane fill the lane's four first-grant entries
+    // while the merge sends the first grant of an idle port of another lane
+    // ahead of theirs, and a demand to the lane's other port follows two
+    // cycles after the first three. The bank's two other lanes keep picked
+    // grants waiting at the merge, and inputs 6 and 7 carry every return
+    // and otherwise echoes to the filled port, so that the lane has events
+    // for rule 4. A round leaves the merge's first-grant pointer at the
+    // measured lane, which lets the other lane's first grant go first in
+    // the next. Round r starts in a cycle equal to r modulo 4, against the
+    // two phases of the echoes.
+    localparam int TAKEN_ROUNDS     = 4;
+    localparam int TAKEN_MEASURED   = 5;
+    localparam int TAKEN_SLOT       = 64;
+    localparam int TAKEN_BUSY_SLOT  = 100;
+    localparam int TAKEN_UNITS      = 3 * RESET_CREDIT_SIZE;
+    localparam int TAKEN_BUSY_UNITS = 1000;
+    localparam int TAKEN_BUSY_LOW   = 300;
+    localparam int TAKEN_BUSY_LEVEL = 500;
+    localparam int TAKEN_WARMUP     = 40;
+    localparam int TAKEN_COLLECT    = 60;
+
+    int taken_count [8];
+
+    // The measured port and the filled port form the pair of lane b mod 4,
+    // the lower one measured at banks 4 to 7. The other idle port is in the
+    // lane two places on, and the two lanes between keep three ports busy.
+    function int taken_measured_port(int bank);
+      return 8 * bank + 2 * (bank % 4) + 1 - bank / 4;
+    endfunction
+
+    function int taken_filled_port(int bank);
+      return 8 * bank + 2 * (bank % 4) + bank / 4;
+    endfunction
+
+    function int taken_other_port(int bank);
+      return 8 * bank + 2 * ((bank + 2) % 4) + 1 - bank / 4;
+    endfunction
+
+    function int taken_busy_port(int bank, int number);
+      case (number)
+        0:       return 8 * bank + 2 * ((bank + 1) % 4);
+        1:       return 8 * bank + 2 * ((bank + 1) % 4) + 1;
+        default: return 8 * bank + 2 * ((bank + 3) % 4) + 1 - bank / 4;
+      endcase
+    endfunction
+
+    // Ports 0 to 2 busy, then the measured, filled and other idle port
+    function int taken_case_port(int bank, int number);
+      case (number)
+        3:       return taken_measured_port(bank);
+        4:       return taken_filled_port(bank);
+        5:       return taken_other_port(bank);
+        default: return taken_busy_port(bank, number);
+      endcase
+    endfunction
+
+    function bit taken_ports_idle(int bank);
+      for (int number = 3; number < 6; number++) begin
+        int port;
+        port = taken_case_port(bank, number);
+        if (port_requested[port] != 0)
+          return 1'b0;
+        for (int slot = TAKEN_SLOT; slot < TAKEN_SLOT + 4 * TAKEN_ROUNDS; slot++)
+          if (demand_pending[port][slot])
+            return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Inputs 0 to 5, which send the demands of the case
+    function bit taken_inputs_empty();
+      for (int index = 0; index < 6; index++)
+        if (input_queue[index].size() != 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // A busy port that runs low before a round is brought up to the given
+    // units. A round takes up to 300 units of a busy port, so the last
+    // round leaves little for the next bank's returns.
+    task taken_top_up(int bank, int level);
+      for (int number = 0; number < 3; number++) begin
+        int port;
+        int units;
+        port  = taken_busy_port(bank, number);
+        units = min_int(level - port_requested[port],
+                        SLOT_LIMIT_UNITS - 100 - requested[port][TAKEN_BUSY_SLOT] - outstanding[port][TAKEN_BUSY_SLOT]);
+        if (port_requested[port] < TAKEN_BUSY_LOW && !demand_pending[port][TAKEN_BUSY_SLOT] && units > 0)
+          send(number, demand_word(port, TAKEN_BUSY_SLOT, units));
+      end
+    endtask
+
+    task entries_taken_round(int bank, int round);
+      int     port [TAKEN_MEASURED];
+      int     slot [TAKEN_MEASURED];
+      longint accepted [TAKEN_MEASURED];
+      longint start;
+
+      for (int item = 0; item < 3; item++) begin
+        port[item] = taken_filled_port(bank);
+        slot[item] = TAKEN_SLOT + 4 * round + item;
+      end
+      port[3] = taken_other_port(bank);
+      slot[3] = TAKEN_SLOT + round;
+      port[4] = taken_measured_port(bank);
+      slot[4] = TAKEN_SLOT + round;
+      for (int item = 0; item < TAKEN_MEASURED; item++)
+        latency_last[port[item]][slot[item]] = -1;
+
+      // Cycles c-2, c-1 and c
+      for (int item = 0; item < 4; item++) begin
+        send(item, demand_word(port[item], slot[item], TAKEN_UNITS));
+        accepted[item] = cycle;
+      end
+      tick();
+      send(4, demand_word(taken_filled_port(bank), TAKEN_SLOT + 4 * round + 3, TAKEN_UNITS));
+      tick();
+      send(5, demand_word(port[4], slot[4], TAKEN_UNITS));
+      accepted[4] = cycle;
+      tick();
+      if (!taken_inputs_empty()) begin
+        fail($sformatf("first-grant entries taken, bank %0d round %0d: demands not accepted in cycles %0d to %0d", bank,
+                       round, accepted[0], accepted[4]));
+        while (!taken_inputs_empty())
+          tick();
+      end
+      for (int item = 0; item < TAKEN_MEASURED; item++)
+        if (!latency_armed[port[item]][slot[item]] || latency_start[port[item]][slot[item]] != accepted[item])
+          fail($sformatf("first-grant entries taken, bank %0d round %0d: demand to port %0d slot %0d accepted at cycle %0d was not to an idle port",
+                         bank, round, port[item], slot[item], accepted[item]));
+
+      start = cycle;
+      while (cycle - start < TAKEN_COLLECT) begin
+        bit waiting;
+        waiting = 1'b0;
+        for (int item = 0; item < TAKEN_MEASURED; item++)
+          waiting |= latency_last[port[item]][slot[item]] < 0;
+        if (!waiting)
+          break;
+        tick();
+      end
+      for (int item = 0; item < TAKEN_MEASURED; item++) begin
+        int latency;
+        latency = latency_last[port[item]][slot[item]];
+        latency_last[port[item]][slot[item]] = -1;
+        if (latency < 0) begin
+          fail($sformatf("first-grant entries taken, bank %0d round %0d: demand to idle port %0d slot %0d accepted at cycle %0d got no grant in %0d cycles",
+                         bank, round, port[item], slot[item], accepted[item], cycle - accepted[item]));
+          continue;
+        end
+        taken_count[bank]++;
+        latency_phase_max[3][bank] = max_int(latency_phase_max[3][bank], latency);
+        if (latency > LATENCY_BOUND)
+          fail($sformatf("first-grant entries taken, bank %0d round %0d: demand to idle port %0d slot %0d accepted at cycle %0d got its first grant after %0d cycles, bound %0d",
+                         bank, round, port[item], slot[item], accepted[item], latency, LATENCY_BOUND));
+      end
+    endtask
+
+    task entries_taken_bank(int bank);
+      longint start;
+      taken_count[bank] = 0;
+      for (int number = 0; number < 6; number++)
+        land_mode[taken_case_port(bank, number)] = 1;
+      traffic       = TRAFFIC_ECHO;
+      echo_port     = taken_filled_port(bank);
+      idle_peers    = 1'b1;
+      land_delay    = RETURN_DELAY_MIN;
+      return_inputs = 8'hC0;
+      taken_top_up(bank, TAKEN_BUSY_UNITS);
+      wait_cycles(TAKEN_WARMUP);
+
+      for (int round = 0; round < TAKEN_ROUNDS; round++) begin
+        start = cycle;
+        while (!taken_ports_idle(bank) || !taken_inputs_empty() || cycle % TAKEN_ROUNDS != round) begin
+          tick();
+          if (cycle - start > 400) begin
+            fail($sformatf("first-grant entries taken, bank %0d: ports %0d, %0d and %0d not idle in 400 cycles before round %0d",
+                           bank, taken_measured_port(bank), taken_filled_port(bank), taken_other_port(bank), round));
+            return;
+          end
+        end
+        entries_taken_round(bank, round);
+        if (round < TAKEN_ROUNDS - 1)
+          taken_top_up(bank, TAKEN_BUSY_LEVEL);
+      end
+    endtask
+
     task test_latency();
       logic [31:0] value;
+      longint      start;
       cycle_limit = 10000;
-      for (int phase = 0; phase < 3; phase++)
+      for (int phase = 0; phase < 4; phase++)
         for (int bank = 0; bank < 8; bank++)
           latency_phase_max[phase][bank] = 0;
       wait_ready();
@@ -2391,12 +2593,35 @@ package cgs_tb_bench_pkg;
         busy_ports = '0;
       end
 
+      // Lane with its first-grant entries taken. Its ports return every
+      // grant until nothing is requested, and then the rest of their credit.
+      for (int bank = 0; bank < 8; bank++)
+        entries_taken_bank(bank);
+      traffic    = TRAFFIC_NONE;
+      idle_peers = 1'b0;
+      start      = cycle;
+      while ((total_requested != 0 || returns_waiting() != 0 || !inputs_empty()) && cycle - start < 3000)
+        tick();
+      if (total_requested != 0 || returns_waiting() != 0)
+        fail($sformatf("first-grant entries taken: %0d units requested and %0d returns waiting after 3,000 cycles",
+                       total_requested, returns_waiting()));
+      land_delay    = 0;
+      return_inputs = 8'hFF;
+      for (int bank = 0; bank < 8; bank++)
+        for (int number = 0; number < 6; number++) begin
+          land_mode[taken_case_port(bank, number)] = 0;
+          return_all(taken_case_port(bank, number));
+        end
+      drain(2000);
+
       for (int bank = 0; bank < 8; bank++) begin
         int worst;
-        worst = max_int(latency_phase_max[0][bank], max_int(latency_phase_max[1][bank],
-                                                             latency_phase_max[2][bank]));
+        worst = max_int(max_int(latency_phase_max[0][bank], latency_phase_max[1][bank]),
+                        max_int(latency_phase_max[2][bank], latency_phase_max[3][bank]));
         $display("NOTE: bank %0d first-grant latency: idle %0d, swept %0d, busy bank %0d", bank,
                  latency_phase_max[0][bank], latency_phase_max[1][bank], latency_phase_max[2][bank]);
+        $display("NOTE: bank %0d first-grant latency with the lane's first-grant entries taken: %0d of %0d demands, worst %0d",
+                 bank, taken_count[bank], TAKEN_ROUNDS * TAKEN_MEASURED, latency_phase_max[3][bank]);
         $display("FIGURE grant_latency_bank%0d %0d", bank, worst);
       end
       check_counters(1'b1);

@@ -108,6 +108,7 @@ package cgs_tb_pkg;
   localparam int TRAFFIC_RANDOM    = 2;
   localparam int TRAFFIC_BUSY      = 3;
   localparam int TRAFFIC_STARVE    = 4;
+  localparam int TRAFFIC_ECHO      = 5;
 
   // AHB transfer as issued by the master
   typedef struct {
