@@ -381,25 +381,36 @@ lane-bounds-fault:
 		$(call lane_bounds,$(LANE_BOUNDS_FAULT)/bench,$(LANE_BOUNDS_FAULT)/rtl,1,-O0,starve,starve))
 	grep '^FAIL' $(LANE_BOUNDS_FAULT)/check.log
 
-# Idle-port latency under the uniform load, from 16 start states with a
+# Idle-port latency under the uniform load, from 144 start states with a
 # 10,000-cycle window each, eight runs at a time on one build of the bench.
-# The table is read also from runs that failed, and then the target fails.
-LOAD_LATENCY        := build/load_latency
-LOAD_LATENCY_SEEDS  := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
-LOAD_LATENCY_CYCLES := 10000
-LOAD_LATENCY_JOBS   ?= 8
+# A demand that meets a lane with all four first-grant entries taken comes
+# up in only a few runs in a hundred, so fewer seeds can miss it. The table
+# is read also from runs that failed. A run fails only as a known miss of
+# tests/load_latency_misses.txt, which the reader checks to the demand, and
+# xargs then returns 123; any other status of xargs fails the target.
+# LOAD_LATENCY_RTL and LOAD_LATENCY select another RTL folder and build
+# folder, for a copy of the RTL, and LOAD_LATENCY_BUILD_JOBS sets the
+# build's threads.
+LOAD_LATENCY            ?= build/load_latency
+LOAD_LATENCY_RTL        ?= rtl
+LOAD_LATENCY_SEEDS      := $(shell seq 1 144)
+LOAD_LATENCY_CYCLES     := 10000
+LOAD_LATENCY_JOBS       ?= 8
+LOAD_LATENCY_BUILD_JOBS ?= $(LOAD_LATENCY_JOBS)
+LOAD_LATENCY_MISSES     := tests/load_latency_misses.txt
 
 .PHONY: load-latency
 load-latency:
 	rm -f $(LOAD_LATENCY)/workload,seed=*.log
-	BENCH_BUILD=$(LOAD_LATENCY) BENCH_JOBS=$(LOAD_LATENCY_JOBS) tests/run_bench.sh --build
+	BENCH_BUILD=$(LOAD_LATENCY) BENCH_RTL=$(LOAD_LATENCY_RTL) BENCH_JOBS=$(LOAD_LATENCY_BUILD_JOBS) \
+		tests/run_bench.sh --build
 	status=0; \
 	printf '%s\n' $(LOAD_LATENCY_SEEDS) | xargs -P $(LOAD_LATENCY_JOBS) -I SEED sh -c \
 		'timeout 300 $(LOAD_LATENCY)/obj/cgs_tb +test=workload +seed=SEED +load_cycles=$(LOAD_LATENCY_CYCLES) \
 		+period_ns=0.952 > "$(LOAD_LATENCY)/workload,seed=SEED.log" 2>&1' || status=$$?; \
 	$(PYTHON) scripts/load_latency.py $(LOAD_LATENCY) --cycles $(LOAD_LATENCY_CYCLES) \
-		--seeds $(LOAD_LATENCY_SEEDS) || exit 1; \
-	exit $$status
+		--seeds $(LOAD_LATENCY_SEEDS) --known $(LOAD_LATENCY_MISSES) || exit 1; \
+	[ $$status -eq 0 ] || [ $$status -eq 123 ]
 
 # The same testbench on the routed netlists of both levels, scan_en low and
 # every flop unknown at the start. The layout resizes clock gates, and each
@@ -636,6 +647,16 @@ script-tests:
 
 # Uniform-load reader
 	$(PYTHON) scripts/load_latency.py tests/cases/load_latency_good --cycles 10000 --seeds 1 2
+	$(PYTHON) scripts/load_latency.py tests/cases/load_latency_listed --cycles 10000 --seeds 1 2 \
+		--known tests/cases/load_latency_listed/misses.txt
+	$(call must_fail,$(SCRIPT_TESTS)/load_latency_unlisted.log,'FAIL: the run of seed 1 did not pass',\
+		$(PYTHON) scripts/load_latency.py tests/cases/load_latency_listed --cycles 10000 --seeds 1 2)
+	$(call must_fail,$(SCRIPT_TESTS)/load_latency_other.log,'FAIL: seed 1: the listed miss',\
+		$(PYTHON) scripts/load_latency.py tests/cases/load_latency_listed --cycles 10000 --seeds 1 2 \
+		--known tests/cases/load_latency_listed/misses_other.txt)
+	$(call must_fail,$(SCRIPT_TESTS)/load_latency_notrun.log,'FAIL: seed 3: listed miss',\
+		$(PYTHON) scripts/load_latency.py tests/cases/load_latency_listed --cycles 10000 --seeds 1 2 \
+		--known tests/cases/load_latency_listed/misses_notrun.txt)
 	$(call must_fail,$(SCRIPT_TESTS)/load_latency_missing.log,'FAIL: no log of seed 2',\
 		$(PYTHON) scripts/load_latency.py tests/cases/load_latency_missing --cycles 10000 --seeds 1 2)
 	$(call must_fail,$(SCRIPT_TESTS)/load_latency_nofigure.log,'0 lines of idle_port_latency_under_load',\

@@ -214,6 +214,13 @@ package cgs_tb_bench_pkg;
     int          load_worst_input;
     longint      load_worst_start;
 
+    // Transfers of each output in its last 64 cycles, newest in bit 0, and
+    // those that were the first grant of a measured demand, for the note on
+    // a demand later than the bound
+    bit [63:0]   output_busy [8];
+    bit [63:0]   output_first [8];
+    bit          output_first_now [8];
+
     // Output cycles of the grants of each lane that are not the first grant
     // of a measured demand, while the incast cases follow them, or with
     // picked_by_class those that the bank sent as picked grants. The class
@@ -1115,6 +1122,7 @@ package cgs_tb_bench_pkg;
         one_slot_out[output_index].push_back(cycle);
 
       // Latency of a demand to an idle port
+      output_first_now[output_index] = latency_armed[port][slot];
       if (latency_armed[port][slot]) begin
         int latency;
         latency = int'(cycle - latency_start[port][slot]);
@@ -1136,6 +1144,14 @@ package cgs_tb_bench_pkg;
             load_worst_slot  = slot;
             load_worst_input = load_input[port][slot];
             load_worst_start = latency_start[port][slot];
+          end
+          if (latency > LATENCY_BOUND && latency - LATENCY_LONE <= 64) begin
+            bit [63:0] window;
+            window = (64'd1 << (latency - LATENCY_LONE)) - 64'd1;
+            note($sformatf("over the bound: demand to idle port %0d slot %0d on input %0d accepted at cycle %0d got its first grant after %0d cycles; output %0d carried %0d grants in the %0d cycles before it, %0d of them the first grant of a measured demand",
+                           port, slot, load_input[port][slot], latency_start[port][slot], latency, output_index,
+                           $countones(output_busy[output_index] & window), latency - LATENCY_LONE,
+                           $countones(output_first[output_index] & window)));
           end
         end
       end
@@ -1571,6 +1587,9 @@ package cgs_tb_bench_pkg;
             last_stall[index] = cycle;
           end
         end
+        output_busy[index]  = {output_busy[index][62:0], bus.gnt_valid[index] === 1'b1 && bus.gnt_ready[index] === 1'b1};
+        output_first[index] = {output_first[index][62:0], output_busy[index][0] && output_first_now[index]};
+        output_first_now[index] = 1'b0;
       end
       // The master follows the bus through a reset, as one that is not reset would
       ahb_sample();
