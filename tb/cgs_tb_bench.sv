@@ -5962,6 +5962,7 @@ package cgs_tb_bench_pkg;
       land_mode[WIDE_PORT] = 1;
       return_all(WIDE_PORT);
       drain(1000);
+      sweep_holding();
       check_counters(1'b1);
     endtask
 
@@ -6102,6 +6103,407 @@ package cgs_tb_bench_pkg;
       write_config(REG_WEIGHTS, RESET_WEIGHTS);
       write_config(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
       check_counters(1'b1);
+    endtask
+
+    // =======================================================================
+    // Queue sweeps
+    // =======================================================================
+
+    // These checks depend on the queue entry that each event takes and on
+    // the cycle in which a lane can first take it, so their events are
+    // planned to the cycle. A trial's events on its own input have that
+    // input's queue in the bank to themselves while they stay, and helper
+    // events on other inputs share a queue with at most two more, so that
+    // no input waits for a credit that the plan does not expect.
+    localparam int SWEEP_WINDOW = 6144;
+    localparam int SWEEP_EVENTS = 16;
+    localparam int ZERO_SLOT    = FILLER_SLOT - 1;
+
+    bit          sweep_used [SWEEP_WINDOW][8];
+    bit          sweep_held [SWEEP_WINDOW][8];
+    logic [95:0] sweep_event [SWEEP_WINDOW][8];
+    bit          sweep_lane [SWEEP_WINDOW][32];
+    bit          sweep_merge_cycle [SWEEP_WINDOW][8];
+    bit          sweep_own [SWEEP_WINDOW][8][8];
+    byte         sweep_shared [SWEEP_WINDOW][8][8];
+    int          sweep_end;
+    longint      sweep_start;
+    int          sweep_zeros;
+    int          sweep_next_slot [64];
+
+    // Trial being placed. A helper event goes on any free input other than
+    // the trial's own, and the helpers of one group on different inputs.
+    int          trial_count;
+    int          trial_owner;
+    int          trial_at [SWEEP_EVENTS];
+    int          trial_input [SWEEP_EVENTS];
+    int          trial_group [SWEEP_EVENTS];
+    int          trial_chosen [SWEEP_EVENTS];
+    logic [95:0] trial_word [SWEEP_EVENTS];
+    int          trial_stay [SWEEP_EVENTS];
+    int          trial_lanes;
+    int          trial_lane [2];
+    int          trial_lane_from [2];
+    int          trial_lane_to [2];
+    int          trial_holds;
+    int          trial_hold_from [2];
+    int          trial_hold_to [2];
+    int          trial_merge_bank;
+    int          trial_merge_at;
+
+    function void sweep_clear();
+      for (int at = 0; at < SWEEP_WINDOW; at++) begin
+        for (int index = 0; index < 8; index++) begin
+          sweep_used[at][index]        = 1'b0;
+          sweep_held[at][index]        = 1'b0;
+          sweep_merge_cycle[at][index] = 1'b0;
+          for (int bank = 0; bank < 8; bank++) begin
+            sweep_own[at][index][bank]    = 1'b0;
+            sweep_shared[at][index][bank] = 0;
+          end
+        end
+        for (int lane = 0; lane < 32; lane++)
+          sweep_lane[at][lane] = 1'b0;
+      end
+      sweep_end   = 0;
+      sweep_zeros = 0;
+      for (int port = 0; port < 64; port++)
+        sweep_next_slot[port] = 0;
+    endfunction
+
+    // A slot of the port with nothing requested and no grant yet in the sweep
+    function int sweep_slot(int port);
+      int slot;
+      slot = sweep_next_slot[port];
+      while (slot < ZERO_SLOT && grants_per_slot[port][slot] != 0)
+        slot++;
+      if (slot >= ZERO_SLOT) begin
+        fail($sformatf("queue sweep: port %0d has no unused slot left", port));
+        slot = ZERO_SLOT - 1;
+      end
+      sweep_next_slot[port] = slot + 1;
+      return slot;
+    endfunction
+
+    function void trial_clear(int owner);
+      trial_count      = 0;
+      trial_owner      = owner;
+      trial_lanes      = 0;
+      trial_holds      = 0;
+      trial_merge_bank = -1;
+    endfunction
+
+    function void trial_own(int at, logic [95:0] word, int stay);
+      trial_add(at, trial_owner, -1, word, stay);
+    endfunction
+
+    function void trial_other(int at, int group, logic [95:0] word, int stay);
+      trial_add(at, -1, group, word, stay);
+    endfunction
+
+    function void trial_add(int at, int input_index, int group, logic [95:0] word, int stay);
+      if (trial_count >= SWEEP_EVENTS) begin
+        fail("queue sweep: too many events in one trial");
+        return;
+      end
+      trial_at[trial_count]    = at;
+      trial_input[trial_count] = input_index;
+      trial_group[trial_count] = group;
+      trial_word[trial_count]  = word;
+      trial_stay[trial_count]  = stay;
+      trial_count++;
+    endfunction
+
+    function void trial_reserve(int lane, int from, int to);
+      trial_lane[trial_lanes]      = lane;
+      trial_lane_from[trial_lanes] = from;
+      trial_lane_to[trial_lanes]   = to;
+      trial_lanes++;
+    endfunction
+
+    // The trial's own input sends nothing while it waits for a credit
+    function void trial_hold(int from, int to);
+      trial_hold_from[trial_holds] = from;
+      trial_hold_to[trial_holds]   = to;
+      trial_holds++;
+    endfunction
+
+    function bit input_fits(int at, int index, int bank, int stay, bit own);
+      if (at < 0 || at + stay >= SWEEP_WINDOW || sweep_used[at][index] || sweep_held[at][index])
+        return 1'b0;
+      for (int step = at; step <= at + stay; step++)
+        if (sweep_own[step][index][bank] || sweep_shared[step][index][bank] > (own ? 0 : 2))
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function bit trial_fits(int base);
+      for (int item = 0; item < trial_lanes; item++)
+        for (int at = base + trial_lane_from[item]; at <= base + trial_lane_to[item]; at++)
+          if (sweep_lane[at][trial_lane[item]])
+            return 1'b0;
+      if (trial_merge_bank >= 0 && sweep_merge_cycle[base + trial_merge_at][trial_merge_bank])
+        return 1'b0;
+      for (int item = 0; item < trial_holds; item++)
+        for (int at = base + trial_hold_from[item]; at <= base + trial_hold_to[item]; at++)
+          if (sweep_used[at][trial_owner])
+            return 1'b0;
+      for (int item = 0; item < trial_count; item++) begin
+        trial_chosen[item] = -1;
+        if (trial_input[item] >= 0) begin
+          if (!input_fits(base + trial_at[item], trial_input[item], int'(trial_word[item][7:5]), trial_stay[item],
+                          1'b1))
+            return 1'b0;
+          trial_chosen[item] = trial_input[item];
+        end
+      end
+      for (int item = 0; item < trial_count; item++) begin
+        int at;
+        int bank;
+        if (trial_input[item] >= 0)
+          continue;
+        at   = base + trial_at[item];
+        bank = int'(trial_word[item][7:5]);
+        for (int step = 0; step < 8 && trial_chosen[item] < 0; step++) begin
+          int index;
+          bit free;
+          index = (at + item + step) % 8;
+          free  = index != trial_owner;
+          for (int other = 0; other < trial_count && free; other++)
+            if (other != item && trial_chosen[other] == index &&
+                (trial_at[other] == trial_at[item] || (trial_group[item] >= 0 && trial_group[other] == trial_group[item])))
+              free = 1'b0;
+          if (free && input_fits(at, index, bank, trial_stay[item], 1'b0))
+            trial_chosen[item] = index;
+        end
+        if (trial_chosen[item] < 0)
+          return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Places the trial at the first cycle from the earliest where it fits
+    function int trial_place(int earliest);
+      int base;
+      base = earliest;
+      while (!trial_fits(base)) begin
+        base++;
+        if (base >= SWEEP_WINDOW - 64) begin
+          fail("queue sweep: plan longer than its window");
+          return -1;
+        end
+      end
+      for (int item = 0; item < trial_count; item++) begin
+        int at;
+        int index;
+        int bank;
+        at    = base + trial_at[item];
+        index = trial_chosen[item];
+        bank  = int'(trial_word[item][7:5]);
+        sweep_used[at][index]  = 1'b1;
+        sweep_event[at][index] = trial_word[item];
+        for (int step = at; step <= at + trial_stay[item]; step++)
+          if (trial_input[item] >= 0)
+            sweep_own[step][index][bank] = 1'b1;
+          else
+            sweep_shared[step][index][bank]++;
+        sweep_end = max_int(sweep_end, at + trial_stay[item]);
+        if (trial_word[item][1:0] == KIND_DEMAND[1:0] && trial_word[item][35:20] == '0)
+          sweep_zeros++;
+      end
+      for (int item = 0; item < trial_holds; item++)
+        for (int at = base + trial_hold_from[item]; at <= base + trial_hold_to[item]; at++)
+          sweep_held[at][trial_owner] = 1'b1;
+      for (int item = 0; item < trial_lanes; item++)
+        for (int at = base + trial_lane_from[item]; at <= base + trial_lane_to[item]; at++)
+          sweep_lane[at][trial_lane[item]] = 1'b1;
+      if (trial_merge_bank >= 0)
+        sweep_merge_cycle[base + trial_merge_at][trial_merge_bank] = 1'b1;
+      return base;
+    endfunction
+
+    // Sends every planned event in its cycle and checks that it was
+    // accepted there
+    task sweep_run(string what);
+      int late;
+      late       = 0;
+      sweep_start = cycle;
+      for (int at = 0; at <= sweep_end; at++) begin
+        for (int index = 0; index < 8; index++)
+          if (sweep_used[at][index])
+            send(index, sweep_event[at][index]);
+        tick();
+        for (int index = 0; index < 8; index++)
+          if (sweep_used[at][index] && input_queue[index].size() != 0) begin
+            late++;
+            if (late <= 4)
+              fail($sformatf("%s: event on input %0d planned for cycle %0d not accepted in it", what, index,
+                             sweep_start + at));
+          end
+      end
+      wait_accepted();
+      if (late > 4)
+        fail($sformatf("%s: %0d events accepted after their planned cycle", what, late));
+    endtask
+
+    function logic [95:0] landed_word(int port);
+      return event_word(KIND_LANDED, port, FILLER_SLOT, 0, 0, 1);
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Holding entries at every bank, input and queue entry
+    // -----------------------------------------------------------------------
+
+    // A demand D of input X to an idle port P waits behind returns R of X to
+    // P. They are holding entries and go by rule 1 one a cycle, so D's first
+    // grant comes 7 cycles plus one for each R after its acceptance.
+    // Demands of zero units to the lane's other port Q keep rule 1 busy
+    // until D arrives, so that no R leaves by rule 4 before. A return of X to
+    // Q, taken by rule 4, leaves the event pointer at X, and four other
+    // inputs send returns to Q as D arrives, so an R that is not taken as a
+    // holding entry waits behind those four.
+    //
+    // Pattern  Input X, from the base cycle c             Entries
+    // 0        R c, D c+1                                 R e0, D e1
+    // 1        R c, c+1, D c+2                            R e0 e1, D e2
+    // 2        R c to c+2, D c+3                          R e0 e1 e2, D e3
+    // 3        S c-1 (another lane), R c to c+2, D c+3    R e1 e0 e2, D e3
+    // 4        R c to c+3, D c+6, first R by rule 4       R e1 e2 e3, D e0
+    localparam int HOLD_SWEEP_PATTERNS = 5;
+    localparam int HOLD_SWEEP_FEEDERS  = 4;
+    localparam int HOLD_SWEEP_TRIALS   = 8 * 8 * HOLD_SWEEP_PATTERNS;
+
+    int     hold_trial_bank [HOLD_SWEEP_TRIALS];
+    int     hold_trial_lane [HOLD_SWEEP_TRIALS];
+    int     hold_trial_input [HOLD_SWEEP_TRIALS];
+    int     hold_trial_pattern [HOLD_SWEEP_TRIALS];
+    int     hold_trial_port [HOLD_SWEEP_TRIALS];
+    int     hold_trial_slot [HOLD_SWEEP_TRIALS];
+    int     hold_trial_returns [HOLD_SWEEP_TRIALS];
+    int     hold_trial_base [HOLD_SWEEP_TRIALS];
+
+    int     hold_lane_free [32];
+
+    function void hold_trial(int number, int bank, int lane, int input_index, int pattern, int parity);
+      int port;
+      int other;
+      int spacer_lane;
+      int returns;
+      int sent;
+      int demand_at;
+      int take;
+      int from;
+      int zeros;
+      int zero_at [5];
+      port        = 8 * bank + 2 * lane + parity;
+      other       = port ^ 1;
+      spacer_lane = lane ^ 2;
+      returns     = (pattern <= 2) ? pattern + 1 : 3;
+      sent        = (pattern == 4) ? 4 : returns;
+      case (pattern)
+        0:       begin demand_at = 1; take = 4;  zeros = 1; zero_at = '{0, 0, 0, 0, 0}; end
+        1:       begin demand_at = 2; take = 6;  zeros = 2; zero_at = '{0, 1, 0, 0, 0}; end
+        4:       begin demand_at = 6; take = 11; zeros = 5; zero_at = '{0, 1, 3, 4, 5}; end
+        default: begin demand_at = 3; take = 8;  zeros = 3; zero_at = '{0, 1, 2, 0, 0}; end
+      endcase
+      from = (pattern == 3) ? -5 : (pattern == 4) ? 0 : -4;
+      hold_trial_bank[number]    = bank;
+      hold_trial_lane[number]    = lane;
+      hold_trial_input[number]   = input_index;
+      hold_trial_pattern[number] = pattern;
+      hold_trial_port[number]    = port;
+      hold_trial_slot[number]    = sweep_slot(port);
+      hold_trial_returns[number] = returns;
+
+      trial_clear(input_index);
+      if (pattern != 4)
+        trial_own(from, landed_word(other), 3);
+      if (pattern == 3) begin
+        trial_own(-1, landed_word(8 * bank + 2 * spacer_lane), 3);
+        trial_reserve(4 * bank + spacer_lane, -1, 2);
+      end
+      for (int step = 0; step < sent; step++)
+        trial_own(step, landed_word(port), take + 2 - step);
+      trial_own(demand_at, demand_word(port, hold_trial_slot[number], 1), take + 2 - demand_at);
+      for (int item = 0; item < zeros; item++)
+        trial_other(zero_at[item], -1, demand_word(other, ZERO_SLOT, 0), 4);
+      for (int feeder = 0; feeder < HOLD_SWEEP_FEEDERS; feeder++)
+        trial_other(demand_at, 0, landed_word(other), take + HOLD_SWEEP_FEEDERS + 4 - demand_at);
+      trial_reserve(4 * bank + lane, from, take + HOLD_SWEEP_FEEDERS + 2);
+
+      // The input waits for a credit after its fourth entry in the bank
+      if (pattern == 4) begin
+        trial_hold(4, 5);
+        trial_hold(demand_at + 1, demand_at + 3);
+      end else if (pattern >= 2) begin
+        trial_hold(demand_at + 1, demand_at + 3);
+      end
+
+      // The merge sends the demand's first grant three cycles after its take
+      trial_merge_bank = bank;
+      trial_merge_at   = take + 3;
+
+      hold_trial_base[number] = trial_place(max_int(8, hold_lane_free[4 * bank + lane] - from));
+      hold_lane_free[4 * bank + lane] = hold_trial_base[number] + take + HOLD_SWEEP_FEEDERS + 3;
+    endfunction
+
+    task sweep_holding();
+      logic [31:0] empty_before;
+      logic [31:0] empty_after;
+      int          worst [HOLD_SWEEP_PATTERNS];
+      int          number;
+      int          zeros;
+      for (int port = 0; port < 64; port++)
+        land_mode[port] = 0;
+      ahb_read(REG_EMPTY_PICKS, empty_before);
+
+      // Every input in every pattern at every bank, lanes and ports varied
+      sweep_clear();
+      for (int lane = 0; lane < 32; lane++)
+        hold_lane_free[lane] = 0;
+      number = 0;
+      for (int step = 0; step < 8 * HOLD_SWEEP_PATTERNS; step++)
+        for (int bank = 0; bank < 8; bank++) begin
+          int input_index;
+          int pattern;
+          input_index = (bank + step) % 8;
+          pattern     = (step / 8 + bank) % HOLD_SWEEP_PATTERNS;
+          hold_trial(number, bank, (input_index + pattern + bank) % 4, input_index, pattern,
+                     (input_index + step / 8) % 2);
+          number++;
+        end
+      zeros = sweep_zeros;
+      note($sformatf("holding sweep: %0d trials planned over %0d cycles", number, sweep_end + 1));
+      sweep_run("holding sweep");
+      wait_grants_quiet(30);
+
+      for (int pattern = 0; pattern < HOLD_SWEEP_PATTERNS; pattern++)
+        worst[pattern] = 0;
+      for (int trial = 0; trial < number; trial++) begin
+        int latency;
+        int bound;
+        latency = latency_last[hold_trial_port[trial]][hold_trial_slot[trial]];
+        bound   = LATENCY_LONE + hold_trial_returns[trial];
+        worst[hold_trial_pattern[trial]] = max_int(worst[hold_trial_pattern[trial]], latency);
+        if (latency < 0)
+          fail($sformatf("holding sweep: demand to idle port %0d slot %0d (input %0d, bank %0d lane %0d, pattern %0d at cycle %0d) got no first grant",
+                         hold_trial_port[trial], hold_trial_slot[trial], hold_trial_input[trial],
+                         hold_trial_bank[trial], hold_trial_lane[trial], hold_trial_pattern[trial],
+                         sweep_start + hold_trial_base[trial]));
+        else if (latency > bound)
+          fail($sformatf("holding sweep: demand to idle port %0d behind %0d returns of input %0d (bank %0d lane %0d, pattern %0d at cycle %0d) got its first grant after %0d cycles, expected at most %0d",
+                         hold_trial_port[trial], hold_trial_returns[trial], hold_trial_input[trial],
+                         hold_trial_bank[trial], hold_trial_lane[trial], hold_trial_pattern[trial],
+                         sweep_start + hold_trial_base[trial], latency, bound));
+      end
+      note($sformatf("holding sweep: worst first grant by pattern %0d, %0d, %0d, %0d and %0d cycles, bounds 8, 9, 10, 10 and 10",
+                     worst[0], worst[1], worst[2], worst[3], worst[4]));
+
+      // Only the demands of zero units find nothing requested
+      ahb_read(REG_EMPTY_PICKS, empty_after);
+      if (empty_after - empty_before != zeros)
+        fail($sformatf("holding sweep: EMPTY_PICKS rose by %0d, expected %0d for the demands of zero units",
+                       empty_after - empty_before, zeros));
     endtask
 
     // =======================================================================
