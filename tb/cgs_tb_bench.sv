@@ -4464,6 +4464,7 @@ package cgs_tb_bench_pkg;
       land_mode[60] = 1;
       return_all(60);
       drain(1000);
+      sweep_older_first();
       check_counters(1'b1);
     endtask
 
@@ -6503,6 +6504,148 @@ package cgs_tb_bench_pkg;
       ahb_read(REG_EMPTY_PICKS, empty_after);
       if (empty_after - empty_before != zeros)
         fail($sformatf("holding sweep: EMPTY_PICKS rose by %0d, expected %0d for the demands of zero units",
+                       empty_after - empty_before, zeros));
+    endtask
+
+    // -----------------------------------------------------------------------
+    // The older of an input's two candidates in a lane goes first
+    // -----------------------------------------------------------------------
+
+    // Input X sends a first-grant demand A to one port of a lane and, one to
+    // three cycles later, a demand B to the other port. Demands of zero units
+    // to B's port from other inputs, accepted with A and ahead of X in the
+    // lane's first-grant round robin, keep rule 1 busy until B has waited
+    // three cycles, so that A and B meet as candidates of one input with
+    // equal waits, and A must be granted first. Before X's first trial on a
+    // lane, a demand of zero units from X moves the round robin to X, and
+    // every trial leaves it there.
+    //
+    // Variant  Input X, from the base cycle c             Entries
+    // 0        S c-1 (another lane), A c, B c+1           A e1, B e0
+    // 1        A c, B c+1                                 A e0, B e1
+    // 2        A c, return to A's port c+1, B c+2         A e0, B e2
+    // 3        A c, returns to A's port c+1, c+2, B c+3   A e0, B e3
+    //
+    // Each variant runs with B on the lane's even port and on its odd port.
+    localparam int OLDER_SWEEP_VARIANTS = 8;
+    localparam int OLDER_SWEEP_TRIALS   = 32 * 8 * OLDER_SWEEP_VARIANTS;
+
+    int older_trial_lane [OLDER_SWEEP_TRIALS];
+    int older_trial_input [OLDER_SWEEP_TRIALS];
+    int older_trial_variant [OLDER_SWEEP_TRIALS];
+    int older_trial_first_port [OLDER_SWEEP_TRIALS];
+    int older_trial_first_slot [OLDER_SWEEP_TRIALS];
+    int older_trial_second_port [OLDER_SWEEP_TRIALS];
+    int older_trial_second_slot [OLDER_SWEEP_TRIALS];
+    int older_trial_second_at [OLDER_SWEEP_TRIALS];
+    int older_trial_base [OLDER_SWEEP_TRIALS];
+    int older_lane_free [32];
+
+    function void older_trial(int number, int lane, int input_index, int variant, bit pointer);
+      int bank;
+      int spacers;
+      int first_port;
+      int second_port;
+      int from;
+      int done;
+      bank        = lane / 4;
+      spacers     = (variant % 4 >= 2) ? variant % 4 - 1 : 0;
+      first_port  = 2 * lane + ((variant < 4) ? 1 : 0);
+      second_port = first_port ^ 1;
+      done        = 2 * spacers + 8;
+      older_trial_lane[number]        = lane;
+      older_trial_input[number]       = input_index;
+      older_trial_variant[number]     = variant;
+      older_trial_first_port[number]  = first_port;
+      older_trial_first_slot[number]  = sweep_slot(first_port);
+      older_trial_second_port[number] = second_port;
+      older_trial_second_slot[number] = sweep_slot(second_port);
+      older_trial_second_at[number]   = spacers + 1;
+
+      trial_clear(input_index);
+      from = 0;
+      if (pointer) begin
+        from = -4;
+        trial_own(-4, demand_word(second_port, ZERO_SLOT, 0), 3);
+      end
+      if (variant % 4 == 0) begin
+        int spacer_lane;
+        spacer_lane = (lane % 4) ^ 2;
+        from        = min_int(from, -1);
+        trial_own(-1, landed_word(8 * bank + 2 * spacer_lane), 3);
+        trial_reserve(4 * bank + spacer_lane, -1, 2);
+      end
+      trial_own(0, demand_word(first_port, older_trial_first_slot[number], 1), done);
+      for (int step = 1; step <= spacers; step++)
+        trial_own(step, landed_word(first_port), done - step);
+      trial_own(spacers + 1, demand_word(second_port, older_trial_second_slot[number], 1), done - spacers - 1);
+      for (int other = 1; other <= spacers + 3; other++)
+        trial_other(0, -1, demand_word(second_port, ZERO_SLOT, 0), spacers + 7);
+      trial_reserve(lane, from, done);
+      if (spacers == 2)
+        trial_hold(4, 8);
+
+      older_trial_base[number] = trial_place(max_int(8, older_lane_free[lane] - from));
+      older_lane_free[lane]    = older_trial_base[number] + done + 1;
+    endfunction
+
+    task sweep_older_first();
+      logic [31:0] empty_before;
+      logic [31:0] empty_after;
+      int          number;
+      int          zeros;
+      int          checked;
+      for (int port = 0; port < 64; port++)
+        land_mode[port] = 0;
+      ahb_read(REG_EMPTY_PICKS, empty_before);
+
+      // Every lane of every bank, every input and every variant
+      sweep_clear();
+      for (int lane = 0; lane < 32; lane++)
+        older_lane_free[lane] = 0;
+      number = 0;
+      for (int step = 0; step < 8 * OLDER_SWEEP_VARIANTS; step++)
+        for (int lane = 0; lane < 32; lane++) begin
+          int input_index;
+          input_index = (lane + step / OLDER_SWEEP_VARIANTS) % 8;
+          older_trial(number, lane, input_index, step % OLDER_SWEEP_VARIANTS, step % OLDER_SWEEP_VARIANTS == 0);
+          number++;
+        end
+      zeros = sweep_zeros;
+      note($sformatf("older-first sweep: %0d trials planned over %0d cycles", number, sweep_end + 1));
+      sweep_run("older-first sweep");
+      wait_grants_quiet(30);
+
+      checked = 0;
+      for (int trial = 0; trial < number; trial++) begin
+        int first_port;
+        int first_slot;
+        int second_port;
+        int second_slot;
+        first_port  = older_trial_first_port[trial];
+        first_slot  = older_trial_first_slot[trial];
+        second_port = older_trial_second_port[trial];
+        second_slot = older_trial_second_slot[trial];
+        if (grants_per_slot[first_port][first_slot] != 1 || grants_per_slot[second_port][second_slot] != 1)
+          fail($sformatf("older-first sweep: input %0d, bank %0d lane %0d variant %0d at cycle %0d: %0d and %0d grants for one-unit demands to port %0d slot %0d and port %0d slot %0d",
+                         older_trial_input[trial], older_trial_lane[trial] / 4, older_trial_lane[trial] % 4,
+                         older_trial_variant[trial], sweep_start + older_trial_base[trial],
+                         grants_per_slot[first_port][first_slot], grants_per_slot[second_port][second_slot],
+                         first_port, first_slot, second_port, second_slot));
+        else if (grant_edge[second_port][second_slot] < grant_edge[first_port][first_slot])
+          fail($sformatf("older-first sweep: input %0d, bank %0d lane %0d variant %0d: demand to port %0d accepted at cycle %0d granted at cycle %0d, before the older one to port %0d at cycle %0d",
+                         older_trial_input[trial], older_trial_lane[trial] / 4, older_trial_lane[trial] % 4,
+                         older_trial_variant[trial], second_port,
+                         sweep_start + older_trial_base[trial] + older_trial_second_at[trial],
+                         grant_edge[second_port][second_slot], first_port, grant_edge[first_port][first_slot]));
+        else
+          checked++;
+      end
+      note($sformatf("older-first sweep: %0d of %0d pairs granted older first", checked, number));
+
+      ahb_read(REG_EMPTY_PICKS, empty_after);
+      if (empty_after - empty_before != zeros)
+        fail($sformatf("older-first sweep: EMPTY_PICKS rose by %0d, expected %0d for the demands of zero units",
                        empty_after - empty_before, zeros));
     endtask
 
