@@ -4373,6 +4373,7 @@ package cgs_tb_bench_pkg;
       drain(1000);
       write_config(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
       write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+      sweep_merge_order();
       check_counters(1'b1);
     endtask
 
@@ -6647,6 +6648,90 @@ package cgs_tb_bench_pkg;
       if (empty_after - empty_before != zeros)
         fail($sformatf("older-first sweep: EMPTY_PICKS rose by %0d, expected %0d for the demands of zero units",
                        empty_after - empty_before, zeros));
+    endtask
+
+    // -----------------------------------------------------------------------
+    // First grants leave the merge oldest first, at every bank
+    // -----------------------------------------------------------------------
+
+    // Every output is held while six first grants of lane F of its bank fill
+    // the top's first-grant queue and skid buffer, which leaves the merge's
+    // round robin at lane F. A demand to lane M and, four cycles later, one
+    // to lane L = F+1 then wait at the merge. The older must leave first,
+    // although the round robin alone would send lane L first. In twelve
+    // rounds every bank meets every ordered pair of lanes L and M.
+    localparam int MERGE_SWEEP_FILL    = 6;
+    localparam int MERGE_SWEEP_OLDER   = 8;
+    localparam int MERGE_SWEEP_YOUNGER = 12;
+    localparam int MERGE_SWEEP_HOLD    = 18;
+    localparam int MERGE_SWEEP_ROUND   = 32;
+
+    task sweep_merge_order();
+      int checked;
+      for (int port = 0; port < 64; port++)
+        land_mode[port] = 0;
+      sweep_clear();
+      checked = 0;
+      for (int round = 0; round < 12; round++) begin
+        int     fill_lane [8];
+        int     older_lane [8];
+        int     younger_lane [8];
+        int     older_port [8];
+        int     older_slot [8];
+        int     younger_port [8];
+        int     younger_slot [8];
+        longint start;
+        start = cycle;
+        for (int bank = 0; bank < 8; bank++) begin
+          int pair;
+          pair                   = (round + bank) % 12;
+          younger_lane[bank]     = pair / 3;
+          older_lane[bank]       = (younger_lane[bank] + 1 + pair % 3) % 4;
+          fill_lane[bank]        = (younger_lane[bank] + 3) % 4;
+          older_port[bank]       = 8 * bank + 2 * older_lane[bank] + round % 2;
+          older_slot[bank]       = sweep_slot(older_port[bank]);
+          younger_port[bank]     = 8 * bank + 2 * younger_lane[bank] + (round / 2) % 2;
+          younger_slot[bank]     = sweep_slot(younger_port[bank]);
+          ready_hold_until[bank] = start + MERGE_SWEEP_HOLD;
+        end
+        for (int step = 0; step <= MERGE_SWEEP_YOUNGER; step++) begin
+          for (int index = 0; index < 8; index++) begin
+            if (step < MERGE_SWEEP_FILL) begin
+              int bank;
+              int port;
+              bank = (index - step + 8) % 8;
+              port = 8 * bank + 2 * fill_lane[bank] + step % 2;
+              send(index, demand_word(port, sweep_slot(port), 1));
+            end else if (step == MERGE_SWEEP_OLDER) begin
+              send(index, demand_word(older_port[(index + 2) % 8], older_slot[(index + 2) % 8], 1));
+            end else if (step == MERGE_SWEEP_YOUNGER) begin
+              send(index, demand_word(younger_port[(index + 1) % 8], younger_slot[(index + 1) % 8], 1));
+            end
+          end
+          tick();
+          if (!inputs_empty())
+            fail($sformatf("merge sweep, round %0d: events of cycle %0d not accepted in it", round, cycle - 1));
+        end
+        while (cycle < start + MERGE_SWEEP_ROUND)
+          tick();
+        for (int bank = 0; bank < 8; bank++) begin
+          if (grants_per_slot[older_port[bank]][older_slot[bank]] != 1 ||
+              grants_per_slot[younger_port[bank]][younger_slot[bank]] != 1)
+            fail($sformatf("merge sweep, round %0d: %0d and %0d first grants for one-unit demands to ports %0d and %0d, expected one each",
+                           round, grants_per_slot[older_port[bank]][older_slot[bank]],
+                           grants_per_slot[younger_port[bank]][younger_slot[bank]], older_port[bank],
+                           younger_port[bank]));
+          else if (grant_edge[younger_port[bank]][younger_slot[bank]] <
+                   grant_edge[older_port[bank]][older_slot[bank]])
+            fail($sformatf("merge sweep, round %0d: first grant of lane %0d (port %0d, accepted at cycle %0d) left output %0d at cycle %0d, before that of lane %0d (port %0d, accepted %0d cycles earlier) at cycle %0d",
+                           round, younger_lane[bank], younger_port[bank], start + MERGE_SWEEP_YOUNGER, bank,
+                           grant_edge[younger_port[bank]][younger_slot[bank]], older_lane[bank], older_port[bank],
+                           MERGE_SWEEP_YOUNGER - MERGE_SWEEP_OLDER, grant_edge[older_port[bank]][older_slot[bank]]));
+          else
+            checked++;
+        end
+      end
+      note($sformatf("merge sweep: %0d of 96 pairs left their output oldest first", checked));
     endtask
 
     // =======================================================================
