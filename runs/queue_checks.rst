@@ -380,3 +380,283 @@ not built. The holding-entry check depends on where the event round robin
 stands when input 1 sends, so only five of its eight trials fail on copy 0.
 Wide units are checked on grant-lost events only, not on demands or
 data-landed events.
+
+8. Checks at Every Bank for the Top's Survivors
+===============================================
+
+8.1 Cause
+---------
+
+The sign-off run of d5d3e54 caught 23 of the 30 mutants that it drew over all
+modules of ``cgs_top``, where 26 are required, and 19 of the 20 that it drew
+in control logic. At the top level a mutant changes one bank instance, and
+the checks of section 7 run at one bank, lane and input each. The following
+table gives the seven survivors of the first draw, numbered as in that run's
+mutant list.
+
+=======  ==============================================  ==========================================
+Mutant   Change                                          Rule broken
+=======  ==============================================  ==========================================
+0        Fresh bit of entry 2 of input 1 in bank 2       The class of an event is judged as it
+         stuck at 0, so the entry keeps a class flag     reaches the pins and travels with it
+         that it was never given                         (Event Queues and Dispatch)
+1        Oldest-candidate bit of entry 1 of input 0 in   Of an input's two candidates in a lane,
+         lane 1 of bank 6 read as 1 at the even port     the older goes first (Event Queues and
+                                                         Dispatch)
+7        ``memory_valid`` of lane 2 of bank 7 read as 1  None seen at the pins (section 8.5)
+         in the M-stage first-grant count
+11       One age compare of the merge of bank 0 stuck    First grants leave the merge oldest first
+         at 0                                            (Grant Merge)
+15       Bit 3 of the reset value of the scrub claim's   None seen at the pins (section 8.5)
+         wait count of lane 2 of bank 4 inverted
+28       Stored holding bit of entry 3 of input 1 in     Earlier events of a demand's input to its
+         bank 3 read as 0                                port go by rule 1 as holding entries
+29       Port match of entry 0 of input 7 in bank 1      As for 28
+         stuck at 0
+=======  ==============================================  ==========================================
+
+The twelve runs of c03f659 pass on all seven in the mutant build of that run,
+rebuilt from its command files with the testbench of c03f659. Survivor 109 of the
+control draw, a first-grant pointer that moves without a take, is shown
+harmless by ``make dispatch-proof`` and was left alone.
+
+8.2 Checks
+----------
+
+Three sweeps were added, each at the end of one run. What they check depends
+on the queue entry that an event takes and on the cycle in which a lane can
+first take it, so their events are planned to the cycle, and a run fails when
+a planned event is not accepted in its cycle. While a trial's own events stay
+in their queue, no other event of that input enters the same bank, and a
+helper event shares its queue with at most two others, so that no input waits
+for a credit that the plan does not expect. The following table gives the
+three sweeps.
+
+============  ============  ======  ======  ==================================================
+Sweep         Run           Trials  Cycles  Requirement
+============  ============  ======  ======  ==================================================
+Holding       order         320     966     A demand to an idle port behind k returns of its
+                                            input to that port gets its first grant within
+                                            7 + k cycles, and ``EMPTY_PICKS`` rises only for
+                                            the demands of zero units.
+Older first   echo          2,048   3,302   Of two first-grant demands of one input to the
+                                            two ports of a lane, the older is granted first,
+                                            and each gets one grant.
+Merge order   backpressure  96      384     Of two first grants waiting at a bank's merge,
+                                            the older leaves the output first.
+============  ============  ======  ======  ==================================================
+
+In a holding trial, input X sends one to three returns R to an idle port P and
+then a demand D to P. Each R is then a holding entry and goes by rule 1, one a
+cycle, so D's first grant comes 7 cycles plus one for each R after its
+acceptance (Pipeline and Grant Latency). Demands of zero units to the lane's
+other port Q keep rule 1 busy until D arrives, so that no R leaves by rule 4
+before. A return of X to Q, taken by rule 4 before the trial, leaves the event
+pointer at X, and four other inputs send returns to Q as D arrives, so an R
+that is not taken as a holding entry waits behind those four. Every bank runs
+every input in each of the five patterns of the following table, which
+together place the returns and the demand in every entry. The lane and port
+change from trial to trial.
+
+=======  ==========================================  ====================  =====
+Pattern  Events of input X from the base cycle c     Entries               Bound
+=======  ==========================================  ====================  =====
+0        R in c, D in c+1                            R e0, D e1            8
+1        R in c and c+1, D in c+2                    R e0 e1, D e2         9
+2        R in c to c+2, D in c+3                     R e0 e1 e2, D e3      10
+3        A return to another lane in c-1, R in c to  R e1 e0 e2, D e3      10
+         c+2, D in c+3
+4        R in c to c+3, the first taken by rule 4,   R e1 e2 e3, D e0      10
+         D in c+6
+=======  ==========================================  ====================  =====
+
+In an older-first trial, input X sends a first-grant demand A to one port of a
+lane and, one to three cycles later, a demand B to the other port. Three to
+five demands of zero units to B's port, from other inputs and accepted with
+A, come before X in the lane's first-grant round robin and keep rule 1 busy
+until B has waited three cycles. A and B then meet as candidates of one input
+with equal waits, and A must be granted first. Before X's first trial on a lane, a demand of zero units from
+X moves the round robin to X, and every trial leaves it there. Every lane runs
+every input in the four variants of the following table, each with B on the
+lane's even port and on its odd port.
+
+=======  ==================================================  ==========
+Variant  Events of input X from the base cycle c             Entries
+=======  ==================================================  ==========
+0        A return to another lane in c-1, A in c, B in c+1   A e1, B e0
+1        A in c, B in c+1                                    A e0, B e1
+2        A in c, a return to A's port in c+1, B in c+2       A e0, B e2
+3        A in c, returns to A's port in c+1 and c+2, B in    A e0, B e3
+         c+3
+=======  ==================================================  ==========
+
+In each round of the merge sweep all eight outputs are held for 18 cycles
+while six first grants of lane F of each bank fill the top's first-grant queue
+and skid buffer, which leaves the merge's round robin at lane F. A demand to
+lane M and, four cycles later, one to lane L = F + 1 then wait at the merge,
+and the older must leave first, although the round robin alone would send
+lane L first. In twelve rounds every bank meets all twelve ordered pairs of L
+and M. The check of section 7.2 at bank 4 stays as it was.
+
+8.3 Checks Seen to Fail
+-----------------------
+
+The mutant build of the sign-off run was rebuilt from the run's command files
+with the testbench of d9bd194, in a folder outside the repository, and each
+survivor was run through all twelve runs with ``+signoff_mutant=N``. The
+following table gives the runs that fail and their first failing line.
+
+======  ============  ==========================================================================
+Mutant  Run           First failing line
+======  ============  ==========================================================================
+0       order         holding sweep: EMPTY_PICKS rose by 899, expected 896 for the demands of
+                      zero units
+0       echo          older-first sweep: EMPTY_PICKS rose by 7944, expected 7936 for the
+                      demands of zero units
+1       echo          older-first sweep: input 0, bank 6 lane 1 variant 1 at cycle 4897: 1 and
+                      0 grants for one-unit demands to port 51 slot 57 and port 50 slot 57
+11      backpressure  merge sweep, round 8: first grant of lane 2 (port 4, accepted at cycle
+                      3348) left output 0 at cycle 3361, before that of lane 1 (port 2,
+                      accepted 4 cycles earlier) at cycle 3362
+28      order         holding sweep: demand to idle port 24 behind 3 returns of input 1 (bank 3
+                      lane 0, pattern 4 at cycle 4439) got its first grant after 14 cycles,
+                      expected at most 10
+29      order         holding sweep: event on input 7 planned for cycle 4441 not accepted in
+                      it
+======  ============  ==========================================================================
+
+In mutant 29 the returns of input 7 that should go by rule 1 stay longer in
+the queue of bank 1, so that two planned events of input 7 wait for credits
+and go late, and the trials of patterns 0 to 3 there get their first grants
+after 12 to 14 cycles, against bounds of 8 to 10. Pattern 4, whose entry 0 holds the demand, passes. Survivors 7 and 15
+pass all twelve runs. With ``+signoff_mutant=150`` all
+twelve runs pass on the mutant build, and the 42 mutants of both draws that
+the run of d5d3e54 caught still fail the run that caught them. The following
+table gives the scores of that mutant build before and after the change.
+
+=======  =====================  ==============  ===========
+Draw     Required               c03f659         d9bd194
+=======  =====================  ==============  ===========
+All      26 of 30               23              28
+Control  14 of 20               19              19
+=======  =====================  ==============  ===========
+
+The class flag of a queue entry has no reset. With its fresh bit stuck, entry
+2 of mutant 0 keeps its power-up value, which the mutant run shows set, so
+the returns that patterns 2 to 4 place there are taken as
+first-grant demands, find nothing requested and count in ``EMPTY_PICKS``.
+Where the flag is clear, the demand that pattern 1 places in entry 2 loses its
+class instead. A copy of the RTL outside the repository, with fresh bit 2
+stuck at 0 in every queue and the flag clear from the start, fails pattern 1
+at every bank, for example:
+
+.. code-block:: text
+
+   ERROR: cycle 5076: holding sweep: demand to idle port 15 behind 2 returns of input 1 (bank 1
+   lane 3, pattern 1 at cycle 4090) got its first grant after 16 cycles, expected at most 9
+
+In mutant 1 both ports of the lane chose input 0, and each port's choice beat
+the other's, so the lane took A and B in one operation and lost B. In mutant
+11 only one of the 96 merge pairs fails, the younger grant on lane 2 of bank 0
+with the older on lane 1, so the stuck compare is the one that clears lane 2
+when lane 1 is older. The one pair of the section 7 check could not reach it.
+
+8.4 Runs
+--------
+
+All twelve runs pass on ``rtl/`` and on the RTL of eb9a0b7, where a lane head
+of the first-grant class waits for a free first-grant entry and the top keeps
+its pass count through cycles in which nothing moves. The sweeps never fill a
+lane's first-grant entries, so that change does not reach them. The holding
+trials end exactly at their bounds on both. The trace build that ``make
+lane-bounds`` uses, which checks ``ev<i>_ready`` against the entries that the
+banks free, passes the twelve runs on ``rtl/``, run by hand with the target's
+reader but without its bad copy, and so does
+``tests/run_bench.sh`` (58.0 s of wall-clock time for the twelve runs).
+
+The following table gives the cycles and processor seconds of each run before
+and after the change, as the lower of two runs made one at a time on a machine
+shared with other work (load 3 to 6). Sign-off is the bench as the sign-off
+command builds it on ``rtl/``, bench the build of ``tests/run_bench.sh``, and
+mutant the sign-off run's mutant build with ``+signoff_mutant=150``.
+
++--------------+-----------------+-----------------+-----------------+-----------------+
+| Run          | Cycles          | Sign-off        | Bench           | Mutant          |
+|              +--------+--------+--------+--------+--------+--------+--------+--------+
+|              | Before | After  | Before | After  | Before | After  | Before | After  |
++==============+========+========+========+========+========+========+========+========+
+| workload     | 8,788  | 8,788  | 2.8    | 2.7    | 6.9    | 6.7    | 5.4    | 5.4    |
++--------------+--------+--------+--------+--------+--------+--------+--------+--------+
+| latency      | 19,828 | 19,828 | 5.7    | 5.7    | 15.0   | 15.1   | 11.9   | 12.1   |
++--------------+--------+--------+--------+--------+--------+--------+--------+--------+
+| credit       | 4,912  | 4,912  | 1.4    | 1.4    | 3.6    | 3.6    | 3.0    | 3.0    |
++--------------+--------+--------+--------+--------+--------+--------+--------+--------+
+| scrub        | 8,524  | 8,524  | 2.5    | 2.4    | 6.5    | 6.2    | 5.1    | 5.1    |
++--------------+--------+--------+--------+--------+--------+--------+--------+--------+
+| backpressure | 3,105  | 3,489  | 0.9    | 1.0    | 2.3    | 2.7    | 1.8    | 2.1    |
++--------------+--------+--------+--------+--------+--------+--------+--------+--------+
+| echo         | 2,015  | 5,354  | 0.7    | 1.7    | 1.5    | 4.0    | 1.2    | 3.2    |
++--------------+--------+--------+--------+--------+--------+--------+--------+--------+
+| reset        | 5,678  | 5,678  | 1.6    | 1.6    | 4.2    | 4.2    | 3.3    | 3.2    |
++--------------+--------+--------+--------+--------+--------+--------+--------+--------+
+| ahb          | 3,737  | 3,737  | 1.0    | 1.1    | 2.8    | 2.8    | 2.3    | 2.3    |
++--------------+--------+--------+--------+--------+--------+--------+--------+--------+
+| starve       | 3,240  | 3,240  | 0.9    | 0.9    | 2.4    | 2.4    | 2.0    | 2.0    |
++--------------+--------+--------+--------+--------+--------+--------+--------+--------+
+| order        | 4,126  | 5,128  | 1.2    | 1.6    | 3.1    | 3.7    | 2.4    | 3.0    |
++--------------+--------+--------+--------+--------+--------+--------+--------+--------+
+| rotation     | 5,105  | 5,105  | 1.5    | 1.6    | 4.0    | 4.2    | 3.2    | 3.1    |
++--------------+--------+--------+--------+--------+--------+--------+--------+--------+
+| paths        | 1,661  | 1,661  | 0.6    | 0.5    | 1.4    | 1.3    | 1.1    | 1.3    |
++--------------+--------+--------+--------+--------+--------+--------+--------+--------+
+| All          | 70,719 | 75,444 | 21.0   | 22.2   | 53.9   | 57.0   | 42.8   | 45.8   |
++--------------+--------+--------+--------+--------+--------+--------+--------+--------+
+
+The twelve runs stay within the 40 s of the sign-off command's bench check.
+The build of ``tests/run_bench.sh`` and the mutant build were above 40 s before
+the change as well. A profile of the echo run shows the planning of its 2,048
+trials at under 0.5% of the samples, the design's evaluation taking the rest.
+
+8.5 Not Caught
+--------------
+
+Survivor 7 cannot be seen at the pins. ``memory_valid`` is the M-stage copy
+of ``running`` and is low only in reset and in the initialisation after it.
+The other M-stage registers load only while the lane runs or the reset is
+applied, and ``running`` is low in every reset cycle after the first, so after
+a reset of two cycles or more they hold no grant operation when the lane
+starts again, and the forced bit changes nothing. After a reset of one cycle
+they may hold the operation of that cycle through the initialisation. The
+first-grant count then counts one entry more while all four are free after
+the reset, which leaves ``first_free`` set, and the pick, which reads the same
+two bits to skip a slot in flight, finds no ready slot, since the reset
+cleared them all. The execute stage loads nothing while ``memory_valid`` is
+low, so the held operation goes no further. On
+the RTL of eb9a0b7, ``memory_valid`` is also low after a cycle in which a
+lane head waits, but that cycle forms no grant operation, so the M stage's
+grant bit is low too.
+
+Survivor 15 cannot be seen either. The claim is cleared by the same reset,
+and a clear claim sets the wait count to 0 in the first cycle after the reset,
+before the count is read. The count is read only together with the claim, so
+the inverted reset value never reaches ``forced``.
+
+Both are reasoned from the RTL, not proved. The sign-off run notes that its
+survivors were not tried for differences that no output uses, since the
+design is too large.
+
+8.6 Not Checked
+---------------
+
+The holding sweep runs each pattern on one lane for each bank and input, so a
+fault of one lane's handling of one input's holding entries is reached only
+on the lanes that the sweep gives that input. The older-first sweep pairs two
+first-grant demands, not a holding entry with a demand. The Interface
+Description leaves free the order in which events of one input to different
+ports are taken, so the older-first sweep holds the design to the rule of the
+specification and must change with it. The merge sweep keeps its grants at
+the merge for less than 32 cycles, where arrivals are ordered.
+
+The sign-off command itself was not run. Its mutant bench was rebuilt by hand
+from the command files of the run of d5d3e54, on the RTL of that commit,
+which equals ``rtl/``. No mutants were drawn on the RTL of eb9a0b7.
