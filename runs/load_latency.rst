@@ -206,3 +206,153 @@ demand was taken by rule 4 without a free entry 11 times in the 16 seeds
 The 16 seeds are run on the RTL only. The netlists run the load
 only in the sign-off's workload run (8,000 cycles, four start states each).
 The traces were made for the worst demand of each failing run only.
+
+7. Lane with Its First-Grant Entries Taken, 144 Seeds
+=====================================================
+
+7.1 Runs
+--------
+
+A demand to an idle port that reaches dispatch while the four first-grant
+entries of its lane are taken was taken by rule 4 on the RTL of c03f659 and
+granted by the pick. This comes up in only a few runs in a hundred, which 16
+seeds can miss. ``make load-latency`` therefore now runs seeds 1 to 144,
+each with a window of 10,000 cycles after 300 cycles of warm-up, eight at a
+time on one build. ``LOAD_LATENCY_RTL`` and ``LOAD_LATENCY`` select another
+RTL folder and build folder, and ``LOAD_LATENCY_BUILD_JOBS`` the build's
+threads. The reader also prints the number of runs at each worst latency.
+
+The target was run on the RTL of c03f659, kept in a git worktree outside the
+repository, with a build folder of its own, and on ``rtl/`` at eb9a0b7 (the
+lane change of 505abb9 and the egress change of eb9a0b7):
+
+.. code-block:: text
+
+   make load-latency LOAD_LATENCY=<build folder> LOAD_LATENCY_RTL=<worktree>/rtl LOAD_LATENCY_BUILD_JOBS=4
+   make load-latency LOAD_LATENCY_BUILD_JOBS=4
+
+On eb9a0b7 it took 4.7 minutes, 1.5 minutes of them for the build at four
+threads and 3.2 minutes for the 144 runs. On c03f659 it took 3.0 minutes on
+a build that was already there. Both ran beside layout jobs. Seeds 1 to 240
+were also run once on each RTL with the same target.
+
+7.2 Figures
+-----------
+
+The following table gives every run that failed on either RTL, seeds 1 to
+240, with the worst latency in cycles and its demand (port/slot/input and
+acceptance cycle A) on c03f659 and on eb9a0b7, and the path of the worst
+demand of the failing RTL from a stage trace.
+
+====  =======  ==============  =====  =======  ==============  =====  ====================
+Seed  c03f659  Demand          A      eb9a0b7  Demand          A      Path
+====  =======  ==============  =====  =======  ==============  =====  ====================
+40    19       54/11/1         3,939  10       58/115/0        1,312  rule 4, pick
+49    17       44/108/0        7,137  11       15/51/5         5,448  rule 4, pick
+68    16       60/3/3          6,475  11       27/29/3         1,065  rule 4, pick
+74    13       28/65/5         5,075  15       48/34/7         7,906  first grant, 8 ahead
+78    15       55/1/7          6,349  13       63/60/6         2,094  first grant, 8 ahead
+92    23       37/34/4         668    10       0/50/2          750    rule 4, pick
+108   23       2/112/6         7,774  11       4/9/3           883    rule 4, pick
+168   26       49/2/3          4,971  11       22/7/1          2,466  not traced
+174   22       25/112/6        2,165  11       16/11/1         1,573  not traced
+186   11       19/68/1         4,640  15       15/23/2         3,535  first grant, 8 ahead
+198   18       34/100/6        9,302  10       49/93/0         2,608  not traced
+200   22       15/119/6        4,534  12       34/87/6         1,135  not traced
+211   19       16/11/6         9,304  11       16/11/6         9,304  not traced
+====  =======  ==============  =====  =======  ==============  =====  ====================
+
+On c03f659, 6 of the 144 runs fail, with 15 to 23 cycles, and 11 of the 240.
+Five of the six in the first 144 were taken by rule 4, formed no first grant
+and were granted by the pick, for example seed 92:
+
+.. code-block:: text
+
+   TRACE cycle 668 port 37 slot 34 accepted ev4
+   TRACE cycle 670 port 37 slot 34 dispatched
+   TRACE cycle 672 port 37 slot 34 execute ordinary
+   TRACE cycle 690 port 37 slot 34 bank_grant picked
+   TRACE cycle 691 port 37 slot 34 output gnt4
+
+On eb9a0b7 none of these fails, and 1 of the 144 runs fails (2 of the 240),
+each with 15 cycles. In both the demand formed its first grant, and the
+bank's grant register held a grant in every cycle from A+6, where a lone
+demand's grant would be, to the demand's own: seven first grants of the bank
+and one picked grant that the merge's eight-cycle count let through. In
+seed 74 the demand's lane also had its four entries taken when it reached
+dispatch, and it waited two cycles, but without the wait its grant would
+still have had the same eight ahead of it, as its trace shows. Seed 78 on
+c03f659 is of the same kind, with one first-grant demand of its lane ahead
+at dispatch and six first grants and one picked grant ahead at the merge.
+
+.. code-block:: text
+
+   TRACE cycle 7906 port 48 slot 34 accepted ev7
+   TRACE cycle 7908 port 48 slot 34 ahead at dispatch: demand port 0 slot 97 (first-grant demand)
+   TRACE cycle 7909 port 48 slot 34 dispatched
+   TRACE cycle 7910 port 48 slot 34 dispatched
+   TRACE cycle 7911 port 48 slot 34 dispatched
+   TRACE cycle 7913 port 48 slot 34 execute first grant
+   TRACE cycle 7915 port 48 slot 34 ahead at the merge: bank grant first port 6 slot 37
+   TRACE cycle 7916 port 48 slot 34 ahead at the merge: bank grant first port 1 slot 101
+   TRACE cycle 7917 port 48 slot 34 ahead at the merge: bank grant picked port 2 slot 96
+   TRACE cycle 7918 port 48 slot 34 ahead at the merge: bank grant first port 5 slot 40
+   TRACE cycle 7919 port 48 slot 34 ahead at the merge: bank grant first port 0 slot 97
+   TRACE cycle 7920 port 48 slot 34 bank_grant first
+   TRACE cycle 7921 port 48 slot 34 output gnt6
+
+The specification, section Pipeline and Grant Latency, lists a demand with
+more than seven first grants, holding entries, withheld cycles and picked
+grants ahead of it as outside the bound. The reader judges every run
+against 14 cycles, and a run may fail only as a known miss of
+``tests/load_latency_misses.txt``, which names the seed, port, slot and
+latency and must be the run's only error. Seed 74 is listed there with its
+cause. The workload run now notes, for each demand over the bound, how many
+grants its output carried in the cycles after the demand's lone latency and
+how many of them were first grants of demands that the bench measured. Such
+notes from the runs of bab5f80 on both RTLs are given in the following table
+(port/slot/input, latency L, grants carried in the L - 7 cycles before, and
+first grants of measured demands among them).
+
+====  =======  ========  ==  ========  ========
+Seed  RTL      Demand    L   Carried   Measured
+====  =======  ========  ==  ========  ========
+74    eb9a0b7  48/34/7   15  8 of 8    4
+40    c03f659  54/11/1   19  12 of 12  2
+49    c03f659  44/108/0  17  10 of 10  0
+68    c03f659  60/3/3    16  9 of 9    3
+78    c03f659  55/1/7    15  8 of 8    4
+92    c03f659  37/34/4   23  16 of 16  3
+108   c03f659  2/112/6   23  16 of 16  4
+====  =======  ========  ==  ========  ========
+
+Every output was busy in every cycle, so a busy output alone does not set
+the cases apart: on c03f659 the pick's grants of other slots filled it. The
+bench cannot tell a first grant from a picked grant at the output, and a
+first grant of a demand that it does not measure (a peer to the same port,
+for example) counts as not measured, so the list of known misses, with a
+trace of each, stands in for a rule. ``make load-latency`` on bab5f80
+(uniform load from 144 seeds, eight at a time) gives:
+
+.. code-block:: text
+
+   Worst latency of the runs: 10 cycles in 28 runs, 11 cycles in 65 runs, 12 cycles in 33 runs,
+   13 cycles in 14 runs, 14 cycles in 3 runs, 15 cycles in 1 run
+   MISS: seed 74: port 48 slot 34 after 15 cycles, listed in tests/load_latency_misses.txt
+   PASS: 144 runs, every latency within 14 cycles but 1 listed
+
+and on the RTL of c03f659 it fails with the six runs of the table above and
+with seed 74, whose listed miss does not occur there.
+
+The rates were 7,992 to 7,997 events and 5,986 to 6,005 grants per 1,000
+cycles on eb9a0b7, and 7,993 to 7,997 and 5,986 to 6,005 on c03f659.
+
+7.3 Not Checked
+---------------
+
+Seeds 168 to 211 of c03f659 were not traced. Seed 186 of eb9a0b7 (15
+cycles, outside the 144 seeds of the target) was traced as another case of
+eight grants ahead but is not in the list, since the target does not run it.
+A change of the RTL that moves the listed demand makes the target fail until
+the list is checked again. The load was run on the RTL only, not on the
+netlists.
