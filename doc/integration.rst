@@ -363,12 +363,13 @@ The under-load figure is the worst over every demand to an idle port in the
 workload run, which applies the uniform load of the specification, section
 "Throughput", for 8,000 cycles after 300 cycles of warm-up (about 7,800
 demands to idle ports). ``make load-latency`` runs the same load on the RTL
-from 16 seeds of 10,000 cycles, about 9,600 demands to idle ports in each,
-and measured at most LOAD_WORST cycles (``runs/load_latency.rst``). A demand
-under load waits only behind first grants of its bank accepted no later than
-it, behind the earlier events of its own input to its port, which go by the
-lane's first rule as holding entries, and for at most one picked grant at the
-merge and one at the output.
+from 144 seeds of 10,000 cycles, about 9,600 demands to idle ports in each. In
+its run on the RTL of commit eb9a0b7 every demand got its first grant within
+14 cycles except one, in seed 74, which got it after 15 cycles with seven
+first grants and one picked grant of its bank ahead of it and its output busy
+in every cycle after its lone latency (``runs/load_latency.rst``). The
+specification, section "Pipeline and Grant Latency", lists what delays a
+demand under load and the cases outside the bound, which include this one.
 
 Under the uniform load of the specification, section "Throughput", the
 block must take at least 7,900 events and give at least 5,900 grants per

@@ -424,7 +424,9 @@ goes by rule 1 ahead of its port's picks, which is intended, since it is
 bounded by the withholding below.
 
 Rule 1 takes the first-grant demand or holding entry that has waited longest
-since its arrival, with waits of three cycles or more counted as equal. The
+since its arrival, with waits of three cycles or more counted as equal. Each
+entry counts its own wait up to three cycles, so a long wait never wraps
+here. The
 dispatcher keeps two round-robin pointers over the inputs. The first-grant
 pointer chooses among the inputs whose entries have that longest wait, and
 the event pointer among the inputs that have a lane head. Each pointer moves
