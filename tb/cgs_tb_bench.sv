@@ -4259,6 +4259,104 @@ package cgs_tb_bench_pkg;
     localparam int MERGE_HOLD         = 12;
     localparam int MERGE_SPACING      = 80;
 
+    // -----------------------------------------------------------------------
+    // Held output and the event inputs
+    // -----------------------------------------------------------------------
+
+    // Output 0 is held while ten demands to port 0 fill its skid buffer (2),
+    // the top's first-grant queue (4) and the four first-grant entries of
+    // lane 0. The merge then holds no first-grant credit, so a lane head of
+    // the first-grant class must not wait and lane 0 takes each event of
+    // input 3 in the cycle after it arrives. The input's four credits for
+    // bank 0 then carry one event per cycle, and every event of the input
+    // must follow the one before within HELD_GAP cycles, which leaves a
+    // cycle each for a forced scrub and a forced pick of the lane.
+    localparam int HELD_INPUT  = 3;
+    localparam int HELD_FILL   = 10;
+    localparam int HELD_SETTLE = 24;
+    localparam int HELD_ROUNDS = 4;
+    localparam int HELD_GAP    = 3;
+    localparam int HELD_LIMIT  = 120;
+    localparam int HELD_SLOT   = 40;
+    localparam int HELD_SPARE  = FILLER_SLOT + 4;
+
+    // Round of five events for input 3: a demand to an idle port of lane 0,
+    // an echo, a demand to port 0, a return that finds nothing outstanding,
+    // and a demand to bank 1
+    function logic [95:0] held_event(int round, int position);
+      case (position)
+        0:       return demand_word(1, HELD_SLOT + round, 1);
+        1:       return event_word(KIND_ECHO, 0, HELD_SPARE, round % 8, 1, 0);
+        2:       return demand_word(0, HELD_SLOT + 16 + round, 16);
+        3:       return event_word((round % 2) ? KIND_LOST : KIND_LANDED, 1, HELD_SPARE, 0, 0, 1);
+        default: return demand_word(8 + round % 8, HELD_SLOT + round, 1);
+      endcase
+    endfunction
+
+    task held_output_inputs();
+      longint accepted [$];
+      longint start;
+      longint base;
+      longint ready_low_from;
+      int     total;
+      int     gap_worst;
+      bit     gap_failed;
+
+      // Output 0 held, its chain of first grants filled
+      ready_hold_until[0] = cycle + 100000;
+      for (int number = 0; number < HELD_FILL; number++)
+        send(number % 8, demand_word(0, HELD_SLOT + 32 + number, (number % 2) ? 16 : 1));
+      wait_accepted();
+      wait_cycles(HELD_SETTLE);
+
+      // Rounds of input 3, all offered at once
+      total = 5 * HELD_ROUNDS;
+      for (int round = 0; round < HELD_ROUNDS; round++)
+        for (int position = 0; position < 5; position++)
+          send(HELD_INPUT, held_event(round, position));
+      base           = events_per_input[HELD_INPUT];
+      start          = cycle;
+      ready_low_from = -1;
+      gap_worst      = 0;
+      gap_failed     = 1'b0;
+      while (accepted.size() < total && cycle - start < HELD_LIMIT) begin
+        tick();
+        if (events_per_input[HELD_INPUT] != base + accepted.size()) begin
+          int number;
+          int gap;
+          number = accepted.size();
+          accepted.push_back(cycle - 1);
+          ready_low_from = -1;
+          gap = (number == 0) ? int'(cycle - 1 - start) + 1 : int'(accepted[number] - accepted[number - 1]);
+          gap_worst = max_int(gap_worst, gap);
+          if (gap > HELD_GAP && !gap_failed) begin
+            logic [95:0] word;
+            gap_failed = 1'b1;
+            word = held_event(number / 5, number % 5);
+            fail($sformatf("held output, bank 0: event %0d of input %0d (%s to bank %0d port %0d) accepted in cycle %0d, %0d cycles after the one before, bound %0d",
+                           number, HELD_INPUT, kind_name(int'(word[1:0])), int'(word[7:5]),
+                           int'(word[7:2]), cycle - 1, gap, HELD_GAP));
+          end
+        end else if (bus.ev_ready[HELD_INPUT] !== 1'b1 && ready_low_from < 0) begin
+          ready_low_from = cycle;
+        end
+      end
+      $display("FIGURE held_output_input_gap_max %0d", gap_worst);
+      if (accepted.size() < total) begin
+        logic [95:0] word;
+        word = held_event(accepted.size() / 5, accepted.size() % 5);
+        fail($sformatf("held output, bank 0: input %0d accepted %0d of %0d events in %0d cycles, event %0d (%s to bank %0d port %0d) not accepted, ev%0d_ready low since cycle %0d",
+                       HELD_INPUT, accepted.size(), total, HELD_LIMIT, accepted.size(),
+                       kind_name(int'(word[1:0])), int'(word[7:5]), int'(word[7:2]), HELD_INPUT,
+                       ready_low_from));
+      end
+
+      // Released, every demand granted
+      ready_hold_until[0] = cycle;
+      wait_requests_done(400, "held output, bank 0, released");
+      drain(1000);
+    endtask
+
     task test_backpressure();
       longint start;
       longint base;
@@ -4344,6 +4442,9 @@ package cgs_tb_bench_pkg;
         end
       end
       drain(1000);
+
+      // Held output 0
+      held_output_inputs();
 
       // One lane at one grant per cycle: two slots on each of two ports
       write_config(REG_CREDIT_SIZE, 1);
