@@ -4357,6 +4357,163 @@ package cgs_tb_bench_pkg;
       drain(1000);
     endtask
 
+    // -----------------------------------------------------------------------
+    // Picked grants behind an output that stalls
+    // -----------------------------------------------------------------------
+
+    // Port 1 slot 0 asks for 1,023 units. Lane 0 has nothing else to do, so
+    // a picked grant of the slot waits from the slot's first grant at the
+    // output to its last. One-unit demands to ports 2 to 7 keep first grants
+    // queued, and output 0 is low one cycle in every eight. A picked grant
+    // goes after at most eight first grants at the merge and eight more at
+    // the top's queues, so at most STALL_PASS_BOUND grants of other ports
+    // may leave between two grants of port 1. A lane gets a new demand only
+    // while fewer than four of its own are on their way to the output, so
+    // each finds a free first-grant entry and forms a first grant, and its
+    // port never has a ready slot.
+    localparam int STALL_PORT       = 1;
+    localparam int STALL_SLOT       = 0;
+    localparam int STALL_UNITS      = SLOT_LIMIT_UNITS;
+    localparam int STALL_PERIOD     = 8;
+    localparam int STALL_LANE_LIMIT = 4;
+    localparam int STALL_WARMUP     = 24;
+    localparam int STALL_PASS_BOUND = 2 * PICKED_PASS_LIMIT;
+    localparam int STALL_LIMIT      = 1400;
+
+    int     stall_sent [8];
+    longint stall_granted [8];
+    int     stall_slot [8];
+    int     stall_input;
+    int     stall_turn [4];
+
+    function int stall_in_flight(int lane);
+      int count;
+      count = 0;
+      for (int port = 2 * lane; port < 2 * lane + 2; port++)
+        count += stall_sent[port] - int'(grants_per_port[port] - stall_granted[port]);
+      return count;
+    endfunction
+
+    // Lanes 1 to 3 topped up, with inputs 1 to 7 in turn
+    function void stall_top_up();
+      for (int lane = 1; lane < 4; lane++) begin
+        while (stall_in_flight(lane) < STALL_LANE_LIMIT) begin
+          int port;
+          int index;
+          index = -1;
+          for (int step = 0; step < 7 && index < 0; step++)
+            if (input_queue[1 + (stall_input + step) % 7].size() == 0)
+              index = 1 + (stall_input + step) % 7;
+          if (index < 0)
+            return;
+          port = 2 * lane + stall_turn[lane];
+          if (stall_slot[port] >= FILLER_SLOT)
+            return;
+          stall_input      = index % 7;
+          stall_turn[lane] = 1 - stall_turn[lane];
+          send(index, demand_word(port, stall_slot[port], 1));
+          stall_slot[port]++;
+          stall_sent[port]++;
+        end
+      end
+    endfunction
+
+    task stalled_output_picks();
+      longint start;
+      longint outputs_seen;
+      longint picked_seen;
+      longint picked_base;
+      longint last_picked;
+      int     passed;
+      int     passed_worst;
+      bit     counting;
+      bit     failed;
+      bit     done;
+
+      for (int port = 1; port < 8; port++) begin
+        land_mode[port]     = 0;
+        stall_sent[port]    = 0;
+        stall_granted[port] = grants_per_port[port];
+        stall_slot[port]    = 0;
+      end
+      stall_input = 0;
+      for (int lane = 0; lane < 4; lane++)
+        stall_turn[lane] = 0;
+      picked_base  = grants_per_slot[STALL_PORT][STALL_SLOT];
+      outputs_seen = grants_per_output[0];
+      picked_seen  = picked_base;
+      last_picked  = -1;
+      passed       = 0;
+      passed_worst = 0;
+      counting     = 1'b0;
+      failed       = 1'b0;
+
+      // Stream with output 0 low in one cycle of eight, the demand of
+      // 1,023 units once first grants queue up
+      start = cycle;
+      done  = 1'b0;
+      while (!done && cycle - start < STALL_LIMIT) begin
+        if (cycle - start == STALL_WARMUP)
+          send(0, demand_word(STALL_PORT, STALL_SLOT, STALL_UNITS));
+        if (cycle % STALL_PERIOD == 0)
+          ready_hold_until[0] = cycle + 1;
+        if (!failed)
+          stall_top_up();
+        tick();
+
+        // Grants of other ports between two grants of port 1
+        if (grants_per_output[0] != outputs_seen) begin
+          outputs_seen = grants_per_output[0];
+          if (grants_per_slot[STALL_PORT][STALL_SLOT] != picked_seen) begin
+            picked_seen  = grants_per_slot[STALL_PORT][STALL_SLOT];
+            if (counting)
+              passed_worst = max_int(passed_worst, passed);
+            counting     = requested[STALL_PORT][STALL_SLOT] != 0;
+            last_picked  = cycle - 1;
+            passed       = 0;
+          end else if (counting) begin
+            passed++;
+            if (passed > STALL_PASS_BOUND && !failed) begin
+              failed = 1'b1;
+              fail($sformatf("stalled output, bank 0: %0d grants of other ports left output 0 since the grant of port %0d slot %0d in cycle %0d, with %0d units of it requested, bound %0d",
+                             passed, STALL_PORT, STALL_SLOT, last_picked, requested[STALL_PORT][STALL_SLOT],
+                             STALL_PASS_BOUND));
+            end
+          end
+        end
+        done = cycle - start > STALL_WARMUP && !demand_pending[STALL_PORT][STALL_SLOT] &&
+               requested[STALL_PORT][STALL_SLOT] == 0;
+      end
+      passed_worst = max_int(passed_worst, passed);
+      $display("FIGURE stalled_output_picked_grants %0d", grants_per_slot[STALL_PORT][STALL_SLOT] - picked_base);
+      $display("FIGURE stalled_output_passed_max %0d", passed_worst);
+      if (requested[STALL_PORT][STALL_SLOT] != 0)
+        fail($sformatf("stalled output, bank 0: port %0d slot %0d still asks for %0d of %0d units after %0d cycles of the stream",
+                       STALL_PORT, STALL_SLOT, requested[STALL_PORT][STALL_SLOT], STALL_UNITS, cycle - start));
+
+      // Output ready again, the rest granted
+      ready_hold_until[0] = cycle;
+      wait_requests_done(1000, "stalled output, bank 0");
+      if (outstanding[STALL_PORT][STALL_SLOT] != STALL_UNITS)
+        fail($sformatf("stalled output, bank 0: port %0d slot %0d granted %0d units, asked for %0d", STALL_PORT,
+                       STALL_SLOT, outstanding[STALL_PORT][STALL_SLOT], STALL_UNITS));
+      for (int port = 2; port < 8; port++) begin
+        if (grants_per_port[port] - stall_granted[port] != stall_sent[port])
+          fail($sformatf("stalled output, bank 0: port %0d has %0d grants for %0d one-unit demands", port,
+                         grants_per_port[port] - stall_granted[port], stall_sent[port]));
+        for (int slot = 0; slot < stall_slot[port] && bank_pins; slot++)
+          if (!grant_first[port][slot])
+            fail($sformatf("stalled output, bank 0: one-unit demand to port %0d slot %0d was granted by the pick",
+                           port, slot));
+      end
+
+      for (int port = 1; port < 8; port++) begin
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      drain(2000);
+    endtask
+
     task test_backpressure();
       longint start;
       longint base;
@@ -4443,8 +4600,9 @@ package cgs_tb_bench_pkg;
       end
       drain(1000);
 
-      // Held output 0
+      // Held and stalling output 0
       held_output_inputs();
+      stalled_output_picks();
 
       // One lane at one grant per cycle: two slots on each of two ports
       write_config(REG_CREDIT_SIZE, 1);
