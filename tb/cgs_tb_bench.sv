@@ -4293,14 +4293,55 @@ package cgs_tb_bench_pkg;
       endcase
     endfunction
 
-    task held_output_inputs();
+    // Offers the events on one input at once. Each must be accepted within
+    // HELD_GAP cycles of the one before, and all within HELD_LIMIT cycles.
+    task check_input_pace(string name, string figure, int input_index, logic [95:0] words [$]);
       longint accepted [$];
       longint start;
       longint base;
       longint ready_low_from;
-      int     total;
       int     gap_worst;
       bit     gap_failed;
+      foreach (words[number])
+        send(input_index, words[number]);
+      base           = events_per_input[input_index];
+      start          = cycle;
+      ready_low_from = -1;
+      gap_worst      = 0;
+      gap_failed     = 1'b0;
+      while (accepted.size() < words.size() && cycle - start < HELD_LIMIT) begin
+        tick();
+        if (events_per_input[input_index] != base + accepted.size()) begin
+          int number;
+          int gap;
+          number = accepted.size();
+          accepted.push_back(cycle - 1);
+          ready_low_from = -1;
+          gap = (number == 0) ? int'(cycle - start) : int'(accepted[number] - accepted[number - 1]);
+          gap_worst = max_int(gap_worst, gap);
+          if (gap > HELD_GAP && !gap_failed) begin
+            gap_failed = 1'b1;
+            fail($sformatf("%s: event %0d of input %0d (%s to bank %0d port %0d) accepted in cycle %0d, %0d cycles after the one before, bound %0d",
+                           name, number, input_index, kind_name(int'(words[number][1:0])),
+                           int'(words[number][7:5]), int'(words[number][7:2]), cycle - 1, gap, HELD_GAP));
+          end
+        end else if (bus.ev_ready[input_index] !== 1'b1 && ready_low_from < 0) begin
+          ready_low_from = cycle;
+        end
+      end
+      $display("FIGURE %s_input_gap_max %0d", figure, gap_worst);
+      if (accepted.size() < words.size()) begin
+        int number;
+        number = accepted.size();
+        fail($sformatf("%s: input %0d accepted %0d of %0d events in %0d cycles, event %0d (%s to bank %0d port %0d) not accepted, ev%0d_ready low since cycle %0d",
+                       name, input_index, number, words.size(), HELD_LIMIT, number,
+                       kind_name(int'(words[number][1:0])), int'(words[number][7:5]), int'(words[number][7:2]),
+                       input_index, ready_low_from));
+      end
+    endtask
+
+    task held_output_inputs();
+      logic [95:0] words [$];
 
       // Output 0 held, its chain of first grants filled
       ready_hold_until[0] = cycle + 100000;
@@ -4309,47 +4350,11 @@ package cgs_tb_bench_pkg;
       wait_accepted();
       wait_cycles(HELD_SETTLE);
 
-      // Rounds of input 3, all offered at once
-      total = 5 * HELD_ROUNDS;
+      // Rounds of input 3
       for (int round = 0; round < HELD_ROUNDS; round++)
         for (int position = 0; position < 5; position++)
-          send(HELD_INPUT, held_event(round, position));
-      base           = events_per_input[HELD_INPUT];
-      start          = cycle;
-      ready_low_from = -1;
-      gap_worst      = 0;
-      gap_failed     = 1'b0;
-      while (accepted.size() < total && cycle - start < HELD_LIMIT) begin
-        tick();
-        if (events_per_input[HELD_INPUT] != base + accepted.size()) begin
-          int number;
-          int gap;
-          number = accepted.size();
-          accepted.push_back(cycle - 1);
-          ready_low_from = -1;
-          gap = (number == 0) ? int'(cycle - 1 - start) + 1 : int'(accepted[number] - accepted[number - 1]);
-          gap_worst = max_int(gap_worst, gap);
-          if (gap > HELD_GAP && !gap_failed) begin
-            logic [95:0] word;
-            gap_failed = 1'b1;
-            word = held_event(number / 5, number % 5);
-            fail($sformatf("held output, bank 0: event %0d of input %0d (%s to bank %0d port %0d) accepted in cycle %0d, %0d cycles after the one before, bound %0d",
-                           number, HELD_INPUT, kind_name(int'(word[1:0])), int'(word[7:5]),
-                           int'(word[7:2]), cycle - 1, gap, HELD_GAP));
-          end
-        end else if (bus.ev_ready[HELD_INPUT] !== 1'b1 && ready_low_from < 0) begin
-          ready_low_from = cycle;
-        end
-      end
-      $display("FIGURE held_output_input_gap_max %0d", gap_worst);
-      if (accepted.size() < total) begin
-        logic [95:0] word;
-        word = held_event(accepted.size() / 5, accepted.size() % 5);
-        fail($sformatf("held output, bank 0: input %0d accepted %0d of %0d events in %0d cycles, event %0d (%s to bank %0d port %0d) not accepted, ev%0d_ready low since cycle %0d",
-                       HELD_INPUT, accepted.size(), total, HELD_LIMIT, accepted.size(),
-                       kind_name(int'(word[1:0])), int'(word[7:5]), int'(word[7:2]), HELD_INPUT,
-                       ready_low_from));
-      end
+          words.push_back(held_event(round, position));
+      check_input_pace("held output, bank 0", "held_output", HELD_INPUT, words);
 
       // Released, every demand granted
       ready_hold_until[0] = cycle;
@@ -4514,6 +4519,76 @@ package cgs_tb_bench_pkg;
       drain(2000);
     endtask
 
+    // -----------------------------------------------------------------------
+    // Lane head whose pool has no room
+    // -----------------------------------------------------------------------
+
+    // Port 1 holds the whole capacity of 64 units and asks for nothing, so a
+    // demand to it is of the first-grant class and finds no room. Output 0 is
+    // held while 18 demands to lanes 1 to 3 and then four to port 0 form
+    // first grants, and released ROOM_SETTLE cycles after the last of them
+    // is accepted. The merge then holds first-grant credits again while it
+    // sends the older first grants of lanes 1 to 3, and lane 0 has no free
+    // entry until its own are sent. In that time rule 4 must take input 5's
+    // demands to port 1 at once, since they only mark their slots ready, and
+    // the input's events follow one another within HELD_GAP cycles. Input 5
+    // starts ROOM_DELAY cycles after the release, once the credits are back.
+    // The merge orders first grants by arrival only while they have waited
+    // less than 32 cycles, so the hold is kept short.
+    localparam int ROOM_CAPACITY = 64;
+    localparam int ROOM_INPUT    = 5;
+    localparam int ROOM_OTHERS   = 18;
+    localparam int ROOM_ROUNDS   = 2;
+    localparam int ROOM_SETTLE   = 6;
+    localparam int ROOM_DELAY    = 4;
+    localparam int ROOM_SLOT     = 60;
+    localparam int ROOM_FULL     = 100;
+
+    function logic [95:0] room_event(int round, int position);
+      case (position)
+        0:       return demand_word(1, ROOM_SLOT + round, 1);
+        1:       return event_word(KIND_ECHO, 0, HELD_SPARE, round % 8, 2, 0);
+        2:       return event_word(KIND_LANDED, 1, HELD_SPARE, 0, 0, 1);
+        3:       return event_word(KIND_LOST, 0, HELD_SPARE, 0, 0, 1);
+        default: return demand_word(12 + round % 4, ROOM_SLOT + round, 1);
+      endcase
+    endfunction
+
+    task no_room_head();
+      logic [95:0] words [$];
+
+      // Port 1 full
+      write_config(REG_POOL_CAPACITY, ROOM_CAPACITY);
+      land_mode[1] = 0;
+      send(0, demand_word(1, ROOM_FULL, ROOM_CAPACITY));
+      wait_requests_done(400, "no room, bank 0 port 1");
+
+      // First grants of lanes 1 to 3, then of lane 0, behind output 0
+      ready_hold_until[0] = cycle + 100000;
+      for (int number = 0; number < ROOM_OTHERS; number++)
+        send(number % 8, demand_word(2 + number % 6, ROOM_SLOT + number / 6, 1));
+      wait_accepted();
+      for (int number = 0; number < 4; number++)
+        send(number, demand_word(0, ROOM_SLOT + number, 1));
+      wait_accepted();
+      wait_cycles(ROOM_SETTLE);
+
+      // Released, and input 5 in the merge's catch-up
+      ready_hold_until[0] = cycle;
+      wait_cycles(ROOM_DELAY);
+      for (int round = 0; round < ROOM_ROUNDS; round++)
+        for (int position = 0; position < 5; position++)
+          words.push_back(room_event(round, position));
+      check_input_pace("no room, bank 0 port 1", "no_room", ROOM_INPUT, words);
+
+      // Room again, the marked slots granted by the pick
+      land_mode[1] = 1;
+      return_all(1);
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+      wait_requests_done(400, "no room, bank 0 port 1, room again");
+      drain(1000);
+    endtask
+
     task test_backpressure();
       longint start;
       longint base;
@@ -4603,6 +4678,7 @@ package cgs_tb_bench_pkg;
       // Held and stalling output 0
       held_output_inputs();
       stalled_output_picks();
+      no_room_head();
 
       // One lane at one grant per cycle: two slots on each of two ports
       write_config(REG_CREDIT_SIZE, 1);
