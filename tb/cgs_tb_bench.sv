@@ -4454,7 +4454,9 @@ package cgs_tb_bench_pkg;
       failed       = 1'b0;
 
       // Stream with output 0 low in one cycle of eight, the demand of
-      // 1,023 units once first grants queue up
+      // 1,023 units once first grants queue up. The loop ends on a flag,
+      // because a break out of it left the task's local variables at zero
+      // in Verilator 5.046.
       start = cycle;
       done  = 1'b0;
       while (!done && cycle - start < STALL_LIMIT) begin
