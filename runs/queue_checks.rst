@@ -380,3 +380,190 @@ not built. The holding-entry check depends on where the event round robin
 stands when input 1 sends, so only five of its eight trials fail on copy 0.
 Wide units are checked on grant-lost events only, not on demands or
 data-landed events.
+
+8. Checks for a Held or Stalling Output
+=======================================
+
+8.1 Cause
+---------
+
+Two changes of the RTL mend the rules for an output whose ``gnt<b>_ready`` is
+low. Since 505abb9 a lane head of the first-grant class that rule 4 chooses
+while the lane has no free first-grant entry waits in its queue, but only
+while its pool has room, the merge holds a first-grant credit and the
+priority of rule 1 is not withheld (Specification, "Event Queues and
+Dispatch" and "Lane Pipeline"). A held output must therefore never stop the
+event inputs (Interface Description, "Backpressure"). Since eb9a0b7 the top
+keeps its count of first grants that passed a waiting picked grant through
+cycles in which the full skid buffer lets nothing move, so a picked grant
+still leaves after eight first grants when the output is low in some cycles
+(Specification, "Grant Path").
+
+The backpressure run of the testbench at eb9a0b7 passes on the RTL before
+either change and on each bad copy of section 8.3, so no run checked these
+rules.
+
+8.2 Checks
+----------
+
+Three cases were added to the backpressure run, after its merge-order check.
+They read the top's ports only. The following table gives each case and what
+it requires.
+
+=================  ==========================================================
+Case               Requirement
+=================  ==========================================================
+Held output        Output 0 is held while ten demands of 1 or 16 units to
+                   port 0 fill its skid buffer, the top's first-grant queue
+                   and the four first-grant entries of lane 0. Input 3 then
+                   offers four rounds of a demand to idle port 1, an echo, a
+                   demand to port 0, a data-landed or grant-lost event that
+                   finds nothing outstanding, and a demand to bank 1. Each
+                   event must be accepted within 3 cycles of the one before,
+                   and every demand must be granted within 400 cycles of the
+                   release.
+Stalled output     Port 1 slot 0 asks for 1,023 units. Inputs 1 to 7 send
+                   one-unit demands on distinct slots to ports 2 to 7, and
+                   ``gnt0_ready`` is low in one cycle of eight. At most 16
+                   grants of other ports may leave output 0 between two
+                   grants of port 1 while the slot asks for units, and the
+                   slot's 1,023 units and every one-unit demand must be
+                   granted.
+No room            Port 1 holds the whole capacity of 64 units. Output 0 is
+                   held while 18 demands to lanes 1 to 3 and then four to
+                   port 0 form first grants, and released 6 cycles after
+                   the last is accepted. Four cycles later input 5 offers two
+                   rounds of a demand to port 1, three more events for lane 0
+                   and a demand to bank 1, each to be accepted within 3
+                   cycles of the one before.
+=================  ==========================================================
+
+The bound of 3 cycles follows from the input's four credits, which carry one
+event per cycle when the bank takes each event in the cycle after it arrives
+(Specification, "Ingress and Event Spine"). With no first-grant entry free
+and no credit at the merge, or with no room in the pool, lane 0 takes each
+head by rule 4 in the cycle after it arrives. A forced scrub and a forced
+pick can each take one cycle of the lane. The bound of 16 is the one of the
+Interface Description, "Grant Outputs": a waiting picked grant goes after at
+most eight first grants at the bank's merge and eight at the output's queues.
+Lane 0 has no other work, so a picked grant of the slot waits from the
+slot's first grant at the output to its last.
+
+The stalled-output case sends a lane a new demand only while fewer than four
+of its own are on their way to the output. A demand holds a first-grant entry
+from its dispatch until the merge sends its grant, so each demand finds a
+free entry and forms a first grant, and its port never has a ready slot.
+Every grant of another port on output 0 is therefore a first grant. In the
+trace build the case also reads the class bit at the bank's pins and requires
+a first grant for every one-unit demand.
+
+In the no-room case lane 0 has no free entry after the release while the
+merge, with its credits back, sends the older first grants of lanes 1 to 3.
+The merge orders first grants by arrival only while they have waited less
+than 32 cycles, so the hold ends 6 cycles after the last demand. A longer
+hold lets lane 0's grants go sooner and shortens the time in which a wait
+would show.
+
+8.3 Checks Seen to Fail
+-----------------------
+
+Each copy was run through the plain build with the backpressure run alone
+(``BENCH_RTL``), first with the testbench of eb9a0b7 and then with the new
+cases. The two copies of 505abb9's rule are plain copies of the RTL outside
+the repository, the RTL of c03f659 is a git worktree, and the no-room copy
+is a git worktree of eb9a0b7 with one line changed. The following table
+gives each copy and the result of each case, with the worst gap of an input
+or the largest number of grants between two grants of port 1.
+
+===========  ================================  ======  =========  ==========  =========
+Copy         Change                            Before  Held       Stalled     No room
+===========  ================================  ======  =========  ==========  =========
+RTL          none (eb9a0b7)                    pass    pass, 1    pass, 8     pass, 1
+Skip         rule 4 skips a first-grant head   pass    FAIL       FAIL, 17    FAIL, 12
+             while no entry is free, top
+             count of c03f659
+No credit    the wait ignores the merge's      pass    FAIL, 9    pass, 11    pass, 1
+             first-grant credit
+Old          RTL of c03f659, neither change    pass    pass, 2    FAIL, 17    pass, 1
+No room      the wait ignores the pool's       pass    pass, 1    pass, 8     FAIL, 9
+             room (``port_room[p] ||
+             !first_free`` in
+             ``cgs_event_dispatch``)
+===========  ================================  ======  =========  ==========  =========
+
+The first failing lines are the following.
+
+.. code-block:: text
+
+   Skip:      ERROR: cycle 2223: held output, bank 0: input 3 accepted 4 of 20 events in 120 cycles,
+              event 4 (demand to bank 1 port 8) not accepted, ev3_ready low since cycle 2108
+   No credit: ERROR: cycle 2410: held output, bank 0: event 4 of input 3 (demand to bank 1 port 8)
+              accepted in cycle 2409, 9 cycles after the one before, bound 3
+   Old:       ERROR: cycle 2533: stalled output, bank 0: 17 grants of other ports left output 0
+              since the grant of port 1 slot 0 in cycle 2513, with 1007 units of it requested, bound 16
+   No room:   ERROR: cycle 3410: no room, bank 0 port 1: event 4 of input 5 (demand to bank 1
+              port 12) accepted in cycle 3409, 9 cycles after the one before, bound 3
+
+The skip copy keeps input 3's four events for lane 0 in its queue in bank 0
+until the release, and it fails the stalled-output case through its top
+count. The no-credit copy lets each head stall lane 0 for nine cycles and is caught
+by the held-output case only. Its 11 grants in the stalled-output case lie
+between the slot's first grant and its first picked grant, within the bound.
+
+The no-room case was swept on a build that read the hold and the start as
+plusargs, with holds of 6, 10 and 14 cycles and starts of 0, 1, 2, 3, 4, 6,
+8, 10 and 12 cycles after the release. The RTL gives a gap of 1 in all 27
+runs. With the hold of 6 cycles the no-room copy fails at every start from
+2 to 12 (gaps 9 down to 4) and passes at 0 and 1, when lane 0 takes the
+demand before the merge has its credits back. A hold of 10 cycles fails it
+at starts 2 to 8, and one of 14 cycles at starts 2 to 6 and 12.
+
+8.4 Runs
+--------
+
+All twelve runs pass on the RTL with the new cases. The following table gives
+the mean wall-clock time of three runs of the twelve before (testbench of
+eb9a0b7) and after, each pair run side by side at a load of 7 to 8. Only the
+backpressure run changed its cycles.
+
+============  =========  =========  ==========  ==========
+Run           Before     After      Cycles      Cycles
+                                    before      after
+============  =========  =========  ==========  ==========
+workload      7.5 s      7.7 s      8,788       8,788
+latency       15.6 s     15.7 s     19,828      19,828
+credit        4.0 s      4.1 s      4,912       4,912
+scrub         6.6 s      6.6 s      8,524       8,524
+backpressure  2.4 s      3.6 s      3,087       4,175
+echo          1.6 s      1.6 s      2,015       2,015
+reset         4.6 s      4.6 s      5,678       5,678
+ahb           2.9 s      2.9 s      3,737       3,737
+starve        2.5 s      2.7 s      3,240       3,240
+order         3.1 s      3.3 s      4,126       4,126
+rotation      4.1 s      4.2 s      5,105       5,105
+paths         1.4 s      1.4 s      1,661       1,661
+All           56.3 s     58.4 s
+============  =========  =========  ==========  ==========
+
+The three totals were 55.2 to 57.0 s before and 57.9 to 58.8 s after. The
+stalled-output case takes about 900 of the 1,088 added cycles, 64 grants of
+port 1 with eight first grants before each. The backpressure run also passes
+on the trace build (``--probe``) with the same figures.
+
+8.5 Not Checked
+---------------
+
+The stalled-output bound is the one of the Interface Description. On the RTL
+the worst count is 8, the top's own limit, but the ports do not show whether
+the next picked grant waits in the top's queue or at the merge, so a top that
+lets 9 to 16 first grants pass would not be caught. The input-pace bound
+of 3 cycles lets a head wait up to two cycles unseen.
+
+The no-room case depends on the merge's catch-up after the release, which the
+ports do not show. It is seen to act only through the copy that fails it and
+the sweep above, and a change of the merge's order or of the credit loop
+can move the window away from the start used.
+
+The gate-level netlists, the mutants of the sign-off command, the four-state
+runs and ``make lane-bounds`` were not run with the new cases. Of the trace
+build only the backpressure run was run.
