@@ -4503,6 +4503,338 @@ package cgs_tb_bench_pkg;
     localparam int MERGE_HOLD         = 12;
     localparam int MERGE_SPACING      = 80;
 
+    // -----------------------------------------------------------------------
+    // Held output and the event inputs
+    // -----------------------------------------------------------------------
+
+    // Output 0 is held while ten demands to port 0 fill its skid buffer (2),
+    // the top's first-grant queue (4) and the four first-grant entries of
+    // lane 0. The merge then holds no first-grant credit, so a lane head of
+    // the first-grant class must not wait and lane 0 takes each event of
+    // input 3 in the cycle after it arrives. The input's four credits for
+    // bank 0 then carry one event per cycle, and every event of the input
+    // must follow the one before within HELD_GAP cycles, which leaves a
+    // cycle each for a forced scrub and a forced pick of the lane.
+    localparam int HELD_INPUT  = 3;
+    localparam int HELD_FILL   = 10;
+    localparam int HELD_SETTLE = 24;
+    localparam int HELD_ROUNDS = 4;
+    localparam int HELD_GAP    = 3;
+    localparam int HELD_LIMIT  = 120;
+    localparam int HELD_SLOT   = 40;
+    localparam int HELD_SPARE  = FILLER_SLOT + 4;
+
+    // Round of five events for input 3: a demand to an idle port of lane 0,
+    // an echo, a demand to port 0, a return that finds nothing outstanding,
+    // and a demand to bank 1
+    function logic [95:0] held_event(int round, int position);
+      case (position)
+        0:       return demand_word(1, HELD_SLOT + round, 1);
+        1:       return event_word(KIND_ECHO, 0, HELD_SPARE, round % 8, 1, 0);
+        2:       return demand_word(0, HELD_SLOT + 16 + round, 16);
+        3:       return event_word((round % 2) ? KIND_LOST : KIND_LANDED, 1, HELD_SPARE, 0, 0, 1);
+        default: return demand_word(8 + round % 8, HELD_SLOT + round, 1);
+      endcase
+    endfunction
+
+    // Offers the events on one input at once. Each must be accepted within
+    // HELD_GAP cycles of the one before, and all within HELD_LIMIT cycles.
+    task check_input_pace(string name, string figure, int input_index, logic [95:0] words [$]);
+      longint accepted [$];
+      longint start;
+      longint base;
+      longint ready_low_from;
+      int     gap_worst;
+      bit     gap_failed;
+      foreach (words[number])
+        send(input_index, words[number]);
+      base           = events_per_input[input_index];
+      start          = cycle;
+      ready_low_from = -1;
+      gap_worst      = 0;
+      gap_failed     = 1'b0;
+      while (accepted.size() < words.size() && cycle - start < HELD_LIMIT) begin
+        tick();
+        if (events_per_input[input_index] != base + accepted.size()) begin
+          int number;
+          int gap;
+          number = accepted.size();
+          accepted.push_back(cycle - 1);
+          ready_low_from = -1;
+          gap = (number == 0) ? int'(cycle - start) : int'(accepted[number] - accepted[number - 1]);
+          gap_worst = max_int(gap_worst, gap);
+          if (gap > HELD_GAP && !gap_failed) begin
+            gap_failed = 1'b1;
+            fail($sformatf("%s: event %0d of input %0d (%s to bank %0d port %0d) accepted in cycle %0d, %0d cycles after the one before, bound %0d",
+                           name, number, input_index, kind_name(int'(words[number][1:0])),
+                           int'(words[number][7:5]), int'(words[number][7:2]), cycle - 1, gap, HELD_GAP));
+          end
+        end else if (bus.ev_ready[input_index] !== 1'b1 && ready_low_from < 0) begin
+          ready_low_from = cycle;
+        end
+      end
+      $display("FIGURE %s_input_gap_max %0d", figure, gap_worst);
+      if (accepted.size() < words.size()) begin
+        int number;
+        number = accepted.size();
+        fail($sformatf("%s: input %0d accepted %0d of %0d events in %0d cycles, event %0d (%s to bank %0d port %0d) not accepted, ev%0d_ready low since cycle %0d",
+                       name, input_index, number, words.size(), HELD_LIMIT, number,
+                       kind_name(int'(words[number][1:0])), int'(words[number][7:5]), int'(words[number][7:2]),
+                       input_index, ready_low_from));
+      end
+    endtask
+
+    task held_output_inputs();
+      logic [95:0] words [$];
+
+      // Output 0 held, its chain of first grants filled
+      ready_hold_until[0] = cycle + 100000;
+      for (int number = 0; number < HELD_FILL; number++)
+        send(number % 8, demand_word(0, HELD_SLOT + 32 + number, (number % 2) ? 16 : 1));
+      wait_accepted();
+      wait_cycles(HELD_SETTLE);
+
+      // Rounds of input 3
+      for (int round = 0; round < HELD_ROUNDS; round++)
+        for (int position = 0; position < 5; position++)
+          words.push_back(held_event(round, position));
+      check_input_pace("held output, bank 0", "held_output", HELD_INPUT, words);
+
+      // Released, every demand granted
+      ready_hold_until[0] = cycle;
+      wait_requests_done(400, "held output, bank 0, released");
+      drain(1000);
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Picked grants behind an output that stalls
+    // -----------------------------------------------------------------------
+
+    // Port 1 slot 0 asks for 1,023 units. Lane 0 has nothing else to do, so
+    // a picked grant of the slot waits from the slot's first grant at the
+    // output to its last. One-unit demands to ports 2 to 7 keep first grants
+    // queued, and output 0 is low one cycle in every eight. A picked grant
+    // goes after at most eight first grants at the merge and eight more at
+    // the top's queues, so at most STALL_PASS_BOUND grants of other ports
+    // may leave between two grants of port 1. A lane gets a new demand only
+    // while fewer than four of its own are on their way to the output, so
+    // each finds a free first-grant entry and forms a first grant, and its
+    // port never has a ready slot.
+    localparam int STALL_PORT       = 1;
+    localparam int STALL_SLOT       = 0;
+    localparam int STALL_UNITS      = SLOT_LIMIT_UNITS;
+    localparam int STALL_PERIOD     = 8;
+    localparam int STALL_LANE_LIMIT = 4;
+    localparam int STALL_WARMUP     = 24;
+    localparam int STALL_PASS_BOUND = 2 * PICKED_PASS_LIMIT;
+    localparam int STALL_LIMIT      = 1400;
+
+    int     stall_sent [8];
+    longint stall_granted [8];
+    int     stall_slot [8];
+    int     stall_input;
+    int     stall_turn [4];
+
+    function int stall_in_flight(int lane);
+      int count;
+      count = 0;
+      for (int port = 2 * lane; port < 2 * lane + 2; port++)
+        count += stall_sent[port] - int'(grants_per_port[port] - stall_granted[port]);
+      return count;
+    endfunction
+
+    // Lanes 1 to 3 topped up, with inputs 1 to 7 in turn
+    function void stall_top_up();
+      for (int lane = 1; lane < 4; lane++) begin
+        while (stall_in_flight(lane) < STALL_LANE_LIMIT) begin
+          int port;
+          int index;
+          index = -1;
+          for (int step = 0; step < 7 && index < 0; step++)
+            if (input_queue[1 + (stall_input + step) % 7].size() == 0)
+              index = 1 + (stall_input + step) % 7;
+          if (index < 0)
+            return;
+          port = 2 * lane + stall_turn[lane];
+          if (stall_slot[port] >= FILLER_SLOT)
+            return;
+          stall_input      = index % 7;
+          stall_turn[lane] = 1 - stall_turn[lane];
+          send(index, demand_word(port, stall_slot[port], 1));
+          stall_slot[port]++;
+          stall_sent[port]++;
+        end
+      end
+    endfunction
+
+    task stalled_output_picks();
+      longint start;
+      longint outputs_seen;
+      longint picked_seen;
+      longint picked_base;
+      longint last_picked;
+      int     passed;
+      int     passed_worst;
+      bit     counting;
+      bit     failed;
+      bit     done;
+
+      for (int port = 1; port < 8; port++) begin
+        land_mode[port]     = 0;
+        stall_sent[port]    = 0;
+        stall_granted[port] = grants_per_port[port];
+        stall_slot[port]    = 0;
+      end
+      stall_input = 0;
+      for (int lane = 0; lane < 4; lane++)
+        stall_turn[lane] = 0;
+      picked_base  = grants_per_slot[STALL_PORT][STALL_SLOT];
+      outputs_seen = grants_per_output[0];
+      picked_seen  = picked_base;
+      last_picked  = -1;
+      passed       = 0;
+      passed_worst = 0;
+      counting     = 1'b0;
+      failed       = 1'b0;
+
+      // Stream with output 0 low in one cycle of eight, the demand of
+      // 1,023 units once first grants queue up. The loop ends on a flag,
+      // because a break out of it left the task's local variables at zero
+      // in Verilator 5.046.
+      start = cycle;
+      done  = 1'b0;
+      while (!done && cycle - start < STALL_LIMIT) begin
+        if (cycle - start == STALL_WARMUP)
+          send(0, demand_word(STALL_PORT, STALL_SLOT, STALL_UNITS));
+        if (cycle % STALL_PERIOD == 0)
+          ready_hold_until[0] = cycle + 1;
+        if (!failed)
+          stall_top_up();
+        tick();
+
+        // Grants of other ports between two grants of port 1
+        if (grants_per_output[0] != outputs_seen) begin
+          outputs_seen = grants_per_output[0];
+          if (grants_per_slot[STALL_PORT][STALL_SLOT] != picked_seen) begin
+            picked_seen  = grants_per_slot[STALL_PORT][STALL_SLOT];
+            if (counting)
+              passed_worst = max_int(passed_worst, passed);
+            counting     = requested[STALL_PORT][STALL_SLOT] != 0;
+            last_picked  = cycle - 1;
+            passed       = 0;
+          end else if (counting) begin
+            passed++;
+            if (passed > STALL_PASS_BOUND && !failed) begin
+              failed = 1'b1;
+              fail($sformatf("stalled output, bank 0: %0d grants of other ports left output 0 since the grant of port %0d slot %0d in cycle %0d, with %0d units of it requested, bound %0d",
+                             passed, STALL_PORT, STALL_SLOT, last_picked, requested[STALL_PORT][STALL_SLOT],
+                             STALL_PASS_BOUND));
+            end
+          end
+        end
+        done = cycle - start > STALL_WARMUP && !demand_pending[STALL_PORT][STALL_SLOT] &&
+               requested[STALL_PORT][STALL_SLOT] == 0;
+      end
+      passed_worst = max_int(passed_worst, passed);
+      $display("FIGURE stalled_output_picked_grants %0d", grants_per_slot[STALL_PORT][STALL_SLOT] - picked_base);
+      $display("FIGURE stalled_output_passed_max %0d", passed_worst);
+      if (requested[STALL_PORT][STALL_SLOT] != 0)
+        fail($sformatf("stalled output, bank 0: port %0d slot %0d still asks for %0d of %0d units after %0d cycles of the stream",
+                       STALL_PORT, STALL_SLOT, requested[STALL_PORT][STALL_SLOT], STALL_UNITS, cycle - start));
+
+      // Output ready again, the rest granted
+      ready_hold_until[0] = cycle;
+      wait_requests_done(1000, "stalled output, bank 0");
+      if (outstanding[STALL_PORT][STALL_SLOT] != STALL_UNITS)
+        fail($sformatf("stalled output, bank 0: port %0d slot %0d granted %0d units, asked for %0d", STALL_PORT,
+                       STALL_SLOT, outstanding[STALL_PORT][STALL_SLOT], STALL_UNITS));
+      for (int port = 2; port < 8; port++) begin
+        if (grants_per_port[port] - stall_granted[port] != stall_sent[port])
+          fail($sformatf("stalled output, bank 0: port %0d has %0d grants for %0d one-unit demands", port,
+                         grants_per_port[port] - stall_granted[port], stall_sent[port]));
+        for (int slot = 0; slot < stall_slot[port] && bank_pins; slot++)
+          if (!grant_first[port][slot])
+            fail($sformatf("stalled output, bank 0: one-unit demand to port %0d slot %0d was granted by the pick",
+                           port, slot));
+      end
+
+      for (int port = 1; port < 8; port++) begin
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      drain(2000);
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Lane head whose pool has no room
+    // -----------------------------------------------------------------------
+
+    // Port 1 holds the whole capacity of 64 units and asks for nothing, so a
+    // demand to it is of the first-grant class and finds no room. Output 0 is
+    // held while 18 demands to lanes 1 to 3 and then four to port 0 form
+    // first grants, and released ROOM_SETTLE cycles after the last of them
+    // is accepted. The merge then holds first-grant credits again while it
+    // sends the older first grants of lanes 1 to 3, and lane 0 has no free
+    // entry until its own are sent. In that time rule 4 must take input 5's
+    // demands to port 1 at once, since they only mark their slots ready, and
+    // the input's events follow one another within HELD_GAP cycles. Input 5
+    // starts ROOM_DELAY cycles after the release, once the credits are back.
+    // The merge orders first grants by arrival only while they have waited
+    // less than 32 cycles, so the hold is kept short.
+    localparam int ROOM_CAPACITY = 64;
+    localparam int ROOM_INPUT    = 5;
+    localparam int ROOM_OTHERS   = 18;
+    localparam int ROOM_ROUNDS   = 2;
+    localparam int ROOM_SETTLE   = 6;
+    localparam int ROOM_DELAY    = 4;
+    localparam int ROOM_SLOT     = 60;
+    localparam int ROOM_FULL     = 100;
+
+    function logic [95:0] room_event(int round, int position);
+      case (position)
+        0:       return demand_word(1, ROOM_SLOT + round, 1);
+        1:       return event_word(KIND_ECHO, 0, HELD_SPARE, round % 8, 2, 0);
+        2:       return event_word(KIND_LANDED, 1, HELD_SPARE, 0, 0, 1);
+        3:       return event_word(KIND_LOST, 0, HELD_SPARE, 0, 0, 1);
+        default: return demand_word(12 + round % 4, ROOM_SLOT + round, 1);
+      endcase
+    endfunction
+
+    task no_room_head();
+      logic [95:0] words [$];
+
+      // Port 1 full
+      write_config(REG_POOL_CAPACITY, ROOM_CAPACITY);
+      land_mode[1] = 0;
+      send(0, demand_word(1, ROOM_FULL, ROOM_CAPACITY));
+      wait_requests_done(400, "no room, bank 0 port 1");
+
+      // First grants of lanes 1 to 3, then of lane 0, behind output 0
+      ready_hold_until[0] = cycle + 100000;
+      for (int number = 0; number < ROOM_OTHERS; number++)
+        send(number % 8, demand_word(2 + number % 6, ROOM_SLOT + number / 6, 1));
+      wait_accepted();
+      for (int number = 0; number < 4; number++)
+        send(number, demand_word(0, ROOM_SLOT + number, 1));
+      wait_accepted();
+      wait_cycles(ROOM_SETTLE);
+
+      // Released, and input 5 in the merge's catch-up
+      ready_hold_until[0] = cycle;
+      wait_cycles(ROOM_DELAY);
+      for (int round = 0; round < ROOM_ROUNDS; round++)
+        for (int position = 0; position < 5; position++)
+          words.push_back(room_event(round, position));
+      check_input_pace("no room, bank 0 port 1", "no_room", ROOM_INPUT, words);
+
+      // Room again, the marked slots granted by the pick
+      land_mode[1] = 1;
+      return_all(1);
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+      wait_requests_done(400, "no room, bank 0 port 1, room again");
+      drain(1000);
+    endtask
+
     task test_backpressure();
       longint start;
       longint base;
@@ -4588,6 +4920,11 @@ package cgs_tb_bench_pkg;
         end
       end
       drain(1000);
+
+      // Held and stalling output 0
+      held_output_inputs();
+      stalled_output_picks();
+      no_room_head();
 
       // One lane at one grant per cycle: two slots on each of two ports
       write_config(REG_CREDIT_SIZE, 1);
