@@ -15,7 +15,8 @@ faults that they could show with a failing case. A second reading of the plan
 added the cases S1 to S6. The plan and the specification were then changed as
 the table says. Serious findings each have a test or a run. A further
 reading of the architecture changes made after these fixes follows in
-section 3.
+section 3, and sections 4 to 6 keep the reviews of the later changes of the
+first-grant path.
 
 2. Findings
 ===========
@@ -598,3 +599,96 @@ the pins, so the 16-cycle bounds of a claimed scrub and a pick are checked
 on the RTL by ``make lane-bounds``, which probes every lane in the trace
 build of the testbench: 16 cycles for each at worst, and it fails on a copy
 of the RTL whose priority is withheld only after 12 demands (18 cycles).
+
+6. Review of the Queue, Dispatch and Merge Change
+=================================================
+
+After release 1.3 the bank's event path was changed so that the 14-cycle
+latency of a demand to an idle port holds under the uniform load. Each
+input's four-entry queue in a bank now gives up its entries out of order
+(eligible entries, lane heads, holding entries, credits paid back one a
+cycle), the input's skid buffer became an input register whose
+``ev<i>_ready`` is set from every bank's free entries, and rule 1 and the
+merge serve first grants oldest first. A demand that found its lane's four
+first-grant entries taken still left its grant to the pick (15 to 29
+cycles), so a lane head of the first-grant class now waits for a free
+entry. The specification was changed first (sections "Grants and the Path
+Pick", "Scrubber and Bank Age", "Event Queues and Dispatch", "Lane
+Pipeline", "Grant Merge", "Ingress and Event Spine", "Grant Path" and
+"Pipeline and Grant Latency") together with the Interface Description.
+
+That text was read against the requirements by two readers who had no part
+in it and were given only the requirements, the specification and the
+Interface Description. One worked through the queues, the dispatch rules
+and the lane pipeline, the other through the ingress, the merge, the top's
+grant path, the latency cases and the ordering tables. Both worked their
+cases by hand, cycle by cycle, and ran nothing. The text read was the first
+version of the wait, in which a lane head of the first-grant class was
+passed over by rule 4 for as long as no first-grant entry was free.
+
+The readers found these cases to hold: the lone demand (7 cycles), bursts
+(a) to (c) and the incasts at four, three and two lanes (7 to 14), eight
+demands of one cycle split over two lanes, a second incast eight cycles
+after the first in another lane, the bounds of a claimed scrub and a pick
+(16 cycles), the head bound for heads outside the first-grant class (85
+cycles of waiting), both credit loops (one event and one grant a cycle with
+four credits, no overflow), the ``ev_credit`` pulses, the order of events
+of one input to one port, forwarding, the reset of the ingress and the
+rates under the uniform load. The findings, the changes made for them and
+what covers them are listed in the following table.
+
+====  ========  ===============================================  =======================================================  ====================================
+ID    Severity  Failing case                                     Change, or reason for none                               Covered by
+====  ========  ===============================================  =======================================================  ====================================
+Q1    serious   With gnt0_ready low, ten demands to port 0 fill  A lane head waits for a first-grant entry only while     backpressure (held output: each
+                the output, the top's first-grant queue and      the merge holds a first-grant credit and the priority    event within three cycles, events to
+                lane 0's four first-grant entries. A later       of rule 1 is not withheld. The lane takes no operation   bank 1 accepted, every demand
+                first-grant-class demand on an input, with       in a cycle of waiting, the event pointer stays, and the  granted after the release); make
+                three lane-0 events behind it, then never        cycle counts towards withholding, so the derivation of   lane-bounds
+                leaves its queue, so ev_ready of that input      the 86-cycle bound holds as before (Event Queues and
+                stays low for every bank and the 86-cycle head   Dispatch, Lane Pipeline; Interface Description,
+                bound fails (both readers).                      Backpressure).
+Q2    serious   With gnt0_ready low one cycle in eight and       The top counts first grants that moved while a picked    backpressure (output low one cycle
+                first grants waiting at the merge in every       grant waited, keeps the count through cycles in which    in eight: at most 16 grants of other
+                cycle, the top's count of consecutive cycles in  nothing moves and clears it when a picked grant moves    ports between two picked grants of
+                which a first grant passed a waiting picked      (Grant Path). The bank's merge needs no change, since a  port 1)
+                grant is reset by each cycle in which nothing    picked grant that waits there with its credit can
+                moves, so picked grants never leave and the      always be sent.
+                pick of the bank stops.
+Q3    moderate  A first-grant-class lane head whose pool has no  Stated once: such a head goes by rule 4 and only marks   backpressure (no room: the head and
+                room, while no first-grant entry is free, was    its slot ready; only a head whose pool has room waits.   the events behind it are accepted
+                sent by rule 4 by one sentence and made to wait                                                           within three cycles)
+                by the next; the readings differ in the class
+                of the grant and in ev_ready (both readers).
+Q4    moderate  While first grants fill eight cycles in nine, a  None to the design: a first grant goes before picked     Not run.
+                picked grant behind others in a lane's grant     grants by requirement. The Interface Description states
+                queue waits about 9 cycles for each ahead of     the eight-grant bound for the oldest picked grant only,
+                it, over 100 cycles in all, so the bank age      and the age formula and the reclaim bound now hold
+                stops without any output backpressure and the    while no grant waits a tick in the bank; the
+                age formula of the Interface Description fails.  specification names the case (Scrubber and Bank Age).
+Q5    moderate  Arrivals are compared modulo 32 at the merge,    Stated: the order among first grants that waited 32      Not run.
+                and a first grant can wait 32 cycles or more     cycles or more is free, and no bound depends on it.
+                without a held output (an output slower than     Rule 1 counts each entry's wait up to three cycles, so
+                its first grants), so the text's claim that      it does not wrap.
+                only a held output keeps one that long was
+                false and such grants leave out of age order
+                (both readers).
+Q6    moderate  The Interface Description said that a zero-unit  Interface Description corrected to the specification.    latency (incast of 1,023 units to
+                or clipped first-grant demand gives no grant,                                                             one slot)
+                while the specification grants it from the
+                units that the slot already asks for, as in an
+                incast of eight demands of 1,023 units to one
+                slot.
+====  ========  ===============================================  =======================================================  ====================================
+
+The RTL was then changed as the table states (commits 505abb9 and eb9a0b7).
+The changed text was not read again by a reader who had no part in it. The
+testbench checks of
+Q1 to Q3 were written from the specification by an engineer who did not
+write the RTL, and each was seen to fail on a copy of the RTL with the
+fault: the unbounded wait of the first version (input 3 took 4 of 20
+events), a wait that ignores the merge's credit (a gap of 9 cycles), the
+top's count of release 1.3 (17 grants between two picked grants) and a wait
+that ignores the pool's room (a gap of 9 cycles), as
+``runs/queue_checks.rst`` records. Q4 and Q5 change no figure that a test
+measures and were not run.
