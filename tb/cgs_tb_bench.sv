@@ -349,7 +349,8 @@ package cgs_tb_bench_pkg;
     int          starve_port;
     int          starve_slot_next;
     int          starve_filler_slot;
-    int          echo_port;
+    int          echo_ports [$];
+    int          echo_pointer;
     int          echo_slot;
 
     // =======================================================================
@@ -660,7 +661,8 @@ package cgs_tb_bench_pkg;
       starve_port      = 0;
       starve_slot_next = 1;
       starve_filler_slot = FILLER_SLOT;
-      echo_port        = 0;
+      echo_ports.delete();
+      echo_pointer     = 0;
       echo_slot        = FILLER_SLOT;
       events_accepted  = 0;
       grants_received  = 0;
@@ -1367,12 +1369,14 @@ package cgs_tb_bench_pkg;
       input_queue[starve_input].push_back(event_word(KIND_LANDED, starve_port, starve_filler_slot, 0, 0, 1));
     endfunction
 
-    // An echo of level 0 on each return input with nothing to send, input 6
-    // in even cycles and input 7 in odd ones
+    // An echo of level 0 on input 6 in even cycles and on input 7 in odd
+    // ones when the input has nothing to send, to the echo ports in turn
     function void generate_echoes();
-      for (int index = 0; index < 8; index++)
-        if (return_inputs[index] && input_queue[index].size() == 0 && (cycle + index) % 2 == 0)
-          input_queue[index].push_back(event_word(KIND_ECHO, echo_port, echo_slot, int'(cycle % 8), 0, 0));
+      for (int index = 6; index < 8; index++)
+        if (echo_ports.size() != 0 && input_queue[index].size() == 0 && (cycle + index) % 2 == 0) begin
+          echo_pointer = (echo_pointer + 1) % echo_ports.size();
+          input_queue[index].push_back(event_word(KIND_ECHO, echo_ports[echo_pointer], echo_slot, int'(cycle % 8), 0, 0));
+        end
     endfunction
 
     // =======================================================================
@@ -2343,50 +2347,76 @@ package cgs_tb_bench_pkg;
                        latency, LATENCY_LONE));
     endfunction
 
-    // Lane with its first-grant entries taken. At each bank, four demands
-    // to one port of an idle lane fill the lane's four first-grant entries
-    // while the merge sends the first grant of an idle port of another lane
-    // ahead of theirs, and a demand to the lane's other port follows two
-    // cycles after the first three. The bank's two other lanes keep picked
-    // grants waiting at the merge, and inputs 6 and 7 carry every return
-    // and otherwise echoes to the filled port, so that the lane has events
-    // for rule 4. A round leaves the merge's first-grant pointer at the
+    // Lane with its first-grant entries taken. Four demands to one port of
+    // an idle lane fill the lane's four first-grant entries while the merge
+    // sends the first grant of an idle port of another lane ahead of
+    // theirs, and a demand to the lane's other port follows two cycles
+    // after the first three. The bank's two other lanes keep picked grants
+    // waiting at the merge, and inputs 6 and 7 carry the returns and
+    // otherwise echoes to the filled port, so that the lane has events for
+    // rule 4. A round leaves the merge's first-grant pointer at the
     // measured lane, which lets the other lane's first grant go first in
     // the next. Round r starts in a cycle equal to r modulo 4, against the
     // two phases of the echoes.
+    //
+    // Every bank runs the case at once, bank b one cycle after bank b-1, so
+    // that inputs 0 to 5 carry each bank's demands in their own cycles.
+    // Passes 0 to 3 measure lane b, b+2, b+1 and b+3 (mod 4) of bank b, and
+    // passes 4 to 7 repeat them with the measured and filled ports swapped.
+    // In that order passes 1, 3, 5 and 7 keep their busy ports in the busy
+    // lanes of the pass before, which saves most of their drain.
+    localparam int TAKEN_PASSES     = 8;
     localparam int TAKEN_ROUNDS     = 4;
     localparam int TAKEN_MEASURED   = 5;
     localparam int TAKEN_SLOT       = 64;
     localparam int TAKEN_BUSY_SLOT  = 100;
+    localparam int TAKEN_BUSY_SLOTS = 4;
     localparam int TAKEN_UNITS      = 3 * RESET_CREDIT_SIZE;
     localparam int TAKEN_BUSY_UNITS = 1000;
     localparam int TAKEN_BUSY_LOW   = 300;
     localparam int TAKEN_BUSY_LEVEL = 500;
     localparam int TAKEN_WARMUP     = 40;
     localparam int TAKEN_COLLECT    = 60;
+    localparam int TAKEN_IDLE_LIMIT = 600;
 
+    int taken_pass;
+    int taken_busy_next [64];
     int taken_count [8];
+    int taken_worst [8][4][2];
 
-    // The measured port and the filled port form the pair of lane b mod 4,
-    // the lower one measured at banks 4 to 7. The other idle port is in the
-    // lane two places on, and the two lanes between keep three ports busy.
+    function int taken_lane(int bank);
+      case (taken_pass % 4)
+        1:       return (bank + 2) % 4;
+        2:       return (bank + 1) % 4;
+        default: return (bank + taken_pass) % 4;
+      endcase
+    endfunction
+
+    // 1 when the upper port of the pair is measured
+    function int taken_upper(int bank);
+      return 1 - (bank / 4 + taken_pass / 4) % 2;
+    endfunction
+
+    // The measured port and the filled port form the pair of the measured
+    // lane. The other idle port is in the lane two places on, and the two
+    // lanes between keep three ports busy.
     function int taken_measured_port(int bank);
-      return 8 * bank + 2 * (bank % 4) + 1 - bank / 4;
+      return 8 * bank + 2 * taken_lane(bank) + taken_upper(bank);
     endfunction
 
     function int taken_filled_port(int bank);
-      return 8 * bank + 2 * (bank % 4) + bank / 4;
+      return 8 * bank + 2 * taken_lane(bank) + 1 - taken_upper(bank);
     endfunction
 
     function int taken_other_port(int bank);
-      return 8 * bank + 2 * ((bank + 2) % 4) + 1 - bank / 4;
+      return 8 * bank + 2 * ((taken_lane(bank) + 2) % 4) + taken_upper(bank);
     endfunction
 
     function int taken_busy_port(int bank, int number);
       case (number)
-        0:       return 8 * bank + 2 * ((bank + 1) % 4);
-        1:       return 8 * bank + 2 * ((bank + 1) % 4) + 1;
-        default: return 8 * bank + 2 * ((bank + 3) % 4) + 1 - bank / 4;
+        0:       return 8 * bank + 2 * ((taken_lane(bank) + 1) % 4);
+        1:       return 8 * bank + 2 * ((taken_lane(bank) + 1) % 4) + 1;
+        default: return 8 * bank + 2 * ((taken_lane(bank) + 3) % 4) + taken_upper(bank);
       endcase
     endfunction
 
@@ -2400,16 +2430,32 @@ package cgs_tb_bench_pkg;
       endcase
     endfunction
 
+    // Odd passes use the upper half of the case slots, since a port can
+    // have grants of the last pass unreturned when the next one starts
+    function int taken_slot_base();
+      return TAKEN_SLOT + 4 * TAKEN_ROUNDS * (taken_pass % 2);
+    endfunction
+
+    // A case port that was busy in the last pass can still have most of its
+    // pool outstanding, and a demand of the round that finds no room would
+    // go to the pick, so the round waits for room for all of its demands.
     function bit taken_ports_idle(int bank);
       for (int number = 3; number < 6; number++) begin
         int port;
         port = taken_case_port(bank, number);
-        if (port_requested[port] != 0)
+        if (port_requested[port] != 0 || port_outstanding[port] + 4 * TAKEN_UNITS > cfg_capacity)
           return 1'b0;
-        for (int slot = TAKEN_SLOT; slot < TAKEN_SLOT + 4 * TAKEN_ROUNDS; slot++)
+        for (int slot = taken_slot_base(); slot < taken_slot_base() + 4 * TAKEN_ROUNDS; slot++)
           if (demand_pending[port][slot])
             return 1'b0;
       end
+      return 1'b1;
+    endfunction
+
+    function bit taken_banks_idle();
+      for (int bank = 0; bank < 8; bank++)
+        if (!taken_ports_idle(bank))
+          return 1'b0;
       return 1'b1;
     endfunction
 
@@ -2423,112 +2469,162 @@ package cgs_tb_bench_pkg;
 
     // A busy port that runs low before a round is brought up to the given
     // units. A round takes up to 300 units of a busy port, so the last
-    // round leaves little for the next bank's returns.
+    // round leaves little for the next pass.
+    //
+    // Each top-up goes to a slot with nothing requested. A demand to a slot
+    // whose picks are still running lets its first grant pass them, and the
+    // path check then replays every grant since the slot was last empty, in
+    // every order, which took about 10 s for one such busy slot.
     task taken_top_up(int bank, int level);
       for (int number = 0; number < 3; number++) begin
         int port;
+        int slot;
         int units;
-        port  = taken_busy_port(bank, number);
-        units = min_int(level - port_requested[port],
-                        SLOT_LIMIT_UNITS - 100 - requested[port][TAKEN_BUSY_SLOT] - outstanding[port][TAKEN_BUSY_SLOT]);
-        if (port_requested[port] < TAKEN_BUSY_LOW && !demand_pending[port][TAKEN_BUSY_SLOT] && units > 0)
-          send(number, demand_word(port, TAKEN_BUSY_SLOT, units));
+        port = taken_busy_port(bank, number);
+        slot = -1;
+        for (int step = 0; step < TAKEN_BUSY_SLOTS && slot < 0; step++) begin
+          int candidate;
+          candidate = TAKEN_BUSY_SLOT + (taken_busy_next[port] + step) % TAKEN_BUSY_SLOTS;
+          if (requested[port][candidate] == 0 && !demand_pending[port][candidate])
+            slot = candidate;
+        end
+        if (slot < 0 || port_requested[port] >= TAKEN_BUSY_LOW)
+          continue;
+        units = min_int(level - port_requested[port], SLOT_LIMIT_UNITS - 100 - outstanding[port][slot]);
+        if (units > 0) begin
+          send(number, demand_word(port, slot, units));
+          taken_busy_next[port] = slot - TAKEN_BUSY_SLOT + 1;
+        end
       end
     endtask
 
-    task entries_taken_round(int bank, int round);
-      int     port [TAKEN_MEASURED];
-      int     slot [TAKEN_MEASURED];
-      longint accepted [TAKEN_MEASURED];
+    task entries_taken_round(int round);
+      int     port [8][TAKEN_MEASURED];
+      int     slot [8][TAKEN_MEASURED];
+      longint accepted [8][TAKEN_MEASURED];
+      longint first;
       longint start;
+      bit     waiting;
 
-      for (int item = 0; item < 3; item++) begin
-        port[item] = taken_filled_port(bank);
-        slot[item] = TAKEN_SLOT + 4 * round + item;
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int item = 0; item < 3; item++) begin
+          port[bank][item] = taken_filled_port(bank);
+          slot[bank][item] = taken_slot_base() + 4 * round + item;
+        end
+        port[bank][3] = taken_other_port(bank);
+        slot[bank][3] = taken_slot_base() + round;
+        port[bank][4] = taken_measured_port(bank);
+        slot[bank][4] = taken_slot_base() + round;
+        for (int item = 0; item < TAKEN_MEASURED; item++)
+          latency_last[port[bank][item]][slot[bank][item]] = -1;
       end
-      port[3] = taken_other_port(bank);
-      slot[3] = TAKEN_SLOT + round;
-      port[4] = taken_measured_port(bank);
-      slot[4] = TAKEN_SLOT + round;
-      for (int item = 0; item < TAKEN_MEASURED; item++)
-        latency_last[port[item]][slot[item]] = -1;
 
-      // Cycles c-2, c-1 and c
-      for (int item = 0; item < 4; item++) begin
-        send(item, demand_word(port[item], slot[item], TAKEN_UNITS));
-        accepted[item] = cycle;
+      // Cycles c-2, c-1 and c of bank b in cycles b to b+2 of the round
+      first = cycle;
+      for (int step = 0; step < 10; step++) begin
+        for (int bank = 0; bank < 8; bank++)
+          case (step - bank)
+            0:
+              for (int item = 0; item < 4; item++) begin
+                send(item, demand_word(port[bank][item], slot[bank][item], TAKEN_UNITS));
+                accepted[bank][item] = cycle;
+              end
+            1:
+              send(4, demand_word(taken_filled_port(bank), taken_slot_base() + 4 * round + 3, TAKEN_UNITS));
+            2: begin
+              send(5, demand_word(port[bank][4], slot[bank][4], TAKEN_UNITS));
+              accepted[bank][4] = cycle;
+            end
+            default: ;
+          endcase
+        tick();
+        if (!taken_inputs_empty()) begin
+          fail($sformatf("first-grant entries taken, pass %0d round %0d: demands not accepted in cycles %0d to %0d",
+                         taken_pass, round, first, cycle - 1));
+          while (!taken_inputs_empty())
+            tick();
+        end
       end
-      tick();
-      send(4, demand_word(taken_filled_port(bank), TAKEN_SLOT + 4 * round + 3, TAKEN_UNITS));
-      tick();
-      send(5, demand_word(port[4], slot[4], TAKEN_UNITS));
-      accepted[4] = cycle;
-      tick();
-      if (!taken_inputs_empty()) begin
-        fail($sformatf("first-grant entries taken, bank %0d round %0d: demands not accepted in cycles %0d to %0d", bank,
-                       round, accepted[0], accepted[4]));
-        while (!taken_inputs_empty())
-          tick();
-      end
-      for (int item = 0; item < TAKEN_MEASURED; item++)
-        if (!latency_armed[port[item]][slot[item]] || latency_start[port[item]][slot[item]] != accepted[item])
-          fail($sformatf("first-grant entries taken, bank %0d round %0d: demand to port %0d slot %0d accepted at cycle %0d was not to an idle port",
-                         bank, round, port[item], slot[item], accepted[item]));
+      for (int bank = 0; bank < 8; bank++)
+        for (int item = 0; item < TAKEN_MEASURED; item++)
+          if (!(latency_armed[port[bank][item]][slot[bank][item]] || latency_last[port[bank][item]][slot[bank][item]] >= 0) ||
+              latency_start[port[bank][item]][slot[bank][item]] != accepted[bank][item])
+            fail($sformatf("first-grant entries taken, bank %0d lane %0d round %0d: demand to port %0d slot %0d accepted at cycle %0d was not to an idle port",
+                           bank, taken_lane(bank), round, port[bank][item], slot[bank][item], accepted[bank][item]));
 
       start = cycle;
-      while (cycle - start < TAKEN_COLLECT) begin
-        bit waiting;
+      do begin
         waiting = 1'b0;
-        for (int item = 0; item < TAKEN_MEASURED; item++)
-          waiting |= latency_last[port[item]][slot[item]] < 0;
-        if (!waiting)
-          break;
-        tick();
-      end
-      for (int item = 0; item < TAKEN_MEASURED; item++) begin
-        int latency;
-        latency = latency_last[port[item]][slot[item]];
-        latency_last[port[item]][slot[item]] = -1;
-        if (latency < 0) begin
-          fail($sformatf("first-grant entries taken, bank %0d round %0d: demand to idle port %0d slot %0d accepted at cycle %0d got no grant in %0d cycles",
-                         bank, round, port[item], slot[item], accepted[item], cycle - accepted[item]));
-          continue;
+        for (int bank = 0; bank < 8; bank++)
+          for (int item = 0; item < TAKEN_MEASURED; item++)
+            waiting |= latency_last[port[bank][item]][slot[bank][item]] < 0;
+        if (waiting)
+          tick();
+      end while (waiting && cycle - start < TAKEN_COLLECT);
+
+      for (int bank = 0; bank < 8; bank++)
+        for (int item = 0; item < TAKEN_MEASURED; item++) begin
+          int latency;
+          int lane;
+          lane    = taken_lane(bank);
+          latency = latency_last[port[bank][item]][slot[bank][item]];
+          latency_last[port[bank][item]][slot[bank][item]] = -1;
+          if (latency < 0) begin
+            fail($sformatf("first-grant entries taken, bank %0d lane %0d round %0d: demand to idle port %0d slot %0d accepted at cycle %0d got no grant in %0d cycles",
+                           bank, lane, round, port[bank][item], slot[bank][item], accepted[bank][item],
+                           cycle - accepted[bank][item]));
+            continue;
+          end
+          taken_count[bank]++;
+          latency_phase_max[3][bank] = max_int(latency_phase_max[3][bank], latency);
+          taken_worst[bank][lane][taken_upper(bank)] = max_int(taken_worst[bank][lane][taken_upper(bank)], latency);
+          if (latency > LATENCY_BOUND)
+            fail($sformatf("first-grant entries taken, bank %0d lane %0d round %0d: demand to idle port %0d slot %0d accepted at cycle %0d got its first grant after %0d cycles, bound %0d",
+                           bank, lane, round, port[bank][item], slot[bank][item], accepted[bank][item], latency,
+                           LATENCY_BOUND));
         end
-        taken_count[bank]++;
-        latency_phase_max[3][bank] = max_int(latency_phase_max[3][bank], latency);
-        if (latency > LATENCY_BOUND)
-          fail($sformatf("first-grant entries taken, bank %0d round %0d: demand to idle port %0d slot %0d accepted at cycle %0d got its first grant after %0d cycles, bound %0d",
-                         bank, round, port[item], slot[item], accepted[item], latency, LATENCY_BOUND));
-      end
     endtask
 
-    task entries_taken_bank(int bank);
+    task entries_taken_pass();
       longint start;
-      taken_count[bank] = 0;
-      for (int number = 0; number < 6; number++)
-        land_mode[taken_case_port(bank, number)] = 1;
-      traffic       = TRAFFIC_ECHO;
-      echo_port     = taken_filled_port(bank);
-      idle_peers    = 1'b1;
-      land_delay    = RETURN_DELAY_MIN;
-      return_inputs = 8'hC0;
-      taken_top_up(bank, TAKEN_BUSY_UNITS);
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int number = 0; number < 6; number++)
+          land_mode[taken_case_port(bank, number)] = 1;
+        echo_ports.push_back(taken_filled_port(bank));
+      end
+      for (int bank = 0; bank < 8; bank++)
+        taken_top_up(bank, TAKEN_BUSY_UNITS);
       wait_cycles(TAKEN_WARMUP);
 
       for (int round = 0; round < TAKEN_ROUNDS; round++) begin
+        // Returns use every input until the case ports are idle, and only
+        // inputs 6 and 7 from then until the round's last grant
         start = cycle;
-        while (!taken_ports_idle(bank) || !taken_inputs_empty() || cycle % TAKEN_ROUNDS != round) begin
+        forever begin
+          if (taken_banks_idle())
+            return_inputs = 8'hC0;
+          if (taken_banks_idle() && taken_inputs_empty() && cycle % TAKEN_ROUNDS == round)
+            break;
           tick();
-          if (cycle - start > 400) begin
-            fail($sformatf("first-grant entries taken, bank %0d: ports %0d, %0d and %0d not idle in 400 cycles before round %0d",
-                           bank, taken_measured_port(bank), taken_filled_port(bank), taken_other_port(bank), round));
+          if (cycle - start > TAKEN_IDLE_LIMIT) begin
+            for (int bank = 0; bank < 8; bank++)
+              if (!taken_ports_idle(bank))
+                fail($sformatf("first-grant entries taken, bank %0d: ports %0d, %0d and %0d not idle in %0d cycles before pass %0d round %0d",
+                               bank, taken_measured_port(bank), taken_filled_port(bank), taken_other_port(bank),
+                               TAKEN_IDLE_LIMIT, taken_pass, round));
+            echo_ports.delete();
+            return_inputs = 8'hFF;
             return;
           end
         end
-        entries_taken_round(bank, round);
+        entries_taken_round(round);
+        return_inputs = 8'hFF;
         if (round < TAKEN_ROUNDS - 1)
-          taken_top_up(bank, TAKEN_BUSY_LEVEL);
+          for (int bank = 0; bank < 8; bank++)
+            taken_top_up(bank, TAKEN_BUSY_LEVEL);
       end
+
+      echo_ports.delete();
     endtask
 
     task test_latency();
@@ -2614,8 +2710,17 @@ package cgs_tb_bench_pkg;
 
       // Lane with its first-grant entries taken. Its ports return every
       // grant until nothing is requested, and then the rest of their credit.
-      for (int bank = 0; bank < 8; bank++)
-        entries_taken_bank(bank);
+      for (int bank = 0; bank < 8; bank++) begin
+        taken_count[bank] = 0;
+        for (int lane = 0; lane < 4; lane++)
+          taken_worst[bank][lane] = '{0, 0};
+      end
+      traffic       = TRAFFIC_ECHO;
+      idle_peers    = 1'b1;
+      land_delay    = RETURN_DELAY_MIN;
+      return_inputs = 8'hFF;
+      for (taken_pass = 0; taken_pass < TAKEN_PASSES; taken_pass++)
+        entries_taken_pass();
       traffic    = TRAFFIC_NONE;
       idle_peers = 1'b0;
       start      = cycle;
@@ -2626,11 +2731,10 @@ package cgs_tb_bench_pkg;
                        total_requested, returns_waiting()));
       land_delay    = 0;
       return_inputs = 8'hFF;
-      for (int bank = 0; bank < 8; bank++)
-        for (int number = 0; number < 6; number++) begin
-          land_mode[taken_case_port(bank, number)] = 0;
-          return_all(taken_case_port(bank, number));
-        end
+      for (int port = 0; port < 64; port++) begin
+        land_mode[port] = 0;
+        return_all(port);
+      end
       drain(2000);
 
       for (int bank = 0; bank < 8; bank++) begin
@@ -2640,7 +2744,11 @@ package cgs_tb_bench_pkg;
         $display("NOTE: bank %0d first-grant latency: idle %0d, swept %0d, busy bank %0d", bank,
                  latency_phase_max[0][bank], latency_phase_max[1][bank], latency_phase_max[2][bank]);
         $display("NOTE: bank %0d first-grant latency with the lane's first-grant entries taken: %0d of %0d demands, worst %0d",
-                 bank, taken_count[bank], TAKEN_ROUNDS * TAKEN_MEASURED, latency_phase_max[3][bank]);
+                 bank, taken_count[bank], TAKEN_PASSES * TAKEN_ROUNDS * TAKEN_MEASURED, latency_phase_max[3][bank]);
+        $display("NOTE: bank %0d worst by lane with its first-grant entries taken, lower and upper port measured: %0d %0d, %0d %0d, %0d %0d, %0d %0d",
+                 bank, taken_worst[bank][0][0], taken_worst[bank][0][1], taken_worst[bank][1][0],
+                 taken_worst[bank][1][1], taken_worst[bank][2][0], taken_worst[bank][2][1], taken_worst[bank][3][0],
+                 taken_worst[bank][3][1]);
         $display("FIGURE grant_latency_bank%0d %0d", bank, worst);
       end
       check_counters(1'b1);
