@@ -97,30 +97,31 @@ every instance. Both read the layout's own SPEF files, and the figures
 differ from those of section 8, which come from the sign-off's extraction.
 The following table gives the worst slack in ps of each port group and of
 the paths across the bank pins, for setup at SS and hold at FF. It was made
-by ``make top-correlation`` in the CI run of commit 3569b53, whose layout is
-that of the sign-off run that the README names.
+by ``make top-correlation`` among the layout checks of the sign-off run that
+the README names.
 
 ============================  ==============  ==========  ==============  ==========
 Paths                         Setup abstract  Setup flat  Hold abstract   Hold flat
 ============================  ==============  ==========  ==============  ==========
-``ev*`` inputs                17.0            32.5        33.7            23.8
-``ev*_ready``                 151.0           106.6       64.3            60.9
-``gnt*_ready``                33.4            49.0        40.7            30.8
-``gnt*`` outputs              96.9            52.4        37.7            36.5
-``ahb_*`` inputs              16.1            31.6        44.6            34.7
-``ahb_*`` outputs             93.0            56.3        71.1            67.8
-Top registers to bank pins    54.2            52.4        70.0            71.4
-Bank pins to top registers    24.9            28.5        66.8            65.7
+``ev*`` inputs                29.3            58.7        31.4            12.2
+``ev*_ready``                 144.0           80.8        58.2            64.8
+``gnt*_ready``                45.4            74.9        38.0            18.8
+``gnt*`` outputs              120.3           65.1        40.4            49.8
+``ahb_*`` inputs              35.2            64.7        30.6            11.3
+``ahb_*`` outputs             110.1           55.3        62.0            68.6
+Top registers to bank pins    53.7            52.7        80.7            81.2
+Bank pins to top registers    37.8            40.5        69.9            69.3
 ============================  ==============  ==========  ==============  ==========
 
-The paths across the bank pins agree within 3.7 ps. The port groups move by
-15.5 ps at SS and by 9.8 ps at FF on the inputs, and by up to 44.4 ps at SS
+The paths across the bank pins agree within 2.7 ps. The port groups move by
+29.4 ps at SS and by 19.3 ps at FF on the inputs, and by up to 63.2 ps at SS
 on the outputs. A port budget counts from the register nearest the mean
 clock arrival, and flat timing takes the banks' registers into that mean,
-which moves it from 549.9 ps to 534.5 ps at SS and from 340.9 ps to
-331.1 ps at FF. The inputs move by exactly the mean's change, so their change
-comes from the budgets rather than from the abstracts. The outputs lose up
-to 29 ps more at SS than the mean moves, which was not traced further. The
+which moves it from 563.9 ps to 534.0 ps at SS and from 348.8 ps to
+329.8 ps at FF. The inputs move within 0.5 ps of the mean's change, so their
+change comes from the budgets rather than from the abstracts. The outputs
+lose up to 33 ps more at SS than the mean moves, which was not traced
+further. The
 Liberty views of the block and its sign-off count the budgets as the
 abstract column does. The ``shift`` mode was not compared.
 
@@ -148,7 +149,7 @@ tap at each bank row, and each bank builds its own tree. The top's registers
 at each row are delayed by the bank's insertion delay, so that paths across
 the bank boundary see matched clock arrivals. In the top's sign-off run that
 the README names, the insertion delay from the ``clk`` pin to the top's
-registers averages 558 ps at SS (426 ps at TT, 349 ps at FF), and the
+registers averages 570 ps at SS (434 ps at TT, 355 ps at FF), and the
 Liberty views carry it in every port arc.
 
 4. Reset
@@ -270,11 +271,11 @@ as the following table shows with the drops of those sign-off runs.
 =============  ========  ===================================================  =============
 Level          Share     Covers                                               Measured
 =============  ========  ===================================================  =============
-``cgs_bank``   0.75%     The bank's grid, cells and 16 SRAMs, from its M6     0.46%
-                         pins
+``cgs_bank``   0.75%     The bank's grid, cells and 16 SRAMs, from its M6     0.46% (VDD),
+                         pins                                                 0.54% (VSS)
 ``cgs_top``    2.25%     The M8 and M9 grid from the bumps to the banks' M6   1.35% (VDD),
                          pins, and the top's cells                            1.57% (VSS)
-Total          3%        Each rail, ``VDD`` and ``VSS``                       1.80%, 2.03%
+Total          3%        Each rail, ``VDD`` and ``VSS``                       1.81%, 2.11%
 =============  ========  ===================================================  =============
 
 8. Port Timing Budgets
@@ -300,10 +301,10 @@ Every port             ``shift``   5,000 ps        4,970 ps
 
 ``gnt<i>_ready`` drives only the skid multiplexer of its output (specification,
 section "Grant Path"). In the top's sign-off run that the README names, the
-worst port path at SS has +12.5 ps of setup slack (``ahb_hwdata[15]`` into
-its register), the worst event input +18.5 ps (``ev6_data[5]`` into its
-input's ready register), and the worst port hold at FF is +34.2 ps
-(``ev7_data[12]``). ``make top-ports`` gives the worst path of
+worst port path at SS has +28.2 ps of setup slack (``ev1_data[58]`` into
+its input register), the worst AHB-Lite input +35.9 ps (``ahb_hwdata[3]``
+into a register), and the worst port hold at FF is +26.8 ps
+(``ahb_hsize[0]``). ``make top-ports`` gives the worst path of
 each port group.
 
 9. Grant Latency and Rates
@@ -321,24 +322,27 @@ first grant for each case that the bound covers, and the cases outside it.
 
 The measured latency of each bank is given in the following table. The
 figures are the worst of the testbench's ``latency`` run, with a lone demand
-while the chip is idle, with the acceptance swept over a scrub claim period,
-and with the bank's other ports busy with picked grants, on the RTL and on
-the routed netlist from four start states, in the whole sign-off runs that
-the README names. ``scripts/netlist_latency.py`` prints
-these figures and those of the next table from a sign-off run's folder.
+while the chip is idle, with the acceptance swept over a scrub claim period
+and with the bank's other ports busy with picked grants, and the worst of the
+run overall, which is the case of a lane with its four first-grant entries
+taken, on the RTL and on the routed netlist from four start states, in the
+whole sign-off runs that the README names. ``scripts/netlist_latency.py``
+prints these figures and those of the next table from a sign-off run's
+folder.
 
 ====  ====================  ====================  =====
 Bank  RTL                   Routed netlist        Bound
-      idle, swept, busy     idle, swept, busy
+      idle, swept, busy,    idle, swept, busy,
+      worst                 worst
 ====  ====================  ====================  =====
-0     7, 7, 7               7, 7, 7               14
-1     7, 7, 7               7, 7, 7               14
-2     7, 7, 7               7, 7, 7               14
-3     7, 7, 7               7, 7, 7               14
-4     7, 7, 7               7, 7, 7               14
-5     7, 7, 7               7, 7, 7               14
-6     7, 7, 7               7, 7, 7               14
-7     7, 7, 7               7, 7, 7               14
+0     7, 7, 7, 10           7, 7, 7, 10           14
+1     7, 7, 7, 10           7, 7, 7, 10           14
+2     7, 7, 7, 10           7, 7, 7, 10           14
+3     7, 7, 7, 10           7, 7, 7, 10           14
+4     7, 7, 7, 10           7, 7, 7, 10           14
+5     7, 7, 7, 10           7, 7, 7, 10           14
+6     7, 7, 7, 10           7, 7, 7, 10           14
+7     7, 7, 7, 10           7, 7, 7, 10           14
 ====  ====================  ====================  =====
 
 The under-load, burst and incast figures are the worst over all banks, as
