@@ -180,7 +180,7 @@ module dispatch_take_lane
   assign port_room  = u_lane.room;
   assign first_free = u_lane.first_free;
   assign withhold   = u_lane.withhold;
-  assign take       = u_lane.take_event;
+  assign take       = u_lane.take_event && !u_lane.head_waits;
 
   cgs_event_dispatch_copy #(
     .FIRST_PORT (FIRST_PORT),
