@@ -6803,7 +6803,7 @@ package cgs_tb_bench_pkg;
     // These checks depend on the queue entry that each event takes and on
     // the cycle in which a lane can first take it, so their events are
     // planned to the cycle. A trial's events on its own input have that
-    // input's queue in the bank to themselves while they stay, and helper
+    // input's queue in the bank to themselves while they stay, and supporting
     // events on other inputs share a queue with at most two more, so that
     // no input waits for a credit that the plan does not expect.
     localparam int SWEEP_WINDOW = 6144;
@@ -6822,8 +6822,8 @@ package cgs_tb_bench_pkg;
     int          sweep_zeros;
     int          sweep_next_slot [64];
 
-    // Trial being placed. A helper event goes on any free input other than
-    // the trial's own, and the helpers of one group on different inputs.
+    // Trial being placed. A supporting event goes on any free input other than
+    // the trial's own, and the supporting events of one group on different inputs.
     int          trial_count;
     int          trial_owner;
     int          trial_at [SWEEP_EVENTS];
