@@ -682,8 +682,7 @@ Q6    moderate  The Interface Description said that a zero-unit  Interface Descr
 ====  ========  ===============================================  =======================================================  ====================================
 
 The RTL was then changed as the table states (commits 505abb9 and eb9a0b7).
-The changed text was not read again by a reader who had no part in it. The
-testbench checks of
+The testbench checks of
 Q1 to Q3 were written from the specification by an engineer who did not
 write the RTL, and each was seen to fail on a copy of the RTL with the
 fault: the unbounded wait of the first version (input 3 took 4 of 20
@@ -692,3 +691,45 @@ top's count of release 1.3 (17 grants between two picked grants) and a wait
 that ignores the pool's room (a gap of 9 cycles), as
 ``runs/queue_checks.rst`` records. Q4 and Q5 change no figure that a test
 measures and were not run.
+
+The changed text of Q1 to Q3 was then read again by a third reader who had
+no part in the change, given only the requirements, the specification and
+the Interface Description, who worked the cases by hand and ran nothing.
+The reader found the fixes of Q2 and Q3, the 16-cycle bounds of a claimed
+scrub and a pick and the 86-cycle head bound to hold, and the findings in
+the following table. They were read after the layout and sign-off of this
+build, so only the documents were changed.
+
+====  ========  ===============================================  =======================================================  ====================================
+ID    Severity  Failing case                                     Change, or reason for none                               Covered by
+====  ========  ===============================================  =======================================================  ====================================
+Q7    serious   With the output ready in every other cycle and   Stated in the Interface Description (Backpressure) and   Not run.
+                a lane fed with one-unit demands to an idle      the specification (Event Queues and Dispatch). A change
+                port, the lane waits in the cycles in which the  that lets a lane wait at most once between operations
+                merge holds a credit and takes a first grant in  of rules 4 to 6 was not made, since it needs another
+                the others, so it runs at one operation in two   layout and sign-off.
+                cycles, its input's queue fills and ev_ready
+                holds that input back at every bank. A held
+                output does not do this.
+Q8    serious   A lane head that waits seven cycles for a        Listed among the cases outside the bound (Pipeline and   Not run.
+                first-grant entry just before an incast to its   Grant Latency), and the condition of a lane that starts
+                lane leaves seven cycles counted towards         an incast with none counted now excludes waits since
+                withholding, so the incast's eighth first grant  its last operation of rules 4 to 6. Clearing the count
+                is valid after 15 cycles while a forced scrub    when rule 1 takes an operation while nothing else waits
+                waits, a case that the latency table claimed     was not made, for the reason of Q7.
+                within 14.
+Q9    serious   The merge's exception sends the picked grant     Corrected: eight for itself and eight for each picked    Not run.
+                that its round robin names, so a picked grant    grant served before it at the merge (Grant Merge;
+                of another lane can wait behind 16 first         Interface Description, Grant Outputs). No requirement
+                grants, up to 32 at four lanes, where the        names the bound.
+                documents said eight for the oldest.
+Q10   minor     The ordering table said that a demand to an      Corrected.                                               None needed.
+                idle port waits for a first-grant entry
+                whenever the merge holds a credit, leaving out
+                the withheld priority.
+Q11   minor     One update per lane and cycle was stated         Corrected (Lane Pipeline, Throughput).                   None needed.
+                without the waiting cycle.
+Q12   minor     At most ceil(W / 32) forced scrubs in W cycles   Corrected to floor((W + 7) / 32) + 1, which also gives   None needed.
+                contradicts their 24-cycle spacing; a window of  three for the 85 cycles of the head bound.
+                25 cycles can hold two.
+====  ========  ===============================================  =======================================================  ====================================

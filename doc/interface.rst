@@ -107,10 +107,11 @@ at each output.
 * Output *b* carries only the grants of bank *b*, so bits 5:3 of each grant
   on it equal *b*. A first grant (the grant that a demand to an idle port
   forms in its own update) may pass picked grants of the bank, also earlier
-  picked grants of its own slot. The oldest waiting picked grant of the bank
-  goes after at most eight first grants at the bank's merge and eight at the
-  output's queues, so a picked grant behind others waits that long for each
-  of them.
+  picked grants of its own slot. A picked grant goes after at most eight
+  first grants at the bank's merge for itself and eight for each picked
+  grant that the merge's round robin over the lanes serves before it (at
+  most 32 at four lanes), and after eight at the output's queues for itself
+  and for each picked grant ahead of it there.
   Within each class the grants leave in the order in which the bank's merge
   sent them.
 
@@ -387,10 +388,11 @@ inputs                                            longest waiting first, waits o
                                                   slot as the demand entered its queue in the bank, also when an
                                                   earlier demand has left a ready slot by the time it is taken. Each
                                                   such demand forms a first grant while its pool has room, and waits
-                                                  for one of the lane's four first-grant entries when all are taken
-                                                  and the bank's merge holds a credit for a first grant. Otherwise it
-                                                  only marks its slot ready. Which one comes first is free, and so
-                                                  are the grant sizes where the pool runs short.
+                                                  for one of the lane's four first-grant entries when all are taken,
+                                                  the bank's merge holds a credit for a first grant and the lane has
+                                                  not withheld that priority. Otherwise it only marks its slot ready.
+                                                  Which one comes first is free, and so are the grant sizes where the
+                                                  pool runs short.
 First grant and picked grants of one slot         Order free. A picked grant of the slot formed before the demand may
                                                   still wait in the lanes' or the top's grant queue when the first
                                                   grant passes it. A picked grant formed after the first grant can
@@ -601,9 +603,13 @@ While output *b* is held, its grants fill the output skid buffer and the top's
 two queues, and then the lanes' queues of bank *b*. Its lanes then stop picking and
 forming first grants, and a demand only marks its slot ready, since a demand
 to an idle port waits for a first-grant entry only while the merge holds a
-credit for it. Bank *b* still
-takes all kinds of event at the full rate, so backpressure on a grant output
-does not slow any event input. While a grant of bank *b* is held for more than
+credit for it. Bank *b* still takes all kinds of event at the full rate, so
+a held grant output does not slow any event input. An output that takes
+grants in only some cycles does: a lane of bank *b* that receives demands to
+idle ports then waits for first-grant entries in the cycles in which the
+merge holds a credit, and runs at the output's grant rate, down to one
+operation in two cycles. The inputs' queues in bank *b* then fill, and
+``ev<i>_ready`` holds back those inputs' events to every bank. While a grant of bank *b* is held for more than
 one tick, the bank age stops, so no slot of bank *b* is reclaimed, whichever
 slot the held grant belongs to. The other seven banks and outputs, the timer,
 the registers and the bus go on unchanged.

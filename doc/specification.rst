@@ -418,7 +418,10 @@ head stays in its queue, so that its grant does not go to the pick (section
 merge sends one of the lane's first grants (section 7.4). The head does not
 wait while the merge holds no first-grant credit, so a held output does not
 stop the queues, nor while the priority of rule 1 is withheld, which bounds
-the wait (section 7.3). The class can be old when the demand
+the wait (section 7.3). An output that takes grants in only some cycles
+leaves the merge a credit in some cycles, and a lane fed with first-grant
+demands then runs at the output's grant rate, down to one operation in two
+cycles. The class can be old when the demand
 waited behind earlier events of its input to its port; the demand then still
 goes by rule 1 ahead of its port's picks, which is intended, since it is
 bounded by the withholding below.
@@ -436,7 +439,8 @@ order in which other events are served.
 7.3 Lane Pipeline
 -----------------
 
-Every lane retires one read-modify-write of an entry in each cycle. It has
+Every lane retires one read-modify-write of an entry in each cycle, apart
+from a cycle in which a lane head waits for a first-grant entry. It has
 three stages.
 
 * D (dispatch): the operation is chosen, the pool reservation is made, and
@@ -483,16 +487,17 @@ and the head *waits* (section 7.2).
 The priority of rule 1 is withheld once eight cycles have been counted since
 the lane last took an event by rule 4, a picked grant by rule 5 or a scrub by
 rule 6. A cycle counts when the lane takes an operation by rule 1 while
-another operation waits, or when a lane head waits. Another operation waits when at least two eligible entries of the
-bank's queues address the lane, of either class, or when a scrub or a pick is
-forced. The priority is given
-back when the lane takes an operation by rule 4, 5 or 6; a forced scrub and a
+another operation waits, or when a lane head waits. Another operation waits
+when at least two eligible entries of the bank's queues address the lane, of
+either class, or when a scrub or a pick is forced. The priority is given back
+when the lane takes an operation by rule 4, 5 or 6; a forced scrub and a
 forced pick leave it withheld. The limit of eight lets the eight demands of
 one incast go in consecutive cycles, and a lane whose last operation was an
-event, a picked grant or a scrub of rules 4 to 6 starts an incast with none
-counted. A forced pick comes at most once in eight cycles. The scrubber raises
-one claim every 32 cycles, so two forced scrubs can be as close as 24 cycles
-but there are at most ceil(W / 32) of them in W cycles. Hence:
+event, a picked grant or a scrub of rules 4 to 6, with no lane head waiting
+since, starts an incast with none counted. A forced pick comes at most once
+in eight cycles. The scrubber raises one claim every 32 cycles, so two forced
+scrubs can be as close as 24 cycles, and there are at most
+floor((W + 7) / 32) + 1 of them in W cycles. Hence:
 
 * a claimed scrub waits at most 16 cycles: eight until rule 2 forces it,
   then at most eight operations of rule 1;
@@ -500,18 +505,17 @@ but there are at most ceil(W / 32) of them in W cycles. Hence:
   forces it, then at most eight operations of rule 1 and one forced scrub,
   after which the priority stays withheld. A pick that stops being possible
   (its grant queue or its pool full) starts the count again;
-* every lane head, of either class, is taken within 86 cycles of becoming
-  its input's lane head. While it waits, each operation of rule 1 counts
-  towards withholding, since the waiting head is a second eligible entry, a
-  cycle in which a lane head waits for a first-grant entry counts too, and
-  rules 5 and 6 take nothing. Between two events taken by rule 4 the lane
-  therefore has at most eight cycles of rule 1 or of such waits besides
-  forced operations, and the event pointer, which a waiting head does not
-  move, reaches the head after at most seven other lane heads. The W cycles
-  in which it waits thus hold at most 64 cycles of rule 1 or waits, seven
-  other events, ceil(W / 8) forced picks
-  and ceil(W / 32) forced scrubs, which gives W at most 85, and the head is
-  taken in the 86th cycle at the latest;
+* every lane head, of either class, is taken within 86 cycles of becoming its
+  input's lane head. While it waits, each operation of rule 1 counts towards
+  withholding, since the waiting head is a second eligible entry, a cycle in
+  which a lane head waits for a first-grant entry counts too, and rules 5 and
+  6 take nothing. Between two events taken by rule 4 the lane therefore has at
+  most eight cycles of rule 1 or of such waits besides forced operations, and
+  the event pointer, which a waiting head does not move, reaches the head
+  after at most seven other lane heads. The W cycles in which it waits thus
+  hold at most 64 cycles of rule 1 or waits, seven other events, ceil(W / 8)
+  forced picks and floor((W + 7) / 32) + 1 forced scrubs, which gives W at
+  most 85, and the head is taken in the 86th cycle at the latest;
 * an entry with k older entries of its queue addressed to the lane (k at most
   three) is taken within 86(k + 1) cycles of being written, since each of
   them and then the entry itself is a lane head for at most 86 cycles.
@@ -541,8 +545,10 @@ credit is held, and otherwise a picked grant when one waits and a credit for
 it is held. The one exception bounds the wait of picked grants: when a picked
 grant could have been sent (one waited and a credit for it was held) in each
 of the last eight cycles and a first grant went instead each time, the picked
-grant goes first. A picked grant therefore waits at most eight cycles behind
-first grants at the merge. The count also runs over first grants sent before
+grant goes first. The picked grant that the round robin names therefore
+waits at most eight cycles behind first grants at the merge, and one of
+another lane waits eight more for each picked grant that the round robin
+serves before it, at most 32 cycles at four lanes. The count also runs over first grants sent before
 a burst, so a burst of eight first grants that follows others while a picked
 grant waits can be split once; one that starts with no first grant sent in
 the cycle before it is never split.
@@ -721,7 +727,8 @@ grants later, and it makes the port ready without changing the class of the
 other seven. A forced scrub or a forced pick waits behind first-grant
 demands, and in these cases the lane has counted none towards withholding
 when the burst or incast arrives, since its last operation was an event, a
-picked grant or a scrub of rules 4 to 6. The eight demands of an incast
+picked grant or a scrub of rules 4 to 6 and no lane head has waited since.
+The eight demands of an incast
 therefore go in consecutive cycles, and the forced scrub and the forced pick
 are taken in the two cycles after the last of them, within their bounds of
 section 7.3. A scrub claim changes no figure of the table.
@@ -745,7 +752,7 @@ past 14 cycles, or is itself delayed. The cases outside the bound are these:
   given above;
 * an incast to a lane whose priority is already withheld, or partly counted,
   because first-grant demands went just before it while other operations
-  waited;
+  waited, or because a lane head of it waited for a first-grant entry;
 * a demand that finds more first grants of its bank, holding entries,
   withheld cycles and picked grants ahead of it than the bound leaves room
   for (more than seven), which the uniform load also brings about at times.
@@ -763,8 +770,9 @@ finds all four first-grant entries of its lane taken waits for one (section
 10. Throughput
 ==============
 
-Each lane performs one update per cycle, so the chip retires 32 updates per
-cycle at four lanes. Under the *uniform load* every input offers an event in
+Each lane performs one update per cycle, apart from a cycle in which a lane
+head waits for a first-grant entry, so the chip retires 32 updates per cycle
+at four lanes. Under the *uniform load* every input offers an event in
 every cycle, with the register reset values and every output ready. Each
 grant is answered by one data-landed event of its units, offered 10 to 30
 cycles after the grant is taken, the delay drawn uniformly, on an input drawn
