@@ -389,8 +389,10 @@ inputs                                            longest waiting first, waits o
                                                   earlier demand has left a ready slot by the time it is taken. Each
                                                   such demand forms a first grant while its pool has room, and waits
                                                   for one of the lane's four first-grant entries when all are taken,
-                                                  the bank's merge holds a credit for a first grant and the lane has
-                                                  not withheld that priority. Otherwise it only marks its slot ready.
+                                                  the bank's merge holds a credit for a first grant, the lane has
+                                                  not withheld that priority and its wait allowance lasts (at most
+                                                  (N + 63) / 8 waiting cycles in any N). Otherwise it only marks its
+                                                  slot ready.
                                                   Which one comes first is free, and so are the grant sizes where the
                                                   pool runs short.
 First grant and picked grants of one slot         Order free. A picked grant of the slot formed before the demand may
@@ -605,11 +607,15 @@ forming first grants, and a demand only marks its slot ready, since a demand
 to an idle port waits for a first-grant entry only while the merge holds a
 credit for it. Bank *b* still takes all kinds of event at the full rate, so
 a held grant output does not slow any event input. An output that takes
-grants in only some cycles does: a lane of bank *b* that receives demands to
-idle ports then waits for first-grant entries in the cycles in which the
-merge holds a credit, and runs at the output's grant rate, down to one
-operation in two cycles. The inputs' queues in bank *b* then fill, and
-``ev<i>_ready`` holds back those inputs' events to every bank. While a grant of bank *b* is held for more than
+grants in only some cycles leaves the merge a credit in some cycles, and a
+lane of bank *b* that receives demands to idle ports then waits for
+first-grant entries in some of them, within its wait allowance: over any N
+consecutive cycles a lane waits in at most (N + 63) / 8, so it takes events
+in at least seven cycles in eight over a long run, and its other demands to
+idle ports only mark their slots ready. A lane fed with events in every
+cycle can so fill its inputs' queues in bank *b* by one event in eight, and
+``ev<i>_ready`` then holds back those inputs' events to every bank for as
+long. While a grant of bank *b* is held for more than
 one tick, the bank age stops, so no slot of bank *b* is reclaimed, whichever
 slot the held grant belongs to. The other seven banks and outputs, the timer,
 the registers and the bus go on unchanged.

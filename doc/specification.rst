@@ -270,7 +270,7 @@ ready bits in flip-flops. A grant comes from one of two sources.
   7.3). Otherwise the demand only sets the slot ready and joins the round
   robin. A lane head of the first-grant class with room in its pool waits in
   its queue for a free first-grant entry while the merge holds a first-grant
-  credit (section 7.2).
+  credit and the lane's wait allowance lasts (section 7.2).
 
 In the grant's update the path is chosen by deficit-weighted round robin. The
 grant takes the next path after ``pointer`` whose deficit is not zero, counting
@@ -418,10 +418,12 @@ head stays in its queue, so that its grant does not go to the pick (section
 merge sends one of the lane's first grants (section 7.4). The head does not
 wait while the merge holds no first-grant credit, so a held output does not
 stop the queues, nor while the priority of rule 1 is withheld, which bounds
-the wait (section 7.3). An output that takes grants in only some cycles
-leaves the merge a credit in some cycles, and a lane fed with first-grant
-demands then runs at the output's grant rate, down to one operation in two
-cycles. The class can be old when the demand
+the wait, nor while the lane's wait allowance is spent (section 7.3). An
+output that takes grants in only some cycles leaves the merge a credit in
+some cycles, and a lane fed with first-grant demands would then wait in
+every cycle in which no entry is free; the allowance lets it wait in at most
+one cycle in eight over a long run, and its other heads of the first-grant
+class go by rule 4 and leave their grants to the pick. The class can be old when the demand
 waited behind earlier events of its input to its port; the demand then still
 goes by rule 1 ahead of its port's picks, which is intended, since it is
 bounded by the withholding below.
@@ -481,20 +483,35 @@ grant in the same way when it is a first-grant demand in that cycle (section
 it only marks its slot ready, and the slot is granted by the pick. When rule
 4 chooses a lane head of the first-grant class whose pool has room, no
 first-grant entry is free, the merge holds a first-grant credit and the
-priority is not withheld, the lane instead takes no operation in that cycle
-and the head *waits* (section 7.2).
+priority is not withheld and the lane's wait allowance holds seven, the lane
+instead takes no operation in that cycle and the head *waits* (section 7.2).
+
+The *wait allowance* of a lane is a count from 0 to 63, set to 63 by reset.
+A cycle in which a lane head waits takes seven from it, and every other cycle
+adds one, up to 63. Over any N consecutive cycles the lane therefore waits in
+at most (N + 63) / 8 of them, since it starts with at most 63 and each of its
+waits takes seven that only its other cycles give back, one each, so the lane
+takes an operation in at least seven cycles in eight over a long run. A lane
+that has not waited in the last 56 cycles holds the allowance for eight
+waits in a row, which withholding (below) limits to eight in any case.
 
 The priority of rule 1 is withheld once eight cycles have been counted since
-the lane last took an event by rule 4, a picked grant by rule 5 or a scrub by
-rule 6. A cycle counts when the lane takes an operation by rule 1 while
-another operation waits, or when a lane head waits. Another operation waits
+the lane last took an event by rule 4, a picked grant by rule 5, a scrub by
+rule 6 or an operation by rule 1 while no other operation waited. A cycle
+counts when the lane takes an operation by rule 1 while another operation
+waits, or when a lane head waits. Another operation waits
 when at least two eligible entries of the bank's queues address the lane, of
 either class, or when a scrub or a pick is forced. The priority is given back
 when the lane takes an operation by rule 4, 5 or 6; a forced scrub and a
-forced pick leave it withheld. The limit of eight lets the eight demands of
-one incast go in consecutive cycles, and a lane whose last operation was an
-event, a picked grant or a scrub of rules 4 to 6, with no lane head waiting
-since, starts an incast with none counted. A forced pick comes at most once
+forced pick leave it withheld. An operation of rule 1 while no other
+operation waits delays nothing, so it starts the count again from none; such
+an operation cannot come while the priority is withheld. The limit of eight
+lets the eight demands of one incast go in consecutive cycles, and a lane
+whose last operation was an event, a picked grant or a scrub of rules 4 to 6,
+or an operation of rule 1 while no other operation waited, with no lane head
+waiting since, starts an incast with none counted. A lane head that waited
+for a first-grant entry and was then taken by rule 1 before the incast's
+demands reached the queues leaves none counted. A forced pick comes at most once
 in eight cycles. The scrubber raises one claim every 32 cycles, so two forced
 scrubs can be as close as 24 cycles, and there are at most
 floor((W + 7) / 32) + 1 of them in W cycles. Hence:
@@ -507,7 +524,8 @@ floor((W + 7) / 32) + 1 of them in W cycles. Hence:
   (its grant queue or its pool full) starts the count again;
 * every lane head, of either class, is taken within 86 cycles of becoming its
   input's lane head. While it waits, each operation of rule 1 counts towards
-  withholding, since the waiting head is a second eligible entry, a cycle in
+  withholding, since the waiting head is a second eligible entry (so none of
+  them starts the count again), a cycle in
   which a lane head waits for a first-grant entry counts too, and rules 5 and
   6 take nothing. Between two events taken by rule 4 the lane therefore has at
   most eight cycles of rule 1 or of such waits besides forced operations, and
@@ -712,6 +730,10 @@ Incast, with the lane's other port busy with picked grants,    7 to 14 cycles, o
 a forced scrub waiting, a forced pick waiting, or both         on each cycle
 Bursts (a) and (b) and the incasts, acceptance swept over a    As unswept
 scrub claim period
+Incast after a lane head of its lane waited for a first-grant  7 to 14 cycles, one
+entry and was taken by rule 1 while no other operation         on each cycle
+waited, a forced scrub waiting, the first grants ahead of the
+head gone from the merge
 =============================================================  ==================
 
 In burst (a) the demand is a first-grant demand and goes before the seven
@@ -727,7 +749,8 @@ grants later, and it makes the port ready without changing the class of the
 other seven. A forced scrub or a forced pick waits behind first-grant
 demands, and in these cases the lane has counted none towards withholding
 when the burst or incast arrives, since its last operation was an event, a
-picked grant or a scrub of rules 4 to 6 and no lane head has waited since.
+picked grant or a scrub of rules 4 to 6, or an operation of rule 1 while no
+other operation waited, and no lane head has waited since.
 The eight demands of an incast
 therefore go in consecutive cycles, and the forced scrub and the forced pick
 are taken in the two cycles after the last of them, within their bounds of
@@ -752,7 +775,8 @@ past 14 cycles, or is itself delayed. The cases outside the bound are these:
   given above;
 * an incast to a lane whose priority is already withheld, or partly counted,
   because first-grant demands went just before it while other operations
-  waited, or because a lane head of it waited for a first-grant entry;
+  waited, or because a lane head of it waited for a first-grant entry and was
+  still waiting, or was taken, when the incast's demands reached the queues;
 * a demand that finds more first grants of its bank, holding entries,
   withheld cycles and picked grants ahead of it than the bound leaves room
   for (more than seven), which the uniform load also brings about at times.
@@ -771,7 +795,8 @@ finds all four first-grant entries of its lane taken waits for one (section
 ==============
 
 Each lane performs one update per cycle, apart from a cycle in which a lane
-head waits for a first-grant entry, so the chip retires 32 updates per cycle
+head waits for a first-grant entry, which the wait allowance limits to
+(N + 63) / 8 of any N consecutive cycles (section 7.3), so the chip retires 32 updates per cycle
 at four lanes. Under the *uniform load* every input offers an event in
 every cycle, with the register reset values and every output ready. Each
 grant is answered by one data-landed event of its units, offered 10 to 30

@@ -72,6 +72,11 @@ INPUTS        = 8
 LANES         = 4
 FIRST_ENTRIES = 4
 FIRST_RUN     = 8
+# A cycle in which a lane head waits costs WAIT_COST of the lane's wait
+# allowance, every other cycle gives one back up to WAIT_ALLOWANCE, and a
+# head waits only while the allowance holds WAIT_COST
+WAIT_COST      = 7
+WAIT_ALLOWANCE = 63
 FIRST_CREDITS = 4
 PICKED_PASSES = 8
 
@@ -125,14 +130,15 @@ WAIT_EQUAL = 3
 # have waited longest, by the first-grant round robin among their inputs,
 # and rule 4 takes the lane head that the event round robin names. When
 # that head is of the first-grant class, every first-grant entry of the lane
-# is taken and the merge holds a credit, the lane takes nothing in that
-# cycle, which counts towards withholding. A holding entry is updated as the
+# is taken, the merge holds a credit and the lane's wait allowance holds
+# WAIT_COST, the lane takes nothing in that cycle, which counts towards
+# withholding. A holding entry is updated as the
 # event it holds and forms no grant. The
 # merge sends the lanes' first grants oldest first by arrival, and by a
 # round robin among lanes whose heads arrived together.
 #
-# `forced` names the operations that wait in every lane from the first
-# cycle: "scrub", "pick", or both as a tuple, and `picks` makes a pick
+# `forced` names the operations that wait in every lane from cycle
+# `forced_at`: "scrub", "pick", or both as a tuple, and `picks` makes a pick
 # possible in every lane from the first cycle, to be forced after PICK_WAIT
 # cycles. With `busy`, a picked grant waits at the merge in every cycle, as
 # it does while the bank's other ports are busy. Returns the latency of
@@ -141,14 +147,14 @@ WAIT_EQUAL = 3
 # operation taken is appended to `taken` as (lane, name, cycle), and each
 # entry taken to `order` as (index, rule, cycle).
 def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDITS, lanes=LANES, picks=False,
-                          taken=None, order=None):
+                          taken=None, order=None, forced_at=0):
     entries = [item if isinstance(item, QueueEntry) else QueueEntry(*item) for item in demands]
     lane_ports = -(-PORTS_PER_BANK // lanes)
     lane = [entry.port // lane_ports for entry in entries]
     age = sorted(range(len(entries)), key=lambda index: (entries[index].arrival, index))
     rank = {index: place for place, index in enumerate(age)}
     waiting = (forced,) if isinstance(forced, str) else tuple(forced or ())
-    forced_waits = [[name for name in ("scrub", "pick") if name in waiting] for _ in range(lanes)]
+    forced_waits = [[] for _ in range(lanes)]
     pick_streak = [0] * lanes
     latency = [None] * len(entries)
     queued = set(range(len(entries)))
@@ -158,6 +164,7 @@ def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDIT
     first_pointer = [0] * lanes
     event_pointer = [0] * lanes
     run = [0] * lanes
+    allowance = [WAIT_ALLOWANCE] * lanes
     merge_pointer = 0
     merge_passes = 0
     top_first = deque()
@@ -169,16 +176,21 @@ def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDIT
     def older(one, other):
         return entries[one].source == entries[other].source and rank[one] < rank[other]
 
-    while left or any(forced_waits):
+    while left or any(forced_waits) or cycle <= forced_at:
         if cycle > 10000:
             raise RuntimeError("latency case does not finish")
+        if cycle == forced_at:
+            for number in range(lanes):
+                forced_waits[number] = [name for name in ("scrub", "pick") if name in waiting]
 
         # Dispatch, by the rules of the lane pipeline in their order. A first
         # grant holds its entry from M until the cycle after the merge takes
         # it. Rule 1 is withheld after FIRST_RUN operations taken while
         # another operation waited: a second eligible entry of the lane or a
-        # forced scrub or pick. Forced operations leave it withheld, and an
-        # entry taken by rule 4 gives it back.
+        # forced scrub or pick. Forced operations leave it withheld, an entry
+        # taken by rule 4 gives it back, and so does one taken by rule 1
+        # while nothing else waits.
+        waited = set()
         for number in range(lanes):
             present = [index for index in age
                        if index in queued and lane[index] == number and entries[index].arrival <= cycle]
@@ -209,7 +221,7 @@ def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDIT
                                     INPUTS)
                 index = next(index for index in candidates if entries[index].source == source)
                 first_pointer[number] = source
-                run[number] += others_wait
+                run[number] = run[number] + 1 if others_wait else 0
                 rule = 1
             elif forced_waits[number]:
                 name = forced_waits[number].pop(0)
@@ -221,8 +233,10 @@ def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDIT
             elif heads:
                 source = next_after(event_pointer[number], [entries[index].source for index in heads], INPUTS)
                 index = next(index for index in heads if entries[index].source == source)
-                if entries[index].first and not free and credits and not withheld:
+                if entries[index].first and not free and credits and not withheld \
+                        and allowance[number] >= WAIT_COST:
                     run[number] += 1
+                    waited.add(number)
                     continue
                 event_pointer[number] = source
                 run[number] = 0
@@ -236,6 +250,12 @@ def first_grant_latencies(demands, busy=False, forced=None, credits=FIRST_CREDIT
                 dispatched[index] = cycle
             else:
                 left -= 1
+
+        for number in range(lanes):
+            if number in waited:
+                allowance[number] -= WAIT_COST
+            else:
+                allowance[number] = min(allowance[number] + 1, WAIT_ALLOWANCE)
 
         # Merge: the oldest of the lanes' first grants by arrival, with its
         # own credits, ahead of a picked grant unless that has been passed

@@ -775,6 +775,23 @@ class QueueOrderTest(unittest.TestCase):
         self.assertLessEqual(latency, LATENCY_BOUND)
         self.assertIn(1, [rule for index, rule, _ in order if index == len(demands) - 1])
 
+    # The same wait, and twelve cycles after the first demand an incast to
+    # port 52 while a forced scrub waits. The waiting demand was taken by rule
+    # 1 while nothing else waited, which clears the count, so the incast's
+    # eight first grants go in consecutive cycles within 14. Had the waiting
+    # cycle stayed counted, the eighth would be withheld behind the scrub.
+    def test_incast_after_a_head_waited(self):
+        demands = [QueueEntry(6, 5)] + [QueueEntry(source, port, arrival=arrival) for source, port, arrival in
+                                        ((0, 5, 4), (1, 5, 4), (2, 5, 4), (3, 0, 4), (4, 5, 5), (5, 4, 6))]
+        incast = [QueueEntry(source, 4, arrival=12) for source in range(INPUTS)]
+        order = []
+        taken = []
+        latencies = first_grant_latencies(demands + incast, busy=True, forced="scrub", forced_at=12, order=order,
+                                          taken=taken)
+        self.assertIn(1, [rule for index, rule, _ in order if index == len(demands) - 1])
+        self.assertEqual(sorted(latencies[len(demands):]), list(range(7, 15)))
+        self.assertEqual([(name, cycle) for lane, name, cycle in taken if lane == 2], [("scrub", 20)])
+
 
 # ----------------------------------------------------------------------------
 # Incast

@@ -59,6 +59,12 @@ module cgs_lane
   // Operations of rule 1 taken while other operations wait, before the
   // priority is withheld; eight lets the eight demands of an incast go in a row
   localparam int FIRST_RUN   = 8;
+  // Allowance for cycles in which a lane head waits for a first-grant entry:
+  // a waiting cycle costs WAIT_COST and every other cycle gives one back, up
+  // to WAIT_ALLOWANCE, so a lane waits in at most (N + 63) / 8 of any N
+  // consecutive cycles
+  localparam int WAIT_COST      = 7;
+  localparam int WAIT_ALLOWANCE = 63;
 
   // --------------------------------------------------------------------------
   // Declarations
@@ -76,6 +82,8 @@ module cgs_lane
   logic                   selected_first;
   logic                   event_first;
   logic                   head_waits;
+  logic [5:0]             wait_allowance;
+  logic                   wait_allowed;
   taken_event_t           incoming;
   logic [INDEX_WIDTH-1:0] incoming_port;
   logic [3:0]             first_run;
@@ -193,11 +201,12 @@ module cgs_lane
   // First-grant demands and holding entries go before every other operation
   // of the lane (C9), until eight of them, or of the cycles in which a lane
   // head waited for a first-grant entry, have been counted since the lane
-  // last took an event by rule 4, an unforced pick or an unforced scrub. A
-  // demand counts when another operation waited (two eligible entries
-  // addressed to the lane, a forced scrub or a forced pick). The priority
-  // is then withheld until the lane takes one of those; forced scrubs and
-  // picks leave it withheld.
+  // last took an event by rule 4, an unforced pick, an unforced scrub, or an
+  // operation of rule 1 while nothing else waited. A demand counts when
+  // another operation waited (two eligible entries addressed to the lane, a
+  // forced scrub or a forced pick). The priority is then withheld until the
+  // lane takes an operation of rules 4 to 6; forced scrubs and picks leave
+  // it withheld.
   assign others_wait = second_request || scrub_forced || pick_forced;
   assign withhold    = first_run == 4'(FIRST_RUN);
 
@@ -208,8 +217,10 @@ module cgs_lane
       first_run <= first_run + 4'd1;
     end else if ((take_pick && !pick_forced) || (take_scrub && !scrub_forced) || (take_event && !first_request)) begin
       first_run <= '0;
-    end else if (take_event && first_request && others_wait) begin
-      first_run <= first_run + 4'd1;
+    end else if (take_event && first_request) begin
+      // An operation of rule 1 while nothing else waits delays nothing, and
+      // the lane starts again from none counted
+      first_run <= others_wait ? first_run + 4'd1 : 4'd0;
     end
   end
 
@@ -291,10 +302,23 @@ module cgs_lane
   // A lane head of the first-grant class chosen by rule 4 while no
   // first-grant entry is free waits in its queue, and the cycle passes
   // with no operation, so that its first grant does not go to the pick. The
-  // wait counts towards withholding, which bounds it, and it needs a
+  // wait counts towards withholding, which bounds it, it needs a
   // first-grant credit at the merge, so a held output does not stop the
-  // queues.
-  assign head_waits = take_event && !first_free && first_credit_held && !withhold && event_first;
+  // queues, and it needs the wait allowance, so an output that takes grants
+  // in only some cycles slows the lane by at most one cycle in eight.
+  assign head_waits = take_event && !first_free && first_credit_held && !withhold && event_first && wait_allowed;
+
+  assign wait_allowed = wait_allowance >= 6'(WAIT_COST);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_allowance <= 6'(WAIT_ALLOWANCE);
+    end else if (head_waits) begin
+      wait_allowance <= wait_allowance - 6'(WAIT_COST);
+    end else if (wait_allowance != 6'(WAIT_ALLOWANCE)) begin
+      wait_allowance <= wait_allowance + 6'd1;
+    end
+  end
 
   always_comb begin
     if (take_pick) begin
