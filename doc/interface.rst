@@ -141,6 +141,10 @@ Eight demands to one idle port, one on each input, of any size     Cycles 7 to 1
 up to 1,023 units, room in the pool for a first grant of each,     grant in each
 with or without picked grants of the lane's other port and a
 forced scrub or pick waiting
+The same eight after a demand to an idle port of the lane waited   Cycles 7 to 14, one
+for a first-grant entry and was taken as the only operation        grant in each
+waiting, the grants ahead of it gone from the bank, a forced
+scrub waiting
 =================================================================  =====================
 
 The figures hold for any cycle of the scrubber's claim period. A demand that
@@ -153,8 +157,11 @@ most ``CREDIT_SIZE`` units, and the rest of a larger demand is granted later
 by the pick. Two such groups of eight, or a group and eight demands to the
 eight ports of the bank, whose first grants meet at the bank's output are
 outside the figures of the table, and so is any other first grant of bank
-*b* that meets the eight on their way (specification, section "Pipeline and
-Grant Latency").
+*b* that meets the eight on their way. So is a demand that finds its lane's
+four first-grant entries taken after the lane has waited for them in at
+least nine recent cycles, when the bank forms first grants faster than its
+output carries them, since it is then granted by the pick (specification,
+section "Pipeline and Grant Latency").
 
 4. Descriptors
 ==============
@@ -383,16 +390,20 @@ inputs                                            longest waiting first, waits o
                                                   cycle, until it has counted eight demands taken while another
                                                   operation waited or cycles in which a demand waited for a first-
                                                   grant entry. It then takes one operation by its other rules, which
-                                                  can be an event taken before a waiting demand to an idle port. A
+                                                  can be an event taken before a waiting demand to an idle port. The
+                                                  count starts again from none when the lane takes an event by its
+                                                  round robin, an unforced picked grant or scrub, or a demand to an
+                                                  idle port while no other operation waits. A
                                                   demand counts as one to an idle port when its port had no ready
                                                   slot as the demand entered its queue in the bank, also when an
                                                   earlier demand has left a ready slot by the time it is taken. Each
                                                   such demand forms a first grant while its pool has room, and waits
                                                   for one of the lane's four first-grant entries when all are taken,
                                                   the bank's merge holds a credit for a first grant, the lane has
-                                                  not withheld that priority and its wait allowance lasts (at most
-                                                  (N + 63) / 8 waiting cycles in any N). Otherwise it only marks its
-                                                  slot ready.
+                                                  not withheld that priority and its wait allowance holds at least
+                                                  seven (a count from 0 to 63, reset to 63, seven off for each
+                                                  waiting cycle and one back for each other cycle). Otherwise it only
+                                                  marks its slot ready.
                                                   Which one comes first is free, and so are the grant sizes where the
                                                   pool runs short.
 First grant and picked grants of one slot         Order free. A picked grant of the slot formed before the demand may
@@ -606,16 +617,17 @@ two queues, and then the lanes' queues of bank *b*. Its lanes then stop picking 
 forming first grants, and a demand only marks its slot ready, since a demand
 to an idle port waits for a first-grant entry only while the merge holds a
 credit for it. Bank *b* still takes all kinds of event at the full rate, so
-a held grant output does not slow any event input. An output that takes
-grants in only some cycles leaves the merge a credit in some cycles, and a
-lane of bank *b* that receives demands to idle ports then waits for
-first-grant entries in some of them, within its wait allowance: over any N
-consecutive cycles a lane waits in at most (N + 63) / 8, so it takes events
-in at least seven cycles in eight over a long run, and its other demands to
-idle ports only mark their slots ready. A lane fed with events in every
-cycle can so fill its inputs' queues in bank *b* by one event in eight, and
-``ev<i>_ready`` then holds back those inputs' events to every bank for as
-long. While a grant of bank *b* is held for more than
+a held grant output does not slow any event input. A lane of bank *b* whose
+four first-grant entries stay taken while the merge holds a credit does wait
+for them, within its wait allowance. This happens when the bank forms first
+grants faster than output *b* carries them, because the output takes grants
+in only some cycles or because several lanes receive demands to idle ports
+at once, whatever the output's ready pattern. Over any N consecutive cycles
+a lane waits in at most (N + 63) / 8, so it takes events in at least seven
+cycles in eight over a long run, and its other demands to idle ports only
+mark their slots ready. A lane fed with events in every cycle can so fill
+its inputs' queues in bank *b* by one event in eight, and ``ev<i>_ready``
+then holds back those inputs' events to every bank for as long. While a grant of bank *b* is held for more than
 one tick, the bank age stops, so no slot of bank *b* is reclaimed, whichever
 slot the held grant belongs to. The other seven banks and outputs, the timer,
 the registers and the bus go on unchanged.

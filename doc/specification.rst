@@ -269,8 +269,7 @@ ready bits in flip-flops. A grant comes from one of two sources.
   pool has room and the lane has a free first-grant entry (sections 7.2 and
   7.3). Otherwise the demand only sets the slot ready and joins the round
   robin. A lane head of the first-grant class with room in its pool waits in
-  its queue for a free first-grant entry while the merge holds a first-grant
-  credit and the lane's wait allowance lasts (section 7.2).
+  its queue for a free first-grant entry under the conditions of section 7.3.
 
 In the grant's update the path is chosen by deficit-weighted round robin. The
 grant takes the next path after ``pointer`` whose deficit is not zero, counting
@@ -418,12 +417,14 @@ head stays in its queue, so that its grant does not go to the pick (section
 merge sends one of the lane's first grants (section 7.4). The head does not
 wait while the merge holds no first-grant credit, so a held output does not
 stop the queues, nor while the priority of rule 1 is withheld, which bounds
-the wait, nor while the lane's wait allowance is spent (section 7.3). An
-output that takes grants in only some cycles leaves the merge a credit in
-some cycles, and a lane fed with first-grant demands would then wait in
-every cycle in which no entry is free; the allowance lets it wait in at most
-one cycle in eight over a long run, and its other heads of the first-grant
-class go by rule 4 and leave their grants to the pick. The class can be old when the demand
+the wait, nor while the lane's wait allowance holds less than seven (section
+7.3). A lane's four first-grant entries stay taken when the bank forms first
+grants faster than its output carries them, because the output takes grants
+in only some cycles or because several lanes form first grants at once. A
+lane fed with first-grant demands would then wait in every cycle in which no
+entry is free; the allowance lets it wait in at most one cycle in eight over
+a long run, and its other heads of the first-grant class go by rule 4 and
+leave their grants to the pick. The class can be old when the demand
 waited behind earlier events of its input to its port; the demand then still
 goes by rule 1 ahead of its port's picks, which is intended, since it is
 bounded by the withholding below.
@@ -482,9 +483,10 @@ grant in the same way when it is a first-grant demand in that cycle (section
 7.2), and it then counts among the first-grant demands in M and X; otherwise
 it only marks its slot ready, and the slot is granted by the pick. When rule
 4 chooses a lane head of the first-grant class whose pool has room, no
-first-grant entry is free, the merge holds a first-grant credit and the
-priority is not withheld and the lane's wait allowance holds seven, the lane
-instead takes no operation in that cycle and the head *waits* (section 7.2).
+first-grant entry is free, the merge holds a first-grant credit, the
+priority is not withheld and the lane's wait allowance holds at least seven,
+the lane instead takes no operation in that cycle and the head *waits*
+(section 7.2).
 
 The *wait allowance* of a lane is a count from 0 to 63, set to 63 by reset.
 A cycle in which a lane head waits takes seven from it, and every other cycle
@@ -510,8 +512,9 @@ lets the eight demands of one incast go in consecutive cycles, and a lane
 whose last operation was an event, a picked grant or a scrub of rules 4 to 6,
 or an operation of rule 1 while no other operation waited, with no lane head
 waiting since, starts an incast with none counted. A lane head that waited
-for a first-grant entry and was then taken by rule 1 before the incast's
-demands reached the queues leaves none counted. A forced pick comes at most once
+for a first-grant entry and was then taken by rule 1 while no other
+operation waited, before the incast's demands reached the queues, leaves
+none counted. A forced pick comes at most once
 in eight cycles. The scrubber raises one claim every 32 cycles, so two forced
 scrubs can be as close as 24 cycles, and there are at most
 floor((W + 7) / 32) + 1 of them in W cycles. Hence:
@@ -779,7 +782,14 @@ past 14 cycles, or is itself delayed. The cases outside the bound are these:
   still waiting, or was taken, when the incast's demands reached the queues;
 * a demand that finds more first grants of its bank, holding entries,
   withheld cycles and picked grants ahead of it than the bound leaves room
-  for (more than seven), which the uniform load also brings about at times.
+  for (more than seven), which the uniform load also brings about at times;
+* a demand that finds its lane's four first-grant entries taken while the
+  priority of rule 1 is withheld or the lane's wait allowance holds less than
+  seven, and is taken by rule 4, so that the pick grants it (section 7.3).
+  The allowance falls below seven only after the lane has waited in more
+  than (N + 56) / 8 of the last N cycles for some N, so at least nine times,
+  which needs first grants of the bank formed faster than its output carries
+  them for that long.
 
 The bound is claimed for the cases of the table and measured under the
 uniform load.
@@ -789,16 +799,19 @@ of every demand to an idle port as ``idle_port_latency_under_load``, the
 worst of the burst cases as ``idle_port_latency_burst`` and the worst of the
 incast cases as ``idle_port_latency_incast``. A demand to an idle port that
 finds all four first-grant entries of its lane taken waits for one (section
-7.2), and those four are first grants of its bank ahead of it.
+7.2), and those four are first grants of its bank ahead of it, unless the
+priority is withheld or the wait allowance holds less than seven (above).
 
 10. Throughput
 ==============
 
 Each lane performs one update per cycle, apart from a cycle in which a lane
 head waits for a first-grant entry, which the wait allowance limits to
-(N + 63) / 8 of any N consecutive cycles (section 7.3), so the chip retires 32 updates per cycle
-at four lanes. Under the *uniform load* every input offers an event in
-every cycle, with the register reset values and every output ready. Each
+(N + 63) / 8 of any N consecutive cycles (section 7.3). The chip therefore
+retires 32 updates per cycle at four lanes while no lane head waits, and at
+least 28 over a long run whatever the traffic.
+
+Under the *uniform load* every input offers an event in every cycle, with the register reset values and every output ready. Each
 grant is answered by one data-landed event of its units, offered 10 to 30
 cycles after the grant is taken, the delay drawn uniformly, on an input drawn
 at random. An input with no return to send offers a demand of three
