@@ -2627,6 +2627,150 @@ package cgs_tb_bench_pkg;
       echo_ports.delete();
     endtask
 
+    // Incast after a head that waited. Lane L of bank b has ports F and M,
+    // and port O of lane L+2 sits at the same position as M. One-unit
+    // demands go to fresh slots, each forming its first grant, with s the
+    // base cycle of the bank:
+    //
+    //   Cycle   Inputs    Port   Use
+    //   s       6         F      leaves the merge's first-grant pointer at L
+    //   s+4     0 to 2    F      three first grants of lane L
+    //   s+4     3         O      sent by the merge ahead of F's
+    //   s+5     4         F      the lane's fourth first-grant entry
+    //   s+6     5         M      the head
+    //   s+6+d   0 to 7    M      the incast
+    //
+    // The four demands to F are taken by rule 1 in s+6 to s+9 while other
+    // entries wait, and M's demand, chosen by rule 4 in s+10 with all four
+    // entries taken, waits. That is five cycles counted towards withholding.
+    // In s+11 it goes by rule 1 with nothing else waiting, which clears the
+    // count. At d = 4 the eight reach dispatch in s+12 and are taken in
+    // eight cycles in a row, and d = 5 and 6 leave the lane a cycle or two
+    // between, in which it scrubs. An earlier incast meets the waiting head,
+    // a case outside the bound. The claim edge C of the lane lies in s+6+j,
+    // j = -1 to 2. At j = 0 and 1 the lane is busy from C+1 and its scrub is
+    // forced from C+8, during the eight, and a count left at five would
+    // withhold the priority after the third of the eight with the scrub
+    // already forced. The scrub would then delay the rest by a cycle, the
+    // eighth to 15 cycles. At j = -1 the lane scrubs before the demands to
+    // F, and at j = 2 the scrub is forced too late to delay the eight. The
+    // lane cycles are numbered here as the lane lines of the trace build
+    // (+probe_ops) number them.
+    //
+    // The port of the eight still has the head's demand in flight when they
+    // are accepted, so the testbench would not count them as demands to an
+    // idle port, and they are armed as planned. Banks run one claim period
+    // apart. Rounds 0 to 3 take every phase at every bank at d = 4, with
+    // the lane two places on at every other bank, and rounds 4 and 5 two of
+    // the phases at d = 5 and 6.
+    localparam int WAITED_ROUNDS  = 6;
+    localparam int WAITED_OFFSET  = 4;
+    localparam int WAITED_OFFSETS = 3;
+    localparam int WAITED_COLLECT = 40;
+
+    int waited_count [8];
+    int waited_worst [8];
+    int waited_by_offset [WAITED_OFFSETS];
+
+    function int waited_lane(int bank, int round);
+      return (2 * bank + round) % 4;
+    endfunction
+
+    function int waited_phase(int bank, int round);
+      return ((round < 4) ? (bank + round) % 4 : (bank + 2 * round) % 4) - 1;
+    endfunction
+
+    function int waited_offset(int round);
+      return WAITED_OFFSET + ((round < 4) ? 0 : round - 3);
+    endfunction
+
+    task waited_head_round(int round);
+      int     port [8][3];
+      int     slot [8][9];
+      longint base [8];
+      longint claim;
+      longint last;
+
+      claim = claim_after(cycle + 24);
+      for (int bank = 0; bank < 8; bank++) begin
+        int lane;
+        int upper;
+        int phase;
+        int offset;
+        lane   = waited_lane(bank, round);
+        upper  = (bank + round / 4) % 2;
+        phase  = waited_phase(bank, round);
+        offset = waited_offset(round);
+        port[bank][0] = 8 * bank + 2 * lane + 1 - upper;
+        port[bank][1] = 8 * bank + 2 * lane + upper;
+        port[bank][2] = 8 * bank + 2 * ((lane + 2) % 4) + upper;
+        base[bank]    = claim + CLAIM_PERIOD * bank - 6 - phase;
+
+        plan_send(base[bank], 6, demand_word(port[bank][0], incast_slot(port[bank][0]), 1), -1, 0, -1);
+        for (int index = 0; index < 3; index++)
+          plan_send(base[bank] + 4, index, demand_word(port[bank][0], incast_slot(port[bank][0]), 1), -1, 0, -1);
+        plan_send(base[bank] + 4, 3, demand_word(port[bank][2], incast_slot(port[bank][2]), 1), -1, 0, -1);
+        plan_send(base[bank] + 5, 4, demand_word(port[bank][0], incast_slot(port[bank][0]), 1), -1, 0, -1);
+        slot[bank][8] = incast_slot(port[bank][1]);
+        plan_send(base[bank] + 6, 5, demand_word(port[bank][1], slot[bank][8], 1), port[bank][1], slot[bank][8],
+                  -1);
+        for (int index = 0; index < 8; index++) begin
+          slot[bank][index] = incast_slot(port[bank][1]);
+          plan_send(base[bank] + 6 + offset, index, demand_word(port[bank][1], slot[bank][index], 1),
+                    port[bank][1], slot[bank][index], -1);
+        end
+        last = base[bank] + 6 + offset;
+      end
+      plan_run();
+      while (cycle < last + WAITED_COLLECT)
+        tick();
+
+      for (int bank = 0; bank < 8; bank++)
+        for (int index = 0; index < 9; index++) begin
+          int     latency;
+          int     offset;
+          longint accepted;
+          offset   = waited_offset(round);
+          accepted = base[bank] + ((index == 8) ? 6 : 6 + offset);
+          latency  = latency_last[port[bank][1]][slot[bank][index]];
+          latency_last[port[bank][1]][slot[bank][index]] = -1;
+          if (latency < 0) begin
+            fail($sformatf("incast after a waiting head, bank %0d lane %0d round %0d: demand to port %0d slot %0d accepted at cycle %0d got no first grant in %0d cycles",
+                           bank, waited_lane(bank, round), round, port[bank][1], slot[bank][index], accepted,
+                           cycle - accepted));
+            continue;
+          end
+          waited_count[bank]++;
+          waited_worst[bank] = max_int(waited_worst[bank], latency);
+          if (index < 8)
+            waited_by_offset[offset - WAITED_OFFSET] = max_int(waited_by_offset[offset - WAITED_OFFSET], latency);
+          if (latency > LATENCY_BOUND)
+            fail($sformatf("incast after a waiting head, bank %0d lane %0d round %0d (claim phase %0d, offset %0d): demand to port %0d slot %0d accepted at cycle %0d got its first grant after %0d cycles, bound %0d",
+                           bank, waited_lane(bank, round), round, waited_phase(bank, round), offset,
+                           port[bank][1], slot[bank][index], accepted, latency, LATENCY_BOUND));
+        end
+    endtask
+
+    task waited_head_incasts();
+      for (int bank = 0; bank < 8; bank++) begin
+        waited_count[bank] = 0;
+        waited_worst[bank] = 0;
+      end
+      for (int offset = 0; offset < WAITED_OFFSETS; offset++)
+        waited_by_offset[offset] = 0;
+      for (int port = 0; port < 64; port++)
+        incast_next_slot[port] = 0;
+      for (int round = 0; round < WAITED_ROUNDS; round++)
+        waited_head_round(round);
+      return_inputs = 8'hFF;
+      for (int port = 0; port < 64; port++)
+        return_all(port);
+      drain(2000);
+      note($sformatf("incast after a waiting head: worst %0d, %0d and %0d cycles at offsets %0d, %0d and %0d",
+                     waited_by_offset[0], waited_by_offset[1], waited_by_offset[2], WAITED_OFFSET,
+                     WAITED_OFFSET + 1, WAITED_OFFSET + 2));
+    endtask
+
     task test_latency();
       logic [31:0] value;
       longint      start;
@@ -2737,10 +2881,13 @@ package cgs_tb_bench_pkg;
       end
       drain(2000);
 
+      waited_head_incasts();
+
       for (int bank = 0; bank < 8; bank++) begin
         int worst;
         worst = max_int(max_int(latency_phase_max[0][bank], latency_phase_max[1][bank]),
                         max_int(latency_phase_max[2][bank], latency_phase_max[3][bank]));
+        worst = max_int(worst, waited_worst[bank]);
         $display("NOTE: bank %0d first-grant latency: idle %0d, swept %0d, busy bank %0d", bank,
                  latency_phase_max[0][bank], latency_phase_max[1][bank], latency_phase_max[2][bank]);
         $display("NOTE: bank %0d first-grant latency with the lane's first-grant entries taken: %0d of %0d demands, worst %0d",
@@ -2749,6 +2896,8 @@ package cgs_tb_bench_pkg;
                  bank, taken_worst[bank][0][0], taken_worst[bank][0][1], taken_worst[bank][1][0],
                  taken_worst[bank][1][1], taken_worst[bank][2][0], taken_worst[bank][2][1], taken_worst[bank][3][0],
                  taken_worst[bank][3][1]);
+        $display("NOTE: bank %0d first-grant latency of an incast after a waiting head: %0d of %0d demands, worst %0d",
+                 bank, waited_count[bank], 9 * WAITED_ROUNDS, waited_worst[bank]);
         $display("FIGURE grant_latency_bank%0d %0d", bank, worst);
       end
       check_counters(1'b1);
@@ -4943,6 +5092,94 @@ package cgs_tb_bench_pkg;
       drain(1000);
     endtask
 
+    // -----------------------------------------------------------------------
+    // Output ready in every other cycle
+    // -----------------------------------------------------------------------
+
+    // Every output is ready in odd cycles only, and input b offers bank b a
+    // one-unit demand in every cycle, to port 2(b mod 4) + b / 4 on its slots
+    // in turn, at the largest capacity so that the pool keeps room without
+    // returns. Each demand that finds a free first-grant entry forms a first
+    // grant of its whole demand, and a lane head of the first-grant class
+    // that finds none may wait only within the lane's wait allowance.
+    //
+    // The input offers an event in every cycle and its four credits carry
+    // one a cycle, so in each cycle of a window of N cycles the lane has a
+    // head of the input. It then takes an event, lets the head wait, or takes
+    // a forced scrub or a forced pick. The head waits in at most (N + 63) / 8
+    // of the cycles, a scrub is forced at most (N + 7) / 32 + 1 times and a
+    // pick at most (N + 7) / 8 times, and at most four of the events taken
+    // were accepted before the window. The input must therefore have
+    // PACED_BOUND events accepted in the window, 356 of 512. Without the
+    // allowance the lane waits in every cycle in which the merge holds a
+    // credit, and takes about one event in two.
+    localparam int PACED_WARMUP = 64;
+    localparam int PACED_WINDOW = 512;
+    localparam int PACED_BOUND  = PACED_WINDOW - (PACED_WINDOW + 63) / 8 - (PACED_WINDOW + 7) / 32 - 1
+                                - (PACED_WINDOW + 7) / 8 - 4;
+
+    function int paced_port(int bank);
+      return 8 * bank + 2 * (bank % 4) + bank / 4;
+    endfunction
+
+    task paced_output_inputs();
+      longint start;
+      longint base [8];
+      int     next_slot [8];
+      int     worst;
+      string  counts;
+
+      write_config(REG_POOL_CAPACITY, 16'hFFFF);
+      for (int bank = 0; bank < 8; bank++) begin
+        land_mode[paced_port(bank)] = 0;
+        next_slot[bank]             = 0;
+      end
+
+      start = cycle;
+      while (cycle - start < PACED_WARMUP + PACED_WINDOW) begin
+        if (cycle - start == PACED_WARMUP)
+          for (int bank = 0; bank < 8; bank++)
+            base[bank] = events_per_input[bank];
+        for (int bank = 0; bank < 8; bank++) begin
+          if (input_queue[bank].size() < 2) begin
+            send(bank, demand_word(paced_port(bank), next_slot[bank], 1));
+            next_slot[bank] = (next_slot[bank] + 1) % FILLER_SLOT;
+          end
+          if (cycle % 2 == 0)
+            ready_hold_until[bank] = cycle + 1;
+        end
+        tick();
+      end
+
+      worst  = PACED_WINDOW;
+      counts = "";
+      for (int bank = 0; bank < 8; bank++) begin
+        int accepted;
+        accepted = int'(events_per_input[bank] - base[bank]);
+        worst    = min_int(worst, accepted);
+        counts   = {counts, $sformatf(" %0d", accepted)};
+        if (accepted < PACED_BOUND)
+          fail($sformatf("output ready in every other cycle, bank %0d: input %0d had %0d events to port %0d accepted in %0d cycles, %0d per 1,000, and the wait allowance of lane %0d requires at least %0d",
+                         bank, bank, accepted, paced_port(bank), PACED_WINDOW, accepted * 1000 / PACED_WINDOW,
+                         bank % 4, PACED_BOUND));
+      end
+      note($sformatf("output ready in every other cycle: events accepted in %0d cycles on inputs 0 to 7:%s, at least %0d required",
+                     PACED_WINDOW, counts, PACED_BOUND));
+      $display("FIGURE paced_output_events_per_kcycle %0d", worst * 1000 / PACED_WINDOW);
+
+      // Ready again, every demand granted and returned
+      for (int bank = 0; bank < 8; bank++)
+        ready_hold_until[bank] = cycle;
+      wait_accepted();
+      wait_requests_done(2000, "output ready in every other cycle, released");
+      for (int bank = 0; bank < 8; bank++) begin
+        land_mode[paced_port(bank)] = 1;
+        return_all(paced_port(bank));
+      end
+      drain(2000);
+      write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
+    endtask
+
     task test_backpressure();
       longint start;
       longint base;
@@ -5063,6 +5300,10 @@ package cgs_tb_bench_pkg;
       write_config(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
       write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
       sweep_merge_order();
+
+      // Last, since it leaves grants on every slot of its ports below the
+      // filler slots, which the sweep needs unused
+      paced_output_inputs();
       check_counters(1'b1);
     endtask
 

@@ -29,8 +29,10 @@ module cgs_tb_trace;
   int local_port;
   bit enabled;
 
-  // Lane probe, on one lane (+probe_bank, +probe_lane) or on all (+probe_all)
+  // Lane probe, on one lane (+probe_bank, +probe_lane) or on all (+probe_all).
+  // +probe_ops adds a line for each operation of the one lane.
   bit     probe_all;
+  bit     probe_ops;
   int     probe_bank = -1;
   int     probe_lane = -1;
   int     lanes_probed;
@@ -70,6 +72,7 @@ module cgs_tb_trace;
 
   initial begin
     probe_all = $test$plusargs("probe_all");
+    probe_ops = $test$plusargs("probe_ops");
     void'($value$plusargs("probe_bank=%d", probe_bank));
     void'($value$plusargs("probe_lane=%d", probe_lane));
     for (int bank = 0; bank < 8; bank++)
@@ -228,6 +231,29 @@ module cgs_tb_trace;
     end
   endfunction
 
+  // Operation of the lane in this cycle, with the withholding count before it
+  function automatic void lane_operation(int bank, int lane, bit take_event, bit head_waits, bit first_request,
+                                         bit selected_first, logic [1:0] kind, int port, int slot, bit others_wait,
+                                         int count, bit take_scrub, bit scrub_forced, bit take_pick,
+                                         bit pick_forced);
+    string what;
+    if (cgs_tb.bench.cycle < trace_from || cgs_tb.bench.cycle > trace_until)
+      return;
+    if (head_waits)
+      what = $sformatf("head %s waits for a first-grant entry", event_text(kind, port, slot));
+    else if (take_event)
+      what = $sformatf("rule %0d %s%s", first_request ? 1 : 4, event_text(kind, port, slot),
+                       note_if(selected_first, " (first grant)"));
+    else if (take_pick)
+      what = pick_forced ? "forced pick" : "pick";
+    else if (take_scrub)
+      what = scrub_forced ? "forced scrub" : "scrub";
+    else
+      what = "nothing";
+    $display("TRACE cycle %0d bank %0d lane %0d: %s, count %0d%s", cgs_tb.bench.cycle, bank, lane, what, count,
+             note_if(others_wait, ", others waiting"));
+  endfunction
+
   // --------------------------------------------------------------------------
   // Banks and lanes
   // --------------------------------------------------------------------------
@@ -275,6 +301,20 @@ module cgs_tb_trace;
                 cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.pick_possible,                              \
                 cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.pick_forced,                                \
                 cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_pick);                                 \
+        if (probe_ops && probe_bank == B && probe_lane == lane)                                      \
+          lane_operation(B, lane, cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_event,               \
+                         cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.head_waits,                        \
+                         cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.first_request,                     \
+                         cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.selected_first,                    \
+                         cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.kind,                     \
+                         int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.port),               \
+                         int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.slot),               \
+                         cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.others_wait,                       \
+                         int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.first_run),                   \
+                         cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_scrub,                        \
+                         cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.scrub_forced,                      \
+                         cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_pick,                         \
+                         cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.pick_forced);                      \
         if (enabled && trace_bank == B && trace_lane == lane) begin                                  \
           if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_event &&                                 \
               traced_demand(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.kind,                  \
