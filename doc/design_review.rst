@@ -697,26 +697,28 @@ no part in the change, given only the requirements, the specification and
 the Interface Description, who worked the cases by hand and ran nothing.
 The reader found the fixes of Q2 and Q3, the 16-cycle bounds of a claimed
 scrub and a pick and the 86-cycle head bound to hold, and the findings in
-the following table. They were read after the layout and sign-off of this
-build, so only the documents were changed.
+the following table. They were read after the layout and sign-off of the
+build that held Q1 to Q6, so Q9 to Q12 changed only the documents, and Q7
+and Q8 changed the RTL in the next build (commit c87dbcd).
 
 ====  ========  ===============================================  =======================================================  ====================================
 ID    Severity  Failing case                                     Change, or reason for none                               Covered by
 ====  ========  ===============================================  =======================================================  ====================================
-Q7    serious   With the output ready in every other cycle and   Stated in the Interface Description (Backpressure) and   Not run.
-                a lane fed with one-unit demands to an idle      the specification (Event Queues and Dispatch). A change
-                port, the lane waits in the cycles in which the  that lets a lane wait at most once between operations
-                merge holds a credit and takes a first grant in  of rules 4 to 6 was not made, since it needs another
-                the others, so it runs at one operation in two   layout and sign-off.
-                cycles, its input's queue fills and ev_ready
-                holds that input back at every bank. A held
-                output does not do this.
-Q8    serious   A lane head that waits seven cycles for a        Listed among the cases outside the bound (Pipeline and   Not run.
-                first-grant entry just before an incast to its   Grant Latency), and the condition of a lane that starts
-                lane leaves seven cycles counted towards         an incast with none counted now excludes waits since
-                withholding, so the incast's eighth first grant  its last operation of rules 4 to 6. Clearing the count
-                is valid after 15 cycles while a forced scrub    when rule 1 takes an operation while nothing else waits
-                waits, a case that the latency table claimed     was not made, for the reason of Q7.
+Q7    serious   With the output ready in every other cycle and   A wait allowance for each lane, a count from 0 to 63     backpressure (output ready in every
+                a lane fed with one-unit demands to an idle      that a waiting cycle lowers by seven and every other     other cycle, a one-unit demand a
+                port, the lane waits in the cycles in which the  cycle raises by one: a head waits only while it holds    cycle on each input to its own
+                merge holds a credit and takes a first grant in  seven, so a lane waits in at most (N + 63) / 8 of any N  bank: at least 356 of 512 accepted,
+                the others, so it runs at one operation in two   cycles and takes events in seven cycles in eight over a  432 measured, 256 before the
+                cycles, its input's queue fills and ev_ready     long run (Lane Pipeline; Interface Description,          change)
+                holds that input back at every bank. A held      Backpressure). The change suggested with the finding,
+                output does not do this.                         one wait between operations of rules 4 to 6, still
+                                                                 allows one lost cycle in two.
+Q8    serious   A lane head that waits seven cycles for a        An operation of rule 1 taken while no other operation    latency (incast after a waiting
+                first-grant entry just before an incast to its   waits starts the count again from none, since it delays  head, every bank, six rounds over
+                lane leaves seven cycles counted towards         nothing (Lane Pipeline). The case is a row of the        the claim phase and the offset: 14
+                withholding, so the incast's eighth first grant  latency table. A head still waiting, or taken while      at worst, 15 before the change),
+                is valid after 15 cycles while a forced scrub    another operation waits, as the incast arrives stays     and the model test of the same
+                waits, a case that the latency table claimed     outside the bound.                                       case
                 within 14.
 Q9    serious   The merge's exception sends the picked grant     Corrected: eight for itself and eight for each picked    Not run.
                 that its round robin names, so a picked grant    grant served before it at the merge (Grant Merge;
@@ -732,4 +734,52 @@ Q11   minor     One update per lane and cycle was stated         Corrected (Lane
 Q12   minor     At most ceil(W / 32) forced scrubs in W cycles   Corrected to floor((W + 7) / 32) + 1, which also gives   None needed.
                 contradicts their 24-cycle spacing; a window of  three for the 85 cycles of the head bound.
                 25 cycles can hold two.
+====  ========  ===============================================  =======================================================  ====================================
+
+The checks of Q7 and Q8 were written from the specification by an engineer
+who did not write the RTL. Each fails on the RTL before the change, the
+backpressure check with 256 events accepted in 512 cycles and the latency
+check with 15 cycles, and on copies with one part of the change undone: a
+lane that always waits fails the backpressure check, a lane that never
+waits fails the latency run's case of a lane with its entries taken (19
+cycles), and a count that a rule-1 operation leaves standing fails the new
+latency case (``runs/queue_checks.rst``, section 11).
+
+The changed text of Q7 and Q8 was read by a fourth reader who had no part
+in it, given only the requirements, the specification and the Interface
+Description, who worked the cases by hand and ran nothing. The reader found
+these to hold: the allowance's bound of (N + 63) / 8 waiting cycles, the
+Q7 case at seven operations in eight over a long run, the 16-cycle bounds
+of a claimed scrub and a pick and the 86-cycle head bound with the count's
+new restart (a restart needs no second eligible entry and nothing forced),
+no starving by rule 1, the new row of the latency table, the incasts and
+bursts at four lanes and burst (b) at two, in which no demand finds its
+entries taken. The findings are listed in the following table.
+
+====  ========  ===============================================  =======================================================  ====================================
+ID    Severity  Failing case                                     Change, or reason for none                               Covered by
+====  ========  ===============================================  =======================================================  ====================================
+Q13   serious   Two lanes of bank 0 fed with one-unit demands,   None to the design. Without a limit on the waits Q7      Not run.
+                one a cycle each, with gnt0_ready high: the      returns, and an allowance kept for each port instead
+                merge gives each lane every other cycle, lane 0  of each lane would spare this demand but let a lane
+                waits in half its cycles and its allowance       wait in up to one cycle in four. Listed outside the
+                falls to 3. A lone demand to idle port 1, with   bound with its condition: the allowance falls below
+                five first grants ahead of it, then finds the    seven only after at least nine waits, more than
+                lane's entries taken, goes by rule 4 and is      (N + 56) / 8 of the last N cycles, which needs the
+                granted by the pick after 18 cycles.             bank's first grants formed faster than its output
+                                                                 carries them (Pipeline and Grant Latency; Interface
+                                                                 Description, Grant Latency).
+Q14   moderate  The throughput section claimed 32 updates per    Corrected: 32 while no head waits and at least 28 over   None needed.
+                cycle, and Backpressure named only an output     a long run; waits come whenever a lane's entries stay
+                ready in some cycles as a cause of waits; in     taken, the output's ready pattern aside.
+                Q13 lane 0 idles in 10 of 18 cycles with its
+                output ready.
+Q15   minor     A head taken by rule 1 after waiting was said    Corrected to "while no other operation waited".          None needed.
+                to leave none counted, also while another entry
+                waits (six remain counted).
+Q16   minor     The wait condition was worded four ways          Stated once, in the Lane Pipeline, with every            None needed.
+                ("lasts", "spent", "holds seven"), and one       condition, and the other places refer to it.
+                place left out the withholding.
+Q17   minor     The Interface Description lacked the new         Added.                                                   None needed.
+                latency row and the count's restarts.
 ====  ========  ===============================================  =======================================================  ====================================
