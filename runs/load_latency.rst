@@ -356,3 +356,25 @@ eight grants ahead but is not in the list, since the target does not run it.
 A change of the RTL that moves the listed demand makes the target fail until
 the list is checked again. The load was run on the RTL only, not on the
 netlists.
+
+8. Wait Allowance and Count Restart
+===================================
+
+Commit c87dbcd limits the waits of a lane head for a first-grant entry by a
+wait allowance and starts the withholding count again on an operation of
+rule 1 while nothing else waits (specification, section "Lane Pipeline").
+``make load-latency LOAD_LATENCY_JOBS=7`` on that RTL gave the same result
+as on eb9a0b7, run for run:
+
+.. code-block:: text
+
+   Worst latency of the runs: 10 cycles in 28 runs, 11 cycles in 65 runs, 12 cycles in 33 runs,
+   13 cycles in 14 runs, 14 cycles in 3 runs, 15 cycles in 1 run
+   MISS: seed 74: port 48 slot 34 after 15 cycles, listed in tests/load_latency_misses.txt
+   PASS: 144 runs, every latency within 14 cycles but 1 listed
+
+The rates were 7,992 to 7,997 events and 5,986 to 6,005 grants per 1,000
+cycles. The change therefore moved no worst latency of any run, and the
+listed miss of seed 74 stays as traced in section 7. Whether a lane spent
+its allowance or restarted its count under the load was not traced. The
+load was run on the RTL only.
