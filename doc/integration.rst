@@ -103,24 +103,24 @@ the README names.
 ============================  ==============  ==========  ==============  ==========
 Paths                         Setup abstract  Setup flat  Hold abstract   Hold flat
 ============================  ==============  ==========  ==============  ==========
-``ev*`` inputs                29.3            58.7        31.4            12.2
-``ev*_ready``                 144.0           80.8        58.2            64.8
-``gnt*_ready``                45.4            74.9        38.0            18.8
-``gnt*`` outputs              120.3           65.1        40.4            49.8
-``ahb_*`` inputs              35.2            64.7        30.6            11.3
-``ahb_*`` outputs             110.1           55.3        62.0            68.6
-Top registers to bank pins    53.7            52.7        80.7            81.2
-Bank pins to top registers    37.8            40.5        69.9            69.3
+``ev*`` inputs                24.0            45.4        32.1            17.9
+``ev*_ready``                 150.6           104.8       56.0            61.0
+``gnt*_ready``                32.3            53.6        38.3            24.2
+``gnt*`` outputs              70.4            34.3        46.7            45.8
+``ahb_*`` inputs              27.9            49.3        28.1            14.0
+``ahb_*`` outputs             97.0            60.8        62.9            68.0
+Top registers to bank pins    44.6            43.5        71.4            71.9
+Bank pins to top registers    59.3            60.9        66.7            65.7
 ============================  ==============  ==========  ==============  ==========
 
-The paths across the bank pins agree within 2.7 ps. The port groups move by
-29.4 ps at SS and by 19.3 ps at FF on the inputs, and by up to 63.2 ps at SS
+The paths across the bank pins agree within 1.6 ps. The port groups move by
+21.4 ps at SS and by 14.1 ps at FF on the inputs, and by up to 45.9 ps at SS
 on the outputs. A port budget counts from the register nearest the mean
 clock arrival, and flat timing takes the banks' registers into that mean,
-which moves it from 563.9 ps to 534.0 ps at SS and from 348.8 ps to
-329.8 ps at FF. The inputs move within 0.5 ps of the mean's change, so their
+which moves it from 549.7 ps to 528.3 ps at SS and from 341.3 ps to
+327.3 ps at FF. The inputs move within 0.1 ps of the mean's change, so their
 change comes from the budgets rather than from the abstracts. The outputs
-lose up to 33 ps more at SS than the mean moves, which was not traced
+lose up to 24.4 ps more at SS than the mean moves, which was not traced
 further. The
 Liberty views of the block and its sign-off count the budgets as the
 abstract column does. The ``shift`` mode was not compared.
@@ -149,7 +149,7 @@ tap at each bank row, and each bank builds its own tree. The top's registers
 at each row are delayed by the bank's insertion delay, so that paths across
 the bank boundary see matched clock arrivals. In the top's sign-off run that
 the README names, the insertion delay from the ``clk`` pin to the top's
-registers averages 570 ps at SS (434 ps at TT, 355 ps at FF), and the
+port registers averages 557 ps at SS (425 ps at TT, 349 ps at FF), and the
 Liberty views carry it in every port arc.
 
 4. Reset
@@ -271,11 +271,11 @@ as the following table shows with the drops of those sign-off runs.
 =============  ========  ===================================================  =============
 Level          Share     Covers                                               Measured
 =============  ========  ===================================================  =============
-``cgs_bank``   0.75%     The bank's grid, cells and 16 SRAMs, from its M6     0.46% (VDD),
-                         pins                                                 0.54% (VSS)
+``cgs_bank``   0.75%     The bank's grid, cells and 16 SRAMs, from its M6     0.39% (VDD),
+                         pins                                                 0.50% (VSS)
 ``cgs_top``    2.25%     The M8 and M9 grid from the bumps to the banks' M6   1.35% (VDD),
                          pins, and the top's cells                            1.57% (VSS)
-Total          3%        Each rail, ``VDD`` and ``VSS``                       1.81%, 2.11%
+Total          3%        Each rail, ``VDD`` and ``VSS``                       1.74%, 2.08%
 =============  ========  ===================================================  =============
 
 8. Port Timing Budgets
@@ -301,10 +301,10 @@ Every port             ``shift``   5,000 ps        4,970 ps
 
 ``gnt<i>_ready`` drives only the skid multiplexer of its output (specification,
 section "Grant Path"). In the top's sign-off run that the README names, the
-worst port path at SS has +28.2 ps of setup slack (``ev1_data[58]`` into
-its input register), the worst AHB-Lite input +35.9 ps (``ahb_hwdata[3]``
-into a register), and the worst port hold at FF is +26.8 ps
-(``ahb_hsize[0]``). ``make top-ports`` gives the worst path of
+worst port path at SS has +27.1 ps of setup slack (``ev4_data[75]`` into
+its input register), the worst AHB-Lite input +35.2 ps (``ahb_hwdata[14]``
+into a register), and the worst port hold at FF is +27.5 ps
+(``ahb_hwdata[21]``). ``make top-ports`` gives the worst path of
 each port group.
 
 9. Grant Latency and Rates
@@ -324,8 +324,9 @@ The measured latency of each bank is given in the following table. The
 figures are the worst of the testbench's ``latency`` run, with a lone demand
 while the chip is idle, with the acceptance swept over a scrub claim period
 and with the bank's other ports busy with picked grants, and the worst of the
-run overall, which is the case of a lane with its four first-grant entries
-taken, on the RTL and on the routed netlist from four start states, in the
+run overall, which is the eighth first grant of an incast that follows a
+waiting lane head (a lane with its four first-grant entries taken gives 10),
+on the RTL and on the routed netlist from four start states, in the
 whole sign-off runs that the README names. ``scripts/netlist_latency.py``
 prints these figures and those of the next table from a sign-off run's
 folder.
@@ -335,14 +336,14 @@ Bank  RTL                   Routed netlist        Bound
       idle, swept, busy,    idle, swept, busy,
       worst                 worst
 ====  ====================  ====================  =====
-0     7, 7, 7, 10           7, 7, 7, 10           14
-1     7, 7, 7, 10           7, 7, 7, 10           14
-2     7, 7, 7, 10           7, 7, 7, 10           14
-3     7, 7, 7, 10           7, 7, 7, 10           14
-4     7, 7, 7, 10           7, 7, 7, 10           14
-5     7, 7, 7, 10           7, 7, 7, 10           14
-6     7, 7, 7, 10           7, 7, 7, 10           14
-7     7, 7, 7, 10           7, 7, 7, 10           14
+0     7, 7, 7, 14           7, 7, 7, 14           14
+1     7, 7, 7, 14           7, 7, 7, 14           14
+2     7, 7, 7, 14           7, 7, 7, 14           14
+3     7, 7, 7, 14           7, 7, 7, 14           14
+4     7, 7, 7, 14           7, 7, 7, 14           14
+5     7, 7, 7, 14           7, 7, 7, 14           14
+6     7, 7, 7, 14           7, 7, 7, 14           14
+7     7, 7, 7, 14           7, 7, 7, 14           14
 ====  ====================  ====================  =====
 
 The under-load, burst and incast figures are the worst over all banks, as
@@ -368,7 +369,7 @@ workload run, which applies the uniform load of the specification, section
 "Throughput", for 8,000 cycles after 300 cycles of warm-up (about 7,800
 demands to idle ports). ``make load-latency`` runs the same load on the RTL
 from 144 seeds of 10,000 cycles, about 9,600 demands to idle ports in each. In
-its run on the RTL of commit eb9a0b7 every demand got its first grant within
+its runs on the RTL of commits eb9a0b7 and c87dbcd every demand got its first grant within
 14 cycles except one, in seed 74, which got it after 15 cycles with seven
 first grants and one picked grant of its bank ahead of it and its output busy
 in every cycle after its lone latency (``runs/load_latency.rst``). The

@@ -962,9 +962,9 @@ of ``rtl/`` in commit c90232d, and are held since: the bank's width is fixed
 at 153.36 um (``BANK_CORE_WIDTH``) rather than derived again. Each later change
 of the RTL names its reason in its commit message (a sign-off or timing
 report, a review finding or a failing test) and is laid out in the same
-outlines. The present bank synthesizes to 40,798 cells, which with every flop
-at its scan twin and the register files fill 70.1% of the core, against the
-62% from which the outline was derived, and the top to 12,287 cells. The
+outlines. The present bank synthesizes to 40,897 cells, which with every flop
+at its scan twin and the register files fill 70.3% of the core, against the
+62% from which the outline was derived, and the top to 12,290 cells. The
 floorplan check compares the synthesized figure with ``BANK_UTILIZATION``
 (70%) within one point.
 

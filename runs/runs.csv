@@ -58,3 +58,5 @@ bank_queue_age,2026-12-27,cgs_bank,signoff,0.0138,0.0,0.0098,0,0,6452.9,out-of-o
 top_queue_age,2026-12-27,cgs_top,signoff,0.0125,0.0,0.0279,,0,3281.0,top on the new bank with the input register; sign-off with --record at d5d3e54 passes 28 checks and fails mutants 23 of 30 (19 of 20); under load 10 and bursts and incast 14 cycles on RTL and netlist
 bank_first_grant_wait,2026-12-27,cgs_bank,signoff,0.0213,0.0,0.0084,0,0,6513.0,lane head waits for a free first-grant entry while the merge holds a credit (505abb9); whole run with --record at 0f6083f passes 28 checks; mutants 30 of 30 and 20 of 20
 top_first_grant_wait,2026-12-27,cgs_top,signoff,0.0282,0.0,0.0268,,0,3255.6,top on the new bank with the picked-grant count kept through stalled cycles (eb9a0b7); whole run with --record at a5da048 passes 29 checks; mutants 28 of 30 and 19 of 20; worst per bank 10 and under load 10 cycles on RTL and netlist
+bank_wait_allowance,2026-12-27,cgs_bank,signoff,0.0176,0.0,0.0098,0,0,6461.5,wait allowance and withholding-count restart (c87dbcd); whole run with --record at fd3615f passes 28 checks; mutants 30 of 30 and 18 of 20; 70.3% of the frozen core
+top_wait_allowance,2026-12-27,cgs_top,signoff,0.0271,0.0,0.0275,,0,3317.5,top on the bank with the wait allowance; whole run with --record at fd3615f passes 29 checks; mutants 29 of 30 and 19 of 20; worst per bank 14 (incast after a waiting head) and under load 10 cycles on RTL and netlist

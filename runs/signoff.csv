@@ -2,14 +2,14 @@ name,figure,value
 cgs_bank,bench_cycles,8788
 cgs_bank,bench_empty_picks,0
 cgs_bank,bench_events_per_kcycle,7994
-cgs_bank,bench_grant_latency_bank0,10
-cgs_bank,bench_grant_latency_bank1,10
-cgs_bank,bench_grant_latency_bank2,10
-cgs_bank,bench_grant_latency_bank3,10
-cgs_bank,bench_grant_latency_bank4,10
-cgs_bank,bench_grant_latency_bank5,10
-cgs_bank,bench_grant_latency_bank6,10
-cgs_bank,bench_grant_latency_bank7,10
+cgs_bank,bench_grant_latency_bank0,14
+cgs_bank,bench_grant_latency_bank1,14
+cgs_bank,bench_grant_latency_bank2,14
+cgs_bank,bench_grant_latency_bank3,14
+cgs_bank,bench_grant_latency_bank4,14
+cgs_bank,bench_grant_latency_bank5,14
+cgs_bank,bench_grant_latency_bank6,14
+cgs_bank,bench_grant_latency_bank7,14
 cgs_bank,bench_grants_per_kcycle,5996
 cgs_bank,bench_held_grant_reclaim_cycles,262
 cgs_bank,bench_held_output_input_gap_max,1
@@ -24,6 +24,7 @@ cgs_bank,bench_merge_window_first_picked_cycle,8
 cgs_bank,bench_merge_window_picked_gap_max,9
 cgs_bank,bench_merge_window_picked_grants,10
 cgs_bank,bench_no_room_input_gap_max,1
+cgs_bank,bench_paced_output_events_per_kcycle,843
 cgs_bank,bench_queue_window_first_grants,81
 cgs_bank,bench_queue_window_first_picked_cycle,10
 cgs_bank,bench_queue_window_picked_gap_max,9
@@ -37,29 +38,29 @@ cgs_bank,bench_stream_grants,150
 cgs_bank,bench_stream_picked_grants,29
 cgs_bank,bench_workload_end_ns,8038
 cgs_bank,bench_workload_start_ns,422
-cgs_bank,cell_area_um2,6512.96
+cgs_bank,cell_area_um2,6461.51
 cgs_bank,core_area_um2,14575.3
 cgs_bank,die_area_um2,14575.3
 cgs_bank,excepted_endpoints,0
 cgs_bank,exceptions,2
-cgs_bank,hold_slack_ns,0.008412
+cgs_bank,hold_slack_ns,0.009787
 cgs_bank,period_ns,0.952
-cgs_bank,power_mw,136.271
-cgs_bank,setup_slack_ns,0.021319
-cgs_bank,synth_cells,40798
-cgs_bank,timed_endpoints,27472
-cgs_bank,wire_length_um,382606
+cgs_bank,power_mw,136.353
+cgs_bank,setup_slack_ns,0.017581
+cgs_bank,synth_cells,40897
+cgs_bank,timed_endpoints,27568
+cgs_bank,wire_length_um,375410
 cgs_top,bench_cycles,8788
 cgs_top,bench_empty_picks,0
 cgs_top,bench_events_per_kcycle,7994
-cgs_top,bench_grant_latency_bank0,10
-cgs_top,bench_grant_latency_bank1,10
-cgs_top,bench_grant_latency_bank2,10
-cgs_top,bench_grant_latency_bank3,10
-cgs_top,bench_grant_latency_bank4,10
-cgs_top,bench_grant_latency_bank5,10
-cgs_top,bench_grant_latency_bank6,10
-cgs_top,bench_grant_latency_bank7,10
+cgs_top,bench_grant_latency_bank0,14
+cgs_top,bench_grant_latency_bank1,14
+cgs_top,bench_grant_latency_bank2,14
+cgs_top,bench_grant_latency_bank3,14
+cgs_top,bench_grant_latency_bank4,14
+cgs_top,bench_grant_latency_bank5,14
+cgs_top,bench_grant_latency_bank6,14
+cgs_top,bench_grant_latency_bank7,14
 cgs_top,bench_grants_per_kcycle,5996
 cgs_top,bench_held_grant_reclaim_cycles,262
 cgs_top,bench_held_output_input_gap_max,1
@@ -74,6 +75,7 @@ cgs_top,bench_merge_window_first_picked_cycle,8
 cgs_top,bench_merge_window_picked_gap_max,9
 cgs_top,bench_merge_window_picked_grants,10
 cgs_top,bench_no_room_input_gap_max,1
+cgs_top,bench_paced_output_events_per_kcycle,843
 cgs_top,bench_queue_window_first_grants,81
 cgs_top,bench_queue_window_first_picked_cycle,10
 cgs_top,bench_queue_window_picked_gap_max,9
@@ -87,19 +89,19 @@ cgs_top,bench_stream_grants,150
 cgs_top,bench_stream_picked_grants,29
 cgs_top,bench_workload_end_ns,8038
 cgs_top,bench_workload_start_ns,422
-cgs_top,cell_area_um2,3255.64
+cgs_top,cell_area_um2,3317.5
 cgs_top,core_area_um2,168857
 cgs_top,die_area_um2,168857
 cgs_top,excepted_endpoints,24
 cgs_top,exceptions,6
-cgs_top,hold_slack_ns,0.026807
+cgs_top,hold_slack_ns,0.027469
 cgs_top,max_delays_ns,10.952
 cgs_top,period_ns,0.952
-cgs_top,power_mw,1100.32
-cgs_top,setup_slack_ns,0.02817
-cgs_top,synth_cells,12287
+cgs_top,power_mw,1101.26
+cgs_top,setup_slack_ns,0.027088
+cgs_top,synth_cells,12290
 cgs_top,timed_endpoints,21892
-cgs_top,wire_length_um,464174
+cgs_top,wire_length_um,468362
 cgs_top-eco,bench_cycles,2283
 cgs_top-eco,bench_empty_picks,0
 cgs_top-eco,bench_events_per_kcycle,7999
