@@ -3285,6 +3285,7 @@ package cgs_tb_bench_pkg;
     int     case_follow_slot [INCAST_CASES];
     int     case_follow_input [INCAST_CASES];
     int     case_setup_count [INCAST_CASES];
+    int     case_lone_input [INCAST_CASES];
     int     case_setup_port [INCAST_CASES][10];
     int     case_setup_slot [INCAST_CASES][10];
     int     case_setup_input [INCAST_CASES][10];
@@ -3317,6 +3318,9 @@ package cgs_tb_bench_pkg;
     int     scrub_wait_worst;
     int     pick_wait_worst;
     int     incast_next_slot [64];
+    int     lone_count;
+    int     lone_missed;
+    int     lone_worst [8][4];
 
     function string size_name(int kind);
       case (kind)
@@ -3326,6 +3330,15 @@ package cgs_tb_bench_pkg;
         SIZE_LARGEST: return "1,023 units";
         default:      return "mix";
       endcase
+    endfunction
+
+    function string case_label(int number);
+      string label;
+      label = $sformatf("incast %s, %s, bank %0d lane %0d", state_name(case_state[number]),
+                        size_name(case_size[number]), case_bank[number], (case_port[number] % 8) / 2);
+      if (case_lone_input[number] >= 0)
+        label = {label, $sformatf(" after a lone demand on input %0d", case_lone_input[number])};
+      return label;
     endfunction
 
     function string state_name(int state);
@@ -3430,6 +3443,7 @@ package cgs_tb_bench_pkg;
       case_one_slot[number]    = 1'b0;
       case_accepted[number]    = accepted;
       case_setup_count[number] = 0;
+      case_lone_input[number]  = -1;
       case_follow_port[number] = -1;
       for (int index = 0; index < 8; index++) begin
         if (one_slot && index > 0)
@@ -3851,15 +3865,15 @@ package cgs_tb_bench_pkg;
           taken_latency[latency] = 1'b1;
       end
       if (taken_latency[LATENCY_BOUND:LATENCY_LONE] != '1)
-        fail($sformatf("incast %s, %s: the lane model takes the eight of port %0d accepted at cycle %0d in other cycles than H to H+7",
-                       state_name(state), size_name(size_kind), port, accepted));
+        fail($sformatf("%s: the lane model takes the eight of port %0d accepted at cycle %0d in other cycles than H to H+7",
+                       case_label(number), port, accepted));
       foreach (model_forced_cycles[item])
         if (model_forced_from[item] <= head_cycle + 7 && model_forced_cycles[item] > head_cycle + 9)
-          fail($sformatf("incast %s, %s: the lane model takes a forced operation %0d cycles after H, not in the two cycles after the eight",
-                         state_name(state), size_name(size_kind), model_forced_cycles[item] - head_cycle));
+          fail($sformatf("%s: the lane model takes a forced operation %0d cycles after H, not in the two cycles after the eight",
+                         case_label(number), model_forced_cycles[item] - head_cycle));
       if (model_scrub_wait > FORCED_WAIT_BOUND || model_pick_wait > FORCED_WAIT_BOUND)
-        fail($sformatf("incast %s, %s: the lane model lets a scrub wait %0d cycles and a pick %0d, bound %0d",
-                       state_name(state), size_name(size_kind), model_scrub_wait, model_pick_wait,
+        fail($sformatf("%s: the lane model lets a scrub wait %0d cycles and a pick %0d, bound %0d",
+                       case_label(number), model_scrub_wait, model_pick_wait,
                        FORCED_WAIT_BOUND));
       scrub_wait_worst = max_int(scrub_wait_worst, model_scrub_wait);
       pick_wait_worst  = max_int(pick_wait_worst, model_pick_wait);
@@ -3901,11 +3915,16 @@ package cgs_tb_bench_pkg;
         latency_last[port][slot] = -1;
         if (latency < 0) begin
           failed = 1'b1;
-          fail($sformatf("incast %s, %s: demand to port %0d slot %0d on input %0d accepted at cycle %0d got no first grant",
-                         state_name(state), size_name(size_kind), port, slot, index, accepted));
+          fail($sformatf("%s: demand to port %0d slot %0d on input %0d accepted at cycle %0d got no first grant",
+                         case_label(number), port, slot, index, accepted));
           continue;
         end
         incast_count[state][size_kind]++;
+        if (case_lone_input[number] >= 0) begin
+          lone_count++;
+          lone_worst[case_lone_input[number]][(port % 8) / 2] =
+            max_int(lone_worst[case_lone_input[number]][(port % 8) / 2], latency);
+        end
         incast_min[state][size_kind][bank] = min_int(incast_min[state][size_kind][bank], latency);
         if (latency > incast_max[state][size_kind][bank])
           incast_max[state][size_kind][bank] = latency;
@@ -3918,8 +3937,8 @@ package cgs_tb_bench_pkg;
         end
         if (latency < LATENCY_LONE || latency > LATENCY_BOUND || taken_latency[latency]) begin
           failed = 1'b1;
-          fail($sformatf("incast %s, %s: demand of %0d units to idle port %0d slot %0d on input %0d accepted at cycle %0d got its first grant after %0d cycles, expected one of %0d to %0d each once",
-                         state_name(state), size_name(size_kind), case_units[number][index], port, slot, index,
+          fail($sformatf("%s: demand of %0d units to idle port %0d slot %0d on input %0d accepted at cycle %0d got its first grant after %0d cycles, expected one of %0d to %0d each once",
+                         case_label(number), case_units[number][index], port, slot, index,
                          accepted, latency, LATENCY_LONE, LATENCY_BOUND));
         end else begin
           taken_latency[latency] = 1'b1;
@@ -3938,8 +3957,8 @@ package cgs_tb_bench_pkg;
         expected = int'(model_taken[setups[step]] - case_setup_at[number][step]) + LATENCY_LONE - 3;
         if (latency_last[other][slot] != expected) begin
           failed = 1'b1;
-          fail($sformatf("incast %s, %s: set-up demand to port %0d slot %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d, so the lane did not reach the state",
-                         state_name(state), size_name(size_kind), other, slot, case_setup_at[number][step],
+          fail($sformatf("%s: set-up demand to port %0d slot %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d, so the lane did not reach the state",
+                         case_label(number), other, slot, case_setup_at[number][step],
                          latency_last[other][slot], expected));
         end
         latency_last[other][slot] = -1;
@@ -3957,8 +3976,8 @@ package cgs_tb_bench_pkg;
           follow_delayed++;
         if (latency < expected || latency > expected + ((case_tolerance[number] > 0) ? 1 : 0)) begin
           failed = 1'b1;
-          fail($sformatf("incast %s, %s: follow-up demand to port %0d slot %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d with %0d forced operations taken before it",
-                         state_name(state), size_name(size_kind), case_follow_port[number],
+          fail($sformatf("%s: follow-up demand to port %0d slot %0d accepted at cycle %0d got its first grant after %0d cycles, expected %0d with %0d forced operations taken before it",
+                         case_label(number), case_follow_port[number],
                          case_follow_slot[number], accepted + FOLLOW_DELAY, latency, expected,
                          expected - LATENCY_LONE));
         end
@@ -3977,8 +3996,8 @@ package cgs_tb_bench_pkg;
         pick_checked++;
         if (seen_pick_out < model_pick_out || seen_pick_out > model_pick_out + case_tolerance[number]) begin
           failed = 1'b1;
-          fail($sformatf("incast %s, %s: the first picked grant of lane %0d after the eight of port %0d accepted at cycle %0d left at cycle %0d, expected %0d%s",
-                         state_name(state), size_name(size_kind), lane % 4, port, accepted, seen_pick_out,
+          fail($sformatf("%s: the first picked grant of lane %0d after the eight of port %0d accepted at cycle %0d left at cycle %0d, expected %0d%s",
+                         case_label(number), lane % 4, port, accepted, seen_pick_out,
                          model_pick_out,
                          (case_tolerance[number] > 0) ? $sformatf(" to %0d", model_pick_out + case_tolerance[number]) : ""));
         end
@@ -3986,6 +4005,8 @@ package cgs_tb_bench_pkg;
 
       if (failed)
         incast_missed[state][size_kind]++;
+      if (failed && case_lone_input[number] >= 0)
+        lone_missed++;
       if (!incast_phase_seen[state][size_kind][phase]) begin
         incast_phase_seen[state][size_kind][phase] = 1'b1;
         incast_phases[state][size_kind]++;
@@ -4154,6 +4175,36 @@ package cgs_tb_bench_pkg;
         batch_clear(RESET_CAPACITY);
     endtask
 
+    // Forced scrub after a lone rule-1 demand. The set-up of the swept
+    // forced-scrub batch, cut so that its last one-unit demand goes on input
+    // 1, 2 or 4 (lead 6, 5 or 3), is taken by rule 1 in H-1 with no other
+    // entry addressed to the lane eligible. That operation starts the count
+    // again from none, so the eight go in H to H+7 although the scrub is
+    // forced from C+9, during the eight. A count of one left at H would
+    // withhold the priority after the seventh, and the forced scrub would
+    // then delay the eighth to 15 cycles. The set-up demand sits in entry 0
+    // of its input's queue, so the three inputs cover entries 4, 8 and 16 of
+    // the lane's 32. Two rounds take each input on every lane.
+    localparam int LONE_INPUTS [3] = '{1, 2, 4};
+
+    task batch_lone_restart(int round);
+      longint claim;
+      claim = claim_after(cycle + 24);
+      for (int bank = 0; bank < 8; bank++) begin
+        int     lone;
+        int     port;
+        int     number;
+        longint accepted;
+        lone     = LONE_INPUTS[((8 * round + bank) / 4) % 3];
+        port     = 8 * bank + 2 * (bank % 4) + (bank / 4 + round) % 2;
+        accepted = claim + CLAIM_PERIOD * bank + CLAIM_WAIT + 1 - (7 - lone) - 3;
+        number   = incast_add(bank, port, SIZE_ONE, STATE_SCRUB, accepted, 1'b1, 1'b1);
+        case_lone_input[number] = lone;
+        setup_scrub(number, lone + 1);
+      end
+      batch_run();
+    endtask
+
     task incast_cases();
       int    forced_states [2];
       string swept;
@@ -4165,6 +4216,11 @@ package cgs_tb_bench_pkg;
       pick_checked     = 0;
       scrub_wait_worst = 0;
       pick_wait_worst  = 0;
+      lone_count       = 0;
+      lone_missed      = 0;
+      for (int index = 0; index < 8; index++)
+        for (int lane = 0; lane < 4; lane++)
+          lone_worst[index][lane] = -1;
       for (int state = 0; state < INCAST_STATES; state++)
         for (int kind = 0; kind < INCAST_SIZES; kind++) begin
           incast_count[state][kind]       = 0;
@@ -4203,6 +4259,10 @@ package cgs_tb_bench_pkg;
         batch_forced_scrub(forced_states[item], SIZE_MIX, 5, 1'b0);
         batch_clear(RESET_CAPACITY);
       end
+
+      // Forced scrub after a lone demand on inputs 1, 2 and 4
+      batch_lone_restart(0);
+      batch_lone_restart(1);
 
       // Forced pick: CREDIT_SIZE swept, then each size
       for (int round = 0; round < 4; round++)
@@ -4250,6 +4310,23 @@ package cgs_tb_bench_pkg;
           end
         end
       note($sformatf("incast swept over the claim period: %s", swept));
+      begin
+        string worst;
+        worst = "";
+        foreach (LONE_INPUTS[item]) begin
+          if (item > 0)
+            worst = {worst, "; "};
+          worst = {worst, $sformatf("input %0d:", LONE_INPUTS[item])};
+          for (int lane = 0; lane < 4; lane++) begin
+            if (lone_worst[LONE_INPUTS[item]][lane] < 0)
+              fail($sformatf("incast forced scrub after a lone demand on input %0d measured nothing at lane %0d",
+                             LONE_INPUTS[item], lane));
+            worst = {worst, $sformatf(" %0d", lone_worst[LONE_INPUTS[item]][lane])};
+          end
+        end
+        note($sformatf("incast forced scrub after a lone demand: %0d demands, %0d cases failed, worst by lane 0 to 3 for %s",
+                       lone_count, lone_missed, worst));
+      end
       note($sformatf("incast forced operations: %0d follow-up demands checked, %0d of them behind a forced operation, %0d first picked grants checked, worst scrub wait %0d cycles after its claim, worst pick wait %0d cycles (bound %0d)",
                      follow_checked, follow_delayed, pick_checked, scrub_wait_worst, pick_wait_worst,
                      FORCED_WAIT_BOUND));
@@ -5180,6 +5257,145 @@ package cgs_tb_bench_pkg;
       write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
     endtask
 
+    // -----------------------------------------------------------------------
+    // Wait allowance after nine waits
+    // -----------------------------------------------------------------------
+
+    // The allowance of a lane holds 0 to 63, 63 after reset. A cycle in which
+    // a lane head waits for a first-grant entry takes seven, every other
+    // cycle adds one up to 63, and a head waits only while it holds at least
+    // seven. Nine waits close together therefore leave it below seven for
+    // several cycles, and a first-grant head that meets four entries taken
+    // then goes by rule 4 and leaves its grant to the pick.
+    //
+    // Lane L of bank b is measured with ports F and M, and X, Y and Z are
+    // the bank's other lanes. One-unit demands go to fresh slots, with s the
+    // base cycle of the bank:
+    //
+    //   Cycle     Inputs   Port   Use
+    //   s         0 to 5   X      fill the top's first-grant queue and skid
+    //                             buffer behind the held output
+    //   s+12      0 to 7   X, Y   four first grants in each lane's queue
+    //   s+13      0 to 3   Z      four more
+    //   s+14      4 to 7   F      the four entries of L, the youngest grants
+    //   R-3       4, 5     M      two heads
+    //   R+9       6        F      the probe
+    //   R+11 on   7        M      echoes, one a cycle, for rule 4
+    //
+    // The output is released at s+24, and the merge holds a first-grant
+    // credit again from R = s+29 on. It sends the older grants of X, Y and Z
+    // first and the first of F in R+12, so the four entries of L stay taken
+    // up to R+12. The heads wait in R to R+7, which leaves seven, the
+    // priority is then withheld and one head goes by rule 4 in R+8, which
+    // adds one, and the other waits in R+9, which leaves one. The allowance
+    // is 3 in R+12, when the probe meets the four entries still taken, so
+    // the probe goes by rule 4 and its slot to the pick. The slot is ready
+    // from R+15 and the echoes go ahead of the pick in R+14 to R+20, so the
+    // probe's grant leaves 16 cycles or more after its acceptance. Had the
+    // probe waited, rule 1 would take it in R+13, and its first grant would
+    // leave within 7 cycles plus the wait and the three grants of F ahead of
+    // it, ALLOWANCE_WAITED.
+    localparam int ALLOWANCE_ROUNDS  = 2;
+    localparam int ALLOWANCE_SPACING = 2 * CLAIM_PERIOD;
+    localparam int ALLOWANCE_RELEASE = 24;
+    localparam int ALLOWANCE_CREDIT  = 29;
+    localparam int ALLOWANCE_ECHOES  = 7;
+    localparam int ALLOWANCE_WAITED  = 11;
+    localparam int ALLOWANCE_COLLECT = 80;
+
+    int allowance_count;
+    int allowance_earliest;
+
+    task allowance_round(int round);
+      int     lane [8];
+      int     filled [8];
+      int     heads [8];
+      int     probe_slot [8];
+      longint base [8];
+      longint claim;
+      longint last;
+
+      // A claim edge 20 cycles after R, so that no claim waits in R to R+14
+      claim = claim_after(cycle + 64);
+      for (int bank = 0; bank < 8; bank++) begin
+        int upper;
+        int other [3];
+        lane[bank]   = (bank + round) % 4;
+        upper        = (bank / 4) % 2;
+        filled[bank] = 8 * bank + 2 * lane[bank] + upper;
+        heads[bank]  = 8 * bank + 2 * lane[bank] + 1 - upper;
+        for (int step = 0; step < 3; step++)
+          other[step] = 8 * bank + 2 * ((lane[bank] + 1 + step) % 4);
+        base[bank] = claim + ALLOWANCE_SPACING * bank - ALLOWANCE_CREDIT - 20;
+        ready_hold_until[bank] = base[bank] + ALLOWANCE_RELEASE;
+
+        for (int index = 0; index < 6; index++)
+          plan_send(base[bank], index, demand_word(other[0], incast_slot(other[0]), 1), -1, 0, -1);
+        for (int index = 0; index < 4; index++) begin
+          plan_send(base[bank] + 12, index, demand_word(other[0] + 1, incast_slot(other[0] + 1), 1), -1, 0, -1);
+          plan_send(base[bank] + 12, 4 + index, demand_word(other[1], incast_slot(other[1]), 1), -1, 0, -1);
+          plan_send(base[bank] + 13, index, demand_word(other[2], incast_slot(other[2]), 1), -1, 0, -1);
+          plan_send(base[bank] + 14, 4 + index, demand_word(filled[bank], incast_slot(filled[bank]), 1), -1, 0,
+                    -1);
+        end
+        for (int index = 0; index < 2; index++)
+          plan_send(base[bank] + ALLOWANCE_CREDIT - 3, 4 + index,
+                    demand_word(heads[bank], incast_slot(heads[bank]), 1), -1, 0, -1);
+        probe_slot[bank] = incast_slot(filled[bank]);
+        plan_send(base[bank] + ALLOWANCE_CREDIT + 9, 6, demand_word(filled[bank], probe_slot[bank], 1),
+                  filled[bank], probe_slot[bank], -1);
+        for (int step = 0; step < ALLOWANCE_ECHOES; step++)
+          plan_send(base[bank] + ALLOWANCE_CREDIT + 11 + step, 7,
+                    event_word(KIND_ECHO, heads[bank], HELD_SPARE, step, 0, 0), -1, 0, -1);
+        last = base[bank] + ALLOWANCE_CREDIT + 9;
+      end
+      plan_run();
+      while (cycle < last + ALLOWANCE_COLLECT)
+        tick();
+
+      for (int bank = 0; bank < 8; bank++) begin
+        int     latency;
+        longint accepted;
+        accepted = base[bank] + ALLOWANCE_CREDIT + 9;
+        latency  = latency_last[filled[bank]][probe_slot[bank]];
+        latency_last[filled[bank]][probe_slot[bank]] = -1;
+        if (latency < 0) begin
+          fail($sformatf("wait allowance, bank %0d lane %0d: probe demand to port %0d slot %0d accepted at cycle %0d got no grant in %0d cycles",
+                         bank, lane[bank], filled[bank], probe_slot[bank], accepted, cycle - accepted));
+          continue;
+        end
+        allowance_count++;
+        allowance_earliest = min_int(allowance_earliest, latency);
+        if (latency <= ALLOWANCE_WAITED)
+          fail($sformatf("wait allowance, bank %0d lane %0d: probe demand to port %0d slot %0d accepted at cycle %0d met the four first-grant entries taken in cycle %0d with the allowance at 3 after nine waits, and got its grant after %0d cycles, as only a wait gives (at most %0d); it must go by rule 4 to the pick",
+                         bank, lane[bank], filled[bank], probe_slot[bank], accepted, accepted + 3, latency,
+                         ALLOWANCE_WAITED));
+      end
+    endtask
+
+    task allowance_probes();
+      allowance_count    = 0;
+      allowance_earliest = 1 << 30;
+      for (int port = 0; port < 64; port++) begin
+        land_mode[port]        = 0;
+        incast_next_slot[port] = 0;
+      end
+      for (int round = 0; round < ALLOWANCE_ROUNDS; round++)
+        allowance_round(round);
+      for (int bank = 0; bank < 8; bank++)
+        ready_hold_until[bank] = cycle;
+      wait_requests_done(1000, "wait allowance");
+      return_inputs = 8'hFF;
+      for (int port = 0; port < 64; port++) begin
+        land_mode[port] = 1;
+        return_all(port);
+      end
+      drain(2000);
+      note($sformatf("wait allowance: %0d probes, earliest grant after %0d cycles, %0d or less would be a wait",
+                     allowance_count, allowance_earliest, ALLOWANCE_WAITED));
+      $display("FIGURE allowance_probe_latency_min %0d", allowance_earliest);
+    endtask
+
     task test_backpressure();
       longint start;
       longint base;
@@ -5300,6 +5516,8 @@ package cgs_tb_bench_pkg;
       write_config(REG_CREDIT_SIZE, RESET_CREDIT_SIZE);
       write_config(REG_POOL_CAPACITY, RESET_CAPACITY);
       sweep_merge_order();
+
+      allowance_probes();
 
       // Last, since it leaves grants on every slot of its ports below the
       // filler slots, which the sweep needs unused

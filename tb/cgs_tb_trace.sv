@@ -235,7 +235,7 @@ module cgs_tb_trace;
   function automatic void lane_operation(int bank, int lane, bit take_event, bit head_waits, bit first_request,
                                          bit selected_first, logic [1:0] kind, int port, int slot, bit others_wait,
                                          int count, bit take_scrub, bit scrub_forced, bit take_pick,
-                                         bit pick_forced);
+                                         bit pick_forced, int allowance, bit first_free, bit credit_held);
     string what;
     if (cgs_tb.bench.cycle < trace_from || cgs_tb.bench.cycle > trace_until)
       return;
@@ -250,8 +250,9 @@ module cgs_tb_trace;
       what = scrub_forced ? "forced scrub" : "scrub";
     else
       what = "nothing";
-    $display("TRACE cycle %0d bank %0d lane %0d: %s, count %0d%s", cgs_tb.bench.cycle, bank, lane, what, count,
-             note_if(others_wait, ", others waiting"));
+    $display("TRACE cycle %0d bank %0d lane %0d: %s, count %0d, allowance %0d%s%s%s", cgs_tb.bench.cycle, bank,
+             lane, what, count, allowance, note_if(others_wait, ", others waiting"),
+             note_if(!first_free, ", no first-grant entry"), note_if(!credit_held, ", no first-grant credit"));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -314,7 +315,10 @@ module cgs_tb_trace;
                          cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_scrub,                        \
                          cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.scrub_forced,                      \
                          cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_pick,                         \
-                         cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.pick_forced);                      \
+                         cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.pick_forced,                       \
+                         int'(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.wait_allowance),              \
+                         cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.first_free,                        \
+                         cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.first_credit_held);                \
         if (enabled && trace_bank == B && trace_lane == lane) begin                                  \
           if (cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.take_event &&                                 \
               traced_demand(cgs_tb.dut.u_bank``B.g_lane[lane].u_lane.incoming.kind,                  \
