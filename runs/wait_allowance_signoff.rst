@@ -103,6 +103,22 @@ allowance grow back faster than one a cycle. The paced-output check's bound
 the first-grant pointer moving without a take (109), as in the run of
 a5da048, the second proved harmless by ``make dispatch-proof``.
 
+Commit dc7c485 then added two testbench cases for the bank's survivors
+(``runs/queue_checks.rst``, section 12). The bank's mutant check alone, run
+in the same clone at 6d14117 on the same layout, drew the same mutants:
+
+.. code-block:: text
+
+   signoff run -j 10 signoff/cgs_bank.toml --only mutants --out build/mut_bank2
+   PASS  mutants      2 of 2 items passed, 207 s
+   all : 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control : 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   97,control,caught,"test=latency,seed=2",...
+   102,control,caught,"test=backpressure,seed=5",...
+
+The whole sign-off was not run again on that testbench; CI ran its bench,
+coverage and the top's mutants (README, section "Building and Testing").
+
 4. Not Checked
 ==============
 
