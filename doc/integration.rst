@@ -369,8 +369,8 @@ workload run, which applies the uniform load of the specification, section
 "Throughput", for 8,000 cycles after 300 cycles of warm-up (about 7,800
 demands to idle ports). ``make load-latency`` runs the same load on the RTL
 from 144 seeds of 10,000 cycles, about 9,600 demands to idle ports in each. In
-its runs on the RTL of commits eb9a0b7 and c87dbcd every demand got its first grant within
-14 cycles except one, in seed 74, which got it after 15 cycles with seven
+its runs on the RTL of commits eb9a0b7 and c87dbcd every demand got its
+first grant within 14 cycles except one, in seed 74, which got it after 15 cycles with seven
 first grants and one picked grant of its bank ahead of it and its output busy
 in every cycle after its lone latency (``runs/load_latency.rst``). The
 specification, section "Pipeline and Grant Latency", lists what delays a

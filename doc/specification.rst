@@ -811,8 +811,8 @@ head waits for a first-grant entry, which the wait allowance limits to
 retires 32 updates per cycle at four lanes while no lane head waits, and at
 least 28 over a long run whatever the traffic.
 
-Under the *uniform load* every input offers an event in every cycle, with the register reset values and every output ready. Each
-grant is answered by one data-landed event of its units, offered 10 to 30
+Under the *uniform load* every input offers an event in every cycle, with
+the register reset values and every output ready. Each grant is answered by one data-landed event of its units, offered 10 to 30
 cycles after the grant is taken, the delay drawn uniformly, on an input drawn
 at random. An input with no return to send offers a demand of three
 ``CREDIT_SIZE`` (48 units) to a port and a slot drawn at random. This gives
