@@ -1,4 +1,5 @@
 name,figure,value
+cgs_bank,bench_allowance_probe_latency_min,16
 cgs_bank,bench_cycles,8788
 cgs_bank,bench_empty_picks,0
 cgs_bank,bench_events_per_kcycle,7994
@@ -50,6 +51,7 @@ cgs_bank,setup_slack_ns,0.017581
 cgs_bank,synth_cells,40897
 cgs_bank,timed_endpoints,27568
 cgs_bank,wire_length_um,375410
+cgs_top,bench_allowance_probe_latency_min,16
 cgs_top,bench_cycles,8788
 cgs_top,bench_empty_picks,0
 cgs_top,bench_events_per_kcycle,7994

@@ -116,13 +116,25 @@ in the same clone at 6d14117 on the same layout, drew the same mutants:
    97,control,caught,"test=latency,seed=2",...
    102,control,caught,"test=backpressure,seed=5",...
 
-The whole sign-off was not run again on that testbench; CI ran its bench,
-coverage and the top's mutants (README, section "Building and Testing").
+``make signoff SIGNOFF_FLAGS=--record`` then ran again in the same clone at
+c40d114, from 22:02 to 23:18 UTC, with that testbench. The layout's inputs
+were unchanged, so the flow rebuilt no stage, and the layout checks and both
+whole sign-offs ran on the same layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS cgs_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cgs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The bank's draws caught 30 of 30 and 20 of 20, the top's 29 of 30 and 19 of
+20 (survivors 15 and 109 as above). Every other figure equals that of the
+first run; the run added ``bench_allowance_probe_latency_min`` (16 cycles)
+to ``runs/signoff.csv``. The latency reader gave the same table.
 
 4. Not Checked
 ==============
 
-The run was not made with ``--release``. The load from 144 seeds ran on the
+Neither run was made with ``--release``. The load from 144 seeds ran on the
 RTL in ``make load-latency`` (``runs/load_latency.rst``, section 8), not in
 this run. The case of the design review's Q13, a demand that meets a spent
 allowance, is listed outside the bound and was not run.
